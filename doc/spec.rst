@@ -1,0 +1,783 @@
+==========================
+Penichel-UTC specification
+==========================
+
+Design
+======
+
+Penichel-UTC is the upstream burst framer of a 50G-PON ONU. It takes XGEM
+payload from the packet engine on the west edge, builds every burst that the
+bandwidth map grants, protects it with the (17280, 14592) LDPC code, scrambles
+it and drives the PHY on the east edge. It also carries the downstream
+decoder's 144-bit bus from the east edge to the west edge in exactly three
+cycles. The block is flat in ASAP7, about 50,000 standard cells and 14 SRAM
+macros, and runs at 1.0 GHz at SS (0.63 V, 100 C). The top module and the
+sign-off level are both ``penichel_utc``.
+
+Ports, registers and every bit-level format are in ``interface.rst``. This
+document gives the architecture, the timing rules and the sizes, with the
+arithmetic behind them.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 50 20 12
+
+   * - Unit
+     - Function
+     - Memories
+     - Cells (estimate)
+   * - ``alloc_engine``
+     - Corrected frame counter, table ping-pong, look-ahead of the next burst,
+       start-time compare
+     - 2 x ``sram_256x64``
+     - 2,500
+   * - ``prefetch_buffer``
+     - XGEM ingress with a ready for each queue, 64-to-128 gather, eight
+       queues of 512 words, 128-to-64 read
+     - 8 x ``sram_256x128``
+     - 5,000
+   * - ``burst_assembler``
+     - FS header and trailer, PLOAM and report insertion, XGEM headers,
+       fragmentation, idle fill
+     - ``sram_rf_64x64`` (PLOAM), ``sram_256x32`` (reports)
+     - 6,000
+   * - ``ldpc_encoder``
+     - Codeword segmentation, ``ROTATORS`` circulant rotators, 12 x 256
+       parity accumulators, parity drain with puncturing
+     - ``sram_rf_128x64`` (base matrix)
+     - 25,000 at ``ROTATORS`` = 2
+   * - ``output_stage``
+     - Line FIFO, 7-of-9 cadence, preamble and delimiter, scrambler, PHY
+       port registers
+     - ``sram_256x32`` (patterns)
+     - 3,000
+   * - ``through_bus``
+     - 144-bit bus with three register stations
+     -
+     - 1,000
+   * - ``ahb_regs``
+     - AHB-Lite slave on ``hclk``, bridge to the core domain, register file
+     -
+     - 4,000
+
+The cell figures are the plan's estimates and stay so until first synthesis.
+``ROTATORS`` moves the size most, by about 5,000 cells a rotator.
+
+Line rate
+=========
+
+The PHY takes one 64-bit word on 7 of every 9 core cycles. The cadence phase
+counts 0 to 8 and restarts with the first word of every burst. Words go out on
+phases 0, 1, 2, 3, 5, 6 and 7, and phases 4 and 8 are idle.
+
+- Line rate: 64 bit x 7/9 x 1.0 GHz = 49.78 Gb/s.
+- Required: 49.7664 Gb/s, which is 0.7776 words a cycle. The cadence gives
+  0.7778, so the margin is 11 Mb/s (0.02%).
+- A whole cadence period holds exactly 7 words, so the bench figure
+  ``burst_mbps`` is 49,777.8 Mb/s when no slot of a burst is empty.
+
+M line words take 9 x floor(M/7) + r cycles, plus one more when r > 4, with
+r = M mod 7. This count (the first free cycle after the last word) is the
+burst length used by the engine.
+
+Code and profiles
+=================
+
+The mother code has a base matrix of 12 rows and 69 columns of 256 x 256
+circulants.
+
+- Information: columns 0 to 56, 57 x 256 = 14,592 bits = 228 words.
+- Parity: columns 57 to 68 in a fixed staircase, 12 x 256 = 3,072 bits =
+  48 words. With r(i) the sum over row i of the rotated information blocks,
+  p(0) = r(0) and p(i) = r(i) xor p(i-1).
+- The last 384 parity bits (6 words) are always punctured, which leaves
+  2,688 bits (42 words). A full codeword is 228 + 42 = 270 words = 17,280
+  bits on the line.
+
+A burst profile (``PROFILE[p]``, 16 of them) shortens and punctures the code.
+
+- K is the number of information words in a codeword, 1 to 228. The missing
+  228 - K words are taken as zero and never sent.
+- X is the number of extra punctured parity words, 0 to 22, taken from the end
+  of the parity. A codeword sends 42 - X parity words, so 20 to 42.
+- The FS words of a burst are cut into n = ceil(W / K) codewords. The last
+  codeword holds the words that remain (1 to K) and is shortened further.
+- The strongest setting, K = 228 and X = 22, puts 248 words on the line for 228
+  information words. It sets the encoder's rate budget below.
+
+Firmware loads the information part of the base matrix into the base-matrix
+store as (valid, row, shift) entries, four 16-bit entries a word and two words
+per information column, so a column can have weight 8. The encoder reads each
+column's entries by the column address and applies them as shifts of the
+circulant, as in the circulant-shift addressing of a stored base matrix in
+"Resource Efficient LDPC Decoders for Multimedia Communication", Section III.A.
+We use none of its code construction.
+
+Bursts
+======
+
+A burst on the line is the profile's preamble word repeated the profile's count
+(0 to 255), one delimiter word, then the framing-sublayer (FS) burst cut into
+codewords, each codeword's information words followed by its parity words, all
+of it scrambled.
+
+The FS burst is an FS header, an optional PLOAM message of 8 words, then for
+each allocation an optional report word and its payload, and an FS trailer.
+The payload of an allocation comes from the queue that serves its Alloc-ID
+index. It is XGEM frames, each with a header that the assembler builds from
+the stored descriptor, fragments of frames, and idle frames that fill what the
+queue cannot. Report word plus payload is exactly the grant.
+
+Data flow
+=========
+
+Normal operation runs through five stages.
+
+1. The downstream framer writes the records of one bandwidth map into the
+   table that the engine is not reading. ``bwm_last`` closes the map and tags
+   the table with the raw frame number.
+2. The engine takes closed tables in closing order and reads their records one
+   burst ahead. It hands a burst over 64 cycles before its start time. At the
+   hand-over it streams the burst's allocations to the assembler (one beat per
+   allocation) and pulses ``burst_load`` with the profile to the output stage.
+3. The assembler builds the FS burst and feeds the encoder one word a cycle
+   under valid/ready. Payload comes from the queue that serves each
+   allocation, which is read one 128-bit slot every other cycle.
+4. The encoder passes information words on unchanged and absorbs each
+   circulant block as its four words arrive. After the last information word
+   of a codeword it applies the staircase and drains the parity, less the
+   punctured words, at one word a cycle.
+5. The output stage fills its line FIFO, loads the profile's preamble and
+   delimiter from the pattern store at ``burst_load``, and starts the burst on
+   the fixed cycle after the counter reaches the start time. It scrambles
+   every FS and parity word and sends them on the cadence.
+
+Encoder rate and ``ROTATORS``
+=============================
+
+The encoder absorbs an information circulant of column weight w in
+ceil(w / ``ROTATORS``) cycles. It takes at most one word a cycle and needs 4
+cycles to fetch a column's two store words, so a circulant costs
+c = max(4, ceil(w / ``ROTATORS``)) cycles. It holds its input while it drains
+parity. Per codeword it must finish absorption and drain within the line time
+of the codeword, 9/7 x (K + 42 - X) cycles, or the line FIFO loses ground. The
+binding case is K = 228 with the strongest puncturing X = 22.
+
+- Line time: 248 x 9/7 = 318.9 cycles (347.1 at X = 0).
+- Encoder time: 57 x c + 20 drain cycles, plus 6 cycles a codeword in the RTL
+  (4 to gather the first block before absorption starts, 2 from the last
+  rotation to the first parity word).
+- c = 5 gives 285 + 20 + 6 = 311 cycles, 7.9 cycles inside the line time.
+  c = 6 gives 368 cycles, 49 cycles too many.
+
+So c must not exceed 5, and the largest column weight is min(8, 5 x
+``ROTATORS``). The limit of 8 comes from the store's two words per column.
+
+.. list-table:: Largest column weight
+   :header-rows: 1
+
+   * - ``ROTATORS``
+     - Largest weight (``BM_MAX_WEIGHT``)
+     - Cycles per circulant at that weight
+     - Codeword time at K = 228, X = 22
+     - Slack against 318.9 cycles
+   * - 1
+     - 5
+     - 5
+     - 311
+     - 7.9
+   * - 2
+     - 8
+     - 4
+     - 254
+     - 64.9
+   * - 3
+     - 8
+     - 4 (3 rotations, fetch bound)
+     - 253
+     - 65.9
+
+With 3 rotators the input and the column fetch, not the rotation, bound the
+rate, so ``ROTATORS`` = 3 buys no throughput over 2 at weight 8. The bridge
+refuses a base matrix whose column weight exceeds the figure (for
+``ROTATORS`` = 1, more than one valid entry in a column's second word).
+
+Shortened codewords
+-------------------
+
+For c >= 4 the RTL takes min(K, 4) + ceil(K/4) x c + 2 + (42 - X) cycles for a
+codeword of K information words. A partial last block costs a whole c, and
+the 6 cycles of turnaround weigh more in a short codeword, so heavy shortening
+with strong puncturing can be slower than the line.
+
+- ``ROTATORS`` = 2 (w = 8) keeps pace for every K while X <= 15. It is
+  slower for K = 5 from X = 16, for K = 9 from X = 20 and for K = 6 from
+  X = 21. At X = 22 these take 34, 38 and 34 cycles against 32.1, 37.3 and
+  33.4.
+- ``ROTATORS`` = 1 (w = 5) keeps pace for every K while X <= 8. At X = 22 it
+  is slower for every K up to 7, for K = 4m + 1 below 113, K = 4m + 2 below 78
+  and K = 4m + 3 below 43, by up to 3.9 cycles a codeword (K = 5).
+
+Each cycle of deficit costs the line FIFO 7/9 of a word per codeword. The
+last codeword of a burst is shortened too, but one codeword cannot empty the
+FIFO. Profiles that are slower than the line must be kept to bursts short
+enough for the FIFO, or avoided.
+
+The assembler's word rate
+-------------------------
+
+Frames are packed by word in the queues, and each stored word becomes exactly
+one FS word (the descriptor becomes the XGEM header). A read of one 128-bit
+slot every other cycle therefore gives one FS word a cycle from one queue,
+whatever the frame sizes. The encoder needs at most that (c = 4) and 0.8
+words a cycle at ``ROTATORS`` = 1. In the binding case the line needs 228
+information words in 318.9 - 20 = 298.9 cycles, which is 0.763 words a cycle.
+The assembler's own output queue of 6 words rides over short gaps.
+
+Before word packing a frame started on a slot boundary, so a frame of two
+payload words read three words in two slots (0.75 words a cycle) and could not
+keep up with 0.763. This is why the queues pack by word.
+
+Prefetch buffer and frames
+==========================
+
+Each of the eight queues is one ``sram_256x128``: 256 slots of two words, 512
+words or 4 KB, 32 KB in all. Queue q serves Alloc-ID index ``QMAP[q]`` while
+``QEN[q]`` is set. Ingress writes on even cycles and the assembler reads on odd
+cycles, from a free-running phase bit, so the two never meet on a macro.
+
+- A descriptor takes the next free word, also the second half of a slot. A
+  gather register per queue holds a half-filled slot.
+- A half slot whose word ends a frame is completed with a pad word (all zeros)
+  in the fourth cycle in a row in which no word for that queue was accepted.
+  An incomplete frame is never padded. The reader skips a pad (bit 63 = 0
+  where a descriptor is expected).
+- ``xgem_ready[q]`` is high while queue q holds at most 504 words, so it has
+  room for at least 8 more. The 8 words cover the port register, the gather
+  register and the one-cycle delay of the registered ready.
+- A word is stored, and counts for the assembler, once its slot is written.
+  A word waiting in the gather register is not stored yet.
+
+The descriptor's length field is 14 bits, as the XGEM PLI, so a frame carries
+up to 16,383 bytes (2,048 payload words). A queue holds a whole frame only up
+to 511 payload words (4,088 bytes), one word being the descriptor. The
+assembler therefore sends only stored words. At the head of a queue it sends
+min(remaining frame words, stored words of the frame, room in the allocation
+less one header word) as one XGEM frame or fragment. A shorter piece than the
+rest of the frame is a fragment (LF = 0) and its rest stays at the head of its
+own queue, with its header fields in a per-queue rest register, for the next
+allocation of that Alloc-ID. Frames over 4,088 bytes are always fragmented.
+If no payload word of the head frame is stored yet, or only one word of room
+is left, the rest of the allocation is idle fill. An idle frame holds at most
+2,048 words (PLI at most 16,376), so a longer fill is a run of idle frames of
+2,048 words and one that takes the remainder.
+
+Line FIFO
+=========
+
+The line FIFO in the output stage holds 32 words (plus a last flag each)
+between the encoder and the cadence. Its depth follows from three figures,
+counted on the RTL's registers.
+
+- Parity drain. Parity leaves the encoder at one word a cycle while the line
+  takes 7/9, so the level rises by up to 42 x 2/9 = 9.3 words during a
+  drain. With that much room a drain need not wait for the line.
+- Pipeline gaps. The longest gaps in the encoder's output are about 7 cycles:
+  a queue switch (select to the first word at the read head) and the end of a
+  codeword (the last circulant's absorption and 2 stages before the first
+  parity word). The line covers 7 cycles with 5.4 words.
+- Lead time. The FIFO should be full when the burst fires. The hand-over comes
+  64 cycles before the start, and the first FS word reaches the FIFO about 16
+  cycles after it (engine table read 5, assembler intake and word pipeline 8,
+  encoder 3). The remaining 48 cycles fill 48 words at ``ROTATORS`` = 2 and
+  38 at ``ROTATORS`` = 1.
+
+The first two need 15 words and the third allows up to 38. We take 32, which
+covers a single gap of 32 x 9/7 = 41 cycles and leaves room for a report or
+PLOAM read and a queue switch in a row. Over a codeword the sum of all gaps
+must stay within the encoder's slack, or the FIFO runs dry. An empty FIFO when
+a burst word is due leaves ``phy_valid`` low in that slot and counts
+``line_underrun``. The word goes out in the next valid slot.
+
+Frame counter
+=============
+
+A frame is 125,000 core cycles (125 us at 1.0 GHz). The engine keeps a
+corrected counter N (17 bits, 0 to 124,999) and a corrected frame number
+(8 bits, incremented when N wraps), from which it schedules every burst.
+
+``rng_strobe`` is a one-cycle pulse that starts a downstream frame. Let s be
+the edge at which its port flop captures it. The raw frame number (8 bits)
+increments at every strobe and counts it from edge s + 1 on. With e the value
+of ``EQD`` (0 to 124,999 core cycles), the target value of N at edge s + 3 + k
+is (k - e) mod 125,000, so N = 0 at edge s + 3 + e. For e = 0 this is
+edge s + 3.
+
+Lock
+----
+
+After a core reset N free-runs from 0 and the counter is unlocked. The first
+strobe after reset, or after ``engine_en`` rises while unlocked, loads N
+directly with its target and sets ``locked``. The corrected frame number is
+then the raw frame number (as counted with this strobe), less one if the
+target lies in the previous frame (k - e < 0). Nothing is scheduled before
+lock, so the load cannot skip an event.
+
+Offsets and correction
+----------------------
+
+Once locked the counter never jumps by more than 2.
+
+- Every strobe sets the pending offset P (signed, 18 bits) to the target minus
+  N, wrapped into [-62,500, +62,499].
+- An ``EQD`` write adds old e minus new e to P, with the same wrap.
+- The offset computation may take up to 4 cycles. No correction is applied
+  during it.
+- In a cycle where P is not 0 and no handed-over burst is waiting to start, N
+  advances by 2 and P decreases by 1 (P > 0), or N holds and P increases by 1
+  (P < 0). In every other cycle N advances by 1.
+- N wraps from 125,000 or more to N - 125,000.
+- Hand-over, fire and frame wrap happen when N reaches or passes their value,
+  so a step of 2 never skips one.
+
+A strobe that keeps its place gives P = 0. An offset of P takes \|P\| free
+cycles to apply, up to 62,500 cycles for the largest.
+
+Bandwidth maps and scheduling
+=============================
+
+Tables
+------
+
+Two ``sram_256x64`` tables hold the maps. The writer fills a free table at
+``bwm_index`` with ``bwm_record`` on every ``bwm_valid``. ``bwm_last`` closes
+the map, alone (the map is what was written, possibly empty) or with a last
+``bwm_valid``. The map is records 0 up to the highest index written. The
+closed table is tagged with the two low bits of the raw frame number at the
+edge that captures its ``bwm_last``. A ``bwm_last`` captured at the same edge
+as a strobe therefore gets the number before that strobe.
+
+A map whose first write arrives while both tables are held (closed, or being
+read) is dropped whole and counts ``map_overrun``. The writer ignores its writes
+up to and including its ``bwm_last``.
+
+Table tags
+----------
+
+The engine takes closed tables in closing order. With C the two low bits of the
+corrected frame number and T the tag, d = (T - C) mod 4 decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Meaning
+     - Action
+   * - 0
+     - map of the current frame
+     - read, extended start = start
+   * - 1
+     - map of the next frame
+     - read as look-ahead, extended start = start + 125,000
+   * - 2 or 3
+     - stale map
+     - discarded whole, ``table_stale`` counted
+
+d is taken when a record is read and taken again when N wraps, so a
+look-ahead map becomes the current one at the wrap. A table still being read
+when its own frame has passed has d = 3 (that is, -1). Its remaining bursts are
+evaluated against start - 125,000 and dropped late. Because the corrected frame
+lags the raw frame by the equalization delay, a map that the downstream framer
+delivers in raw frame R and closes before corrected frame R begins has d = 1.
+A lost map never stalls the maps after it. Extended start times need 18 bits
+(up to 249,999).
+
+While ``engine_en`` is low, or the counter is unlocked, closed tables are freed
+without counting and nothing is handed over.
+
+Bursts in a map
+---------------
+
+A record with bit 48 set starts a burst. The records after it with bit 48 clear
+are further allocations of the same burst, and the burst's start time, profile
+and PLOAM flag come from its first record. A record with bit 48 clear that has
+no burst before it in the table is dropped and counts ``drop_late``. Records
+must be in start-time order. The engine checks only overlap.
+
+Lead times
+----------
+
+- Hand-over. A burst is handed over when N reaches its extended start S - 64,
+  or at the previous burst's fire, whichever is later. From hand-over to fire
+  the burst is waiting and corrections pause. The 64 cycles fill the line FIFO
+  and load the pattern registers (see Line FIFO).
+- Read margin. The engine evaluates a burst's first record at least 16 cycles
+  before its hand-over, so at S - N >= 80. The margin covers the evaluation
+  itself (2 cycles after the record is read in the RTL), so a burst that
+  passes is still short of its hand-over time when the engine is done with
+  it, even with the counter at 2 a cycle. The next burst is read right after
+  a hand-over. The shortest burst (no preamble, a grant of one word, X = 22)
+  is 24 line words, 30 cycles, so a burst that follows the previous one on the
+  line is evaluated at least 64 + 30 = 94 cycles before its start, less the
+  engine's read time. That read time must stay within 14 cycles. A table read
+  takes 4 cycles a record in the RTL.
+- Map closing. A map must close at least 128 cycles before its first start
+  time. Between ``bwm_last`` and the evaluation of the first record the engine
+  chooses the table and reads it, which takes 7 cycles in the RTL when the
+  engine is free. The counter may advance by 2 a cycle then, so the 48 values
+  beyond 80 give the engine 24 cycles.
+- Burst length. The end of a burst (below) is needed only for the overlap check
+  of the burst after it, so its computation (about 50 cycles in the RTL) runs
+  after the burst's records are read and does not delay its own hand-over.
+
+Drops
+-----
+
+A dropped burst is dropped whole and counted once, under the first of
+``drop_late``, ``drop_overlap`` and ``drop_offset`` that applies. The late check
+is made at evaluation, the other two at hand-over.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Counter
+     - Condition
+   * - ``drop_late``
+     - S - N < 80 when the burst's first record is evaluated. Also a record
+       with bit 48 clear that has no burst before it (once a record).
+   * - ``drop_overlap``
+     - S is before the end of the previous handed-over burst (a dropped burst
+       is not a previous burst)
+   * - ``drop_offset``
+     - at hand-over, \|P\| > 8. Otherwise the remaining P is held until the
+       burst fires, so a burst leaves at most 8 cycles off its corrected time
+   * - ``table_stale``
+     - a closed table with d = 2 or 3 (counted once a table)
+   * - ``map_overrun``
+     - a map that begins while both tables are held (counted once a map)
+
+Burst length
+------------
+
+For the overlap rule the engine computes the end of every handed-over burst.
+
+- W = 1 (FS header) + 8 (when the PLOAM flag is set, whether or not a slot is
+  ready) + the sum of the burst's grants + 1 (FS trailer).
+- n = ceil(W / K) codewords.
+- Line words M = preamble count + 1 + W + n x (42 - X).
+- End = S + the line cycles of M words (see Line rate). The next burst may
+  start at the end or later.
+
+The engine may compute this sequentially, with a divider, before the next
+burst's hand-over.
+
+Burst start
+===========
+
+Let t be the first edge at which N is at or past the burst's extended start
+S. The first word of the burst (the first preamble word, or the delimiter when
+the preamble count is 0) is on ``phy_data``, at the output of its port flop,
+at edge t + 4, and ``phy_burst_en`` and ``phy_valid`` rise with it. The delay
+is exactly 4 for every burst that finds the line free, the first of a frame,
+the last before the wrap and back-to-back bursts included. The requirement
+allows at most 5 and no spread. The two ways in which the line can still be
+busy are listed under Limits.
+
+.. list-table:: Burst-start pipeline
+   :header-rows: 1
+   :widths: 10 16 30 44
+
+   * - Edge
+     - Unit
+     - Register
+     - Content
+   * - t
+     - ``alloc_engine``
+     - counter, ``burst_fire``
+     - N reaches S. The fire flop is set from the wait distance of the cycle
+       before (S - N <= 1 with the burst waiting).
+   * - t + 1
+     - ``output_stage``
+     - fire input register
+     - fire taken in next to the engine's wire
+   * - t + 2
+     - ``output_stage``
+     - fire delay register
+     - spare stage for the route from the engine
+   * - t + 3
+     - ``output_stage``
+     - sequencer (active, phase 0, preamble count)
+     - burst started on the pattern set loaded at hand-over
+   * - t + 4
+     - ``output_stage``
+     - ``phy_data``, ``phy_valid``, ``phy_burst_en``
+     - first word on the pins
+
+The delay holds because the waiting burst pauses corrections, so N advances by
+exactly 1 a cycle from hand-over to fire and the compare cannot be stepped
+over. The pattern registers are loaded from the pattern store about 10 cycles
+after the hand-over (``burst_load``, then four reads), and every burst is handed
+over at least 16 cycles before t, so they are ready. The output stage keeps
+two pattern sets, one for the burst on the line and one for the burst that
+waits. ``phy_burst_en`` stays high from the first preamble word through the
+last word of the burst, idle phases included, and ``phy_data`` is 0 whenever
+``phy_valid`` is 0.
+
+Limits
+======
+
+These follow from the rules above and are not errors of the block.
+
+- Close bursts. The next burst is evaluated after a hand-over, and a hand-over
+  waits for the previous fire. When two bursts start less than 64 cycles
+  apart, the burst after them must start at least 80 cycles (plus the engine's
+  read time) after the first, or it is dropped late.
+- Pads. A queue that receives frames slowly gets a pad after every frame with
+  an odd word count. Such frames read at (n + 1) / (n + 2) words a cycle for
+  n payload words, 0.5 at n = 0 and 0.75 at n = 2, below the 0.763 that the
+  binding profile needs. A burst drawn from such a queue can then count
+  ``line_underrun``. At the full ingress rate no pads are written.
+- Shortened profiles. Some profiles with small K and strong puncturing are
+  slower than the line (see Shortened codewords).
+- Busy line at a fire. Holes make a burst longer than its computed end, and
+  a positive offset (at most 8) that is applied while a burst is on the line
+  moves N ahead of the line by up to 8 cycles. A next burst that starts at
+  the computed end can then fire while the line is still busy. It starts
+  when the line is free, later than t + 4.
+- Offsets. While \|P\| > 8 every burst that reaches hand-over is dropped, so a
+  large equalization-delay step costs the bursts of up to \|P\| cycles.
+- A PLOAM flag counts 8 words in the engine's burst length even when no slot
+  is ready, so the computed end can lie after the real end. Without holes it
+  never lies before it.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle with its long axis east-west, at 53% starting
+utilization (synthesized cell area plus macro area, over the core). It is set
+at first synthesis from the synthesized area and frozen at RTL freeze. The
+plan's estimate is 7,800 um2 of cells and 13,860 um2 of macros, which gives a
+core of about 286 x 143 um. The coordinates below are from that estimate.
+
+.. list-table:: Macro area (kit abstracts)
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - 11,236
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 1,404
+   * - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.0
+     - 702
+   * - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - 281
+   * - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - 234
+   * - Total
+     - 14
+     -
+     - 13,857
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Region
+     - Place
+     - Contents
+   * - Macro band
+     - south edge, y 0 to 84 um, x about 15 to 215 um
+     - the eight ``fakeram_256x128`` upright in four mirrored pairs, pins
+       facing a 12 um channel inside each pair that holds their address,
+       write and read registers, and a 15 um gap between the second and third
+       pair for the through-bus middle station
+   * - West column
+     - x 0 to 15 um
+     - through-bus west registers at the band's height, ingress registers and
+       write gather above them
+   * - North strip
+     - y 84 to 143 um, x 0 to 215 um
+     - queue pointers (west), read side and burst assembler (middle), PLOAM
+       and report stores on the north edge, AHB slave and register file at the
+       AHB pins, and at the east end (x 165 to 215) the allocation tables, the
+       pattern store and the table side of the engine beside the ``bwm_*`` pins
+   * - East region
+     - x 215 to 286 um
+     - LDPC encoder and base-matrix store, counter, start compare, pattern
+       registers and output stage at the ``phy_*`` pins, through-bus east
+       registers at the band's height
+
+The band is four pairs of 2 x 16.72 + 12 = 45.4 um and a 15 um gap, 197 um in
+all.
+
+- Payload runs west to east through the north strip on all layers. Only the
+  through bus crosses the macro band, on M6, the one east-west layer left
+  above the macros. Its 144 wires take about 11% of the M6 tracks there.
+- The encoder is placed as a bit-sliced array. Bit b of every rotator output
+  sits with bit b of all 12 accumulator rows, so the broadcast to the rows
+  stays local and only the rotators' shift stages run long.
+- The tables and the pattern store are read well ahead of a burst, so they sit
+  off the east region, which the encoder needs (about 60% of the cells). Only
+  the start path (counter, compare, pattern registers, PHY register) stays at
+  the east edge.
+- Clock and reset pins sit on the south edge in the gap between the second and
+  third pair, so the clock root is central. Scan pins sit on the south edge
+  under the east region.
+- ``tbus_in[i]`` and ``tbus_out[i]`` sit at the same height on their edges, in
+  each neighbor's bit order, so the bus runs straight across.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Logic
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the AHB slave, all 14 macros (both ports)
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - AHB slave and the bridge front end
+
+- The clocks are asynchronous. Setup uncertainty is 30 ps and hold
+  uncertainty 8 ps on both, with 5% OCV at SS and FF on extracted parasitics.
+- The only crossings are the bridge's request (``hclk`` to core) and
+  acknowledge (core to ``hclk``) through ``sync_2ff``, the address, data and
+  direction and the read word and error that they qualify, and the core reset
+  status into ``hclk`` through ``sync_2ff``. No crossing passes through a
+  memory.
+- ``core_rst_n`` and ``hresetn`` are asserted asynchronously and released
+  through ``reset_sync`` in their own domain. Every other flop takes the
+  synchronized reset synchronously, because ASAP7 has no scan flop with an
+  asynchronous reset. The two flops of each synchronizer keep their
+  asynchronous clear and stay off the scan chains. Control flops are reset,
+  and wide datapath registers without a functional need are not.
+- Modes are ``func`` and ``shift``. In shift ``scan_en`` = 1 and
+  ``test_mode`` = 1, both clocks run at 100 MHz and ``test_mode`` holds the
+  synchronized resets inactive.
+- There are 16 scan chains, balanced to within one flop, with a lockup latch
+  where a chain passes from ``hclk`` flops to ``core_clk`` flops. Every clock
+  gate sits behind ``clock_gate`` and takes ``scan_en`` as test enable. Flops
+  are swapped to scan flops after the floorplan and stitched by location
+  after global placement. ``scan_out`` is tied to 0 in the RTL.
+- Every port is registered next to its pin, and no path runs
+  combinationally from an input to an output.
+
+What a reset of one domain alone does at the ports is given in
+``interface.rst``.
+
+Power grid
+==========
+
+- Signals use M1 to M7. Current runs on meshes of M8 and M9.
+- M1 and M2 rails follow the standard-cell rows. M5 straps run over the rows,
+  and a macro grid of M5 straps reaches each macro's M4 supply pins. Via
+  stacks connect M8 down to M5.
+- There are no M6 or M7 straps, so M6 above the macro band stays free for the
+  through bus.
+- Static IR drop must stay within 2.5% on each rail. For the analysis the
+  macros take 2.5 mW each for ``fakeram_256x128`` and 1.5 mW for the others
+  at 1 GHz, 8 x 2.5 + 6 x 1.5 = 29 mW in all. The cells' power comes from the
+  activity of the sustained workload run, and the first routed run reports
+  both.
+
+Long buses
+==========
+
+The bus plan gives, from the routed database with extracted parasitics, the
+stations, layer pair, repeaters and worst slack of every segment. A check
+confirms three flops on every through-bus bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Stations
+     - Route
+   * - Through bus, 144 bits
+     - east port (``east_q``), middle in the band's gap (``middle_q``), west
+       port (``west_q``)
+     - M6 over the macro band
+   * - Buffer to encoder, 64 bits and control
+     - read register in the north strip, encoder input register
+     - M4 and M5 in the north strip
+   * - Encoder to PHY, 64 bits
+     - line FIFO output, PHY port register
+     - inside the east region
+   * - Tables to output stage
+     - table read register (north-east), engine compare and pattern registers
+       (east edge)
+     - M4 and M5, about 80 um
+
+Verification plan
+=================
+
+The specification and a SystemVerilog reference model come before the RTL.
+The self-checking top-level testbench is written from this specification and
+``interface.rst`` by another author than the RTL's. It sees only the ports,
+derives the corrected counter from its own model of the strobe and ``EQD``
+rules, predicts every burst word by word and checks the counters through the
+bus. The timing rules above must therefore be exact in the RTL. Each run is
+selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Features covered
+   * - ``workload``
+     - Sustained line rate. Four bursts of 14 full codewords (K = 228, with
+       X = 22, 0 and 11) from all eight queues, frames of 8 to 24 bytes (one
+       to three payload words), report words. Prints ``FIGURE burst_mbps``
+       over the whole cadence periods of the longest burst and ``FIGURE
+       burst_start_cycles`` (fails if bursts differ or the delay is not 4). Its
+       activity serves the power analysis.
+   * - ``frames``
+     - Frame wrap and look-ahead with start times 0, 63 and 124,990, then 20
+       and 3 in the next frames. Strobes two cycles early and two cycles late,
+       ``EQD`` changes while bursts wait around the wrap (``drop_offset``). A
+       fragment's rest held across a frame while the other queues flow, and a
+       full queue whose ready stays low while the others accept.
+   * - ``maps``
+     - A map closed just after its frame started, a map that waits while the
+       first is read, a map overrun, tags two and three frames away (stale),
+       a lost map followed by later maps, a map closed while the engine is
+       disabled, an orphan record and an overlap.
+   * - ``resets``
+     - ``hresetn`` and ``core_rst_n`` each alone in mid-traffic, each at 24
+       phases of a write handshake, and an access in the first cycle after each
+       reset ends. Accesses during a core reset get ERROR.
+   * - ``features``
+     - PLOAM insertion with the ready flags and a refused write to a ready
+       slot, idle fill, shortening and puncturing (K = 1, 7, 50 and 228),
+       register errors and refusals (unmapped address, byte and halfword size,
+       ``EQD`` of 125,000, illegal profiles, base-matrix writes while the
+       encoder is enabled), counters and their clear, a frame longer than a
+       queue (6,000 bytes) and a frame with a wrong eof.
+   * - ``reports``
+     - Report updates at random indices at the full allowed rate during six
+       bursts of 41 allocations with report flags, and one of 64 allocations.
+
+The through bus is checked in every run (three cycles on every bit). Each unit
+also has a testbench of its own under ``tb/unit``.
