@@ -1,0 +1,58 @@
+# Synthesis, layout, simulation and equivalence tools, and the command lines that run them.
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach flavor,LVT SLVT,\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib)
+MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64,\
+    $(LIB_DIR)/$(macro).lib)
+
+# synthesize OUT_DIR, SDC, RTL files
+define synthesize
+$(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(THREADS) $(3) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+endef
+
+# layout SCRIPT, LOG: one flow stage in a fresh session
+define layout
+$(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || (grep -E 'ERROR|Error' $(2) | tail -5; tail -20 $(2); exit 1)
+endef
+
+# equivalence DIR, NETLIST, STAGES, RTL files: the netlist against the RTL.
+# The checker refuses linked paths and inputs in its own folder, so it runs in the real folder
+# with its inputs one level below. Only exit 0 is a pass; 2 means no answer.
+define equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+cp $(2) $(1)/in/netlist.v
+cp -r $(3) $(1)/in/stages
+$(SYNTH_TOOL) ref --top penichel_utc $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+    --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(4) > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+    "verilog_design1_top: 'penichel_utc'" \
+    "verilog_design2_top: 'penichel_utc'" \
+    "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(CELL_LIBS) $(MACRO_LIBS)))]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: ['core_clk', 'hclk']" \
+    "control_rule: off" \
+    "constants: {scan_en: 0, test_mode: 0}" \
+    "reset: {core_rst_n: 0, hresetn: 0}" \
+    "reset_cycles: 4" \
+    "hints: ['in/stages']" \
+    "report_json: 'report.json'" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: 1800" > $(1)/job.yaml
+cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
+tail -5 $(1)/eqcheck.log
+endef
+comma := ,
