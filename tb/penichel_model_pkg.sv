@@ -1,4 +1,3 @@
-// Reference model of the upstream framer for the top-level testbench.
 package penichel_model_pkg;
 
   localparam int FRAME_CYCLES = 125000;
@@ -558,6 +557,7 @@ package penichel_model_pkg;
     int options;
     bit bad_eof;
     bit oversize;
+    bit pad_after;
     word_t data[$];
     longint done_edge;
 
@@ -569,6 +569,7 @@ package penichel_model_pkg;
       options = option_bits;
       bad_eof = 0;
       oversize = 0;
+      pad_after = 0;
       done_edge = -1;
     endfunction
 
@@ -600,6 +601,10 @@ package penichel_model_pkg;
     int uncertain;
     longint accepted_words;
     longint consumed_words;
+    longint written_words;
+    bit odd;
+    bit pad_pending;
+    longint pad_edge;
 
     function new();
       clear();
@@ -614,6 +619,32 @@ package penichel_model_pkg;
       uncertain = 0;
       accepted_words = 0;
       consumed_words = 0;
+      written_words = 0;
+      odd = 0;
+      pad_pending = 0;
+      pad_edge = 0;
+    endfunction
+
+    // A frame that ends in the first half of a slot gets a pad word once the queue has been idle.
+    function void settle(longint at_edge);
+      if (pad_pending && at_edge >= pad_edge + 5) begin
+        pad_pending = 0;
+        written_words++;
+        odd = 0;
+        frames[frames.size() - 1].pad_after = 1;
+      end
+    endfunction
+
+    function void accept(longint at_edge, bit frame_end);
+      settle(at_edge);
+      pad_pending = 0;
+      accepted_words++;
+      written_words++;
+      odd = !odd;
+      if (frame_end && odd) begin
+        pad_pending = 1;
+        pad_edge = at_edge;
+      end
     endfunction
   endclass
 
@@ -905,7 +936,7 @@ package penichel_model_pkg;
 
     function void advance_line(int q, int frame_index, int sent);
       for (int f = queues[q].line_frame; f < frame_index && f < queues[q].frames.size(); f++)
-        queues[q].consumed_words += 1 + queues[q].frames[f].words();
+        queues[q].consumed_words += 1 + queues[q].frames[f].words() + queues[q].frames[f].pad_after;
       queues[q].line_frame = frame_index;
       queues[q].line_sent = sent;
     endfunction
@@ -1008,7 +1039,7 @@ package penichel_model_pkg;
             position += 1 + pieces;
             room -= 1 + pieces;
             if (last) begin
-              queues[q].consumed_words += 1 + item.words();
+              queues[q].consumed_words += 1 + item.words() + item.pad_after;
               queues[q].line_frame++;
               queues[q].line_sent = 0;
             end else begin
