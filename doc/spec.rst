@@ -60,7 +60,7 @@ arithmetic behind them.
      -
      - 4,000
 
-The cell figures are the plan's estimates and stay so until first synthesis.
+The cell figures are estimates until first synthesis.
 ``ROTATORS`` moves the size most, by about 5,000 cells a rotator.
 
 Line rate
@@ -557,7 +557,7 @@ Floorplan
 The outline is a 2:1 rectangle with its long axis east-west, at 53% starting
 utilization (synthesized cell area plus macro area, over the core). It is set
 at first synthesis from the synthesized area and frozen at RTL freeze. The
-plan's estimate is 7,800 um2 of cells and 13,860 um2 of macros, which gives a
+estimate is 7,800 um2 of cells and 13,860 um2 of macros, which gives a
 core of about 286 x 143 um. The coordinates below are from that estimate.
 
 .. list-table:: Macro area (kit abstracts)
