@@ -1,6 +1,6 @@
 // Upstream burst framer with LDPC encoder for a 50G-PON ONU.
 module penichel_utc #(
-  parameter int ROTATORS = 2
+  parameter int ROTATORS = 3
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         core_clk,
