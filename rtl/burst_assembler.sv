@@ -58,7 +58,8 @@ module burst_assembler
     KIND_XGEM_HEADER,
     KIND_PAYLOAD,
     KIND_ZERO,
-    KIND_TRAILER
+    KIND_TRAILER,
+    KIND_HEADER_DONE
   } kind_t;
 
   typedef enum logic [3:0] {
@@ -91,8 +92,12 @@ module burst_assembler
   end
 
   // ALLOCATION INTAKE
+  // A port register, then a decode step into a queue of decoded allocations, so that the next
+  // allocation is ready and its queue known while the current one is still sent. An entry with
+  // a report flag is ready once its report read returns, three cycles after the decode.
+  localparam int ALLOC_ENTRIES = 4;
+
   logic         next_valid;
-  logic         next_decoded;
   logic         next_first;
   logic         next_last;
   logic         next_ploam;
@@ -100,47 +105,41 @@ module burst_assembler
   logic [16:0]  next_grant;
   logic [7:0]   next_index;
   logic [3:0]   next_profile;
-  logic [2:0]   next_queue;
-  logic         next_queue_valid;
-  logic [7:0]   next_k;
-  logic [4:0]   next_punct;
-  logic [16:0]  next_room;
-  logic [31:0]  next_report_data;
-  logic         next_ready;
-  logic         next_take;
   logic         decode;
   logic         report_read;
   logic [2:0]   report_wait;                     // read in flight, one bit a cycle
+  logic [1:0]   report_tag [3];                  // entry of each read in flight
   logic [2:0]   lookup_queue;
   logic         lookup_found;
-  logic [12:0]  profile_fields;
+  logic [16:0]  lookup_room;
+  logic         lookup_reads;
 
-  assign alloc_ready = !next_valid;
-  assign decode = next_valid && !next_decoded;
+  logic [1:0]   entry_write;
+  logic [1:0]   entry_read;
+  logic [2:0]   entry_count;
+  logic [3:0]   entry_ready;
+  logic         next_take;
+
+  // The interface allows reads of the report store every other cycle at most.
+  assign decode = next_valid && entry_count != 3'(ALLOC_ENTRIES) && !(next_report && report_wait[0]);
   assign report_read = decode && next_report;
-  assign next_ready = next_valid && next_decoded && report_wait == 3'd0;
+  assign alloc_ready = !next_valid || decode;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
-      next_decoded <= 1'b0;
       report_wait <= '0;
     end else begin
-      if (alloc_valid && !next_valid) begin
+      if (alloc_valid && alloc_ready)
         next_valid <= 1'b1;
-        next_decoded <= 1'b0;
-      end else if (next_take) begin
+      else if (decode)
         next_valid <= 1'b0;
-        next_decoded <= 1'b0;
-      end else if (decode) begin
-        next_decoded <= 1'b1;
-      end
       report_wait <= {report_wait[1:0], report_read};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_valid && !next_valid) begin
+    if (alloc_valid && alloc_ready) begin
       next_first <= alloc_first;
       next_last <= alloc_last;
       next_ploam <= alloc_ploam;
@@ -149,6 +148,9 @@ module burst_assembler
       next_index <= alloc_index;
       next_profile <= alloc_profile;
     end
+    report_tag[0] <= entry_write;
+    report_tag[1] <= report_tag[0];
+    report_tag[2] <= report_tag[1];
   end
 
   // Queue map, lowest enabled queue wins
@@ -163,17 +165,109 @@ module burst_assembler
     end
   end
 
-  assign profile_fields = cfg_profile[24*next_profile +: 13];
+  // One word of room or less is idle fill, so such an allocation never reads its queue.
+  assign lookup_room = next_grant - 17'(next_report);
+  assign lookup_reads = lookup_found && lookup_room[16:1] != 16'd0;
+
+  // Decoded allocations
+  logic        entry_first [ALLOC_ENTRIES];
+  logic        entry_last [ALLOC_ENTRIES];
+  logic        entry_ploam [ALLOC_ENTRIES];
+  logic        entry_report [ALLOC_ENTRIES];
+  logic [7:0]  entry_index [ALLOC_ENTRIES];
+  logic [3:0]  entry_profile [ALLOC_ENTRIES];
+  logic [2:0]  entry_queue [ALLOC_ENTRIES];
+  logic        entry_queue_valid [ALLOC_ENTRIES];
+  logic        entry_reads [ALLOC_ENTRIES];
+  logic [16:0] entry_room [ALLOC_ENTRIES];
+  logic [31:0] entry_report_data [ALLOC_ENTRIES];
+  logic [31:0] report_value;
+
+  for (genvar e = 0; e < ALLOC_ENTRIES; e++) begin : g_entry
+    logic        fields_clk;
+    logic        report_clk;
+    logic [37:0] fields;
+    logic [31:0] report_word;
+
+    clock_gate u_fields_gate (
+      .clk         (clk),
+      .enable      (decode && entry_write == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (fields_clk)
+    );
+
+    clock_gate u_report_gate (
+      .clk         (clk),
+      .enable      (report_wait[2] && report_tag[2] == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (report_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+      fields <= {next_first, next_last, next_ploam, next_report, next_index, next_profile, lookup_queue,
+                 lookup_found, lookup_reads, lookup_room};
+    end
+
+    always_ff @(posedge report_clk) begin
+      report_word <= report_value;
+    end
+
+    assign {entry_first[e], entry_last[e], entry_ploam[e], entry_report[e], entry_index[e], entry_profile[e],
+            entry_queue[e], entry_queue_valid[e], entry_reads[e], entry_room[e]} = fields;
+    assign entry_report_data[e] = report_word;
+  end
 
   always_ff @(posedge clk) begin
-    if (decode) begin
-      next_queue <= lookup_queue;
-      next_queue_valid <= lookup_found;
-      next_k <= profile_fields[7:0];
-      next_punct <= profile_fields[12:8];
-      next_room <= next_grant - 17'(next_report);
+    if (!rst_n) begin
+      entry_write <= '0;
+      entry_read <= '0;
+      entry_count <= '0;
+      entry_ready <= '0;
+    end else begin
+      if (decode)
+        entry_write <= entry_write + 2'd1;
+      if (next_take)
+        entry_read <= entry_read + 2'd1;
+      entry_count <= entry_count + 3'(decode) - 3'(next_take);
+      for (int e = 0; e < ALLOC_ENTRIES; e++) begin
+        if (decode && entry_write == 2'(e))
+          entry_ready[e] <= !next_report;
+        else if (report_wait[2] && report_tag[2] == 2'(e))
+          entry_ready[e] <= 1'b1;
+      end
     end
   end
+
+  // Head of the queue, the allocation that is taken next
+  logic         head_valid;
+  logic         head_ready;
+  logic         head_first;
+  logic         head_last;
+  logic         head_ploam;
+  logic         head_report;
+  logic [7:0]   head_index;
+  logic [3:0]   head_profile;
+  logic [2:0]   head_queue;
+  logic         head_queue_valid;
+  logic         head_reads;
+  logic [16:0]  head_room;
+  logic [31:0]  head_report_data;
+  logic [12:0]  profile_fields;
+
+  assign head_valid = entry_count != '0;
+  assign head_ready = head_valid && entry_ready[entry_read];
+  assign head_first = entry_first[entry_read];
+  assign head_last = entry_last[entry_read];
+  assign head_ploam = entry_ploam[entry_read];
+  assign head_report = entry_report[entry_read];
+  assign head_index = entry_index[entry_read];
+  assign head_profile = entry_profile[entry_read];
+  assign head_queue = entry_queue[entry_read];
+  assign head_queue_valid = entry_queue_valid[entry_read];
+  assign head_reads = entry_reads[entry_read];
+  assign head_room = entry_room[entry_read];
+  assign head_report_data = entry_report_data[entry_read];
+  assign profile_fields = cfg_profile[24*head_profile +: 13];
 
   // REPORT STORE
   // A read always takes the port. An update that meets it waits one cycle in the hold
@@ -239,11 +333,13 @@ module burst_assembler
     .read_data    (store_read_data)
   );
 
+  // Reads are two cycles apart at least, so the bypass word of a read is still held when its
+  // data leaves the macro.
   always_ff @(posedge clk) begin
-    report_read_data <= store_read_data;
-    if (report_wait[2])
-      next_report_data <= report_bypass ? report_bypass_data : report_read_data;
+    report_read_data <= (report_wait[1] && report_bypass) ? report_bypass_data : store_read_data;
   end
+
+  assign report_value = report_read_data;
 
   // PLOAM STORE
   logic        ploam_write;
@@ -290,6 +386,7 @@ module burst_assembler
   logic [16:0]  room;                            // payload words left in the allocation
   logic [10:0]  body_count;                      // words left in the current frame body
   logic         alloc_idle;                      // rest of the allocation is idle fill
+  logic         alloc_end;                       // the allocation ends with this cycle
   logic         decide_frame;
   logic         decide_words;                    // the frame has payload words
   logic         room_zero;
@@ -304,6 +401,7 @@ module burst_assembler
   logic         cur_report;
   logic [2:0]   cur_queue;
   logic         cur_queue_valid;
+  logic         cur_reads;                       // the allocation reads its queue
   logic [7:0]   cur_index;
   logic [7:0]   cur_k;
   logic [4:0]   cur_punct;
@@ -316,6 +414,13 @@ module burst_assembler
   logic [1:0]   work_key;
   logic [15:0]  work_port;
   logic [17:0]  work_options;
+  logic         work_valid_next;
+  logic [13:0]  work_bytes_next;
+  logic [10:0]  work_words_next;
+  logic [1:0]   work_key_next;
+  logic [15:0]  work_port_next;
+  logic [17:0]  work_options_next;
+  logic         keep_work;
 
   logic [9:0]   stored;                          // stored words of the selected queue
   logic         stored_zero;
@@ -335,17 +440,20 @@ module burst_assembler
   end
 
   // PER-QUEUE REST REGISTERS
+  // The head frame of the queue goes back to its rest register when the allocation ends. The
+  // next allocation of the same queue keeps the working copy, because the write lands a cycle later.
   logic [7:0]  rest_valid;
   logic [49:0] rest_value [QUEUES];
   logic        rest_write;
 
-  assign rest_write = state == ST_FRAME && room_zero && cur_queue_valid;
+  assign rest_write = alloc_end && cur_queue_valid;
+  assign keep_work = alloc_end && cur_queue_valid && head_queue_valid && head_queue == cur_queue;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       rest_valid <= '0;
     else if (rest_write)
-      rest_valid[cur_queue] <= work_valid;
+      rest_valid[cur_queue] <= work_valid_next;
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_rest
@@ -360,7 +468,7 @@ module burst_assembler
     );
 
     always_ff @(posedge rest_clk) begin
-      value <= {work_bytes, work_key, work_port, work_options};
+      value <= {work_bytes_next, work_key_next, work_port_next, work_options_next};
     end
 
     assign rest_value[q] = value;
@@ -414,6 +522,10 @@ module burst_assembler
   assign body_emit = frame_ok ? decide_words && credit_ok && rd_valid : credit_ok && !body_zero;
 
   // TOKEN GENERATION
+  // A header whose frame needs no sizing (a frame without payload, or an idle frame in the last
+  // word of room) goes out complete, so such frames take one cycle each.
+  localparam logic [63:0] IDLE_HEADER_EMPTY = {14'd0, 2'd0, 16'hFFFF, 18'd0, 1'b1, 13'd0};
+
   logic        emit;
   kind_t       emit_kind;
   logic [63:0] emit_data;
@@ -423,12 +535,14 @@ module burst_assembler
   logic        take_descriptor;
   logic        fill_now;
   logic        ploam_present;
+  logic        descriptor_empty;
   logic [63:0] descriptor_fields;
   logic [63:0] work_fields;
 
   assign fill_now = room_one || alloc_idle || !cur_queue_valid || (!work_valid && stored_zero);
   assign ploam_present = cur_ploam && cfg_ploam_ready[ploam_slot];
-  assign descriptor_fields = {14'd0, rd_data[15:14], rd_data[31:16], rd_data[49:32], 14'd0};
+  assign descriptor_empty = rd_data[13:0] == 14'd0;
+  assign descriptor_fields = {14'd0, rd_data[15:14], rd_data[31:16], rd_data[49:32], descriptor_empty, 13'd0};
   assign work_fields = {14'd0, work_key, work_port, work_options, 14'd0};
 
   always_comb begin
@@ -441,19 +555,10 @@ module burst_assembler
     pop = 1'b0;
     take_descriptor = 1'b0;
     ploam_read = 1'b0;
-    next_take = 1'b0;
+    alloc_end = 1'b0;
 
     case (state)
       ST_START: begin
-        if (next_ready) begin
-          next_take = 1'b1;
-          if (next_first)
-            state_next = ST_FS_HEADER;
-          else if (next_report)
-            state_next = ST_REPORT;
-          else
-            state_next = ST_FRAME;
-        end
       end
 
       ST_FS_HEADER: begin
@@ -486,7 +591,10 @@ module burst_assembler
         emit_data = {cur_report_data, cur_index, 24'd0};
         if (credit_ok) begin
           emit = 1'b1;
-          state_next = ST_FRAME;
+          if (room_zero)
+            alloc_end = 1'b1;
+          else
+            state_next = ST_FRAME;
         end
       end
 
@@ -494,9 +602,14 @@ module burst_assembler
         emit_kind = KIND_XGEM_HEADER;
         emit_data = work_valid ? work_fields : descriptor_fields;
         if (room_zero) begin
-          state_next = cur_last ? ST_END : ST_START;
+          alloc_end = 1'b1;
         end else if (!select_guard && credit_ok) begin
-          if (fill_now || work_valid) begin
+          if (room_one) begin
+            emit = 1'b1;
+            emit_kind = KIND_HEADER_DONE;
+            emit_data = IDLE_HEADER_EMPTY;
+            alloc_end = 1'b1;
+          end else if (fill_now || work_valid) begin
             emit = 1'b1;
             state_next = ST_DECIDE;
           end else if (rd_valid) begin
@@ -504,8 +617,12 @@ module burst_assembler
             pop = 1'b1;
             if (rd_data[63]) begin
               emit = 1'b1;
-              take_descriptor = 1'b1;
-              state_next = ST_DECIDE;
+              if (descriptor_empty) begin
+                emit_kind = KIND_HEADER_DONE;
+              end else begin
+                take_descriptor = 1'b1;
+                state_next = ST_DECIDE;
+              end
             end
           end
         end
@@ -518,7 +635,9 @@ module burst_assembler
           emit = 1'b1;
           pop = frame_ok;
         end
-        if (body_zero || (body_emit && body_one))
+        if ((body_emit && room_one) || (body_zero && room_zero))
+          alloc_end = 1'b1;
+        else if (body_zero || (body_emit && body_one))
           state_next = ST_FRAME;
         else
           state_next = frame_ok ? ST_PAYLOAD : ST_IDLE_FILL;
@@ -528,7 +647,9 @@ module burst_assembler
         if (rd_valid && credit_ok) begin
           emit = 1'b1;
           pop = 1'b1;
-          if (body_count == 11'd1)
+          if (room_one)
+            alloc_end = 1'b1;
+          else if (body_count == 11'd1)
             state_next = ST_FRAME;
         end
       end
@@ -538,7 +659,9 @@ module burst_assembler
         emit_data = 64'd0;
         if (credit_ok) begin
           emit = 1'b1;
-          if (body_count == 11'd1)
+          if (room_one)
+            alloc_end = 1'b1;
+          else if (body_count == 11'd1)
             state_next = ST_FRAME;
         end
       end
@@ -556,15 +679,69 @@ module burst_assembler
         state_next = ST_START;
       end
     endcase
+
+    // Next allocation, in the cycle that ends the current one when it is ready
+    next_take = 1'b0;
+    if (alloc_end) begin
+      if (cur_last) begin
+        state_next = ST_END;
+      end else if (head_ready) begin
+        next_take = 1'b1;
+        state_next = head_report ? ST_REPORT : ST_FRAME;
+      end else begin
+        state_next = ST_START;
+      end
+    end else if (state == ST_START && head_ready) begin
+      next_take = 1'b1;
+      if (head_first)
+        state_next = ST_FS_HEADER;
+      else if (head_report)
+        state_next = ST_REPORT;
+      else
+        state_next = ST_FRAME;
+    end
   end
 
   assign rd_pop = pop;
 
+  // Working frame after this cycle, before an allocation change
+  always_comb begin
+    work_valid_next = work_valid;
+    work_bytes_next = work_bytes;
+    work_words_next = work_words;
+    work_key_next = work_key;
+    work_port_next = work_port;
+    work_options_next = work_options;
+    if (take_descriptor) begin
+      work_valid_next = 1'b1;
+      work_bytes_next = rd_data[13:0];
+      work_words_next = rd_data[13:3] + 11'(|rd_data[2:0]);
+      work_key_next = rd_data[15:14];
+      work_port_next = rd_data[31:16];
+      work_options_next = rd_data[49:32];
+    end else if (state == ST_DECIDE && frame_ok) begin
+      work_valid_next = !words_fit;
+      // Both differences are formed ahead of the choice to keep the compare off the subtractors
+      if (!words_fit && stored_fits) begin
+        work_bytes_next = {work_bytes[13:3] - stored_wide, work_bytes[2:0]};
+        work_words_next = work_words - stored_wide;
+      end else if (!words_fit) begin
+        work_bytes_next = {work_bytes[13:3] - room_limit, work_bytes[2:0]};
+        work_words_next = work_words - room_limit;
+      end
+    end
+  end
+
   // SEQUENCER STATE
-  logic start_select;
+  // The read head moves to the next allocation's queue as soon as the current allocation reads
+  // no more, which hides the select latency behind idle fill and allocations without reads.
+  logic reads_done;
+  logic select_now;
   logic room_use;
 
-  assign start_select = next_queue_valid && (!selected_valid || next_queue != selected_queue);
+  assign reads_done = state == ST_START || state == ST_END || !cur_reads || alloc_idle;
+  assign select_now = head_valid && head_reads && (next_take || reads_done)
+                    && (!selected_valid || head_queue != selected_queue);
   assign room_use = emit && (state == ST_FRAME || state == ST_DECIDE || state == ST_PAYLOAD || state == ST_IDLE_FILL);
 
   always_ff @(posedge clk) begin
@@ -586,26 +763,27 @@ module burst_assembler
       rd_select <= 1'b0;
       rd_queue <= '0;
       work_valid <= 1'b0;
+      cur_reads <= 1'b0;
     end else begin
       state <= state_next;
       rd_select <= 1'b0;
       select_guard <= 1'b0;
       ploam_clear <= '0;
 
-      // Allocation start
+      // Read head
+      if (select_now) begin
+        rd_select <= 1'b1;
+        rd_queue <= head_queue;
+        selected_queue <= head_queue;
+        selected_valid <= 1'b1;
+        select_guard <= 1'b1;
+      end
+
+      // Room of the allocation
       if (next_take) begin
-        room <= next_room;
-        room_zero <= next_room == 17'd0;
-        room_one <= next_room == 17'd1;
-        alloc_idle <= 1'b0;
-        work_valid <= next_queue_valid && rest_valid[next_queue];
-        if (start_select) begin
-          rd_select <= 1'b1;
-          rd_queue <= next_queue;
-          selected_queue <= next_queue;
-          selected_valid <= 1'b1;
-          select_guard <= 1'b1;
-        end
+        room <= head_room;
+        room_zero <= head_room == 17'd0;
+        room_one <= head_room == 17'd1;
       end else if (room_use) begin
         room <= room - 17'd1;
         room_zero <= room_one;
@@ -626,18 +804,22 @@ module burst_assembler
       // Frame decision
       if (state == ST_FRAME) begin
         decide_frame <= !fill_now;
-        decide_words <= work_valid || rd_data[13:0] != 14'd0;
+        decide_words <= work_valid || !descriptor_empty;
       end
-      if (take_descriptor)
-        work_valid <= 1'b1;
-      if (state == ST_DECIDE) begin
+      if (state == ST_DECIDE)
         body_count <= body_emit ? body_minus_one : body;
-        if (frame_ok)
-          work_valid <= !words_fit;
-        else
-          alloc_idle <= 1'b1;
-      end else if (emit && (state == ST_PAYLOAD || state == ST_IDLE_FILL)) begin
+      else if (emit && (state == ST_PAYLOAD || state == ST_IDLE_FILL))
         body_count <= body_count - 11'd1;
+
+      // Allocation change
+      if (next_take) begin
+        cur_reads <= head_reads;
+        alloc_idle <= 1'b0;
+        work_valid <= keep_work ? work_valid_next : head_queue_valid && rest_valid[head_queue];
+      end else begin
+        if (state == ST_DECIDE && !frame_ok)
+          alloc_idle <= 1'b1;
+        work_valid <= work_valid_next;
       end
     end
   end
@@ -645,32 +827,26 @@ module burst_assembler
   // Allocation and frame fields
   always_ff @(posedge clk) begin
     if (next_take) begin
-      cur_last <= next_last;
-      cur_ploam <= next_ploam;
-      cur_report <= next_report;
-      cur_queue <= next_queue;
-      cur_queue_valid <= next_queue_valid;
-      cur_index <= next_index;
-      cur_k <= next_k;
-      cur_punct <= next_punct;
-      cur_report_data <= next_report_data;
-      {work_bytes, work_key, work_port, work_options} <= rest_value[next_queue];
-      work_words <= rest_value[next_queue][49:39] + 11'(|rest_value[next_queue][38:36]);
-    end else if (take_descriptor) begin
-      work_bytes <= rd_data[13:0];
-      work_words <= rd_data[13:3] + 11'(|rd_data[2:0]);
-      work_key <= rd_data[15:14];
-      work_port <= rd_data[31:16];
-      work_options <= rd_data[49:32];
-    end else if (state == ST_DECIDE && frame_ok && !words_fit) begin
-      // Both differences are formed ahead of the choice to keep the compare off the subtractors
-      if (stored_fits) begin
-        work_bytes <= {work_bytes[13:3] - stored_wide, work_bytes[2:0]};
-        work_words <= work_words - stored_wide;
-      end else begin
-        work_bytes <= {work_bytes[13:3] - room_limit, work_bytes[2:0]};
-        work_words <= work_words - room_limit;
-      end
+      cur_last <= head_last;
+      cur_ploam <= head_ploam;
+      cur_report <= head_report;
+      cur_queue <= head_queue;
+      cur_queue_valid <= head_queue_valid;
+      cur_index <= head_index;
+      cur_k <= profile_fields[7:0];
+      cur_punct <= profile_fields[12:8];
+      cur_report_data <= head_report_data;
+    end
+
+    if (next_take && !keep_work) begin
+      {work_bytes, work_key, work_port, work_options} <= rest_value[head_queue];
+      work_words <= rest_value[head_queue][49:39] + 11'(|rest_value[head_queue][38:36]);
+    end else begin
+      work_bytes <= work_bytes_next;
+      work_words <= work_words_next;
+      work_key <= work_key_next;
+      work_port <= work_port_next;
+      work_options <= work_options_next;
     end
 
     if (state == ST_DECIDE) begin
@@ -750,6 +926,7 @@ module burst_assembler
   always_comb begin
     case (s3_kind)
       KIND_XGEM_HEADER: word = {s3_data[63:13], hec};
+      KIND_HEADER_DONE: word = {s3_data[63:13], hec};
       KIND_FS_HEADER:   word = {s3_data[63:45], hec, 32'd0};
       KIND_PLOAM:       word = ploam_word;
       KIND_TRAILER:     word = bip;

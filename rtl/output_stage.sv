@@ -231,13 +231,23 @@ module output_stage
   logic [63:0] keystream;
   logic [63:0] word_next;
 
-  assign start = (fire_q2 | fire_pending) & !active;
+  // A burst may start in the cycle that sends the last word of the one before, because a start
+  // at the previous burst's end leaves no idle cycle when that burst ends inside a cadence period.
   assign slot = active && phase != 4'd4 && phase != 4'd8;
   assign fifo_pop = slot && part == PART_DATA && head_valid;
   assign finish = fifo_pop & head_last;
+  assign start = (fire_q2 | fire_pending) & (!active | finish);
   assign underrun = slot && part == PART_DATA && !head_valid;
   assign send = slot && (part != PART_DATA || head_valid);
-  assign seed = start;
+
+  // The scrambler restarts a cycle after the start, which is still ahead of the first data word
+  // (the delimiter comes first). This keeps the wide restart off the start decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      seed <= 1'b0;
+    else
+      seed <= start;
+  end
 
   output_scrambler u_scrambler (
     .clk       (clk),
@@ -265,7 +275,7 @@ module output_stage
       fire_pending <= 1'b0;
     end else begin
       // A burst that was stretched by holes delays the start of the next one.
-      if (fire_q2 && active) begin
+      if (fire_q2 && active && !finish) begin
         fire_pending <= 1'b1;
       end else if (start) begin
         fire_pending <= 1'b0;

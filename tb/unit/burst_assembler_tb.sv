@@ -523,6 +523,10 @@ module burst_assembler_tb;
         idle_frames_seen++;
       else if (!u_dut.decide_last)
         fragments_seen++;
+    end else if (u_dut.s3_valid && u_dut.s3_kind == 3'd7) begin
+      headers_seen++;
+      if (u_dut.s3_data[47:32] == 16'hFFFF)
+        idle_frames_seen++;
     end
   end
 
@@ -709,6 +713,30 @@ module burst_assembler_tb;
     wait_done("rate across queues");
     rate_probe = 1'b0;
     $display("eight allocations: %0d words in %0d cycles", rate_words, rate_end - rate_start + 1);
+
+    // Rate with frames without payload and allocations of two words, back to back: a word a cycle
+    alloc_gap_percent = 0;
+    burst.delete();
+    burst.push_back(make_beat(1'b1, 1'b1, 1500, 6, 0, 1'b0, 1'b0));
+    issue_burst(burst);
+    wait_done("queue 6 emptied");
+    for (int k = 0; k < 200; k++)
+      store_frame(6, 0);
+    cycles(10);
+    rate_words = 0;
+    burst.delete();
+    burst.push_back(make_beat(1'b1, 1'b0, 150, 6, 0, 1'b0, 1'b0));
+    for (int a = 0; a < 60; a++)
+      burst.push_back(make_beat(1'b0, 1'b0, 2, 100 + a, 0, 1'b0, 1'b1));
+    for (int a = 0; a < 40; a++)
+      burst.push_back(make_beat(1'b0, a == 39, 2, 6, 0, 1'b0, 1'b0));
+    issue_burst(burst);
+    rate_probe = 1'b1;
+    wait_done("rate of short items");
+    rate_probe = 1'b0;
+    $display("short items: %0d words in %0d cycles", rate_words, rate_end - rate_start + 1);
+    if (rate_words < rate_end - rate_start - 3)
+      fail($sformatf("short items: %0d words in %0d cycles", rate_words, rate_end - rate_start + 1));
 
     if (expected_clears.size() != 0)
       fail($sformatf("%0d PLOAM slots never cleared", expected_clears.size()));

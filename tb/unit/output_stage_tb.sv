@@ -289,6 +289,19 @@ module output_stage_tb;
     fire();
     wait_idle();
 
+    // Back-to-back start: the second fire comes exactly at the end of the first burst (nine
+    // line words, two of them in its last cadence period), so its preamble follows with no gap
+    queue_burst(3, 7);
+    queue_burst(1, 10);
+    load(3);
+    repeat (10) @(negedge clk);
+    load(1);
+    repeat (20) @(negedge clk);
+    fire();
+    repeat (9) @(negedge clk);
+    fire();
+    wait_idle();
+
     // Reset in mid-burst
     queue_burst(0, 40);
     load(0);
@@ -304,7 +317,7 @@ module output_stage_tb;
       $display("ERROR %0d write acknowledges, expected 17", acks);
       errors++;
     end
-    if (sent != 4 || holes == 0) begin
+    if (sent != 6 || holes == 0) begin
       $display("ERROR bursts sent %0d, holes %0d", sent, holes);
       errors++;
     end
