@@ -769,6 +769,12 @@ Where requests meet
        new e unless the strobe's computation already used the new value, so N
        reaches the target of the new value in either order. A write while
        unlocked only sets the value that the lock uses.
+   * - Strobe or ``EQD`` write and a busy burst
+     - The pending offset changes as usual, but no correction is applied from
+       a burst's hand-over until the cycle after its ``phy_burst_en`` falls.
+       A burst that is already handed over therefore fires on the uncorrected
+       counter, and the correction follows the line. The edges are given in
+       the specification (Correction pause).
    * - Counter clear and event
      - An event in the cycle of the clearing write is counted after the clear,
        so no event is lost.

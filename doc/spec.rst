@@ -333,7 +333,7 @@ Once locked the counter never jumps by more than 2.
 - An ``EQD`` write adds old e minus new e to P, with the same wrap.
 - The offset computation may take up to 4 cycles. No correction is applied
   during it.
-- In a cycle where P is not 0 and no handed-over burst is waiting to start, N
+- In a cycle where P is not 0 and no burst holds corrections (below), N
   advances by 2 and P decreases by 1 (P > 0), or N holds and P increases by 1
   (P < 0). In every other cycle N advances by 1.
 - N wraps from 125,000 or more to N - 125,000.
@@ -342,6 +342,32 @@ Once locked the counter never jumps by more than 2.
 
 A strobe that keeps its place gives P = 0. An offset of P takes \|P\| free
 cycles to apply, up to 62,500 cycles for the largest.
+
+Correction pause
+----------------
+
+A burst holds corrections from its hand-over until its last word has left
+``phy_data``. We write N(x) for the counter after edge x and call the change
+from N(x - 1) to N(x) the step to edge x. Take a burst with extended start S,
+handed over at edge h (the first edge with N at or past S - 64, or the
+previous burst's fire edge if that is later), fired at edge t (the first edge
+with N at or past S) and whose ``phy_burst_en`` falls at edge f. Then:
+
+- the steps to edges h + 1 through f carry no correction, so N advances by
+  exactly 1 on each of them,
+- the step to edge f + 1, made in the first cycle with ``phy_burst_en`` low,
+  is the first that can carry a correction again,
+- without holes f = t + 4 + L, where L is the burst's line cycles (see Burst
+  length). Holes on the line, or a start delayed by a busy line, move f later,
+- a burst handed over before f continues the pause without a gap up to its
+  own f.
+
+The pause keeps N in step with the line. A positive correction on the line
+would shorten the real time to the next burst's start, which is counted on N,
+so a burst that starts at the computed end of the one before would fire while
+the line is still busy. The engine holds corrections itself from h to the
+cycle after t. From there the output stage's ``line_busy`` register, which is
+``phy_burst_en`` widened back to the fire, holds them.
 
 Bandwidth maps and scheduling
 =============================
@@ -409,7 +435,8 @@ Lead times
 
 - Hand-over. A burst is handed over when N reaches its extended start S - 64,
   or at the previous burst's fire, whichever is later. From hand-over to fire
-  the burst is waiting and corrections pause. The 64 cycles fill the line FIFO
+  the burst is waiting. Corrections pause from the hand-over until the burst
+  has left the line (see Correction pause). The 64 cycles fill the line FIFO
   and load the pattern registers (see Line FIFO).
 - Read margin. The engine evaluates a burst's first record at least 16 cycles
   before its hand-over, so at S - N >= 80. The margin covers the evaluation
@@ -451,7 +478,8 @@ is made at evaluation, the other two at hand-over.
        is not a previous burst)
    * - ``drop_offset``
      - at hand-over, \|P\| > 8. Otherwise the remaining P is held until the
-       burst fires, so a burst leaves at most 8 cycles off its corrected time
+       burst has left the line, so a burst leaves at most 8 cycles off its
+       corrected time
    * - ``table_stale``
      - a closed table with d = 2 or 3 (counted once a table)
    * - ``map_overrun``
@@ -514,9 +542,10 @@ busy are listed under Limits.
      - ``phy_data``, ``phy_valid``, ``phy_burst_en``
      - first word on the pins
 
-The delay holds because the waiting burst pauses corrections, so N advances by
-exactly 1 a cycle from hand-over to fire and the compare cannot be stepped
-over. The pattern registers are loaded from the pattern store about 10 cycles
+The delay holds because corrections pause from the hand-over on, so N advances
+by exactly 1 a cycle from hand-over to fire and the compare cannot be stepped
+over. N also advances by exactly 1 a cycle while the burst is on the line, so a
+burst that starts at the computed end of the one before finds the line free. The pattern registers are loaded from the pattern store about 10 cycles
 after the hand-over (``burst_load``, then four reads), and every burst is handed
 over at least 16 cycles before t, so they are ready. The output stage keeps
 two pattern sets, one for the burst on the line and one for the burst that
@@ -540,13 +569,14 @@ These follow from the rules above and are not errors of the block.
   ``line_underrun``. At the full ingress rate no pads are written.
 - Shortened profiles. Some profiles with small K and strong puncturing are
   slower than the line (see Shortened codewords).
-- Busy line at a fire. Holes make a burst longer than its computed end, and
-  a positive offset (at most 8) that is applied while a burst is on the line
-  moves N ahead of the line by up to 8 cycles. A next burst that starts at
-  the computed end can then fire while the line is still busy. It starts
-  when the line is free, later than t + 4.
+- Busy line at a fire. Holes make a burst longer than its computed end. A
+  next burst that starts at the computed end can then fire while the line is
+  still busy. It starts when the line is free, later than t + 4.
 - Offsets. While \|P\| > 8 every burst that reaches hand-over is dropped, so a
   large equalization-delay step costs the bursts of up to \|P\| cycles.
+- Offsets under traffic. A correction needs a cycle in which no burst is
+  waiting or on the line. Under back-to-back bursts an offset of at most 8 is
+  therefore applied only in the gaps between them.
 - A PLOAM flag counts 8 words in the engine's burst length even when no slot
   is ready, so the computed end can lie after the real end. Without holes it
   never lies before it.

@@ -31,6 +31,7 @@ module alloc_engine
   output logic         burst_load,
   output logic [3:0]   burst_profile,
   output logic         burst_fire,
+  input  logic         line_busy,
 
   output logic         status_locked,
   output logic [7:0]   status_frame,
@@ -224,9 +225,11 @@ module alloc_engine
   end
 
   // CORRECTION AND COUNTER STEP
+  // Corrections also pause from the fire until the burst has left the line. The engine's own fire
+  // flag covers the cycle after the fire, line_busy from the output stage the rest.
   logic correct;
 
-  assign correct = locked & offset_nonzero & !waiting_now & !op_busy;
+  assign correct = locked & offset_nonzero & !waiting_now & !burst_fire & !line_busy & !op_busy;
 
   always_comb begin
     if (!correct) begin

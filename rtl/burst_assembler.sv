@@ -49,7 +49,7 @@ module burst_assembler
 
   localparam int FIFO_DEPTH = 6;
   localparam int CREDITS = FIFO_DEPTH + 1;       // output queue and encoder port register
-  localparam logic [10:0] FILL_LIMIT = 11'd2047; // payload words of the longest idle frame
+  localparam logic [11:0] FILL_LIMIT = 12'd2047; // payload words of the longest idle frame
 
   typedef enum logic [2:0] {
     KIND_FS_HEADER,
@@ -384,7 +384,7 @@ module burst_assembler
   state_t       state;
   state_t       state_next;
   logic [16:0]  room;                            // payload words left in the allocation
-  logic [10:0]  body_count;                      // words left in the current frame body
+  logic [11:0]  body_count;                      // words left in the current frame body
   logic         alloc_idle;                      // rest of the allocation is idle fill
   logic         alloc_end;                       // the allocation ends with this cycle
   logic         decide_frame;
@@ -410,13 +410,13 @@ module burst_assembler
   // Frame at the head of the queue: a rest, or a descriptor that was just taken
   logic         work_valid;
   logic [13:0]  work_bytes;
-  logic [10:0]  work_words;
+  logic [11:0]  work_words;                      // up to 2,048 for 16,383 bytes
   logic [1:0]   work_key;
   logic [15:0]  work_port;
   logic [17:0]  work_options;
   logic         work_valid_next;
   logic [13:0]  work_bytes_next;
-  logic [10:0]  work_words_next;
+  logic [11:0]  work_words_next;
   logic [1:0]   work_key_next;
   logic [15:0]  work_port_next;
   logic [17:0]  work_options_next;
@@ -477,26 +477,26 @@ module burst_assembler
   // DECISION ON THE FRAME AT THE HEAD
   // The header goes out in the cycle before, as a placeholder. This cycle sizes the frame
   // against the stored words and the room, or turns the placeholder into an idle header.
-  logic [10:0] room_limit;
-  logic [10:0] room_limit_minus_one;
-  logic [10:0] stored_wide;
+  logic [11:0] room_limit;
+  logic [11:0] room_limit_minus_one;
+  logic [11:0] stored_wide;
   logic        stored_fits;
-  logic [10:0] limit;
-  logic [10:0] limit_minus_one;
+  logic [11:0] limit;
+  logic [11:0] limit_minus_one;
   logic        words_fit;
   logic        frame_ok;
-  logic [10:0] body;
-  logic [10:0] body_minus_one;
+  logic [11:0] body;
+  logic [11:0] body_minus_one;
   logic        body_zero;
   logic        body_one;
   logic        body_emit;
 
-  assign room_limit = |room[16:11] ? FILL_LIMIT : room[10:0];
-  assign room_limit_minus_one = room_limit - 11'd1;
-  assign stored_wide = {1'b0, stored};
+  assign room_limit = |room[16:11] ? FILL_LIMIT : {1'b0, room[10:0]};
+  assign room_limit_minus_one = room_limit - 12'd1;
+  assign stored_wide = {2'b00, stored};
   assign stored_fits = stored_wide <= room_limit;
   assign limit = stored_fits ? stored_wide : room_limit;
-  assign limit_minus_one = stored_fits ? stored_wide - 11'd1 : room_limit_minus_one;
+  assign limit_minus_one = stored_fits ? stored_wide - 12'd1 : room_limit_minus_one;
   assign words_fit = work_words <= stored_wide && work_words <= room_limit;
   assign frame_ok = decide_frame && !(decide_words && stored_zero);
 
@@ -504,18 +504,18 @@ module burst_assembler
     if (!frame_ok) begin
       body = room_limit;
       body_minus_one = room_limit_minus_one;
-      body_zero = room_limit == 11'd0;
-      body_one = room_limit == 11'd1;
+      body_zero = room_limit == 12'd0;
+      body_one = room_limit == 12'd1;
     end else if (words_fit) begin
       body = work_words;
-      body_minus_one = work_words - 11'd1;
-      body_zero = work_words == 11'd0;
-      body_one = work_words == 11'd1;
+      body_minus_one = work_words - 12'd1;
+      body_zero = work_words == 12'd0;
+      body_one = work_words == 12'd1;
     end else begin
       body = limit;
       body_minus_one = limit_minus_one;
       body_zero = 1'b0;
-      body_one = limit == 11'd1;
+      body_one = limit == 12'd1;
     end
   end
 
@@ -649,7 +649,7 @@ module burst_assembler
           pop = 1'b1;
           if (room_one)
             alloc_end = 1'b1;
-          else if (body_count == 11'd1)
+          else if (body_count == 12'd1)
             state_next = ST_FRAME;
         end
       end
@@ -661,7 +661,7 @@ module burst_assembler
           emit = 1'b1;
           if (room_one)
             alloc_end = 1'b1;
-          else if (body_count == 11'd1)
+          else if (body_count == 12'd1)
             state_next = ST_FRAME;
         end
       end
@@ -715,18 +715,19 @@ module burst_assembler
     if (take_descriptor) begin
       work_valid_next = 1'b1;
       work_bytes_next = rd_data[13:0];
-      work_words_next = rd_data[13:3] + 11'(|rd_data[2:0]);
+      work_words_next = {1'b0, rd_data[13:3]} + 12'(|rd_data[2:0]);
       work_key_next = rd_data[15:14];
       work_port_next = rd_data[31:16];
       work_options_next = rd_data[49:32];
     end else if (state == ST_DECIDE && frame_ok) begin
       work_valid_next = !words_fit;
-      // Both differences are formed ahead of the choice to keep the compare off the subtractors
+      // Both differences are formed ahead of the choice to keep the compare off the subtractors.
+      // A fragment is at most 2,047 words, so the byte count keeps its 11-bit word field.
       if (!words_fit && stored_fits) begin
-        work_bytes_next = {work_bytes[13:3] - stored_wide, work_bytes[2:0]};
+        work_bytes_next = {work_bytes[13:3] - stored_wide[10:0], work_bytes[2:0]};
         work_words_next = work_words - stored_wide;
       end else if (!words_fit) begin
-        work_bytes_next = {work_bytes[13:3] - room_limit, work_bytes[2:0]};
+        work_bytes_next = {work_bytes[13:3] - room_limit[10:0], work_bytes[2:0]};
         work_words_next = work_words - room_limit;
       end
     end
@@ -809,7 +810,7 @@ module burst_assembler
       if (state == ST_DECIDE)
         body_count <= body_emit ? body_minus_one : body;
       else if (emit && (state == ST_PAYLOAD || state == ST_IDLE_FILL))
-        body_count <= body_count - 11'd1;
+        body_count <= body_count - 12'd1;
 
       // Allocation change
       if (next_take) begin
@@ -840,7 +841,7 @@ module burst_assembler
 
     if (next_take && !keep_work) begin
       {work_bytes, work_key, work_port, work_options} <= rest_value[head_queue];
-      work_words <= rest_value[head_queue][49:39] + 11'(|rest_value[head_queue][38:36]);
+      work_words <= {1'b0, rest_value[head_queue][49:39]} + 12'(|rest_value[head_queue][38:36]);
     end else begin
       work_bytes <= work_bytes_next;
       work_words <= work_words_next;
@@ -853,11 +854,11 @@ module burst_assembler
       decide_idle <= !frame_ok;
       decide_last <= !frame_ok || words_fit;
       if (!frame_ok)
-        decide_length <= {room_limit, 3'd0};
+        decide_length <= {room_limit[10:0], 3'd0};
       else if (words_fit)
         decide_length <= work_bytes;
       else
-        decide_length <= {limit, 3'd0};
+        decide_length <= {limit[10:0], 3'd0};
     end
   end
 

@@ -25,6 +25,7 @@ module output_stage
   output logic [63:0]  phy_data,
   output logic         phy_valid,
   output logic         phy_burst_en,
+  output logic         line_busy,
 
   output logic         ev_line_underrun,
   output logic         ev_burst_sent
@@ -320,6 +321,16 @@ module output_stage
       ev_line_underrun <= underrun;
       ev_burst_sent <= finish;
     end
+  end
+
+  // LINE BUSY
+  // A copy of phy_burst_en for the engine, widened back to the fire so that the correction pause
+  // runs on without a gap from the hand-over until the cycle after the burst's last word.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      line_busy <= 1'b0;
+    else
+      line_busy <= active | burst_fire | fire_q | fire_q2;
   end
 
 endmodule

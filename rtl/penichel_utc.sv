@@ -118,6 +118,7 @@ module penichel_utc #(
   logic         burst_load;
   logic [3:0]   burst_profile;
   logic         burst_fire;
+  logic         line_busy;
 
   // PREFETCH READ SIDE
   logic [2:0]   rd_queue;
@@ -221,6 +222,7 @@ module penichel_utc #(
     .burst_load       (burst_load),
     .burst_profile    (burst_profile),
     .burst_fire       (burst_fire),
+    .line_busy        (line_busy),
     .status_locked    (status_locked),
     .status_frame     (status_frame),
     .status_raw_frame (status_raw_frame),
@@ -336,6 +338,7 @@ module penichel_utc #(
     .phy_data         (phy_data),
     .phy_valid        (phy_valid),
     .phy_burst_en     (phy_burst_en),
+    .line_busy        (line_busy),
     .ev_line_underrun (ev_line_underrun),
     .ev_burst_sent    (ev_burst_sent)
   );

@@ -30,6 +30,7 @@ module alloc_engine_tb;
   logic         burst_load;
   logic [3:0]   burst_profile;
   logic         burst_fire;
+  logic         line_busy = 1'b0;
   logic         status_locked;
   logic [7:0]   status_frame;
   logic [7:0]   status_raw_frame;
@@ -67,6 +68,7 @@ module alloc_engine_tb;
     .burst_load       (burst_load),
     .burst_profile    (burst_profile),
     .burst_fire       (burst_fire),
+    .line_busy        (line_busy),
     .status_locked    (status_locked),
     .status_frame     (status_frame),
     .status_raw_frame (status_raw_frame),
@@ -141,6 +143,10 @@ module alloc_engine_tb;
   int     busy_last = -1;
   bit     model_waiting = 1'b0;
   longint waiting_start = 0;
+  int     waiting_cycles = 0;
+  int     line_free_edge = -1;
+  int     line_pauses = 0;
+  int     resumes = 0;
   int     next_burst = 0;
   bit     have_candidate = 1'b0;
   burst_t candidate;
@@ -152,6 +158,8 @@ module alloc_engine_tb;
   int     loads = 0;
   int     drops_overlap = 0;
   int     drops_offset = 0;
+  int     line_lengths [$];
+  int     line_busy_end = -1;
   int     expect_fire [int];
   int     expect_load [int];
   int     expect_offset [int];
@@ -219,7 +227,13 @@ module alloc_engine_tb;
       model_locked = 1'b1;
     end else begin
       correct = model_locked && model_offset != 0 && !model_waiting
-              && !(edge_count >= busy_first && edge_count <= busy_last);
+              && !(edge_count >= busy_first && edge_count <= busy_last) && edge_count > line_free_edge;
+      if (model_locked && model_offset != 0 && !model_waiting && edge_count <= line_free_edge) begin
+        line_pauses++;
+      end
+      if (correct && edge_count == line_free_edge + 1) begin
+        resumes++;
+      end
       step = !correct ? 1 : (model_offset > 0 ? 2 : 0);
       if (correct) begin
         model_offset += (model_offset > 0) ? -1 : 1;
@@ -244,10 +258,15 @@ module alloc_engine_tb;
     // Fire, then candidates in map order: a burst is judged late or overlapping when it becomes the
     // candidate, which is when the one ahead of it leaves, and by its offset at the hand-over.
     now = longint'(model_frame) * FRAME + model_count;
+    // After the fire at edge t the burst holds corrections up to edge t + 4 + its line cycles,
+    // the edge at which phy_burst_en falls.
     if (model_waiting && now >= waiting_start) begin
       model_waiting = 1'b0;
       expect_fire[edge_count + 1] = 1;
       fires++;
+      if (edge_count + 4 + waiting_cycles > line_free_edge) begin
+        line_free_edge = edge_count + 4 + waiting_cycles;
+      end
     end
     while (model_locked) begin
       if (!have_candidate) begin
@@ -277,6 +296,8 @@ module alloc_engine_tb;
         loads++;
         model_waiting = 1'b1;
         waiting_start = candidate.start_abs;
+        waiting_cycles = int'(line_cycles(candidate));
+        line_lengths.push_back(waiting_cycles);
         have_previous = 1'b1;
         last_end = candidate.start_abs + line_cycles(candidate);
         for (int i = 0; i < candidate.records; i++) begin
@@ -288,6 +309,20 @@ module alloc_engine_tb;
       end
       break;
     end
+
+    // Line stand-in, as the output stage: busy from the edge after the DUT's fire until
+    // phy_burst_en would fall, with no holes on the line.
+    if (burst_fire) begin
+      if (line_lengths.size() == 0) begin
+        $display("ERROR edge %0d: fire without a handed-over burst", edge_count);
+        errors++;
+      end else if (edge_count + 2 + line_lengths[0] > line_busy_end) begin
+        line_busy_end = edge_count + 2 + line_lengths.pop_front();
+      end else begin
+        void'(line_lengths.pop_front());
+      end
+    end
+    line_busy <= rst_n && (burst_fire || edge_count <= line_busy_end);
   end
 
   // ALLOCATION STREAM AND EVENTS
@@ -373,10 +408,12 @@ module alloc_engine_tb;
   int strobe_a;
   int strobe_b;
   int strobe_c;
+  int strobe_d;
 
   initial begin
     burst_t map [$];
     int     target_x;
+    int     target_y;
 
     wait_edges(5);
     rst_n = 1'b1;
@@ -445,6 +482,33 @@ module alloc_engine_tb;
     strobe();
     wait_edges(3000);
 
+    // Two long bursts with an offset that arrives while they are busy: an EQD write while the first
+    // is on the line, then a strobe five cycles early while the second waits. Both offsets are held
+    // until the line is free.
+    if (raw_frame != model_frame) begin
+      $display("ERROR raw frame %0d and corrected frame %0d differ before the long bursts", raw_frame, model_frame);
+      errors++;
+    end
+    strobe_d = strobe_c + FRAME - 5;
+    target_y = model_count + (strobe_d - 20 - edge_count) + LEAD;
+    map = {};
+    map.push_back(make_burst(model_frame, target_y - 6000, 1, 1'b1, 4, 200, 60));
+    map.push_back(make_burst(model_frame, target_y, 0, 1'b0, 4, 300, 64));
+    write_map(model_frame, 0, map, 1'b1);
+    while (!(model_count >= target_y - 5000)) begin
+      @(negedge clk);
+    end
+    cfg_eqd_old = cfg_eqd;
+    cfg_eqd = cfg_eqd + 17'd3;
+    cfg_eqd_write = 1'b1;
+    @(negedge clk);
+    cfg_eqd_write = 1'b0;
+    while (edge_count < strobe_d - 1) begin
+      @(negedge clk);
+    end
+    strobe();
+    wait_edges(3000);
+
     // RESULTS
     if (fires != loads) begin
       $display("ERROR fires %0d loads %0d", fires, loads);
@@ -476,8 +540,13 @@ module alloc_engine_tb;
                drops_overlap, drops_offset);
       errors++;
     end
+    if (line_pauses == 0 || resumes < 2) begin
+      $display("ERROR scenario did not hold offsets over a line: %0d steps held, %0d resumes", line_pauses, resumes);
+      errors++;
+    end
     $display("bursts %0d handed over %0d, beats %0d, late %0d overlap %0d offset %0d overrun %0d", bursts.size(),
              loads, beats.size(), count_late, count_overlap, drops_offset, count_overrun);
+    $display("corrections held by a busy line %0d steps, resumed after the line %0d times", line_pauses, resumes);
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin

@@ -339,6 +339,30 @@ module burst_assembler_tb;
     end
   endtask
 
+  // Stores pending words of a frame until the queue holds `limit` words
+  task automatic store_pending_up_to(input int queue, input int limit);
+    while (pending_words[queue].size() > 0 && queue_words[queue].size() < limit) begin
+      queue_words[queue].push_back(pending_words[queue][0]);
+      model_words[queue].push_back(pending_words[queue].pop_front());
+    end
+  endtask
+
+  // A frame longer than the queue, sent in fragments while the queue refills between bursts
+  task automatic long_frame(input int length, input int stored_words);
+    beat_t allocations [$];
+    int    round;
+    store_frame(0, length, stored_words);
+    round = 0;
+    while (pending_words[0].size() > 0 || rest_valid[0] || model_words[0].size() > 0) begin
+      allocations.delete();
+      allocations.push_back(make_beat(1'b1, 1'b1, $urandom_range(700, 200), 5, 0, 1'b0, 1'b0));
+      issue_burst(allocations);
+      wait_done($sformatf("frame of %0d bytes, burst %0d", length, round));
+      store_pending_up_to(0, 500);
+      round++;
+    end
+  endtask
+
   task automatic map_queue(input int queue, input int index, input bit enable);
     qmap[8*queue +: 8] = 8'(index);
     qen[queue] = enable;
@@ -612,6 +636,17 @@ module burst_assembler_tb;
     burst.push_back(make_beat(1'b0, 1'b1, 5000, 5, 4, 1'b0, 1'b0));
     issue_burst(burst);
     wait_done("one word of room, long idle fill");
+
+    // Frames of 2,048 payload words (the second with its descriptor stored alone first) and of
+    // 2,047, then the largest grant, almost all idle fill
+    long_frame(16383, 300);
+    long_frame(16377, 0);
+    long_frame(16376, 450);
+    store_frame(0, 100);
+    burst.delete();
+    burst.push_back(make_beat(1'b1, 1'b1, 97000, 5, 2, 1'b0, 1'b1));
+    issue_burst(burst);
+    wait_done("largest grant");
 
     // PLOAM slot not ready, then two ready slots in turn, with a disabled queue
     map_queue(2, 9, 1'b0);

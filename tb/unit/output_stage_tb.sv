@@ -21,6 +21,7 @@ module output_stage_tb;
   logic [63:0]  phy_data;
   logic         phy_valid;
   logic         phy_burst_en;
+  logic         line_busy;
   logic         ev_line_underrun;
   logic         ev_burst_sent;
 
@@ -46,6 +47,7 @@ module output_stage_tb;
     .phy_data         (phy_data),
     .phy_valid        (phy_valid),
     .phy_burst_en     (phy_burst_en),
+    .line_busy        (line_busy),
     .ev_line_underrun (ev_line_underrun),
     .ev_burst_sent    (ev_burst_sent)
   );
@@ -207,6 +209,26 @@ module output_stage_tb;
     end
   end
 
+  // LINE BUSY
+  // line_busy after edge x is phy_burst_en after edge x, or burst_fire after one of the edges
+  // x - 1 to x - 3, which bridges the fire to the first preamble word.
+  bit [2:0] fire_history = '0;
+  int       busy_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fire_history <= '0;
+    end else begin
+      if (line_busy !== (phy_burst_en || fire_history != '0)) begin
+        $display("ERROR edge %0d: line_busy %b, phy_burst_en %b, fires %b", edge_count, line_busy, phy_burst_en,
+                 fire_history);
+        errors++;
+      end
+      busy_cycles += int'(line_busy && !phy_burst_en);
+      fire_history <= {fire_history[1:0], burst_fire};
+    end
+  end
+
   // STIMULUS
   task automatic bridge_write(int address, logic [31:0] data);
     @(negedge clk);
@@ -321,7 +343,13 @@ module output_stage_tb;
       $display("ERROR bursts sent %0d, holes %0d", sent, holes);
       errors++;
     end
-    $display("bursts %0d, holes %0d, acknowledges %0d", sent, holes, acks);
+    if (busy_cycles != 3 * 6) begin
+      $display("ERROR line_busy ahead of phy_burst_en for %0d cycles, expected 3 for each of six fires",
+               busy_cycles);
+      errors++;
+    end
+    $display("bursts %0d, holes %0d, acknowledges %0d, line_busy ahead of the line %0d cycles", sent, holes, acks,
+             busy_cycles);
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin
