@@ -69,8 +69,8 @@ bench run or flow run that covers it.
        value of 84,998, so the burst never started and its words stayed in
        the pipeline. An ``EQD`` change near the wrap skipped the frame start.
      - N never jumps by more than 2. Offsets are applied one cycle at a time,
-       only while no handed-over burst waits, and events fire when N reaches
-       or passes their value.
+       only while no handed-over burst waits or is on the line, and events
+       fire when N reaches or passes their value.
      - bench run ``frames`` (strobes two cycles early and late, ``EQD`` change
        at the wrap)
    * - R6
@@ -153,6 +153,31 @@ bench run or flow run that covers it.
        gather register per queue holds a half slot, and a pad completes a
        half slot only after 4 idle cycles of its queue.
      - bench run ``workload`` (X = 22, small frames)
+   * - R13
+     - A correction during a burst moved the next start
+     - medium
+     - Burst B ends at its computed end E, and B+1 starts at E. A strobe five
+       cycles early left P = +5 while B was on the line. The counter gained 5
+       counts in B's time on the line, reached E before B's last word left,
+       and B+1 fired on a busy line, one or more cycles later than t + 4.
+     - Corrections also pause while a burst is on the line, from hand-over
+       until ``phy_burst_en`` falls, on a line-busy flag from the output
+       stage.
+     - unit bench of ``alloc_engine`` (EQD write and early strobe during two
+       long bursts); bench run ``frames``
+   * - R14
+     - Short allocations that alternate between queues leave holes
+     - medium
+     - Allocations of 2 to 20 words that alternate between two queues cost
+       the read head's switch of about 6 cycles each. At 4 words with a
+       report the assembler gives 0.46 words a cycle against the 0.763 that
+       the line needs at X = 22, so the line FIFO runs dry within the burst.
+     - Open. The assembler decodes allocations ahead and switches early, which
+       keeps the line rate for allocations of 24 words or more, on one queue,
+       or with no queue. A second read head in the prefetch buffer would close
+       it; until then the limit stands in the specification.
+     - unit bench of ``burst_assembler`` (rate table); no top-level run, since
+       the bench keeps to allocations the specification supports
 
 Two areas were not reached by the review. Static IR drop has the macro powers
 but no estimate of the cells' power yet, and the clock skew of the west-edge

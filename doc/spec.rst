@@ -567,6 +567,12 @@ These follow from the rules above and are not errors of the block.
   n payload words, 0.5 at n = 0 and 0.75 at n = 2, below the 0.763 that the
   binding profile needs. A burst drawn from such a queue can then count
   ``line_underrun``. At the full ingress rate no pads are written.
+- Short allocations on alternating queues. A change of the read head's
+  queue costs about 6 cycles, which the assembler hides only behind
+  allocations of 24 words or more. Shorter allocations that alternate
+  between queues leave holes on the line (counted in ``line_underrun``).
+  Allocations on one queue, with no queue, or of idle fill keep the line
+  rate at any size.
 - Shortened profiles. Some profiles with small K and strong puncturing are
   slower than the line (see Shortened codewords).
 - Busy line at a fire. Holes make a burst longer than its computed end. A
