@@ -82,9 +82,11 @@ bench run or flow run that covers it.
        answered with ERROR.
      - Address, data and direction registers have no reset and load only with
        request and acknowledge low. An ``hclk`` reset leaves a raised request
-       to finish its handshake. A request found high when the core leaves
-       reset is not executed and gets ERROR.
-     - bench run ``resets``
+       to finish its handshake, unless the core is held in reset as well. A
+       request found high when the core leaves reset is not executed and gets
+       ERROR.
+     - bench run ``resets``; unit bench of ``ahb_regs`` (each reset at every
+       handshake phase, and both resets together)
    * - R7
      - A late map was used a frame late
      - high

@@ -715,6 +715,22 @@ load only while the request and the synchronized acknowledge are both low, so
 they never change under the core. The first access after the reset is taken at
 once and waits, with ``hreadyout`` low, until the earlier handshake has closed.
 
+Both resets
+-----------
+
+Each domain behaves as described above, with one difference at the bridge.
+Once the slave is in reset and has seen the core in reset in three consecutive
+``hclk`` cycles, it lowers a raised request without waiting for the
+acknowledge. The request had reached the core before that core reset ended, so
+the core refuses it and never executes it, and the access itself was cut by
+``hresetn``. The refusal's acknowledge is over before the slave can raise its
+next request. Both hold because ``core_clk`` is faster than ``hclk``. A memory
+write that the core carried out before its reset stays written.
+
+This is also where the request and the acknowledge get their first values
+after power-up. A simulation that starts from unknown values therefore needs
+both resets asserted together for at least four ``hclk`` cycles.
+
 The through bus keeps its three-cycle latency through both resets.
 
 Where requests meet

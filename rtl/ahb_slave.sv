@@ -71,6 +71,20 @@ module ahb_slave (
     .q     (core_ready_sync)
   );
 
+  // CORE RESET HISTORY
+  // A raised request may be dropped without its acknowledge only in an hclk reset, once the core has been
+  // seen in reset in three consecutive cycles. The request had then reached the core before that reset
+  // ended, so the core refuses it and never runs it, and the refusal's acknowledge is over before the next
+  // request can be raised. Both need core_clk to be faster than hclk.
+  logic [1:0] core_ready_history;
+  logic       core_reset_held;
+
+  always_ff @(posedge hclk) begin
+    core_ready_history <= {core_ready_history[0], core_ready_sync};
+  end
+
+  assign core_reset_held = !core_ready_sync & (core_ready_history == 2'b00);
+
   // TRANSFER CONTROL
   // A registered hreadyout must already be low in the first data-phase cycle, so the transfer
   // decode of hsel, htrans[1] and hready is the one place where port pins feed logic before a flop.
@@ -170,10 +184,11 @@ module ahb_slave (
     bridge_wdata <= hwdata_q;
   end
 
-  // The request falls only after the acknowledge has arrived, in reset too. Cutting it short
-  // would let a late acknowledge of this request complete the next one.
+  // The request falls only after the acknowledge has arrived, through an hclk reset too. Cutting it short
+  // would let a late acknowledge of this request complete the next one. A reset of both domains drops it
+  // (see above), which also gives it its first value after power-up.
   always_ff @(posedge hclk) begin
-    if (ack_sync) bridge_req <= 1'b0;
+    if (ack_sync | (!hrst_n & core_reset_held)) bridge_req <= 1'b0;
     else if (launch) bridge_req <= 1'b1;
   end
 

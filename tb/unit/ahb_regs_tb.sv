@@ -13,7 +13,13 @@ module ahb_regs_tb;
   logic rst_n;
   logic hrst_n;
 
-  initial forever #0.5 core_clk = ~core_clk;
+  // +core_period=NS runs the core clock slower than its 1.0 ns, to show the bridge's margins
+  real core_period = 1.0;
+
+  initial begin
+    if ($value$plusargs("core_period=%f", core_period)) $display("core clock period %0.2f ns", core_period);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
 
   initial begin
     #0.37;
@@ -210,6 +216,7 @@ module ahb_regs_tb;
   int          single_matrix_writes = 0;
   int          pattern_delay = 2;         // cycles from request to acknowledge
   int          pattern_wait = 0;
+  int          pattern_word_writes [256];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -220,6 +227,7 @@ module ahb_regs_tb;
         pat_wr_ack <= 1'b1;
         pattern_memory[pat_wr_addr] <= pat_wr_data;
         pattern_writes <= pattern_writes + 1;
+        pattern_word_writes[pat_wr_addr] <= pattern_word_writes[pat_wr_addr] + 1;
         pattern_wait <= 0;
       end else begin
         pattern_wait <= pattern_wait + 1;
@@ -1060,6 +1068,42 @@ module ahb_regs_tb;
     if (trial_running && dut.u_slave.bridge_req) trial_request_seen = 1'b1;
   end
 
+  // HANDSHAKE MONITOR
+  // Each request gets a number when it is raised, and the core's command and acknowledge carry the number
+  // of the request that they answer. The acknowledge that completes an access must answer that access's
+  // own request, and the core must never take a request that the hclk side has dropped. Both blocks read
+  // the values from before the clock edge.
+  int   raised_number = 0;                // last request raised by the hclk side
+  int   core_number = 0;                  // last request seen rising by the core
+  int   command_number = 0;               // request taken as the core's command
+  int   ack_number = 0;                   // request answered by the acknowledge
+  int   dropped_requests = 0;             // requests dropped without acknowledge by a reset of both domains
+  int   acks_after_drop = 0;              // acknowledges raised while the request is low
+  logic monitor_req_sync = 1'b0;
+
+  always @(posedge hclk) begin
+    if (dut.u_slave.launch) raised_number++;
+    if (dut.u_slave.bridge_req && !dut.u_slave.ack_sync && !dut.u_slave.hrst_n && dut.u_slave.core_reset_held)
+      dropped_requests++;
+    if (dut.u_slave.complete && ack_number != raised_number)
+      fail($sformatf("access of request %0d completed by the acknowledge of request %0d", raised_number,
+                     ack_number));
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.u_bridge.req_sync && !monitor_req_sync) core_number = raised_number;
+    monitor_req_sync = dut.u_bridge.req_sync;
+    if (dut.u_bridge.capture) begin
+      command_number = core_number;
+      if (!(dut.u_slave.bridge_req && core_number == raised_number))
+        fail($sformatf("core took request %0d, which the hclk side no longer holds", core_number));
+    end
+    if (dut.u_bridge.rst_n && !dut.u_bridge.bridge_ack && (dut.u_bridge.command_done || dut.u_bridge.refuse)) begin
+      ack_number = dut.u_bridge.command_done ? command_number : core_number;
+      if (!dut.u_slave.bridge_req) acks_after_drop++;
+    end
+  end
+
   // An hclk reset at a given time into a write: the write is carried out exactly when its request
   // was raised, to the right register, and the first access after the reset is correct.
   task automatic hclk_reset_trial(input real offset, input bit pattern, inout int phases [8]);
@@ -1143,6 +1187,71 @@ module ahb_regs_tb;
     check_outputs($sformatf("core reset at %0.2f ns", offset));
   endtask
 
+  // Both resets into a pattern write, the core's from a given delay after the hclk reset (negative: before
+  // it) and for a given length. The write is carried out at most once, OKAY means written once, and a write
+  // in the first cycle after the slave leaves reset and the reads after it are answered correctly. A core
+  // reset of at least 8 ns plus four core cycles holds every request raised before it until it ends, so then
+  // the write must not be carried out after the core has left reset.
+  task automatic both_reset_trial(input real offset, input real core_delay, input real core_length,
+                                  input int hclk_cycles, input int delay, inout int phases [8]);
+    int          id;
+    int          next;
+    int          refused;
+    int          trial_writes;
+    int          next_writes;
+    int          writes_at_exit;
+    logic [31:0] value;
+    logic [31:0] next_value;
+    value = $urandom;
+    next_value = ~value;
+    pattern_delay = delay;
+    trial_writes = pattern_word_writes[8'h12];
+    next_writes = pattern_word_writes[8'h13];
+    writes_at_exit = -1;
+    @(posedge hclk);
+    #0.2;
+    id = push(0, 1'b1, A_PATTERN + 16'h48, value);
+    #(offset);
+    phases[bridge_phase()]++;
+    fork
+      begin
+        if (core_delay < 0.0) #(-core_delay);
+        harst_n = 1'b0;
+        repeat (hclk_cycles) @(posedge hclk);
+        #0.3;
+        harst_n = 1'b1;
+        wait (hrst_n === 1'b1);
+        #0.1;
+        next = push(0, 1'b1, A_PATTERN + 16'h4C, next_value);
+      end
+      begin
+        if (core_delay > 0.0) #(core_delay);
+        core_arst_n = 1'b0;
+        #(core_length);
+        core_arst_n = 1'b1;
+        wait (rst_n === 1'b1);
+        writes_at_exit = pattern_word_writes[8'h12];
+        model_reset();
+      end
+    join
+    wait_done(next);
+    repeat (40) @(posedge core_clk);
+    if (pattern_word_writes[8'h12] - trial_writes > 1) fail("pattern write carried out twice across both resets");
+    if (core_length >= 8.0 + 4.0 * core_period && pattern_word_writes[8'h12] != writes_at_exit)
+      fail($sformatf("both resets at %0.2f ns: write carried out after the core left reset", offset));
+    if (!aborted.exists(id) && done_error[id] == (pattern_word_writes[8'h12] != trial_writes))
+      fail($sformatf("both resets at %0.2f ns: response %0d with %0d writes", offset, done_error[id],
+                     pattern_word_writes[8'h12] - trial_writes));
+    if (done_error[next] == (pattern_word_writes[8'h13] != next_writes))
+      fail($sformatf("both resets at %0.2f ns: first write after them got %0d with %0d writes", offset,
+                     done_error[next], pattern_word_writes[8'h13] - next_writes));
+    if (!done_error[next] && pattern_memory[8'h13] !== next_value)
+      fail("first write after both resets wrote wrong data");
+    read_until_okay(A_QEN, 32'd0, refused);
+    if (refused > 3) fail("both resets: more than three refused accesses after the write");
+    check_outputs($sformatf("both resets at %0.2f ns", offset));
+  endtask
+
   task automatic test_reset_phases();
     int hclk_phases [8];
     int core_phases [8];
@@ -1165,6 +1274,41 @@ module ahb_regs_tb;
     for (int i = 1; i < 8; i++) begin
       if (hclk_phases[i] == 0) fail($sformatf("hclk reset never placed in handshake phase %0d", i));
       if (core_phases[i] == 0) fail($sformatf("core reset never placed in handshake phase %0d", i));
+    end
+  endtask
+
+  // Three sets, each over 40 offsets into the write: a short core reset that ends just before or as the
+  // hclk reset begins, both resets together with the core released around the time the request is
+  // dropped and the slave leaves reset, and general overlaps.
+  task automatic test_both_reset_phases();
+    real short_delays [7] = '{-1.5, -3.0, -4.5, -6.0, -7.5, -9.0, -10.5};
+    real long_lengths [6] = '{12.0, 14.0, 16.0, 18.0, 20.0, 22.0};
+    real general_delays [3] = '{0.0, 2.6, 9.7};
+    real general_lengths [2] = '{9.0, 40.0};
+    int  phases [8];
+    int  dropped_before;
+    int  acks_before;
+    foreach (phases[i]) phases[i] = 0;
+    dropped_before = dropped_requests;
+    acks_before = acks_after_drop;
+    for (int step = 0; step < 40; step++) begin
+      real offset;
+      offset = (0.9 * step + 0.1 * (step % 3)) * core_period;
+      foreach (short_delays[i]) both_reset_trial(offset, short_delays[i], 2.0, 3, (step % 2 == 0) ? 12 : 30, phases);
+      foreach (long_lengths[i]) both_reset_trial(offset, 0.0, long_lengths[i], 5 + (step + i) % 2, 12, phases);
+      foreach (general_delays[i]) begin
+        foreach (general_lengths[j]) begin
+          both_reset_trial(offset, general_delays[i], general_lengths[j], (step % 2 == 0) ? 3 : 10, 12, phases);
+        end
+      end
+    end
+    $display("both resets per phase: %p", phases);
+    $display("requests dropped by both resets: %0d, acknowledged after the drop: %0d",
+             dropped_requests - dropped_before, acks_after_drop - acks_before);
+    if (dropped_requests == dropped_before) fail("no request was dropped by a reset of both domains");
+    if (acks_after_drop == acks_before) fail("no acknowledge came after a dropped request");
+    for (int i = 1; i < 8; i++) begin
+      if (phases[i] == 0) fail($sformatf("both resets never placed in handshake phase %0d", i));
     end
   endtask
 
@@ -1191,6 +1335,7 @@ module ahb_regs_tb;
     test_core_in_reset();
     test_hclk_in_reset();
     test_reset_phases();
+    test_both_reset_phases();
     test_pipeline();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
@@ -1198,7 +1343,7 @@ module ahb_regs_tb;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $display("BENCH FAIL: watchdog");
     $finish;
   end
