@@ -25,13 +25,16 @@ $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /d
 endef
 
 # equivalence DIR, NETLIST, STAGES, RTL files: the netlist against the RTL.
+# The scan chains are stitched in layout, so scan_out leaves the reference and becomes an inner
+# wire of the netlist's copy, and scan_en is held at 0.
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real folder
 # with its inputs one level below. Only exit 0 is a pass; 2 means no answer.
 define equivalence
 rm -rf $(1) && mkdir -p $(1)/in
-cp $(2) $(1)/in/netlist.v
+sed -E -e '/^module penichel_utc/,/\);/{/^ +scan_out,$$/d}' -e 's/^ output (\[[0-9]+:0\] )?scan_out;/ wire \1scan_out;/' $(2) > $(1)/in/netlist.v
+! grep -q -E '^ output .*scan_out;' $(1)/in/netlist.v
 cp -r $(3) $(1)/in/stages
-$(SYNTH_TOOL) ref --top penichel_utc $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+$(SYNTH_TOOL) ref --top penichel_utc $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
     --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(4) > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
 printf '%s\n' \
     "input_paths:" \
@@ -56,3 +59,10 @@ cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1 || (t
 tail -5 $(1)/eqcheck.log
 endef
 comma := ,
+
+# simulate TOP, LOG, SOURCES AND PLUSARGS: a four-state run from unknown state, zero delay and
+# no timing checks, ended by the wall-clock limit if the bench's own watchdog never fires.
+SIM_SECONDS ?= 1800
+define simulate
+timeout $(SIM_SECONDS) $(SIM_TOOL) sim --top $(1) -nospecify --threads 4 --build-threads 4 $(3) > $(2) 2>&1
+endef
