@@ -10,7 +10,7 @@ NETLIST := $(SYNTH_DIR)/penichel_utc.synth.v
 PLACED := $(LAYOUT_DIR)/3_2_detail_place
 SIGNOFF_CONFIG := signoff/penichel_utc.toml
 
-.PHONY: synth floorplan place picture eqcheck early check-floorplan bench ci FORCE
+.PHONY: synth floorplan place cts route final gds signoff picture eqcheck early check-floorplan bench ci FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -57,7 +57,10 @@ $(LAYOUT_DIR)/2_5_pdn.odb: $(call stamp,$(LAYOUT_DIR)/2_4_scan.odb flow/pdn.tcl 
 $(LAYOUT_DIR)/3_1_global_place.odb: $(call stamp,$(LAYOUT_DIR)/2_5_pdn.odb flow/global_place.tcl $(FLOW_COMMON))
 	$(call run_stage,global_place,3_1_global_place)
 
-$(PLACED).odb: $(call stamp,$(LAYOUT_DIR)/3_1_global_place.odb flow/detail_place.tcl $(FLOW_COMMON))
+$(LAYOUT_DIR)/3_1_scan_stitch.odb: $(call stamp,$(LAYOUT_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call run_stage,scan_stitch,3_1_scan_stitch)
+
+$(PLACED).odb: $(call stamp,$(LAYOUT_DIR)/3_1_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON))
 	$(call run_stage,detail_place,3_2_detail_place)
 
 # The placement stage writes its DEF and its netlist beside the database.
@@ -66,6 +69,43 @@ $(PLACED).def $(PLACED).v: $(PLACED).odb ;
 floorplan: $(LAYOUT_DIR)/2_5_pdn.odb
 
 place: $(PLACED).odb
+
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+# From the clock tree on, every stage times setup at SS and hold at FF.
+FINAL_DIR := $(BUILD)/final
+CORNER_COMMON := flow/setup_corners.tcl flow/checks.tcl $(FUNC_SDC)
+run_corner_stage = mkdir -p $(LAYOUT_DIR) && $(FLOW_ENV) FLOW_FINAL=$(abspath $(FINAL_DIR)) \
+    $(call layout,flow/$(1).tcl,$(LAYOUT_DIR)/$(2).log)
+
+$(LAYOUT_DIR)/4_cts.odb: $(call stamp,$(PLACED).odb flow/cts.tcl $(CORNER_COMMON))
+	$(call run_corner_stage,cts,4_cts)
+
+$(LAYOUT_DIR)/5_1_global_route.odb: $(call stamp,$(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(CORNER_COMMON))
+	$(call run_corner_stage,global_route,5_1_global_route)
+
+$(LAYOUT_DIR)/5_2_route.odb: $(call stamp,$(LAYOUT_DIR)/5_1_global_route.odb flow/route.tcl $(CORNER_COMMON))
+	$(call run_corner_stage,route,5_2_route)
+
+$(LAYOUT_DIR)/6_final.odb: $(call stamp,$(LAYOUT_DIR)/5_2_route.odb flow/finish.tcl $(CORNER_COMMON))
+	$(call run_corner_stage,finish,6_final)
+
+# The final stage writes the sign-off DEF and the hand-off netlist, SDC and SPEF beside it.
+$(FINAL_DIR)/penichel_utc.def: $(LAYOUT_DIR)/6_final.odb ;
+
+$(FINAL_DIR)/penichel_utc.gds: $(call stamp,$(LAYOUT_DIR)/6_final.odb flow/gds.tcl)
+	$(call run_corner_stage,gds,6_gds)
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+
+route: $(LAYOUT_DIR)/5_2_route.odb
+
+final: $(FINAL_DIR)/penichel_utc.def
+
+gds: $(FINAL_DIR)/penichel_utc.gds
+
+# The whole sign-off takes about half an hour and most of the memory, so it runs alone.
+signoff: $(FINAL_DIR)/penichel_utc.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
 
 # PICTURE
 picture: $(BUILD)/picture/penichel_utc.png
@@ -90,7 +130,7 @@ early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED).def
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
 
 # FLOORPLAN AND SCAN TARGETS
 # The check must pass on the placed design and fail on a copy whose first queue macro is turned
@@ -112,3 +152,121 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) early
 	$(MAKE) eqcheck
+
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure, each on the netlist and DEF that the layout
+# flow writes last. Every check prints one PASS or FAIL line; a run that ends badly or prints
+# neither fails. Each *-fault target runs the check on a damaged copy and passes only when the
+# check fails there.
+.PHONY: project-checks project-check-faults scan-shift four-state check-slvt check-tbus-flops bus-plan \
+    scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault
+
+CHECKS_DIR := $(BUILD)/checks
+FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/penichel_utc.v) $(PLACED).v)
+FINAL_DEF ?= $(firstword $(wildcard $(BUILD)/final/penichel_utc.def) $(PLACED).def)
+FINAL_SPEF ?= $(wildcard $(BUILD)/final/penichel_utc.spef)
+
+define verdict
+status=$$?; grep -h -E '^(PASS|FAIL) $(1)' $(2); \
+if [ $$status -eq 0 ] && grep -q -E '^PASS $(1)' $(2) && ! grep -q -E '^FAIL $(1)' $(2); then true; \
+else echo "FAIL $(1): run status $$status, log $(2)"; false; fi
+endef
+
+define expect_failure
+status=$$?; grep -h -E '^FAIL $(1)' $(2); \
+if [ $$status -ne 0 ] && grep -q -E '^FAIL $(1)' $(2); then echo "caught: $(1) fails on $(3)"; \
+else echo "MISSED: $(1) does not fail on $(3)"; false; fi
+endef
+
+project-checks:
+	status=0; for check in scan-shift four-state check-slvt check-tbus-flops bus-plan; do \
+	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+project-check-faults: scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault
+
+# Cell models
+# Zero-delay models of the standard cells, built from the Liberty views that synthesis reads.
+# The clock-gate cell has no function there, so its model comes from the bench cells.
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+GATE_MODELS := $(CELL_MODELS) tb/unit/cells/ICGx1_ASAP7_75t_L.sv $(sort $(wildcard macros/*.v))
+
+$(CELL_MODELS): tools/tools.mk
+	mkdir -p $(dir $@)
+	yosys -q -l $@.log -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" > /dev/null
+
+# Scan shift
+scan-shift: $(FINAL_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/scan_shift
+	tclsh scripts/scan_shift.tcl $(FINAL_NETLIST) $(CHECKS_DIR)/scan_shift/chains.f > $(CHECKS_DIR)/scan_shift/chains.log 2>&1 || \
+	    { grep -h '^FAIL' $(CHECKS_DIR)/scan_shift/chains.log || echo "FAIL scan_shift: chain trace ended badly, log $(CHECKS_DIR)/scan_shift/chains.log"; false; }
+	tail -1 $(CHECKS_DIR)/scan_shift/chains.log
+	$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan_shift/sim.log,-f $(CHECKS_DIR)/scan_shift/chains.f tb/scan_shift_tb.sv $(FINAL_NETLIST) $(GATE_MODELS)); \
+	    $(call verdict,scan_shift,$(CHECKS_DIR)/scan_shift/sim.log)
+
+# The fault takes scan enable off one through-bus flop, which then captures its functional input.
+scan-shift-fault: $(FINAL_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/scan_shift_fault
+	sed -E '/u_through_bus\.middle_q\[5\]/,/;/s/\.SE\([^)]*\)/.SE(1'\''b0)/' $(FINAL_NETLIST) > $(CHECKS_DIR)/scan_shift_fault/netlist.v
+	! cmp -s $(FINAL_NETLIST) $(CHECKS_DIR)/scan_shift_fault/netlist.v
+	tclsh scripts/scan_shift.tcl $(CHECKS_DIR)/scan_shift_fault/netlist.v $(CHECKS_DIR)/scan_shift_fault/chains.f > $(CHECKS_DIR)/scan_shift_fault/chains.log 2>&1
+	$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan_shift_fault/sim.log,-f $(CHECKS_DIR)/scan_shift_fault/chains.f tb/scan_shift_tb.sv $(CHECKS_DIR)/scan_shift_fault/netlist.v $(GATE_MODELS)); \
+	    $(call expect_failure,scan_shift,$(CHECKS_DIR)/scan_shift_fault/sim.log,scan enable cut at one flop)
+
+# Four-state reset
+four-state: $(FINAL_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/four_state
+	$(call simulate,four_state_tb,$(CHECKS_DIR)/four_state/sim.log,tb/four_state_tb.sv $(FINAL_NETLIST) $(GATE_MODELS)); \
+	    $(call verdict,four_state,$(CHECKS_DIR)/four_state/sim.log)
+
+# The fault cuts xgem_ready[0] from its port buffer, so the output floats.
+four-state-fault: $(FINAL_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/four_state_fault
+	sed -E 's/\.Y\(xgem_ready\[0\]\)/.Y(four_state_cut)/' $(FINAL_NETLIST) > $(CHECKS_DIR)/four_state_fault/netlist.v
+	! cmp -s $(FINAL_NETLIST) $(CHECKS_DIR)/four_state_fault/netlist.v
+	$(call simulate,four_state_tb,$(CHECKS_DIR)/four_state_fault/sim.log,tb/four_state_tb.sv $(CHECKS_DIR)/four_state_fault/netlist.v $(GATE_MODELS)); \
+	    $(call expect_failure,four_state,$(CHECKS_DIR)/four_state_fault/sim.log,xgem_ready[0] floating)
+
+# SLVT share
+check-slvt: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)
+	tclsh scripts/check_slvt.tcl $(FINAL_DEF) > $(CHECKS_DIR)/check_slvt.log 2>&1; \
+	    $(call verdict,check_slvt,$(CHECKS_DIR)/check_slvt.log)
+
+# The fault moves every single-drive scan flop and AO32 cell to SLVT.
+check-slvt-fault: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)
+	sed -E 's/ (SDFHx1|AO32x1)_ASAP7_75t_L / \1_ASAP7_75t_SL /' $(FINAL_DEF) > $(CHECKS_DIR)/slvt_fault.def
+	tclsh scripts/check_slvt.tcl $(CHECKS_DIR)/slvt_fault.def > $(CHECKS_DIR)/check_slvt_fault.log 2>&1; \
+	    $(call expect_failure,check_slvt,$(CHECKS_DIR)/check_slvt_fault.log,SLVT flops and AO32 cells)
+
+# Through-bus flops
+check-tbus-flops: $(FINAL_NETLIST)
+	mkdir -p $(CHECKS_DIR)
+	tclsh scripts/check_tbus_flops.tcl $(FINAL_NETLIST) > $(CHECKS_DIR)/check_tbus_flops.log 2>&1; \
+	    $(call verdict,check_tbus_flops,$(CHECKS_DIR)/check_tbus_flops.log)
+
+# The fault puts a latch in place of one middle-station flop.
+check-tbus-flops-fault: $(FINAL_NETLIST)
+	mkdir -p $(CHECKS_DIR)
+	sed -E 's/^ SDF[HL]x[0-9]_ASAP7_75t_S?L (\\u_through_bus\.middle_q\[5\])/ DHLx1_ASAP7_75t_L \1/' $(FINAL_NETLIST) > $(CHECKS_DIR)/tbus_fault.v
+	! cmp -s $(FINAL_NETLIST) $(CHECKS_DIR)/tbus_fault.v
+	tclsh scripts/check_tbus_flops.tcl $(CHECKS_DIR)/tbus_fault.v > $(CHECKS_DIR)/check_tbus_flops_fault.log 2>&1; \
+	    $(call expect_failure,check_tbus_flops,$(CHECKS_DIR)/check_tbus_flops_fault.log,a latch in the middle station)
+
+# Bus plan
+# The table goes into the documents. A placed database gives only an estimate, which fails.
+bus-plan: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)
+	BUS_PLAN_DEF=$(FINAL_DEF) BUS_PLAN_SPEF=$(FINAL_SPEF) BUS_PLAN_SDC=$(FUNC_SDC) BUS_PLAN_TABLE=$(CHECKS_DIR)/bus_plan.txt \
+	    timeout 3600 openroad -no_init -no_splash -threads 4 -exit scripts/bus_plan.tcl > $(CHECKS_DIR)/bus_plan.log 2>&1; \
+	    status=$$?; cat $(CHECKS_DIR)/bus_plan.txt 2>/dev/null; grep -h '^bus_plan:' $(CHECKS_DIR)/bus_plan.log; (exit $$status); \
+	    $(call verdict,bus_plan,$(CHECKS_DIR)/bus_plan.log)
+
+# The fault renames the middle through-bus station, so one station matches nothing.
+bus-plan-fault: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)
+	sed 's/u_through_bus\.middle_q/u_through_bus.lost_q/g' $(FINAL_DEF) > $(CHECKS_DIR)/bus_plan_fault.def
+	BUS_PLAN_DEF=$(CHECKS_DIR)/bus_plan_fault.def BUS_PLAN_SPEF= BUS_PLAN_SDC=$(FUNC_SDC) BUS_PLAN_TABLE=$(CHECKS_DIR)/bus_plan_fault.txt \
+	    timeout 3600 openroad -no_init -no_splash -threads 4 -exit scripts/bus_plan.tcl > $(CHECKS_DIR)/bus_plan_fault.log 2>&1; \
+	    status=$$?; grep -h '^bus_plan:' $(CHECKS_DIR)/bus_plan_fault.log; (exit $$status); \
+	    $(call expect_failure,bus_plan,$(CHECKS_DIR)/bus_plan_fault.log,a renamed middle station)

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 3_1_global_place
+load_stage 3_1_scan_stitch
 set_signal_layers
 
 # DETAILED PLACEMENT

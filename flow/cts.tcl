@@ -1,0 +1,353 @@
+source $::env(FLOW_DIR)/setup_corners.tcl
+load_stage 3_2_detail_place
+set_signal_layers
+set_repair_cells
+
+set block [ord::get_db_block]
+
+# The cell that starts a clock net: the port or the first gate that is not a buffer.
+proc clock_source {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# MACRO CLOCK PINS
+# The tree builder would put the memories on a tree of their own and clock them well ahead of
+# their registers, so their clock pins leave the net now and join the register tree below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm [clock_source $net] [pin_center $iterm]]
+        $iterm disconnect
+    }
+}
+puts "clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
+
+# CLOCK TREES
+# Clock wires are estimated on M5, where the tree is routed, and not by the platform's average.
+# Skew is bounded because every port register must stay near the mean arrival.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -no_inverters -max_slew 55 -max_skew 25
+
+# MACROS ON THE REGISTER TREE
+# Each macro gets a buffer of its own beside its nearest leaf buffer of the same source, fed
+# from the same net, so the memory is clocked with the registers around it and the leaf keeps
+# its load and its slew. The buffer is a strong one, since a clock pin of a macro takes 25 fF.
+set leaves {}
+foreach net [$block getNets] {
+    set sinks 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr sinks
+        }
+    }
+    if {$sinks == 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    dict lappend leaves [clock_source $net] [list $driver $x $y]
+}
+set macro_buffers {}
+foreach entry $macro_clocks {
+    lassign $entry iterm source location
+    lassign $location pin_x pin_y
+    set macro [$iterm getInst]
+    if {![dict exists $macro_buffers [$macro getName]]} {
+        if {![dict exists $leaves $source]} {
+            error "clock tree: no leaf from $source for [$macro getName]"
+        }
+        set best ""
+        set best_distance inf
+        foreach leaf [dict get $leaves $source] {
+            lassign $leaf driver x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $driver
+                set best_distance $distance
+            }
+        }
+        set index [dict size $macro_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] "clkbuf_macro_$index"]
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        [$buffer findITerm Y] connect [odb::dbNet_create $block "clknet_macro_$index"]
+        set macro_box [$macro getBBox]
+        set step [expr {int(2.5 * [$block getDbUnitsPerMicron])}]
+        set outside [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $pin_x - $step : $pin_x + $step}]
+        $buffer setLocation $outside $pin_y
+        $buffer setPlacementStatus PLACED
+        dict set macro_buffers [$macro getName] $buffer
+        puts [format "clock tree: %s beside %s, %.1f um away" [$macro getName] [$best getName] \
+            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    }
+    $iterm connect [[[dict get $macro_buffers [$macro getName]] findITerm Y] getNet]
+}
+global_connect
+
+# SCAN ORDER ALONG THE TREE
+# Neighbouring flops on different leaves of the tree need hold buffers on almost every scan hop,
+# because the derates on their clock paths outweigh a flop's own delay. Within each chain and
+# clock domain the flops are therefore taken leaf by leaf, the nearest leaf next and the
+# nearest flop first. Chain lengths, ends and the lockup latches stay as stitched.
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc nearest_first {start insts} {
+    set order {}
+    set current $start
+    while {[llength $insts]} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach inst $insts {
+            set d [distance $current $inst]
+            if {$d < $best_distance} {
+                set best $index
+                set best_distance $d
+            }
+            incr index
+        }
+        set current [lindex $insts $best]
+        lappend order $current
+        set insts [lreplace $insts $best $best]
+    }
+    return $order
+}
+
+proc order_run {run} {
+    set head [lindex $run 0]
+    set leaves {}
+    foreach inst [lrange $run 1 end] {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order [list $head]
+    set head_leaf [[[$head findITerm CLK] getNet] getName]
+    while {[dict size $leaves]} {
+        set last [lindex $order end]
+        set next_leaf ""
+        if {[dict exists $leaves $head_leaf]} {
+            set next_leaf $head_leaf
+        } else {
+            set best_distance inf
+            dict for {leaf insts} $leaves {
+                foreach inst $insts {
+                    set d [distance $last $inst]
+                    if {$d < $best_distance} {
+                        set next_leaf $leaf
+                        set best_distance $d
+                    }
+                }
+            }
+        }
+        lappend order {*}[nearest_first $last [dict get $leaves $next_leaf]]
+        dict unset leaves $next_leaf
+    }
+    return $order
+}
+
+set chains {}
+set chain_file [open $results/3_1_scan_chains.txt r]
+while {[gets $chain_file line] >= 0} {
+    lassign [split $line " "] chain domain name
+    dict lappend chains $chain [list $domain [$block findInst $name]]
+}
+close $chain_file
+
+set hops_before 0
+set hops_after 0
+dict for {chain members} $chains {
+    set order {}
+    set run {}
+    set run_domain ""
+    foreach entry [concat $members {{end {}}}] {
+        lassign $entry domain inst
+        if {$domain ne $run_domain || $domain eq "lockup"} {
+            if {[llength $run]} {
+                lappend order {*}[expr {$run_domain eq "lockup" ? $run : [order_run $run]}]
+            }
+            set run {}
+            set run_domain $domain
+        }
+        lappend run $inst
+    }
+    set old_order [lmap entry $members {lindex $entry 1}]
+    foreach sequence [list $old_order $order] counter {hops_before hops_after} {
+        for {set i 1} {$i < [llength $sequence]} {incr i} {
+            set a [lindex $sequence $i-1]
+            set b [lindex $sequence $i]
+            if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+                incr $counter
+            }
+        }
+    }
+
+    # The port buffer of scan_out takes the new last flop. Repair buffers that stood between
+    # it and the old last flop may also drive logic, so they stay where they are.
+    set tail_buffer ""
+    foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tail_buffer [$iterm getInst]
+        }
+    }
+
+    for {set i 1} {$i < [llength $order]} {incr i} {
+        set previous [lindex $order $i-1]
+        set inst [lindex $order $i]
+        set input [expr {[string match DLL* [[$inst getMaster] getName]] ? "D" : "SI"}]
+        set output [expr {[string match DLL* [[$previous getMaster] getName]] ? "Q" : "QN"}]
+        [$inst findITerm $input] disconnect
+        [$inst findITerm $input] connect [[$previous findITerm $output] getNet]
+    }
+    [$tail_buffer findITerm A] disconnect
+    [$tail_buffer findITerm A] connect [[[lindex $order end] findITerm QN] getNet]
+}
+puts "scan order: hops between leaves $hops_before before, $hops_after after"
+
+# Buffers that served the old scan hops are left without a load.
+set removed 1
+set buffers_removed 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        incr buffers_removed
+    }
+}
+puts "scan order: $buffers_removed buffers without a load removed"
+
+# CONSTRAINTS BEHIND THE TREE
+# Port delays now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_port_registers 1
+
+# PORT REGISTERS NEAR THE MEAN ARRIVAL
+# Port budgets count from the mean clock arrival, so a port register that the tree clocks far
+# from it moves to a nearby leaf of the same source whose arrival at SS is closer to the mean.
+set arrivals [dict get [::clock_arrival::sinks core_clk] ss]
+dict for {clock_name corners} [::clock_arrival::sinks hclk] {
+    if {$clock_name eq "ss"} {
+        set arrivals [dict merge $arrivals $corners]
+    }
+}
+set leaf_sum {}
+set leaf_count {}
+set register_leaf {}
+dict for {pin time} $arrivals {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    dict incr leaf_count $net
+    dict set leaf_sum $net [expr {[dict exists $leaf_sum $net] ? [dict get $leaf_sum $net] + $time : $time}]
+    dict set register_leaf [[$iterm getInst] getName] [list $iterm $time]
+}
+set leaf_places {}
+dict for {net count} $leaf_count {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lassign [[$iterm getInst] getLocation] x y
+            dict set leaf_places $net [list [expr {[dict get $leaf_sum $net] / $count}] $x $y [clock_source $net]]
+        }
+    }
+}
+set means {}
+foreach clock {core_clk hclk} {
+    dict set means $clock [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] ss]]
+}
+set reach [expr {25 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach name [port_registers] {
+    set odb_name [[sta::sta_to_db_inst [get_cells $name]] getName]
+    if {![dict exists $register_leaf $odb_name]} continue
+    lassign [dict get $register_leaf $odb_name] iterm time
+    set net [$iterm getNet]
+    set mean [dict get $means [expr {[string match u_regs.u_slave* $name] || [string match u_hclk_reset* $name] ? "hclk" : "core_clk"}]]
+    if {abs($time - $mean) < 15.0 || ![dict exists $leaf_places $net]} continue
+    set source [lindex [dict get $leaf_places $net] 3]
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    set best $net
+    set best_gap [expr {abs($time - $mean)}]
+    dict for {leaf place} $leaf_places {
+        lassign $place leaf_time x y leaf_source
+        if {$leaf_source ne $source || abs($x - $register_x) + abs($y - $register_y) > $reach} continue
+        set gap [expr {abs($leaf_time - $mean)}]
+        if {$gap < $best_gap - 5.0} {
+            set best $leaf
+            set best_gap $gap
+        }
+    }
+    if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+    }
+}
+puts "port registers: $moved moved to leaves nearer the mean arrival"
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_port_registers 1
+
+# TIMING REPAIR
+# Setup is repaired at SS and hold at FF. Hold keeps a small margin for the extracted wires.
+# Most hold repair is on scan hops between neighbouring flops on different leaves of the tree,
+# where the derates on the clock paths outweigh the flop's own delay, so the buffer limit is
+# raised.
+# Repair moves no cells, so that the leaves keep their registers close and their slew.
+repair_design
+repair_timing -setup -setup_margin 10 -skip_cell_moves
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -skip_cell_moves
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+report_port_registers
+report_clock_pin_slew
+report_stage_timing 4_cts
+save_stage 4_cts
