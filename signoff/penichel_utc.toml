@@ -43,3 +43,75 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from hclk flops to core_clk flops; it is open while hclk is low"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer is recognized from htrans[1] alone: NONSEQ and SEQ are handled alike, IDLE and BUSY are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["xgem_side[3]"]
+reason = "each queue knows from the descriptor's length where the next descriptor starts, so the start-of-frame flag is not read; eof is checked against that length"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bridge.bridge_ack", "u_regs.u_slave.bridge_req"]
+reason = "four-phase request and acknowledge of the register bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hclk_reset.first_q", "u_hclk_reset.second_q"]
+modes = ["func"]
+reason = "the port reset clears its reset synchronizer asynchronously and is released through it in hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first_q", "u_core_reset.second_q"]
+modes = ["func"]
+reason = "the port reset clears its reset synchronizer asynchronously and is released through it in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_q"]
+modes = ["func"]
+reason = "the core reset status reaches the hclk domain only through the core-ready two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.result_error", "u_regs.u_bridge.result_rdata"]
+reason = "read data and error stay still from the acknowledge until hclk has taken them, and hclk reads them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_slave.bridge_write", "u_regs.u_slave.bridge_wdata", "u_regs.u_slave.bridge_addr"]
+reason = "address, data and direction stay still while the request is high, and the core loads them only after the synchronized request"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "ahb_slave"
+text = ["default: state_next = IDLE;"]
+reason = "the state register only ever takes the six codes of its enumeration, so the default arm is never selected"
+
+[[coverage.exclude]]
+module = "burst_assembler"
+text = ["default: begin"]
+reason = "the state register only ever takes the nine codes of its enumeration, so the default arm is never selected"
+
+[[coverage.exclude]]
+module = "alloc_engine"
+text = ["end else if (writer_any) begin"]
+reason = "the writer enters its fill state only on a beat that writes a record, so writer_any is always set there and the final else is never taken"
+
+[[coverage.exclude]]
+module = "burst_assembler"
+text = ["if (room_zero) begin"]
+reason = "the frame state is entered with no room left only by an allocation with a grant of 0, which the record format excludes (grants are 1 to 97,000)"
