@@ -1,0 +1,283 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set def_file $::env(BUS_PLAN_DEF)
+set table_file $::env(BUS_PLAN_TABLE)
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64}
+
+# LIBRARIES AT SS
+foreach flavor {LVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+}
+foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# LAYOUT
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+read_def $def_file
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# PARASITICS AND CONSTRAINTS
+# A routed database is timed with extracted parasitics and a propagated clock; a placed one only
+# with placement estimates and ideal clocks, and its table says so. The port budgets count from
+# the mean clock arrival once the tree is built, so the constraints are read after the parasitics.
+set routed_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        incr routed_nets
+    }
+}
+set spef_file [expr {[info exists ::env(BUS_PLAN_SPEF)] ? $::env(BUS_PLAN_SPEF) : ""}]
+if {$routed_nets > 0} {
+    set ::clock_tree_built 1
+    if {$spef_file ne ""} {
+        read_spef $spef_file
+        set basis "routed, parasitics from [file tail $spef_file]"
+    } else {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        set basis "routed, parasitics extracted here from the routed wires"
+    }
+} else {
+    estimate_parasitics -placement
+    set basis "ESTIMATE: placed only, placement parasitics and ideal clocks, not the routed database"
+}
+read_sdc $::env(BUS_PLAN_SDC)
+if {$routed_nets > 0} {
+    set_propagated_clock [all_clocks]
+}
+
+# STATIONS
+# A station is a port group or the registers whose names match a pattern; "next" takes every
+# register that the source feeds in one cycle.
+set registers [all_registers -cells]
+
+proc station_cells {pattern} {
+    set cells {}
+    foreach cell $::registers {
+        if {[regexp $pattern [get_full_name $cell]]} {
+            lappend cells $cell
+        }
+    }
+    return $cells
+}
+
+proc cell_pins {cells direction} {
+    set pins {}
+    foreach cell $cells {
+        foreach pin [get_pins -of_objects $cell] {
+            set name [get_property $pin lib_pin_name]
+            if {($direction eq "output" && [get_property $pin direction] eq "output") ||
+                ($direction eq "data" && $name eq "D")} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+proc port_list {pattern} {
+    set ports {}
+    foreach port [all_inputs] {
+        if {[regexp $pattern [get_full_name $port]]} { lappend ports $port }
+    }
+    foreach port [all_outputs] {
+        if {[regexp $pattern [get_full_name $port]]} { lappend ports $port }
+    }
+    return $ports
+}
+
+# WIRE BY LAYER
+proc add_net_wire {net_name} {
+    set net [$::block findNet $net_name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        return
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} continue
+            set layer [[$shape getTechLayer] getName]
+            set length [expr {max([$shape getDX], [$shape getDY]) / $::dbu}]
+            if {![dict exists $::layer_length $layer]} {
+                dict set ::layer_length $layer 0.0
+            }
+            dict set ::layer_length $layer [expr {[dict get $::layer_length $layer] + $length}]
+        }
+    }
+}
+
+# SEGMENTS
+# Bus, segment, source station, destination station.
+set segments {
+    {"Through bus" "tbus_in to east" {port {^tbus_in\[}} {cells {^u_through_bus\.east_q\[}}}
+    {"Through bus" "east to middle" {cells {^u_through_bus\.east_q\[}} {cells {^u_through_bus\.middle_q\[}}}
+    {"Through bus" "middle to west" {cells {^u_through_bus\.middle_q\[}} {cells {^u_through_bus\.west_q\[}}}
+    {"Through bus" "west to tbus_out" {cells {^u_through_bus\.west_q\[}} {port {^tbus_out\[}}}
+    {"Buffer to encoder" "prefetch read to read head" {cells {^u_prefetch\.g_pair\[[0-9]+\]\.pair_register\[}} {next}}
+    {"Buffer to encoder" "assembler output to encoder input" {cells {^u_assembler\.enc_(data|valid|first|last|k|punct)}} {cells {^u_encoder\.(in|skid)_(data|valid|first|last|k|punct)}}}
+    {"Encoder to PHY" "encoder output to line FIFO" {cells {^u_encoder\.line_(data|valid|first|last)}} {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}}}
+    {"Encoder to PHY" "line FIFO to PHY register" {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}} {cells {^u_output\.phy_(data|valid)}}}
+    {"Tables to output stage" "table read to engine" {cells {^u_engine\.record\[}} {next}}
+    {"Tables to output stage" "pattern read to pattern registers" {cells {^u_output\.store_word\[}} {cells {^u_output\.g_set\[[0-9]+\]\.g_word\[[0-9]+\]\.word\[}}}
+}
+
+set rows {}
+set problems {}
+foreach segment $segments {
+    lassign $segment bus name source destination
+    set layer_length [dict create]
+
+    # Source and destination objects
+    lassign $source kind pattern
+    if {$kind eq "port"} {
+        set from [port_list $pattern]
+        set from_pins $from
+        set from_count "[llength $from] pins"
+    } else {
+        set from [station_cells $pattern]
+        set from_pins [cell_pins $from output]
+        set from_count "[llength $from] flops"
+    }
+    lassign $destination kind pattern
+    if {$kind eq "port"} {
+        set to [port_list $pattern]
+        set to_pins $to
+        set to_count "[llength $to] pins"
+    } elseif {$kind eq "next"} {
+        set to {}
+        set to_pins {}
+        if {[llength $from_pins]} {
+            foreach pin [get_fanout -from $from_pins -endpoints_only -flat] {
+                if {[get_property $pin lib_pin_name] eq "D"} {
+                    lappend to [get_cells -of_objects $pin]
+                    lappend to_pins $pin
+                }
+            }
+        }
+        set to_count "[llength $to] flops"
+    } else {
+        set to [station_cells $pattern]
+        set to_pins [cell_pins $to data]
+        set to_count "[llength $to] flops"
+    }
+    if {![llength $from] || ![llength $to] || ![llength $from_pins] || ![llength $to_pins]} {
+        lappend problems "$bus, $name: a station matches nothing ($from_count -> $to_count)"
+        lappend rows [list $bus $name "$from_count -> $to_count" - - -]
+        continue
+    }
+
+    # Cells between the stations
+    set forward [dict create]
+    foreach cell [get_fanout -from $from_pins -only_cells -flat] {
+        dict set forward [get_full_name $cell] $cell
+    }
+    set between {}
+    foreach cell [get_fanin -to $to_pins -only_cells -flat] {
+        if {[dict exists $forward [get_full_name $cell]] &&
+            ![regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} [get_property $cell ref_name]]} {
+            lappend between $cell
+        }
+    }
+    set repeaters 0
+    foreach cell $between {
+        if {[regexp {^(BUF|HB|INV|CKINV)} [get_property $cell ref_name]]} {
+            incr repeaters
+        }
+    }
+
+    # Wire of the segment: the source outputs and every net driven between the stations
+    set nets {}
+    set driver_pins [cell_pins $between output]
+    if {[lindex $source 0] eq "port"} {
+        foreach port $from {
+            set bterm [$block findBTerm [get_full_name $port]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend nets [[$bterm getNet] getName]
+            }
+        }
+    } else {
+        lappend driver_pins {*}$from_pins
+    }
+    foreach pin $driver_pins {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && $net ne "NULL"} {
+            lappend nets [get_full_name $net]
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        add_net_wire $net
+    }
+    set total 0.0
+    dict for {layer length} $layer_length {
+        set total [expr {$total + $length}]
+    }
+    if {$total > 0} {
+        set ranked [lsort -real -decreasing -stride 2 -index 1 $layer_length]
+        set layers {}
+        foreach {layer length} [lrange $ranked 0 3] {
+            lappend layers [format "%s %.0f%%" $layer [expr {100.0 * $length / $total}]]
+        }
+        set layers [join $layers ", "]
+    } else {
+        set layers "unrouted"
+    }
+
+    # Worst setup slack
+    set paths [find_timing_paths -from $from -to $to_pins -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        lappend problems "$bus, $name: no timed path between the stations"
+        set slack -
+    } else {
+        set slack [get_property [lindex $paths 0] slack]
+        if {$slack < 0} {
+            lappend problems "$bus, $name: worst setup slack $slack"
+        }
+        set slack [format "%.1f" $slack]
+    }
+    lappend rows [list $bus $name "$from_count -> $to_count" $layers $repeaters $slack]
+}
+
+# TABLE
+set handle [open $table_file w]
+puts $handle "Bus plan of [file tail $def_file] ($basis)"
+puts $handle ""
+set format "%-24s %-36s %-22s %-18s %9s %16s"
+puts $handle [format $format Bus Segment Stations "Wire by layer" Repeaters "Worst setup (ps)"]
+foreach row $rows {
+    puts $handle [format $format {*}$row]
+}
+close $handle
+set handle [open $table_file]
+puts [read $handle]
+close $handle
+
+# VERDICT
+foreach problem $problems {
+    puts "bus_plan: $problem"
+}
+if {$routed_nets == 0} {
+    lappend problems "placed database"
+    puts "FAIL bus_plan: estimate on the placed database; the plan is measured on the routed one"
+    exit 1
+}
+if {[llength $problems]} {
+    puts "FAIL bus_plan: [llength $problems] of [llength $segments] segments fail"
+    exit 1
+}
+puts "PASS bus_plan: [llength $segments] segments, every station found and every slack met ($basis)"
