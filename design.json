@@ -73,7 +73,11 @@
       "+test=maps",
       "+test=resets",
       "+test=features",
-      "+test=reports"
+      "+test=reports",
+      "+test=offsets",
+      "+test=counters",
+      "+test=long",
+      "+test=collisions"
     ]
   },
   "spec": "doc/spec.rst",

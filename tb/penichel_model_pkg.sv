@@ -9,6 +9,7 @@ package penichel_model_pkg;
   localparam int INFO_WORDS = 228;
   localparam int PARITY_SENT = 42;
   localparam int IDLE_PORT = 16'hFFFF;
+  localparam int IDLE_MAX_WORDS = 2048;
 
   typedef logic [63:0] word_t;
 
@@ -248,10 +249,11 @@ package penichel_model_pkg;
   endclass
 
   // CORRECTED COUNTER AND ENGINE
-  // The correction start after a strobe or an EQD write is only bounded by the specification, so
-  // the bench runs two copies that differ in that delay and accepts what either one predicts.
+  // A new offset takes effect 4 edges after its computation starts, and no correction is applied
+  // in those 4 steps. The strobe's edge is seen at the port, but the edge at which an EQD write
+  // reaches the engine is not, so the bench runs two copies that place that write at the earliest
+  // and the latest edge the bridge allows, and a burst start must match both.
   class frame_model;
-    int delay;
     bit locked;
     int count;
     longint frame;
@@ -260,7 +262,7 @@ package penichel_model_pkg;
     int eqd;
     bit engine_en;
     int increment;
-    longint freeze_until;
+    longint line_hold_until;
     longint strobe_pipe[$];
     pending_offset pendings[$];
 
@@ -291,8 +293,7 @@ package penichel_model_pkg;
     int map_overrun;
     engine_event events[$];
 
-    function new(int correction_delay);
-      delay = correction_delay;
+    function new();
       reset();
     endfunction
 
@@ -305,7 +306,7 @@ package penichel_model_pkg;
       eqd = 0;
       engine_en = 0;
       increment = 1;
-      freeze_until = 0;
+      line_hold_until = 0;
       strobe_pipe.delete();
       pendings.delete();
       closed.delete();
@@ -336,16 +337,23 @@ package penichel_model_pkg;
       return frame * FRAME_CYCLES + count;
     endfunction
 
-    function void eqd_write(longint at_edge, int value);
+    // EQD write seen by the engine after edge w: P changes at w + 5. A write that arrives while an
+    // earlier computation is pending is added after it.
+    function void eqd_write(longint write_edge, int value);
       pending_offset pending = new();
-      pending.at_edge = at_edge + delay;
+      pending.at_edge = write_edge + 5;
+      if (pendings.size() > 0 && pendings[pendings.size() - 1].at_edge > pending.at_edge)
+        pending.at_edge = pendings[pendings.size() - 1].at_edge;
       pending.add = 1;
       pending.value = eqd - value;
       eqd = value;
-      if (locked) begin
-        pendings.push_back(pending);
-        if (pending.at_edge > freeze_until) freeze_until = pending.at_edge;
-      end
+      if (locked) pendings.push_back(pending);
+    endfunction
+
+    // No correction in the 4 steps before a pending offset takes effect.
+    function bit offset_frozen(longint at_edge);
+      foreach (pendings[i]) if (at_edge >= pendings[i].at_edge - 4) return 1;
+      return 0;
     endfunction
 
     function void note(event_kind_t kind, burst_plan burst, longint at_edge);
@@ -396,8 +404,9 @@ package penichel_model_pkg;
       end
     endfunction
 
+    // line_busy is phy_burst_en after at_edge; the line monitor checks it against the prediction.
     function void step(longint at_edge, bit strobe, bit bwm_valid, int bwm_index, word_t bwm_record,
-                       bit bwm_last);
+                       bit bwm_last, bit line_busy);
       // counter transition into this at_edge
       if (locked) begin
         count += increment;
@@ -425,12 +434,15 @@ package penichel_model_pkg;
             offset = 0;
           end
         end else begin
+          // the computation uses the EQD in force, so writes not yet added are already in it
           pending_offset pending = new();
-          pending.at_edge = at_edge + delay;
+          pending_offset kept[$];
+          foreach (pendings[i]) if (!pendings[i].add) kept.push_back(pendings[i]);
+          pendings = kept;
+          pending.at_edge = at_edge + 4;
           pending.add = 0;
           pending.value = wrap_offset(target - count);
           pendings.push_back(pending);
-          if (pending.at_edge > freeze_until) freeze_until = pending.at_edge;
         end
       end
       while (pendings.size() > 0 && pendings[0].at_edge <= at_edge) begin
@@ -441,6 +453,7 @@ package penichel_model_pkg;
 
       writer(at_edge, bwm_valid, bwm_index, bwm_record, bwm_last);
 
+      if (locked) fire(at_edge);
       if (locked && engine_en) engine(at_edge);
       else begin
         closed.delete();
@@ -448,7 +461,8 @@ package penichel_model_pkg;
         candidate = null;
       end
 
-      if (locked && offset != 0 && !burst_waiting && at_edge >= freeze_until) begin
+      if (locked && offset != 0 && !burst_waiting && at_edge >= line_hold_until && !line_busy &&
+          !offset_frozen(at_edge)) begin
         if (offset > 0) begin
           increment = 2;
           offset--;
@@ -461,13 +475,19 @@ package penichel_model_pkg;
       end
     endfunction
 
-    function void engine(longint at_edge);
-      longint time_now = now();
-      if (burst_waiting && time_now >= waiting.start_abs) begin
+    // A burst that was handed over fires also when the engine has been disabled since.
+    function void fire(longint at_edge);
+      if (burst_waiting && now() >= waiting.start_abs) begin
+        // corrections stay paused until the burst is on the line, where phy_burst_en takes over
+        line_hold_until = at_edge + FIRE_LATENCY;
         note(EV_FIRE, waiting, at_edge);
         waiting = null;
         burst_waiting = 0;
       end
+    endfunction
+
+    function void engine(longint at_edge);
+      longint time_now = now();
       forever begin
         if (candidate == null) begin
           alloc_record first;
@@ -734,12 +754,17 @@ package penichel_model_pkg;
       return -1;
     endfunction
 
+    // Idle frames of 2,048 words while more remain, then one frame of the rest.
     function void idle_fill(int words, ref word_t fs[$], ref int report_index[$]);
-      fs.push_back(idle_header(words));
-      report_index.push_back(-1);
-      for (int i = 1; i < words; i++) begin
-        fs.push_back(64'h0);
+      while (words > 0) begin
+        int size = (words > IDLE_MAX_WORDS) ? IDLE_MAX_WORDS : words;
+        fs.push_back(idle_header(size));
         report_index.push_back(-1);
+        for (int i = 1; i < size; i++) begin
+          fs.push_back(64'h0);
+          report_index.push_back(-1);
+        end
+        words -= size;
       end
     endfunction
 
@@ -847,7 +872,9 @@ package penichel_model_pkg;
     endfunction
 
     // Compare one finished burst with its expectation; returns the number of errors.
-    function int check(expected_burst burst, word_t observed[$], longint last_edge, ref string notes[$]);
+    // observed_edges holds the edge at which each line word was on phy_data; a report word is read
+    // before its place in the FS burst, so no update after that edge can be in it.
+    function int check(expected_burst burst, word_t observed[$], longint observed_edges[$], ref string notes[$]);
       int errors = 0;
       int position = 0;
       scrambler descrambler = new();
@@ -855,6 +882,7 @@ package penichel_model_pkg;
       word_t codeword[$];
       word_t parity[$];
       word_t bip = '0;
+      longint info_edges[$];
       int cw = 0;
       if (observed.size() != burst.line_words) begin
         notes.push_back($sformatf("burst %0d: %0d line words, expected %0d", burst.plan.id,
@@ -883,6 +911,7 @@ package penichel_model_pkg;
           word_t value = observed[position] ^ descrambler.next_word();
           codeword.push_back(value);
           info.push_back(value);
+          info_edges.push_back(observed_edges[position]);
           position++;
         end
         code.parity(codeword, burst.x, parity);
@@ -903,18 +932,18 @@ package penichel_model_pkg;
         notes.push_back($sformatf("burst %0d: trailer %h, expected BIP %h", burst.plan.id,
                                   info[info.size() - 1], bip));
       end
-      if (burst.exact) errors += check_exact(burst, info, last_edge, notes);
-      else errors += parse(burst, info, last_edge, notes);
+      if (burst.exact) errors += check_exact(burst, info, info_edges, notes);
+      else errors += parse(burst, info, info_edges, notes);
       return errors;
     endfunction
 
-    function int check_exact(expected_burst burst, word_t info[$], longint last_edge, ref string notes[$]);
+    function int check_exact(expected_burst burst, word_t info[$], longint info_edges[$], ref string notes[$]);
       int errors = 0;
       for (int i = 0; i + 1 < info.size(); i++) begin
         int index = burst.report_index[i];
         if (index >= 0) begin
           if (info[i][23:0] !== 24'h0 || info[i][31:24] !== index[7:0] ||
-              !report_ok(index, info[i][63:32], burst.handover_edge, last_edge)) begin
+              !report_ok(index, info[i][63:32], burst.handover_edge, info_edges[i])) begin
             errors++;
             notes.push_back($sformatf("burst %0d: FS word %0d report %h for index %0d not expected",
                                       burst.plan.id, i, info[i], index));
@@ -942,7 +971,7 @@ package penichel_model_pkg;
     endfunction
 
     // Structural parse for bursts whose fragment sizes depend on ingress timing.
-    function int parse(expected_burst burst, word_t info[$], longint last_edge, ref string notes[$]);
+    function int parse(expected_burst burst, word_t info[$], longint info_edges[$], ref string notes[$]);
       int errors = 0;
       int position = 0;
       bit ploam_bit;
@@ -972,7 +1001,7 @@ package penichel_model_pkg;
         if (record.report) begin
           word_t value = info[position];
           if (value[23:0] !== 24'h0 || value[31:24] !== record.alloc_id[7:0] ||
-              !report_ok(record.alloc_id, value[63:32], burst.handover_edge, last_edge)) begin
+              !report_ok(record.alloc_id, value[63:32], burst.handover_edge, info_edges[position])) begin
             errors++;
             notes.push_back($sformatf("%s: report word %h for index %0d not expected", name, value,
                                       record.alloc_id));
@@ -991,7 +1020,7 @@ package penichel_model_pkg;
           end
           if (port == IDLE_PORT) begin
             int words = pli / 8 + 1;
-            if (header !== idle_header(words) || words > room) begin
+            if (header !== idle_header(words) || words != ((room > IDLE_MAX_WORDS) ? IDLE_MAX_WORDS : room)) begin
               notes.push_back($sformatf("%s: idle header %h at FS word %0d with %0d words of room", name,
                                         header, position, room));
               return errors + 1;

@@ -110,6 +110,7 @@ module penichel_utc_tb;
   endfunction
 
   task automatic finish_run();
+    $display("NOTE: run %s ended after %0d core cycles", test_name, edge_count);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -123,8 +124,8 @@ module penichel_utc_tb;
   end
 
   // MODELS
-  frame_model early_model = new(0);
-  frame_model late_model = new(6);
+  frame_model early_model = new();
+  frame_model late_model = new();
   framer_model framer = new();
   prng random = new(1);
 
@@ -218,9 +219,12 @@ module penichel_utc_tb;
   expected_burst line_current = null;
   longint line_start = 0;
   word_t line_words[$];
+  longint line_edges[$];
   bit line_cycle_valid[$];
   int burst_holes = 0;
   int first_hole = 0;
+  longint last_word_edge = -1;
+  int busy_starts = 0;
 
   // RESET TRACKING
   bit reset_low_at_edge = 1;
@@ -303,12 +307,13 @@ module penichel_utc_tb;
   // LINE MONITOR
   function automatic void finish_burst(longint at_edge);
     string notes[$];
-    int found = framer.check(line_current, line_words, at_edge, notes);
+    int found = framer.check(line_current, line_words, line_edges, notes);
     if (burst_holes > 0 && !allow_holes)
       fail($sformatf("burst %0d: %0d holes on the line, the first before word %0d", line_current.plan.id, burst_holes,
                      first_hole));
     foreach (notes[i]) fail(notes[i]);
     bursts_done++;
+    last_word_edge = at_edge;
     void'(by_id.delete(line_current.plan.id));
     line_active = 0;
     line_current = null;
@@ -326,14 +331,24 @@ module penichel_utc_tb;
           return;
         end
         line_current = line_queue.pop_front();
-        if (!(line_current.fired[0] && at_edge == line_current.fire_edge[0] + FIRE_LATENCY) &&
-            !(line_current.fired[1] && at_edge == line_current.fire_edge[1] + FIRE_LATENCY))
-          fail($sformatf("burst %0d starts at edge %0d, fire at %0d/%0d (fired %b%b)", line_current.plan.id,
-                         at_edge, line_current.fire_edge[0], line_current.fire_edge[1], line_current.fired[0],
-                         line_current.fired[1]));
-        if (line_current.fired[0] && line_current.fired[1] &&
-            line_current.fire_edge[0] == line_current.fire_edge[1]) begin
+        if (!line_current.fired[0] && !line_current.fired[1])
+          fail($sformatf("burst %0d on the line before its start time was reached", line_current.plan.id));
+        else if (!line_current.fired[0] || !line_current.fired[1] ||
+                 line_current.fire_edge[0] != line_current.fire_edge[1])
+          fail($sformatf("burst %0d: bench scenario leaves its fire edge open (%0d or %0d, fired %b%b)",
+                         line_current.plan.id, line_current.fire_edge[0], line_current.fire_edge[1],
+                         line_current.fired[0], line_current.fired[1]));
+        else if (last_word_edge >= line_current.fire_edge[0] + FIRE_LATENCY) begin
+          // the line was still busy at t + 4, so the burst follows the last word of the one before
+          if (at_edge != last_word_edge + 1)
+            fail($sformatf("burst %0d starts at edge %0d on a busy line, the burst before ended at %0d",
+                           line_current.plan.id, at_edge, last_word_edge));
+          busy_starts++;
+        end else begin
           int latency = int'(at_edge - line_current.fire_edge[0]);
+          if (latency != FIRE_LATENCY)
+            fail($sformatf("burst %0d starts at edge %0d, %0d edges after its fire at %0d", line_current.plan.id,
+                           at_edge, latency, line_current.fire_edge[0]));
           if (latency < burst_latency_min) burst_latency_min = latency;
           if (latency > burst_latency_max) burst_latency_max = latency;
         end
@@ -346,6 +361,7 @@ module penichel_utc_tb;
         line_active = 1;
         line_start = at_edge;
         line_words.delete();
+        line_edges.delete();
         line_cycle_valid.delete();
         burst_holes = 0;
       end else begin
@@ -353,7 +369,7 @@ module penichel_utc_tb;
           expected_burst head = line_queue[0];
           if (head.fired[0] && head.fired[1]) begin
             longint latest = (head.fire_edge[0] > head.fire_edge[1]) ? head.fire_edge[0] : head.fire_edge[1];
-            if (at_edge > latest + FIRE_LATENCY) begin
+            if (at_edge > latest + FIRE_LATENCY && at_edge > last_word_edge + 1) begin
               fail($sformatf("burst %0d did not start (fire at %0d)", head.plan.id, latest));
               void'(line_queue.pop_front());
             end
@@ -373,7 +389,10 @@ module penichel_utc_tb;
       if (burst_holes == 1) first_hole = line_words.size();
     end
     line_cycle_valid.push_back(phy_valid === 1'b1);
-    if (phy_valid === 1'b1) line_words.push_back(phy_data);
+    if (phy_valid === 1'b1) begin
+      line_words.push_back(phy_data);
+      line_edges.push_back(at_edge);
+    end
     if (line_words.size() == line_current.line_words) begin
       longint cycles = at_edge - line_start + 1;
       if (cycles > longest_burst_cycles) begin
@@ -395,6 +414,8 @@ module penichel_utc_tb;
     bit in_reset = reset_low_at_edge || reset_low_previous;
     bit accepted;
 
+    if (scan_out !== 16'h0) fail($sformatf("scan_out %h in the RTL", scan_out));
+
     // through bus, no reset
     if (tbus_filled >= 3 && tbus_out !== tbus_history[2])
       fail($sformatf("through bus out %h, expected %h", tbus_out, tbus_history[2]));
@@ -404,8 +425,9 @@ module penichel_utc_tb;
     tbus_in = tbus_history[0];
     if (tbus_filled < 3) tbus_filled++;
 
+    // outputs are quiet from the first edge after core_rst_n falls
     if (in_reset) begin
-      if (at_edge > 4 && reset_low_previous) begin
+      if (at_edge > 4 && reset_low_at_edge) begin
         if (xgem_ready !== 8'h0) fail($sformatf("xgem_ready %b during core reset", xgem_ready));
         if (phy_valid !== 1'b0 || phy_burst_en !== 1'b0) fail("phy port active during core reset");
         if (phy_data !== 64'h0) fail("phy_data not zero during core reset");
@@ -417,12 +439,14 @@ module penichel_utc_tb;
     end
 
     // models step with what was captured at this at_edge
-    early_model.step(at_edge, drove_strobe, drove_bwm_valid, drove_bwm_index, drove_bwm_record, drove_bwm_last);
-    late_model.step(at_edge, drove_strobe, drove_bwm_valid, drove_bwm_index, drove_bwm_record, drove_bwm_last);
+    early_model.step(at_edge, drove_strobe, drove_bwm_valid, drove_bwm_index, drove_bwm_record, drove_bwm_last,
+                     phy_burst_en === 1'b1);
+    late_model.step(at_edge, drove_strobe, drove_bwm_valid, drove_bwm_index, drove_bwm_record, drove_bwm_last,
+                    phy_burst_en === 1'b1);
     if (trace && (early_model.offset != 0 || early_model.increment != 1))
-      $display("TRACE @%0d model 0 count %0d offset %0d increment %0d waiting %b freeze %0d", at_edge,
+      $display("TRACE @%0d model 0 count %0d offset %0d increment %0d waiting %b line %b", at_edge,
                early_model.count, early_model.offset, early_model.increment, early_model.waiting != null,
-               early_model.freeze_until);
+               phy_burst_en);
     take_events(0, early_model, at_edge);
     take_events(1, late_model, at_edge);
 
@@ -577,8 +601,8 @@ module penichel_utc_tb;
   always @(negedge hclk) begin
     if (!hresetn) begin
       ahb_reset_cycles++;
-      if (ahb_reset_cycles > 2 && (hreadyout !== 1'b1 || hresp !== 1'b0))
-        fail($sformatf("AHB outputs %b/%b during hclk reset", hreadyout, hresp));
+      if (ahb_reset_cycles > 2 && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0))
+        fail($sformatf("AHB outputs %b/%b/%h during hclk reset", hreadyout, hresp, hrdata));
       ahb_in_data = 0;
       ahb_error_first = 0;
     end else begin
@@ -670,17 +694,23 @@ module penichel_utc_tb;
     return 0;
   endfunction
 
-  function automatic logic [31:0] counter_value(int index);
+  // Events since power-on; bench_counter holds the total at the last clear.
+  function automatic int event_total(int index);
     case (index)
-      0: return early_model.drop_late - bench_counter[0];
-      1: return early_model.drop_overlap - bench_counter[1];
-      2: return early_model.drop_offset - bench_counter[2];
-      3: return early_model.table_stale - bench_counter[3];
-      4: return early_model.map_overrun - bench_counter[4];
-      5: return length_errors_sent - bench_counter[5];
-      6: return line_holes - bench_counter[6];
-      default: return bursts_done - bench_counter[7];
+      0: return early_model.drop_late;
+      1: return early_model.drop_overlap;
+      2: return early_model.drop_offset;
+      3: return early_model.table_stale;
+      4: return early_model.map_overrun;
+      5: return length_errors_sent;
+      6: return line_holes;
+      default: return bursts_done;
     endcase
+  endfunction
+
+  function automatic logic [31:0] counter_value(int index);
+    int count = event_total(index) - bench_counter[index];
+    return (count > 16'hFFFF) ? 32'hFFFF : count;
   endfunction
 
   function automatic logic [31:0] expected_read(logic [15:0] address);
@@ -714,7 +744,7 @@ module penichel_utc_tb;
       16'h0008: reg_onu = data & 10'h3FF;
       16'h000C: begin
         reg_eqd = data;
-        late_model.eqd_write(edge_count + 1, data);
+        late_model.eqd_write(edge_count, data);
       end
       16'h0014: for (int i = 0; i < 4; i++) reg_qmap[i] = data[8 * i +: 8];
       16'h0018: for (int i = 0; i < 4; i++) reg_qmap[4 + i] = data[8 * i +: 8];
@@ -722,7 +752,7 @@ module penichel_utc_tb;
       16'h0020: for (int s = 0; s < 8; s++) if (data[s]) framer.ploam_ready[s] = 1;
       default: begin
         if (address >= 16'h0040 && address <= 16'h005C)
-          bench_counter[(address - 16'h0040) >> 2] += counter_value((address - 16'h0040) >> 2);
+          bench_counter[(address - 16'h0040) >> 2] = event_total((address - 16'h0040) >> 2);
         if (address >= 16'h0100 && address <= 16'h013C) reg_profile[(address - 16'h0100) >> 2] = data & 24'hFF1FFF;
         if (address >= 16'h1000 && address <= 16'h11FC) begin
           if (!address[2]) ploam_low = data;
@@ -885,6 +915,7 @@ module penichel_utc_tb;
   endfunction
 
   task automatic map_send(bit last_alone = 0);
+    if (map_staging.size() > 256) fail($sformatf("bench: map of %0d records", map_staging.size()));
     foreach (map_staging[i]) begin
       bwm_beat_t beat;
       alloc_record item = map_staging[i];
@@ -945,13 +976,18 @@ module penichel_utc_tb;
     for (int i = 0; i < 4; i++) reg_write(16'h2000 + 4 * (4 * p + i), random.word());
   endtask
 
-  task automatic write_base_matrix(int max_weight);
+  // With repeats, every third column holds one row twice, in the order a, b, a.
+  task automatic write_base_matrix(int max_weight, bit repeats = 0);
     for (int column = 0; column < 57; column++) begin
       logic [15:0] entries[8];
       int weight = (column % 7 == 0) ? max_weight : random.range(1, max_weight);
       int rows[$];
       for (int r = 0; r < 12; r++) rows.push_back(r);
       rows.shuffle();
+      if (repeats && column % 3 == 1) begin
+        rows[2] = rows[0];
+        rows[5] = rows[3];
+      end
       for (int e = 0; e < 8; e++) begin
         entries[e] = '0;
         if (e < weight) entries[e] = {1'b1, 3'b000, 4'(rows[e]), 8'(random.below(256))};
@@ -1219,10 +1255,16 @@ module penichel_utc_tb;
     hresetn = 1'b1;
   endtask
 
-  task automatic first_access_check(logic [15:0] address);
+  // A read sampled at the given hclk edge after hresetn rises: ERROR at the first two, served from the third.
+  task automatic first_access_check(logic [15:0] address, int edge_number);
     ahb_result_t result;
     logic [31:0] data;
+    repeat (edge_number - 1) @(negedge hclk);
     ahb_transfer(0, address, 0, 3'b010, result, data, 1);
+    if (edge_number <= 2 && result != AHB_ERROR)
+      fail($sformatf("read at hclk edge %0d after hresetn rose got %s", edge_number, result.name()));
+    if (edge_number > 2 && result != AHB_OKAY)
+      fail($sformatf("read at hclk edge %0d after hresetn rose got %s", edge_number, result.name()));
     if (result == AHB_OKAY && data !== expected_read(address))
       fail($sformatf("first access after reset read %h from %h, expected %h", data, address, expected_read(address)));
   endtask
@@ -1246,7 +1288,6 @@ module penichel_utc_tb;
   task automatic run_resets();
     ahb_result_t result;
     logic [31:0] data;
-    int hclk_first_errors = 0;
     watchdog_edges = 150000;
     for (int q = 0; q < 4; q++) add_frames(q, 400, 1, 64);
     resets_config();
@@ -1257,7 +1298,12 @@ module penichel_utc_tb;
     wait_until(early_model.frame * FRAME_CYCLES + 2800);
     while (!line_active) @(negedge core_clk);
     hclk_reset_pulse(6);
-    first_access_check(16'h0014);
+    first_access_check(16'h0014, 1);
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      repeat (6) @(negedge hclk);
+      hclk_reset_pulse(3);
+      first_access_check(16'h0014, edge_number);
+    end
     reg_check(16'h0008);
 
     // hclk reset at every phase of a write handshake
@@ -1271,12 +1317,11 @@ module penichel_utc_tb;
           hclk_reset_pulse(3);
         end
       join
+      // this read is sampled at the second hclk edge after the release
       ahb_transfer(0, 16'h0018, 0, 3'b010, result, data);
-      if (result == AHB_ERROR) begin
-        hclk_first_errors++;
-        repeat (4) @(negedge hclk);
-        ahb_transfer(0, 16'h0018, 0, 3'b010, result, data);
-      end
+      if (result != AHB_ERROR) fail($sformatf("read at the second hclk edge after an hclk reset at phase %0d got %s", k, result.name()));
+      repeat (4) @(negedge hclk);
+      ahb_transfer(0, 16'h0018, 0, 3'b010, result, data);
       if (result != AHB_OKAY) fail($sformatf("read after hclk reset at phase %0d got %s", k, result.name()));
       else if (data !== value && data !== previous)
         fail($sformatf("hclk reset at phase %0d left QMAP_HI %h (old %h, written %h)", k, data, previous, value));
@@ -1287,7 +1332,6 @@ module penichel_utc_tb;
       reg_check(16'h000C);
     end
 
-    $display("NOTE: %0d of 24 reads right after an hclk reset were answered with ERROR", hclk_first_errors);
 
     // core reset while bursts run
     wait_until(early_model.frame * FRAME_CYCLES + 13000);
@@ -1382,6 +1426,11 @@ module penichel_utc_tb;
     reg_check(16'h0114);
     ahb_transfer(0, 16'h0008, 0, 3'b000, result, data);
     if (result != AHB_ERROR) fail("byte read not answered with ERROR");
+    reg_read(16'h0009, data);
+    reg_read(16'h000E, data);
+    reg_write(16'h0006, 32'h3);
+    reg_write(16'h2003, 32'h1234_5678);
+    reg_check(16'h0004);
     ahb_transfer(1, 16'h0008, 32'h3FF, 3'b001, result, data);
     if (result != AHB_ERROR) fail("halfword write not answered with ERROR");
     reg_check(16'h0008);
@@ -1443,6 +1492,382 @@ module penichel_utc_tb;
     check_counters();
   endtask
 
+  // RUN: OFFSETS WHILE BURSTS WAIT OR ARE ON THE LINE, EQD WRITES MEETING STROBES, LARGE STEPS
+  function automatic int profile_cycles(int p, int fs_words);
+    int k = reg_profile[p] & 8'hFF;
+    int x = (reg_profile[p] >> 8) & 5'h1F;
+    int pre = (reg_profile[p] >> 16) & 8'hFF;
+    return line_cycles(burst_line_words(pre, fs_words, k, x));
+  endfunction
+
+  // A long burst X, then X + 1 from the cycle X ends and D later; the EQD write lands while X is
+  // handed over, so X + 1 sees the new offset at its own hand-over.
+  task automatic offset_pair(longint frame_base, int start, int new_eqd);
+    int length = profile_cycles(0, 302);
+    wait_until(frame_base + start - 60);
+    if (early_model.waiting == null) fail("bench: burst X of an offset pair is not waiting");
+    reg_write(16'h000C, new_eqd);
+    if (early_model.now() >= frame_base + start) fail("bench: EQD write of an offset pair ended after the fire");
+    wait_until(frame_base + start + length + 200);
+  endtask
+
+  task automatic run_offsets();
+    longint s1;
+    longint s2;
+    longint frame1;
+    longint frame2;
+    int length_a;
+    int starts[5];
+    int values[5] = '{2009, 2000, 2008, 2000, 2005};
+    watchdog_edges = 330000;
+    basic_config(8);
+    write_profile(0, 228, 0, 4);
+    write_profile(1, 60, 12, 2);
+    reg_write(16'h001C, 8'h00);
+    for (int w = 0; w < 64; w++) begin
+      reg_write(16'h1000 + 8 * w, random.word());
+      reg_write(16'h1004 + 8 * w, random.word());
+    end
+    reg_write(16'h0020, 32'hFF);
+    lock_counter(2000);
+    s1 = last_strobe_edge();
+    frame1 = (early_model.frame + 1) * FRAME_CYCLES;
+    frame2 = frame1 + FRAME_CYCLES;
+
+    // A strobe 5 cycles early gives P = +5 while X waits. X + 1 starts exactly at the end of X and
+    // Y 20 cycles after X + 1, so the offset stays pending through all three and is applied before C.
+    // Applied while X is on the line, it would start Y 5 cycles early.
+    length_a = profile_cycles(0, 302);
+    map_add(123020, 300, 40, 0);
+    map_add(123020 + length_a, 40, 41, 1);
+    map_add(123020 + length_a + profile_cycles(1, 42) + 20, 12, 43, 1);
+    map_add(124600, 10, 42, 1);
+    map_send();
+    s2 = s1 + FRAME_CYCLES - 5;
+    strobe_requests.push_back(s2);
+    wait_until(frame1 + 123020 - 10);
+    if (early_model.offset != 5) fail($sformatf("bench: offset %0d while X waits, expected 5", early_model.offset));
+    wait_until(frame1 + 124980);
+    if (early_model.offset != 0) fail("bench: the offset of the early strobe was not applied before C");
+
+    // EQD writes while X waits: P of 9 drops X + 1, P of 8 keeps it. X + 1 carries a PLOAM message,
+    // which meets the encoder still draining the parity of X into a full line FIFO.
+    wait_until(frame2 + 200);
+    for (int i = 0; i < 5; i++) begin
+      starts[i] = 10000 + 6000 * i;
+      map_add(starts[i], 300, 40, 0);
+      map_add(starts[i] + profile_cycles(0, 302), 20, 41, 1, 1);
+      map_add(starts[i] + 3000, 5, 42, 1);
+    end
+    for (int i = 0; i < 12; i++) map_add(50300, 97000, 80 + i, 0, 0, 0, i == 0);
+    map_add(70000, 30, 43, 0);
+    map_send();
+    for (int i = 0; i < 5; i++) offset_pair(frame2, starts[i], values[i]);
+    if (early_model.drop_offset != 2) fail($sformatf("bench: %0d offset drops in the model, expected 2",
+                                                     early_model.drop_offset));
+    check_counters();
+
+    // EQD writes landing around the offset computations of strobes that come 400 cycles apart
+    wait_until(frame2 + 40000);
+    for (int k = 0; k < 8; k++) begin
+      longint strobe_edge = edge_count + 400;
+      strobe_requests.push_back(strobe_edge);
+      while (edge_count < strobe_edge - 30 + 5 * k) @(negedge core_clk);
+      reg_write(16'h000C, 2000 + 3 * k);
+      while (edge_count < strobe_edge + 20) @(negedge core_clk);
+    end
+    wait_until(frame2 + 45000);
+    if (early_model.offset != 0 || late_model.offset != 0 || early_model.count != late_model.count)
+      fail("bench: the two EQD timings disagree after the strobe series");
+    reg_check(16'h0010);
+
+    // EQD steps beyond half a frame wrap the offset both ways; a burst of 12 x 97,000 words is
+    // handed over meanwhile and dropped for its offset
+    wait_until(frame2 + 49800);
+    reg_write(16'h000C, 80000);
+    wait_edges(500);
+    reg_write(16'h000C, 2026);
+    wait_until(frame2 + 55000);
+    if (early_model.offset != 0 || early_model.count != late_model.count)
+      fail("bench: the large EQD steps left an offset");
+    if (early_model.drop_offset != 3) fail("bench: the long burst was not dropped for its offset");
+    reg_check(16'h0010);
+    reg_check(16'h000C);
+    wait_until(frame2 + 71000);
+    final_checks();
+    if (bursts_done != 18) fail($sformatf("%0d bursts seen, expected 18", bursts_done));
+  endtask
+
+  // RUN: SATURATING COUNTERS AND RECORDS IN THE UPPER HALF OF BOTH TABLES
+  // While both tables hold a burst far ahead, every lone bwm_last is a map that overruns, so
+  // map_overrun counts once a cycle and saturates after 65,535 of them.
+  task automatic overrun_beats(int count);
+    bwm_beat_t beat;
+    beat.valid = 0;
+    beat.index = 0;
+    beat.record = '0;
+    beat.last = 1;
+    for (int i = 0; i < count; i++) bwm_pending.push_back(beat);
+    while (bwm_pending.size() > 0) @(negedge core_clk);
+    wait_edges(3);
+  endtask
+
+  task automatic run_counters();
+    longint s1;
+    longint frame1;
+    watchdog_edges = 150000;
+    basic_config(4);
+    write_profile(0, 40, 20, 1);
+    write_profile(1, 228, 22, 0);
+    reg_write(16'h001C, 8'h00);
+    lock_counter(1000);
+    s1 = last_strobe_edge();
+    strobe_requests.push_back(s1 + FRAME_CYCLES);
+    frame1 = (early_model.frame + 1) * FRAME_CYCLES;
+
+    // two maps with bursts behind 128 orphans, one in each table
+    for (int t = 0; t < 2; t++) begin
+      for (int i = 0; i < 128; i++) map_add(0, 1, 50, 0, 0, 0, 0);
+      for (int i = 0; i < 12; i++) map_add(3000 + 6000 * t + 300 * i, 3 + i, 60 + i, i % 2, 0, 0, 1);
+      map_send();
+    end
+    wait_until(frame1 + 14000);
+    wait_line_idle();
+
+    // an empty map; then, with both tables held, a one-record map and an empty map overrun
+    map_send();
+    wait_edges(50);
+    map_add(20000, 4, 61, 0);
+    map_send();
+    map_add(21000, 4, 62, 1);
+    map_send();
+    wait_edges(30);
+    map_add(22000, 4, 63, 0);
+    map_send();
+    map_send();
+    if (early_model.map_overrun != 2) fail("bench: the short maps did not overrun in the model");
+
+    // a late burst of 12 allocations of 97,000 words ends the table
+    wait_until(frame1 + 21500);
+    for (int i = 0; i < 12; i++) map_add(5000, 97000, 70 + i, 0, 0, 0, i == 0);
+    map_send();
+    wait_edges(200);
+    wait_line_idle();
+
+    // both tables held by bursts 95,000 cycles ahead, then a lone bwm_last every cycle
+    map_add(118000, 4, 64, 0);
+    map_send();
+    map_add(118500, 4, 65, 1);
+    map_send();
+    wait_edges(100);
+    overrun_beats(65600);
+    wait_edges(100);
+    for (int i = 0; i < 8; i++) reg_check(16'h0040 + 4 * i);
+    if (counter_value(4) != 16'hFFFF) fail("bench: map_overrun did not reach saturation");
+
+    // a further event leaves it at the top, a clear starts it again
+    overrun_beats(3);
+    reg_check(16'h0050);
+    reg_write(16'h0050, 32'h0);
+    reg_check(16'h0050);
+    overrun_beats(5);
+    reg_check(16'h0050);
+    wait_until(frame1 + 119000);
+    final_checks();
+    if (bursts_done != 28) fail($sformatf("%0d bursts seen, expected 28", bursts_done));
+  endtask
+
+  // RUN: IDLE FILL BEYOND 2,048 WORDS, FRAMES OF 2,048 PAYLOAD WORDS, PADS IN EVERY QUEUE
+  task automatic run_long();
+    longint base;
+    longint start;
+    watchdog_edges = 200000;
+    basic_config(8);
+    write_profile(0, 228, 22, 2);
+    write_profile(1, 200, 10, 1);
+    reg_write(16'h001C, 8'hFF);
+    lock_counter(0);
+    base = early_model.frame * FRAME_CYCLES;
+    watchdog_edges = 150000;
+
+    // idle fill of one word, 2,047 to 2,050 words, 4,097 words and a report with 2,048 words
+    map_add(2000, 1, 99, 0);
+    map_add(2000, 2047, 98, 0, 0, 0, 0);
+    map_add(2000, 2048, 97, 0, 0, 0, 0);
+    map_add(2000, 2049, 96, 0, 0, 0, 0);
+    map_add(2000, 2050, 95, 0, 0, 0, 0);
+    map_add(2000, 4097, 94, 0, 0, 0, 0);
+    map_add(2000, 2049, 5, 0, 0, 1, 0);
+    map_add(2000, 2, 93, 0, 0, 0, 0);
+    map_send();
+
+    // every queue ends on a frame with an odd word count and then stays quiet, so each last
+    // frame is stored only once its pad has been written
+    for (int q = 0; q < 8; q++) begin
+      pending_frames[q].push_back(make_frame(q, 16));
+      pending_frames[q].push_back(make_frame(q, 1));
+      pending_frames[q].push_back(make_frame(q, 17 + 8 * q));
+    end
+    wait_until(base + 26000);
+    for (int q = 0; q < 8; q++) map_add(28000, 20, 16 + q, 1, 0, 0, q == 0);
+    map_send();
+    wait_until(base + 28500);
+
+    // frames of 16,383, 16,377 and 16,376 bytes are sent in fragments over many allocations
+    foreach (pending_frames[q]) if (pending_frames[q].size() != 0) fail("bench: queues not drained");
+    begin
+      int lengths[3] = '{16383, 16377, 16376};
+      foreach (lengths[i]) begin
+        xgem_frame item = make_frame(0, lengths[i]);
+        item.oversize = 1;
+        pending_frames[0].push_back(item);
+      end
+      pending_frames[0].push_back(make_frame(0, 24));
+      add_frames(1, 40, 1, 64);
+    end
+    start = 30000;
+    for (int b = 0; b < 18; b++) begin
+      if (b % 2 == 0) begin
+        map_add(start + 1400 * b, 700, 16, 0);
+      end else begin
+        map_add(start + 1400 * b, 350, 16, 1);
+        map_add(start + 1400 * b, 350, 16, 1, 0, 0, 0);
+      end
+      map_add(start + 1400 * b, 30, 17, b % 2, 0, b % 3 == 0, 0);
+    end
+    map_send();
+    wait_until(base + start + 1400 * 18 + 2000);
+    wait_line_idle();
+    if (framer.queues[0].line_frame != framer.queues[0].frames.size())
+      fail($sformatf("queue 0 sent %0d of %0d frames", framer.queues[0].line_frame, framer.queues[0].frames.size()));
+
+    // the burst after two close ones is evaluated at the first one's fire, 70 cycles before its start
+    write_profile(2, 228, 22, 0);
+    start = 60000;
+    map_add(start, 1, 99, 2);
+    map_add(start + profile_cycles(2, 3), 1, 98, 2);
+    map_add(start + 70, 1, 97, 2);
+    map_add(start + 700, 1, 96, 2);
+
+    // short allocations that alternate between queues leave holes, so the burst after them finds
+    // the line busy at its fire
+    add_frames(0, 150, 1, 24);
+    add_frames(1, 150, 1, 24);
+    wait_ingress(0);
+    wait_ingress(1);
+    start = 64000;
+    for (int a = 0; a < 120; a++) map_add(start, 4, 16 + a % 2, 0, 0, 0, a == 0);
+    map_add(start + profile_cycles(0, 2 + 480), 20, 98, 1);
+    map_send();
+    allow_holes = 1;
+    wait_until(base + start + 4000);
+    wait_line_idle();
+    allow_holes = 0;
+    $display("NOTE: %0d holes on the line, %0d bursts started on a busy line", line_holes, busy_starts);
+    final_checks();
+    if (bursts_done != 25) fail($sformatf("%0d bursts seen, expected 25", bursts_done));
+    if (early_model.drop_late != 1) fail("bench: the third close burst was not late in the model");
+  endtask
+
+  // RUN: BRIDGE WRITES MEETING PATTERN LOADS, REPORT UPDATES MEETING REPORT READS
+  bit report_stream_on = 0;
+
+  // Updates of the indices that the bursts read, two or three cycles apart.
+  task automatic report_stream(int first, int count);
+    while (report_stream_on) begin
+      report_pending_index.push_back(first + random.below(count));
+      report_pending_value.push_back(random.word());
+      while (report_pending_index.size() > 0) @(negedge core_clk);
+      wait_edges(1 + random.below(2));
+    end
+  endtask
+
+  task automatic run_collisions();
+    longint base;
+    int starts[12];
+    int start;
+    watchdog_edges = 100000;
+    add_frames(0, 200, 1, 40);
+    reg_write(16'h0004, 32'h0);
+    reg_write(16'h0008, random.below(1024));
+    write_base_matrix(8, 1);
+    write_queue_map(16, 8'hFF);
+    write_reports(0, 256);
+    for (int w = 0; w < 64; w++) begin
+      reg_write(16'h1000 + 8 * w, random.word());
+      reg_write(16'h1004 + 8 * w, random.word());
+    end
+    reg_write(16'h0020, 32'hFF);
+    write_profile(12, 20, 0, 1);
+    for (int p = 0; p < 4; p++) write_profile(p, 60 + 40 * p, 4 * p, p);
+    for (int p = 8; p < 12; p++) write_profile(p, 100 + p, 20 - p, 2 * p);
+    reg_write(16'h001C, 8'h01);
+    lock_counter(0);
+    base = early_model.frame * FRAME_CYCLES;
+
+    // bursts of 20 report allocations, 600 cycles apart
+    for (int b = 0; b < 12; b++) begin
+      starts[b] = 3000 + 600 * b;
+      for (int a = 0; a < 20; a++) map_add(starts[b], (a == 5) ? 30 : 3, (a == 5) ? 16 : 100 + a, b % 4, 0, 1, a == 0);
+    end
+    map_add(starts[11] + 1500, 40, 16, 8);
+    map_add(starts[11] + 2000, 40, 16, 9, 0, 1);
+    map_add(starts[11] + 2500, 40, 16, 10);
+    map_add(starts[11] + 3000, 40, 16, 11, 0, 1);
+    map_send();
+
+    // one pattern write of an idle profile around every hand-over, at a phase that moves 3 cycles a burst
+    report_stream_on = 1;
+    fork
+      report_stream(100, 20);
+    join_none
+    for (int b = 0; b < 12; b++) begin
+      int word = 4 * (8 + b % 4) + b % 4;
+      wait_until(base + starts[b] - 64 - 36 + 6 * b);
+      reg_write(16'h2000 + 4 * word, random.word());
+    end
+    report_stream_on = 0;
+    wait_edges(10);
+    wait_until(base + starts[11] + 3500);
+
+    // back-to-back pairs with a PLOAM message and a report first in the second burst; the second
+    // starts 0 to 7 cycles after the first ends, while the encoder drains the first one's parity
+    start = starts[11] + 4000;
+    for (int d = 0; d < 8; d++) begin
+      int length = profile_cycles(12, 1 + 8 + 100 + 1);
+      map_add(start, 100, 120, 12, 1);
+      map_add(start + length + d, 3, 121, 12, 1, 1);
+      map_add(start + length + d, 20, 16, 12, 0, 0, 0);
+      start += 1500;
+    end
+
+    // many allocations of one word, some of them a report alone
+    for (int a = 0; a < 60; a++) map_add(start, 1, 100 + a, 1, 0, a % 3 == 0, a == 0);
+    map_add(start + 1000, 2, 99, 1);
+    for (int a = 0; a < 60; a++) map_add(start + 1000, 1, 100 + a, 1, 0, 0, 0);
+    map_send();
+    reg_write(16'h0020, 32'hFF);
+    wait_until(base + start + 2500);
+
+    // chains of short bursts, each handed over at the fire of the one before while the line FIFO
+    // is full of that one's parity, so the next FS header and PLOAM message wait for the encoder
+    write_profile(13, 228, 10, 0);
+    reg_write(16'h0020, 32'hFF);
+    start += 3000;
+    for (int d = 0; d < 4; d++) begin
+      for (int k = 0; k < 6; k++) begin
+        bit ploam = (k == 1 || k == 2);
+        map_add(start, ploam ? 2 : 8, 100 + k, 13, ploam, k % 2 == 1);
+        start += profile_cycles(13, ploam ? 12 : 10) + d;
+      end
+      start += 1000;
+    end
+    map_send();
+    wait_until(base + start);
+    final_checks();
+    if (bursts_done != 58) fail($sformatf("%0d bursts seen, expected 58", bursts_done));
+  endtask
+
   // RUN: REPORT UPDATES AT THE FULL RATE DURING BURSTS
   task automatic run_reports();
     longint base;
@@ -1481,6 +1906,10 @@ module penichel_utc_tb;
       "resets": run_resets();
       "features": run_features();
       "reports": run_reports();
+      "offsets": run_offsets();
+      "counters": run_counters();
+      "long": run_long();
+      "collisions": run_collisions();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
