@@ -265,7 +265,9 @@ assembler therefore sends only stored words. At the head of a queue it sends
 min(remaining frame words, stored words of the frame, room in the allocation
 less one header word) as one XGEM frame or fragment. A shorter piece than the
 rest of the frame is a fragment (LF = 0) and its rest stays at the head of its
-own queue, with its header fields in a per-queue rest register, for the next
+own queue, with its header fields in a per-queue rest register. When more of
+the rest is stored while the allocation still has room, the rest goes out as a
+further fragment in the same allocation; otherwise it goes first in the next
 allocation of that Alloc-ID. Frames over 4,088 bytes are always fragmented.
 If no payload word of the head frame is stored yet, or only one word of room
 is left, the rest of the allocation is idle fill. An idle frame holds at most
