@@ -175,6 +175,63 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {!$plain && $scan > 0 && $asynchronous <= 4}] "$scan scan flops, $plain plain flops, $asynchronous reset-synchronizer flops"
 
+# SCAN CHAINS
+# Each chain is walked from its scan_in port along the scan path: a scan flop's SI, or through a
+# buffer, inverter, delay cell or lockup latch, up to its scan_out port.
+proc next_on_chain {net depth} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list port $bterm]
+        }
+    }
+    if {$depth > 8} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|DLL|DHL)} [$master getName]]} {
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    set found [next_on_chain [$out getNet] [expr {$depth + 1}]]
+                    if {[llength $found]} {
+                        return $found
+                    }
+                }
+            }
+        }
+    }
+    return {}
+}
+set chain_lengths {}
+set broken {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set length 0
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    while {$net ne "NULL"} {
+        lassign [next_on_chain $net 0] kind object
+        if {$kind eq "flop"} {
+            incr length
+            set net [[$object findITerm QN] getNet]
+        } elseif {$kind eq "port"} {
+            break
+        } else {
+            lappend broken $chain
+            break
+        }
+    }
+    lappend chain_lengths $length
+}
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+verdict chains [expr {![llength $broken] && $longest - $shortest <= 1 && [tcl::mathop::+ {*}$chain_lengths] == $scan}] \
+    "16 chains of $shortest to $longest flops, [tcl::mathop::+ {*}$chain_lengths] of $scan scan flops on them, broken: [list $broken]"
+
 # ROUTING LAYERS
 set signal_layers [setting setup.tcl {set_routing_layers -signal (M[0-9]-M[0-9])}]
 verdict signal_layers [expr {$signal_layers eq "M2-M7"}] "flow routes signals on $signal_layers"
