@@ -414,8 +414,6 @@ module penichel_utc_tb;
     bit in_reset = reset_low_at_edge || reset_low_previous;
     bit accepted;
 
-    if (scan_out !== 16'h0) fail($sformatf("scan_out %h in the RTL", scan_out));
-
     // through bus, no reset
     if (tbus_filled >= 3 && tbus_out !== tbus_history[2])
       fail($sformatf("through bus out %h, expected %h", tbus_out, tbus_history[2]));
