@@ -108,12 +108,18 @@ signoff: $(FINAL_DIR)/penichel_utc.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
 
 # PICTURE
-picture: $(BUILD)/picture/penichel_utc.png
+picture: $(BUILD)/picture/penichel_utc.png $(BUILD)/picture/penichel_utc_routed.png
 
 $(BUILD)/picture/penichel_utc.png: $(call stamp,$(PLACED).def flow/picture.tcl)
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_PNG=$(abspath $@) \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1
+
+# The routed picture is drawn from the final DEF with the same script.
+$(BUILD)/picture/penichel_utc_routed.png: $(call stamp,$(FINAL_DIR)/penichel_utc.def flow/picture.tcl)
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FINAL_DIR))/penichel_utc.def PICTURE_PNG=$(abspath $@) \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture/picture_routed.log 2>&1
 
 # EQUIVALENCE
 # The netlist of the last stage, scan flops, port buffers and repair included, against the RTL.
