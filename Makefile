@@ -136,7 +136,7 @@ early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED).def
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # FLOORPLAN AND SCAN TARGETS
 # The check must pass on the placed design and fail on a copy whose first queue macro is turned

@@ -598,6 +598,27 @@ at first synthesis from the synthesized area and frozen at RTL freeze. The
 estimate is 7,800 um2 of cells and 13,860 um2 of macros, which gives a
 core of about 286 x 143 um. The coordinates below are from that estimate.
 
+RTL freeze is declared at commit 914a27d, the last RTL change, after a whole
+sign-off run (r05) in which every check of the RTL, the bench and the netlists
+passed. The synthesized area at that commit (8,400 um2 of cells with
+ROTATORS = 3, and the macros) sized the frozen outline at 53% starting
+utilization:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 295.92 x 150.12 um, 44,423.5 um2
+   * - Core
+     - 291.60 x 145.80 um, 42,515.3 um2
+   * - Starting utilization
+     - 53% (flow setting, from the synthesized area)
+
+From RTL freeze on, an RTL change needs a reason from a report, a review or a
+failing test, written in its commit and in the run records.
+
 .. list-table:: Macro area (kit abstracts)
    :header-rows: 1
 
