@@ -104,8 +104,12 @@ final: $(FINAL_DIR)/penichel_utc.def
 gds: $(FINAL_DIR)/penichel_utc.gds
 
 # The whole sign-off takes about half an hour and most of the memory, so it runs alone.
+# The whole sign-off and the project's own checks both run, and either one failing fails the target.
 signoff: $(FINAL_DIR)/penichel_utc.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
 
 # PICTURE
 picture: $(BUILD)/picture/penichel_utc.png $(BUILD)/picture/penichel_utc_routed.png
