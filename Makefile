@@ -10,7 +10,7 @@ NETLIST := $(SYNTH_DIR)/penichel_utc.synth.v
 PLACED := $(LAYOUT_DIR)/3_2_detail_place
 SIGNOFF_CONFIG := signoff/penichel_utc.toml
 
-.PHONY: synth floorplan place cts route final gds signoff picture eqcheck early check-floorplan bench ci FORCE
+.PHONY: synth floorplan place cts route final gds signoff picture equivalence early check-floorplan bench ci FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -127,9 +127,9 @@ $(BUILD)/picture/penichel_utc_routed.png: $(call stamp,$(FINAL_DIR)/penichel_utc
 
 # EQUIVALENCE
 # The netlist of the last stage, scan flops, port buffers and repair included, against the RTL.
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equivalence
 
-eqcheck: $(EQUIV_DIR)/pass
+equivalence: $(EQUIV_DIR)/pass
 
 $(EQUIV_DIR)/pass: $(call stamp,$(PLACED).v $(RTL_FILES))
 	$(call equivalence,$(EQUIV_DIR),$(PLACED).v,$(SYNTH_DIR)/stages,$(RTL_FILES))
@@ -161,7 +161,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure, each on the netlist and DEF that the layout

@@ -77,7 +77,7 @@ DEF, and the equivalence proof of the placed netlist against the RTL (about 18 m
 threads). Other targets: `make gds` (synthesis to GDS, about 4 minutes), `make signoff` (the
 whole sign-off, about 45 minutes and 16 GB), `make project-checks` (scan shift, four-state
 simulation, SLVT share, through-bus flops, bus plan), `make check-floorplan`, `make picture`,
-`make eqcheck`, `make early`. Results go to `build/`, which may be a link to a cache folder.
+`make equivalence`, `make early`. Results go to `build/`, which may be a link to a cache folder.
 
 ## Tools
 
