@@ -70,7 +70,7 @@ modes = ["func"]
 input_ns = [0.0, 0.350]
 
 [[timing.port]]
-name = ["h*"]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp*", "hrdata*"]
 modes = ["func"]
 input_ns = [0.0, 1.125]
 output_ns = [0.0, 1.250]
@@ -97,3 +97,20 @@ max = 5
 figure = "burst_start_spread_cycles"
 value = "bench_max_burst_start_cycles - bench_min_burst_start_cycles"
 max = 0
+
+# LINE RATE UNDER SHORT ALLOCATIONS AND SHORTENED PROFILES
+[[goal]]
+figure = "bench_stress_burst_mbps"
+min = 49766.4
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+min = 44423.0
+max = 44424.0
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.99
+max = 2.01
