@@ -143,8 +143,8 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # FLOORPLAN AND SCAN TARGETS
-# The check must pass on the placed design and fail on a copy whose first queue macro is turned
-# away from its channel.
+# The check must pass on the placed design and fail on two damaged copies: one whose first queue
+# macro is turned away from its channel, and one whose die is a row taller than the frozen one.
 check-floorplan: $(PLACED).odb
 	FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(PLACED).def \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan.log 2>&1; \
@@ -154,6 +154,11 @@ check-floorplan: $(PLACED).odb
 	FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(LAYOUT_DIR)/turned_macro.def \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_turned_macro.log 2>&1; \
 	    status=$$?; grep -E '^FAIL' $(LAYOUT_DIR)/check_turned_macro.log; test $$status -ne 0
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;$$/DIEAREA ( 0 0 ) ( \1 151200 ) ;/' $(PLACED).def > $(LAYOUT_DIR)/taller_die.def
+	! cmp -s $(PLACED).def $(LAYOUT_DIR)/taller_die.def
+	FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(LAYOUT_DIR)/taller_die.def \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_taller_die.log 2>&1; \
+	    status=$$?; grep -E '^FAIL' $(LAYOUT_DIR)/check_taller_die.log; test $$status -ne 0
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -5,8 +5,11 @@ link_design penichel_utc
 read_constraints $::env(FLOW_SDC)
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at 53% and is twice as wide as it is tall.
-set utilization 0.53
+# The outline was frozen at RTL freeze (commit 914a27d), when the synthesized area gave 53% over
+# this core. Later netlists keep it, and the utilization that they start from is printed.
+set margin 2.16
+set core_width 291.60
+set core_height 145.80
 set cell_area 0.0
 set macro_area 0.0
 set block [ord::get_db_block]
@@ -20,15 +23,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set site_width 0.054
-set row_height 0.270
-set core_height [expr {$row_height * round(sqrt($core_area / 2.0) / $row_height)}]
-set core_width [expr {$site_width * round(2.0 * $core_height / $site_width)}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $start_utilization]
 
 # Pins sit on the die edge outside a margin that the grid does not reach.
-set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]

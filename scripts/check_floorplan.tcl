@@ -32,16 +32,25 @@ proc setting {file pattern} {
 }
 
 # OUTLINE
+# The outline is frozen: die 295.92 x 150.12 um and core 291.60 x 145.80 um, 2.16 um inside it.
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+set frozen_die [expr {abs($die_width - 295.92) < 0.001 && abs($die_height - 150.12) < 0.001}]
+verdict die $frozen_die [format "die %.2f x %.2f um, frozen at 295.92 x 150.12 um" $die_width $die_height]
 set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
+set core_x [expr {[$core xMin] / $dbu}]
+set core_y [expr {[$core yMin] / $dbu}]
+set frozen_core [expr {abs($core_width - 291.60) < 0.001 && abs($core_height - 145.80) < 0.001 \
+    && abs($core_x - 2.16) < 0.001 && abs($core_y - 2.16) < 0.001}]
+verdict core $frozen_core [format "core %.2f x %.2f um at (%.2f, %.2f), frozen at 291.60 x 145.80 um at (2.16, 2.16)" \
+    $core_width $core_height $core_x $core_y]
 set aspect [expr {$core_width / $core_height}]
-verdict outline [expr {abs($aspect - 2.0) < 0.01}] [format "core %.2f x %.2f um, aspect %.3f, long axis east-west" $core_width $core_height $aspect]
+verdict outline [expr {abs($aspect - 2.0) < 0.01}] [format "core aspect %.3f, long axis east-west" $aspect]
 
 # UTILIZATION
-# The flow sizes the core at 53% from the synthesized netlist; taps, port buffers and repair
-# may add to it, and the placed design must stay routable.
-set target [setting floorplan.tcl {^set utilization ([0-9.]+)}]
-verdict utilization_setting [expr {$target eq "0.53"}] "flow sizes the core at $target"
+# The starting utilization was 53% at freeze. Taps, port buffers, repair and later RTL changes
+# add to it, and the placed design must stay routable.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
