@@ -4,6 +4,9 @@ LAYOUT_TOOL := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
+# Layout steps that only the router offers, one Tcl file a step, sourced by the flow scripts.
+LAYOUT_HOOKS := tools/hooks
+
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach flavor,LVT SLVT,\
     $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
