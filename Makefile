@@ -34,7 +34,7 @@ $(NETLIST): $(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl)
 	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES))
 
 # LAYOUT STAGES
-FLOW_ENV := FLOW_DIR=$(CURDIR)/flow FLOW_RESULTS=$(abspath $(LAYOUT_DIR)) FLOW_THREADS=$(THREADS) \
+FLOW_ENV := FLOW_DIR=$(CURDIR)/flow FLOW_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) FLOW_RESULTS=$(abspath $(LAYOUT_DIR)) FLOW_THREADS=$(THREADS) \
     FLOW_SDC=$(CURDIR)/$(FUNC_SDC) FLOW_NETLIST=$(abspath $(NETLIST))
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl $(FUNC_SDC)
 run_stage = mkdir -p $(LAYOUT_DIR) && $(FLOW_ENV) $(call layout,flow/$(1).tcl,$(LAYOUT_DIR)/$(2).log)
@@ -80,10 +80,10 @@ run_corner_stage = mkdir -p $(LAYOUT_DIR) && $(FLOW_ENV) FLOW_FINAL=$(abspath $(
 $(LAYOUT_DIR)/4_cts.odb: $(call stamp,$(PLACED).odb flow/cts.tcl $(CORNER_COMMON))
 	$(call run_corner_stage,cts,4_cts)
 
-$(LAYOUT_DIR)/5_1_global_route.odb: $(call stamp,$(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(CORNER_COMMON))
+$(LAYOUT_DIR)/5_1_global_route.odb: $(call stamp,$(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(CORNER_COMMON))
 	$(call run_corner_stage,global_route,5_1_global_route)
 
-$(LAYOUT_DIR)/5_2_route.odb: $(call stamp,$(LAYOUT_DIR)/5_1_global_route.odb flow/route.tcl $(CORNER_COMMON))
+$(LAYOUT_DIR)/5_2_route.odb: $(call stamp,$(LAYOUT_DIR)/5_1_global_route.odb flow/route.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(CORNER_COMMON))
 	$(call run_corner_stage,route,5_2_route)
 
 $(LAYOUT_DIR)/6_final.odb: $(call stamp,$(LAYOUT_DIR)/5_2_route.odb flow/finish.tcl $(CORNER_COMMON))
@@ -285,3 +285,8 @@ bus-plan-fault: $(FINAL_DEF)
 	    timeout 3600 openroad -no_init -no_splash -threads 4 -exit scripts/bus_plan.tcl > $(CHECKS_DIR)/bus_plan_fault.log 2>&1; \
 	    status=$$?; grep -h '^bus_plan:' $(CHECKS_DIR)/bus_plan_fault.log; (exit $$status); \
 	    $(call expect_failure,bus_plan,$(CHECKS_DIR)/bus_plan_fault.log,a renamed middle station)
+	sed -E '/^NETS /,/^END NETS/{/^ +NEW M6 [^;]*$$/d}' $(FINAL_DEF) > $(CHECKS_DIR)/bus_plan_layers.def
+	BUS_PLAN_DEF=$(CHECKS_DIR)/bus_plan_layers.def BUS_PLAN_SPEF= BUS_PLAN_SDC=$(FUNC_SDC) BUS_PLAN_TABLE=$(CHECKS_DIR)/bus_plan_layers.txt \
+	    timeout 3600 openroad -no_init -no_splash -threads 4 -exit scripts/bus_plan.tcl > $(CHECKS_DIR)/bus_plan_layers.log 2>&1; \
+	    status=$$?; grep -h '^bus_plan:' $(CHECKS_DIR)/bus_plan_layers.log; (exit $$status); \
+	    $(call expect_failure,bus_plan,$(CHECKS_DIR)/bus_plan_layers.log,signal wires on M6 cut back to their first segment)

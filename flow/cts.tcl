@@ -329,6 +329,80 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_port_registers 1
 
+# STATIONS ON AN EARLY BRANCH
+# tbus_in has no delay beyond the mean clock arrival, and at FF the derates on the two clock
+# paths alone take more than the port wire gives, so hold repair put two to four buffers on
+# every bit. The east station is therefore clocked from the tree four levels above its leaves,
+# some 60 ps ahead of the mean at FF, and the middle station with it, so that the hop between
+# them keeps its hold and the hop to the west station, clocked on time, gains it. The input
+# path keeps over 200 ps of setup slack, and the east station is listed as clocked apart in
+# the sign-off configuration.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "clock tree: [$net getName] has no driver"
+}
+
+set station_levels {east 4 middle 2}
+set station_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_through_bus\.(east|middle)_q} [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    for {set level 0} {$level < [dict get $station_levels [lindex [regexp -inline {^u_through_bus\.([a-z]+)_q} [$inst getName]] 1]]} {incr level} {
+        set net [[[clock_driver $net] findITerm A] getNet]
+    }
+    dict lappend station_groups [$net getName] $inst
+}
+set station_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name flops} $station_groups {
+    set upper [$block findNet $net_name]
+    set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $flops]
+    for {set first 0} {$first < [llength $flops]} {incr first 24} {
+        set chunk [lrange $flops $first [expr {$first + 23}]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "clkbuf_station_$station_buffers"]
+        set branch [odb::dbNet_create $block "clknet_station_$station_buffers"]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $upper
+        [$buffer findITerm Y] connect $branch
+        foreach flop $chunk {
+            [$flop findITerm CLK] disconnect
+            [$flop findITerm CLK] connect $branch
+        }
+        lassign [[lindex $chunk [expr {[llength $chunk] / 2}]] getLocation] x y
+        $buffer setLocation [expr {$x - 3 * $dbu}] $y
+        $buffer setPlacementStatus PLACED
+        incr station_buffers
+    }
+}
+
+# Tree buffers that served only the station are left without a load.
+set removed 1
+set tree_removed 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        incr tree_removed
+    }
+}
+global_connect
+puts "stations: [dict size $station_groups] branches, $station_buffers buffers, $tree_removed tree buffers without a load removed"
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_port_registers
+
 # TIMING REPAIR
 # Setup is repaired at SS and hold at FF. Hold keeps a small margin for the extracted wires.
 # Most hold repair is on scan hops between neighbouring flops on different leaves of the tree,

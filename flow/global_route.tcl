@@ -4,6 +4,11 @@ load_stage 4_cts
 set_signal_layers
 set_repair_cells
 
+# THROUGH-BUS LAYERS
+# The through bus runs east-west on M6 over the macro band, with M5 for its short vertical
+# runs, as the bus plan states.
+run_hook bus_layers
+
 # GLOBAL ROUTE
 # Signals stay on M2 to M7; M8 and M9 carry the power mesh alone. Any overflow stops the stage.
 set_global_routing_layer_adjustment M2-M7 0.25

@@ -27,7 +27,9 @@ foreach inst [$block getInsts] {
 }
 
 # DETAILED ROUTE
-# The guides are made again from the saved database before the router starts.
+# The guides are made again from the saved database before the router starts, with the
+# through bus on its planned layers.
+run_hook bus_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $results/5_2_congestion.rpt
 detailed_route -output_drc $results/5_2_route_drc.rpt -verbose 1

@@ -144,3 +144,54 @@ proc report_clock_pin_slew {} {
     }
     puts [format "clock pins: largest slew at SS %.1f ps at %s, %d pins over 65 ps" $worst $worst_name $over]
 }
+
+# THROUGH-BUS NETS
+# Every net from a through-bus port or station flop up to the next station or port, through
+# the buffers and inverters between them.
+proc through_bus_nets {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach bterm [$block getBTerms] {
+        if {[string match {tbus_in*} [$bterm getName]]} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_through_bus\.(east|middle|west)_q} [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend queue [$iterm getNet]
+                }
+            }
+        }
+    }
+    set nets [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    get_nets [dict keys $nets]
+}
+
+# HOOKS
+# A step that only the installed router offers stands in a hook file of its own, one per step.
+proc run_hook {name} {
+    set file $::env(FLOW_HOOKS)/$name.tcl
+    if {![file exists $file]} {
+        error "hook $name: $file not found"
+    }
+    uplevel #0 [list source $file]
+}
+

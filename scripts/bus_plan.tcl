@@ -3,16 +3,20 @@ set def_file $::env(BUS_PLAN_DEF)
 set table_file $::env(BUS_PLAN_TABLE)
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64}
 
-# LIBRARIES AT SS
-foreach flavor {LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
-}
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
+# LIBRARIES AT SS AND FF
+# Setup is read at SS and hold at FF. The memory macros have one typical view for both.
+define_corners ss ff
+foreach corner {ss ff} process {SS FF} {
+    foreach flavor {LVT SLVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_${process}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${process}_nldm_220123.lib
+    }
+    foreach master $macro_masters {
+        read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
 }
 
 # LAYOUT
@@ -42,10 +46,10 @@ set spef_file [expr {[info exists ::env(BUS_PLAN_SPEF)] ? $::env(BUS_PLAN_SPEF) 
 if {$routed_nets > 0} {
     set ::clock_tree_built 1
     if {$spef_file ne ""} {
-        read_spef $spef_file
+        read_spef -corner ss $spef_file
+        read_spef -corner ff $spef_file
         set basis "routed, parasitics from [file tail $spef_file]"
     } else {
-        define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         set basis "routed, parasitics extracted here from the routed wires"
     }
@@ -123,24 +127,28 @@ proc add_net_wire {net_name} {
 }
 
 # SEGMENTS
-# Bus, segment, source station, destination station.
+# Bus, segment, planned layer pair, source station, destination station.
 set segments {
-    {"Through bus" "tbus_in to east" {port {^tbus_in\[}} {cells {^u_through_bus\.east_q\[}}}
-    {"Through bus" "east to middle" {cells {^u_through_bus\.east_q\[}} {cells {^u_through_bus\.middle_q\[}}}
-    {"Through bus" "middle to west" {cells {^u_through_bus\.middle_q\[}} {cells {^u_through_bus\.west_q\[}}}
-    {"Through bus" "west to tbus_out" {cells {^u_through_bus\.west_q\[}} {port {^tbus_out\[}}}
-    {"Buffer to encoder" "prefetch read to read head" {cells {^u_prefetch\.g_pair\[[0-9]+\]\.pair_register\[}} {next}}
-    {"Buffer to encoder" "assembler output to encoder input" {cells {^u_assembler\.enc_(data|valid|first|last|k|punct)}} {cells {^u_encoder\.(in|skid)_(data|valid|first|last|k|punct)}}}
-    {"Encoder to PHY" "encoder output to line FIFO" {cells {^u_encoder\.line_(data|valid|first|last)}} {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}}}
-    {"Encoder to PHY" "line FIFO to PHY register" {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}} {cells {^u_output\.phy_(data|valid)}}}
-    {"Tables to output stage" "table read to engine" {cells {^u_engine\.record\[}} {next}}
-    {"Tables to output stage" "pattern read to pattern registers" {cells {^u_output\.store_word\[}} {cells {^u_output\.g_set\[[0-9]+\]\.g_word\[[0-9]+\]\.word\[}}}
+    {"Through bus" "tbus_in to east" {M5 M6} {port {^tbus_in\[}} {cells {^u_through_bus\.east_q\[}}}
+    {"Through bus" "east to middle" {M5 M6} {cells {^u_through_bus\.east_q\[}} {cells {^u_through_bus\.middle_q\[}}}
+    {"Through bus" "middle to west" {M5 M6} {cells {^u_through_bus\.middle_q\[}} {cells {^u_through_bus\.west_q\[}}}
+    {"Through bus" "west to tbus_out" {M5 M6} {cells {^u_through_bus\.west_q\[}} {port {^tbus_out\[}}}
+    {"Buffer to encoder" "prefetch read to read head" {M4 M5} {cells {^u_prefetch\.g_pair\[[0-9]+\]\.pair_register\[}} {next}}
+    {"Buffer to encoder" "assembler output to encoder input" {M4 M5} {cells {^u_assembler\.enc_(data|valid|first|last|k|punct)}} {cells {^u_encoder\.(in|skid)_(data|valid|first|last|k|punct)}}}
+    {"Encoder to PHY" "encoder output to line FIFO" {M2 M3} {cells {^u_encoder\.line_(data|valid|first|last)}} {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}}}
+    {"Encoder to PHY" "line FIFO to PHY register" {M2 M3} {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}} {cells {^u_output\.phy_(data|valid)}}}
+    {"Tables to output stage" "table read to engine" {M4 M5} {cells {^u_engine\.record\[}} {next}}
+    {"Tables to output stage" "pattern read to pattern registers" {M4 M5} {cells {^u_output\.store_word\[}} {cells {^u_output\.g_set\[[0-9]+\]\.g_word\[[0-9]+\]\.word\[}}}
 }
+
+# The through bus is routed on its pair by the flow, so nearly all of its wire must lie there.
+set held_to_plan {"Through bus"}
+set plan_share_floor 90.0
 
 set rows {}
 set problems {}
 foreach segment $segments {
-    lassign $segment bus name source destination
+    lassign $segment bus name plan source destination
     set layer_length [dict create]
 
     # Source and destination objects
@@ -178,7 +186,7 @@ foreach segment $segments {
     }
     if {![llength $from] || ![llength $to] || ![llength $from_pins] || ![llength $to_pins]} {
         lappend problems "$bus, $name: a station matches nothing ($from_count -> $to_count)"
-        lappend rows [list $bus $name "$from_count -> $to_count" - - -]
+        lappend rows [list $bus $name "$from_count -> $to_count" [join $plan /] - - - - -]
         continue
     }
 
@@ -224,44 +232,62 @@ foreach segment $segments {
         add_net_wire $net
     }
     set total 0.0
+    set on_plan 0.0
     dict for {layer length} $layer_length {
         set total [expr {$total + $length}]
+        if {$layer in $plan} {
+            set on_plan [expr {$on_plan + $length}]
+        }
     }
     if {$total > 0} {
+        set share [expr {100.0 * $on_plan / $total}]
         set ranked [lsort -real -decreasing -stride 2 -index 1 $layer_length]
         set layers {}
-        foreach {layer length} [lrange $ranked 0 3] {
+        foreach {layer length} [lrange $ranked 0 1] {
             lappend layers [format "%s %.0f%%" $layer [expr {100.0 * $length / $total}]]
         }
         set layers [join $layers ", "]
+        if {$bus in $held_to_plan && $share < $plan_share_floor} {
+            lappend problems [format "%s, %s: %.0f%% of the wire on %s, under %.0f%%" $bus $name $share [join $plan /] $plan_share_floor]
+        }
+        set share [format "%.0f%%" $share]
     } else {
+        set share -
         set layers "unrouted"
+        if {$routed_nets > 0} {
+            lappend problems "$bus, $name: no routed wire"
+        }
     }
 
-    # Worst setup slack
-    set paths [find_timing_paths -from $from -to $to_pins -path_delay max -group_path_count 1]
-    if {![llength $paths]} {
-        lappend problems "$bus, $name: no timed path between the stations"
-        set slack -
-    } else {
+    # Worst setup slack at SS and hold slack at FF
+    set slacks {}
+    foreach {delay corner} {max ss min ff} {
+        set paths [find_timing_paths -from $from -to $to_pins -path_delay $delay -corner $corner -group_path_count 1]
+        if {![llength $paths]} {
+            lappend problems "$bus, $name: no timed $delay path between the stations at $corner"
+            lappend slacks -
+            continue
+        }
         set slack [get_property [lindex $paths 0] slack]
         if {$slack < 0} {
-            lappend problems "$bus, $name: worst setup slack $slack"
+            lappend problems "$bus, $name: worst [expr {$delay eq "max" ? "setup" : "hold"}] slack $slack ps at $corner"
         }
-        set slack [format "%.1f" $slack]
+        lappend slacks [format "%.1f" $slack]
     }
-    lappend rows [list $bus $name "$from_count -> $to_count" $layers $repeaters $slack]
+    lappend rows [list $bus $name "$from_count -> $to_count" [join $plan /] $share $layers $repeaters {*}$slacks]
 }
 
 # TABLE
 set handle [open $table_file w]
 puts $handle "Bus plan of [file tail $def_file] ($basis)"
 puts $handle ""
-set format "%-24s %-36s %-22s %-18s %9s %16s"
-puts $handle [format $format Bus Segment Stations "Wire by layer" Repeaters "Worst setup (ps)"]
+set format "%-22s %-34s %-22s %-6s %7s %-16s %9s %12s %12s"
+puts $handle [format $format Bus Segment Stations Plan "On plan" "Largest layers" Repeaters "Setup SS" "Hold FF"]
 foreach row $rows {
     puts $handle [format $format {*}$row]
 }
+puts $handle ""
+puts $handle "Plan is the planned layer pair and On plan the share of the segment's wire on it. Slacks are in ps."
 close $handle
 set handle [open $table_file]
 puts [read $handle]

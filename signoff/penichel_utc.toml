@@ -59,6 +59,11 @@ what = "unread_input"
 names = ["xgem_side[3]"]
 reason = "each queue knows from the descriptor's length where the next descriptor starts, so the start-of-frame flag is not read; eof is checked against that length"
 
+# CLOCKED APART
+[[timing.offset]]
+name = ["u_through_bus.east_q*"]
+reason = "the east through-bus station takes tbus_in with no delay beyond the mean clock arrival, so it is clocked from a branch some 60 ps (FF) to 120 ps (SS) ahead of the mean to meet hold without padding; the input path keeps over 200 ps of setup slack"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
