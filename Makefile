@@ -10,7 +10,7 @@ NETLIST := $(SYNTH_DIR)/penichel_utc.synth.v
 PLACED := $(LAYOUT_DIR)/3_2_detail_place
 SIGNOFF_CONFIG := signoff/penichel_utc.toml
 
-.PHONY: synth floorplan place cts route final gds signoff picture equivalence early check-floorplan bench ci FORCE
+.PHONY: synth floorplan place cts route final gds views signoff picture equivalence early check-floorplan bench ci FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -94,6 +94,29 @@ $(FINAL_DIR)/penichel_utc.def: $(LAYOUT_DIR)/6_final.odb ;
 
 $(FINAL_DIR)/penichel_utc.gds: $(call stamp,$(LAYOUT_DIR)/6_final.odb flow/gds.tcl)
 	$(call run_corner_stage,gds,6_gds)
+
+# HAND-OFF VIEWS
+# The abstract and a timing model at each corner, from the routed block, each corner in its own
+# session. The views' SDC is the functional one without its driving cells.
+VIEWS_DIR := $(BUILD)/views
+run_views = mkdir -p $(VIEWS_DIR) && $(FLOW_ENV) FLOW_FINAL=$(abspath $(FINAL_DIR)) FLOW_VIEWS=$(abspath $(VIEWS_DIR)) \
+    FLOW_CORNER=$(1) $(call layout,flow/views.tcl,$(LAYOUT_DIR)/7_views_$(1).log)
+
+$(VIEWS_DIR)/penichel_utc.sdc: $(call stamp,$(FUNC_SDC))
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell ' $(FUNC_SDC) > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS_DIR)/penichel_utc_ss.lib $(VIEWS_DIR)/penichel_utc.lef: $(call stamp,$(LAYOUT_DIR)/6_final.odb flow/views.tcl) $(VIEWS_DIR)/penichel_utc.sdc
+	$(call run_views,ss)
+
+$(VIEWS_DIR)/penichel_utc_ff.lib: $(call stamp,$(LAYOUT_DIR)/6_final.odb flow/views.tcl) $(VIEWS_DIR)/penichel_utc.sdc
+	$(call run_views,ff)
+
+# Hand-off: GDS, abstract, timing models, netlist, SPEF and SDC.
+views: $(FINAL_DIR)/penichel_utc.gds $(VIEWS_DIR)/penichel_utc.lef $(VIEWS_DIR)/penichel_utc_ss.lib $(VIEWS_DIR)/penichel_utc_ff.lib
+	cp $(FINAL_DIR)/penichel_utc.gds $(FINAL_DIR)/penichel_utc.v $(FINAL_DIR)/penichel_utc.spef $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
 
 cts: $(LAYOUT_DIR)/4_cts.odb
 
