@@ -10,7 +10,7 @@ NETLIST := $(SYNTH_DIR)/penichel_utc.synth.v
 PLACED := $(LAYOUT_DIR)/3_2_detail_place
 SIGNOFF_CONFIG := signoff/penichel_utc.toml
 
-.PHONY: synth floorplan place cts route final gds views signoff picture equivalence early check-floorplan bench ci FORCE
+.PHONY: synth floorplan place cts route final gds views hold-report signoff picture equivalence early check-floorplan bench ci FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -182,6 +182,15 @@ check-floorplan: $(PLACED).odb
 	FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(LAYOUT_DIR)/taller_die.def \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_taller_die.log 2>&1; \
 	    status=$$?; grep -E '^FAIL' $(LAYOUT_DIR)/check_taller_die.log; test $$status -ne 0
+
+# HOLD BY CLASS
+# Worst hold paths at FF on the final layout by class, in each mode, for the run records.
+hold-report: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)
+	for mode in func shift; do \
+	    HOLD_DEF=$(FINAL_DEF) HOLD_SPEF=$(FINAL_SPEF) HOLD_SDC=constraints/$$mode.sdc \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/hold_report.tcl > $(CHECKS_DIR)/hold_$$mode.log 2>&1 || exit 1; \
+	    echo "mode $$mode"; sed -n '/^Class/,$$p' $(CHECKS_DIR)/hold_$$mode.log; done
 
 # CONTINUOUS INTEGRATION
 ci:
