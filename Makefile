@@ -10,7 +10,7 @@ NETLIST := $(SYNTH_DIR)/penichel_utc.synth.v
 PLACED := $(LAYOUT_DIR)/3_2_detail_place
 SIGNOFF_CONFIG := signoff/penichel_utc.toml
 
-.PHONY: synth floorplan place cts route final gds views hold-report signoff picture equivalence early check-floorplan bench ci FORCE
+.PHONY: synth floorplan place cts route eco final gds views hold-report signoff picture equivalence early check-floorplan bench ci FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -86,7 +86,12 @@ $(LAYOUT_DIR)/5_1_global_route.odb: $(call stamp,$(LAYOUT_DIR)/4_cts.odb flow/gl
 $(LAYOUT_DIR)/5_2_route.odb: $(call stamp,$(LAYOUT_DIR)/5_1_global_route.odb flow/route.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(CORNER_COMMON))
 	$(call run_corner_stage,route,5_2_route)
 
-$(LAYOUT_DIR)/6_final.odb: $(call stamp,$(LAYOUT_DIR)/5_2_route.odb flow/finish.tcl $(CORNER_COMMON))
+# The last hold misses on the extracted routed wires are mended by a scripted ECO on the routed
+# database.
+$(LAYOUT_DIR)/5_3_eco.odb: $(call stamp,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(CORNER_COMMON))
+	$(call run_corner_stage,eco,5_3_eco)
+
+$(LAYOUT_DIR)/6_final.odb: $(call stamp,$(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl $(CORNER_COMMON))
 	$(call run_corner_stage,finish,6_final)
 
 # The final stage writes the sign-off DEF and the hand-off netlist, SDC and SPEF beside it.
@@ -121,6 +126,8 @@ views: $(FINAL_DIR)/penichel_utc.gds $(VIEWS_DIR)/penichel_utc.lef $(VIEWS_DIR)/
 cts: $(LAYOUT_DIR)/4_cts.odb
 
 route: $(LAYOUT_DIR)/5_2_route.odb
+
+eco: $(LAYOUT_DIR)/5_3_eco.odb
 
 final: $(FINAL_DIR)/penichel_utc.def
 

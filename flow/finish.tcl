@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup_corners.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 set_signal_layers
 
 # FILLER CELLS
