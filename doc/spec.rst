@@ -593,10 +593,10 @@ Floorplan
 =========
 
 The outline is a 2:1 rectangle with its long axis east-west, at 53% starting
-utilization (synthesized cell area plus macro area, over the core). It is set
-at first synthesis from the synthesized area and frozen at RTL freeze. The
-estimate is 7,800 um2 of cells and 13,860 um2 of macros, which gives a
-core of about 286 x 143 um. The coordinates below are from that estimate.
+utilization (synthesized cell area plus macro area, over the core). It was set
+from the synthesized area and is frozen from RTL freeze on. The first
+estimate was 7,800 um2 of cells and 13,860 um2 of macros, which gave a core of
+about 286 x 143 um. The coordinates below are from that estimate.
 
 RTL freeze is declared at commit 914a27d, the last RTL change, after a whole
 sign-off run (r05) in which every check of the RTL, the bench and the netlists
@@ -617,7 +617,10 @@ utilization:
      - 53% (flow setting, from the synthesized area)
 
 From RTL freeze on, an RTL change needs a reason from a report, a review or a
-failing test, written in its commit and in the run records.
+failing test, written in its commit and in the run records. The floorplan
+stage builds the frozen die and core whatever the netlist, and prints the
+starting utilization that the netlist gives against that core. The floorplan
+check in CI fails when the die or the core differs from the frozen figures.
 
 .. list-table:: Macro area (kit abstracts)
    :header-rows: 1
@@ -764,7 +767,9 @@ Long buses
 ==========
 
 The bus plan gives, from the routed database with extracted parasitics, the
-stations, layer pair, repeaters and worst slack of every segment. A check
+stations of every segment, its planned layer pair and the share of its wire
+on that pair, its repeaters, and its worst setup slack at SS and hold slack
+at FF. The through bus must keep 90% of its wire on its pair. A check
 confirms three flops on every through-bus bit.
 
 .. list-table::
@@ -772,21 +777,48 @@ confirms three flops on every through-bus bit.
 
    * - Bus
      - Stations
-     - Route
+     - Planned layers
    * - Through bus, 144 bits
      - east port (``east_q``), middle in the band's gap (``middle_q``), west
        port (``west_q``)
-     - M6 over the macro band
+     - M6, with M5 for the short vertical runs
    * - Buffer to encoder, 64 bits and control
-     - read register in the north strip, encoder input register
+     - read registers in the north strip, encoder input register
      - M4 and M5 in the north strip
    * - Encoder to PHY, 64 bits
      - line FIFO output, PHY port register
-     - inside the east region
+     - M2 and M3 inside the east region
    * - Tables to output stage
      - table read register (north-east), engine compare and pattern registers
        (east edge)
      - M4 and M5, about 80 um
+
+Only the through bus is held to its pair by the router. For the other buses
+the pair is the plan, and the bus plan shows how much of their wire the router
+put there.
+
+Through-bus stations
+--------------------
+
+- Each station is a column of 144 flops, fixed before global placement, with
+  bit i in the row at the height of its pins. The east column stands 6 um
+  inside the east edge, the west column 4 um inside the west edge and the
+  middle column in the middle of the band's gap. Left to the placer, the
+  stations spread over the whole die, and their long wires and hold padding
+  took 1,377 repeaters.
+- ``tbus_in`` has no delay beyond the mean clock arrival. At FF the derates on
+  the two clock paths alone take more than the port wire gives, so a station
+  clocked at the mean arrival needs two to four hold buffers a bit. The east
+  station is therefore clocked from the tree four levels above its leaves,
+  about 65 ps ahead of the mean at FF and 120 ps at SS, which is listed as an
+  offset in the sign-off configuration. The middle station is clocked two
+  levels above its leaves, so that the hop from the east station keeps its
+  hold. The west station stays on its leaves, next to the mean, as
+  ``tbus_out`` needs.
+- A segment then needs the port buffer (east and west ends), the inverter
+  behind each flop's inverted output (ASAP7's scan flop has only QN), and
+  about one repeater a bit on the 170 um hop from the east station to the
+  middle one.
 
 Verification plan
 =================
