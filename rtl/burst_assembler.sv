@@ -17,7 +17,6 @@ module burst_assembler
   input  logic         alloc_report,
 
   output logic [2:0]   rd_queue,
-  output logic         rd_select,
   input  logic [63:0]  rd_data,
   input  logic         rd_valid,
   output logic         rd_pop,
@@ -112,7 +111,6 @@ module burst_assembler
   logic [2:0]   lookup_queue;
   logic         lookup_found;
   logic [16:0]  lookup_room;
-  logic         lookup_reads;
 
   logic [1:0]   entry_write;
   logic [1:0]   entry_read;
@@ -165,9 +163,7 @@ module burst_assembler
     end
   end
 
-  // One word of room or less is idle fill, so such an allocation never reads its queue.
   assign lookup_room = next_grant - 17'(next_report);
-  assign lookup_reads = lookup_found && lookup_room[16:1] != 16'd0;
 
   // Decoded allocations
   logic        entry_first [ALLOC_ENTRIES];
@@ -178,7 +174,6 @@ module burst_assembler
   logic [3:0]  entry_profile [ALLOC_ENTRIES];
   logic [2:0]  entry_queue [ALLOC_ENTRIES];
   logic        entry_queue_valid [ALLOC_ENTRIES];
-  logic        entry_reads [ALLOC_ENTRIES];
   logic [16:0] entry_room [ALLOC_ENTRIES];
   logic [31:0] entry_report_data [ALLOC_ENTRIES];
   logic [31:0] report_value;
@@ -186,7 +181,7 @@ module burst_assembler
   for (genvar e = 0; e < ALLOC_ENTRIES; e++) begin : g_entry
     logic        fields_clk;
     logic        report_clk;
-    logic [37:0] fields;
+    logic [36:0] fields;
     logic [31:0] report_word;
 
     clock_gate u_fields_gate (
@@ -205,7 +200,7 @@ module burst_assembler
 
     always_ff @(posedge fields_clk) begin
       fields <= {next_first, next_last, next_ploam, next_report, next_index, next_profile, lookup_queue,
-                 lookup_found, lookup_reads, lookup_room};
+                 lookup_found, lookup_room};
     end
 
     always_ff @(posedge report_clk) begin
@@ -213,7 +208,7 @@ module burst_assembler
     end
 
     assign {entry_first[e], entry_last[e], entry_ploam[e], entry_report[e], entry_index[e], entry_profile[e],
-            entry_queue[e], entry_queue_valid[e], entry_reads[e], entry_room[e]} = fields;
+            entry_queue[e], entry_queue_valid[e], entry_room[e]} = fields;
     assign entry_report_data[e] = report_word;
   end
 
@@ -249,7 +244,6 @@ module burst_assembler
   logic [3:0]   head_profile;
   logic [2:0]   head_queue;
   logic         head_queue_valid;
-  logic         head_reads;
   logic [16:0]  head_room;
   logic [31:0]  head_report_data;
   logic [12:0]  profile_fields;
@@ -264,7 +258,6 @@ module burst_assembler
   assign head_profile = entry_profile[entry_read];
   assign head_queue = entry_queue[entry_read];
   assign head_queue_valid = entry_queue_valid[entry_read];
-  assign head_reads = entry_reads[entry_read];
   assign head_room = entry_room[entry_read];
   assign head_report_data = entry_report_data[entry_read];
   assign profile_fields = cfg_profile[24*head_profile +: 13];
@@ -391,9 +384,6 @@ module burst_assembler
   logic         decide_words;                    // the frame has payload words
   logic         room_zero;
   logic         room_one;
-  logic         select_guard;                    // head and stored count still of the old queue
-  logic [2:0]   selected_queue;
-  logic         selected_valid;
   logic         credit_ok;
 
   logic         cur_last;
@@ -401,7 +391,6 @@ module burst_assembler
   logic         cur_report;
   logic [2:0]   cur_queue;
   logic         cur_queue_valid;
-  logic         cur_reads;                       // the allocation reads its queue
   logic [7:0]   cur_index;
   logic [7:0]   cur_k;
   logic [4:0]   cur_punct;
@@ -422,21 +411,31 @@ module burst_assembler
   logic [17:0]  work_options_next;
   logic         keep_work;
 
-  logic [9:0]   stored;                          // stored words of the selected queue
+  logic [9:0]   stored;                          // stored words of the current queue
   logic         stored_zero;
   logic [9:0]   queue_stored;
+  logic [9:0]   head_stored;
+  logic         head_pop;
 
   logic         decide_idle;
   logic         decide_last;
   logic [13:0]  decide_length;
 
   // STORED WORDS
-  // q_stored counts a pop from the next cycle on, so this register is exact one cycle later.
-  assign queue_stored = q_stored[10*selected_queue +: 10];
+  // q_stored counts a pop from the next cycle on, so this register is exact one cycle later. At
+  // an allocation change it takes the next allocation's queue, so it is right in its first cycle.
+  assign queue_stored = q_stored[10*cur_queue +: 10];
+  assign head_stored = q_stored[10*head_queue +: 10];
+  assign head_pop = rd_pop && head_queue == cur_queue;
 
   always_ff @(posedge clk) begin
-    stored <= (rd_pop && queue_stored != 10'd0) ? queue_stored - 10'd1 : queue_stored;
-    stored_zero <= rd_pop ? queue_stored <= 10'd1 : queue_stored == 10'd0;
+    if (next_take) begin
+      stored <= (head_pop && head_stored != 10'd0) ? head_stored - 10'd1 : head_stored;
+      stored_zero <= head_pop ? head_stored <= 10'd1 : head_stored == 10'd0;
+    end else begin
+      stored <= (rd_pop && queue_stored != 10'd0) ? queue_stored - 10'd1 : queue_stored;
+      stored_zero <= rd_pop ? queue_stored <= 10'd1 : queue_stored == 10'd0;
+    end
   end
 
   // PER-QUEUE REST REGISTERS
@@ -603,7 +602,7 @@ module burst_assembler
         emit_data = work_valid ? work_fields : descriptor_fields;
         if (room_zero) begin
           alloc_end = 1'b1;
-        end else if (!select_guard && credit_ok) begin
+        end else if (credit_ok) begin
           if (room_one) begin
             emit = 1'b1;
             emit_kind = KIND_HEADER_DONE;
@@ -734,15 +733,11 @@ module burst_assembler
   end
 
   // SEQUENCER STATE
-  // The read head moves to the next allocation's queue as soon as the current allocation reads
-  // no more, which hides the select latency behind idle fill and allocations without reads.
-  logic reads_done;
-  logic select_now;
+  // Every queue keeps its own head in the buffer, so the read queue is simply the current
+  // allocation's queue and an allocation change costs no cycle.
   logic room_use;
 
-  assign reads_done = state == ST_START || state == ST_END || !cur_reads || alloc_idle;
-  assign select_now = head_valid && head_reads && (next_take || reads_done)
-                    && (!selected_valid || head_queue != selected_queue);
+  assign rd_queue = cur_queue;
   assign room_use = emit && (state == ST_FRAME || state == ST_DECIDE || state == ST_PAYLOAD || state == ST_IDLE_FILL);
 
   always_ff @(posedge clk) begin
@@ -758,27 +753,11 @@ module burst_assembler
       ploam_slot <= '0;
       ploam_index <= '0;
       ploam_clear <= '0;
-      select_guard <= 1'b0;
-      selected_queue <= '0;
-      selected_valid <= 1'b0;
-      rd_select <= 1'b0;
-      rd_queue <= '0;
+      cur_queue <= '0;
       work_valid <= 1'b0;
-      cur_reads <= 1'b0;
     end else begin
       state <= state_next;
-      rd_select <= 1'b0;
-      select_guard <= 1'b0;
       ploam_clear <= '0;
-
-      // Read head
-      if (select_now) begin
-        rd_select <= 1'b1;
-        rd_queue <= head_queue;
-        selected_queue <= head_queue;
-        selected_valid <= 1'b1;
-        select_guard <= 1'b1;
-      end
 
       // Room of the allocation
       if (next_take) begin
@@ -814,7 +793,7 @@ module burst_assembler
 
       // Allocation change
       if (next_take) begin
-        cur_reads <= head_reads;
+        cur_queue <= head_queue;
         alloc_idle <= 1'b0;
         work_valid <= keep_work ? work_valid_next : head_queue_valid && rest_valid[head_queue];
       end else begin
@@ -831,7 +810,6 @@ module burst_assembler
       cur_last <= head_last;
       cur_ploam <= head_ploam;
       cur_report <= head_report;
-      cur_queue <= head_queue;
       cur_queue_valid <= head_queue_valid;
       cur_index <= head_index;
       cur_k <= profile_fields[7:0];

@@ -122,7 +122,6 @@ module penichel_utc #(
 
   // PREFETCH READ SIDE
   logic [2:0]   rd_queue;
-  logic         rd_select;
   logic [63:0]  rd_data;
   logic         rd_valid;
   logic         rd_pop;
@@ -243,7 +242,6 @@ module penichel_utc #(
     .xgem_side            (xgem_side),
     .xgem_ready           (xgem_ready),
     .rd_queue             (rd_queue),
-    .rd_select            (rd_select),
     .rd_data              (rd_data),
     .rd_valid             (rd_valid),
     .rd_pop               (rd_pop),
@@ -266,7 +264,6 @@ module penichel_utc #(
     .alloc_ploam     (alloc_ploam),
     .alloc_report    (alloc_report),
     .rd_queue        (rd_queue),
-    .rd_select       (rd_select),
     .rd_data         (rd_data),
     .rd_valid        (rd_valid),
     .rd_pop          (rd_pop),

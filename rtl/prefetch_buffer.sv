@@ -1,4 +1,4 @@
-// XGEM ingress and eight-queue prefetch buffer with a show-ahead read head.
+// XGEM ingress and eight-queue prefetch buffer with a show-ahead read head on every queue.
 module prefetch_buffer
   import penichel_pkg::*;
 (
@@ -11,8 +11,7 @@ module prefetch_buffer
   input  logic [4:0]  xgem_side,
   output logic [7:0]  xgem_ready,
 
-  input  logic [2:0]  rd_queue,
-  input  logic        rd_select,
+  input  logic [2:0]  rd_queue,                  // queue of the current allocation
   output logic [63:0] rd_data,
   output logic        rd_valid,
   input  logic        rd_pop,
@@ -71,19 +70,14 @@ module prefetch_buffer
   assign marked_word = {port_data[63] | descriptor, port_data[62:0]};
 
   // READ CONTROL SIGNALS
-  logic [2:0]  selected;
   logic        pop;
   logic        write_phase;
-  logic        read_issue;
-  logic [9:0]  prefetch_pointer;
-  logic [2:0]  reserved;
-  logic        dequeue;
   logic [7:0]  pop_queue;
   logic [7:0]  write_issue;
   logic [8:0]  write_slot [8];
-  logic [127:0] read_word [8];
-  logic [9:0]  pop_pointer [8];
   logic [7:0]  length_error;
+  logic [7:0]  head_valid;
+  logic [63:0] head_data [8];
 
   assign pop = rd_pop & rd_valid;
 
@@ -101,12 +95,19 @@ module prefetch_buffer
     logic        error_seen;
     logic [9:0]  used;
     logic [9:0]  stored;
+    logic        read_issue;
+    logic [8:0]  prefetch_slot;                   // next slot to read, with lap bit
+    logic [1:0]  reserved;                        // entries held or awaited
+    logic        issue_valid;
+    logic        data_valid;
+    logic [127:0] read_word;
+    logic        dequeue;
 
     assign take = accept && port_queue == 3'(q);
     assign pad = !take & gather_full & gather_end & (idle == 2'(PAD_IDLE));
     assign gather_load = take & !gather_full;
     assign slot_load = (take & gather_full) | pad;
-    assign pop_queue[q] = pop && selected == 3'(q);
+    assign pop_queue[q] = pop && rd_queue == 3'(q);
     assign length_error[q] = take & eof_mismatch & !error_seen;
 
     // Frame tracking
@@ -156,13 +157,10 @@ module prefetch_buffer
         used <= '0;
         stored <= '0;
         xgem_ready[q] <= 1'b0;
-        pop_pointer[q] <= '0;
       end else begin
         used <= used + 10'(take | pad) - 10'(pop_queue[q]);
         stored <= stored + 10'({write_issue[q], 1'b0}) - 10'(pop_queue[q]);
         xgem_ready[q] <= used <= 10'(READY_LIMIT);
-        if (pop_queue[q])
-          pop_pointer[q] <= pop_pointer[q] + 10'd1;
       end
     end
 
@@ -177,11 +175,47 @@ module prefetch_buffer
       .gather_load      (gather_load),
       .slot_load        (slot_load),
       .pad              (pad),
-      .read_issue       (read_issue && selected == 3'(q)),
-      .read_slot        (prefetch_pointer[8:1]),
+      .read_issue       (read_issue),
+      .read_slot        (prefetch_slot[7:0]),
       .write_issue      (write_issue[q]),
       .write_slot       (write_slot[q]),
-      .read_word        (read_word[q])
+      .read_word        (read_word)
+    );
+
+    // Prefetch
+    // Reads go on odd cycles, while the queue holds written slots that are not yet fetched and
+    // its head has an entry free for each read in flight. Only registers decide a read, so the
+    // pop never reaches the macro address in its own cycle.
+    assign read_issue = write_phase & (prefetch_slot != write_slot[q]) & (reserved != 2'(READ_ENTRIES));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        prefetch_slot <= '0;
+        reserved <= '0;
+        issue_valid <= 1'b0;
+        data_valid <= 1'b0;
+      end else begin
+        if (read_issue)
+          prefetch_slot <= prefetch_slot + 9'd1;
+        reserved <= reserved + 2'(read_issue) - 2'(dequeue);
+        issue_valid <= read_issue;
+        data_valid <= issue_valid;
+      end
+    end
+
+    // Read head
+    prefetch_fifo #(
+      .ENTRIES (READ_ENTRIES)
+    ) u_head (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .write_valid (data_valid),
+      .write_data  (read_word),
+      .pop         (pop_queue[q]),
+      .head_valid  (head_valid[q]),
+      .head_data   (head_data[q]),
+      .dequeue     (dequeue)
     );
   end
 
@@ -193,106 +227,16 @@ module prefetch_buffer
       ev_xgem_length_error <= |length_error;
   end
 
-  // PREFETCH
-  // Reads go on odd cycles, while the selected queue holds written slots that are not yet
-  // fetched and the slot FIFO has an entry free for each read in flight. A read holds its
-  // entry for five cycles, so three entries keep one word a cycle.
-  logic [9:0] select_pointer;
-
-  assign read_issue = write_phase
-                    & (prefetch_pointer[9:1] != write_slot[selected])
-                    & (reserved < 3'(READ_ENTRIES));
-  assign select_pointer = pop_pointer[rd_queue] + 10'(pop && rd_queue == selected);
-
+  // READ PHASE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       write_phase <= 1'b0;
-      selected <= '0;
-      prefetch_pointer <= '0;
-      reserved <= '0;
-    end else begin
+    else
       write_phase <= !write_phase;
-      if (rd_select) begin
-        selected <= rd_queue;
-        prefetch_pointer <= select_pointer;
-        reserved <= '0;
-      end else begin
-        if (read_issue)
-          prefetch_pointer <= {prefetch_pointer[9:1] + 9'd1, 1'b0};
-        reserved <= reserved + 3'(read_issue) - 3'(dequeue);
-      end
-    end
   end
 
-  // READ PIPELINE TAGS
-  // A select drops every read in flight, and its words stay in their queue.
-  logic       issue_valid;
-  logic [2:0] issue_queue;
-  logic       issue_low;
-  logic       data_valid;
-  logic [2:0] data_queue;
-  logic       data_low;
-  logic       pair_valid;
-  logic [1:0] pair_index;
-  logic       pair_low;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issue_valid <= 1'b0;
-      data_valid <= 1'b0;
-      pair_valid <= 1'b0;
-    end else begin
-      issue_valid <= read_issue & !rd_select;
-      data_valid <= issue_valid & !rd_select;
-      pair_valid <= data_valid & !rd_select;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    issue_queue <= selected;
-    issue_low <= !prefetch_pointer[0];
-    data_queue <= issue_queue;
-    data_low <= issue_low;
-    pair_index <= data_queue[2:1];
-    pair_low <= data_low;
-  end
-
-  // PAIR READ REGISTERS
-  logic [127:0] pair_word [4];
-
-  for (genvar p = 0; p < QUEUES / 2; p++) begin : g_pair
-    logic         pair_clk;
-    logic [127:0] pair_register;
-
-    clock_gate u_pair_gate (
-      .clk         (clk),
-      .enable      (data_valid && data_queue[2:1] == 2'(p)),
-      .test_enable (scan_en),
-      .gated_clk   (pair_clk)
-    );
-
-    always_ff @(posedge pair_clk) begin
-      pair_register <= data_queue[0] ? read_word[2*p+1] : read_word[2*p];
-    end
-
-    assign pair_word[p] = pair_register;
-  end
-
-  // READ HEAD
-  prefetch_fifo #(
-    .ENTRIES (READ_ENTRIES)
-  ) u_fifo (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .flush       (rd_select),
-    .write_valid (pair_valid),
-    .write_data  (pair_word[pair_index]),
-    .write_low   (pair_low),
-    .pop         (pop),
-    .head_valid  (rd_valid),
-    .head_data   (rd_data),
-    .dequeue     (dequeue)
-  );
+  // CURRENT QUEUE
+  assign rd_valid = head_valid[rd_queue];
+  assign rd_data = head_data[rd_queue];
 
 endmodule
