@@ -29,9 +29,8 @@ module burst_assembler_tb;
   logic         alloc_ready;
   beat_t        alloc_beat = '0;
   logic [2:0]   rd_queue;
-  logic         rd_select;
-  logic [63:0]  rd_data = '0;
-  logic         rd_valid = 1'b0;
+  logic [63:0]  rd_data;
+  logic         rd_valid;
   logic         rd_pop;
   logic [79:0]  q_stored = '0;
   logic         enc_valid;
@@ -70,7 +69,6 @@ module burst_assembler_tb;
     .alloc_ploam     (alloc_beat.ploam),
     .alloc_report    (alloc_beat.report),
     .rd_queue        (rd_queue),
-    .rd_select       (rd_select),
     .rd_data         (rd_data),
     .rd_valid        (rd_valid),
     .rd_pop          (rd_pop),
@@ -102,7 +100,6 @@ module burst_assembler_tb;
   int          ready_percent = 100;
   int          stall_percent = 0;
   int          alloc_gap_percent = 25;
-  int          select_latency_max = 4;
 
   logic [63:0] queue_words [QUEUES][$];          // stand-in contents, stored words only
   logic [63:0] model_words [QUEUES][$];          // the model's copy
@@ -139,6 +136,16 @@ module burst_assembler_tb;
   int          rate_words = 0;
   bit          rate_probe = 1'b0;
 
+  bit          path_enable = 1'b0;
+  logic [68:0] path_send [$];                    // eof, sof, queue and word for the real buffer
+  beat_t       path_beats [$];
+  item_t       path_expected [$];
+  logic [63:0] path_bip = '0;
+  int          path_words_checked = 0;
+  longint      path_rate_start = 0;
+  longint      path_rate_end = 0;
+  int          path_rate_words = 0;
+
   task automatic fail(input string message);
     errors++;
     $display("ERROR at cycle %0d: %s", cycle, message);
@@ -171,6 +178,12 @@ module burst_assembler_tb;
     return -1;
   endfunction
 
+  task automatic push_item(input item_t item);
+    expected.push_back(item);
+    if (path_enable)
+      path_expected.push_back(item);
+  endtask
+
   task automatic expect_word(input logic [63:0] word);
     item_t item;
     item.report = 1'b0;
@@ -178,7 +191,7 @@ module burst_assembler_tb;
     item.first = 1'b0;
     item.index = '0;
     item.word = word;
-    expected.push_back(item);
+    push_item(item);
   endtask
 
   // Model of one burst at the time it is issued; queues do not change until it is sent.
@@ -204,7 +217,7 @@ module burst_assembler_tb;
     item.first = 1'b1;
     item.index = '0;
     item.word = {header_bits, hec_of({header_bits, 32'd0}), 32'd0};
-    expected.push_back(item);
+    push_item(item);
     expected_profile.push_back(profiles[24*allocations[0].profile +: 13]);
 
     if (present) begin
@@ -223,7 +236,7 @@ module burst_assembler_tb;
         item.report = 1'b1;
         item.first = 1'b0;
         item.index = allocations[a].index;
-        expected.push_back(item);
+        push_item(item);
         item.report = 1'b0;
       end
       room = int'(allocations[a].grant) - int'(allocations[a].report);
@@ -283,13 +296,16 @@ module burst_assembler_tb;
     item.report = 1'b0;
     item.trailer = 1'b1;
     item.first = 1'b0;
-    expected.push_back(item);
+    push_item(item);
   endtask
 
   task automatic issue_burst(input beat_t allocations [$]);
     model_burst(allocations);
-    foreach (allocations[a])
+    foreach (allocations[a]) begin
       beats.push_back(allocations[a]);
+      if (path_enable)
+        path_beats.push_back(allocations[a]);
+    end
   endtask
 
   function automatic beat_t make_beat(input bit first, input bit last, input int grant, input int index,
@@ -317,8 +333,12 @@ module burst_assembler_tb;
     word[13:0] = 14'(length);
     queue_words[queue].push_back(word);
     model_words[queue].push_back(word);
+    if (path_enable)
+      path_send.push_back({words == 0, 1'b1, 3'(queue), word});
     for (int w = 0; w < words; w++) begin
       word = {$urandom(), $urandom()};
+      if (path_enable)
+        path_send.push_back({w == words - 1, 1'b0, 3'(queue), word});
       if (w < stored_words) begin
         queue_words[queue].push_back(word);
         model_words[queue].push_back(word);
@@ -400,41 +420,41 @@ module burst_assembler_tb;
   task automatic wait_done(input string phase);
     longint limit;
     limit = cycle + 200000;
-    while ((expected.size() > 0 || beats.size() > 0 || alloc_valid) && cycle < limit)
+    while ((expected.size() > 0 || beats.size() > 0 || alloc_valid || path_expected.size() > 0
+            || path_beats.size() > 0 || path_alloc_valid) && cycle < limit)
       @(posedge clk);
     cycles(20);
     if (expected.size() > 0 || beats.size() > 0)
       fail($sformatf("%s: %0d words and %0d allocations still due", phase, expected.size(), beats.size()));
+    if (path_expected.size() > 0 || path_beats.size() > 0)
+      fail($sformatf("%s: %0d words and %0d allocations still due through the buffer", phase,
+                     path_expected.size(), path_beats.size()));
   endtask
 
   // QUEUE STAND-IN
-  // Show-ahead head of the selected queue, a random latency after each select, and a stored
-  // count that takes a pop into account from the next cycle on.
-  int selected = 0;
-  int select_wait = 0;
+  // Every queue shows its own head word, held back at random as a slot that is still being read.
+  // The stored count takes a pop into account from the next cycle on.
+  logic [QUEUES-1:0] head_shown = '0;
+  logic [63:0]       head_word [QUEUES];
+
+  assign rd_valid = head_shown[rd_queue];
+  assign rd_data = head_word[rd_queue];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rd_pop) begin
       if (!rd_valid)
         fail("rd_pop without rd_valid");
-      else if (queue_words[selected].size() == 0)
+      else if (queue_words[rd_queue].size() == 0)
         fail("pop from an empty queue");
       else
-        void'(queue_words[selected].pop_front());
+        void'(queue_words[rd_queue].pop_front());
     end
-    if (rd_select) begin
-      if (rd_pop)
-        fail("pop in the cycle of a select");
-      selected = int'(rd_queue);
-      select_wait = $urandom_range(select_latency_max, 1);
-    end else if (select_wait > 0) begin
-      select_wait--;
-    end
-    rd_valid <= select_wait == 0 && queue_words[selected].size() > 0 && $urandom_range(99) >= stall_percent;
-    rd_data <= (queue_words[selected].size() > 0) ? queue_words[selected][0] : {$urandom(), $urandom()};
-    for (int q = 0; q < QUEUES; q++)
+    for (int q = 0; q < QUEUES; q++) begin
+      head_shown[q] <= rst_n && queue_words[q].size() > 0 && $urandom_range(99) >= stall_percent;
+      head_word[q] <= (queue_words[q].size() > 0) ? queue_words[q][0] : {$urandom(), $urandom()};
       q_stored[10*q +: 10] <= 10'(queue_words[q].size());
+    end
   end
 
   // ALLOCATION DRIVER
@@ -443,8 +463,10 @@ module burst_assembler_tb;
     taken = alloc_valid && alloc_ready;
     if (taken)
       void'(beats.pop_front());
-    if (!alloc_valid || taken) begin
-      if (rst_n && beats.size() > 0 && $urandom_range(99) >= alloc_gap_percent) begin
+    if (!rst_n) begin
+      alloc_valid <= 1'b0;
+    end else if (!alloc_valid || taken) begin
+      if (beats.size() > 0 && $urandom_range(99) >= alloc_gap_percent) begin
         alloc_valid <= 1'b1;
         alloc_beat <= beats[0];
       end else begin
@@ -553,6 +575,192 @@ module burst_assembler_tb;
         idle_frames_seen++;
     end
   end
+
+  // BUFFER AND ASSEMBLER TOGETHER
+  // From the short-allocation cases on, the same frames and bursts also go through the real
+  // prefetch buffer into a second assembler whose encoder port is always ready. Its words are
+  // checked against the same model, and its empty cycles inside a burst are counted.
+  logic         path_xgem_valid = 1'b0;
+  logic [63:0]  path_xgem_data = '0;
+  logic [4:0]   path_xgem_side = '0;
+  logic [7:0]   path_xgem_ready;
+  logic [2:0]   path_rd_queue;
+  logic [63:0]  path_rd_data;
+  logic         path_rd_valid;
+  logic         path_rd_pop;
+  logic [79:0]  path_q_stored;
+  logic         path_length_error;
+  logic         path_alloc_valid = 1'b0;
+  logic         path_alloc_ready;
+  beat_t        path_alloc_beat = '0;
+  logic         path_enc_valid;
+  logic [63:0]  path_enc_data;
+  logic         path_enc_first;
+  logic         path_enc_last;
+  logic [7:0]   path_enc_k;
+  logic [4:0]   path_enc_punct;
+  logic [7:0]   path_ploam_clear;
+
+  prefetch_buffer u_path_buffer (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (1'b0),
+    .xgem_valid           (path_xgem_valid),
+    .xgem_data            (path_xgem_data),
+    .xgem_side            (path_xgem_side),
+    .xgem_ready           (path_xgem_ready),
+    .rd_queue             (path_rd_queue),
+    .rd_data              (path_rd_data),
+    .rd_valid             (path_rd_valid),
+    .rd_pop               (path_rd_pop),
+    .q_stored             (path_q_stored),
+    .ev_xgem_length_error (path_length_error)
+  );
+
+  burst_assembler u_path (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .alloc_valid     (path_alloc_valid),
+    .alloc_ready     (path_alloc_ready),
+    .alloc_first     (path_alloc_beat.first),
+    .alloc_last      (path_alloc_beat.last),
+    .alloc_grant     (path_alloc_beat.grant),
+    .alloc_index     (path_alloc_beat.index),
+    .alloc_profile   (path_alloc_beat.profile),
+    .alloc_ploam     (path_alloc_beat.ploam),
+    .alloc_report    (path_alloc_beat.report),
+    .rd_queue        (path_rd_queue),
+    .rd_data         (path_rd_data),
+    .rd_valid        (path_rd_valid),
+    .rd_pop          (path_rd_pop),
+    .q_stored        (path_q_stored),
+    .enc_valid       (path_enc_valid),
+    .enc_ready       (1'b1),
+    .enc_data        (path_enc_data),
+    .enc_first       (path_enc_first),
+    .enc_last        (path_enc_last),
+    .enc_k           (path_enc_k),
+    .enc_punct       (path_enc_punct),
+    .rpt_valid       (rpt_valid),
+    .rpt_index       (rpt_index),
+    .rpt_data        (rpt_data),
+    .ploam_wr_en     (ploam_wr_en),
+    .ploam_wr_addr   (ploam_wr_addr),
+    .ploam_wr_data   (ploam_wr_data),
+    .ploam_clear     (path_ploam_clear),
+    .cfg_ploam_ready (8'd0),
+    .cfg_onu_id      (onu_id),
+    .cfg_qmap        (qmap),
+    .cfg_qen         (qen),
+    .cfg_profile     (profiles)
+  );
+
+  // Ingress in store order, each word held until its queue's ready takes it
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      path_xgem_valid <= 1'b0;
+    end else begin
+      if (path_xgem_valid && path_xgem_ready[path_xgem_side[2:0]])
+        void'(path_send.pop_front());
+      path_xgem_valid <= path_send.size() > 0;
+      if (path_send.size() > 0)
+        {path_xgem_side, path_xgem_data} <= path_send[0];
+    end
+  end
+
+  always @(posedge clk) begin
+    bit taken;
+    taken = path_alloc_valid && path_alloc_ready;
+    if (taken)
+      void'(path_beats.pop_front());
+    if (!rst_n)
+      path_alloc_valid <= 1'b0;
+    else if (!path_alloc_valid || taken) begin
+      path_alloc_valid <= path_beats.size() > 0;
+      if (path_beats.size() > 0)
+        path_alloc_beat <= path_beats[0];
+    end
+  end
+
+  always @(posedge clk) begin
+    item_t       item;
+    logic [63:0] want;
+    if (path_enc_valid) begin
+      if (rate_probe) begin
+        if (path_rate_words == 0)
+          path_rate_start = cycle;
+        path_rate_end = cycle;
+        path_rate_words++;
+      end
+      if (path_expected.size() == 0) begin
+        fail($sformatf("through the buffer: unexpected word %h", path_enc_data));
+      end else begin
+        item = path_expected.pop_front();
+        if (item.report)
+          want = {report_shadow[item.index], item.index, 24'd0};
+        else if (item.trailer)
+          want = path_bip;
+        else
+          want = item.word;
+        if (path_enc_data !== want || path_enc_first !== item.first || path_enc_last !== item.trailer)
+          fail($sformatf("through the buffer, word %0d: got %h (first %b, last %b), expected %h",
+                         path_words_checked, path_enc_data, path_enc_first, path_enc_last, want));
+        if (item.first)
+          path_bip = want;
+        else if (!item.trailer)
+          path_bip = path_bip ^ want;
+        path_words_checked++;
+      end
+    end
+  end
+
+  // Waits until every frame sent to the real buffer is stored there
+  task automatic path_settle();
+    while (path_send.size() > 0 || path_xgem_valid)
+      @(posedge clk);
+    cycles(16);
+  endtask
+
+  // One burst with both assemblers measured: no empty cycle between its first and last word
+  task automatic gap_free_burst(input string name, input beat_t allocations [$], input bit required = 1'b1);
+    path_settle();
+    rate_words = 0;
+    path_rate_words = 0;
+    issue_burst(allocations);
+    rate_probe = 1'b1;
+    wait_done(name);
+    rate_probe = 1'b0;
+    $display("%s: %0d words in %0d cycles, through the buffer %0d words in %0d cycles", name,
+             rate_words, rate_end - rate_start + 1, path_rate_words, path_rate_end - path_rate_start + 1);
+    if (required && (rate_words != rate_end - rate_start + 1 || path_rate_words != path_rate_end - path_rate_start + 1))
+      fail($sformatf("%s: empty cycles inside the burst", name));
+  endtask
+
+  // Sends every stored word and rest, so that the model and both assemblers start from empty queues
+  task automatic drain_queues();
+    beat_t allocations [$];
+    bit    busy;
+    for (int q = 0; q < QUEUES; q++)
+      store_pending(q);
+    busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      allocations.delete();
+      for (int q = 0; q < QUEUES; q++) begin
+        if (model_words[q].size() > 0 || rest_valid[q]) begin
+          busy = 1'b1;
+          allocations.push_back(make_beat(allocations.size() == 0, 1'b0, model_words[q].size() + 4, q, 0, 1'b0, 1'b0));
+        end
+      end
+      if (busy) begin
+        allocations[allocations.size() - 1].last = 1'b1;
+        path_settle();
+        issue_burst(allocations);
+        wait_done("drain");
+      end
+    end
+  endtask
 
   // SCENARIOS
   beat_t burst [$];
@@ -723,7 +931,6 @@ module burst_assembler_tb;
     // Rate with frames of one, two and three payload words, encoder always ready
     ready_percent = 100;
     stall_percent = 0;
-    select_latency_max = 2;
     cycles(10);
     for (int q = 0; q < QUEUES; q++) begin
       store_pending(q);
@@ -773,6 +980,117 @@ module burst_assembler_tb;
     if (rate_words < rate_end - rate_start - 3)
       fail($sformatf("short items: %0d words in %0d cycles", rate_words, rate_end - rate_start + 1));
 
+    // SHORT ALLOCATIONS ACROSS QUEUES
+    // Every queue has its own read head, so no queue change may leave an empty cycle. Each case
+    // runs on the stand-in and through the real buffer, with full queues and the encoder always
+    // ready.
+    for (int q = 0; q < QUEUES; q++)
+      map_queue(q, q, 1'b1);
+    drain_queues();
+    path_enable = 1'b1;
+    alloc_gap_percent = 0;
+
+    // Allocations of 14 words on queues 0 and 1 in turn, both full of 64-byte frames. Each
+    // queue's frames are sent back to back, so that the buffer writes no pad.
+    for (int q = 0; q < 2; q++)
+      for (int k = 0; k < 56; k++)
+        store_frame(q, 64);
+    burst.delete();
+    for (int a = 0; a < 16; a++)
+      burst.push_back(make_beat(a == 0, a == 15, 14, a % 2, 0, 1'b0, 1'b0));
+    gap_free_burst("16 allocations of 14 words, queues 0 and 1", burst);
+    burst.delete();
+    for (int a = 0; a < 32; a++)
+      burst.push_back(make_beat(a == 0, a == 31, 14, a % 2, 0, 1'b0, 1'b0));
+    gap_free_burst("32 allocations of 14 words, queues 0 and 1", burst);
+    drain_queues();
+
+    // Allocations of two words, and of one and two words in turn, over all eight queues
+    for (int q = 0; q < QUEUES; q++)
+      for (int k = 0; k < 24; k++)
+        store_frame(q, $urandom_range(48, 1));
+    burst.delete();
+    for (int a = 0; a < 96; a++)
+      burst.push_back(make_beat(a == 0, a == 95, 2, a % 8, 0, 1'b0, 1'b0));
+    gap_free_burst("2-word allocations over eight queues", burst);
+    burst.delete();
+    for (int a = 0; a < 96; a++)
+      burst.push_back(make_beat(a == 0, a == 95, 1 + a % 2, a % 8, 0, 1'b0, 1'b0));
+    gap_free_burst("1- and 2-word allocations over eight queues", burst);
+
+    // Next allocation on the same queue, three in a row, with rests carried between them
+    burst.delete();
+    for (int a = 0; a < 48; a++)
+      burst.push_back(make_beat(a == 0, a == 47, $urandom_range(9, 3), (a / 3) % 8, 0, 1'b0, 1'b0));
+    gap_free_burst("same queue three times in a row", burst);
+    drain_queues();
+
+    // Random short allocations: grants 1 to 20, report words, an index that no queue serves
+    for (int b = 0; b < 4; b++) begin
+      for (int q = 0; q < QUEUES; q++)
+        while (model_words[q].size() < 300)
+          store_frame(q, $urandom_range(160));
+      burst.delete();
+      for (int a = 0; a < 40; a++) begin
+        grant = $urandom_range(20, 1);
+        index = ($urandom_range(9) == 0) ? 200 : $urandom_range(7);
+        burst.push_back(make_beat(a == 0, a == 39, grant, index, b, 1'b0,
+                                  1'($urandom_range(1)) && !(grant == 1 && a > 0 && burst[a - 1].grant == 1)));
+      end
+      gap_free_burst($sformatf("random short allocations %0d", b), burst);
+    end
+    drain_queues();
+
+    // Report words alone, one allocation after another: the report store is read at most every
+    // other cycle, so these go at one word in two cycles. Shown, not required.
+    burst.delete();
+    for (int a = 0; a < 24; a++)
+      burst.push_back(make_beat(a == 0, a == 23, 1, a % 8, 0, 1'b0, 1'b1));
+    gap_free_burst("report words alone", burst, 1'b0);
+
+    // Reset in mid-traffic, then the same traffic again from the first cycle after it
+    for (int q = 0; q < QUEUES; q++)
+      for (int k = 0; k < 24; k++)
+        store_frame(q, $urandom_range(48, 1));
+    path_settle();
+    burst.delete();
+    for (int a = 0; a < 96; a++)
+      burst.push_back(make_beat(a == 0, a == 95, 2 + a % 5, a % 8, 0, 1'b0, 1'($urandom_range(1))));
+    issue_burst(burst);
+    cycles(120);
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(4);
+    expected.delete();
+    expected_profile.delete();
+    beats.delete();
+    path_expected.delete();
+    path_beats.delete();
+    path_send.delete();
+    expected_clears.delete();
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_words[q].delete();
+      model_words[q].delete();
+      pending_words[q].delete();
+      rest_valid[q] = 1'b0;
+    end
+    for (int i = 0; i < 256; i++)
+      report_reads[i].delete();
+    ploam_ready = '0;
+    model_ready = '0;
+    model_ploam_next = 0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int q = 0; q < QUEUES; q++)
+      for (int k = 0; k < 24; k++)
+        store_frame(q, $urandom_range(48, 1));
+    burst.delete();
+    for (int a = 0; a < 96; a++)
+      burst.push_back(make_beat(a == 0, a == 95, 2 + a % 3, (3 * a) % 8, 0, 1'b0, 1'b0));
+    gap_free_burst("short allocations after a reset in mid-traffic", burst);
+    drain_queues();
+    path_enable = 1'b0;
+
     if (expected_clears.size() != 0)
       fail($sformatf("%0d PLOAM slots never cleared", expected_clears.size()));
     if (report_same_index == 0)
@@ -784,6 +1102,7 @@ module burst_assembler_tb;
              bursts_checked, words_checked, headers_seen, fragments_seen, idle_frames_seen, ploam_bursts);
     $display("report reads %0d, updates meeting a read %0d, of the same index %0d",
              report_read_count, report_collisions, report_same_index);
+    $display("words through the buffer %0d", path_words_checked);
     if (errors == 0)
       $display("TEST PASS");
     else

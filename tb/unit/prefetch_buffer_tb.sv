@@ -1,11 +1,11 @@
-// Unit testbench of the prefetch buffer with random frames and a random reader.
+// Unit testbench of the prefetch buffer with random frames and a reader that changes queue at random.
 module prefetch_buffer_tb;
 
   localparam int QUEUES = 8;
   localparam int RING = 1024;
   localparam int HISTORY = 16;
   localparam int READY_LIMIT = 504;
-  localparam int SELECT_LATENCY_LIMIT = 8;
+  localparam int SETTLE_CYCLES = 8;                // a queue left alone this long shows its head at once
   localparam int CYCLE_LIMIT = 300000;
 
   logic        clk = 1'b0;
@@ -15,7 +15,6 @@ module prefetch_buffer_tb;
   logic [4:0]  xgem_side = '0;
   logic [7:0]  xgem_ready;
   logic [2:0]  rd_queue = '0;
-  logic        rd_select = 1'b0;
   logic [63:0] rd_data;
   logic        rd_valid;
   logic        rd_pop = 1'b0;
@@ -33,7 +32,6 @@ module prefetch_buffer_tb;
     .xgem_side            (xgem_side),
     .xgem_ready           (xgem_ready),
     .rd_queue             (rd_queue),
-    .rd_select            (rd_select),
     .rd_data              (rd_data),
     .rd_valid             (rd_valid),
     .rd_pop               (rd_pop),
@@ -54,6 +52,7 @@ module prefetch_buffer_tb;
   int          history_transfers [QUEUES][HISTORY];
   int          history_pads [QUEUES][HISTORY];
   int          history_pops [QUEUES][HISTORY];
+  int          history_stored [QUEUES][HISTORY];
   int          written_before [QUEUES];
 
   int          cycle = 0;
@@ -67,8 +66,8 @@ module prefetch_buffer_tb;
   int          length_events = 0;
   int          expected_events = 0;
   logic        frame_error_counted = 1'b0;
-  int          selects = 0;
-  int          worst_select_latency = 0;
+  int          switches = 0;
+  int          first_cycle_checks = 0;
 
   // Sender state
   logic        sending = 1'b0;
@@ -90,16 +89,19 @@ module prefetch_buffer_tb;
   int          pop_percent = 100;
   logic        reader_enable = 1'b0;
   int          reader_queue = 0;
-  int          select_edge = -100;
-  logic        select_waiting = 1'b0;
   int          starved = 0;
   int          force_select = -1;
   logic        random_selects = 1'b1;
+  int          switch_percent = 1;
+  int          run_left = 0;                        // pops left on this queue in the switching rate case
+  logic        switching_rate = 1'b0;
 
   // Sustained rate probe
   logic        rate_probe = 1'b0;
   int          rate_pops = 0;
   int          rate_cycles = 0;
+  int          single_pops = 0;
+  int          single_cycles = 0;
 
   function automatic int stored_of(int q);
     return int'(q_stored[10*q +: 10]);
@@ -125,11 +127,11 @@ module prefetch_buffer_tb;
         history_transfers[q][h] = 0;
         history_pads[q][h] = 0;
         history_pops[q][h] = 0;
+        history_stored[q][h] = 0;
       end
     end
     sending = 1'b0;
     reader_queue = 0;
-    select_waiting = 1'b0;
   endtask
 
   task automatic append(int q, logic [63:0] value, logic is_pad);
@@ -214,7 +216,6 @@ module prefetch_buffer_tb;
       xgem_valid <= 1'($urandom_range(1));
       xgem_data <= {$urandom(), $urandom()};
       xgem_side <= 5'($urandom());
-      rd_select <= 1'b0;
       rd_pop <= 1'b0;
       model_reset();
       expected_events = length_events;
@@ -226,6 +227,7 @@ module prefetch_buffer_tb;
         history_transfers[q][n % HISTORY] = transfers[q];
         history_pads[q][n % HISTORY] = pads[q];
         history_pops[q][n % HISTORY] = pops[q];
+        history_stored[q][n % HISTORY] = stored_of(q);
       end
 
       if (n >= checked_from) begin
@@ -253,9 +255,7 @@ module prefetch_buffer_tb;
           written_before[q] = written;
         end
 
-        // Read head
-        if (select_edge == n && rd_valid)
-          fail("rd_valid high in the cycle after a select");
+        // Read head of the named queue
         if (rd_valid) begin
           if (head[reader_queue] >= tail[reader_queue]) begin
             fail($sformatf("rd_valid with queue %0d empty in the model", reader_queue));
@@ -264,23 +264,11 @@ module prefetch_buffer_tb;
                            expect_word[reader_queue][head[reader_queue] % RING],
                            expect_pad[reader_queue][head[reader_queue] % RING] ? " (pad)" : ""));
           end
-          if (select_waiting) begin
-            select_waiting = 1'b0;
-            if (n - select_edge > worst_select_latency)
-              worst_select_latency = n - select_edge;
-          end
         end
-        if (select_waiting && n - select_edge > SELECT_LATENCY_LIMIT)
-          fail($sformatf("no head word %0d cycles after selecting queue %0d", n - select_edge, reader_queue));
 
         if (ev_xgem_length_error)
           length_events++;
 
-        if (rate_probe) begin
-          rate_cycles++;
-          if (rd_valid)
-            rate_pops++;
-        end
       end
 
       // Pads after four cycles without a word on a half slot that ends a frame
@@ -323,23 +311,14 @@ module prefetch_buffer_tb;
       end
 
       // Reader
+      // The named queue may change in every cycle, and a pop takes the head of the queue named
+      // in its own cycle. The name is set first and the head read after it has settled. In the
+      // switching rate case a run of 1 to 4 pops is taken from a random queue.
       rd_pop <= 1'b0;
-      rd_select <= 1'b0;
-      rd_queue <= 3'($urandom());
-      popped = 1'b0;
-      old_queue = reader_queue;
       if (reader_enable) begin
-        if (rd_valid && $urandom_range(99) < pop_percent) begin
-          popped = 1'b1;
-          rd_pop <= 1'b1;
-          if (expect_pad[reader_queue][head[reader_queue] % RING])
-            pads_seen++;
-          head[reader_queue]++;
-          pops[reader_queue]++;
-          words_checked++;
-        end
         starved = rd_valid ? 0 : starved + 1;
-        if (force_select >= 0 || (random_selects && ($urandom_range(999) < 8 || starved > 20))) begin
+        if (force_select >= 0 || (switching_rate && run_left <= 0)
+            || (random_selects && ($urandom_range(99) < switch_percent || starved > 20))) begin
           int target;
           target = $urandom_range(QUEUES - 1);
           if (starved > 20)
@@ -349,15 +328,44 @@ module prefetch_buffer_tb;
           if (force_select >= 0)
             target = force_select;
           force_select = -1;
-          rd_select <= 1'b1;
-          rd_queue <= 3'(target);
+          run_left = $urandom_range(4, 1);
+          rd_queue = 3'(target);
+          if (target != reader_queue)
+            switches++;
           reader_queue = target;
-          select_edge = n + 1;
-          select_waiting = stored_of(target) - ((rd_valid && popped && old_queue == target) ? 1 : 0) > 0;
           starved = 0;
-          selects++;
         end
       end
+      #1;
+
+      // A queue without a pop for SETTLE_CYCLES that then held three slots shows its head in the
+      // first cycle it is named
+      if (n >= checked_from + SETTLE_CYCLES
+          && history_pops[reader_queue][(n - SETTLE_CYCLES) % HISTORY] == pops[reader_queue]
+          && history_stored[reader_queue][(n - SETTLE_CYCLES) % HISTORY] >= 6) begin
+        first_cycle_checks++;
+        if (!rd_valid)
+          fail($sformatf("queue %0d: no head word with %0d words stored", reader_queue, stored_of(reader_queue)));
+      end
+
+      if (reader_enable && rd_valid && $urandom_range(99) < pop_percent) begin
+        if (head[reader_queue] >= tail[reader_queue])
+          fail($sformatf("pop with queue %0d empty in the model", reader_queue));
+        else if (rd_data !== expect_word[reader_queue][head[reader_queue] % RING])
+          fail($sformatf("queue %0d word %0d at the pop: got %h, expected %h", reader_queue, head[reader_queue],
+                         rd_data, expect_word[reader_queue][head[reader_queue] % RING]));
+        rd_pop <= 1'b1;
+        if (expect_pad[reader_queue][head[reader_queue] % RING])
+          pads_seen++;
+        head[reader_queue]++;
+        pops[reader_queue]++;
+        words_checked++;
+        run_left--;
+        if (rate_probe)
+          rate_pops++;
+      end
+      if (rate_probe)
+        rate_cycles++;
     end
   end
 
@@ -391,6 +399,7 @@ module prefetch_buffer_tb;
     for (int phase = 0; phase < 120; phase++) begin
       valid_percent = (phase % 3 == 0) ? 100 : $urandom_range(100, 20);
       pop_percent = (phase % 4 == 0) ? 100 : $urandom_range(100, 0);
+      switch_percent = (phase % 5 == 0) ? 50 : $urandom_range(10);
       cycles(1000);
     end
 
@@ -403,6 +412,7 @@ module prefetch_buffer_tb;
     for (int phase = 0; phase < 20; phase++) begin
       valid_percent = $urandom_range(100, 30);
       pop_percent = $urandom_range(100, 10);
+      switch_percent = $urandom_range(50);
       cycles(1000);
     end
 
@@ -431,8 +441,35 @@ module prefetch_buffer_tb;
     rate_probe = 1'b1;
     cycles(400);
     rate_probe = 1'b0;
+    single_pops = rate_pops;
+    single_cycles = rate_cycles;
+
+    // Sustained rate across queues: one frame of 376 words in every emptied queue, then runs of 1
+    // to 4 pops from a random queue, with a pop in every cycle
     force_queue = -1;
     force_length = -1;
+    for (int q = 0; q < QUEUES; q++)
+      drain_queue(q);
+    reader_enable = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      force_queue = q;
+      force_length = 3000;
+      sender_enable = 1'b1;
+      @(posedge clk);
+      stop_sender();
+    end
+    force_queue = -1;
+    force_length = -1;
+    cycles(20);
+    rate_pops = 0;
+    rate_cycles = 0;
+    switching_rate = 1'b1;
+    reader_enable = 1'b1;
+    cycles(2);
+    rate_probe = 1'b1;
+    cycles(1200);
+    rate_probe = 1'b0;
+    switching_rate = 1'b0;
 
     // Drain every queue
     cycles(10);
@@ -450,16 +487,21 @@ module prefetch_buffer_tb;
     end
     if (length_events != expected_events)
       fail($sformatf("length errors %0d, expected %0d", length_events, expected_events));
+    if (single_pops != single_cycles)
+      fail($sformatf("sustained read: %0d words in %0d cycles", single_pops, single_cycles));
     if (rate_pops != rate_cycles)
-      fail($sformatf("sustained read: %0d words in %0d cycles", rate_pops, rate_cycles));
+      fail($sformatf("sustained read across queues: %0d words in %0d cycles", rate_pops, rate_cycles));
+    if (first_cycle_checks == 0)
+      fail("no queue was named with its head settled");
     if (long_frames == 0)
       fail("no frame longer than a queue was sent");
 
     $display("frames %0d (longer than a queue %0d, bad eof %0d), words read %0d, pads %0d",
              frames_sent, long_frames, bad_frames, words_checked, pads_seen);
-    $display("length error events %0d, selects %0d, worst select latency %0d cycles",
-             length_events, selects, worst_select_latency);
-    $display("sustained read: %0d words in %0d cycles", rate_pops, rate_cycles);
+    $display("length error events %0d, queue changes %0d, settled heads checked %0d",
+             length_events, switches, first_cycle_checks);
+    $display("sustained read: %0d words in %0d cycles", single_pops, single_cycles);
+    $display("sustained read across queues: %0d words in %0d cycles", rate_pops, rate_cycles);
     if (errors != 0)
       $fatal(1, "TEST FAIL: %0d errors", errors);
     $display("TEST PASS");
