@@ -33,7 +33,7 @@ arithmetic behind them.
      - 2,500
    * - ``prefetch_buffer``
      - XGEM ingress with a ready for each queue, 64-to-128 gather, eight
-       queues of 512 words, 128-to-64 read
+       queues of 512 words, a show-ahead read head on every queue
      - 8 x ``sram_256x128``
      - 5,000
    * - ``burst_assembler``
@@ -234,6 +234,37 @@ words a cycle at ``ROTATORS`` = 1. In the binding case the line needs 228
 information words in 318.9 - 20 = 298.9 cycles, which is 0.763 words a cycle.
 The assembler's own output queue of 6 words rides over short gaps.
 
+The assembler keeps one FS word a cycle across allocations too, for any mix
+of allocation sizes and queues.
+
+- Every queue has its own read head in the buffer (see Prefetch buffer and
+  frames), and the assembler reads the queue of the current allocation. The
+  next allocation's queue has its first words at its head already, so a
+  change of queue costs no cycle, and neither does a next allocation on the
+  same queue, with no queue or of idle fill.
+- The next allocation is decoded ahead and taken in the cycle of the current
+  one's last word. A report word, the FS header and the XGEM header decision
+  (header in one cycle, its size fixed in the next while the first payload
+  word goes out) cost no cycle either.
+- The allocation stream from the engine brings at most 3 allocations in 4
+  cycles, which covers every allocation of 2 words or more. Allocations of
+  one word in a row go at 3 words in 4 cycles. A map holds at most 256
+  records, so such a run costs the line FIFO at most about 10 words at the
+  binding profile and leaves no hole.
+
+The unit bench of the assembler checks this with the real buffer in front of
+it and the encoder always ready: 16 and 32 allocations of 14 words on queues 0
+and 1 in turn, allocations of 2 words and of 1 and 2 words over all eight
+queues, three allocations in a row on one queue, and random grants of 1 to 20
+words with report words all leave without an empty cycle inside the burst
+(226 words in 226 cycles for the first case). Before the buffer had a read
+head on every queue, a change of queue cost 4 to 6 cycles (5.5 on average in
+that case, 226 words in 312 cycles).
+
+Two things still leave an empty cycle between words: a pad in a slowly filled
+queue (see Limits) and a report word that follows another allocation of a
+report word alone (see Limits).
+
 Before word packing a frame started on a slot boundary, so a frame of two
 payload words read three words in two slots (0.75 words a cycle) and could not
 keep up with 0.763. This is why the queues pack by word.
@@ -243,7 +274,7 @@ Prefetch buffer and frames
 
 Each of the eight queues is one ``sram_256x128``: 256 slots of two words, 512
 words or 4 KB, 32 KB in all. Queue q serves Alloc-ID index ``QMAP[q]`` while
-``QEN[q]`` is set. Ingress writes on even cycles and the assembler reads on odd
+``QEN[q]`` is set. Ingress writes on even cycles and the read heads read on odd
 cycles, from a free-running phase bit, so the two never meet on a macro.
 
 - A descriptor takes the next free word, also the second half of a slot. A
@@ -257,6 +288,25 @@ cycles, from a free-running phase bit, so the two never meet on a macro.
   register and the one-cycle delay of the registered ready.
 - A word is stored, and counts for the assembler, once its slot is written.
   A word waiting in the gather register is not stored yet.
+
+Every queue has its own read head, a show-ahead FIFO of three slots that holds
+the next words of that queue and nothing else.
+
+- On every odd cycle each queue whose written slots are not all fetched, and
+  whose head has an entry free for each read in flight, reads its next slot
+  from its own macro. All eight macros can be read in the same cycle.
+- The slot reaches the head three cycles after the read (macro address
+  register, macro, head entry). A slot is written in the cycle before a read
+  cycle, so when the head has an entry free it is at the head three cycles
+  after it counts as stored.
+- The assembler names the queue of the current allocation, and the buffer
+  shows that queue's head word in the same cycle. A pop takes that word. The
+  head is never flushed, so the words of a fragment's rest stay at the head of
+  their queue.
+- Three slots are the fewest that keep one word a cycle from a queue whose
+  head was full when it was named: the first refill can be issued one or two
+  cycles after the first slot is emptied and is at the head three cycles
+  later, before the third slot is emptied, at either read phase.
 
 The descriptor's length field is 14 bits, as the XGEM PLI, so a frame carries
 up to 16,383 bytes (2,048 payload words). A queue holds a whole frame only up
@@ -284,10 +334,10 @@ counted on the RTL's registers.
 - Parity drain. Parity leaves the encoder at one word a cycle while the line
   takes 7/9, so the level rises by up to 42 x 2/9 = 9.3 words during a
   drain. With that much room a drain need not wait for the line.
-- Pipeline gaps. The longest gaps in the encoder's output are about 7 cycles:
-  a queue switch (select to the first word at the read head) and the end of a
-  codeword (the last circulant's absorption and 2 stages before the first
-  parity word). The line covers 7 cycles with 5.4 words.
+- Pipeline gaps. The longest gap in the encoder's output is about 7 cycles,
+  at the end of a codeword (the last circulant's absorption and 2 stages
+  before the first parity word). The line covers 7 cycles with 5.4 words. A
+  change of queue leaves no gap (see The assembler's word rate).
 - Lead time. The FIFO should be full when the burst fires. The hand-over comes
   64 cycles before the start, and the first FS word reaches the FIFO about 16
   cycles after it (engine table read 5, assembler intake and word pipeline 8,
@@ -295,10 +345,9 @@ counted on the RTL's registers.
   38 at ``ROTATORS`` = 1.
 
 The first two need 15 words and the third allows up to 38. We take 32, which
-covers a single gap of 32 x 9/7 = 41 cycles and leaves room for a report or
-PLOAM read and a queue switch in a row. Over a codeword the sum of all gaps
-must stay within the encoder's slack, or the FIFO runs dry. An empty FIFO when
-a burst word is due leaves ``phy_valid`` low in that slot and counts
+covers a single gap of 32 x 9/7 = 41 cycles. Over a codeword the sum of all
+gaps must stay within the encoder's slack, or the FIFO runs dry. An empty FIFO
+when a burst word is due leaves ``phy_valid`` low in that slot and counts
 ``line_underrun``. The word goes out in the next valid slot.
 
 Frame counter
@@ -569,12 +618,12 @@ These follow from the rules above and are not errors of the block.
   n payload words, 0.5 at n = 0 and 0.75 at n = 2, below the 0.763 that the
   binding profile needs. A burst drawn from such a queue can then count
   ``line_underrun``. At the full ingress rate no pads are written.
-- Short allocations on alternating queues. A change of the read head's
-  queue costs about 6 cycles, which the assembler hides only behind
-  allocations of 24 words or more. Shorter allocations that alternate
-  between queues leave holes on the line (counted in ``line_underrun``).
-  Allocations on one queue, with no queue, or of idle fill keep the line
-  rate at any size.
+- Report words alone. The report store is read at most every other cycle,
+  so allocations whose grant is only their report word go at one every two
+  cycles when they follow one another. At K = 228 and X = 22 a codeword
+  keeps the line rate with up to about 64 such words in it (228 words in the
+  292.9 cycles that the encoder leaves), and more of them can leave holes.
+  Any other mix of allocation sizes and queues keeps the line rate.
 - Shortened profiles. Some profiles with small K and strong puncturing are
   slower than the line (see Shortened codewords).
 - Busy line at a fire. Holes make a burst longer than its computed end. A
