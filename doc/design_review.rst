@@ -6,9 +6,10 @@ The plan was reviewed against the requirements before design work began. The
 review worked concrete cases through the plan, recomputed its budgets and kept
 only faults that it could show with a failing case. Rows R1 to R8 are its
 findings. Rows R9 to R12 are four further cases found while the interfaces
-were settled, with the rules that close them. Every fix is part of the
-specification (``spec.rst``, ``interface.rst``), and the last column names the
-bench run or flow run that covers it.
+were settled, with the rules that close them. Rows marked F are findings of a
+later review of the landed design, each closed by an RTL change after freeze.
+Every fix is part of the specification (``spec.rst``, ``interface.rst``), and
+the last column names the bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +175,52 @@ bench run or flow run that covers it.
        the read head's switch of about 6 cycles each. At 4 words with a
        report the assembler gives 0.46 words a cycle against the 0.763 that
        the line needs at X = 22, so the line FIFO runs dry within the burst.
-     - Open. The assembler decodes allocations ahead and switches early, which
-       keeps the line rate for allocations of 24 words or more, on one queue,
-       or with no queue. A second read head in the prefetch buffer would close
-       it; until then the limit stands in the specification.
-     - unit bench of ``burst_assembler`` (rate table); no top-level run, since
-       the bench keeps to allocations the specification supports
+     - Closed by F1. Every queue has its own read head, so a change of queue
+       costs no cycle, and the limit is gone from the specification.
+     - see F1
+   * - F1
+     - Short allocations on alternating queues left holes inside a burst
+     - high
+     - Profile K = 228, X = 22, allocations of 14 words served in turn by
+       queues 0 and 1, both full of 64-byte frames. Each change of the single
+       read head's queue cost 4 to 6 cycles, 5.5 on average. The assembler
+       gave 226 FS words in 312 cycles for 16 such allocations and 450 in 625
+       for 32, about 0.72 words a cycle against the 0.778 that the encoder
+       needs at that profile, so a long enough burst empties the line FIFO.
+       Allocations of 2 words over eight queues gave 194 words in 642 cycles.
+       A hole moves every later word past the grant, so the burst is lost.
+     - Every queue has its own show-ahead read head of three slots, which
+       reads its own macro on every read cycle that its written slots and free
+       entries allow and is never flushed. The assembler reads the queue of
+       the current allocation, which the buffer shows in the same cycle. Any
+       mix of allocation sizes and queues gives one FS word a cycle, report
+       words alone in a row excepted (see Limits). Closes R14.
+     - unit bench of ``prefetch_buffer`` (a new queue in any cycle, 1,200
+       words in 1,200 cycles from random queues); unit bench of
+       ``burst_assembler`` with the real buffer in front (14-word allocations
+       on two queues, 2-word and 1/2-word allocations over eight queues, one
+       queue three times in a row, random grants with report words, reset in
+       mid-traffic, no empty cycle); bench run ``stress``
+
+The change for F1 alters the path between the buffer and the assembler, so it
+was reviewed against the specification before its RTL was written, by working
+cases through a written description of the change. Cases worked: the F1 case
+at both read phases, allocations of 1 and 2 words over eight queues, 3,000
+random allocation streams over 2, 3 and 8 queues, a next allocation on the
+same queue, a fragment's rest held while other queues are read, stored counts
+at a full queue, queue-map changes, a core reset with reads in flight, idle
+fill, and report and PLOAM words. Faults found:
+
+- The pop and the head word crossed between the macro channels and the
+  assembler in both directions within one cycle (medium). The head word's
+  choice got a register of its own beside the entries. In the placement trial
+  of run r06 on the frozen outline the paths of the read heads have at least
+  +125.8 ps at SS.
+- The area was underestimated, and the starting utilization on the frozen
+  outline rises above 53% (low). The outline stays frozen, and the block runs
+  at 54.9% starting utilization (run r06).
+- Text of the specification still described the old read head (low). It was
+  edited with the change.
 
 Two areas were not reached by the review. Static IR drop has the macro powers
 but no estimate of the cells' power yet, and the clock skew of the west-edge
