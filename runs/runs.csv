@@ -6,3 +6,5 @@ r02-place,2026-12-21,ebd5539+rotators3,3,detailed placement,0.0407,0.0,0.0112,,,
 r03-route,2026-12-21,914a27d+b4f318b,3,routed; sign-off FAIL,0.096,0.0,0.0014,0,241 (deck; router 0),50067,291.6 x 145.8,59.4,r03-first-signoff.rst
 r04-signoff,2026-12-21,70ebfb4,3,whole sign-off stopped,,,,,,50067,291.6 x 145.8,59.4,r05-signoff-pass.rst
 r05-signoff,2026-12-21,7f055ab,3,routed and signed off (SIGNOFF PASS),0.0941,0.0,0.0056,0,0,50067,291.6 x 145.8,59.4,r05-signoff-pass.rst
+r06-read-heads-synth,2026-12-21,c798730,3,synthesis,,,,,,53320,,,r06-read-heads.rst
+r06-read-heads-place,2026-12-21,c798730,3,detailed placement (trial on the frozen core),0.0604,0.0,0.0133,,,53320,291.6 x 145.8,59.5,r06-read-heads.rst
