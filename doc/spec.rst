@@ -261,9 +261,9 @@ words with report words all leave without an empty cycle inside the burst
 head on every queue, a change of queue cost 4 to 6 cycles (5.5 on average in
 that case, 226 words in 312 cycles).
 
-Two things still leave an empty cycle between words: a pad in a slowly filled
-queue (see Limits) and a report word that follows another allocation of a
-report word alone (see Limits).
+Besides a run of one-word allocations, two things still leave an empty cycle
+between words: a pad in a slowly filled queue and a report word alone that
+follows another (both under Limits).
 
 Before word packing a frame started on a slot boundary, so a frame of two
 payload words read three words in two slots (0.75 words a cycle) and could not
