@@ -75,6 +75,14 @@ change) and no empty cycle in any of its short-allocation cases. The buffer benc
 top-level bench pass in the simulator before and after the change, with ``burst_mbps``
 49,777.8 in both.
 
+The sign-off command's lock, design, bench, coverage and mutant checks pass on commit
+7f748b5. The mutant check leaves one new survivor: the head valid of queue 0 stuck at 1
+(``prefetch_fifo``, ``head_valid``). The buffer's unit bench kills it (a pop from queue 0
+while the model holds no word, in cycle 20), but the top-level bench does not, because none
+of its allocations reads a queue in the three cycles between the queue's first slot
+counting as stored and that slot reaching the head. A top-level case that does so is still
+owed.
+
 Not checked here: the clock tree, routing and sign-off of the new RTL. The flow's floorplan
 step must take the frozen outline as given before the new RTL can pass the outline goals,
 because it would otherwise draw a core sized at 53% from the larger area. The bus plan's
