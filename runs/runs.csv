@@ -7,3 +7,5 @@ r03-route,2026-12-21,914a27d+b4f318b,3,routed; sign-off FAIL,0.096,0.0,0.0014,0,
 r04-signoff,2026-12-21,70ebfb4,3,whole sign-off stopped,,,,,,50067,291.6 x 145.8,59.4,r05-signoff-pass.rst
 r05-signoff,2026-12-21,7f055ab,3,routed and signed off (SIGNOFF PASS),0.0941,0.0,0.0056,0,0,50067,291.6 x 145.8,59.4,r05-signoff-pass.rst
 r06-stations,2026-12-21,2edfe9d,3,routed; partial sign-off PASS (slack electrical clocks sdc constrained),0.1176,0.0,0.0084,0,,50067,291.6 x 145.8,,r06-through-bus.rst
+r07-read-heads-synth,2026-12-21,c798730,3,synthesis,,,,,,53320,,,r07-read-heads.rst
+r07-read-heads-place,2026-12-21,c798730,3,detailed placement (trial on the frozen core),0.0604,0.0,0.0133,,,53320,291.6 x 145.8,59.5,r07-read-heads.rst
