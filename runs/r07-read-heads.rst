@@ -1,5 +1,5 @@
 A read head on every queue (r07)
-=================================
+================================
 
 The review of the landed design found that short allocations on alternating queues left
 holes inside a burst (item F1, row F1 of the design review). The single read head of the
@@ -10,10 +10,9 @@ the queue of the current allocation with no select. This record holds the synthe
 placement trial of that RTL against the RTL of commit 11509ed (the frozen RTL of 914a27d).
 
 Both were synthesized with the project's script on 4 threads, and placed with the flow on
-4 threads through detailed placement. The flow's floorplan step sizes the core from the
-synthesized area at 53%. For the new RTL that would give a larger core than the frozen
-outline, so the trial set the core to the frozen 291.60 x 145.80 um instead. The RTL before
-the change gives that core by itself.
+4 threads through detailed placement, on the frozen 291.60 x 145.80 um core. (The trial was
+made before the floorplan stage kept the frozen outline by itself, commit c94b8f1, and set
+the core by hand.)
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +82,7 @@ of its allocations reads a queue in the three cycles between the queue's first s
 counting as stored and that slot reaching the head. A top-level case that does so is still
 owed.
 
-Not checked here: the clock tree, routing and sign-off of the new RTL. The flow's floorplan
-step must take the frozen outline as given before the new RTL can pass the outline goals,
-because it would otherwise draw a core sized at 53% from the larger area. The bus plan's
-segment "prefetch read to read head" names the pair read registers, which are gone; its
-source must become the head entries and the head-word choice registers.
+Not checked here: the clock tree, routing and sign-off of the new RTL, which follow in the
+closing run. The bus plan's segment "prefetch read to read head" named the pair read
+registers, which are gone; its source becomes the head entries and the head-word choice
+registers.
