@@ -77,7 +77,8 @@
       "+test=offsets",
       "+test=counters",
       "+test=long",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=stress"
     ]
   },
   "spec": "doc/spec.rst",

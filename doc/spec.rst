@@ -837,6 +837,40 @@ selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``reports``
      - Report updates at random indices at the full allowed rate during six
        bursts of 41 allocations with report flags, and one of 64 allocations.
+   * - ``offsets``
+     - A strobe five cycles early while a burst waits, kept pending through
+       back-to-back bursts. ``EQD`` writes while a burst waits that leave P at
+       9 (``drop_offset``) and at 8, ``EQD`` writes around the offset
+       computation of strobes 400 cycles apart, and steps beyond half a
+       frame.
+   * - ``counters``
+     - Counters saturating at 0xFFFF and cleared by a write, records in the
+       upper half of both tables behind 128 orphans, empty maps and maps that
+       overrun.
+   * - ``long``
+     - Idle fill of 1 to 4,097 words, a pad in every queue, frames of 16,376
+       to 16,383 bytes fragmented over many allocations, close bursts, and
+       short allocations alternating between two queues whose holes make the
+       next burst find the line busy (see Limits).
+   * - ``collisions``
+     - Pattern writes around every hand-over, report updates at the indices
+       being read, back-to-back pairs 0 to 7 cycles apart with a PLOAM message
+       and a report first, allocations of one word, and chains of short bursts
+       handed over at the previous fire.
+   * - ``stress``
+     - What the workload avoids, in one map of bursts that each start at the
+       computed end of the one before. The queues are filled at the full
+       ingress rate beforehand and refilled during the bursts. 16 and then 32
+       allocations of 14 words served in turn by queues 0 and 1, full of
+       64-byte frames (K = 228, X = 22, one preamble word), 48 allocations of
+       8 to 20 words in turn over all eight queues, and bursts of 400 FS words
+       at K = 5 and of 300 at K = 1, 6 and 9, all at X = 22, with every
+       column of the base matrix at weight 8. Fails on any hole or a
+       ``line_underrun`` other than 0 and prints ``FIGURE stress_burst_mbps``,
+       the rate of its slowest burst measured as ``burst_mbps``. On the RTL at
+       RTL freeze the bursts of 14-word allocations over two codewords and of
+       8 to 20 words leave holes (Short allocations on alternating queues), so
+       the run fails with 48,245.2 Mb/s.
 
 The through bus is checked in every run (three cycles on every bit). Each unit
 also has a testbench of its own under ``tb/unit``.

@@ -136,6 +136,8 @@ module penichel_utc_tb;
   int burst_latency_max = -1;
   longint longest_burst_cycles = 0;
   real longest_burst_mbps = 0.0;
+  real slowest_burst_mbps = -1.0;
+  bit report_bursts = 0;
   bit allow_holes = 0;
   int line_holes = 0;
   int bursts_done = 0;
@@ -395,13 +397,23 @@ module penichel_utc_tb;
     end
     if (line_words.size() == line_current.line_words) begin
       longint cycles = at_edge - line_start + 1;
-      if (cycles > longest_burst_cycles) begin
-        longint periods = cycles / 9;
-        int counted = 0;
-        longest_burst_cycles = cycles;
-        for (int i = 0; i < 9 * periods; i++) counted += line_cycle_valid[i];
-        if (periods > 0) longest_burst_mbps = 64.0 * counted / real'(9 * periods) * (1000.0 / period_ns);
+      longint periods = cycles / 9;
+      int counted = 0;
+      real mbps = 0.0;
+
+      // line rate over the whole cadence periods of the burst
+      for (int i = 0; i < 9 * periods; i++) counted += line_cycle_valid[i];
+      if (periods > 0) begin
+        mbps = 64.0 * counted / real'(9 * periods) * (1000.0 / period_ns);
+        if (slowest_burst_mbps < 0.0 || mbps < slowest_burst_mbps) slowest_burst_mbps = mbps;
       end
+      if (cycles > longest_burst_cycles) begin
+        longest_burst_cycles = cycles;
+        if (periods > 0) longest_burst_mbps = mbps;
+      end
+      if (report_bursts)
+        $display("NOTE: burst %0d (K %0d, X %0d) %0d line words in %0d cycles, %0d holes, %0.1f Mb/s",
+                 line_current.plan.id, line_current.k, line_current.x, line_words.size(), cycles, burst_holes, mbps);
       finish_burst(at_edge);
     end
   endfunction
@@ -975,10 +987,10 @@ module penichel_utc_tb;
   endtask
 
   // With repeats, every third column holds one row twice, in the order a, b, a.
-  task automatic write_base_matrix(int max_weight, bit repeats = 0);
+  task automatic write_base_matrix(int max_weight, bit repeats = 0, bit full = 0);
     for (int column = 0; column < 57; column++) begin
       logic [15:0] entries[8];
-      int weight = (column % 7 == 0) ? max_weight : random.range(1, max_weight);
+      int weight = (full || column % 7 == 0) ? max_weight : random.range(1, max_weight);
       int rows[$];
       for (int r = 0; r < 12; r++) rows.push_back(r);
       rows.shuffle();
@@ -1012,10 +1024,10 @@ module penichel_utc_tb;
     wait_edges(4);
   endtask
 
-  task automatic basic_config(int max_weight = 8);
+  task automatic basic_config(int max_weight = 8, bit full = 0);
     reg_write(16'h0004, 32'h0);
     reg_write(16'h0008, random.below(1024));
-    write_base_matrix(max_weight);
+    write_base_matrix(max_weight, 0, full);
     write_queue_map(16, 8'hFF);
     write_reports(0, 64);
   endtask
@@ -1894,6 +1906,101 @@ module penichel_utc_tb;
     final_checks();
   endtask
 
+  // RUN: SHORT ALLOCATIONS ON ALTERNATING QUEUES, SHORTEST PROFILES, BACK-TO-BACK BURSTS
+  // Frames for one queue, up to the given number of stored words.
+  function automatic void fill_queue(int q, int words, int min_bytes, int max_bytes);
+    int total = 0;
+    forever begin
+      xgem_frame item = make_frame(q, random.range(min_bytes, max_bytes));
+      if (total + item.words() + 1 > words) break;
+      total += item.words() + 1;
+      pending_frames[q].push_back(item);
+    end
+  endfunction
+
+  // Frames of one, three, five or seven payload words end on a slot boundary, so the refill
+  // writes no pad however the queues interleave.
+  function automatic void add_even_frames(int q, int count);
+    for (int i = 0; i < count; i++) begin
+      int payload_words = 1 + 2 * random.below(4);
+      pending_frames[q].push_back(make_frame(q, random.range(8 * payload_words - 7, 8 * payload_words)));
+    end
+  endfunction
+
+  // Allocations of up to 50 words for the payload of one burst, in turn over queues 2 to 7.
+  function automatic void stress_allocations(int start, int profile, int payload, ref int next_queue);
+    for (int a = 0; payload > 0; a++) begin
+      int grant = (payload > 50) ? 50 : payload;
+      map_add(start, grant, 16 + next_queue, profile, 0, 0, a == 0);
+      next_queue = (next_queue == 7) ? 2 : next_queue + 1;
+      payload -= grant;
+    end
+  endfunction
+
+  task automatic run_stress();
+    longint base;
+    int start;
+    int payload;
+    int next_queue = 2;
+    int short_profiles[4] = '{2, 1, 3, 4};
+    int short_words[4] = '{400, 300, 300, 300};
+    logic [31:0] underruns;
+    watchdog_edges = 80000;
+    gap_percent = 0;
+    report_bursts = 1;
+    basic_config(8, 1);
+    write_profile(0, 228, 22, 1);
+    write_profile(1, 1, 22, 0);
+    write_profile(2, 5, 22, 1);
+    write_profile(3, 6, 22, 2);
+    write_profile(4, 9, 22, 0);
+    lock_counter(0);
+    base = early_model.frame * FRAME_CYCLES;
+
+    // each queue filled at the full ingress rate without a pause, queues 0 and 1 with 64-byte frames
+    for (int q = 0; q < 8; q++) begin
+      if (q < 2) fill_queue(q, 480, 64, 64);
+      else fill_queue(q, 400, 8, 64);
+      wait_ingress(q);
+    end
+    for (int q = 0; q < 8; q++) add_even_frames(q, 60);
+
+    // 16 allocations of 14 words served in turn by queues 0 and 1 (K = 228, X = 22, one preamble
+    // word); every burst starts at the computed end of the one before
+    start = early_model.count + 600;
+    for (int a = 0; a < 16; a++) map_add(start, 14, 16 + a % 2, 0, 0, 0, a == 0);
+    start += profile_cycles(0, 2 + 16 * 14);
+
+    // the same over two codewords
+    for (int a = 0; a < 32; a++) map_add(start, 14, 16 + a % 2, 0, 0, 0, a == 0);
+    start += profile_cycles(0, 2 + 32 * 14);
+
+    // 48 allocations of 8 to 20 words in turn over all eight queues
+    payload = 0;
+    for (int a = 0; a < 48; a++) begin
+      int grant = random.range(8, 20);
+      map_add(start, grant, 16 + a % 8, 0, 0, 0, a == 0);
+      payload += grant;
+    end
+    start += profile_cycles(0, 2 + payload);
+
+    // the shortest codewords at X = 22
+    foreach (short_profiles[i]) begin
+      stress_allocations(start, short_profiles[i], short_words[i] - 2, next_queue);
+      start += profile_cycles(short_profiles[i], short_words[i]);
+    end
+    map_send();
+    wait_until(base + start + 1000);
+    final_checks();
+
+    reg_read(16'h0058, underruns);
+    if (underruns !== 0) fail($sformatf("LINE_UNDERRUN reads %0d after the stress bursts, expected 0", underruns));
+    $display("FIGURE stress_burst_mbps %0.1f", slowest_burst_mbps);
+    if (slowest_burst_mbps < 49766.4)
+      fail($sformatf("slowest burst at %0.1f Mb/s, below the line rate", slowest_burst_mbps));
+    if (bursts_done != 7) fail($sformatf("%0d bursts seen, expected 7", bursts_done));
+  endtask
+
   initial begin
     random = new(seed);
     power_on();
@@ -1908,6 +2015,7 @@ module penichel_utc_tb;
       "counters": run_counters();
       "long": run_long();
       "collisions": run_collisions();
+      "stress": run_stress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
