@@ -269,6 +269,61 @@ last with eof = 1. For L = 0 the descriptor itself carries eof. An eof that
 does not match the length counts ``xgem_length_error`` once for the frame, and
 the length from the descriptor rules.
 
+Smallest SDU
+~~~~~~~~~~~~
+
+A queue stores two words a slot and the read side takes one slot every other
+cycle, so a queue gives one word a cycle while its frames fill the slots
+without a gap. A frame of L payload bytes is n + 1 words, with n = ceil(L/8).
+When a frame ends in the first half of a slot and its queue then accepts no
+word for four cycles, the block completes the slot with a pad word
+(specification, Prefetch buffer and frames). We call a queue slowly filled when
+four cycles or more pass between the end of one of its frames and the next,
+for example because frames of other queues come in between. In such a queue
+every frame starts on a slot boundary, and a frame with an odd word count
+(n even) is followed by a pad, so it reads n + 1 words in n + 2 cycles. The
+binding profile (K = 228, X = 22) needs 0.763 words a cycle from the queue
+(specification, The assembler's word rate).
+
+.. list-table:: Read rate of a slowly filled queue
+   :header-rows: 1
+
+   * - SDU length L (bytes)
+     - Payload words n
+     - Pad after the frame
+     - Words a cycle
+   * - 0
+     - 0
+     - yes
+     - 0.5
+   * - 1 to 8
+     - 1
+     - no
+     - 1
+   * - 9 to 16
+     - 2
+     - yes
+     - 0.75
+   * - 17 to 24
+     - 3
+     - no
+     - 1
+   * - 25 or more
+     - 4 or more
+     - when n is even
+     - 0.83 or more
+
+The smallest SDU that the packet engine may send for the line rate to hold is
+therefore 17 bytes, and SDUs of 1 to 8 bytes keep the line rate as well. SDUs
+of 0 bytes and of 9 to 16 bytes keep it only when the next frame of the same
+queue follows within three cycles, so that no pad is written. Below this rule
+the queue reads more slowly than the line needs. The line FIFO covers the loss
+in a short burst, and a longer burst leaves holes on the line, each counted in
+``line_underrun`` (see Line). Every word is still sent, in the next free slot.
+The bench run ``features`` shows both: a 16-byte SDU every 200 cycles into
+queue 3 and a grant of 100 words from it leave no hole, and three grants of
+360 words from three queues filled the same way (five codewords) leave 3 holes.
+
 Bandwidth maps, reports and strobe
 ----------------------------------
 

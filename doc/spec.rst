@@ -833,7 +833,10 @@ selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        register errors and refusals (unmapped address, byte and halfword size,
        ``EQD`` of 125,000, illegal profiles, base-matrix writes while the
        encoder is enabled), counters and their clear, a frame longer than a
-       queue (6,000 bytes) and a frame with a wrong eof.
+       queue (6,000 bytes) and a frame with a wrong eof. SDUs below the
+       smallest SDU of the interface (16 bytes into slowly filled queues): a
+       grant of 100 words, and three grants of 360 words whose holes must all
+       be counted in ``line_underrun``.
    * - ``reports``
      - Report updates at random indices at the full allowed rate during six
        bursts of 41 allocations with report flags, and one of 64 allocations.

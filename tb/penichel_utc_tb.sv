@@ -1498,6 +1498,37 @@ module penichel_utc_tb;
     wait_until(base + 19500);
     final_checks();
     reg_check(16'h0010);
+
+    // 16-byte SDUs into slowly filled queues, below the smallest SDU of the interface: one every
+    // 200 cycles into queue 3 for a grant of 100 words, then three queues for five codewords
+    foreach (pending_frames[q]) if (pending_frames[q].size() != 0) fail("bench: queues not drained");
+    for (int q = 3; q < 6; q++)
+      if (framer.queues[q].line_frame != framer.queues[q].frames.size())
+        fail($sformatf("bench: queue %0d not drained", q));
+    allow_holes = 1;
+    for (int i = 0; i < 34; i++) begin
+      pending_frames[3].push_back(make_frame(3, 16));
+      wait_edges(200);
+    end
+    map_add(early_model.count + 300, 100, 19, 0);
+    map_send();
+    wait_edges(600);
+    wait_line_idle();
+    $display("NOTE: grant of 100 words from 16-byte SDUs, %0d holes on the line", line_holes);
+    for (int i = 0; i < 3 * 124; i++) begin
+      pending_frames[3 + i % 3].push_back(make_frame(3 + i % 3, 16));
+      wait_edges(5);
+    end
+    wait_edges(100);
+    map_add(early_model.count + 300, 360, 19, 0);
+    map_add(early_model.count + 300, 360, 20, 0, 0, 0, 0);
+    map_add(early_model.count + 300, 360, 21, 0, 0, 0, 0);
+    map_send();
+    wait_edges(2000);
+    wait_line_idle();
+    allow_holes = 0;
+    $display("NOTE: after five codewords of 16-byte SDUs, %0d holes on the line", line_holes);
+    final_checks();
     for (int i = 0; i < 8; i++) reg_write(16'h0040 + 4 * i, 32'hFFFF);
     check_counters();
   endtask
