@@ -845,7 +845,9 @@ selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        back-to-back bursts. ``EQD`` writes while a burst waits that leave P at
        9 (``drop_offset``) and at 8, ``EQD`` writes around the offset
        computation of strobes 400 cycles apart, and steps beyond half a
-       frame.
+       frame. A step of 2 after a burst has left the line, while the records
+       of a burst of 30 allocations are still being read: that burst is
+       dropped for its offset and never as an overlap.
    * - ``counters``
      - Counters saturating at 0xFFFF and cleared by a write, records in the
        upper half of both tables behind 128 orphans, empty maps and maps that

@@ -924,7 +924,8 @@ module penichel_utc_tb;
     map_staging.push_back(item);
   endfunction
 
-  task automatic map_send(bit last_alone = 0);
+  // Without close the map stays open, and a later map_send(1) closes it alone.
+  task automatic map_send(bit last_alone = 0, bit close = 1);
     if (map_staging.size() > 256) fail($sformatf("bench: map of %0d records", map_staging.size()));
     foreach (map_staging[i]) begin
       bwm_beat_t beat;
@@ -933,10 +934,10 @@ module penichel_utc_tb;
       beat.index = i;
       beat.record = bwm_pack(item.start, item.grant, item.alloc_id, item.profile, item.ploam, item.report,
                              item.new_burst);
-      beat.last = !last_alone && (i == map_staging.size() - 1);
+      beat.last = close && !last_alone && (i == map_staging.size() - 1);
       bwm_pending.push_back(beat);
     end
-    if (last_alone || map_staging.size() == 0) begin
+    if (close && (last_alone || map_staging.size() == 0)) begin
       bwm_beat_t beat;
       beat.valid = 0;
       beat.index = 0;
@@ -1635,8 +1636,29 @@ module penichel_utc_tb;
     reg_check(16'h0010);
     reg_check(16'h000C);
     wait_until(frame2 + 71000);
+
+    // Steps of 2 after burst A has left the line. B's map closes 140 counts before its start while
+    // the counter runs at 2 a cycle, so its 30 records are still being read when the counter has
+    // passed A's end by more than B's gap of 200. B must be dropped for its offset, not as an overlap.
+    begin
+      int start_a = 73000;
+      int start_b = start_a + profile_cycles(1, 12) + 200;
+      map_add(start_a, 10, 44, 1);
+      map_send();
+      for (int i = 0; i < 30; i++) map_add(start_b, 4, 50 + i, 1, 0, 0, i == 0);
+      map_send(0, 0);
+      wait_until(frame2 + start_a - 60);
+      if (early_model.waiting == null) fail("bench: burst A is not waiting");
+      reg_write(16'h000C, 1526);
+      wait_until(frame2 + start_b - 140);
+      if (early_model.offset < 100) fail($sformatf("bench: offset %0d when B's map closes", early_model.offset));
+      map_send(1);
+      wait_until(frame2 + start_b + 400);
+      wait_line_idle();
+      if (early_model.drop_offset != 4) fail("bench: burst B was not dropped for its offset in the model");
+    end
     final_checks();
-    if (bursts_done != 18) fail($sformatf("%0d bursts seen, expected 18", bursts_done));
+    if (bursts_done != 19) fail($sformatf("%0d bursts seen, expected 19", bursts_done));
   endtask
 
   // RUN: SATURATING COUNTERS AND RECORDS IN THE UPPER HALF OF BOTH TABLES
