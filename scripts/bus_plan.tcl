@@ -133,7 +133,7 @@ set segments {
     {"Through bus" "east to middle" {M5 M6} {cells {^u_through_bus\.east_q\[}} {cells {^u_through_bus\.middle_q\[}}}
     {"Through bus" "middle to west" {M5 M6} {cells {^u_through_bus\.middle_q\[}} {cells {^u_through_bus\.west_q\[}}}
     {"Through bus" "west to tbus_out" {M5 M6} {cells {^u_through_bus\.west_q\[}} {port {^tbus_out\[}}}
-    {"Buffer to encoder" "prefetch read to read head" {M4 M5} {cells {^u_prefetch\.g_pair\[[0-9]+\]\.pair_register\[}} {next}}
+    {"Buffer to encoder" "prefetch read to read head" {M4 M5} {cells {^u_prefetch\.g_queue\[[0-9]+\]\.u_head\.g_entry\[[0-9]+\]\.entry_register\[}} {next}}
     {"Buffer to encoder" "assembler output to encoder input" {M4 M5} {cells {^u_assembler\.enc_(data|valid|first|last|k|punct)}} {cells {^u_encoder\.(in|skid)_(data|valid|first|last|k|punct)}}}
     {"Encoder to PHY" "encoder output to line FIFO" {M2 M3} {cells {^u_encoder\.line_(data|valid|first|last)}} {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}}}
     {"Encoder to PHY" "line FIFO to PHY register" {M2 M3} {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}} {cells {^u_output\.phy_(data|valid)}}}
