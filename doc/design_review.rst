@@ -7,7 +7,9 @@ review worked concrete cases through the plan, recomputed its budgets and kept
 only faults that it could show with a failing case. Rows R1 to R8 are its
 findings. Rows R9 to R12 are four further cases found while the interfaces
 were settled, with the rules that close them. Rows marked F are findings of a
-later review of the landed design, each closed by an RTL change after freeze.
+later review of the landed design, closed by RTL changes after freeze (F1,
+F2), by rules at the ports (F3), by flow changes (F4, F5, F7) or by a test
+(F6). R15 was found by a probe while the stress run was written.
 Every fix is part of the specification (``spec.rst``, ``interface.rst``), and
 the last column names the bench run or flow run that covers it.
 
@@ -201,6 +203,81 @@ the last column names the bench run or flow run that covers it.
        on two queues, 2-word and 1/2-word allocations over eight queues, one
        queue three times in a row, random grants with report words, reset in
        mid-traffic, no empty cycle); bench run ``stress``
+   * - F3
+     - Tiny frames from a slowly filled queue read below the line rate
+     - low
+     - One 16-byte SDU every 200 cycles into queue 3, then a grant of 100
+       words from it. Each frame is 3 words and a pad, read at 0.75 words a
+       cycle against 0.763. That case alone leaves no hole, since the line
+       FIFO covers one codeword, but three queues filled so and three grants
+       of 360 words (five codewords) leave 3 holes.
+     - No RTL change. ``interface.rst`` (Smallest SDU) states that the packet
+       engine keeps the line rate with SDUs of 17 bytes or more and of 1 to 8
+       bytes, and with SDUs of 0 and 9 to 16 bytes only when the next frame of
+       the queue follows within three cycles. Below that, every word is still
+       sent and each hole is counted in ``line_underrun``.
+     - bench run ``features`` (both cases, holes counted)
+   * - F4
+     - The outline was recomputed on every run
+     - medium
+     - The floorplan stage sized the core at 53% from the synthesized area.
+       The RTL of F1 (53,320 cells) would have drawn a die larger than the
+       frozen 295.92 x 150.12 um.
+     - The floorplan stage builds the frozen die and core and prints the
+       starting utilization that the netlist gives (54.9% with F1). The
+       floorplan check fails when the die or the core differs.
+     - ``make check-floorplan`` in CI, which also fails on a copy of the
+       placed design with a die one row taller
+   * - F5
+     - Two through-bus segments carried far more repeaters than their length
+       needs
+     - medium
+     - The routed bus plan of r05 gave 652 repeaters from ``tbus_in`` to the
+       east station and 340 from the west station to ``tbus_out``, for 144
+       bits. The placer had spread the station flops over the whole die, and
+       ``tbus_in``, with no delay beyond the mean clock arrival, got four
+       hold buffers a bit against the tree at FF.
+     - Each station is a fixed column at its pins' height (middle one in the
+       band's gap), the bus is routed on M5 and M6, the east station is
+       clocked from four levels up the tree (listed as an offset) and the
+       middle one from two. The bus plan states each segment's layer pair,
+       its share of wire there, repeaters, setup at SS and hold at FF.
+     - run r06; ``make bus-plan`` on every routed run (144 repeaters from
+       ``tbus_in``, the port buffers)
+   * - F6
+     - A mutant in the engine's wait countdown survived
+     - low
+     - A step of 2 stuck in the distance to the previous burst's end was
+       taken to be unreachable from the ports. It is reachable: a step of 2
+       after a burst has left the line, with the next burst's records still
+       being read when the counter has passed the end.
+     - No design change. The ``offsets`` run drives an ``EQD`` step of -500
+       while a burst waits and a next burst of 30 allocations 200 counts after
+       its end. The mutant then counts ``drop_overlap`` 1 and ``drop_offset``
+       3, where 0 and 4 are due.
+     - bench run ``offsets``; mutant check (no survivor in that module)
+   * - F7
+     - Hold margin at FF was thin
+     - low
+     - Hold slack at FF was +5.6 ps in r05, and the layouts of r06 read
+       -4.1 ps at the queue macros' enables and addresses once their routed
+       wires were extracted.
+     - A scripted ECO on the routed database reads the extracted wires at each
+       corner, as sign-off does, and adds buffers only where hold misses. The
+       worst hold paths at FF are reported by class in each mode.
+     - ``make hold-report``; run records r06 and r08
+   * - R15
+     - A first burst of many allocations in a late-closed map is dropped
+     - medium
+     - Found while the stress run was written. A map closed 130 cycles before
+       its first start, whose first burst has 27 allocations, loses that
+       burst as ``drop_late``; 26 allocations pass. The engine reads all the
+       records of a burst, about 4 cycles each, before its hand-over, and the
+       specification's lead times budget only the first record.
+     - Open. The limit stands in the specification (Limits, Long bursts in a
+       late map): such a map must close earlier by 4 cycles for each
+       allocation of its first burst beyond 26.
+     - no bench run yet
 
 The change for F1 alters the path between the buffer and the assembler, so it
 was reviewed against the specification before its RTL was written, by working

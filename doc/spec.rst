@@ -617,7 +617,9 @@ These follow from the rules above and are not errors of the block.
   an odd word count. Such frames read at (n + 1) / (n + 2) words a cycle for
   n payload words, 0.5 at n = 0 and 0.75 at n = 2, below the 0.763 that the
   binding profile needs. A burst drawn from such a queue can then count
-  ``line_underrun``. At the full ingress rate no pads are written.
+  ``line_underrun``. At the full ingress rate no pads are written. The
+  smallest SDU that keeps the line rate is given in ``interface.rst``
+  (Smallest SDU).
 - Report words alone. The report store is read at most every other cycle,
   so allocations whose grant is only their report word go at one every two
   cycles when they follow one another. At K = 228 and X = 22 a codeword
@@ -637,6 +639,11 @@ These follow from the rules above and are not errors of the block.
 - A PLOAM flag counts 8 words in the engine's burst length even when no slot
   is ready, so the computed end can lie after the real end. Without holes it
   never lies before it.
+- Long bursts in a late map. The engine reads every record of a burst, about
+  4 cycles each, before its hand-over, while the lead times above budget only
+  the first record. A map closed 130 cycles before its first start loses a
+  first burst of 27 allocations as ``drop_late`` (26 pass). Such a map must
+  close earlier by 4 cycles for each allocation of its first burst beyond 26.
 
 Floorplan
 =========
