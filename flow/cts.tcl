@@ -420,6 +420,15 @@ optimize_mirroring
 check_placement -verbose
 check_supplies
 
+# CLOCK PIN SLEW
+# Legalizing the repair buffers pushes some head-entry flops in the crowded macro channels away
+# from their leaf buffers, so the drivers of the clock pins that are then over the limit are made
+# stronger.
+estimate_parasitics -placement
+strengthen_clock_drivers
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 report_port_registers
 report_clock_pin_slew

@@ -145,6 +145,32 @@ proc report_clock_pin_slew {} {
     puts [format "clock pins: largest slew at SS %.1f ps at %s, %d pins over 65 ps" $worst $worst_name $over]
 }
 
+# CLOCK DRIVERS
+# The driver of every register clock pin over 60 ps at SS (the limit is 60 ps at TT, about
+# 68 ps at SS) is made one size stronger, up to three times.
+proc strengthen_clock_drivers {} {
+    set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers [dict create]
+        foreach pin [all_registers -clock_pins] {
+            if {[get_property $pin slew_max] <= 60.0} continue
+            set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+            if {$driver eq ""} continue
+            set cell [get_cells -of_objects $driver]
+            if {[dict exists $stronger [get_property $cell ref_name]]} {
+                dict set drivers [get_full_name $cell] [dict get $stronger [get_property $cell ref_name]]
+            }
+        }
+        if {![dict size $drivers]} break
+        dict for {name master} $drivers {
+            replace_cell $name $master
+        }
+        estimate_parasitics -placement
+        puts "clock pins: round $round, [dict size $drivers] clock drivers made stronger"
+    }
+}
+
 # THROUGH-BUS NETS
 # Every net from a through-bus port or station flop up to the next station or port, through
 # the buffers and inverters between them.
