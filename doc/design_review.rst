@@ -200,7 +200,9 @@ the last column names the bench run or flow run that covers it.
        ``burst_assembler`` with the real buffer in front (14-word allocations
        on two queues, 2-word and 1/2-word allocations over eight queues, one
        queue three times in a row, random grants with report words, reset in
-       mid-traffic, no empty cycle); bench run ``stress``
+       mid-traffic, no empty cycle); bench run ``stress``; bench run
+       ``long`` (frames that reach an empty queue while its two-word
+       allocations are read, so a stored slot is not yet at the head)
 
 The change for F1 alters the path between the buffer and the assembler, so it
 was reviewed against the specification before its RTL was written, by working

@@ -937,7 +937,12 @@ selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - Idle fill of 1 to 4,097 words, a pad in every queue, frames of 16,376
        to 16,383 bytes fragmented over many allocations, close bursts, and
        short allocations alternating between two queues whose holes make the
-       next burst find the line busy (see Limits).
+       next burst find the line busy (see Limits). Frames of one and three
+       payload words that reach the empty queue 0 one at a time, released 9 to
+       21 cycles apart, during a burst of 150 allocations of 2 words from it.
+       Allocations that find nothing stored are idle-filled, every frame
+       goes out whole or in fragments, and some allocations find a first
+       slot stored that is not yet at the head.
    * - ``collisions``
      - Pattern writes around every hand-over, report updates at the indices
        being read, back-to-back pairs 0 to 7 cycles apart with a PLOAM message

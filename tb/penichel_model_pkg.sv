@@ -580,6 +580,7 @@ package penichel_model_pkg;
     bit pad_after;
     word_t data[$];
     longint done_edge;
+    longint not_before;                           // first edge at which the packet engine may send it
 
     function new(int queue_number, int bytes, int key_index, int port_id, int option_bits);
       queue = queue_number;
@@ -591,6 +592,7 @@ package penichel_model_pkg;
       oversize = 0;
       pad_after = 0;
       done_edge = -1;
+      not_before = 0;
     endfunction
 
     function int words();

@@ -507,6 +507,7 @@ module penichel_utc_tb;
       for (int q = 0; q < 8; q++) begin
         if (send_enable[q] && pending_frames[q].size() > 0 && xgem_ready[q]) begin
           xgem_frame next = pending_frames[q][0];
+          if (next.not_before > at_edge) continue;
           if (next.oversize || next.words() == 0 || room_lower(q) >= next.words() + 9) choices.push_back(q);
         end
       end
@@ -1804,9 +1805,33 @@ module penichel_utc_tb;
     if (framer.queues[0].line_frame != framer.queues[0].frames.size())
       fail($sformatf("queue 0 sent %0d of %0d frames", framer.queues[0].line_frame, framer.queues[0].frames.size()));
 
+    // frames that reach the empty queue 0 one by one while a burst of two-word allocations from it
+    // is under way, so some allocation finds a first slot stored before it is at the head
+    start = 58000;
+    begin
+      longint handover_edge;
+      int sent_before = framer.queues[0].line_frame;
+      int released = 0;
+      for (int a = 0; a < 150; a++) map_add(start, 2, 16, 0, 0, 0, a == 0);
+      map_send();
+      handover_edge = edge_count + base + start - 64 - early_model.now();
+      for (longint at = handover_edge + 8; at < handover_edge + 260; at += random.range(9, 21)) begin
+        xgem_frame item = make_frame(0, (random.below(4) == 0) ? random.range(17, 24) : random.range(1, 8));
+        item.not_before = at;
+        pending_frames[0].push_back(item);
+        released++;
+      end
+      wait_until(base + start + 600);
+      wait_line_idle();
+      if (pending_frames[0].size() != 0 || framer.queues[0].line_frame - sent_before != released)
+        fail($sformatf("queue 0 sent %0d of the %0d frames released during its burst",
+                       framer.queues[0].line_frame - sent_before, released));
+      $display("NOTE: %0d frames reached the empty queue 0 during its burst of two-word allocations", released);
+    end
+
     // the burst after two close ones is evaluated at the first one's fire, 70 cycles before its start
     write_profile(2, 228, 22, 0);
-    start = 60000;
+    start = 62000;
     map_add(start, 1, 99, 2);
     map_add(start + profile_cycles(2, 3), 1, 98, 2);
     map_add(start + 70, 1, 97, 2);
@@ -1818,7 +1843,7 @@ module penichel_utc_tb;
     add_frames(1, 150, 1, 24);
     wait_ingress(0);
     wait_ingress(1);
-    start = 64000;
+    start = 66000;
     for (int a = 0; a < 120; a++) map_add(start, 4, 16 + a % 2, 0, 0, 0, a == 0);
     map_add(start + profile_cycles(0, 2 + 480), 20, 98, 1);
     map_send();
@@ -1828,7 +1853,7 @@ module penichel_utc_tb;
     allow_holes = 0;
     $display("NOTE: %0d holes on the line, %0d bursts started on a busy line", line_holes, busy_starts);
     final_checks();
-    if (bursts_done != 25) fail($sformatf("%0d bursts seen, expected 25", bursts_done));
+    if (bursts_done != 26) fail($sformatf("%0d bursts seen, expected 26", bursts_done));
     if (early_model.drop_late != 1) fail("bench: the third close burst was not late in the model");
   endtask
 
