@@ -202,7 +202,9 @@ the last column names the bench run or flow run that covers it.
        ``burst_assembler`` with the real buffer in front (14-word allocations
        on two queues, 2-word and 1/2-word allocations over eight queues, one
        queue three times in a row, random grants with report words, reset in
-       mid-traffic, no empty cycle); bench run ``stress``
+       mid-traffic, no empty cycle); bench run ``stress``; bench run
+       ``long`` (frames that reach an empty queue while its two-word
+       allocations are read, so a stored slot is not yet at the head)
    * - F3
      - Tiny frames from a slowly filled queue read below the line rate
      - low
@@ -265,7 +267,7 @@ the last column names the bench run or flow run that covers it.
      - A scripted ECO on the routed database reads the extracted wires at each
        corner, as sign-off does, and adds buffers only where hold misses. The
        worst hold paths at FF are reported by class in each mode.
-     - ``make hold-report``; run records r06 and r08
+     - ``make hold-report``; run records r06 and r10
    * - R15
      - A first burst of many allocations in a late-closed map is dropped
      - medium
