@@ -9,3 +9,4 @@ r05-signoff,2026-12-21,7f055ab,3,routed and signed off (SIGNOFF PASS),0.0941,0.0
 r06-stations,2026-12-21,2edfe9d,3,routed; partial sign-off PASS (slack electrical clocks sdc constrained),0.1176,0.0,0.0084,0,,50067,291.6 x 145.8,,r06-through-bus.rst
 r07-read-heads-synth,2026-12-21,c798730,3,synthesis,,,,,,53320,,,r07-read-heads.rst
 r07-read-heads-place,2026-12-21,c798730,3,detailed placement (trial on the frozen core),0.0604,0.0,0.0133,,,53320,291.6 x 145.8,59.5,r07-read-heads.rst
+r09-signoff,2026-12-21,5e56c4d,3,routed; whole sign-off FAIL (clocks slew 62.9 ps at TT; record),0.0799,0.0,0.0084,0,0,53306,291.6 x 145.8,59.2,r09-read-heads-signoff.rst
