@@ -297,6 +297,15 @@ module ldpc_encoder_tb;
 
   int measure_from;
 
+  // Cycle at which each marked line word left, by its place in the expected stream
+  longint mark_cycle[int];
+
+  always @(posedge clk) begin
+    if (rst_n && line_valid && line_ready && mark_cycle.exists(out_index)) begin
+      mark_cycle[out_index] = cycle;
+    end
+  end
+
   always @(posedge clk) begin
     if (enc_valid && enc_ready && in_index == measure_from) begin
       first_accept_cycle <= cycle;
@@ -321,7 +330,7 @@ module ldpc_encoder_tb;
     repeat (4) @(negedge clk);
   endtask
 
-  task automatic run_phase(string name);
+  task automatic run_phase(string name, bit report = 1'b1);
     int timeout;
     timeout = 0;
     while ((in_index < in_queue.size() || out_index < out_queue.size()) && timeout < WATCHDOG) begin
@@ -338,7 +347,9 @@ module ldpc_encoder_tb;
       $error("%s: line word after the expected stream", name);
       errors++;
     end
-    $display("%s: %0d line words checked, %0d errors so far", name, out_index, errors);
+    if (report) begin
+      $display("%s: %0d line words checked, %0d errors so far", name, out_index, errors);
+    end
   endtask
 
   task automatic random_bursts(int count, bit encoder_on);
@@ -359,6 +370,121 @@ module ldpc_encoder_tb;
       endcase
       queue_burst(words, k, punct, encoder_on);
     end
+  endtask
+
+  // Steady cycles a codeword, from the line words of a long burst at full column weight. The expected figure is
+  // Lc + p + 1 + (42 - X) with p picks a column, Lc the last block's copy after the previous codeword's last parity
+  // word, and c = 5 cycles a block when the picks bind (one rotator).
+  function automatic int expected_cycles(int k, int punct);
+    int picks;
+    int blocks;
+    int tail;
+    int last_copy;
+    picks = (MAX_WEIGHT + ROTATORS - 1) / ROTATORS;
+    blocks = (k + 3) / 4;
+    tail = k - 4 * (blocks - 1);
+    if (picks > 4) begin
+      last_copy = picks * (blocks - 1);
+    end else if (blocks == 1) begin
+      last_copy = 0;
+    end else if (blocks == 2) begin
+      last_copy = (tail + 1 > picks) ? tail + 1 : picks;
+    end else begin
+      last_copy = 4 * blocks - 7 + ((tail > picks) ? tail : picks);
+    end
+    return last_copy + picks + 1 + 42 - punct;
+  endfunction
+
+  task automatic measure_rate(int k, int punct, int codewords, bit report, output real margin);
+    int     first;
+    int     words;
+    longint from_cycle;
+    longint to_cycle;
+    int     cycles;
+    int     expected;
+    real    line;
+    string  name;
+    first = out_queue.size();
+    words = k + 42 - punct;
+    mark_cycle.delete();
+    for (int c = 0; c < codewords; c++) begin
+      mark_cycle[first + c * words] = -1;
+    end
+    queue_burst(k * codewords, k, punct, 1'b1);
+    name = $sformatf("rate K=%0d X=%0d", k, punct);
+    run_phase(name, report);
+
+    // First and last two codewords left out
+    from_cycle = mark_cycle[first + 2 * words];
+    to_cycle = mark_cycle[first + (codewords - 2) * words];
+    cycles = int'((to_cycle - from_cycle) / (codewords - 4));
+    expected = expected_cycles(k, punct);
+    line = 9.0 / 7.0 * real'(words);
+    margin = line - real'(cycles);
+    if (report) begin
+      $display("FIGURE encoder_cycles_k%0d_x%0d %0d", k, punct, cycles);
+      $display("%s: %0d cycles a codeword, %0d expected, line time %0.2f", name, cycles, expected, line);
+    end
+    if ((to_cycle - from_cycle) % (codewords - 4) != 0) begin
+      $error("%s: codewords not evenly spaced (%0d cycles over %0d codewords)", name, to_cycle - from_cycle,
+             codewords - 4);
+      errors++;
+    end
+    if (cycles != expected) begin
+      $error("%s: %0d cycles a codeword, expected %0d", name, cycles, expected);
+      errors++;
+    end
+    if (margin < 0.0) begin
+      $error("%s: %0d cycles a codeword, slower than the line time %0.2f", name, cycles, line);
+      errors++;
+    end
+  endtask
+
+  // Every K at one puncturing, with the smallest margin against the line time
+  task automatic rate_sweep(int punct);
+    real margin;
+    real worst;
+    int  worst_k;
+    worst = 1.0e9;
+    worst_k = 0;
+    for (int k = 1; k <= INFO_WORDS; k++) begin
+      measure_rate(k, punct, 6, 1'b0, margin);
+      if (margin < worst) begin
+        worst = margin;
+        worst_k = k;
+      end
+    end
+    $display("rate sweep X=%0d: K = 1 to %0d checked, smallest margin %0.2f cycles at K=%0d", punct, INFO_WORDS,
+             worst, worst_k);
+  endtask
+
+  // Core reset while the line is held, so that words wait in the gather, then a checked burst
+  task automatic reset_in_codeword();
+    int first;
+    int first_out;
+    first = in_queue.size();
+    first_out = out_queue.size();
+    stall_in = 0;
+    stall_out = 100;
+    queue_burst(40, 9, 22, 1'b1);
+    repeat (30) @(posedge clk);
+    if (in_index == first || in_index >= first + 9) begin
+      $error("reset case: %0d words taken, the reset is not inside the first codeword", in_index - first);
+      errors++;
+    end
+    $display("reset case: reset after %0d words of a codeword of 9, %0d of them on the line", in_index - first,
+             out_index - first_out);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    in_queue.delete();
+    out_queue.delete();
+    rst_n = 1'b1;
+    stall_in = 20;
+    stall_out = 20;
+    queue_burst(61, 5, 22, 1'b1);
+    queue_burst(7, 2, 3, 1'b1);
+    run_phase("after a reset in a codeword");
   endtask
 
   initial begin
@@ -419,10 +545,27 @@ module ldpc_encoder_tb;
     random_bursts(4, 1'b0);
     run_phase("encoder disabled");
 
-    // Throughput at the largest column weight
+    // Rate of shortened and punctured codewords at the largest column weight
     random_matrix(1'b1);
     write_store(1'b0);
     set_enable(1'b1);
+    stall_in = 0;
+    stall_out = 0;
+    begin
+      real margin;
+      measure_rate(1, 22, 40, 1'b1, margin);
+      measure_rate(5, 22, 40, 1'b1, margin);
+      measure_rate(6, 22, 40, 1'b1, margin);
+      measure_rate(9, 22, 40, 1'b1, margin);
+      measure_rate(228, 22, 8, 1'b1, margin);
+    end
+    rate_sweep(22);
+    rate_sweep(0);
+
+    // Reset with words waiting for the line
+    reset_in_codeword();
+
+    // Throughput of full codewords
     stall_in = 0;
     stall_out = 0;
     begin
