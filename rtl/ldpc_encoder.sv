@@ -107,49 +107,44 @@ module ldpc_encoder #(
   logic [7:0]  burst_k;
   logic [4:0]  burst_punct;
   logic [7:0]  current_k;
+  logic [4:0]  current_punct;
   logic        codeword_end;
-  logic        codeword_hold;      // last word taken, input waits for the parity drain
-  logic        codeword_burst_end;
   logic        out_space;
   logic        gather_full;
   logic        gather_free;
+  logic        slot_free;
   logic        copy_now;
-  logic        drain_done;
+  logic        info_push;
 
   assign position = in_first ? 8'd0 : codeword_position;
   assign current_k = in_first ? in_k : burst_k;
+  assign current_punct = in_first ? in_punct : burst_punct;
   assign codeword_end = in_last || (position == current_k - 8'd1) || (position == 8'(LAST_POSITION));
   assign gather_free = !gather_full || copy_now;
-  assign take = in_valid && out_space && !codeword_hold && gather_free;
+  assign take = in_valid && gather_free && slot_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       codeword_position <= 8'd0;
       burst_k <= 8'd228;
       burst_punct <= 5'd0;
-      codeword_hold <= 1'b0;
-      codeword_burst_end <= 1'b0;
     end else begin
       if (take) begin
         codeword_position <= codeword_end ? 8'd0 : position + 8'd1;
-        codeword_burst_end <= in_last;
       end
       if (take && in_first) begin
         burst_k <= in_k;
         burst_punct <= in_punct;
-      end
-      if (take && codeword_end) begin
-        codeword_hold <= 1'b1;
-      end else if (drain_done) begin
-        codeword_hold <= 1'b0;
       end
     end
   end
 
   // GATHER
   logic [3:0][63:0] gather;
-  logic [1:0]       gather_top;     // last filled word of the complete block
-  logic             gather_last;    // complete block ends its codeword
+  logic [1:0]       gather_top;        // last filled word of the complete block
+  logic             gather_last;       // complete block ends its codeword
+  logic [4:0]       gather_punct;      // puncturing of that codeword
+  logic             gather_burst_end;  // and whether it ends the burst
   logic [1:0]       slot;
   logic             block_complete;
 
@@ -177,8 +172,12 @@ module ldpc_encoder #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gather_full <= 1'b0;
+      gather_burst_end <= 1'b0;
     end else begin
       gather_full <= (gather_full && !copy_now) || block_complete;
+      if (block_complete) begin
+        gather_burst_end <= in_last;
+      end
     end
   end
 
@@ -186,6 +185,53 @@ module ldpc_encoder #(
     if (block_complete) begin
       gather_top <= slot;
       gather_last <= codeword_end;
+      gather_punct <= current_punct;
+    end
+  end
+
+  // LINE DELAY
+  // Line words leave from the gather slots, in take order, so the input can run up to four words ahead of the
+  // line. That lets the next codeword's first block wait in the gather while the parity before it drains.
+  logic [3:0] pending;               // slot holds a word not yet pushed to the line
+  logic [3:0] slot_first;            // that word starts a burst
+  logic [3:0] slot_end;              // that word ends its codeword
+  logic [1:0] out_slot;              // slot of the next word for the line
+  logic       parity_turn;           // every info word of the codeword is out, its parity is next
+  logic       drain_done;
+
+  assign info_push = !parity_turn && pending[out_slot] && out_space;
+  assign slot_free = !pending[slot] || (info_push && out_slot == slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      out_slot <= 2'd0;
+      parity_turn <= 1'b0;
+    end else begin
+      for (int w = 0; w < 4; w++) begin
+        if (take && slot == 2'(w)) begin
+          pending[w] <= 1'b1;
+        end else if (info_push && out_slot == 2'(w)) begin
+          pending[w] <= 1'b0;
+        end
+      end
+      if (info_push) begin
+        out_slot <= slot_end[out_slot] ? 2'd0 : out_slot + 2'd1;
+      end
+      if (info_push && slot_end[out_slot]) begin
+        parity_turn <= 1'b1;
+      end else if (drain_done) begin
+        parity_turn <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      if (take && slot == 2'(w)) begin
+        slot_first[w] <= in_first;
+        slot_end[w] <= codeword_end;
+      end
     end
   end
 
@@ -365,6 +411,7 @@ module ldpc_encoder #(
   logic [ENTRIES-1:0][3:0]      pick_row;
   logic [ENTRIES-1:0][7:0]      pick_shift;
   logic                         pick_go;
+  logic                         rows_free;        // parity rows may take the terms of a new codeword
   logic                         pick_last;
   logic                         pick_end;
   logic [3:0]                   pick_rounds;      // pick cycles left for this column
@@ -377,7 +424,9 @@ module ldpc_encoder #(
   logic [ROTATORS-1:0][3:0]     grouped_row;
   logic [ROTATORS-1:0][7:0]     grouped_shift;
 
-  assign pick_go = pick_valid && (pick_active || gather_full);
+  // A codeword's first block waits in the gather until the parity before it leaves with its last word, so its
+  // first terms reach the rows two cycles after the drain has read them for the last time.
+  assign pick_go = pick_valid && (pick_active || (gather_full && rows_free));
   assign copy_now = pick_go && !pick_active;
   assign pick_last = pick_rounds == 4'd1;
   assign pick_end = pick_go && pick_last && (copy_now ? gather_last : block_last);
@@ -626,19 +675,31 @@ module ldpc_encoder #(
 
   // PARITY DRAIN
   logic [5:0]  drain_count;
-  logic [5:0]  drain_words;
+  logic [5:0]  drain_final;          // count of the last parity word sent
+  logic        drain_at_last;
+  logic        drain_burst_end;
   logic [63:0] parity_word;
 
-  assign drain_words = 6'(SENT_PARITY) - 6'(burst_punct);
-  assign emit = drain_active && out_space;
-  assign drain_done = emit && drain_count == drain_words - 6'd1;
+  assign rows_free = !(issue_end || term_end || drain_active) || drain_done;
+  assign emit = drain_active && parity_turn && out_space;
+  assign drain_done = emit && drain_at_last;
   assign shift = emit && drain_count[1:0] == 2'd3 && !drain_done;
   assign parity_word = live[0] ? parity[0][255-64*drain_count[1:0] -: 64] : 64'd0;
+
+  // The drain takes its word count and burst end from the last block's copy, because the input side may
+  // already be in the next codeword or burst.
+  always_ff @(posedge clk) begin
+    if (copy_now && gather_last) begin
+      drain_final <= 6'(SENT_PARITY - 1) - 6'(gather_punct);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_active <= 1'b0;
       drain_count <= 6'd0;
+      drain_at_last <= 1'b0;
+      drain_burst_end <= 1'b0;
     end else begin
       if (term_end) begin
         drain_active <= 1'b1;
@@ -649,6 +710,14 @@ module ldpc_encoder #(
         drain_count <= 6'd0;
       end else if (emit) begin
         drain_count <= drain_count + 6'd1;
+      end
+      if (drain_done) begin
+        drain_at_last <= 1'b0;
+      end else if (emit) begin
+        drain_at_last <= drain_count + 6'd1 == drain_final;
+      end
+      if (copy_now && gather_last) begin
+        drain_burst_end <= gather_burst_end;
       end
     end
   end
@@ -663,10 +732,10 @@ module ldpc_encoder #(
   logic        hold_first;
   logic        hold_last;
 
-  assign push = take || emit;
-  assign push_data = take ? in_data : parity_word;
-  assign push_first = take && in_first;
-  assign push_last = drain_done && codeword_burst_end;
+  assign push = info_push || emit;
+  assign push_data = emit ? parity_word : gather[out_slot];
+  assign push_first = info_push && slot_first[out_slot];
+  assign push_last = drain_done && drain_burst_end;
   assign out_space = !hold_valid;
 
   always_ff @(posedge clk) begin
