@@ -423,7 +423,8 @@ module ldpc_encoder_tb;
     margin = line - real'(cycles);
     if (report) begin
       $display("FIGURE encoder_cycles_k%0d_x%0d %0d", k, punct, cycles);
-      $display("%s: %0d cycles a codeword, %0d expected, line time %0.2f", name, cycles, expected, line);
+      $display("%s: %0d cycles a codeword, %0d expected, line time %0.2f, first codeword %0d", name, cycles,
+               expected, line, int'(mark_cycle[first + words] - mark_cycle[first]));
     end
     if ((to_cycle - from_cycle) % (codewords - 4) != 0) begin
       $error("%s: codewords not evenly spaced (%0d cycles over %0d codewords)", name, to_cycle - from_cycle,
