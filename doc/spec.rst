@@ -156,21 +156,44 @@ Encoder rate and ``ROTATORS``
 =============================
 
 The encoder absorbs an information circulant of column weight w in
-ceil(w / ``ROTATORS``) cycles. It takes at most one word a cycle and needs 4
-cycles to fetch a column's two store words, so a circulant costs
-c = max(4, ceil(w / ``ROTATORS``)) cycles. It holds its input while it drains
-parity. Per codeword it must finish absorption and drain within the line time
-of the codeword, 9/7 x (K + 42 - X) cycles, or the line FIFO loses ground. The
-binding case is K = 228 with the strongest puncturing X = 22.
+p = ceil(w / ``ROTATORS``) pick cycles, one rotation each. It takes at most
+one word a cycle and needs 4 cycles to fetch a column's two store words, so a
+circulant costs c = max(4, p) cycles. Per codeword it must keep within the
+line time of the codeword, 9/7 x (K + 42 - X) cycles, or the line FIFO loses
+ground.
 
-- Line time: 248 x 9/7 = 318.9 cycles (347.1 at X = 0).
-- Encoder time: 57 x c + 20 drain cycles, plus 6 cycles a codeword in the RTL
-  (4 to gather the first block before absorption starts, 2 from the last
-  rotation to the first parity word).
-- c = 5 gives 285 + 20 + 6 = 311 cycles, 7.9 cycles inside the line time.
-  c = 6 gives 368 cycles, 49 cycles too many.
+The parity rows hold one codeword at a time, from its first terms to its last
+parity word. The encoder hides the turnaround between codewords in three ways.
 
-So c must not exceed 5, and the largest column weight is min(8, 5 x
+- Information words leave for the line from the four gather registers, in
+  take order, so the input runs up to four words ahead of the line and
+  absorption runs ahead of the line words. The parity follows the last
+  information word after at most 3 idle cycles (5 at ``ROTATORS`` = 2).
+- The input is not held while parity drains. The next codeword's first block
+  is taken into the gather during the drain and waits there, with its first
+  column already fetched.
+- That block enters the absorb register in the cycle of the last parity word.
+  Its first terms reach the rows two cycles later, after the drain has read
+  them for the last time.
+
+With B = ceil(K/4) blocks, m = K - 4(B - 1) words in the last block and
+N = 42 - X parity words, a codeword inside a burst takes T = Lc + p + 1 + N
+cycles at c = 4 (``ROTATORS`` = 2 and 3), where Lc is the copy of its last
+block into the absorb register, counted from the last parity word of the
+codeword before:
+
+- B = 1: Lc = 0
+- B = 2: Lc = max(m + 1, p)
+- B >= 3: Lc = 4B - 7 + max(m, p)
+
+At ``ROTATORS`` = 1 (c = p = 5) a block costs 5 cycles and T = 5B + 1 + N.
+Since Lc <= 4B - 3, T is at most 4 x ceil(K/4) + 2 + (42 - X) at
+``ROTATORS`` = 2 and 4 x ceil(K/4) + 1 + (42 - X) at ``ROTATORS`` = 3.
+
+The binding full codeword is K = 228 with the strongest puncturing X = 22, a
+line time of 248 x 9/7 = 318.9 cycles (347.1 at X = 0). There c = 5 gives
+T = 306, 12.9 cycles inside the line time, and c = 6 gives 363, 44 cycles too
+many. So c must not exceed 5, and the largest column weight is min(8, 5 x
 ``ROTATORS``). The limit of 8 comes from the store's two words per column.
 
 .. list-table:: Largest column weight
@@ -178,50 +201,127 @@ So c must not exceed 5, and the largest column weight is min(8, 5 x
 
    * - ``ROTATORS``
      - Largest weight (``BM_MAX_WEIGHT``)
-     - Cycles per circulant at that weight
+     - Picks p and cycles c per circulant at that weight
      - Codeword time at K = 228, X = 22
      - Slack against 318.9 cycles
    * - 1
      - 5
-     - 5
-     - 311
-     - 7.9
+     - 5 and 5
+     - 306
+     - 12.9
    * - 2
      - 8
-     - 4
-     - 254
-     - 64.9
+     - 4 and 4
+     - 250
+     - 68.9
    * - 3
      - 8
-     - 4 (3 rotations, fetch bound)
-     - 253
-     - 65.9
+     - 3 and 4 (fetch bound)
+     - 249
+     - 69.9
 
 With 3 rotators the input and the column fetch, not the rotation, bound the
-rate, so ``ROTATORS`` = 3 buys no throughput over 2 at weight 8. The bridge
-refuses a base matrix whose column weight exceeds the figure (for
-``ROTATORS`` = 1, more than one valid entry in a column's second word).
+rate, so ``ROTATORS`` = 3 gains only the one cycle of its shorter last column
+over 2 at weight 8. The bridge refuses a base matrix whose column weight
+exceeds the figure (for ``ROTATORS`` = 1, more than one valid entry in a
+column's second word).
 
 Shortened codewords
 -------------------
 
-For c >= 4 the RTL takes min(K, 4) + ceil(K/4) x c + 2 + (42 - X) cycles for a
-codeword of K information words. A partial last block costs a whole c, and
-the 6 cycles of turnaround weigh more in a short codeword, so heavy shortening
-with strong puncturing can be slower than the line.
+A short codeword is dominated by its drain and the tail of its last block, and
+every profile keeps pace with the line. X only sets the drain length, so
+T - N does not depend on X, while the line time grows by 9/7 a parity word.
+The margin 9/7 x (K + N) - T is therefore smallest at X = 22 for every K, and
+over K it is smallest at K = 1, where it is (2N + 2)/7 - p cycles at
+``ROTATORS`` = 2 and 3 and (2N + 2)/7 - 5 at ``ROTATORS`` = 1.
 
-- ``ROTATORS`` = 2 (w = 8) keeps pace for every K while X <= 15. It is
-  slower for K = 5 from X = 16, for K = 9 from X = 20 and for K = 6 from
-  X = 21. At X = 22 these take 34, 38 and 34 cycles against 32.1, 37.3 and
-  33.4.
-- ``ROTATORS`` = 1 (w = 5) keeps pace for every K while X <= 8. At X = 22 it
-  is slower for every K up to 7, for K = 4m + 1 below 113, K = 4m + 2 below 78
-  and K = 4m + 3 below 43, by up to 3.9 cycles a codeword (K = 5).
+.. list-table:: Smallest margin over K = 1 to 228 (at K = 1), cycles a codeword
+   :header-rows: 1
 
-Each cycle of deficit costs the line FIFO 7/9 of a word per codeword. The
-last codeword of a burst is shortened too, but one codeword cannot empty the
-FIFO. Profiles that are slower than the line must be kept to bursts short
-enough for the FIFO, or avoided.
+   * - X
+     - ``ROTATORS`` = 1
+     - ``ROTATORS`` = 2
+     - ``ROTATORS`` = 3
+   * - 0
+     - 7.29
+     - 8.29
+     - 9.29
+   * - 8
+     - 5.00
+     - 6.00
+     - 7.00
+   * - 15
+     - 3.00
+     - 4.00
+     - 5.00
+   * - 16
+     - 2.71
+     - 3.71
+     - 4.71
+   * - 20
+     - 1.57
+     - 2.57
+     - 3.57
+   * - 21
+     - 1.29
+     - 2.29
+     - 3.29
+   * - 22
+     - 1.00
+     - 2.00
+     - 3.00
+
+No pair of K and X is slower than the line at any ``ROTATORS``. The worst is
+K = 1 with X = 22, 24 cycles against 27.0 at ``ROTATORS`` = 3 and 25 at
+``ROTATORS`` = 2. At X = 22 the unit bench of the encoder (run record r06)
+measures:
+
+.. list-table:: Cycles per codeword at X = 22, largest column weight
+   :header-rows: 1
+
+   * - K
+     - Line time
+     - ``ROTATORS`` = 1
+     - ``ROTATORS`` = 2
+     - ``ROTATORS`` = 3
+   * - 1
+     - 27.00
+     - 26
+     - 25
+     - 24
+   * - 5
+     - 32.14
+     - 31
+     - 29
+     - 27
+   * - 6
+     - 33.43
+     - 31
+     - 29
+     - 27
+   * - 9
+     - 37.29
+     - 36
+     - 34
+     - 32
+   * - 228
+     - 318.86
+     - 306
+     - 250
+     - 249
+
+The unit bench checks T for every K at X = 22 and X = 0 at each
+``ROTATORS`` value.
+
+The first codeword of a burst that starts from an idle encoder has nothing
+staged, so it still gathers its first block before absorption starts. At
+K = 5 and X = 22 it takes 31 cycles at ``ROTATORS`` = 3, within the line
+time, 33 at ``ROTATORS`` = 2 and 35 at ``ROTATORS`` = 1, which puts the line
+0.7 and 2.2 words behind once a burst. The line FIFO is full when the burst
+fires (see Line FIFO), so this never reaches the line. A burst that follows another without a gap has its first block staged
+during the last drain of the burst before and runs at T from its first
+codeword.
 
 The assembler's word rate
 -------------------------
@@ -285,16 +385,17 @@ counted on the RTL's registers.
   takes 7/9, so the level rises by up to 42 x 2/9 = 9.3 words during a
   drain. With that much room a drain need not wait for the line.
 - Pipeline gaps. The longest gaps in the encoder's output are about 7 cycles:
-  a queue switch (select to the first word at the read head) and the end of a
-  codeword (the last circulant's absorption and 2 stages before the first
-  parity word). The line covers 7 cycles with 5.4 words.
+  a queue switch (select to the first word at the read head) and the end of
+  the first codeword of a burst (the last circulant's absorption and 2 stages
+  before the first parity word). Later codewords leave at most 3 cycles (see
+  Encoder rate). The line covers 7 cycles with 5.4 words.
 - Lead time. The FIFO should be full when the burst fires. The hand-over comes
-  64 cycles before the start, and the first FS word reaches the FIFO about 16
+  64 cycles before the start, and the first FS word reaches the FIFO about 17
   cycles after it (engine table read 5, assembler intake and word pipeline 8,
-  encoder 3). The remaining 48 cycles fill 48 words at ``ROTATORS`` = 2 and
-  38 at ``ROTATORS`` = 1.
+  encoder 4). The remaining 47 cycles fill 47 words at ``ROTATORS`` = 2 and
+  37 at ``ROTATORS`` = 1.
 
-The first two need 15 words and the third allows up to 38. We take 32, which
+The first two need 15 words and the third allows up to 37. We take 32, which
 covers a single gap of 32 x 9/7 = 41 cycles and leaves room for a report or
 PLOAM read and a queue switch in a row. Over a codeword the sum of all gaps
 must stay within the encoder's slack, or the FIFO runs dry. An empty FIFO when
@@ -575,8 +676,6 @@ These follow from the rules above and are not errors of the block.
   between queues leave holes on the line (counted in ``line_underrun``).
   Allocations on one queue, with no queue, or of idle fill keep the line
   rate at any size.
-- Shortened profiles. Some profiles with small K and strong puncturing are
-  slower than the line (see Shortened codewords).
 - Busy line at a fire. Holes make a burst longer than its computed end. A
   next burst that starts at the computed end can then fire while the line is
   still busy. It starts when the line is free, later than t + 4.
