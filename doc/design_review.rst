@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work began. The
 review worked concrete cases through the plan, recomputed its budgets and kept
 only faults that it could show with a failing case. Rows R1 to R8 are its
 findings. Rows R9 to R12 are four further cases found while the interfaces
-were settled, with the rules that close them. Every fix is part of the
+were settled, with the rules that close them. Row R15 comes from a review of
+the landed design, and its change was worked through cases before its RTL was
+written. Every fix is part of the
 specification (``spec.rst``, ``interface.rst``), and the last column names the
 bench run or flow run that covers it.
 
@@ -180,6 +182,23 @@ bench run or flow run that covers it.
        it; until then the limit stands in the specification.
      - unit bench of ``burst_assembler`` (rate table); no top-level run, since
        the bench keeps to allocations the specification supports
+   * - R15
+     - Shortened codewords with strong puncturing were slower than the line
+     - high
+     - Profile K = 5, X = 22, one burst of 400 FS words (80 codewords). The
+       encoder held its input from a codeword's last word to its last parity
+       word and absorbed a block only once it was gathered, so a codeword took
+       34 cycles at ``ROTATORS`` = 2 against a line time of 32.1. The burst fell
+       about 150 cycles (118 words) behind the 32-word line FIFO. At
+       ``ROTATORS`` = 3 it took 32 cycles, 0.14 inside.
+     - Line words leave from the gather registers, up to four words behind the
+       input. The next codeword's first block waits in the gather during the
+       drain and enters absorption with the last parity word. A codeword takes
+       at most 4 x ceil(K/4) + 2 + (42 - X) cycles, and every K and X keeps
+       pace, with 3.0 cycles of margin at worst (K = 1, X = 22, ``ROTATORS`` =
+       3).
+     - unit bench of ``ldpc_encoder`` (cycles per codeword for every K at
+       X = 22 and X = 0, reset with words waiting); bench run ``stress``
 
 Two areas were not reached by the review. Static IR drop has the macro powers
 but no estimate of the cells' power yet, and the clock skew of the west-edge
