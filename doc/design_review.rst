@@ -205,6 +205,23 @@ the last column names the bench run or flow run that covers it.
        mid-traffic, no empty cycle); bench run ``stress``; bench run
        ``long`` (frames that reach an empty queue while its two-word
        allocations are read, so a stored slot is not yet at the head)
+   * - F2
+     - Shortened codewords with strong puncturing were slower than the line
+     - high
+     - Profile K = 5, X = 22, one burst of 400 FS words (80 codewords). The
+       encoder held its input from a codeword's last word to its last parity
+       word and absorbed a block only once it was gathered, so a codeword took
+       34 cycles at ``ROTATORS`` = 2 against a line time of 32.1. The burst fell
+       about 150 cycles (118 words) behind the 32-word line FIFO. At
+       ``ROTATORS`` = 3 it took 32 cycles, 0.14 inside.
+     - Line words leave from the gather registers, up to four words behind the
+       input. The next codeword's first block waits in the gather during the
+       drain and enters absorption with the last parity word. A codeword takes
+       at most 4 x ceil(K/4) + 2 + (42 - X) cycles, and every K and X keeps
+       pace, with 3.0 cycles of margin at worst (K = 1, X = 22, ``ROTATORS`` =
+       3).
+     - unit bench of ``ldpc_encoder`` (cycles per codeword for every K at
+       X = 22 and X = 0, reset with words waiting); bench run ``stress``
    * - F3
      - Tiny frames from a slowly filled queue read below the line rate
      - low
@@ -300,6 +317,21 @@ fill, and report and PLOAM words. Faults found:
   at 54.9% starting utilization (run r07).
 - Text of the specification still described the old read head (low). It was
   edited with the change.
+
+The change for F2 alters the encoder's pipeline, and was reviewed the same way
+before its RTL. Cases worked: K = 5 and K = 228 at X = 22, K = 1 to 3 at
+X = 22, back-to-back bursts with a profile change, the staircase and the drain
+with the next block staged, a weight-8 column, a core reset in mid-codeword,
+and every K from 1 to 228 with every X from 0 to 22 at ``ROTATORS`` = 2 and 3
+(worst margin +3.0 cycles at ``ROTATORS`` = 3, K = 1, X = 22). Faults found:
+
+- Statements of the specification became false (medium): the held input, the
+  turnaround figures, the list of slow profiles and the line FIFO's gaps. They
+  were edited with the change.
+- The new control flops had no stated reset values (low). Every pending flag
+  is reset, and the unit bench resets the block with words waiting.
+- The note's first-codeword figures contradicted its own table (low). The unit
+  bench measures them.
 
 Two areas were not reached by the review. Static IR drop has the macro powers
 but no estimate of the cells' power yet, and the clock skew of the west-edge
