@@ -274,7 +274,7 @@ over K it is smallest at K = 1, where it is (2N + 2)/7 - p cycles at
 
 No pair of K and X is slower than the line at any ``ROTATORS``. The worst is
 K = 1 with X = 22, 24 cycles against 27.0 at ``ROTATORS`` = 3 and 25 at
-``ROTATORS`` = 2. At X = 22 the unit bench of the encoder (run record r06)
+``ROTATORS`` = 2. At X = 22 the unit bench of the encoder (run record r10)
 measures:
 
 .. list-table:: Cycles per codeword at X = 22, largest column weight
