@@ -123,5 +123,26 @@ drain's last-word test and the copy of a staged block into the pick register
 load, the same high-fanout load as the old worst path. Both are estimates with
 ideal clocks before repair.
 
-Not run here: placement, routing and sign-off on the new RTL, the mutant and
-coverage checks, and the top-level run ``stress``, which another change adds.
+The sign-off command's lock, design and bench checks pass on 6653a42 (bench
+31 s for the 11 runs), and so do coverage and mutants (control 19 of 20, all
+29 of 30). The change moved the mutant draw: the landed RTL drew the reset of
+``codeword_hold``, which is gone, and the new draw takes the clock-gate enable
+of parity row 2 stuck at 1, which survives:
+
+::
+
+    note: survivor 110 (control): rtl/ldpc_encoder.sv:653:
+      u_encoder.g_row[2].g_body.u_row.u_gate.enable stuck at 1
+
+With the gate always open the row loads in every cycle, which changes it only
+while its ``live`` bit is 0 (it is then cleared instead of kept). Every reader
+of a row masks it with its ``live`` bit (the fold into row 0, the move up
+during the drain, and the parity word), and a row that takes terms with
+``live`` at 0 starts from zero, so we expect no port to see the difference. It
+is a power-saving enable. An equivalence run of the encoder with this mutant
+against the encoder without it (both after reset) found no run in which they
+differ, but also no proof within its 840 s budget. The survivor stays listed
+here without a better test.
+
+Not run here: placement, routing and the layout sign-off on the new RTL, and
+the top-level run ``stress``, which another change adds.
