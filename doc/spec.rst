@@ -769,7 +769,8 @@ utilization:
    * - Core
      - 291.60 x 145.80 um, 42,515.3 um2
    * - Starting utilization
-     - 53% (flow setting, from the synthesized area)
+     - 53.0% at freeze; 54.9% with the RTL of items F1 and F2 (53,376 cells,
+       run r11)
 
 From RTL freeze on, an RTL change needs a reason from a report, a review or a
 failing test, written in its commit and in the run records. The floorplan
