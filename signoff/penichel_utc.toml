@@ -120,3 +120,21 @@ reason = "the writer enters its fill state only on a beat that writes a record, 
 module = "burst_assembler"
 text = ["if (room_zero) begin"]
 reason = "the frame state is entered with no room left only by an allocation with a grant of 0, which the record format excludes (grants are 1 to 97,000)"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal the ones that make views builds.
+[[rebuilt]]
+built = "build/views/penichel_utc.lef"
+committed = "views/penichel_utc.lef"
+
+[[rebuilt]]
+built = "build/views/penichel_utc_func_ss.lib"
+committed = "views/penichel_utc_func_ss.lib"
+
+[[rebuilt]]
+built = "build/views/penichel_utc_func_ff.lib"
+committed = "views/penichel_utc_func_ff.lib"
+
+[[rebuilt]]
+built = "build/views/penichel_utc_shift_ss.lib"
+committed = "views/penichel_utc_shift_ss.lib"
