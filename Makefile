@@ -10,7 +10,7 @@ NETLIST := $(SYNTH_DIR)/penichel_utc.synth.v
 PLACED := $(LAYOUT_DIR)/3_2_detail_place
 SIGNOFF_CONFIG := signoff/penichel_utc.toml
 
-.PHONY: synth floorplan place cts route eco final gds views views-commit hold-report signoff picture equivalence early check-floorplan bench ci FORCE
+.PHONY: synth floorplan place cts route eco final gds views views-commit hold-report signoff release picture equivalence early check-floorplan bench ci FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -171,6 +171,15 @@ signoff: $(FINAL_DIR)/penichel_utc.gds views
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
+# RELEASE
+# The whole sign-off with the release bars and the figures recorded, then the project's checks,
+# on the layout and views built from this checkout.
+release: $(FINAL_DIR)/penichel_utc.gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --record --out $(BUILD)/signoff/release || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
 # PICTURE
 picture: $(BUILD)/picture/penichel_utc.png $(BUILD)/picture/penichel_utc_routed.png
 
@@ -192,11 +201,12 @@ $(BUILD)/picture/penichel_utc_routed.png: $(call stamp,$(FINAL_DIR)/penichel_utc
 .PHONY: pin-order pin-order-fault
 PIN_ORDER_DIR := $(BUILD)/pin_order
 ROUTED_DEF := $(FINAL_DIR)/penichel_utc.def
+PIN_ORDER_RUN ?= r11
 
 pin-order:
 	test -f $(ROUTED_DEF) || (echo "no routed DEF at $(ROUTED_DEF)"; false)
 	mkdir -p $(PIN_ORDER_DIR)
-	PIN_ORDER_DEF=$(abspath $(ROUTED_DEF)) PIN_ORDER_RST=$(abspath $(PIN_ORDER_DIR))/pin_order.rst \
+	PIN_ORDER_RUN=$(PIN_ORDER_RUN) PIN_ORDER_DEF=$(abspath $(ROUTED_DEF)) PIN_ORDER_RST=$(abspath $(PIN_ORDER_DIR))/pin_order.rst \
 	    openroad -no_init -no_splash -exit scripts/pin_order.tcl > $(PIN_ORDER_DIR)/pin_order.log 2>&1 \
 	    || (tail -5 $(PIN_ORDER_DIR)/pin_order.log; exit 1)
 	cp $(PIN_ORDER_DIR)/pin_order.rst doc/pin_order.rst
@@ -207,7 +217,7 @@ pin-order-fault:
 	rm -f $(PIN_ORDER_DIR)/fault.rst
 	sed -E '/^    - tbus_in\[7\] /,/PLACED|FIXED/s/\( 295820 8592 \)/( 295820 8656 )/' $(ROUTED_DEF) > $(PIN_ORDER_DIR)/fault.def
 	! cmp -s $(ROUTED_DEF) $(PIN_ORDER_DIR)/fault.def
-	PIN_ORDER_DEF=$(abspath $(PIN_ORDER_DIR))/fault.def PIN_ORDER_RST=$(abspath $(PIN_ORDER_DIR))/fault.rst \
+	PIN_ORDER_RUN=$(PIN_ORDER_RUN) PIN_ORDER_DEF=$(abspath $(PIN_ORDER_DIR))/fault.def PIN_ORDER_RST=$(abspath $(PIN_ORDER_DIR))/fault.rst \
 	    openroad -no_init -no_splash -exit scripts/pin_order.tcl > $(PIN_ORDER_DIR)/fault.log 2>&1; \
 	    status=$$?; grep -h '^pin_order' $(PIN_ORDER_DIR)/fault.log; \
 	    if [ $$status -ne 0 ] && [ ! -e $(PIN_ORDER_DIR)/fault.rst ]; then echo "caught: pin_order fails on tbus_in[7] a track high"; \
