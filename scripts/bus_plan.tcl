@@ -243,7 +243,7 @@ foreach segment $segments {
         set share [expr {100.0 * $on_plan / $total}]
         set ranked [lsort -real -decreasing -stride 2 -index 1 $layer_length]
         set layers {}
-        foreach {layer length} [lrange $ranked 0 1] {
+        foreach {layer length} [lrange $ranked 0 3] {
             lappend layers [format "%s %.0f%%" $layer [expr {100.0 * $length / $total}]]
         }
         set layers [join $layers ", "]
