@@ -172,11 +172,12 @@ signoff: $(FINAL_DIR)/penichel_utc.gds views
 	exit $$status
 
 # RELEASE
-# The whole sign-off with the release bars and the figures recorded, then the project's checks,
-# on the layout and views built from this checkout.
+# The whole sign-off with the release bars, then the project's checks, on the layout and views
+# built from this checkout. A release compares its figures with runs/signoff.csv, which a whole
+# run of its own records (signoff run ... --record).
 release: $(FINAL_DIR)/penichel_utc.gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --record --out $(BUILD)/signoff/release || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
