@@ -284,7 +284,7 @@ the last column names the bench run or flow run that covers it.
      - A scripted ECO on the routed database reads the extracted wires at each
        corner, as sign-off does, and adds buffers only where hold misses. The
        worst hold paths at FF are reported by class in each mode.
-     - ``make hold-report``; run records r06 and r10
+     - ``make hold-report``; run records r06 and r11
    * - R15
      - A first burst of many allocations in a late-closed map is dropped
      - medium

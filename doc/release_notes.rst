@@ -1,0 +1,93 @@
+=============
+Release notes
+=============
+
+Release 1.0
+===========
+
+Penichel-UTC is the upstream burst framer with LDPC encoder of a 50G-PON ONU:
+one flat ASAP7 block of 53,362 synthesized cells and 14 SRAM macros on a die of
+295.92 x 150.12 um, closed at 1.0 GHz at SS (0.63 V, 100 C). It takes XGEM
+payload on the west edge, builds every granted burst, encodes it with the
+(17280, 14592) LDPC code and drives the PHY on the east edge at 49.78 Gb/s,
+and it carries the downstream decoder's 144-bit bus from east to west in
+exactly three cycles.
+
+Sign-off
+--------
+
+- Run r11 (commit d332a96): the whole sign-off gave SIGNOFF PASS, 28 checks
+  passed and 6 not applicable, and recorded its figures in
+  ``runs/signoff.csv``. Setup slack +86.4 ps at SS, hold slack +8.3 ps at FF,
+  clock-pin slew 40.3 ps, IR drop 1.62% (VDD) and 1.64% (VSS), sustained and
+  stress line rate 49,777.8 Mb/s, burst start 4 cycles for every burst.
+- Run r13: from a clean checkout, ``make release`` rebuilt the layout (the
+  same DEF as r11, byte for byte), the views and the project's checks, and
+  ran the sign-off command with its release bars. Its verdict and figures are
+  in run record r13.
+- The project's own checks passed on the same layout: scan shift through all
+  16 chains, four-state control outputs, SLVT share 1.02%, three flops on
+  every through-bus bit, and the bus plan.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Kept in the repository
+   * - Layout
+     - ``build/views/penichel_utc.gds``
+     - no, built
+   * - Abstract
+     - ``views/penichel_utc.lef``
+     - yes, checked against the build by the sign-off run
+   * - Timing models: functional at SS and at FF, scan shift at SS
+     - ``views/penichel_utc_func_ss.lib``, ``_func_ff.lib``, ``_shift_ss.lib``
+     - yes, checked against the build by the sign-off run
+   * - Netlist, with and without supply pins
+     - ``build/views/penichel_utc.v``, ``penichel_utc_pg.v``
+     - no, built
+   * - Parasitics (one RC corner set in the kit)
+     - ``build/views/penichel_utc.spef``
+     - no, built
+   * - Constraints, one file a mode
+     - ``build/views/penichel_utc_func.sdc``, ``penichel_utc_shift.sdc``
+     - no, built
+
+The pin order is in ``pin_order.rst``, the bus plan in ``bus_plan.rst`` and
+what integration needs beyond the views in ``integration.rst``.
+
+Changes since the first passing sign-off (r05)
+----------------------------------------------
+
+- Every prefetch queue has its own read head, so short allocations on
+  alternating queues leave no hole in a burst (review row F1).
+- The encoder stages the next codeword's first block while the parity
+  drains, so every profile keeps pace with the line (F2).
+- The floorplan keeps the frozen outline (F4), the through-bus stations stand
+  at their pins on an early clock branch and the bus is routed on M5 and M6
+  (F5), and a scripted ECO on the routed database mends the last hold misses
+  (F7).
+- A stress run checks short allocations over all queues, the shortest
+  profiles and back-to-back bursts, and every mutant of the engine's countdown
+  is caught (F6).
+
+Known limits
+------------
+
+- Hold slack at FF is +8.3 ps, a thin margin.
+- A map closed about 128 cycles before its first start loses a first burst of
+  more than 26 allocations as late (review row R15, open); the specification
+  states the earlier closing that such maps need.
+- SDUs of 0 and of 9 to 16 bytes from a slowly filled queue read below the line
+  rate; the interface states the smallest SDU. Report-only allocations in a
+  row go at one every two cycles.
+- The sign-off DRC deck checks 96 of the die's 480 windows; the router's own
+  check covered the whole die.
+- Timing on paths through the memory macros rests on their typical-only views
+  with a 10% derate, and is an estimate.
