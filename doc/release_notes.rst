@@ -21,10 +21,11 @@ Sign-off
   ``runs/signoff.csv``. Setup slack +86.4 ps at SS, hold slack +8.3 ps at FF,
   clock-pin slew 40.3 ps, IR drop 1.62% (VDD) and 1.64% (VSS), sustained and
   stress line rate 49,777.8 Mb/s, burst start 4 cycles for every burst.
-- Run r13: from a clean checkout, ``make release`` rebuilt the layout (the
-  same DEF as r11, byte for byte), the views and the project's checks, and
-  ran the sign-off command with its release bars. Its verdict and figures are
-  in run record r13.
+- Run r13 (commit adc91e3): from a clean checkout, ``make release`` rebuilt
+  the layout (the same DEF as r11, byte for byte), the views and the
+  project's checks, and the sign-off command's release run gave SIGNOFF PASS,
+  29 checks passed and 5 not applicable, every figure equal to the record and
+  the committed views equal to the ones built.
 - The project's own checks passed on the same layout: scan shift through all
   16 chains, four-state control outputs, SLVT share 1.02%, three flops on
   every through-bus bit, and the bus plan.

@@ -12,3 +12,4 @@ r07-read-heads-place,2026-12-21,c798730,3,detailed placement (trial on the froze
 r09-signoff,2026-12-21,5e56c4d,3,routed; whole sign-off FAIL (clocks slew 62.9 ps at TT; record),0.0799,0.0,0.0084,0,0,53306,291.6 x 145.8,59.2,r09-read-heads-signoff.rst
 r10-encoder-rate,2026-12-21,f8d18e1,3,synthesis,,,,,,50235,,,r10-encoder-rate.rst
 r11-signoff,2026-12-21,d332a96,3,routed and signed off (SIGNOFF PASS),0.0864,0.0,0.0083,0,0,53362,291.6 x 145.8,61.8,r11-closing-signoff.rst
+r13-release,2026-12-21,adc91e3,3,routed from a clean checkout; release run SIGNOFF PASS,0.0864,0.0,0.0083,0,0,53362,291.6 x 145.8,61.8,r13-release.rst

@@ -17,11 +17,15 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and form
 
 The whole sign-off gave **SIGNOFF PASS** (28 checks passed, 6 not applicable) on the routed
 layout of commit d332a96 (run r11), recorded in `runs/signoff.csv`, and the project's own
-checks passed on the same layout. That layout has the RTL changes that a review of the landed
-design asked for after freeze: a read head on every queue (F1) and an encoder that stages the
+checks passed on the same layout. Release 1.0 (tag `v1.0`) was then rebuilt from a clean
+checkout of commit adc91e3 into the same DEF, byte for byte, and the sign-off command's release
+run gave **SIGNOFF PASS** (29 passed, 5 not applicable, every figure equal to the record) with
+the project's checks passing again (run r13). That layout has the RTL changes that a review of
+the landed design asked for after freeze: a read head on every queue (F1) and an encoder that stages the
 next codeword while the parity drains (F2). The outline stays frozen at a die of
 295.92 x 150.12 um (core 291.60 x 145.80 um). The pending list is empty. Commits after d332a96
-change documents and run records only.
+leave the RTL, the constraints and the layout flow as they are; they add the hand-off views,
+the documents and the run records.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
@@ -95,9 +99,11 @@ The test command, which `.ci/run` calls on a clean checkout:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and the layout
 flow through detailed placement, the floorplan and scan check, the early sign-off on the placed
-DEF, and the equivalence proof of the placed netlist against the RTL. Other targets: `make gds`
+DEF, and the equivalence proof of the placed netlist against the RTL (10 min 46 s on a clean
+checkout of commit 92a8430, 8 threads). Other targets: `make gds`
 (synthesis to GDS with the hold ECO, about 3 minutes), `make views` (abstract LEF and Liberty
-timing models at SS and FF, with the GDS, netlist, SPEF and SDC), `make signoff` (the whole
+timing models at SS and FF, with the GDS, netlist, SPEF and SDC), `make release` (the views,
+the sign-off with its release bars and the project's checks), `make pin-order`, `make signoff` (the whole
 sign-off and the project's checks, about 40 minutes and 16 GB), `make project-checks` (scan
 shift, four-state simulation, SLVT share, through-bus flops, bus plan), `make hold-report`,
 `make check-floorplan`, `make picture`, `make equivalence`, `make early`. Results go to `build/`,
