@@ -373,7 +373,8 @@ cycles. An ERROR response is the standard two-cycle AHB-Lite ERROR (``hresp`` =
 1 with ``hreadyout`` = 0, then ``hresp`` = 1 with ``hreadyout`` = 1).
 
 An access gets ERROR when its address is unmapped or not on a word boundary,
-its ``hsize`` is not a word, the core is in reset, or the write is refused. A
+its ``hsize`` is not a word, the bridge sees the core in reset for too long
+(AHB accesses and resets), or the write is refused. A
 refused write changes nothing. Reads of write-only windows return 0. Reserved
 bits read 0 and are ignored on writes. Every writable register resets to 0.
 
@@ -733,7 +734,8 @@ leaves reset:
 - ``bwm_*``, ``rpt_*`` and ``rng_strobe`` are ignored.
 - ``phy_valid``, ``phy_burst_en`` and ``phy_data`` are 0. A burst on the line
   is cut.
-- The AHB slave answers with ERROR (see below).
+- An AHB access waits for the core a bounded time and then gets ERROR (AHB
+  accesses and resets).
 
 After the core leaves reset every register holds its reset value (``CTRL`` = 0,
 so the engine and the encoder are disabled), the counters are 0, the frame
@@ -743,23 +745,17 @@ base-matrix and pattern stores keep their words and are used as they are.
 What the tables and queues held is discarded.
 
 The bridge sees the core's reset through a two-flop synchronizer in ``hclk``.
-
-- An access that begins while the bridge sees the core in reset gets ERROR.
-- An access already on its way to the core waits, with ``hreadyout`` low,
-  until the core leaves reset, and then gets ERROR. Its request is not
-  executed after the reset. A memory write that the core had carried out
-  before the reset stays written, and a register write is undone by the reset.
-- An access that begins within two ``hclk`` cycles after the core leaves reset
-  can still get ERROR. Later accesses are served.
+How an access fares around a core reset is given in AHB accesses and resets.
 
 ``hresetn`` alone
 -----------------
 
-While the fabric domain is in reset no transfer reaches the core. A transfer
-that starts while the slave is still held, as in the two ``hclk`` cycles after
-``hresetn`` rises, gets the two-cycle ERROR. Otherwise ``hreadyout`` is 1,
-``hresp`` is 0 and ``hrdata`` is 0. The core keeps its configuration and its
-traffic.
+While the fabric domain is in reset no transfer reaches the core. While
+``hresetn`` is low the master drives IDLE, as AHB-Lite requires, and from the
+first ``hclk`` edge after ``hresetn`` falls ``hreadyout`` is 1, ``hresp`` is 0
+and ``hrdata`` is 0. A transfer that starts after ``hresetn`` has risen is held
+until the slave has left its reset (AHB accesses and resets). The core keeps its
+configuration and its traffic.
 
 A request that was raised to the core is not withdrawn by the reset. It stays
 high until the core's acknowledge arrives and falls then, as in normal
@@ -767,8 +763,8 @@ operation, so the core executes that access exactly once and its answer is
 discarded. An access that had not raised its request is dropped and never
 executed. The bridge's address, data and direction registers have no reset and
 load only while the request and the synchronized acknowledge are both low, so
-they never change under the core. The first access after the reset is taken at
-once and waits, with ``hreadyout`` low, until the earlier handshake has closed.
+they never change under the core. The first access after the reset waits, with
+``hreadyout`` low, until the earlier handshake has closed.
 
 Both resets
 -----------
@@ -787,6 +783,105 @@ after power-up. A simulation that starts from unknown values therefore needs
 both resets asserted together for at least four ``hclk`` cycles.
 
 The through bus keeps its three-cycle latency through both resets.
+
+AHB accesses and resets
+-----------------------
+
+This is the rule of release 1.1. A transfer starts at its start edge, the
+``hclk`` edge at which the slave samples its address phase (``hsel``,
+``htrans[1]`` and ``hready`` all 1). Data-phase cycle n ends at the n-th
+``hclk`` edge after the start edge. The slave is in reset from the first
+``hclk`` edge after ``hresetn`` falls up to and including the second edge after
+``hresetn`` rises.
+
+- A transfer that starts while the slave is in reset, as every transfer that
+  starts in the first two ``hclk`` cycles after ``hresetn`` rises does, is held
+  with ``hreadyout`` low and ``hresp`` 0 until the slave has left its reset. It
+  is then served like any later transfer. ERROR is never the answer because the
+  slave is in reset. A size or alignment fault gets the two-cycle ERROR in
+  data-phase cycles 2 and 3, as at any other time.
+- A transfer raises its request to the core at the first edge, from the end of
+  data-phase cycle 2 on, at which the slave is out of reset, the earlier
+  handshake has closed and the bridge sees the core out of reset.
+- While the bridge sees the core in reset, a transfer that has not raised its
+  request waits with ``hreadyout`` low. If the bridge still sees the core in
+  reset at the end of data-phase cycle 8, or at any later edge before the
+  request is raised, the transfer gets the two-cycle ERROR in the next two
+  cycles and is never executed. If it sees the core out of reset at the end of
+  cycle 8, the request is raised there and the transfer is served.
+- Once its request is raised, a transfer ends as before: with OKAY and the
+  core's answer, or, when the core is reset before it answers, with ERROR after
+  the core has left reset, and the request is not executed after the reset.
+
+A transfer can see the slave in reset at its third edge only if it started
+while ``hresetn`` was still low, which AHB-Lite does not allow. Such a transfer
+is dropped at that edge without being executed, and ``hreadyout`` returns to 1
+with ``hresp`` 0.
+
+The bound of eight cycles follows from the two synchronizers. The core leaves
+reset at the second ``core_clk`` edge after ``core_rst_n`` rises, or at the
+third when the first stage resolves late, so within 3 ns. The bridge sees this
+at the second ``hclk`` edge after it, or at the third, so within another 7.5
+ns, and the slave raises the request at the next edge. A ``core_rst_n`` that
+rises at or before the start edge therefore lets the request rise by the end of
+data-phase cycle 5, three cycles inside the bound. With any ``core_clk`` at
+least as fast as ``hclk`` the same count gives three cycles of each clock and a
+request by the end of cycle 7. The earliest the bridge can see the core out of
+reset is 3.5 ns after ``core_rst_n`` rises (one ``core_clk`` period and one
+``hclk`` period). At the ports, for a transfer that nothing else holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ``core_rst_n`` rises
+     - Outcome
+   * - before the start edge, as for a transfer that starts in the first
+       ``hclk`` cycle after ``core_rst_n`` rises
+     - served, request by the end of data-phase cycle 5
+   * - up to 7 ns after the start edge
+     - served
+   * - from 7 ns to 14 ns after the start edge
+     - served or ERROR, as the synchronizers resolve
+   * - more than 14 ns after the start edge, or not at all
+     - ERROR in data-phase cycles 9 and 10, no register changed
+
+Release 1.1 changes these outcomes of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Release 1.0
+     - Release 1.1
+   * - Transfer sampled in the last two edges of the slave's reset, as the
+       first transfer after ``hresetn`` rises is
+     - two-cycle ERROR
+     - held, then served
+   * - Transfer that starts while the bridge sees the core in reset
+     - ERROR at once
+     - waits up to the end of data-phase cycle 8, served if the core is seen
+       out of reset by then
+   * - Transfer in the first two ``hclk`` cycles after the core leaves reset
+     - OKAY or ERROR
+     - served
+   * - Transfer waiting for the earlier handshake when the bridge starts to
+       see the core in reset
+     - ERROR at once
+     - as the row above, counted from its own start edge
+
+The rule of release 1.0, kept here for integrations that use that release:
+
+- An access that begins while the bridge sees the core in reset gets ERROR.
+- An access already on its way to the core waits, with ``hreadyout`` low,
+  until the core leaves reset, and then gets ERROR. Its request is not
+  executed after the reset. A memory write that the core had carried out
+  before the reset stays written, and a register write is undone by the reset.
+- An access that begins within two ``hclk`` cycles after the core leaves reset
+  can still get ERROR. Later accesses are served.
+- A transfer that starts while the slave is still held, as in the two ``hclk``
+  cycles after ``hresetn`` rises, gets the two-cycle ERROR.
 
 Where requests meet
 ===================
@@ -853,8 +948,9 @@ Where requests meet
      - Closed tables are freed uncounted and nothing more is handed over. A
        burst that was already handed over still fires and is sent whole.
    * - Bridge and resets
-     - See Resets. A core reset answers every access with ERROR and a
-       request left high across it is not executed. An ``hclk`` reset never
+     - See AHB accesses and resets. An access that the bridge sees the core
+       in reset for eight data-phase cycles gets ERROR, and a request left
+       high across a core reset is not executed. An ``hclk`` reset never
        changes an access that the core has begun.
 
 Origin of the figures
