@@ -268,6 +268,41 @@ hold-report: $(FINAL_DEF)
 	    openroad -no_init -no_splash -threads 4 -exit scripts/hold_report.tcl > $(CHECKS_DIR)/hold_$$mode.log 2>&1 || exit 1; \
 	    echo "mode $$mode"; sed -n '/^Class/,$$p' $(CHECKS_DIR)/hold_$$mode.log; done
 
+# RELEASE 1.1: FUNCTIONAL ECO
+# The change is a set of patches under eco/eco1/. They are applied to a copy of rtl/ and tb/ under
+# the build folder, never to the checkout, so the released design keeps rebuilding unchanged. The
+# copy gets its own design.json, made from the released one with every rtl/ and tb/ path moved
+# into the copy.
+ECO1_DIR := $(BUILD)/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_NETLIST := $(ECO1_SYNTH_DIR)/penichel_utc.synth.v
+
+.PHONY: eco1-src eco1-synth
+
+eco1-src: $(ECO1_DESIGN)
+
+$(ECO1_DESIGN): $(call stamp,design.json $(ECO1_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/unit/*.sv tb/unit/cells/*)))
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done
+	! find $(ECO1_SRC) -name '*.rej' -o -name '*.orig' | grep .
+	sed -E 's#"(rtl|tb)/#"$(ECO1_SRC)/\1/#g' design.json > $@.tmp
+	python3 -m json.tool $@.tmp > /dev/null
+	mv $@.tmp $@
+
+eco1-synth: $(ECO1_NETLIST)
+
+$(ECO1_NETLIST): $(ECO1_DESIGN) $(call stamp,$(FUNC_SDC) tools/synth.tcl)
+	rm -rf $(ECO1_SYNTH_DIR)
+	mkdir -p $(ECO1_SYNTH_DIR)
+	$(call synthesize,$(ECO1_SYNTH_DIR),$(FUNC_SDC),$(ECO1_RTL_FILES))
+
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) bench
