@@ -281,7 +281,7 @@ ECO1_DESIGN := $(ECO1_DIR)/design.json
 ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
 ECO1_NETLIST := $(ECO1_SYNTH_DIR)/penichel_utc.synth.v
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1-bench
 
 eco1-src: $(ECO1_DESIGN)
 
@@ -296,6 +296,12 @@ $(ECO1_DESIGN): $(call stamp,design.json $(ECO1_PATCHES) $(sort $(wildcard rtl/*
 	python3 -m json.tool $@.tmp > /dev/null
 	mv $@.tmp $@
 
+# The release 1.1 configuration's sources and bench, on the patched copy.
+ECO1_SIGNOFF_CONFIG := signoff/penichel_utc_eco1.toml
+
+eco1-bench: $(ECO1_DESIGN)
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco1-bench
+
 eco1-synth: $(ECO1_NETLIST)
 
 $(ECO1_NETLIST): $(ECO1_DESIGN) $(call stamp,$(FUNC_SDC) tools/synth.tcl)
@@ -306,6 +312,7 @@ $(ECO1_NETLIST): $(ECO1_DESIGN) $(call stamp,$(FUNC_SDC) tools/synth.tcl)
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) bench
+	$(MAKE) eco1-bench
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
