@@ -5,6 +5,9 @@ Release notes
 Release 1.0
 ===========
 
+Release 1.0 is commit acfc7b5. Releases are named by their commit, since the
+repository carries no tags.
+
 Penichel-UTC is the upstream burst framer with LDPC encoder of a 50G-PON ONU:
 one flat ASAP7 block of 53,362 synthesized cells and 14 SRAM macros on a die of
 295.92 x 150.12 um, closed at 1.0 GHz at SS (0.63 V, 100 C). It takes XGEM

@@ -17,7 +17,8 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and form
 
 The whole sign-off gave **SIGNOFF PASS** (28 checks passed, 6 not applicable) on the routed
 layout of commit d332a96 (run r11), recorded in `runs/signoff.csv`, and the project's own
-checks passed on the same layout. Release 1.0 (tag `v1.0`) was then rebuilt from a clean
+checks passed on the same layout. Release 1.0 (commit acfc7b5; the repository has no release tags, so each release is named by
+its commit) was then rebuilt from a clean
 checkout of commit adc91e3 into the same DEF, byte for byte, and the sign-off command's release
 run gave **SIGNOFF PASS** (29 passed, 5 not applicable, every figure equal to the record) with
 the project's checks passing again (run r13). That layout has the RTL changes that a review of
