@@ -778,9 +778,15 @@ the core refuses it and never executes it, and the access itself was cut by
 next request. Both hold because ``core_clk`` is faster than ``hclk``. A memory
 write that the core carried out before its reset stays written.
 
+The slave raises no request in the first two cycles after it leaves reset, so
+the refusal of a request that it lowered in the reset has closed before the
+next request rises.
+
 This is also where the request and the acknowledge get their first values
 after power-up. A simulation that starts from unknown values therefore needs
-both resets asserted together for at least four ``hclk`` cycles.
+both resets asserted together for at least four ``hclk`` cycles. From power-up,
+``hreadyout`` and ``hresp`` are known from the third ``hclk`` edge of the
+slave's reset.
 
 The through bus keeps its three-cycle latency through both resets.
 
@@ -792,7 +798,7 @@ This is the rule of release 1.1. A transfer starts at its start edge, the
 ``htrans[1]`` and ``hready`` all 1). Data-phase cycle n ends at the n-th
 ``hclk`` edge after the start edge. The slave is in reset from the first
 ``hclk`` edge after ``hresetn`` falls up to and including the second edge after
-``hresetn`` rises.
+``hresetn`` rises, or the third when the first synchronizer stage resolves late.
 
 - A transfer that starts while the slave is in reset, as every transfer that
   starts in the first two ``hclk`` cycles after ``hresetn`` rises does, is held
@@ -801,34 +807,49 @@ This is the rule of release 1.1. A transfer starts at its start edge, the
   slave is in reset. A size or alignment fault gets the two-cycle ERROR in
   data-phase cycles 2 and 3, as at any other time.
 - A transfer raises its request to the core at the first edge, from the end of
-  data-phase cycle 2 on, at which the slave is out of reset, the earlier
-  handshake has closed and the bridge sees the core out of reset.
+  data-phase cycle 2 on, at which the slave has been out of reset for two
+  cycles, the earlier handshake has closed and the bridge sees the core out of
+  reset. The first transfer after ``hresetn`` rises therefore raises its
+  request at the third edge after the last edge of the slave's reset at the
+  earliest, the end of data-phase cycle 3 or 4.
 - While the bridge sees the core in reset, a transfer that has not raised its
   request waits with ``hreadyout`` low. If the bridge still sees the core in
   reset at the end of data-phase cycle 8, or at any later edge before the
   request is raised, the transfer gets the two-cycle ERROR in the next two
   cycles and is never executed. If it sees the core out of reset at the end of
   cycle 8, the request is raised there and the transfer is served.
-- Once its request is raised, a transfer ends as before: with OKAY and the
-  core's answer, or, when the core is reset before it answers, with ERROR after
-  the core has left reset, and the request is not executed after the reset.
+- Once its request is raised, a transfer ends with OKAY and the core's answer
+  when the acknowledge arrives. If instead the bridge sees the core in reset at
+  three edges in a row, and the last of them is at the end of data-phase cycle
+  8 or later, the transfer gets the two-cycle ERROR at once. Its request stays
+  high until the core, once out of reset, refuses it, so it is never executed
+  after the reset, and the next transfer raises no request before that
+  refusal has closed. An acknowledge that the core raised before its reset
+  reaches the slave before the third of those edges, so an access that the
+  core carried out before its reset always ends with OKAY.
 
-A transfer can see the slave in reset at its third edge only if it started
-while ``hresetn`` was still low, which AHB-Lite does not allow. Such a transfer
-is dropped at that edge without being executed, and ``hreadyout`` returns to 1
-with ``hresp`` 0.
+A transfer sampled at the first edge of the slave's reset began before
+``hresetn`` fell. It is dropped at that edge without being executed, and
+``hreadyout`` stays 1. A transfer can also see the slave in reset at the third
+edge after its start edge only if it started while ``hresetn`` was still low,
+which AHB-Lite does not allow. It is dropped at that edge without being
+executed, and ``hreadyout`` returns to 1 with ``hresp`` 0.
 
 The bound of eight cycles follows from the two synchronizers. The core leaves
-reset at the second ``core_clk`` edge after ``core_rst_n`` rises, or at the
-third when the first stage resolves late, so within 3 ns. The bridge sees this
-at the second ``hclk`` edge after it, or at the third, so within another 7.5
-ns, and the slave raises the request at the next edge. A ``core_rst_n`` that
-rises at or before the start edge therefore lets the request rise by the end of
-data-phase cycle 5, three cycles inside the bound. With any ``core_clk`` at
-least as fast as ``hclk`` the same count gives three cycles of each clock and a
-request by the end of cycle 7. The earliest the bridge can see the core out of
-reset is 3.5 ns after ``core_rst_n`` rises (one ``core_clk`` period and one
-``hclk`` period). At the ports, for a transfer that nothing else holds:
+reset at the second ``core_clk`` edge after ``core_rst_n`` rises, 1 to 2 ns
+later, or at the third when the first stage resolves late, so within 3 ns. The
+bridge sees this from the second ``hclk`` edge after it, or from the third, so
+within another 7.5 ns, and the slave raises the request at the next edge. A
+``core_rst_n`` that rises at or before the start edge therefore lets the
+request rise by the end of data-phase cycle 5, three cycles inside the bound.
+With any ``core_clk`` at least as fast as ``hclk`` the same count gives three
+cycles of each clock and a request by the end of cycle 7. For the request to
+rise at the end of cycle 8, the bridge must see the core out of reset by then,
+so the first synchronizer stage in ``hclk`` must take the core's reset at the
+end of cycle 6 (15 ns after the start edge) at the latest. The earliest the
+bridge can see the core out of reset is 3.5 ns after ``core_rst_n`` rises (one
+``core_clk`` period and one ``hclk`` period). At the ports, for a transfer that
+nothing else holds:
 
 .. list-table::
    :header-rows: 1
@@ -841,8 +862,11 @@ reset is 3.5 ns after ``core_rst_n`` rises (one ``core_clk`` period and one
      - served, request by the end of data-phase cycle 5
    * - up to 7 ns after the start edge
      - served
-   * - from 7 ns to 14 ns after the start edge
-     - served or ERROR, as the synchronizers resolve
+   * - from 7 ns to 13 ns after the start edge
+     - served, unless a synchronizer stage resolves late, when ERROR is
+       possible
+   * - from 13 ns to 14 ns after the start edge
+     - served or ERROR, as the clocks' phase decides
    * - more than 14 ns after the start edge, or not at all
      - ERROR in data-phase cycles 9 and 10, no register changed
 
@@ -870,6 +894,16 @@ Release 1.1 changes these outcomes of release 1.0:
        see the core in reset
      - ERROR at once
      - as the row above, counted from its own start edge
+   * - Transfer whose request is raised when the core is reset
+     - waits until the core leaves reset, then ERROR
+     - ERROR once the bridge has seen the core in reset at three edges in a
+       row, from the end of data-phase cycle 8 on
+   * - Transfer sampled at the first edge of an ``hclk`` reset
+     - two-cycle ERROR, with ``hreadyout`` low in reset
+     - dropped, ``hreadyout`` stays 1
+   * - First request after an ``hclk`` reset
+     - raised as soon as the earlier handshake has closed
+     - also not before the slave has been out of reset for two cycles
 
 The rule of release 1.0, kept here for integrations that use that release:
 
@@ -948,9 +982,10 @@ Where requests meet
      - Closed tables are freed uncounted and nothing more is handed over. A
        burst that was already handed over still fires and is sent whole.
    * - Bridge and resets
-     - See AHB accesses and resets. An access that the bridge sees the core
-       in reset for eight data-phase cycles gets ERROR, and a request left
-       high across a core reset is not executed. An ``hclk`` reset never
+     - See AHB accesses and resets. An access that has not raised its
+       request and still sees the core in reset at the end of data-phase
+       cycle 8 gets ERROR, and a request left high across a core reset is not
+       executed. An ``hclk`` reset never
        changes an access that the core has begun.
 
 Origin of the figures
