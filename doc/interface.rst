@@ -800,8 +800,9 @@ This is the rule of release 1.1. A transfer starts at its start edge, the
 ``hclk`` edge after ``hresetn`` falls up to and including the second edge after
 ``hresetn`` rises, or the third when the first synchronizer stage resolves late.
 
-- A transfer that starts while the slave is in reset, as every transfer that
-  starts in the first two ``hclk`` cycles after ``hresetn`` rises does, is held
+- A transfer that starts after ``hresetn`` has risen while the slave is still
+  in reset, as every transfer that starts in the first two ``hclk`` cycles
+  after ``hresetn`` rises does, is held
   with ``hreadyout`` low and ``hresp`` 0 until the slave has left its reset. It
   is then served like any later transfer. ERROR is never the answer because the
   slave is in reset. A size or alignment fault gets the two-cycle ERROR in
@@ -811,25 +812,39 @@ This is the rule of release 1.1. A transfer starts at its start edge, the
   cycles, the earlier handshake has closed and the bridge sees the core out of
   reset. The first transfer after ``hresetn`` rises therefore raises its
   request at the third edge after the last edge of the slave's reset at the
-  earliest, the end of data-phase cycle 3 or 4.
+  earliest: the end of data-phase cycle 4 for a transfer sampled at the
+  second-last edge of that reset, cycle 3 for one sampled at the last, and one
+  cycle later when the first synchronizer stage resolves late.
 - While the bridge sees the core in reset, a transfer that has not raised its
   request waits with ``hreadyout`` low. If the bridge still sees the core in
   reset at the end of data-phase cycle 8, or at any later edge before the
   request is raised, the transfer gets the two-cycle ERROR in the next two
   cycles and is never executed. If it sees the core out of reset at the end of
-  cycle 8, the request is raised there and the transfer is served.
-- Once its request is raised, a transfer ends with OKAY and the core's answer
-  when the acknowledge arrives. If instead the bridge sees the core in reset at
-  three edges in a row, and the last of them is at the end of data-phase cycle
-  8 or later, the transfer gets the two-cycle ERROR at once. Its request stays
-  high until the core, once out of reset, refuses it, so it is never executed
-  after the reset, and the next transfer raises no request before that
-  refusal has closed. An acknowledge that the core raised before its reset
-  reaches the slave before the third of those edges, so an access that the
-  core carried out before its reset always ends with OKAY.
+  cycle 8, the transfer is served, and its request rises there or once the
+  earlier handshake has closed.
+- Once its request is raised, a transfer ends with the core's answer when the
+  acknowledge arrives: OKAY for an access that the core carried out, ERROR for
+  one that it refused. A request that was high through a core reset is always
+  refused, so a core reset too short for the rule below still ends the
+  transfer with ERROR once the core is out of reset, and the access is never
+  executed.
+- If the bridge sees the core in reset at three edges in a row while a raised
+  request waits, and the last of them is at the end of data-phase cycle 8 or
+  later, the transfer gets the two-cycle ERROR at once. Its request stays high
+  until the core, once out of reset, refuses it, so it is never executed after
+  the reset, and the next transfer raises no request before that refusal has
+  closed. An acknowledge that the core raised before its reset reaches the
+  slave before the third of those edges, so an access that the core
+  acknowledged before its reset ends with the core's answer. A core reset that
+  falls at the very ``core_clk`` edge of the acknowledge can go either way: the
+  access is carried out with ERROR, or answered OKAY without its memory write
+  (as in release 1.0).
 
-A transfer sampled at the first edge of the slave's reset began before
-``hresetn`` fell. It is dropped at that edge without being executed, and
+``hresetn`` must be low across at least one rising ``hclk`` edge, so that the
+master sees it too. The first reset edge is the first edge at which the slave
+sees its reset, which is the first edge after ``hresetn`` falls unless the fall
+comes within the synchronizer's clear time of that edge. A transfer sampled at
+the first reset edge began before ``hresetn`` fell. It is dropped at that edge without being executed, and
 ``hreadyout`` stays 1. A transfer can also see the slave in reset at the third
 edge after its start edge only if it started while ``hresetn`` was still low,
 which AHB-Lite does not allow. It is dropped at that edge without being
@@ -897,7 +912,8 @@ Release 1.1 changes these outcomes of release 1.0:
    * - Transfer whose request is raised when the core is reset
      - waits until the core leaves reset, then ERROR
      - ERROR once the bridge has seen the core in reset at three edges in a
-       row, from the end of data-phase cycle 8 on
+       row, from the end of data-phase cycle 8 on, else ERROR once the core
+       has left reset and refused the request
    * - Transfer sampled at the first edge of an ``hclk`` reset
      - two-cycle ERROR, with ``hreadyout`` low in reset
      - dropped, ``hreadyout`` stays 1
