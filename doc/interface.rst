@@ -802,11 +802,11 @@ This is the rule of release 1.1. A transfer starts at its start edge, the
 
 - A transfer that starts after ``hresetn`` has risen while the slave is still
   in reset, as every transfer that starts in the first two ``hclk`` cycles
-  after ``hresetn`` rises does, is held
-  with ``hreadyout`` low and ``hresp`` 0 until the slave has left its reset. It
-  is then served like any later transfer. ERROR is never the answer because the
-  slave is in reset. A size or alignment fault gets the two-cycle ERROR in
-  data-phase cycles 2 and 3, as at any other time.
+  after ``hresetn`` rises does, is held with ``hreadyout`` low and ``hresp`` 0
+  until the slave has left its reset. It is then served like any later
+  transfer. ERROR is never the answer because the slave is in reset. A size or
+  alignment fault is the exception: it gets the two-cycle ERROR in data-phase
+  cycles 2 and 3, as at any other time, even while the slave is still in reset.
 - A transfer raises its request to the core at the first edge, from the end of
   data-phase cycle 2 on, at which the slave has been out of reset for two
   cycles, the earlier handshake has closed and the bridge sees the core out of

@@ -740,9 +740,13 @@ These follow from the rules above and are not errors of the block.
   never lies before it.
 - Long bursts in a late map. The engine reads every record of a burst, about
   4 cycles each, before its hand-over, while the lead times above budget only
-  the first record. A map closed 130 cycles before its first start loses a
-  first burst of 27 allocations as ``drop_late`` (26 pass). Such a map must
-  close earlier by 4 cycles for each allocation of its first burst beyond 26.
+  the first record. A first burst of n allocations is sent only if its map
+  closes (the ``core_clk`` edge that captures ``bwm_last``) at least 4n + 22
+  cycles before its start: 26 allocations from 126 cycles, 27 from 130 and 28
+  from 134. A map closed 130 cycles before its first start therefore loses a
+  first burst of 28 allocations as ``drop_late``, and 27 pass. A map that
+  keeps the 128-cycle lead time must close 4 cycles earlier for each
+  allocation of its first burst beyond 26.
 
 Floorplan
 =========
