@@ -9,7 +9,10 @@ findings. Rows R9 to R12 are four further cases found while the interfaces
 were settled, with the rules that close them. Rows marked F are findings of a
 later review of the landed design, closed by RTL changes after freeze (F1,
 F2), by rules at the ports (F3), by flow changes (F4, F5, F7) or by a test
-(F6). R15 was found by a probe while the stress run was written.
+(F6). R15 was found by a probe while the stress run was written. Rows E1 to E11 are the findings
+of the review of the release 1.1 change, made on its written rule and its RTL
+before the RTL landed, in two rounds. Rows G1 to G5 are findings of a review of
+release 1.0, closed in release 1.1.
 Every fix is part of the specification (``spec.rst``, ``interface.rst``), and
 the last column names the bench run or flow run that covers it.
 
@@ -289,14 +292,148 @@ the last column names the bench run or flow run that covers it.
      - A first burst of many allocations in a late-closed map is dropped
      - medium
      - Found while the stress run was written. A map closed 130 cycles before
-       its first start, whose first burst has 27 allocations, loses that
-       burst as ``drop_late``; 26 allocations pass. The engine reads all the
-       records of a burst, about 4 cycles each, before its hand-over, and the
-       specification's lead times budget only the first record.
+       its first start loses a long first burst as ``drop_late``. The engine
+       reads all the records of a burst, about 4 cycles each, before its
+       hand-over, and the specification's lead times budget only the first
+       record. The probe put the boundary at 27 allocations; the bench case
+       of release 1.1 measured it at 28 (a first burst of n allocations needs
+       4n + 22 cycles).
      - Open. The limit stands in the specification (Limits, Long bursts in a
        late map): such a map must close earlier by 4 cycles for each
        allocation of its first burst beyond 26.
-     - no bench run yet
+     - bench run ``maps`` of release 1.1 (G4)
+   * - E1
+     - A request raised too early after both resets is closed by an old
+       refusal
+     - high
+     - Both resets released together with a request high. The slave drops
+       the request in its reset, the first transfer after ``hresetn``
+       raised its request one or two edges later, and the core's refusal of
+       the dropped request then closed it: ERROR, while the core still
+       carried out the access. 48 of 560 power-up runs and 10 of 234
+       mid-traffic runs failed.
+     - No request rises in the first two cycles after the slave leaves
+       reset (``reset_tail_q``). Both resets stated in the rule.
+     - bench run ``resets`` (both resets around an access in flight); the
+       review's sweeps, 2,240 and 23,040 runs clean
+   * - E2
+     - The 1.0 bench asserts the 1.0 rule
+     - medium
+     - The RTL patch alone fails the bench's first-access and phase checks,
+       and nothing tests the bound or a held transfer.
+     - The bench patch updates those expectations, listed in the ECO's
+       README, and adds the cases of the new rule.
+     - every bench run on the patched copy; fails on the 1.0 RTL
+   * - E3
+     - A raised request holds the bus for a whole core reset
+     - medium
+     - A write raised its request and the core was reset for 200 ns: ERROR
+       came after 88 cycles, and a longer reset holds the bus longer.
+     - A raised request gets ERROR once the core has been seen in reset at
+       three edges in a row past data-phase cycle 8; the request stays high
+       until the core refuses it.
+     - bench run ``resets`` (long core reset with a request raised); the
+       review's burst sweep, longest data phase 22 cycles
+   * - E4
+     - The bound's port figures were wrong
+     - low
+     - The table gave 7 to 14 ns as either outcome; without a late
+       synchronizer stage every phase is served up to 13 ns. The
+       ``Bridge and resets`` row said eight cycles of reset.
+     - Table and row corrected, with the late-stage case stated.
+     - bench run ``resets`` (core reset ending inside and beyond the bound)
+   * - E5
+     - The slave's reset tail ignored a late first stage
+     - low
+     - With the first synchronizer stage resolving late the slave is in
+       reset for one more edge than the rule said.
+     - Rule text; the RTL already held such a transfer.
+     - bench run ``resets`` (``hresetn`` released at two phases)
+   * - E6
+     - ``hreadyout`` low while ``hresetn`` is low
+     - low
+     - A transfer sampled at the first reset edge was held for three cycles
+       with ``hresetn`` low. At power-up ``hreadyout`` and ``hresp`` are
+       unknown for two edges.
+     - A transfer sampled at the first reset edge is dropped. The power-up
+       case is stated: known from the third edge of the slave's reset.
+     - bench run ``resets``; the project's four-state check
+   * - E7
+     - A raised request after a short core reset ends with ERROR
+     - medium
+     - A core reset too short for the ERROR decision still makes the core
+       refuse the request; the rule promised OKAY.
+     - Rule text: a raised request ends with the core's answer, ERROR after
+       any core reset.
+     - bench run ``resets`` (short core reset during a raised request)
+   * - E8
+     - Two statements covered a transfer at the first reset edge
+     - low
+     - The held-transfer rule included the first reset edge, which the next
+       paragraph drops.
+     - Rule text.
+     - review
+   * - E9
+     - Request times held only when nothing else waits
+     - low
+     - The first request after ``hresetn`` comes a cycle later with a late
+       stage, and a request at the end of cycle 8 may still wait for the
+       earlier handshake.
+     - Rule text.
+     - review
+   * - E10
+     - An acknowledge that meets a core reset can go either way
+     - low
+     - A core reset at the acknowledging edge can split the acknowledge and
+       the memory write (as in release 1.0).
+     - Rule text states it; no RTL change.
+     - review
+   * - E11
+     - An ``hresetn`` pulse that covers no ``hclk`` edge
+     - low
+     - A master that resets synchronously misses the pulse, and its transfer
+       dropped at the first reset edge completes as OKAY without effect.
+     - Rule text: ``hresetn`` must be low across a rising ``hclk`` edge.
+     - review
+   * - G1
+     - The release tag was not in the repository
+     - medium
+     - The README and release notes named a tag ``v1.0`` that the repository
+       lacks.
+     - Each release is named by its commit in the README, the release notes
+       and ``runs/``.
+     - README, release notes
+   * - G2
+     - Two results rested on steps run by hand
+     - medium
+     - The equivalence proof of mutant survivor 110 (r12) and the comparison
+       of the timing models with flat timing (r13) could not be repeated.
+     - ``make mutant-proof`` and ``make model-compare``, each with a fault
+       target, run on 1.0 and 1.1.
+     - run record r14
+   * - G3
+     - Unproved compare points of the RTL comparison were not stated
+     - medium
+     - The sign-off's RTL comparison leaves 141 of 55,173 points to random
+       simulation, ``u_assembler.bip[*]`` among them.
+     - Cause found and stated with the known limits (run record r14).
+     - run record r14
+   * - G4
+     - R15 had no bench run
+     - low
+     - The late-map limit had no case at its boundary.
+     - A case at the boundary in the ``maps`` run. It showed the limit one
+       allocation off (27 pass at 130 cycles, 28 are lost), and the limit
+       was corrected.
+     - bench run ``maps``
+   * - G5
+     - The bus plan's pair column mixed held and measured pairs
+     - low
+     - Only 28 to 53% of three segments' wire lay on the pair that the plan
+       gave, and only the through bus is held to its pair.
+     - The table separates the pair the router is held to from the pair that
+       carries most wire.
+     - ``make bus-plan``, ``doc/bus_plan.rst``
 
 The change for F1 alters the path between the buffer and the assembler, so it
 was reviewed against the specification before its RTL was written, by working
