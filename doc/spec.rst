@@ -923,9 +923,10 @@ Long buses
 ==========
 
 The bus plan gives, from the routed database with extracted parasitics, the
-stations of every segment, its planned layer pair and the share of its wire
-on that pair, its repeaters, and its worst setup slack at SS and hold slack
-at FF. The through bus must keep 90% of its wire on its pair. A check
+stations of every segment, the layer pair that the router is held to and the
+share of its wire there, the pair of layers that carries most of its wire, its
+repeaters, and its worst setup slack at SS and hold slack at FF. The through
+bus must keep 90% of its wire on its pair. A check
 confirms three flops on every through-bus bit.
 
 .. list-table::
@@ -950,8 +951,8 @@ confirms three flops on every through-bus bit.
      - M4 and M5, about 80 um
 
 Only the through bus is held to its pair by the router. For the other buses
-the pair is the plan, and the bus plan shows how much of their wire the router
-put there.
+the pair was the intent of the floorplan and is not held, and the bus plan
+measures where the router put their wire instead (mostly M3/M4 and M5/M6).
 
 Through-bus stations
 --------------------

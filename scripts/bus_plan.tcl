@@ -126,29 +126,44 @@ proc add_net_wire {net_name} {
     }
 }
 
-# SEGMENTS
-# Bus, segment, planned layer pair, source station, destination station.
-set segments {
-    {"Through bus" "tbus_in to east" {M5 M6} {port {^tbus_in\[}} {cells {^u_through_bus\.east_q\[}}}
-    {"Through bus" "east to middle" {M5 M6} {cells {^u_through_bus\.east_q\[}} {cells {^u_through_bus\.middle_q\[}}}
-    {"Through bus" "middle to west" {M5 M6} {cells {^u_through_bus\.middle_q\[}} {cells {^u_through_bus\.west_q\[}}}
-    {"Through bus" "west to tbus_out" {M5 M6} {cells {^u_through_bus\.west_q\[}} {port {^tbus_out\[}}}
-    {"Buffer to encoder" "prefetch read to read head" {M4 M5} {cells {^u_prefetch\.g_queue\[[0-9]+\]\.u_head\.g_entry\[[0-9]+\]\.entry_register\[}} {next}}
-    {"Buffer to encoder" "assembler output to encoder input" {M4 M5} {cells {^u_assembler\.enc_(data|valid|first|last|k|punct)}} {cells {^u_encoder\.(in|skid)_(data|valid|first|last|k|punct)}}}
-    {"Encoder to PHY" "encoder output to line FIFO" {M2 M3} {cells {^u_encoder\.line_(data|valid|first|last)}} {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}}}
-    {"Encoder to PHY" "line FIFO to PHY register" {M2 M3} {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}} {cells {^u_output\.phy_(data|valid)}}}
-    {"Tables to output stage" "table read to engine" {M4 M5} {cells {^u_engine\.record\[}} {next}}
-    {"Tables to output stage" "pattern read to pattern registers" {M4 M5} {cells {^u_output\.store_word\[}} {cells {^u_output\.g_set\[[0-9]+\]\.g_word\[[0-9]+\]\.word\[}}}
+proc pair_length {layer_length pair} {
+    set length 0.0
+    foreach layer $pair {
+        if {[dict exists $layer_length $layer]} {
+            set length [expr {$length + [dict get $layer_length $layer]}]
+        }
+    }
+    return $length
 }
 
-# The through bus is routed on its pair by the flow, so nearly all of its wire must lie there.
-set held_to_plan {"Through bus"}
-set plan_share_floor 90.0
+proc held_label {held} {
+    return [expr {[llength $held] ? [join $held /] : "none"}]
+}
+
+# SEGMENTS
+# Bus, segment, layer pair that the routing stages hold it to (empty when the router is free),
+# source station, destination station.
+set segments {
+    {"Through bus" "tbus_in to east station" {M5 M6} {port {^tbus_in\[}} {cells {^u_through_bus\.east_q\[}}}
+    {"Through bus" "east to middle station" {M5 M6} {cells {^u_through_bus\.east_q\[}} {cells {^u_through_bus\.middle_q\[}}}
+    {"Through bus" "middle to west station" {M5 M6} {cells {^u_through_bus\.middle_q\[}} {cells {^u_through_bus\.west_q\[}}}
+    {"Through bus" "west station to tbus_out" {M5 M6} {cells {^u_through_bus\.west_q\[}} {port {^tbus_out\[}}}
+    {"Buffer to encoder" "read heads to the registers they feed" {} {cells {^u_prefetch\.g_queue\[[0-9]+\]\.u_head\.g_entry\[[0-9]+\]\.entry_register\[}} {next}}
+    {"Buffer to encoder" "assembler output to encoder input" {} {cells {^u_assembler\.enc_(data|valid|first|last|k|punct)}} {cells {^u_encoder\.(in|skid)_(data|valid|first|last|k|punct)}}}
+    {"Encoder to PHY" "encoder output to line FIFO" {} {cells {^u_encoder\.line_(data|valid|first|last)}} {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}}}
+    {"Encoder to PHY" "line FIFO to PHY port register" {} {cells {^u_output\.u_line_fifo\.g_entry\[[0-9]+\]\.value\[}} {cells {^u_output\.phy_(data|valid)}}}
+    {"Tables to output stage" "table read register to engine" {} {cells {^u_engine\.record\[}} {next}}
+    {"Tables to output stage" "pattern read word to pattern registers" {} {cells {^u_output\.store_word\[}} {cells {^u_output\.g_set\[[0-9]+\]\.g_word\[[0-9]+\]\.word\[}}}
+}
+
+# A held segment must keep nearly all of its wire on its pair. The others are only measured.
+set held_share_floor 90.0
+set layer_pairs {{M1 M2} {M2 M3} {M3 M4} {M4 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}}
 
 set rows {}
 set problems {}
 foreach segment $segments {
-    lassign $segment bus name plan source destination
+    lassign $segment bus name held source destination
     set layer_length [dict create]
 
     # Source and destination objects
@@ -186,7 +201,7 @@ foreach segment $segments {
     }
     if {![llength $from] || ![llength $to] || ![llength $from_pins] || ![llength $to_pins]} {
         lappend problems "$bus, $name: a station matches nothing ($from_count -> $to_count)"
-        lappend rows [list $bus $name "$from_count -> $to_count" [join $plan /] - - - - -]
+        lappend rows [list $bus $name "$from_count -> $to_count" [held_label $held] - - - - -]
         continue
     }
 
@@ -232,28 +247,31 @@ foreach segment $segments {
         add_net_wire $net
     }
     set total 0.0
-    set on_plan 0.0
     dict for {layer length} $layer_length {
         set total [expr {$total + $length}]
-        if {$layer in $plan} {
-            set on_plan [expr {$on_plan + $length}]
-        }
     }
     if {$total > 0} {
-        set share [expr {100.0 * $on_plan / $total}]
-        set ranked [lsort -real -decreasing -stride 2 -index 1 $layer_length]
-        set layers {}
-        foreach {layer length} [lrange $ranked 0 3] {
-            lappend layers [format "%s %.0f%%" $layer [expr {100.0 * $length / $total}]]
+        set held_share -
+        if {[llength $held]} {
+            set share [expr {100.0 * [pair_length $layer_length $held] / $total}]
+            if {$share < $held_share_floor} {
+                lappend problems [format "%s, %s: %.0f%% of the wire on %s, under %.0f%%" $bus $name $share [join $held /] $held_share_floor]
+            }
+            set held_share [format "%.0f%%" $share]
         }
-        set layers [join $layers ", "]
-        if {$bus in $held_to_plan && $share < $plan_share_floor} {
-            lappend problems [format "%s, %s: %.0f%% of the wire on %s, under %.0f%%" $bus $name $share [join $plan /] $plan_share_floor]
+        set most_pair {}
+        set most_length -1.0
+        foreach pair $layer_pairs {
+            set length [pair_length $layer_length $pair]
+            if {$length > $most_length} {
+                set most_pair $pair
+                set most_length $length
+            }
         }
-        set share [format "%.0f%%" $share]
+        set most_wire [format "%s %.0f%%" [join $most_pair /] [expr {100.0 * $most_length / $total}]]
     } else {
-        set share -
-        set layers "unrouted"
+        set held_share -
+        set most_wire "unrouted"
         if {$routed_nets > 0} {
             lappend problems "$bus, $name: no routed wire"
         }
@@ -274,24 +292,53 @@ foreach segment $segments {
         }
         lappend slacks [format "%.1f" $slack]
     }
-    lappend rows [list $bus $name "$from_count -> $to_count" [join $plan /] $share $layers $repeaters {*}$slacks]
+    lappend rows [list $bus $name "$from_count -> $to_count" [held_label $held] $held_share $most_wire $repeaters {*}$slacks]
 }
 
 # TABLE
 set handle [open $table_file w]
 puts $handle "Bus plan of [file tail $def_file] ($basis)"
 puts $handle ""
-set format "%-22s %-34s %-22s %-6s %7s %-16s %9s %12s %12s"
-puts $handle [format $format Bus Segment Stations Plan "On plan" "Largest layers" Repeaters "Setup SS" "Hold FF"]
+set format "%-22s %-38s %-23s %-7s %7s %-13s %9s %9s %9s"
+puts $handle [format $format Bus Segment Stations "Held to" "Held" "Most wire on" Repeaters "Setup SS" "Hold FF"]
 foreach row $rows {
     puts $handle [format $format {*}$row]
 }
 puts $handle ""
-puts $handle "Plan is the planned layer pair and On plan the share of the segment's wire on it. Slacks are in ps."
+puts $handle "Held to is the pair that the routing stages hold the segment to, and Held the share of its wire there."
+puts $handle "Most wire on is the pair of adjacent layers that carries most of the wire. Slacks are in ps."
 close $handle
 set handle [open $table_file]
 puts [read $handle]
 close $handle
+
+# The same table for the documents, when asked for
+if {[info exists ::env(BUS_PLAN_RST)] && $::env(BUS_PLAN_RST) ne ""} {
+    set run [expr {[info exists ::env(BUS_PLAN_RUN)] ? $::env(BUS_PLAN_RUN) : [file tail $def_file]}]
+    set handle [open $::env(BUS_PLAN_RST) w]
+    puts $handle ".. list-table:: Bus plan, run $run"
+    puts $handle "   :header-rows: 1"
+    puts $handle "   :widths: 13 20 18 7 7 9 9 8 8"
+    puts $handle ""
+    set heading {Bus Segment Stations "Held to" "Share held" "Most wire on" Repeaters "Setup, SS" "Hold, FF"}
+    foreach row [linsert $rows 0 $heading] {
+        lassign $row bus name stations held share most repeaters setup hold
+        set name [string map {tbus_in ``tbus_in`` tbus_out ``tbus_out``} $name]
+        set stations [string map {" -> " " to "} $stations]
+        regsub -all {(\d)(\d{3})\M} $stations {\1,\2} stations
+        foreach slack {setup hold} {
+            if {[string is double -strict [set $slack]] && [set $slack] >= 0} {
+                set $slack "+[set $slack]"
+            }
+        }
+        set first 1
+        foreach cell [list $bus $name $stations $held $share $most $repeaters $setup $hold] {
+            puts $handle [format "   %s %s" [expr {$first ? "* -" : "  -"}] $cell]
+            set first 0
+        }
+    }
+    close $handle
+}
 
 # VERDICT
 foreach problem $problems {
