@@ -27,18 +27,8 @@ define layout
 $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || (grep -E 'ERROR|Error' $(2) | tail -5; tail -20 $(2); exit 1)
 endef
 
-# equivalence DIR, NETLIST, STAGES, RTL files: the netlist against the RTL.
-# The scan chains are stitched in layout, so scan_out leaves the reference and becomes an inner
-# wire of the netlist's copy, and scan_en is held at 0.
-# The checker refuses linked paths and inputs in its own folder, so it runs in the real folder
-# with its inputs one level below. Only exit 0 is a pass; 2 means no answer.
-define equivalence
-rm -rf $(1) && mkdir -p $(1)/in
-sed -E -e '/^module penichel_utc/,/\);/{/^ +scan_out,$$/d}' -e 's/^ output (\[[0-9]+:0\] )?scan_out;/ wire \1scan_out;/' $(2) > $(1)/in/netlist.v
-! grep -q -E '^ output .*scan_out;' $(1)/in/netlist.v
-cp -r $(3) $(1)/in/stages
-$(SYNTH_TOOL) ref --top penichel_utc $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-    --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(4) > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+# equivalence_job DIR: the job file for DIR/in/netlist.v against DIR/in/reference.v.
+define equivalence_job
 printf '%s\n' \
     "input_paths:" \
     "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -58,10 +48,38 @@ printf '%s\n' \
     "report_json: 'report.json'" \
     "threads: $(THREADS)" \
     "budget_wall_s: 1800" > $(1)/job.yaml
+endef
+
+# equivalence DIR, NETLIST, STAGES, RTL files: the netlist against the RTL.
+# The scan chains are stitched in layout, so scan_out leaves the reference and becomes an inner
+# wire of the netlist's copy, and scan_en is held at 0.
+# The checker refuses linked paths and inputs in its own folder, so it runs in the real folder
+# with its inputs one level below. Only exit 0 is a pass; 2 means no answer.
+define equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+sed -E -e '/^module penichel_utc/,/\);/{/^ +scan_out,$$/d}' -e 's/^ output (\[[0-9]+:0\] )?scan_out;/ wire \1scan_out;/' $(2) > $(1)/in/netlist.v
+! grep -q -E '^ output .*scan_out;' $(1)/in/netlist.v
+cp -r $(3) $(1)/in/stages
+$(SYNTH_TOOL) ref --top penichel_utc $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+    --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(4) > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+$(call equivalence_job,$(1))
 cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
 tail -5 $(1)/eqcheck.log
 endef
 comma := ,
+
+# equivalence_synthesized DIR, NETLIST, STAGES, RTL files: a netlist straight from synthesis,
+# before scan stitching, against the RTL. Both still drive scan_out, so it stays a port.
+define equivalence_synthesized
+rm -rf $(1) && mkdir -p $(1)/in
+cp $(2) $(1)/in/netlist.v
+cp -r $(3) $(1)/in/stages
+$(SYNTH_TOOL) ref --top penichel_utc $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+    --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(4) > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+$(call equivalence_job,$(1))
+cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; exit 1)
+tail -5 $(1)/eqcheck.log
+endef
 
 # simulate TOP, LOG, SOURCES AND PLUSARGS: a four-state run from unknown state, zero delay and
 # no timing checks, ended by the wall-clock limit if the bench's own watchdog never fires.
