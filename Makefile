@@ -415,3 +415,64 @@ bus-plan-fault: $(FINAL_DEF)
 	    timeout 3600 openroad -no_init -no_splash -threads 4 -exit scripts/bus_plan.tcl > $(CHECKS_DIR)/bus_plan_layers.log 2>&1; \
 	    status=$$?; grep -h '^bus_plan:' $(CHECKS_DIR)/bus_plan_layers.log; (exit $$status); \
 	    $(call expect_failure,bus_plan,$(CHECKS_DIR)/bus_plan_layers.log,signal wires on M6 cut back to their first segment)
+
+# REPEATABLE PROOFS
+# The model comparison reads the layout and views as they stand and never rebuilds them.
+# FINAL_DIR, VIEWS_DIR and MODEL_DIR point it at another release, for example
+#   make model-compare FINAL_DIR=build/eco1/final VIEWS_DIR=build/eco1/views MODEL_DIR=build/eco1/views
+.PHONY: model-compare model-compare-fault model-compare-inputs
+
+# Timing models against flat timing
+# The routed netlist with its SPEF, and each committed functional model in a wrapper, are timed
+# with the same port constraints, those of the model's SDC without derates, at SS and at FF, each
+# in a session of its own. The flat side also keeps the block's inner exceptions. A port end where
+# the model has more slack than the flat block by over MODEL_BOUND_PS fails, and so does a port
+# end that the flat block times and the model does not. The fault target takes 50 ps off the
+# clock-to-output arcs of phy_valid in the SS model.
+MODEL_COMPARE_DIR := $(BUILD)/model_compare
+MODEL_DIR ?= views
+MODEL_BOUND_PS ?= 1
+# The port resets are bounded by a maximum delay that ignores clock latency, which a model, whose
+# checks hold the clock tree's latency, cannot follow, so they are reported outside the bound.
+MODEL_UNBOUNDED ?= core_rst_n hresetn
+model_session = MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_NETLIST=$(FINAL_DIR)/penichel_utc.v MODEL_SPEF=$(FINAL_DIR)/penichel_utc.spef \
+    MODEL_LIB=$(3) MODEL_SDC=$(MODEL_COMPARE_DIR)/ports.sdc MODEL_INNER_SDC=$(MODEL_COMPARE_DIR)/inner.sdc MODEL_TABLE=$(4) \
+    timeout 1800 sta -no_init -no_splash -exit scripts/model_timing.tcl > $(basename $(4)).log 2>&1 \
+    || (tail -5 $(basename $(4)).log; echo "FAIL model_compare: the $(1) session at $(2) ended badly"; exit 1)
+
+model-compare-inputs:
+	for file in $(FINAL_DIR)/penichel_utc.v $(FINAL_DIR)/penichel_utc.spef $(VIEWS_DIR)/model_func.sdc \
+	    $(MODEL_DIR)/penichel_utc_func_ss.lib $(MODEL_DIR)/penichel_utc_func_ff.lib; do \
+	    test -s $$file || { echo "FAIL model_compare: no $$file"; exit 1; }; done
+	mkdir -p $(MODEL_COMPARE_DIR)
+	grep -v -E '^set_timing_derate|get_cells|get_pins|\$$bridge_' $(VIEWS_DIR)/model_func.sdc > $(MODEL_COMPARE_DIR)/ports.sdc
+	grep -E 'get_cells|get_pins|\$$bridge_' $(VIEWS_DIR)/model_func.sdc > $(MODEL_COMPARE_DIR)/inner.sdc
+
+model-compare: model-compare-inputs
+	rm -f $(MODEL_COMPARE_DIR)/flat_*.txt $(MODEL_COMPARE_DIR)/model_*.txt
+	$(call model_session,flat,ss,,$(MODEL_COMPARE_DIR)/flat_ss.txt)
+	$(call model_session,model,ss,$(MODEL_DIR)/penichel_utc_func_ss.lib,$(MODEL_COMPARE_DIR)/model_ss.txt)
+	$(call model_session,flat,ff,,$(MODEL_COMPARE_DIR)/flat_ff.txt)
+	$(call model_session,model,ff,$(MODEL_DIR)/penichel_utc_func_ff.lib,$(MODEL_COMPARE_DIR)/model_ff.txt)
+	tclsh scripts/model_compare.tcl $(MODEL_BOUND_PS) "$(MODEL_UNBOUNDED)" ss $(MODEL_COMPARE_DIR)/flat_ss.txt $(MODEL_COMPARE_DIR)/model_ss.txt \
+	    ff $(MODEL_COMPARE_DIR)/flat_ff.txt $(MODEL_COMPARE_DIR)/model_ff.txt > $(MODEL_COMPARE_DIR)/compare.log 2>&1; \
+	    status=$$?; grep -v -E '^(PASS|FAIL) ' $(MODEL_COMPARE_DIR)/compare.log; (exit $$status); \
+	    $(call verdict,model_compare,$(MODEL_COMPARE_DIR)/compare.log)
+
+model-compare-fault: model-compare-inputs
+	test -s $(MODEL_COMPARE_DIR)/flat_ss.txt || { $(call model_session,flat,ss,,$(MODEL_COMPARE_DIR)/flat_ss.txt); }
+	awk '/pin\("phy_valid"\)/ { in_pin = 1 } \
+	    in_pin && /^    }/ { in_pin = 0 } \
+	    in_table && /}/ { in_table = 0 } \
+	    in_table { line = $$0; $$0 = ""; \
+	        while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+	            $$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) - 50); line = substr(line, RSTART + RLENGTH) } \
+	        $$0 = $$0 line } \
+	    { print } \
+	    in_pin && /cell_(rise|fall)\(/ { in_table = 1 }' \
+	    $(MODEL_DIR)/penichel_utc_func_ss.lib > $(MODEL_COMPARE_DIR)/fast_arc_ss.lib
+	test "$$(diff $(MODEL_DIR)/penichel_utc_func_ss.lib $(MODEL_COMPARE_DIR)/fast_arc_ss.lib | grep -c '^>')" -gt 0
+	$(call model_session,model,ss,$(MODEL_COMPARE_DIR)/fast_arc_ss.lib,$(MODEL_COMPARE_DIR)/fast_arc_ss.txt)
+	tclsh scripts/model_compare.tcl $(MODEL_BOUND_PS) "$(MODEL_UNBOUNDED)" ss $(MODEL_COMPARE_DIR)/flat_ss.txt $(MODEL_COMPARE_DIR)/fast_arc_ss.txt \
+	    > $(MODEL_COMPARE_DIR)/fault.log 2>&1; \
+	    $(call expect_failure,model_compare,$(MODEL_COMPARE_DIR)/fault.log,phy_valid 50 ps faster in the SS model)
