@@ -417,10 +417,51 @@ bus-plan-fault: $(FINAL_DEF)
 	    $(call expect_failure,bus_plan,$(CHECKS_DIR)/bus_plan_layers.log,signal wires on M6 cut back to their first segment)
 
 # REPEATABLE PROOFS
-# The model comparison reads the layout and views as they stand and never rebuilds them.
-# FINAL_DIR, VIEWS_DIR and MODEL_DIR point it at another release, for example
+# These read the layout, views and RTL as they stand and never rebuild them. FINAL_DIR, VIEWS_DIR
+# and MODEL_DIR point the model comparison at another release, for example
 #   make model-compare FINAL_DIR=build/eco1/final VIEWS_DIR=build/eco1/views MODEL_DIR=build/eco1/views
-.PHONY: model-compare model-compare-fault model-compare-inputs
+# and ENCODER_RTL points the mutant proof at another copy of the encoder.
+.PHONY: mutant-proof mutant-proof-fault mutant-checker model-compare model-compare-fault model-compare-inputs
+
+# Mutant survivor 110
+# The mutant ties the clock-gate enable of parity row 2 to 1, on a copy of the encoder. The open
+# proof compares the encoder with that copy by one step of induction over the rows masked by
+# their live flags. The fault target keeps row 2's content while its live flag is clear, which
+# is not equivalent, and passes only when the proof fails there.
+MUTANT_DIR := $(BUILD)/mutant
+MUTANT_ROTATORS ?= 3
+ENCODER_RTL := rtl/ldpc_encoder.sv
+ENCODER_PARTS := rtl/ldpc_parity_row.sv rtl/ldpc_rotator.sv rtl/sram_rf_128x64.sv
+MUTANT_EDIT := /: g_body/,/\);/s/\.enable    \(term_hit\[i\] \|\| shift\),/.enable    (term_hit[i] || shift || i == 2),/
+CONTROL_EDIT := /: g_body/,/\);/s/\.keep      \(live\[i\] && !shift\),/.keep      ((live[i] || i == 2) \&\& !shift),/
+run_mutant_proof = mkdir -p $(1)/proof && PROOF_DIR=$(1)/proof PROOF_GOLD=$(ENCODER_RTL) PROOF_GATE=$(1)/ldpc_encoder.sv \
+    PROOF_FILES="$(ENCODER_PARTS)" PROOF_ROTATORS=$(MUTANT_ROTATORS) \
+    timeout 3600 yosys -c scripts/mutant_proof.tcl > $(1)/proof.log 2>&1
+
+mutant-proof:
+	rm -rf $(MUTANT_DIR)/mutant && mkdir -p $(MUTANT_DIR)/mutant
+	sed -E '$(MUTANT_EDIT)' $(ENCODER_RTL) > $(MUTANT_DIR)/mutant/ldpc_encoder.sv
+	test "$$(diff $(ENCODER_RTL) $(MUTANT_DIR)/mutant/ldpc_encoder.sv | grep -c '^>')" -eq 1
+	$(call run_mutant_proof,$(MUTANT_DIR)/mutant); \
+	    $(call verdict,mutant_proof,$(MUTANT_DIR)/mutant/proof.log)
+
+mutant-proof-fault:
+	rm -rf $(MUTANT_DIR)/control && mkdir -p $(MUTANT_DIR)/control
+	sed -E -e '$(MUTANT_EDIT)' -e '$(CONTROL_EDIT)' $(ENCODER_RTL) > $(MUTANT_DIR)/control/ldpc_encoder.sv
+	test "$$(diff $(ENCODER_RTL) $(MUTANT_DIR)/control/ldpc_encoder.sv | grep -c '^>')" -eq 2
+	$(call run_mutant_proof,$(MUTANT_DIR)/control); \
+	    $(call expect_failure,mutant_proof,$(MUTANT_DIR)/control/proof.log,row 2 keeping its content while its live flag is clear)
+
+# The equivalence checker's own attempt on the same mutant: the whole block synthesized from a
+# copy of the RTL with the mutant, against the RTL. It ends without an answer, so the target
+# fails; mutant-proof stands in for it.
+mutant-checker:
+	rm -rf $(MUTANT_DIR)/checker && mkdir -p $(MUTANT_DIR)/checker/rtl $(MUTANT_DIR)/checker/synth
+	cp $(RTL_FILES) $(MUTANT_DIR)/checker/rtl/
+	sed -E '$(MUTANT_EDIT)' $(ENCODER_RTL) > $(MUTANT_DIR)/checker/rtl/ldpc_encoder.sv
+	test "$$(diff $(ENCODER_RTL) $(MUTANT_DIR)/checker/rtl/ldpc_encoder.sv | grep -c '^>')" -eq 1
+	$(call synthesize,$(MUTANT_DIR)/checker/synth,$(FUNC_SDC),$(addprefix $(MUTANT_DIR)/checker/,$(RTL_FILES)))
+	$(call equivalence_synthesized,$(MUTANT_DIR)/checker/proof,$(MUTANT_DIR)/checker/synth/penichel_utc.synth.v,$(MUTANT_DIR)/checker/synth/stages,$(RTL_FILES))
 
 # Timing models against flat timing
 # The routed netlist with its SPEF, and each committed functional model in a wrapper, are timed
