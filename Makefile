@@ -234,6 +234,15 @@ $(EQUIV_DIR)/pass: $(call stamp,$(PLACED).v $(RTL_FILES))
 	$(call equivalence,$(EQUIV_DIR),$(PLACED).v,$(SYNTH_DIR)/stages,$(RTL_FILES))
 	touch $@
 
+# The routed netlist that the release hands off, against the RTL, with the same job. FINAL_DIR,
+# SYNTH_DIR (for the hints) and RTL_FILES point it at another release.
+.PHONY: equivalence-final
+EQUIV_FINAL_DIR := $(BUILD)/equivalence_final
+
+equivalence-final:
+	test -s $(FINAL_DIR)/penichel_utc.v || { echo "no routed netlist at $(FINAL_DIR)"; false; }
+	$(call equivalence,$(EQUIV_FINAL_DIR),$(FINAL_DIR)/penichel_utc.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
+
 # SIGN-OFF RUNS
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED).def
