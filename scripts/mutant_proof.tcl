@@ -3,7 +3,7 @@ set rotators $::env(PROOF_ROTATORS)
 set common_files $::env(PROOF_FILES)
 
 proc fail {message} {
-    puts "FAIL mutant_proof: $message"
+    yosys log "FAIL mutant_proof: $message"
     exit 1
 }
 
@@ -72,7 +72,7 @@ proc read_side {side encoder_file} {
         lappend files $target
     }
     add_masked_rows $::proof_dir/$side/[file tail $encoder_file]
-    puts "mutant_proof: $side reads [llength $files] files, $gates clock gates made load enables"
+    yosys log "mutant_proof: $side reads [llength $files] files, $gates clock gates made load enables"
 
     yosys design -reset
     yosys read_verilog -sv -lib $::proof_dir/store_box.v
@@ -118,7 +118,7 @@ if {![llength $unmatched]} {
 set handle [open $proof_dir/blacklist.txt w]
 puts $handle [join $unmatched "\n"]
 close $handle
-puts "mutant_proof: [llength $unmatched] parity-row signals left out of the matching"
+yosys log "mutant_proof: [llength $unmatched] parity-row signals left out of the matching"
 
 yosys equiv_make -blacklist $proof_dir/blacklist.txt gold gate equiv
 yosys hierarchy -top equiv
@@ -139,4 +139,4 @@ if {![regexp {Of those cells (\d+) are proven and (\d+) are unproven} $status ->
 if {$unproven != 0 || $proven == 0} {
     fail "$unproven of [expr {$proven + $unproven}] equivalence points unproven"
 }
-puts "PASS mutant_proof: $proven of $proven equivalence points proven by one step of induction, ROTATORS = $rotators"
+yosys log "PASS mutant_proof: $proven of $proven equivalence points proven by one step of induction, ROTATORS = $rotators"
