@@ -331,8 +331,12 @@ if {[info exists ::env(BUS_PLAN_RST)] && $::env(BUS_PLAN_RST) ne ""} {
                 set $slack "+[set $slack]"
             }
         }
+        set held [string map {none "not held"} $held]
         set first 1
         foreach cell [list $bus $name $stations $held $share $most $repeaters $setup $hold] {
+            if {$cell eq "-"} {
+                set cell "n/a"
+            }
             puts $handle [format "   %s %s" [expr {$first ? "* -" : "  -"}] $cell]
             set first 0
         }
