@@ -92,3 +92,7 @@ Known limits
   check covered the whole die.
 - Timing on paths through the memory macros rests on their typical-only views
   with a 10% derate, and is an estimate.
+- At the two port resets the timing models are optimistic under the hand-off
+  SDC's bound that ignores clock latency, by up to 263 ps at SS (run r14 and
+  the integration notes, section Port budgets). Every other port end is within
+  0.21 ps of flat timing on the optimistic side.

@@ -1073,3 +1073,36 @@ selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 The through bus is checked in every run (three cycles on every bit). Each unit
 also has a testbench of its own under ``tb/unit``.
+
+Equivalence
+-----------
+
+The sign-off command compares the routed netlist register by register with
+the synthesized netlist (check ``equiv``) and with the RTL (check ``rtl``),
+in the functional mode. The project's equivalence proof compares the placed
+netlist (``make equivalence``) and the routed netlist (``make
+equivalence-final``) with the RTL, from both resets with ``scan_en`` and
+``test_mode`` at 0, at every output and every macro input pin. Its registers
+are matched freely rather than one to one, and glitches and clock-domain
+crossings are not part of it.
+
+In r11 and r13 the ``rtl`` check left 141 of its 55,173 compare points to 64
+random runs of 20,000 cycles. They are the register bits that take the HEC of
+a header: bits 0 to 12 and 32 to 44 of the BIP register ``u_assembler.bip``
+(all 26) and 115 of the same 156 bits in the six entries of the assembler's
+word queue (``u_assembler.u_queue.g_entry[*].value``). The RTL computes the
+HEC as a bit-serial remainder over the 51 header bits, synthesis turns it into
+a flat XOR network, and the check's solver gives up on those cones at its
+conflict limit. The project's proof covers them, since every effect of these
+registers reaches ``phy_data`` or a macro pin. In r14 it proved the placed and
+the routed netlist of release 1.0 equal to the RTL with no point left open.
+
+Mutant survivor 110 (the clock-gate enable of parity row 2 stuck at 1) is
+proved equivalent by ``make mutant-proof`` (run record r12 gives the
+argument). The proof reads the encoder alone, at the block's three rotators,
+with every clock gate turned into a load enable and the base-matrix store's
+read word free, and shows by one step of induction that every register other
+than the parity rows, and every parity row masked by its live flag, stays
+equal in both designs. ``make mutant-proof-fault`` runs it on a control in
+which row 2 also keeps its content while its live flag is clear, and passes
+only when the proof fails there.

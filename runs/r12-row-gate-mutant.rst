@@ -68,7 +68,8 @@ keep its content while its live flag is clear fails it, with a counterexample th
 cycles long.
 
 The proof was run by hand. Its scripts and the edited copies of the RTL were not kept, so
-the repository cannot repeat it; the reasoning above is what it checked.
+the repository cannot repeat it; the reasoning above is what it checked. Run r14 repeats it
+with ``make mutant-proof`` on the whole encoder at 3 rotators.
 
 Mutant check
 ------------

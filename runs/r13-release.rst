@@ -65,7 +65,10 @@ routed netlist and its SPEF under the same constraints (no derates in either,
      - +0.01 / +0.02 ps
 
 The models are on the safe side at both corners. The comparison was made by
-hand with the timer, and its scripts are not in the repository.
+hand with the timer, and its scripts are not in the repository. Run r14
+repeats it with ``make model-compare`` and finds that these 636 port ends
+leave out the scan ports and the two port resets, where the models are
+optimistic under the hand-off SDC.
 
 Not checked
 ===========

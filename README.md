@@ -17,10 +17,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and form
 
 The whole sign-off gave **SIGNOFF PASS** (28 checks passed, 6 not applicable) on the routed
 layout of commit d332a96 (run r11), recorded in `runs/signoff.csv`, and the project's own
-checks passed on the same layout. Release 1.0 (tag `v1.0`) was then rebuilt from a clean
-checkout of commit adc91e3 into the same DEF, byte for byte, and the sign-off command's release
+checks passed on the same layout. The block was then rebuilt from a clean checkout of commit
+adc91e3 into the same DEF, byte for byte, and the sign-off command's release
 run gave **SIGNOFF PASS** (29 passed, 5 not applicable, every figure equal to the record) with
-the project's checks passing again (run r13). That layout has the RTL changes that a review of
+the project's checks passing again (run r13). Release 1.0 is commit acfc7b5, whose RTL,
+constraints and layout flow are those of adc91e3. That layout has the RTL changes that a review of
 the landed design asked for after freeze: a read head on every queue (F1) and an encoder that stages the
 next codeword while the parity drains (F2). The outline stays frozen at a die of
 295.92 x 150.12 um (core 291.60 x 145.80 um). The pending list is empty. Commits after d332a96
@@ -50,7 +51,7 @@ the documents and the run records.
 | Four-state control outputs | known after reset | known through reset and two accesses | own check, r11, d332a96 |
 | Bus plan | stations, layer pair, repeaters, slack per segment | 10 segments; through bus 91 to 99% on M5/M6, 144 repeaters from `tbus_in` | own check, r11, d332a96 |
 | Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | r11, d332a96 |
-| Mutants | 26 of 30 and 14 of 20 in control | 30 of 30, 19 of 20 (the survivor is proved equivalent, r12) | r11, d332a96 |
+| Mutants | 26 of 30 and 14 of 20 in control | 30 of 30, 19 of 20 (the survivor is proved equivalent, r12, `make mutant-proof` in r14) | r11, d332a96 |
 
 The sign-off summary is in [runs/excerpts/r11-signoff.txt](runs/excerpts/r11-signoff.txt), the
 bus plan in [runs/excerpts/r11-bus-plan.txt](runs/excerpts/r11-bus-plan.txt), the project's
@@ -88,8 +89,23 @@ and release notes in [doc/release_notes.rst](doc/release_notes.rst).
 - The sign-off command adds the limits' macro powers to each macro's own Liberty power, so the
   power and IR figures count the macros at about 74 mW rather than the 29 mW that the
   requirements give. The IR limit is met with that larger figure.
-- The equivalence proof of mutant survivor 110 (r12) was run by hand and is not repeatable from
-  the repository.
+- The sign-off command's comparison of the routed netlist with the RTL (check `rtl`) leaves 141
+  of its 55,173 compare points to 64 random runs of 20,000 cycles, so by itself it is not a full
+  proof (r11, r13). The points are the register bits that take the header error control (HEC) of
+  a header: all 26 HEC bits of the BIP register `u_assembler.bip` and 115 of the same bits in the
+  assembler's word queue. The RTL computes the HEC as a bit-serial remainder, which synthesis turns
+  into a flat XOR network, and the check's solver gives up on those cones. The project's own
+  equivalence proof covers them: the placed netlist (`make equivalence`) and the routed netlist
+  (`make equivalence-final`) are proved equal to the RTL at every output and macro pin, with no
+  point left open (r14).
+- At the port resets the timing models read more setup slack than flat timing of the block under
+  the hand-off SDC (263 ps at `core_rst_n` and 174 ps at `hresetn`, at SS), because the SDC's
+  bound on these ports ignores clock latency and a model cannot carry it. Every other port end
+  of the models is within 0.21 ps of flat timing on the optimistic side (`make model-compare`,
+  r14).
+- Mutant survivor 110 is proved equivalent by an open induction proof of the encoder alone
+  (`make mutant-proof`), with the base-matrix store's read word left free, because the equivalence
+  checker gives no answer on it (`make mutant-checker`, r14).
 
 ## Running
 
@@ -108,6 +124,15 @@ sign-off and the project's checks, about 40 minutes and 16 GB), `make project-ch
 shift, four-state simulation, SLVT share, through-bus flops, bus plan), `make hold-report`,
 `make check-floorplan`, `make picture`, `make equivalence`, `make early`. Results go to `build/`,
 which may be a link to a cache folder.
+
+Proofs and comparisons of a release (times from r14, at most 4 threads): `make equivalence-final`
+(the routed netlist against the RTL, under a minute), `make mutant-proof` (mutant survivor 110,
+about 33 minutes on one thread), `make model-compare` (the committed timing models against flat
+timing at SS and FF, about 8 minutes) and `make bus-plan-doc` (the bus plan, written into
+`doc/bus_plan.rst`, about 3 minutes). `FINAL_DIR` points the equivalence proof and the model
+comparison at another layout (with `VIEWS_DIR` and `MODEL_DIR` for the views and models), and
+`FINAL_DEF` and `FINAL_SPEF` point the bus plan. `mutant-proof-fault`, `model-compare-fault` and
+`bus-plan-fault` check that each of the project's checks fails on a damaged input.
 
 ## Tools
 
