@@ -13,3 +13,4 @@ r09-signoff,2026-12-21,5e56c4d,3,routed; whole sign-off FAIL (clocks slew 62.9 p
 r10-encoder-rate,2026-12-21,f8d18e1,3,synthesis,,,,,,50235,,,r10-encoder-rate.rst
 r11-signoff,2026-12-21,d332a96,3,routed and signed off (SIGNOFF PASS),0.0864,0.0,0.0083,0,0,53362,291.6 x 145.8,61.8,r11-closing-signoff.rst
 r13-release,2026-12-21,adc91e3,3,routed from a clean checkout; release run SIGNOFF PASS,0.0864,0.0,0.0083,0,0,53362,291.6 x 145.8,61.8,r13-release.rst
+r14-proofs,2026-12-21,428b238,3,proofs on the release 1.0 layout: equivalence placed and routed; mutant 110; timing models; bus plan (all PASS; the checker on mutant 110 undecided),,,,,,,,,r14-repeatable-proofs.rst
