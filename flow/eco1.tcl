@@ -151,29 +151,40 @@ foreach pattern $patterns {
         error "eco: $pattern in $::env(FLOW_REGISTERS) matches no register of the new netlist"
     }
 }
-set new_names [dict create]
+set netlist_registers [dict create]
 foreach name $registers {
-    dict set new_names [layout_name $name] 1
+    dict set netlist_registers [layout_name $name] 1
 }
 foreach inst [$block getInsts] {
-    if {[regexp {^SDF[HL]} [[$inst getMaster] getName]] && ![dict exists $new_names [$inst getName]]} {
+    if {[regexp {^SDF[HL]} [[$inst getMaster] getName]] && ![dict exists $netlist_registers [$inst getName]]} {
         error "eco: flop [$inst getName] of the layout is not in the new netlist; removed registers are not handled"
     }
 }
 puts "eco: [llength $changed] registers changed, [llength $added] added"
 
 # NEW NAMES
-proc new_name {name} {
+# Cells and nets share one name space in Verilog, so nets get a prefix of their own.
+proc new_name {prefix name} {
     regsub -all {[^A-Za-z0-9_]} [string trim $name _] _ name
-    return eco1_$name
+    return $prefix$name
 }
 
 proc new_net {name} {
     set block [ord::get_db_block]
-    if {[$block findNet $name] ne "NULL"} {
-        error "eco: net $name is already in the layout"
+    if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+        error "eco: $name is already a net or cell of the layout"
     }
     odb::dbNet_create $block $name
+}
+
+proc new_cell {master name} {
+    set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+        error "eco: $name is already a net or cell of the layout"
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    note added $name $master
+    return $inst
 }
 
 # CONE BOUNDARY
@@ -195,11 +206,10 @@ proc port_signal {port} {
     }
     set output [[$first findITerm Y] getNet]
     if {[string match INV* $master]} {
-        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] [new_name ${port}_port]]
-        set restored [new_net [new_name ${port}_port]]
+        set inverter [new_cell INVx1_ASAP7_75t_L [new_name eco1_ ${port}_port]]
+        set restored [new_net [new_name eco1_net_ ${port}_port]]
         [$inverter findITerm A] connect $output
         [$inverter findITerm Y] connect $restored
-        note added [$inverter getName] INVx1_ASAP7_75t_L
         return $restored
     }
     return $output
@@ -286,7 +296,7 @@ foreach name [lsort $added] {
     set flop [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavor] [layout_name $name]]
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect $enable_net
-    set output [new_net [new_name [dict get $cell_pins($name) QN]]]
+    set output [new_net [new_name eco1_net_ [dict get $cell_pins($name) QN]]]
     [$flop findITerm QN] connect $output
     dict set boundary [dict get $cell_pins($name) QN] $output
     lappend flops $flop
@@ -295,14 +305,13 @@ foreach name [lsort $added] {
 
 # CONE GATES
 foreach name [lsort [dict keys $copied]] {
-    set inst [odb::dbInst_create $block [$db findMaster $cell_master($name)] [new_name $name]]
+    set inst [new_cell $cell_master($name) [new_name eco1_ $name]]
     dict for {pin net} $cell_pins($name) {
         if {![dict exists $boundary $net]} {
-            dict set boundary $net [new_net [new_name $net]]
+            dict set boundary $net [new_net [new_name eco1_net_ $net]]
         }
         [$inst findITerm $pin] connect [dict get $boundary $net]
     }
-    note added [$inst getName] $cell_master($name)
 }
 
 # NEXT STATE
