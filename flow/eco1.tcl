@@ -439,11 +439,19 @@ while {[llength $queue]} {
 puts "eco: $removed cells removed"
 
 # NETS TO ROUTE AGAIN
-set rerouted [changed_nets $pins_before [net_pins]]
+set pins_after [net_pins]
+set rerouted [changed_nets $pins_before $pins_after]
 foreach name $rerouted {
     note net $name
 }
-puts "eco: [llength $rerouted] nets changed their pins"
+set gone 0
+foreach name [dict keys $pins_before] {
+    if {![dict exists $pins_after $name]} {
+        note removed_net $name
+        incr gone
+    }
+}
+puts "eco: [llength $rerouted] nets changed their pins, $gone nets removed"
 close $record
 
 save_stage eco1_1_patch

@@ -37,7 +37,8 @@ set violations [limit_violations]
 
 # SUMMARY
 # Cells are compared with the released layout by name, master and place; fillers are counted
-# apart. Nets are those that lost their wires in one of the stages.
+# apart. Nets are those that lost their wires in one of the stages and those whose wires the
+# router moved.
 set start [dict create]
 set handle [open $results/eco1_0_start.cells]
 foreach line [split [read $handle] "\n"] {
@@ -92,11 +93,13 @@ dict for {name cell} $start {
 }
 
 set rerouted [dict create]
+set removed_nets {}
 set slacks_before {}
 set shift_slacks {}
 foreach line [read_records {eco1_1_patch eco1_4_repair_func eco1_5_repair_shift}] {
     switch -- [lindex $line 0] {
-        net { dict set rerouted [lindex $line 1] 1 }
+        net - neighbour { dict set rerouted [lindex $line 1] 1 }
+        removed_net { lappend removed_nets [lindex $line 1] }
         slack_before { set slacks_before [lindex $line 1] }
         slack_shift_before { set shift_slacks [lindex $line 1] }
         slack_shift_after { set shift_slacks [lindex $line 1] }
@@ -111,6 +114,7 @@ puts $summary "cells_moved [llength $moved]"
 puts $summary "fillers_added $fill_added"
 puts $summary "fillers_removed $fill_removed"
 puts $summary "nets_rerouted [dict size $rerouted]"
+puts $summary "nets_removed [llength $removed_nets]"
 puts $summary "limit_violations $violations"
 foreach key {setup_ss hold_ss setup_ff hold_ff} {
     puts $summary "func_${key}_before [dict get $slacks_before $key]"
@@ -134,8 +138,11 @@ foreach line $moved {
 foreach name [lsort [dict keys $rerouted]] {
     puts $summary "rerouted $name"
 }
+foreach name $removed_nets {
+    puts $summary "removed_net $name"
+}
 close $summary
-puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved, [dict size $rerouted] nets routed again"
+puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved, [dict size $rerouted] nets routed again, [llength $removed_nets] removed"
 if {[llength $moved]} {
     error "eco: [llength $moved] released cells moved, the first [lindex $moved 0]"
 }

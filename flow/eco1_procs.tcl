@@ -232,8 +232,22 @@ proc begin_edits {} {
     global_route -start_incremental
 }
 
+# The router may also move the wires of neighbouring nets; each net's wire length and size before
+# and after tell which, and those are returned.
+proc wire_digests {} {
+    set digests [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            dict set digests [$net getName] [list [$wire getLength] [$wire count]]
+        }
+    }
+    return $digests
+}
+
 proc route_nets {names stage} {
     set block [ord::get_db_block]
+    set before [wire_digests]
     set routed 0
     foreach name $names {
         set net [$block findNet $name]
@@ -254,7 +268,14 @@ proc route_nets {names stage} {
     if {$faults} {
         error "eco: $faults wiring faults"
     }
-    return $routed
+    set neighbours {}
+    dict for {name digest} [wire_digests] {
+        if {$name ni $names && [dict exists $before $name] && [dict get $before $name] ne $digest} {
+            lappend neighbours $name
+        }
+    }
+    puts "eco: the router changed the wires of [llength $neighbours] more nets"
+    return $neighbours
 }
 
 # TIMING ON EXTRACTED WIRES

@@ -75,7 +75,9 @@ if {$worst >= 0 && !$violations} {
     foreach name $changed {
         note net $name
     }
-    route_nets $changed $stage
+    foreach name [route_nets $changed $stage] {
+        note neighbour $name
+    }
     read_routed_parasitics $stage
     report_stage_timing $stage
     note slack_${mode}_after [corner_slacks]

@@ -14,7 +14,9 @@ foreach line [read_records eco1_1_patch] {
     }
 }
 begin_edits
-note routed [route_nets $names eco1_3_route]
+foreach name [route_nets $names eco1_3_route] {
+    note neighbour $name
+}
 
 # TIMING ON EXTRACTED WIRES
 read_routed_parasitics eco1_3_route
