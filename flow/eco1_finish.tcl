@@ -96,7 +96,7 @@ set rerouted [dict create]
 set removed_nets {}
 set slacks_before {}
 set shift_slacks {}
-foreach line [read_records {eco1_1_patch eco1_4_repair_func eco1_5_repair_shift}] {
+foreach line [read_records {eco1_1_patch eco1_3_route eco1_4_repair_func eco1_5_repair_shift}] {
     switch -- [lindex $line 0] {
         net - neighbour { dict set rerouted [lindex $line 1] 1 }
         removed_net { lappend removed_nets [lindex $line 1] }

@@ -79,9 +79,9 @@ proc is_fill {inst} {
 
 # PLACING NEW CELLS
 # New cells start at the mean place of the cells that they connect to and are then legalized
-# with every other cell locked. Fillers are taken out only in a window around the new cells,
-# just large enough for them, and the gaps are filled again afterwards, so fillers elsewhere keep
-# their names and places.
+# with every other cell locked. Fillers are taken out only around the new cells, until five times
+# their area is free, and the gaps are filled again afterwards, so fillers elsewhere keep their
+# names and places.
 proc place_new_cells {cells} {
     set block [ord::get_db_block]
     set new [dict create]
@@ -187,7 +187,7 @@ proc place_new_cells {cells} {
                 incr room [expr {($right - $left) * ($top - $bottom)}]
             }
         }
-        if {$room >= 3 * $area} break
+        if {$room >= 5 * $area} break
     }
     puts [format "eco: %d new cells of %.2f um2, %d fillers taken out within %.1f um of them" \
         [llength $cells] [expr {double($area) / $step / $step}] [dict size $window_fillers] [expr {double($margin) / $step}]]
@@ -202,8 +202,11 @@ proc place_new_cells {cells} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst [$inst getLocation]
     }
+    # The padding of a site each side keeps pins apart for the router where there is room; the
+    # check after filling holds cells only to the rows.
     set_placement_padding -global -left 1 -right 1
     detailed_placement
+    set_placement_padding -global -left 0 -right 0
     foreach {inst location} $locked {
         $inst setPlacementStatus PLACED
         if {[$inst getLocation] ne $location} {
