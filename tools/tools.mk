@@ -63,6 +63,10 @@ tail -5 $(1)/eqcheck.log
 endef
 comma := ,
 
+# equivalence_differs DIR: true when the check in DIR found a difference, and not when it gave
+# no answer.
+equivalence_differs = grep -q 'NOT-EQUIVALENT' $(1)/eqcheck.log
+
 # simulate TOP, LOG, SOURCES AND PLUSARGS: a four-state run from unknown state, zero delay and
 # no timing checks, ended by the wall-clock limit if the bench's own watchdog never fires.
 SIM_SECONDS ?= 1800
