@@ -317,11 +317,11 @@ ECO1_ENV := FLOW_DIR=$(CURDIR)/flow FLOW_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) FLOW_RE
     FLOW_NETLIST=$(abspath $(ECO1_NETLIST))
 run_eco1_stage = mkdir -p $(ECO1_LAYOUT_DIR) && $(ECO1_ENV) $(3) $(call layout,flow/$(1).tcl,$(ECO1_LAYOUT_DIR)/$(2).log)
 
-.PHONY: eco1 eco1-gds eco1-views eco1-views-commit eco1-project-checks
+.PHONY: eco1 eco1-gds eco1-equivalence eco1-equivalence-fault eco1-views eco1-views-commit eco1-project-checks
 
 $(ECO1_LAYOUT_DIR)/eco1_1_patch.odb: $(call stamp,$(LAYOUT_DIR)/6_final.odb $(ECO1_NETLIST) $(ECO1_REGISTERS) flow/eco1.tcl $(ECO1_COMMON))
 	$(call run_eco1_stage,eco1,eco1_1_patch,FLOW_START=$(abspath $(LAYOUT_DIR))/6_final.odb \
-	    FLOW_START_SPEF=$(abspath $(FINAL_DIR))/penichel_utc.spef FLOW_REGISTERS=$(CURDIR)/$(ECO1_REGISTERS))
+	    FLOW_START_SPEF=$(abspath $(FINAL_DIR))/penichel_utc.spef FLOW_REGISTERS=$(abspath $(ECO1_REGISTERS)))
 
 $(ECO1_LAYOUT_DIR)/eco1_2_place.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_1_patch.odb flow/eco1_place.tcl $(ECO1_COMMON))
 	$(call run_eco1_stage,eco1_place,eco1_2_place)
@@ -342,7 +342,7 @@ $(ECO1_LAYOUT_DIR)/eco1_5_repair_shift.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1
 $(ECO1_LAYOUT_DIR)/6_final.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_5_repair_shift.odb flow/eco1_finish.tcl $(ECO1_COMMON))
 	$(call run_eco1_stage,eco1_finish,6_final)
 
-$(ECO1_FINAL_DIR)/penichel_utc.def: $(ECO1_LAYOUT_DIR)/6_final.odb ;
+$(ECO1_FINAL_DIR)/penichel_utc.def $(ECO1_FINAL_DIR)/penichel_utc.v: $(ECO1_LAYOUT_DIR)/6_final.odb ;
 
 $(ECO1_FINAL_DIR)/penichel_utc.gds: $(call stamp,$(ECO1_LAYOUT_DIR)/6_final.odb flow/gds.tcl)
 	$(call run_eco1_stage,gds,6_gds)
@@ -350,6 +350,32 @@ $(ECO1_FINAL_DIR)/penichel_utc.gds: $(call stamp,$(ECO1_LAYOUT_DIR)/6_final.odb 
 eco1: $(ECO1_FINAL_DIR)/penichel_utc.def
 
 eco1-gds: $(ECO1_FINAL_DIR)/penichel_utc.gds
+
+# The ECO's final netlist against the patched RTL, as for release 1.0. A register whose new logic
+# was not copied, because registers.txt misses it, fails here.
+ECO1_EQUIV_DIR := $(ECO1_DIR)/equivalence
+
+eco1-equivalence: $(ECO1_EQUIV_DIR)/pass
+
+$(ECO1_EQUIV_DIR)/pass: $(call stamp,$(ECO1_FINAL_DIR)/penichel_utc.v) $(ECO1_DESIGN)
+	$(call equivalence,$(ECO1_EQUIV_DIR),$(ECO1_FINAL_DIR)/penichel_utc.v,$(ECO1_SYNTH_DIR)/stages,$(ECO1_RTL_FILES))
+	touch $@
+
+# The fault leaves hresp out of the register list, so the ECO keeps its old logic, and the check
+# must find the difference. The damaged ECO is laid out apart, under build/eco1/fault.
+ECO1_FAULT_DIR := $(ECO1_DIR)/fault
+
+eco1-equivalence-fault:
+	mkdir -p $(ECO1_FAULT_DIR)
+	grep -v '^u_regs\.u_slave\.hresp$$' $(ECO1_REGISTERS) > $(ECO1_FAULT_DIR)/registers.txt
+	! cmp -s $(ECO1_REGISTERS) $(ECO1_FAULT_DIR)/registers.txt
+	$(MAKE) --no-print-directory eco1 ECO1_REGISTERS=$(ECO1_FAULT_DIR)/registers.txt \
+	    ECO1_LAYOUT_DIR=$(ECO1_FAULT_DIR)/layout ECO1_FINAL_DIR=$(ECO1_FAULT_DIR)/final
+	$(MAKE) --no-print-directory eco1-equivalence ECO1_REGISTERS=$(ECO1_FAULT_DIR)/registers.txt \
+	    ECO1_LAYOUT_DIR=$(ECO1_FAULT_DIR)/layout ECO1_FINAL_DIR=$(ECO1_FAULT_DIR)/final ECO1_EQUIV_DIR=$(ECO1_FAULT_DIR)/equivalence; \
+	    status=$$?; if [ $$status -ne 0 ] && $(call equivalence_differs,$(ECO1_FAULT_DIR)/equivalence); then \
+	    echo "caught: the equivalence check fails on an ECO without hresp's new logic"; \
+	    else echo "MISSED: the equivalence check does not fail on an ECO without hresp's new logic"; false; fi
 
 # Hand-off views of release 1.1, built as those of release 1.0 from the ECO's database. The
 # constraints are unchanged, so the stand-alone SDC files are the release's own. The abstract keeps
