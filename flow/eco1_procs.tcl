@@ -78,10 +78,10 @@ proc is_fill {inst} {
 }
 
 # PLACING NEW CELLS
-# New cells start at the mean place of the cells that they connect to and are then legalized
-# with every other cell locked. Fillers are taken out only around the new cells, until five times
-# their area is free, and the gaps are filled again afterwards, so fillers elsewhere keep their
-# names and places.
+# New cells without a place start at the mean place of the cells that they connect to, repair
+# cells where the repair put them, and all are then legalized with every other cell locked.
+# Fillers are taken out only around the new cells, until five times their area is free, and the
+# gaps are filled again afterwards, so fillers elsewhere keep their names and places.
 proc place_new_cells {cells} {
     set block [ord::get_db_block]
     set new [dict create]
@@ -112,11 +112,18 @@ proc place_new_cells {cells} {
     }
     set centre_x [expr {$sum_x / $count}]
     set centre_y [expr {$sum_y / $count}]
+    set unplaced {}
     foreach inst $cells {
-        set place($inst) [list $centre_x $centre_y]
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            set place($inst) [list $centre_x $centre_y]
+            lappend unplaced $inst
+        } else {
+            set box [$inst getBBox]
+            set place($inst) [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
     }
     for {set round 0} {$round < 20} {incr round} {
-        foreach inst $cells {
+        foreach inst $unplaced {
             set sum_x 0.0
             set sum_y 0.0
             set count 0

@@ -23,7 +23,8 @@ puts "eco: $mode mode, $violations slew, capacitance and fanout violations"
 
 # REPAIR
 # Only the cells that the ECO added may change, and no cell moves but new ones. The hold margin
-# is the one of the release's own hold ECO.
+# is the one of the release's own hold ECO, and only ends that miss it are padded; without that
+# the repair pads hundreds of ends that already meet it.
 set worst [tcl::mathfunc::min {*}[dict values $slacks]]
 if {$worst >= 0 && !$violations} {
     puts "eco: $mode mode meets timing and limits, nothing to repair"
@@ -36,6 +37,9 @@ if {$worst >= 0 && !$violations} {
             dict set added [lindex $line 1] 1
         }
     }
+    # Repair cells may be needed anywhere on the mode's failing paths, so every filler goes, and
+    # the gaps are filled again after placement; unchanged gaps get the same fillers back.
+    remove_fillers
     set kept {}
     set cells_before [dict create]
     foreach inst [$block getInsts] {
@@ -46,13 +50,12 @@ if {$worst >= 0 && !$violations} {
         }
     }
     set pins_before [net_pins]
-
     begin_edits
     if {$violations} {
         repair_design
     }
     repair_timing -setup -skip_cell_moves
-    repair_timing -hold -hold_margin 3 -skip_cell_moves
+    repair_timing -hold -hold_margin 3 -hold_missed_only -skip_cell_moves
 
     foreach inst $kept {
         $inst setDoNotTouch 0
