@@ -30,9 +30,9 @@ if {$worst >= 0 && !$violations} {
     puts "eco: $mode mode meets timing and limits, nothing to repair"
     file copy -force $results/$previous.spef $results/$stage.spef
 } else {
-    set stages {eco1_1_patch eco1_4_repair_func}
+    set stages {eco1_1_patch eco1_4_repair_func eco1_5_repair_shift}
     set added [dict create]
-    foreach line [read_records [lrange $stages 0 [lsearch $stages $stage]-1]] {
+    foreach line [read_records [lrange $stages 0 [lsearch -exact $stages $stage]-1]] {
         if {[lindex $line 0] eq "added"} {
             dict set added [lindex $line 1] 1
         }
