@@ -30,9 +30,11 @@ note slack_before [corner_slacks]
 set pins_before [net_pins]
 
 # REGISTER LIST
-# One name a line, with * as the only wildcard; a bus's name stands for all its bits. The anchor
-# line names the flop whose clock leaf, scan enable and chain place the new flops take.
+# One name a line, with * as the only wildcard; a bus's name stands for all its bits. A gate line
+# names clock gates and their enable pin, whose logic is taken like a register's next state. The
+# anchor line names the flop whose clock leaf, scan enable and chain place the new flops take.
 set patterns {}
+set gate_patterns {}
 set anchor_name ""
 set handle [open $::env(FLOW_REGISTERS)]
 foreach line [split [read $handle] "\n"] {
@@ -40,8 +42,12 @@ foreach line [split [read $handle] "\n"] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     if {[regexp {^anchor\s+(\S+)$} $line -> name]} {
         set anchor_name $name
-    } else {
+    } elseif {[regexp {^gate\s+(\S+)\s+(\S+)$} $line -> name pin]} {
+        lappend gate_patterns [list $name $pin]
+    } elseif {[regexp {^\S+$} $line]} {
         lappend patterns $line
+    } else {
+        error "eco: line '$line' of $::env(FLOW_REGISTERS) is neither a register, a gate nor the anchor"
     }
 }
 close $handle
@@ -76,6 +82,7 @@ set inputs [dict create]
 set drivers [dict create]
 set loads [dict create]
 set registers {}
+set gates {}
 foreach statement [split $text ";"] {
     set statement [string trim $statement]
     if {[regexp {^input\s+(\[(\d+):(\d+)\]\s+)?(\S+)$} $statement -> range high low port]} {
@@ -118,6 +125,8 @@ foreach statement [split $text ";"] {
     set cell_pins($name) $pins
     if {[regexp {^(DFF|SDF|DLL|DHL)} $master]} {
         lappend registers $name
+    } elseif {[regexp {^ICG} $master]} {
+        lappend gates $name
     }
 }
 puts "eco: [array size cell_master] cells, [llength $registers] registers and [dict size $inputs] input bits in the new netlist"
@@ -161,6 +170,34 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] registers changed, [llength $added] added"
+
+# CHANGED CLOCK GATES
+# A listed gate keeps its cell and its clock; only the net on the listed input pin changes.
+set gate_ends {}
+foreach entry $gate_patterns {
+    lassign $entry pattern pin
+    set count 0
+    foreach name $gates {
+        if {[listed $name [list $pattern]] eq ""} continue
+        set inst [$block findInst [layout_name $name]]
+        if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+            error "eco: clock gate $name of the new netlist is not a clock gate of the layout"
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || ![$iterm isInputSignal] || $pin in {CLK SE}} {
+            error "eco: $pin of clock gate $name is not an enable input"
+        }
+        if {![dict exists $cell_pins($name) $pin]} {
+            error "eco: $pin of clock gate $name has no net in the new netlist"
+        }
+        lappend gate_ends [list $name $pin]
+        incr count
+    }
+    if {!$count} {
+        error "eco: gate $pattern in $::env(FLOW_REGISTERS) matches no clock gate of the new netlist"
+    }
+}
+puts "eco: [llength $gate_ends] clock-gate enables changed"
 
 # NEW NAMES
 # Cells and nets share one name space in Verilog, so nets get a prefix of their own.
@@ -216,13 +253,20 @@ proc port_signal {port} {
 }
 
 # FAN-IN CONES
-# Each changed or new register's next-state logic is walked back to register outputs and ports;
-# its gates are copied, never matched to gates that the layout already has.
+# Each changed or new register's next-state logic, and each listed gate enable, is walked back to
+# register outputs and ports; its gates are copied, never matched to gates that the layout already
+# has.
+set ends {}
+foreach name [concat $changed $added] {
+    lappend ends [list $name D]
+}
+lappend ends {*}$gate_ends
 set copied [dict create]
 set boundary [dict create]
 set queue {}
-foreach name [concat $changed $added] {
-    lappend queue [dict get $cell_pins($name) D]
+foreach end $ends {
+    lassign $end name pin
+    lappend queue [dict get $cell_pins($name) $pin]
 }
 set visited [dict create]
 while {[llength $queue]} {
@@ -270,8 +314,8 @@ foreach name $added {
     foreach load [dict get $loads $output] {
         lassign $load load_name load_pin
         if {[dict exists $copied $load_name]} continue
-        if {$load_pin eq "D" && $load_name in [concat $changed $added]} continue
-        error "eco: new register $name feeds $load_name/$load_pin outside the copied cones; list the registers that it reaches"
+        if {[list $load_name $load_pin] in $ends} continue
+        error "eco: new register $name feeds $load_name/$load_pin outside the copied cones; list the registers or gates that it reaches"
     }
 }
 
@@ -315,14 +359,15 @@ foreach name [lsort [dict keys $copied]] {
 }
 
 # NEXT STATE
-# The changed registers leave their old logic, which is swept below, and the new flops take
-# theirs.
+# The changed registers and gates leave their old logic, which is swept below, and the new flops
+# take theirs.
 set old_nets {}
-foreach name $changed {
-    set d_pin [[$block findInst [layout_name $name]] findITerm D]
-    lappend old_nets [[$d_pin getNet] getName]
-    $d_pin disconnect
-    $d_pin connect [dict get $boundary [dict get $cell_pins($name) D]]
+foreach end [concat [lmap name $changed {list $name D}] $gate_ends] {
+    lassign $end name pin
+    set iterm [[$block findInst [layout_name $name]] findITerm $pin]
+    lappend old_nets [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [dict get $boundary [dict get $cell_pins($name) $pin]]
 }
 foreach flop $flops name [lsort $added] {
     [$flop findITerm D] connect [dict get $boundary [dict get $cell_pins($name) D]]
