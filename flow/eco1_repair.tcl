@@ -22,12 +22,18 @@ note slack_${mode}_before $slacks
 puts "eco: $mode mode, $violations slew, capacitance and fanout violations"
 
 # REPAIR
-# Only the cells that the ECO added may change, and no cell moves but new ones. The hold margin
-# is the one of the release's own hold ECO, and only ends that miss it are padded; without that
-# the repair pads hundreds of ends that already meet it.
-set worst [tcl::mathfunc::min {*}[dict values $slacks]]
-if {$worst >= 0 && !$violations} {
-    puts "eco: $mode mode meets timing and limits, nothing to repair"
+# Only the cells that the ECO added may change, and no cell moves but new ones. Hold is repaired
+# to 5 ps, not to 0. The AHB inputs count from the hclk register nearest the mean clock arrival,
+# which sign-off picks over three corners and this step over two, and the new flops moved that
+# edge 2.7 ps earlier at FF. Sign-off also reads hold at FF 0.3 to 0.5 ps under this timer. The
+# release's worst hold here is 8.6 ps, so only ends that the ECO moved fall under the margin, and
+# -hold_missed_only pads those alone, not the hundreds of ends that already meet it.
+set hold_margin 5
+set worst_setup [expr {min([dict get $slacks setup_ss], [dict get $slacks setup_ff])}]
+set worst_hold [expr {min([dict get $slacks hold_ss], [dict get $slacks hold_ff])}]
+puts "eco: $mode mode, worst setup $worst_setup ps, worst hold $worst_hold ps against a margin of $hold_margin ps"
+if {$worst_setup >= 0 && $worst_hold >= $hold_margin && !$violations} {
+    puts "eco: $mode mode meets timing, the hold margin and limits, nothing to repair"
     file copy -force $results/$previous.spef $results/$stage.spef
 } else {
     set stages {eco1_1_patch eco1_4_repair_func eco1_5_repair_shift}
@@ -55,7 +61,7 @@ if {$worst >= 0 && !$violations} {
         repair_design
     }
     repair_timing -setup -skip_cell_moves
-    repair_timing -hold -hold_margin 3 -hold_missed_only -skip_cell_moves
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 
     foreach inst $kept {
         $inst setDoNotTouch 0
