@@ -306,16 +306,33 @@ while {[llength $queue]} {
 }
 puts "eco: [dict size $copied] gates in the cones, [dict size $boundary] boundary signals"
 
-# A new register must feed only the copied cones, or a register that it reaches is missing
-# from the list.
+# A new register must reach only listed ends, or a register or gate that it reaches is missing
+# from the list. The walk goes on through every gate of the new netlist, since a copied gate can
+# also feed logic that the layout keeps.
+set listed_ends [dict create]
+foreach end $ends {
+    dict set listed_ends $end 1
+}
 foreach name $added {
-    set output [dict get $cell_pins($name) QN]
-    if {![dict exists $loads $output]} continue
-    foreach load [dict get $loads $output] {
-        lassign $load load_name load_pin
-        if {[dict exists $copied $load_name]} continue
-        if {[list $load_name $load_pin] in $ends} continue
-        error "eco: new register $name feeds $load_name/$load_pin outside the copied cones; list the registers or gates that it reaches"
+    set queue [list [dict get $cell_pins($name) QN]]
+    set reached [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $reached $net] || ![dict exists $loads $net]} continue
+        dict set reached $net 1
+        foreach load [dict get $loads $net] {
+            lassign $load load_name load_pin
+            if {[dict exists $listed_ends [list $load_name $load_pin]]} continue
+            if {[is_sequential $cell_master($load_name)]} {
+                error "eco: new register $name reaches $load_name/$load_pin, which $::env(FLOW_REGISTERS) does not list"
+            }
+            dict for {pin output} $cell_pins($load_name) {
+                if {[dict exists $drivers $output] && [dict get $drivers $output] eq [list $load_name $pin]} {
+                    lappend queue $output
+                }
+            }
+        }
     }
 }
 
