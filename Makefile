@@ -367,21 +367,19 @@ $(ECO1_EQUIV_DIR)/pass: $(call stamp,$(ECO1_FINAL_DIR)/penichel_utc.v) $(ECO1_DE
 	$(call equivalence,$(ECO1_EQUIV_DIR),$(ECO1_FINAL_DIR)/penichel_utc.v,$(ECO1_SYNTH_DIR)/stages,$(ECO1_RTL_FILES))
 	touch $@
 
-# The fault leaves hresp out of the register list, so the ECO keeps its old logic, and the check
-# must find the difference. The damaged ECO is laid out apart, under build/eco1/fault.
+# The fault ties hresp's next state low in a copy of the ECO's netlist, so the slave never answers
+# ERROR, and the check must find the difference. A register that a new one reaches and that the
+# list leaves out is refused earlier, by the patch step.
 ECO1_FAULT_DIR := $(ECO1_DIR)/fault
 
-eco1-equivalence-fault:
-	mkdir -p $(ECO1_FAULT_DIR)
-	grep -v '^u_regs\.u_slave\.hresp$$' $(ECO1_REGISTERS) > $(ECO1_FAULT_DIR)/registers.txt
-	! cmp -s $(ECO1_REGISTERS) $(ECO1_FAULT_DIR)/registers.txt
-	$(MAKE) --no-print-directory eco1 ECO1_REGISTERS=$(ECO1_FAULT_DIR)/registers.txt \
-	    ECO1_LAYOUT_DIR=$(ECO1_FAULT_DIR)/layout ECO1_FINAL_DIR=$(ECO1_FAULT_DIR)/final
-	$(MAKE) --no-print-directory eco1-equivalence ECO1_REGISTERS=$(ECO1_FAULT_DIR)/registers.txt \
-	    ECO1_LAYOUT_DIR=$(ECO1_FAULT_DIR)/layout ECO1_FINAL_DIR=$(ECO1_FAULT_DIR)/final ECO1_EQUIV_DIR=$(ECO1_FAULT_DIR)/equivalence; \
+eco1-equivalence-fault: $(ECO1_FINAL_DIR)/penichel_utc.v
+	mkdir -p $(ECO1_FAULT_DIR)/final
+	sed -E '/u_regs\.u_slave\.hresp\$$_DFF_P_ /,/;/s/\.D\([^)]*\)/.D(1'\''b0)/' $< > $(ECO1_FAULT_DIR)/final/penichel_utc.v
+	! cmp -s $< $(ECO1_FAULT_DIR)/final/penichel_utc.v
+	$(MAKE) --no-print-directory eco1-equivalence ECO1_FINAL_DIR=$(ECO1_FAULT_DIR)/final ECO1_EQUIV_DIR=$(ECO1_FAULT_DIR)/equivalence; \
 	    status=$$?; if [ $$status -ne 0 ] && $(call equivalence_differs,$(ECO1_FAULT_DIR)/equivalence); then \
-	    echo "caught: the equivalence check fails on an ECO without hresp's new logic"; \
-	    else echo "MISSED: the equivalence check does not fail on an ECO without hresp's new logic"; false; fi
+	    echo "caught: the equivalence check fails on an ECO netlist whose hresp never rises"; \
+	    else echo "MISSED: the equivalence check does not fail on an ECO netlist whose hresp never rises"; false; fi
 
 # Hand-off views of release 1.1, built as those of release 1.0 from the ECO's database. The
 # constraints are unchanged, so the stand-alone SDC files are the release's own. The abstract keeps
