@@ -318,6 +318,122 @@ $(ECO1_NETLIST): $(ECO1_DESIGN) $(call stamp,$(FUNC_SDC) tools/synth.tcl)
 	mkdir -p $(ECO1_SYNTH_DIR)
 	$(call synthesize,$(ECO1_SYNTH_DIR),$(FUNC_SDC),$(ECO1_RTL_FILES))
 
+# RELEASE 1.1: ECO LAYOUT
+# The registers that eco/eco1/registers.txt names take the synthesized patch's logic on the
+# released routed database. Each step saves a database, so a rerun starts at the step whose inputs
+# changed. Only new cells move, and only nets whose pins change are routed again.
+ECO1_LAYOUT_DIR := $(ECO1_DIR)/layout
+ECO1_FINAL_DIR := $(ECO1_DIR)/final
+ECO1_VIEWS_DIR := $(ECO1_DIR)/views
+ECO1_REGISTERS := eco/eco1/registers.txt
+ECO1_COMMON := flow/eco1_procs.tcl $(CORNER_COMMON)
+ECO1_ENV := FLOW_DIR=$(CURDIR)/flow FLOW_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) FLOW_RESULTS=$(abspath $(ECO1_LAYOUT_DIR)) \
+    FLOW_FINAL=$(abspath $(ECO1_FINAL_DIR)) FLOW_THREADS=$(THREADS) FLOW_SDC=$(CURDIR)/$(FUNC_SDC) \
+    FLOW_NETLIST=$(abspath $(ECO1_NETLIST))
+run_eco1_stage = mkdir -p $(ECO1_LAYOUT_DIR) && $(ECO1_ENV) $(3) $(call layout,flow/$(1).tcl,$(ECO1_LAYOUT_DIR)/$(2).log)
+
+.PHONY: eco1 eco1-gds eco1-equivalence eco1-equivalence-fault eco1-views eco1-views-commit eco1-project-checks
+
+$(ECO1_LAYOUT_DIR)/eco1_1_patch.odb: $(call stamp,$(LAYOUT_DIR)/6_final.odb $(ECO1_NETLIST) $(ECO1_REGISTERS) flow/eco1.tcl $(ECO1_COMMON))
+	$(call run_eco1_stage,eco1,eco1_1_patch,FLOW_START=$(abspath $(LAYOUT_DIR))/6_final.odb \
+	    FLOW_START_SPEF=$(abspath $(FINAL_DIR))/penichel_utc.spef FLOW_REGISTERS=$(abspath $(ECO1_REGISTERS)))
+
+$(ECO1_LAYOUT_DIR)/eco1_2_place.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_1_patch.odb flow/eco1_place.tcl $(ECO1_COMMON))
+	$(call run_eco1_stage,eco1_place,eco1_2_place)
+
+$(ECO1_LAYOUT_DIR)/eco1_3_route.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_2_place.odb flow/eco1_route.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(ECO1_COMMON))
+	$(call run_eco1_stage,eco1_route,eco1_3_route)
+
+# Setup, hold and limits are repaired on the extracted wires in each mode in turn, scan shift with
+# its own constraints, since the new chain hops are timed there too.
+$(ECO1_LAYOUT_DIR)/eco1_4_repair_func.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_3_route.odb flow/eco1_repair.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(ECO1_COMMON))
+	$(call run_eco1_stage,eco1_repair,eco1_4_repair_func,FLOW_MODE=func FLOW_PREVIOUS=eco1_3_route FLOW_STAGE=eco1_4_repair_func)
+
+$(ECO1_LAYOUT_DIR)/eco1_5_repair_shift.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_4_repair_func.odb flow/eco1_repair.tcl constraints/shift.sdc $(LAYOUT_HOOKS)/bus_layers.tcl $(ECO1_COMMON))
+	$(call run_eco1_stage,eco1_repair,eco1_5_repair_shift,FLOW_MODE=shift FLOW_SDC=$(CURDIR)/constraints/shift.sdc \
+	    FLOW_PREVIOUS=eco1_4_repair_func FLOW_STAGE=eco1_5_repair_shift)
+
+# The last step writes the sign-off DEF, the netlist, SDC and SPEF, and the summary of the change.
+$(ECO1_LAYOUT_DIR)/6_final.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_5_repair_shift.odb flow/eco1_finish.tcl $(ECO1_COMMON))
+	$(call run_eco1_stage,eco1_finish,6_final)
+
+$(ECO1_FINAL_DIR)/penichel_utc.def $(ECO1_FINAL_DIR)/penichel_utc.v: $(ECO1_LAYOUT_DIR)/6_final.odb ;
+
+$(ECO1_FINAL_DIR)/penichel_utc.gds: $(call stamp,$(ECO1_LAYOUT_DIR)/6_final.odb flow/gds.tcl)
+	$(call run_eco1_stage,gds,6_gds)
+
+eco1: $(ECO1_FINAL_DIR)/penichel_utc.def
+
+eco1-gds: $(ECO1_FINAL_DIR)/penichel_utc.gds
+
+# The ECO's final netlist against the patched RTL, as for release 1.0. A register whose new logic
+# was not copied, because registers.txt misses it, fails here.
+ECO1_EQUIV_DIR := $(ECO1_DIR)/equivalence
+
+eco1-equivalence: $(ECO1_EQUIV_DIR)/pass
+
+$(ECO1_EQUIV_DIR)/pass: $(call stamp,$(ECO1_FINAL_DIR)/penichel_utc.v) $(ECO1_DESIGN)
+	$(call equivalence,$(ECO1_EQUIV_DIR),$(ECO1_FINAL_DIR)/penichel_utc.v,$(ECO1_SYNTH_DIR)/stages,$(ECO1_RTL_FILES))
+	touch $@
+
+# The fault ties hresp's next state low in a copy of the ECO's netlist, so the slave never answers
+# ERROR, and the check must find the difference. A register that a new one reaches and that the
+# list leaves out is refused earlier, by the patch step.
+ECO1_FAULT_DIR := $(ECO1_DIR)/fault
+
+eco1-equivalence-fault: $(ECO1_FINAL_DIR)/penichel_utc.v
+	mkdir -p $(ECO1_FAULT_DIR)/final
+	sed -E '/u_regs\.u_slave\.hresp\$$_DFF_P_ /,/;/s/\.D\([^)]*\)/.D(1'\''b0)/' $< > $(ECO1_FAULT_DIR)/final/penichel_utc.v
+	! cmp -s $< $(ECO1_FAULT_DIR)/final/penichel_utc.v
+	$(MAKE) --no-print-directory eco1-equivalence ECO1_FINAL_DIR=$(ECO1_FAULT_DIR)/final ECO1_EQUIV_DIR=$(ECO1_FAULT_DIR)/equivalence; \
+	    status=$$?; if [ $$status -ne 0 ] && $(call equivalence_differs,$(ECO1_FAULT_DIR)/equivalence); then \
+	    echo "caught: the equivalence check fails on an ECO netlist whose hresp never rises"; \
+	    else echo "MISSED: the equivalence check does not fail on an ECO netlist whose hresp never rises"; false; fi
+
+# Hand-off views of release 1.1, built as those of release 1.0 from the ECO's database. The
+# constraints are unchanged, so the stand-alone SDC files are the release's own. The abstract keeps
+# the first line of release 1.0's, since the two must be the same file.
+ECO1_VIEW_MODELS := $(patsubst $(VIEWS_DIR)/%,$(ECO1_VIEWS_DIR)/%,$(VIEW_MODELS))
+run_eco1_views = mkdir -p $(ECO1_VIEWS_DIR) && $(ECO1_ENV) FLOW_VIEWS=$(abspath $(ECO1_VIEWS_DIR)) FLOW_MODE=$(1) FLOW_CORNER=$(2) \
+    $(call layout,flow/views.tcl,$(ECO1_LAYOUT_DIR)/7_views_$(1)_$(2).log)
+
+$(ECO1_VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/%.sdc
+	mkdir -p $(ECO1_VIEWS_DIR)
+	cp $< $@
+
+$(ECO1_VIEWS_DIR)/penichel_utc_func_ss.lib $(ECO1_VIEWS_DIR)/penichel_utc.lef: $(call stamp,$(ECO1_LAYOUT_DIR)/6_final.odb flow/views.tcl) $(ECO1_VIEWS_DIR)/model_func.sdc
+	$(call run_eco1_views,func,ss)
+	(echo '/* Generated by make eco1-views from the routed block of release 1.1: functional mode at SS. */'; grep -v 'generated-by:' $(ECO1_VIEWS_DIR)/penichel_utc_func_ss.lib.raw) > $(ECO1_VIEWS_DIR)/penichel_utc_func_ss.lib
+	(echo '# Generated by make views from the routed block: abstract.'; grep -v 'generated-by:' $(ECO1_VIEWS_DIR)/penichel_utc.lef.raw) > $(ECO1_VIEWS_DIR)/penichel_utc.lef
+
+$(ECO1_VIEWS_DIR)/penichel_utc_func_ff.lib: $(call stamp,$(ECO1_LAYOUT_DIR)/6_final.odb flow/views.tcl) $(ECO1_VIEWS_DIR)/model_func.sdc
+	$(call run_eco1_views,func,ff)
+	(echo '/* Generated by make eco1-views from the routed block of release 1.1: functional mode at FF. */'; grep -v 'generated-by:' $@.raw) > $@
+
+$(ECO1_VIEWS_DIR)/penichel_utc_shift_ss.lib: $(call stamp,$(ECO1_LAYOUT_DIR)/6_final.odb flow/views.tcl) $(ECO1_VIEWS_DIR)/model_shift.sdc
+	$(call run_eco1_views,shift,ss)
+	(echo '/* Generated by make eco1-views from the routed block of release 1.1: scan shift at SS. */'; grep -v 'generated-by:' $@.raw) > $@
+
+eco1-views: $(ECO1_FINAL_DIR)/penichel_utc.gds $(ECO1_VIEWS_DIR)/penichel_utc.lef $(ECO1_VIEW_MODELS) \
+        $(ECO1_VIEWS_DIR)/penichel_utc_func.sdc $(ECO1_VIEWS_DIR)/penichel_utc_shift.sdc
+	cp $(ECO1_FINAL_DIR)/penichel_utc.gds $(ECO1_FINAL_DIR)/penichel_utc.spef $(ECO1_VIEWS_DIR)/
+	FLOW_VIEWS=$(abspath $(ECO1_VIEWS_DIR)) $(call layout,flow/views_read.tcl,$(ECO1_VIEWS_DIR)/read_layout.log)
+	grep '^views:' $(ECO1_VIEWS_DIR)/read_layout.log
+	FLOW_VIEWS=$(abspath $(ECO1_VIEWS_DIR)) sta -no_init -no_splash -exit flow/views_read_timer.tcl > $(ECO1_VIEWS_DIR)/read_timer.log 2>&1 || (tail -5 $(ECO1_VIEWS_DIR)/read_timer.log; exit 1)
+	grep '^views:' $(ECO1_VIEWS_DIR)/read_timer.log
+	cmp views/penichel_utc.lef $(ECO1_VIEWS_DIR)/penichel_utc.lef
+	ls -l $(ECO1_VIEWS_DIR)
+
+# The committed copies, apart from release 1.0's.
+eco1-views-commit: eco1-views
+	mkdir -p views/1.1
+	cp $(ECO1_VIEWS_DIR)/penichel_utc.lef $(ECO1_VIEW_MODELS) views/1.1/
+
+# The project's own checks on the ECO's netlist, DEF and SPEF.
+eco1-project-checks: $(ECO1_FINAL_DIR)/penichel_utc.def
+	$(MAKE) --no-print-directory project-checks FINAL_NETLIST=$(ECO1_FINAL_DIR)/penichel_utc.v \
+	    FINAL_DEF=$(ECO1_FINAL_DIR)/penichel_utc.def FINAL_SPEF=$(ECO1_FINAL_DIR)/penichel_utc.spef CHECKS_DIR=$(ECO1_DIR)/checks
+
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) bench
