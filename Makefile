@@ -163,12 +163,15 @@ final: $(FINAL_DIR)/penichel_utc.def
 
 gds: $(FINAL_DIR)/penichel_utc.gds
 
-# The whole sign-off takes about half an hour and most of the memory, so it runs alone.
-# The whole sign-off and the project's own checks both run, and either one failing fails the target.
-signoff: $(FINAL_DIR)/penichel_utc.gds views
+# The whole sign-off takes about half an hour and most of the memory, so each run goes alone:
+# release 1.0 on its layout, then release 1.1 on the ECO's layout, each followed by the project's
+# own checks on that layout. Any one failing fails the target.
+signoff: $(FINAL_DIR)/penichel_utc.gds views eco1-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-project-checks || status=1; \
 	exit $$status
 
 # RELEASE
@@ -179,6 +182,19 @@ release: $(FINAL_DIR)/penichel_utc.gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/release || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
+# Release 1.1 records its own figures in runs/signoff.csv with a whole run, and its release run
+# then holds the ECO's layout to them.
+.PHONY: eco1-record eco1-release
+
+eco1-record: eco1-views
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/eco1-record
+
+eco1-release: eco1-views
+	status=0; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/eco1-release || status=1; \
+	$(MAKE) --no-print-directory eco1-project-checks || status=1; \
 	exit $$status
 
 # PICTURE
