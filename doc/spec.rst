@@ -1110,3 +1110,98 @@ than the parity rows, and every parity row masked by its live flag, stays
 equal in both designs. ``make mutant-proof-fault`` runs it on a control in
 which row 2 also keeps its content while its live flag is clear, and passes
 only when the proof fails there.
+
+Release 1.1
+===========
+
+Release 1.1 changes how the AHB slave answers a transfer around either reset
+(``interface.rst``, AHB accesses and resets). It is built as a functional ECO
+on the routed database of release 1.0, the way a signed-off block takes a late
+fix. The released RTL, testbench, constraints and flow stay as they are, and
+``make gds`` still rebuilds the 1.0 database byte for byte.
+
+The change
+----------
+
+The patch ``eco/eco1/rtl.patch`` changes ``ahb_slave`` alone. It adds six
+flops (``start_before_q``, ``reset_tail_q[1:0]`` and ``core_wait_count[2:0]``)
+and new next-state logic for six existing ones (``state_q[2:0]``,
+``hreadyout``, ``hresp`` and ``bridge_req``), and the enable of the bridge
+registers' clock gate takes the new launch condition. The testbench patch
+``eco/eco1/tb.patch`` adds the cases of the new rule and changes the 1.0
+expectations that the rule changes (listed in ``eco/eco1/README.rst``).
+
+The ECO stage
+-------------
+
+``make eco1`` runs the stage on the released routed database:
+
+1. The patches are applied to a copy of ``rtl/`` and ``tb/`` under
+   ``build/eco1/src``, which gets its own ``design.json``, and the copy is
+   synthesized with the block's synthesis script.
+2. For every register and clock-gate enable that ``eco/eco1/registers.txt``
+   names, the fan-in cone is taken from the new netlist, back to register
+   outputs and ports, and copied into the database. A port's cone input joins
+   the net behind its input buffer. Register names match between the two
+   netlists, gate and net names do not, so the copied cells and nets are new.
+   A register of the new netlist that the layout lacks, or a new register
+   that reaches an unlisted one, stops the stage.
+3. The old logic of those ends is disconnected, and every gate left driving
+   nothing is removed.
+4. The new flops become scan flops on the clock leaf and scan enable of
+   ``u_regs.u_slave.start_q``, and follow it in scan chain 0.
+5. The new cells are placed with every other cell locked, only the nets whose
+   pins changed are routed again, and hold and setup are repaired on the
+   extracted wires in each mode, to a hold margin of 5 ps at the ends that the
+   change moved. Fill and the final views follow.
+
+``make eco1-equivalence`` proves the ECO's routed netlist equal to the
+patched RTL. An ECO that leaves a changed end out of the register list keeps
+its old logic there; the stage's own guard stops on it, and
+``make eco1-equivalence-fault`` shows the proof failing on a netlist whose
+``hresp`` keeps a wrong next state.
+
+Frozen design
+-------------
+
+The sign-off configuration of release 1.1 compares the ECO's layout with the
+routed DEF of release 1.0 and keeps ports, pins, pin order, outline,
+placement and clock tree. Its exceptions are the cells of the old logic that
+the patch removes and the six flops that it adds to the ``hclk`` tree. Fill
+cells are taken out and put back only around the new cells.
+
+Size of the change
+------------------
+
+The bounds on the ECO's size follow from the patch and from the two
+netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 81
+     - The new netlist's cones of the 13 changed or new ends (six changed
+       registers, six new flops and one clock-gate enable) hold 61 gates. Add
+       the 6 flops, 1 inverter that gives the cones ``test_mode``'s own value
+       (that port enters through an inverter under case analysis) and at most
+       one repair cell for each of the 13 ends.
+   * - ``cells_removed``
+     - 53
+     - Only a gate in the old fan-in cones of the 7 changed ends can be left
+       driving nothing. In the 1.0 layout those cones hold 53 cells, shared
+       ones included.
+   * - ``nets_rerouted``
+     - 206
+     - The output nets of the added cells (81) and of the removed cells (53),
+       the released nets at the edge of the old cones (20) and of the new
+       ones (26), the scan hop after ``start_q``, its clock leaf and its scan
+       enable (3), a net split by a repair cell at each end (13), and 10 nets
+       that the router may move beside them.
+   * - ``cells_resized``, ``cells_moved``
+     - 0
+     - The patch resizes and moves no released cell.

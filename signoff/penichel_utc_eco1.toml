@@ -14,8 +14,17 @@ gds = "build/eco1/final/penichel_utc.gds"
 [frozen]
 start = "build/final/penichel_utc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "release 1.1 changes only the AHB slave's transfer control; the exceptions are the cells that the patch removes and the flops that it adds to the hclk tree"
+except = [
+    # cells that the patch removes: the old next-state, launch and enable logic of the slave
+    "_055894_", "_055895_", "_055896_", "_055897_", "_055899_", "_055900_", "_086513_", "_086514_",
+    "_086515_", "_086516_", "_086517_", "_086518_", "_086519_", "_086520_", "_086521_", "_086522_",
+    "_086523_", "_086524_", "_086525_", "_086526_", "_086527_", "_086528_", "_086529_", "_086530_",
+    "_086531_", "_086532_", "_086533_", "_086534_", "_086536_", "_090349_", "_090350_", "_090351_",
+    "_090551_", "_090552_", "rebuffer2594",
+    # flops that the patch adds to the hclk tree, on the leaf of u_regs.u_slave.start_q
+    "u_regs.u_slave.start_before_q*", "u_regs.u_slave.reset_tail_q*", "u_regs.u_slave.core_wait_count*",
+]
+reason = "release 1.1 changes only the AHB slave's transfer control; the exceptions are the 35 cells of the old next-state, launch and clock-gate enable logic that the patch leaves driving nothing, and the six flops that it adds to the hclk tree"
 
 # MODES
 [[mode]]
@@ -130,6 +139,28 @@ reason = "the writer enters its fill state only on a beat that writes a record, 
 module = "burst_assembler"
 text = ["if (room_zero) begin"]
 reason = "the frame state is entered with no room left only by an allocation with a grant of 0, which the record format excludes (grants are 1 to 97,000)"
+
+# ECO SIZE
+# Bounds derived in the specification (Release 1.1, Size of the change) from what the patch needs.
+[[goal]]
+figure = "cells_added"
+max = 81
+
+[[goal]]
+figure = "cells_removed"
+max = 53
+
+[[goal]]
+figure = "nets_rerouted"
+max = 206
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models of release 1.1 must equal the ones built from the
