@@ -232,7 +232,7 @@ New cases
        before a first burst of 28 (passes).
 
 Limits of the checks
-====================
+--------------------
 
 - A register write carried out twice in a row cannot be seen, because a
   register write is idempotent and the memories behind the bridge are
