@@ -445,6 +445,18 @@ eco1-views-commit: eco1-views
 	mkdir -p views/1.1
 	cp $(ECO1_VIEWS_DIR)/penichel_utc.lef $(ECO1_VIEW_MODELS) views/1.1/
 
+# The routed picture of release 1.1, drawn from the ECO's DEF with the same script as release
+# 1.0's. The committed copy is reduced to 1,000 pixels and 128 colours.
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_DIR)/picture/penichel_utc_routed.png
+
+$(ECO1_DIR)/picture/penichel_utc_routed.png: $(call stamp,$(ECO1_FINAL_DIR)/penichel_utc.def flow/picture.tcl)
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO1_FINAL_DIR))/penichel_utc.def PICTURE_PNG=$(abspath $@) \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO1_DIR)/picture/picture.log 2>&1
+	convert $@ -resize 1000x -colors 128 $(ECO1_DIR)/picture/routed_1.1.png
+
 # The project's own checks on the ECO's netlist, DEF and SPEF.
 eco1-project-checks: $(ECO1_FINAL_DIR)/penichel_utc.def
 	$(MAKE) --no-print-directory project-checks FINAL_NETLIST=$(ECO1_FINAL_DIR)/penichel_utc.v \
