@@ -17,3 +17,21 @@ penichel_utc,setup_slack_ns,0.086422
 penichel_utc,synth_cells,53362
 penichel_utc,timed_endpoints,74896
 penichel_utc,wire_length_um,649869
+penichel_utc_eco1,bench_burst_mbps,49777.8
+penichel_utc_eco1,bench_burst_start_cycles,4
+penichel_utc_eco1,bench_stress_burst_mbps,49777.8
+penichel_utc_eco1,burst_start_spread_cycles,0
+penichel_utc_eco1,cell_area_um2,12185.3
+penichel_utc_eco1,core_area_um2,42515.3
+penichel_utc_eco1,core_aspect,2
+penichel_utc_eco1,die_area_um2,44423.5
+penichel_utc_eco1,excepted_endpoints,362
+penichel_utc_eco1,exceptions,26
+penichel_utc_eco1,hold_slack_ns,0.007553
+penichel_utc_eco1,max_delays_ns,13.5
+penichel_utc_eco1,period_ns,1
+penichel_utc_eco1,power_mw,90.7883
+penichel_utc_eco1,setup_slack_ns,0.086422
+penichel_utc_eco1,synth_cells,53450
+penichel_utc_eco1,timed_endpoints,74918
+penichel_utc_eco1,wire_length_um,650103
