@@ -2,7 +2,7 @@
 r17: release 1.1, the whole sign-off and its record
 =====================================================
 
-The whole sign-off of release 1.1 (``make eco1-record``, that is ``signoff
+The whole sign-off of release 1.1 (``make eco1-record`` at commit f4c8ec0, that is ``signoff
 run signoff/penichel_utc_eco1.toml --record``) ran on the ECO's layout of
 r16, 12 threads, 22 minutes. It wrote the 18 main figures of
 ``penichel_utc_eco1`` into ``runs/signoff.csv``. The summary is in
