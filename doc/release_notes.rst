@@ -2,6 +2,77 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 is commit 57f1d9c. It changes how the AHB slave answers a
+transfer around either reset, as a functional ECO on the routed database of
+release 1.0. Everything else is release 1.0: the same RTL outside
+``ahb_slave``, the same placement, clock tree, ports and pins, and the same
+abstract.
+
+What changed
+------------
+
+- A transfer that starts in the slave's own reset tail, as the first transfer
+  after ``hresetn`` rises does, is held with wait states and served. Release
+  1.0 answered it with ERROR.
+- A transfer that starts while the bridge sees the core in reset waits up to
+  the end of data-phase cycle 8 and is served if the core is seen out of reset
+  by then, else it gets ERROR. A transfer in the first ``hclk`` cycle after
+  ``core_rst_n`` rises is always served.
+- A raised request gets ERROR once the core has been seen in reset for three
+  edges past cycle 8, so a long core reset no longer holds the bus.
+- The rule is in ``doc/interface.rst`` (Resets, AHB accesses and resets),
+  with the table of outcomes that differ from release 1.0 and the 1.0 rule
+  kept beside it.
+
+The ECO
+-------
+
+``eco/eco1/`` holds the RTL and testbench patches and the list of changed
+registers. ``make eco1`` applies the patches to a copy, synthesizes it with the
+block's script, copies the changed registers' cones into the released routed
+database, and places, routes and repairs only the new cells and changed nets.
+It added 69 cells, removed 35, resized and moved none, and routed 141 nets
+again, within the bounds that the specification derives (81, 53 and 206).
+Run r16 has the figures before and after.
+
+Sign-off
+--------
+
+- Run r17 (commit f4c8ec0): the whole sign-off of release 1.1 gave
+  SIGNOFF PASS, 30 checks passed and 4 not
+  applicable, and recorded its figures in ``runs/signoff.csv``.
+- Run r18 (commit 57f1d9c): ``make signoff`` from a clean checkout gave
+  SIGNOFF PASS for release 1.0 with its recorded figures and for release 1.1,
+  with the project's checks passing on both layouts, and the release run of
+  release 1.1 gave SIGNOFF PASS, 31 checks passed and 3 not applicable.
+- Setup slack +86.4 ps at SS and hold slack +7.6 ps at FF (release 1.0: +86.4
+  and +8.3 ps). The frozen check keeps ports, pins, pin order, outline,
+  placement and clock tree, with the 35 removed cells and the 6 new flops as
+  its only exceptions.
+
+Hand-off views
+--------------
+
+``make eco1-views`` builds the views of release 1.1 from the ECO's database.
+The abstract ``views/1.1/penichel_utc.lef`` is byte for byte release 1.0's.
+The timing models ``views/1.1/penichel_utc_{func_ss,func_ff,shift_ss}.lib``
+replace release 1.0's; the AHB ports' arcs are the ones that changed.
+
+Known limits
+------------
+
+- Hold slack at FF is +7.6 ps, 0.7 ps below release 1.0; the change's own
+  ends were padded to 5 ps in the layout tool.
+- A raised request whose acknowledge meets a core reset at the very
+  ``core_clk`` edge can go either way, as in release 1.0.
+- The limits of release 1.0 below still hold, except that the late-map limit
+  is now stated at its measured boundary (28 allocations lost at 130 cycles,
+  not 27) and that an access after either reset is no longer answered with
+  ERROR.
+
 Release 1.0
 ===========
 

@@ -17,3 +17,4 @@ r14-proofs,2026-12-21,428b238,3,proofs on the release 1.0 layout: equivalence pl
 r15-signoff-1.0,2026-12-21,2acdd94,3,release 1.0 rebuilt from a clone; make signoff SIGNOFF PASS,0.0864,0.0,0.0083,0,0,53362,291.6 x 145.8,61.8,r15-release-1.0-signoff.rst
 r16-eco1,2026-12-21,f4c8ec0,3,release 1.1 ECO on the routed 1.0 database; partial sign-off (timing, layout, frozen, equiv) pass,0.0864,0.0,0.0076,0,0,53450,291.6 x 145.8,61.8,r16-eco1.rst
 r17-eco1-record,2026-12-21,f4c8ec0,3,release 1.1 whole sign-off with --record: SIGNOFF PASS,0.0864,0.0,0.0076,0,0,53450,291.6 x 145.8,61.8,r17-eco1-record.rst
+r18-release-1.1,2026-12-21,57f1d9c,3,releases 1.0 and 1.1 from clean checkouts: make signoff PASS for both; 1.1 release run PASS,0.0864,0.0,0.0076,0,0,53450,291.6 x 145.8,61.8,r18-release-1.1.rst

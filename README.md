@@ -7,76 +7,92 @@ with the (17280, 14592) LDPC code, scrambles it and drives the PHY on the east e
 144-bit bus from east to west in exactly three cycles. It is one flat ASAP7 block of about
 50,000 cells and 14 SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
-![Routed layout, run r11](doc/images/routed.png)
+The current release is **1.1**, commit 57f1d9c. Release 1.0 is commit acfc7b5. The repository
+carries no tags, so each release is named by its commit.
+
+![Routed layout of release 1.1, run r17](doc/images/routed_1.1.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and formats are in
 [doc/interface.rst](doc/interface.rst), and the review table is
-[doc/design_review.rst](doc/design_review.rst).
+[doc/design_review.rst](doc/design_review.rst). Release notes are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-The whole sign-off gave **SIGNOFF PASS** (28 checks passed, 6 not applicable) on the routed
-layout of commit d332a96 (run r11), recorded in `runs/signoff.csv`, and the project's own
-checks passed on the same layout. The block was then rebuilt from a clean checkout of commit
-adc91e3 into the same DEF, byte for byte, and the sign-off command's release
-run gave **SIGNOFF PASS** (29 passed, 5 not applicable, every figure equal to the record) with
-the project's checks passing again (run r13). Release 1.0 is commit acfc7b5, whose RTL,
-constraints and layout flow are those of adc91e3. That layout has the RTL changes that a review of
-the landed design asked for after freeze: a read head on every queue (F1) and an encoder that stages the
-next codeword while the parity drains (F2). The outline stays frozen at a die of
-295.92 x 150.12 um (core 291.60 x 145.80 um). The pending list is empty. Commits after d332a96
-leave the RTL, the constraints and the layout flow as they are; they add the hand-off views,
-the documents and the run records.
+Release 1.1 serves an AHB access made right after either reset with wait states, where release
+1.0 answered ERROR (rule in `doc/interface.rst`, AHB accesses and resets). It was built as a
+functional ECO on the routed database of release 1.0: the patches in [eco/eco1/](eco/eco1/)
+are applied to a copy of the RTL and testbench, and `make eco1` copies the changed registers'
+logic into the released layout and places, routes and repairs only what changed (69 cells added,
+35 removed, 141 nets routed again, run r16). The whole sign-off of release 1.1 gave **SIGNOFF
+PASS** (30 checks passed, 4 not applicable) on the ECO's layout of commit f4c8ec0 (run r17),
+recorded in `runs/signoff.csv`, and the frozen check found nothing changed beyond the listed
+exceptions. From a clean checkout of commit 57f1d9c, `make signoff` gave SIGNOFF PASS for release 1.0 (30
+passed) and for release 1.1 (31 passed), with the project's checks passing on both layouts, and
+the release run of release 1.1 gave SIGNOFF PASS (run r18).
+The pending list is empty.
 
-| Target | Goal | Measured | Run, commit |
+Release 1.0 passed the whole sign-off in r11 (commit d332a96), its release run in r13, and again
+from a clone in r15 (commit 2acdd94, the same DEF byte for byte); r18 repeats it with the same figures.
+
+| Target | Goal | Release 1.1 | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | r11, d332a96 |
-| Line rate over a burst (`bench_burst_mbps`) | at least 49,766.4 Mb/s | 49,777.8 Mb/s | r11, d332a96 |
-| Line rate of the slowest stress burst (`bench_stress_burst_mbps`) | at least 49,766.4 Mb/s | 49,777.8 Mb/s, no hole in any burst | r11, d332a96 |
-| Burst start latency | at most 5 cycles, the same for every burst | 4 cycles in every burst, spread 0 | r11, d332a96 |
-| Setup slack, SS, 5% OCV, 30 ps uncertainty | at least 0 | +86.4 ps | r11, d332a96 |
-| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +8.3 ps (FF) | r11, d332a96 |
-| Clock-pin slew at TT | at most 60 ps | 40.3 ps | r11, d332a96 |
-| Port-register skew | within 5% or 30 ps of the mean | 14.1 ps (east through-bus station listed as clocked apart) | r11, d332a96 |
-| Static IR drop | at most 2.5% per rail | VDD 1.62%, VSS 1.64% | r11, d332a96 |
-| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS and routing clean | r11, d332a96 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, M8 and M9 power only | r11, d332a96 |
-| Die area (`die_area_um2`) | 44,423 to 44,424 um2 | 44,423.5 um2 | r11, d332a96 |
-| Core aspect (`core_aspect`) | 1.99 to 2.01 | 2.000 | r11, d332a96 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | r17, f4c8ec0 |
+| Line rate over a burst (`bench_burst_mbps`) | at least 49,766.4 Mb/s | 49,777.8 Mb/s | r17, f4c8ec0 |
+| Line rate of the slowest stress burst (`bench_stress_burst_mbps`) | at least 49,766.4 Mb/s | 49,777.8 Mb/s, no hole in any burst | r17, f4c8ec0 |
+| Burst start latency | at most 5 cycles, the same for every burst | 4 cycles in every burst, spread 0 | r17, f4c8ec0 |
+| Setup slack, SS, 5% OCV, 30 ps uncertainty | at least 0 | +86.4 ps | r17, f4c8ec0 |
+| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +7.6 ps (FF; release 1.0 +8.3 ps) | r17, f4c8ec0 |
+| Clock-pin slew at TT | at most 60 ps | 40.3 ps | r17, f4c8ec0 |
+| Port-register skew | within 5% or 30 ps of the mean | 14.1 ps (east through-bus station listed as clocked apart) | r17, f4c8ec0 |
+| Static IR drop | at most 2.5% per rail | VDD 1.62%, VSS 1.64% | r17, f4c8ec0 |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS and routing clean | r17, f4c8ec0 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, M8 and M9 power only | r17, f4c8ec0 |
+| Die area (`die_area_um2`) | 44,423 to 44,424 um2 | 44,423.5 um2, outline frozen | r17, f4c8ec0 |
+| Core aspect (`core_aspect`) | 1.99 to 2.01 | 2.000 | r17, f4c8ec0 |
 | Starting utilization | 53% at freeze | 53.0% at freeze, 54.9% with F1 and F2; 61.8% placed | r11, d332a96 |
-| Cells | about 50,000 | 53,362 synthesized, 70,278 placed | r11, d332a96 |
-| SLVT share | at most 28% of cells | 1.02% | own check, r11, d332a96 |
-| Through bus | three flops on every bit | 144 of 144 bits | own check, r11, d332a96 |
-| Scan | 16 chains balanced within one flop | 16 chains of 1,109 to 1,110 flops, flushed without error | own check, r11, d332a96 |
-| Four-state control outputs | known after reset | known through reset and two accesses | own check, r11, d332a96 |
-| Bus plan | stations, layer pair, repeaters, slack per segment | 10 segments; through bus 91 to 99% on M5/M6, 144 repeaters from `tbus_in` | own check, r11, d332a96 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | r11, d332a96 |
-| Mutants | 26 of 30 and 14 of 20 in control | 30 of 30, 19 of 20 (the survivor is proved equivalent, r12, `make mutant-proof` in r14) | r11, d332a96 |
+| Cells | about 50,000 | 53,450 synthesized, 70,312 placed | r17, f4c8ec0 |
+| ECO size (`cells_added`, `cells_removed`, `nets_rerouted`) | at most 81, 53 and 206 (specification, Release 1.1) | 69, 35 and 141; none resized or moved | r17, f4c8ec0 |
+| Frozen design | ports, pins, pin order, outline, placement, clock tree as release 1.0 | no change beyond the 35 removed cells and the 6 new flops | r17, f4c8ec0 |
+| SLVT share | at most 28% of cells | 1.02% | own check, r16, f4c8ec0 |
+| Through bus | three flops on every bit | 144 of 144 bits | own check, r16, f4c8ec0 |
+| Scan | 16 balanced chains | 16 chains of 1,109 to 1,116 flops, flushed without error (chain 0 took the 6 new flops) | own check, r16, f4c8ec0 |
+| Four-state control outputs | known after reset | known through reset and two accesses | own check, r16, f4c8ec0 |
+| Bus plan | stations, layer pair, repeaters, slack per segment | 10 segments; through bus held to M5/M6, 91 to 99% of its wire there | own check, r16, f4c8ec0 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | r17, f4c8ec0 |
+| Mutants | 26 of 30 and 14 of 20 in control | 30 of 30, 19 of 20 (survivor 110 proved equivalent by `make mutant-proof`, r14) | r17, f4c8ec0 |
+| Equivalence of the routed netlist with the RTL | proved | proved, no point open (`make eco1-equivalence`) | r16, f4c8ec0 |
 
-The sign-off summary is in [runs/excerpts/r11-signoff.txt](runs/excerpts/r11-signoff.txt), the
-bus plan in [runs/excerpts/r11-bus-plan.txt](runs/excerpts/r11-bus-plan.txt), the project's
-checks in [runs/excerpts/r11-project-checks.txt](runs/excerpts/r11-project-checks.txt) and the
-worst hold paths by class in [runs/excerpts/r11-hold.txt](runs/excerpts/r11-hold.txt). Runs and
-their records are in [runs/](runs/), one line a run in `runs/runs.csv`.
+The sign-off summaries are in [runs/excerpts/r17-signoff.txt](runs/excerpts/r17-signoff.txt) (1.1)
+and [runs/excerpts/r15-signoff.txt](runs/excerpts/r15-signoff.txt) (1.0), the ECO's figures before
+and after in [runs/r16-eco1.rst](runs/r16-eco1.rst). Runs and their records are in
+[runs/](runs/), one line a run in `runs/runs.csv`. The release 1.0 figures are in its release
+notes and in r11.
 
 ### Hand-off
 
-`make views` builds the hand-off views from the routed database and reads each of them back:
-the GDS, the abstract (`views/penichel_utc.lef`), Liberty timing models for the functional mode at
-SS and at FF and for scan shift at SS (`views/penichel_utc_*.lib`), the netlist with and without
-supply pins, the SPEF and one stand-alone SDC a mode (under `build/views`). The abstract and the
-models are committed, and the sign-off run checks them against the ones just built. The pin order
-is in [doc/pin_order.rst](doc/pin_order.rst) (generated by `make pin-order`), the bus plan in
-[doc/bus_plan.rst](doc/bus_plan.rst), integration notes in [doc/integration.rst](doc/integration.rst)
-and release notes in [doc/release_notes.rst](doc/release_notes.rst).
+`make eco1-views` builds the hand-off views of release 1.1 from the ECO's database and reads each
+of them back: the GDS, the abstract (`views/1.1/penichel_utc.lef`, byte for byte release 1.0's),
+Liberty timing models for the functional mode at SS and at FF and for scan shift at SS
+(`views/1.1/penichel_utc_*.lib`), the netlist with and without supply pins, the SPEF and one
+stand-alone SDC a mode (under `build/eco1/views`). `make views` does the same for release 1.0
+(`views/`). The abstracts and models are committed, and each release's sign-off run checks them
+against the ones just built. The pin order is in [doc/pin_order.rst](doc/pin_order.rst)
+(generated by `make pin-order`; the ECO moves no pin), the bus plan in
+[doc/bus_plan.rst](doc/bus_plan.rst) and integration notes in
+[doc/integration.rst](doc/integration.rst).
 
 ### Known limits and weak points
 
-- Hold slack at FF is +8.3 ps after the routed-database ECO, a thin margin. The design carries
-  about 10,000 hold buffers, most of them on scan hops and at the macros.
-- A map closed about 128 cycles before its first start loses a first burst of more than 26
-  allocations as late (review row R15, open). The specification states the earlier closing that
-  such maps need.
+- Hold slack at FF is +7.6 ps in release 1.1 (+8.3 ps in release 1.0), a thin margin. The design
+  carries about 10,000 hold buffers, most of them on scan hops and at the macros.
+- Scan chain 0 took the six new flops of release 1.1 next to their neighbour, so it holds 1,116
+  flops against 1,109 to 1,110 in the other chains; a shift takes 6 more cycles. Spreading them
+  over the six shorter chains would have rewired six chains across the die.
+- A first burst of n allocations is sent only if its map closes 4n + 22 cycles before its start,
+  so a map closed 130 cycles ahead loses a first burst of 28 allocations as late (review row
+  R15, open; the bench's case at that boundary in release 1.1 corrected the limit, which had said
+  27). The specification states the earlier closing that such maps need.
 - SDUs of 0 and 9 to 16 bytes from a slowly filled queue read below the line rate; the interface
   states the smallest SDU (17 bytes, and 1 to 8 bytes) and the bench shows the counted holes below
   it. Allocations made only of a report word, one after another, go at one every two cycles.
@@ -84,8 +100,15 @@ and release notes in [doc/release_notes.rst](doc/release_notes.rst).
   router's own check covered all of it.
 - The clock skew figure (131 ps) includes the early branches of the through-bus stations, on
   purpose.
-- An access in the first two hclk cycles after `hresetn` rises gets ERROR, by design. The
-  bridge's rule for both resets assumes that core_clk is faster than hclk.
+- Release 1.1 serves an access after either reset. A transfer that starts while the bridge sees
+  the core in reset gets ERROR after data-phase cycle 8 if the core is still in reset; a core
+  reset that ends between 13 and 14 ns after the transfer's start edge may go either way, and a
+  synchronizer stage that resolves late moves that band down to 7 ns. The bridge's rules assume
+  that core_clk is at least as fast as hclk. The simulator has no metastability, so the bench does
+  not reach the late-stage cases; the review worked them by hand.
+- The ECO's equivalence proof gave no answer on a damaged ECO whose bridge clock-gate enable kept
+  its old logic, because that gate only reloads registers that the core ignores at the time; the
+  ECO stage's own guard stops on such a register list instead.
 - The sign-off command adds the limits' macro powers to each macro's own Liberty power, so the
   power and IR figures count the macros at about 74 mW rather than the 29 mW that the
   requirements give. The IR limit is met with that larger figure.
@@ -113,17 +136,26 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and the layout
+It runs the sign-off command's lock, design, bench, coverage and mutant checks for release 1.0,
+its lock, design and bench checks for release 1.1 on the patched copy, synthesis and the layout
 flow through detailed placement, the floorplan and scan check, the early sign-off on the placed
-DEF, and the equivalence proof of the placed netlist against the RTL (10 min 46 s on a clean
-checkout of commit 92a8430, 8 threads). Other targets: `make gds`
+DEF, and the equivalence proof of the placed netlist against the RTL (7 min 28 s on a clean checkout of commit 0cf0f70, 8 threads). Other targets: `make gds`
 (synthesis to GDS with the hold ECO, about 3 minutes), `make views` (abstract LEF and Liberty
 timing models at SS and FF, with the GDS, netlist, SPEF and SDC), `make release` (the views,
 the sign-off with its release bars and the project's checks), `make pin-order`, `make signoff` (the whole
-sign-off and the project's checks, about 40 minutes and 16 GB), `make project-checks` (scan
+sign-off and the project's checks of release 1.0 and then of release 1.1, 63 minutes and 16 GB from
+a clean checkout), `make project-checks` (scan
 shift, four-state simulation, SLVT share, through-bus flops, bus plan), `make hold-report`,
 `make check-floorplan`, `make picture`, `make equivalence`, `make early`. Results go to `build/`,
 which may be a link to a cache folder.
+
+Release 1.1: `make eco1-src` (the patched copy and its `design.json`), `make eco1-synth`,
+`make eco1` (the ECO on the released routed database, under two minutes once release 1.0 is
+built), `make eco1-gds`, `make eco1-views` and `make eco1-views-commit`, `make eco1-equivalence`
+(the ECO's routed netlist against the patched RTL) with `eco1-equivalence-fault`,
+`make eco1-project-checks`, `make eco1-picture`, `make eco1-bench`, `make eco1-record` and
+`make eco1-release` (the whole sign-off of release 1.1 with the release bars, and its project
+checks).
 
 Proofs and comparisons of a release (times from r14, at most 4 threads): `make equivalence-final`
 (the routed netlist against the RTL, under a minute), `make mutant-proof` (mutant survivor 110,
