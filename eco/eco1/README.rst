@@ -134,18 +134,19 @@ cycles in the unit bench). The reference model adds the limit for long bursts
 in a late map: the first burst of n allocations in a map closed fewer than
 4n + 22 cycles before its start is dropped late. The model applies it only
 where no offset was pending when the map closed, so that the distance is
-fixed.
+fixed. In the twelve runs it decides only the map of 28 allocations below.
 
 Corrections to the first version
 --------------------------------
 
-The first version of this patch was written before the
-second round of the rule's review and before the late-map limit was
+The first version of this patch was written before the rule
+was revised after its design review and before the late-map limit was
 corrected. Two of its cases followed the text of that time.
 
 - Late map. The limit then said that a map closed 130 cycles before its first
   start loses a first burst of 27 allocations, so the case expected 27 to be
-  dropped. On the release 1.1 RTL the maps run failed with its first line:
+  dropped. On the release 1.1 RTL the maps run of that version failed with
+  these first lines:
 
   .. code-block:: text
 
@@ -154,11 +155,11 @@ corrected. Two of its cases followed the text of that time.
 
   The limit was one allocation off, and the specification was corrected to
   4n + 22 cycles (27 allocations pass at 130 cycles and 28 need 134). The
-  case now sits at that boundary. The release 1.0 RTL gave the same line,
+  case now sits at that boundary. The release 1.0 RTL gave the same lines,
   because the ECO leaves the engine as it was.
 - Phase 0 of the ``hclk`` reset sweep. A write sampled at the first edge of
   the reset was expected to be held until its third edge, and the resets run
-  failed with
+  of that version failed on the release 1.1 RTL with
   ``BENCH ERROR @9243: AHB hreadyout 1 hresp 0 for a transfer held in the slave's reset``.
   The text now drops such a transfer at that edge with ``hreadyout`` staying
   1, and the monitor follows it.
@@ -175,7 +176,9 @@ New cases
    * - ``resets``
      - A read at each of the first four ``hclk`` edges after ``hresetn``
        rises, with the release just after a falling edge and just after a
-       rising edge.
+       rising edge. The reads at the first three edges all raise their
+       request at the third edge after the slave's reset, so with the same
+       clock phase they must end at the same edge.
    * - ``resets``
      - Byte reads and misaligned word writes at the first two edges after
        ``hresetn`` rises, for both release phases: ERROR in data-phase
@@ -213,9 +216,23 @@ New cases
        for 100 ns, the write gets ERROR in data-phase cycles 9 and 10, and a
        read of ``ONU_ID`` in the first ``hclk`` cycle after ``core_rst_n``
        rises (after a falling edge, then after a rising edge) is served and
-       shows that the write was not carried out. Held low for 2, 5, 9 and
-       13 ns, the write gets ERROR, either in cycles 9 and 10 or after
-       ``core_rst_n`` has risen, and is never carried out.
+       shows that the write was not carried out. The read also starts 4 and
+       6.5 ns before ``core_rst_n`` rises, so that it waits past cycle 8 for
+       the refusal of the old request, and is served. With a second core
+       reset from just after its cycle 8 it gets ERROR by the end of cycle 16,
+       unless the core had answered it.
+       Held low for 2, 5, 9 and 13 ns, the write gets ERROR, either in
+       cycles 9 and 10 or once the core has refused it, and is never carried
+       out.
+   * - ``resets``
+     - A read of ``ONU_ID`` that starts while the core is in reset, with
+       ``core_rst_n`` rising 10 ns after its start edge, raises its request
+       by the end of cycle 8. A core reset of 2 or 2.5 ns just after that
+       edge is too short for the bound, so the read ends with the core's
+       answer or with ERROR from the refusal, which starts more than 6 ns
+       after ``core_rst_n`` rises (the core leaves reset 1 ns or more after
+       the rise, and its acknowledge crosses a two-flop synchronizer).
+       Both clock phases, four trials.
    * - ``resets``
      - Both resets around a write of ``ONU_ID`` in flight, 24 trials.
        ``hresetn`` falls in data-phase cycle 1 to 6 of the write and is low
@@ -241,9 +258,14 @@ Limits of the checks
 - The simulator has no metastability, so the cases in which a synchronizer
   stage resolves late (the slave in reset through the third edge after
   ``hresetn`` rises, or a core reset that the bridge sees one cycle later)
-  are not reached.
+  are not reached. Where a bound allows for them, it is the looser one.
+- The count of three edges in a row, for ERROR at once and for lowering a
+  raised request in both resets, is checked only through core resets that
+  are clearly longer or shorter. A count of two would move an ERROR by about
+  one cycle, or let the first request after both resets rise a few cycles
+  earlier, and the ports give no exact edge for either.
 - An access that the core acknowledged just before a short core reset must
-  end with the core's answer. At the ports this cannot be told apart from an
-  access whose request the core refused after a reset that began just before
-  the acknowledge: both can end with ERROR, and the core reset clears the
-  register either way. The bench therefore allows either answer there.
+  end with the core's answer. The ports do not show whether the acknowledge
+  came before the reset, and an access refused after a reset that began just
+  before the acknowledge also ends with ERROR, so the bench allows either
+  answer there.

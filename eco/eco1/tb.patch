@@ -107,7 +107,7 @@
            return;
          end
          line_current = line_queue.pop_front();
-@@ -601,41 +605,88 @@
+@@ -601,41 +605,90 @@
    endfunction
  
    // AHB MONITOR
@@ -137,11 +137,13 @@
 +  int ahb_drops = 0;
 +  int ahb_first_edge_drops = 0;
 +  event ahb_started;
++  longint hclk_edges = 0;
 +
 +  always @(posedge hclk) begin
 +    bit start;
 +    bit first_reset_edge;
 +    start = hsel && htrans[1] && ahb_ready_mid;
++    hclk_edges++;
 +    if (ahb_power_edges < 3) ahb_power_edges++;
 +    first_reset_edge = !hresetn && !ahb_low_edge;
 +    ahb_low_edge = !hresetn;
@@ -224,7 +226,7 @@
      end
      ahb_ready_mid = hreadyout;
    end
-@@ -1177,6 +1228,33 @@
+@@ -1177,6 +1230,33 @@
    endtask
  
    // RUN: MAPS CLOSED LATE, OVERRUN, STALE AND LOST MAPS
@@ -258,7 +260,7 @@
    task automatic run_maps();
      longint s1;
      longint s2;
-@@ -1250,34 +1328,50 @@
+@@ -1250,34 +1330,52 @@
      wait_edges(20);
      reg_write(16'h0004, 32'h3);
      wait_edges(4000);
@@ -299,6 +301,8 @@
 +  // A read whose start edge is the given hclk edge after hresetn rises. Those at the first two edges are
 +  // held in the slave's reset, and every one is served. The master holds an address phase from one
 +  // falling hclk edge to the next, so it is driven in the low half of the cycle.
++  int first_end_edge[2][4];
++
    task automatic first_access_check(logic [15:0] address, int edge_number);
      ahb_result_t result;
      logic [31:0] data;
@@ -318,7 +322,7 @@
        fail($sformatf("first access after reset read %h from %h, expected %h", data, address, expected_read(address)));
    endtask
  
-@@ -1297,6 +1391,292 @@
+@@ -1297,6 +1395,391 @@
      reg_write(16'h0018, 32'h2A2B2C2D);
    endtask
  
@@ -503,9 +507,14 @@
 +  // RAISED REQUEST AND A CORE RESET
 +  // A write of ONU_ID raises its request at the end of data-phase cycle 2, and core_rst_n falls just after
 +  // that edge. The request is refused, so the write is never carried out. A core reset that the bridge still
-+  // sees at the end of cycle 8 ends the transfer with ERROR in cycles 9 and 10, and the next access after
-+  // the reset is served. A shorter one ends it with ERROR once the core has left reset.
-+  task automatic raised_request_core_reset(real length_ns, bit after_rise);
++  // sees at the end of cycle 8 ends the transfer with ERROR in cycles 9 and 10. A shorter one may instead
++  // end it with ERROR once the core, out of reset, has refused it, which is more than 6 ns after core_rst_n
++  // rises (see late_request_short_core_reset). After a long reset a read of ONU_ID starts in the first hclk
++  // cycle after core_rst_n rises, or, with next_lead_ns, that long before the rise, so that it waits past
++  // cycle 8 for the refusal of the old request. It is served either way, unless a second core reset of
++  // second_reset_ns follows.
++  task automatic raised_request_core_reset(real length_ns, bit after_rise, real next_lead_ns = 0.0,
++                                           real second_reset_ns = 0.0);
 +    ahb_result_t result;
 +    logic [31:0] data;
 +    logic [31:0] value = 32'h300 + $rtoi(length_ns);
@@ -527,7 +536,12 @@
 +        core_rst_n = 1'b0;
 +        fall = $realtime;
 +        #(length_ns);
-+        if (long_reset) begin
++        if (long_reset && next_lead_ns > 0.0 && ahb_done == ahb_issued) begin
++          read_before_core_release(16'h0008, next_lead_ns, second_reset_ns);
++        end else if (long_reset && next_lead_ns > 0.0) begin
++          // the write still waits, which fails below, and the read could not start before the rise
++          core_rst_n = 1'b1;
++        end else if (long_reset) begin
 +          core_release_access(after_rise, 0, 16'h0008, 0);
 +        end else begin
 +          core_rst_n = 1'b1;
@@ -544,11 +558,100 @@
 +    end else if (long_reset && cycles != 10) begin
 +      fail($sformatf("write with its request raised when a long core reset began got ERROR after %0d cycles, expected 10",
 +                     cycles));
-+    end else if (!long_reset && cycles != 10 && start + (cycles - 2) * 2.5 * period_ns < rise) begin
-+      fail($sformatf("write with its request raised when a core reset of %0.1f ns began got ERROR before the core left reset",
-+                     length_ns));
++    end else if (!long_reset && cycles != 10 && start + (cycles - 2) * 2.5 * period_ns <= rise + 6.0 * period_ns) begin
++      fail($sformatf("write with its request raised when a core reset of %0.1f ns began got ERROR %s",
++                     length_ns, "before the core could refuse it"));
 +    end
 +    if (long_reset) reg_write(16'h0008, value + 1);
++    reg_check(16'h0008);
++  endtask
++
++  // A read whose start edge comes lead_ns before core_rst_n rises: served. With second_reset_ns, core_rst_n
++  // falls again just after the end of data-phase cycle 8 for that long. The read, still waiting, then gets
++  // ERROR once the bridge has seen the core in reset, by the end of cycle 16 with a late synchronizer stage,
++  // unless the core had answered it. An access in the first hclk cycle after the second reset is served.
++  task automatic read_before_core_release(logic [15:0] address, real lead_ns, real second_reset_ns = 0.0);
++    ahb_result_t result;
++    logic [31:0] data;
++    realtime start;
++    realtime fall;
++    @(negedge hclk);
++    fork
++      ahb_transfer(0, address, 0, 3'b010, result, data, 1);
++      begin
++        @(ahb_started);
++        start = $realtime;
++        #(lead_ns);
++        core_rst_n = 1'b1;
++        if (second_reset_ns > 0.0) begin
++          #(start + 20.2 * period_ns - $realtime);
++          core_rst_n = 1'b0;
++          fall = $realtime;
++        end
++      end
++    join
++    if (trace)
++      $display("TRACE read %h started %0.2f ns before core_rst_n rose: %s after %0d cycles", address, lead_ns,
++               result.name(), ahb_last_cycles);
++    if (second_reset_ns > 0.0) begin
++      if (result == AHB_ERROR && ahb_last_cycles > 16)
++        fail($sformatf("read %h waiting when the core was reset after data-phase cycle 8 got ERROR after %0d cycles",
++                       address, ahb_last_cycles));
++      else if (result == AHB_OKAY && data !== expected_read(address))
++        fail($sformatf("read %h waiting when the core was reset got %h, expected %h", address, data,
++                       expected_read(address)));
++      if (fall + second_reset_ns > $realtime) #(fall + second_reset_ns - $realtime);
++      core_release_access(1, 0, 16'h0000, 0);
++      return;
++    end
++    if (result != AHB_OKAY)
++      fail($sformatf("read %h started %0.1f ns before core_rst_n rose got %s after %0d cycles", address, lead_ns,
++                     result.name(), ahb_last_cycles));
++    else if (data !== expected_read(address))
++      fail($sformatf("read %h started %0.1f ns before core_rst_n rose got %h, expected %h", address, lead_ns, data,
++                     expected_read(address)));
++  endtask
++
++  // A read of ONU_ID that starts while the core is in reset, with core_rst_n rising 10 ns after its start
++  // edge, is served and raises its request by the end of data-phase cycle 8. A core reset of at most 2.5 ns
++  // just after that edge lasts under two hclk periods inside the core, too short for the bound, so the read
++  // ends with the core's answer, or with ERROR once the core, out of reset, has refused the request. The
++  // refusal crosses the acknowledge synchronizer, so that ERROR starts more than 6 ns (one core_clk and two
++  // hclk periods) after core_rst_n rose.
++  task automatic late_request_short_core_reset(bit odd_edge, real length_ns);
++    ahb_result_t result;
++    logic [31:0] data;
++    realtime start;
++    realtime rise = 0.0;
++    wait_edges(30);
++    core_rst_n = 1'b0;
++    wait_edges(40);
++    @(negedge hclk);
++    if (hclk_edges % 2 != odd_edge) @(negedge hclk);
++    fork
++      ahb_transfer(0, 16'h0008, 0, 3'b010, result, data, 1);
++      begin
++        @(ahb_started);
++        start = $realtime;
++        #(10.0 * period_ns);
++        core_rst_n = 1'b1;
++        #(start + 20.2 * period_ns - $realtime);
++        core_rst_n = 1'b0;
++        #(length_ns);
++        core_rst_n = 1'b1;
++        rise = $realtime;
++      end
++    join
++    if (trace)
++      $display("TRACE read started in a core reset, %0.1f ns reset after data-phase cycle 8: %s after %0d cycles",
++               length_ns, result.name(), ahb_last_cycles);
++    if (result == AHB_ERROR && start + (ahb_last_cycles - 2) * 2.5 * period_ns <= rise + 6.0 * period_ns)
++      fail($sformatf("read with its request raised before a %0.1f ns core reset got ERROR after %0d cycles, %s",
++                     length_ns, ahb_last_cycles, $sformatf("%0.1f ns after core_rst_n rose",
++                     start + (ahb_last_cycles - 2) * 2.5 * period_ns - rise)));
++    else if (result == AHB_OKAY && data !== expected_read(16'h0008))
++      fail($sformatf("read with its request raised before a %0.1f ns core reset got %h, expected %h", length_ns, data,
++                     expected_read(16'h0008)));
 +    reg_check(16'h0008);
 +  endtask
 +
@@ -611,12 +714,15 @@
    task automatic run_resets();
      ahb_result_t result;
      logic [31:0] data;
-@@ -1306,22 +1686,72 @@
+@@ -1306,22 +1789,82 @@
      lock_counter(0);
      traffic_map(early_model.count + 500, 16, 1200);
  
 -    // hclk reset while bursts run
-+    // hclk reset while bursts run, and a read at each of the first four edges after it
++    // hclk reset while bursts run, and a read at each of the first four edges after it. Reads at the first
++    // three edges all raise their request at the third edge after the slave's reset, so with the same
++    // clock phase they end at the same edge. Two hclk periods are five core_clk periods, so the phase
++    // repeats every second hclk edge.
      wait_until(early_model.frame * FRAME_CYCLES + 2800);
      while (!line_active) @(negedge core_clk);
      hclk_reset_pulse(6);
@@ -624,10 +730,17 @@
      for (int edge_number = 1; edge_number <= 4; edge_number++) begin
 +      for (int after_rise = 0; after_rise < 2; after_rise++) begin
 +        repeat (6) @(negedge hclk);
++        if (hclk_edges % 2 != 0) @(negedge hclk);
 +        hclk_reset_pulse(3, after_rise);
 +        first_access_check(16'h0014, edge_number);
++        first_end_edge[after_rise][edge_number - 1] = ahb_start_edge + ahb_last_cycles;
 +      end
 +    end
++    for (int after_rise = 0; after_rise < 2; after_rise++)
++      if (first_end_edge[after_rise][1] != first_end_edge[after_rise][0] ||
++          first_end_edge[after_rise][2] != first_end_edge[after_rise][0])
++        fail($sformatf("reads at the first three hclk edges after hresetn rose ended at edges %0d, %0d and %0d",
++                       first_end_edge[after_rise][0], first_end_edge[after_rise][1], first_end_edge[after_rise][2]));
 +    reg_check(16'h0008);
 +
 +    // byte reads and misaligned writes at the first two edges after hresetn rises, both release phases:
@@ -687,7 +800,7 @@
        fork
          ahb_transfer(1, 16'h0018, value, 3'b010, result, data);
          begin
-@@ -1329,41 +1759,92 @@
+@@ -1329,41 +1872,97 @@
            hclk_reset_pulse(3);
          end
        join
@@ -777,10 +890,15 @@
 +    // has refused the request
 +    raised_request_core_reset(100.0 * period_ns, 0);
 +    raised_request_core_reset(100.0 * period_ns, 1);
++    raised_request_core_reset(100.0 * period_ns, 0, 4.0 * period_ns);
++    raised_request_core_reset(100.0 * period_ns, 0, 6.5 * period_ns);
++    raised_request_core_reset(100.0 * period_ns, 0, 6.5 * period_ns, 60.0 * period_ns);
 +    raised_request_core_reset(2.0 * period_ns, 0);
 +    raised_request_core_reset(5.0 * period_ns, 0);
 +    raised_request_core_reset(9.0 * period_ns, 0);
 +    raised_request_core_reset(13.0 * period_ns, 0);
++    for (int trial = 0; trial < 4; trial++)
++      late_request_short_core_reset(trial % 2, (2.0 + 0.5 * (trial / 2)) * period_ns);
 +
 +    // both resets around an access in flight, core_rst_n ending near hresetn's rise
 +    for (int trial = 0; trial < 24; trial++) begin
@@ -790,7 +908,7 @@
  
      // traffic again after the core reset
      resets_config();
-@@ -1374,24 +1855,38 @@
+@@ -1374,24 +1973,38 @@
      check_counters();
      send_enable = '{default: 0};
  
