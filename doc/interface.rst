@@ -799,6 +799,10 @@ This is the rule of release 1.1. A transfer starts at its start edge, the
 ``hclk`` edge after the start edge. The slave is in reset from the first
 ``hclk`` edge after ``hresetn`` falls up to and including the second edge after
 ``hresetn`` rises, or the third when the first synchronizer stage resolves late.
+The bridge sees the core in reset at an ``hclk`` edge when the output of its
+two-flop synchronizer is low before that edge: from the third ``hclk`` edge
+after ``core_rst_n`` falls (the fourth when the first stage resolves late)
+until the edges given below after it rises.
 
 - A transfer that starts after ``hresetn`` has risen while the slave is still
   in reset, as every transfer that starts in the first two ``hclk`` cycles
@@ -864,7 +868,7 @@ so the first synchronizer stage in ``hclk`` must take the core's reset at the
 end of cycle 6 (15 ns after the start edge) at the latest. The earliest the
 bridge can see the core out of reset is 3.5 ns after ``core_rst_n`` rises (one
 ``core_clk`` period and one ``hclk`` period). At the ports, for a transfer that
-nothing else holds:
+starts while ``core_rst_n`` is low and that nothing else holds:
 
 .. list-table::
    :header-rows: 1

@@ -243,6 +243,9 @@ New cases
        after ``hresetn`` rises and is judged as the chains above. The cut
        write never shows after the resets, and a repeat of the chain's
        first write after its second would show in the last read.
+   * - ``resets``
+     - ``QMAP_HI`` written with 0xA55A_C33C and read back, the one read word
+       of the bench with bit 31 set.
    * - ``maps``
      - Maps closed 130 cycles before a first burst of 26 and of 27
        allocations (both pass) and of 28 (dropped late), and 134 cycles

@@ -908,7 +908,7 @@
  
      // traffic again after the core reset
      resets_config();
-@@ -1374,24 +1973,38 @@
+@@ -1374,26 +1973,44 @@
      check_counters();
      send_enable = '{default: 0};
  
@@ -948,7 +948,13 @@
 +                       write_result.name(), data));
        else if (data === value && result == AHB_OKAY) apply_write(16'h0008, value);
      end
++
++    // a read word with its top bits set, which no other register returns
++    reg_write(16'h0018, 32'hA55A_C33C);
++    reg_check(16'h0018);
      final_checks();
+   endtask
+ 
 --- a/tb/unit/ahb_regs_tb.sv
 +++ b/tb/unit/ahb_regs_tb.sv
 @@ -399,23 +399,43 @@
