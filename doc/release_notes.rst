@@ -5,7 +5,7 @@ Release notes
 Release 1.1
 ===========
 
-Release 1.1 is commit 57f1d9c. It changes how the AHB slave answers a
+Release 1.1 is commit 32aa685. It changes how the AHB slave answers a
 transfer around either reset, as a functional ECO on the routed database of
 release 1.0. Everything else is release 1.0: the same RTL outside
 ``ahb_slave``, the same placement, clock tree, ports and pins, and the same
@@ -44,10 +44,11 @@ Sign-off
 - Run r17 (commit f4c8ec0): the whole sign-off of release 1.1 gave
   SIGNOFF PASS, 30 checks passed and 4 not
   applicable, and recorded its figures in ``runs/signoff.csv``.
-- Run r18 (commit 57f1d9c): ``make signoff`` from a clean checkout gave
+- Run r19 (commit 32aa685): ``make signoff`` from a clean checkout gave
   SIGNOFF PASS for release 1.0 with its recorded figures and for release 1.1,
   with the project's checks passing on both layouts, and the release run of
-  release 1.1 gave SIGNOFF PASS, 31 checks passed and 3 not applicable.
+  release 1.1 gave SIGNOFF PASS, 31 checks passed and 3 not applicable. Run
+  r18 had given the same at commit 57f1d9c, before the bench's last cases.
 - Setup slack +86.4 ps at SS and hold slack +7.6 ps at FF (release 1.0: +86.4
   and +8.3 ps). The frozen check keeps ports, pins, pin order, outline,
   placement and clock tree, with the 35 removed cells and the 6 new flops as

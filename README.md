@@ -7,7 +7,7 @@ with the (17280, 14592) LDPC code, scrambles it and drives the PHY on the east e
 144-bit bus from east to west in exactly three cycles. It is one flat ASAP7 block of about
 50,000 cells and 14 SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
-The current release is **1.1**, commit 57f1d9c. Release 1.0 is commit acfc7b5. The repository
+The current release is **1.1**, commit 32aa685. Release 1.0 is commit acfc7b5. The repository
 carries no tags, so each release is named by its commit.
 
 ![Routed layout of release 1.1, run r17](doc/images/routed_1.1.png)
@@ -27,13 +27,15 @@ logic into the released layout and places, routes and repairs only what changed 
 35 removed, 141 nets routed again, run r16). The whole sign-off of release 1.1 gave **SIGNOFF
 PASS** (30 checks passed, 4 not applicable) on the ECO's layout of commit f4c8ec0 (run r17),
 recorded in `runs/signoff.csv`, and the frozen check found nothing changed beyond the listed
-exceptions. From a clean checkout of commit 57f1d9c, `make signoff` gave SIGNOFF PASS for release 1.0 (30
+exceptions. From a clean checkout of commit 32aa685, `make signoff` gave SIGNOFF PASS for release 1.0 (30
 passed) and for release 1.1 (31 passed), with the project's checks passing on both layouts, and
-the release run of release 1.1 gave SIGNOFF PASS (run r18).
+the release run of release 1.1 gave SIGNOFF PASS (run r19; r18 had done the same at 57f1d9c,
+before the last bench cases). Commit b651443 added one more read-back case to the 1.1 bench after
+these runs; the design, bench, coverage and mutant checks passed with it.
 The pending list is empty.
 
 Release 1.0 passed the whole sign-off in r11 (commit d332a96), its release run in r13, and again
-from a clone in r15 (commit 2acdd94, the same DEF byte for byte); r18 repeats it with the same figures.
+from a clone in r15 (commit 2acdd94, the same DEF byte for byte); r18 and r19 repeat it with the same figures.
 
 | Target | Goal | Release 1.1 | Run, commit |
 |---|---|---|---|
@@ -106,6 +108,14 @@ against the ones just built. The pin order is in [doc/pin_order.rst](doc/pin_ord
   synchronizer stage that resolves late moves that band down to 7 ns. The bridge's rules assume
   that core_clk is at least as fast as hclk. The simulator has no metastability, so the bench does
   not reach the late-stage cases; the review worked them by hand.
+- The mutant check draws 30 and 20 mutants from a fixed seed. Extra draws on release 1.1 (seeds 2
+  to 7, most on an earlier version of its bench) caught 25 to 29 of 30 and 17 to 19 of 20; seed 4
+  fell below the bar of 26 of 30. Apart from one in the new ERROR path of a waiting transfer, now
+  caught, the survivors are in release 1.0 logic: a register write carried out twice (invisible at
+  the ports, since register writes repeat harmlessly and the memories are write-only), and the
+  bridge's refusal of a request that meets a short core reset, where the rule allows either answer.
+  A read word stuck low at bit 31 survived one draw; the read-back that catches it was added
+  after the release runs (commit b651443).
 - The ECO's equivalence proof gave no answer on a damaged ECO whose bridge clock-gate enable kept
   its old logic, because that gate only reloads registers that the core ignores at the time; the
   ECO stage's own guard stops on such a register list instead.
@@ -139,7 +149,7 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks for release 1.0,
 its lock, design and bench checks for release 1.1 on the patched copy, synthesis and the layout
 flow through detailed placement, the floorplan and scan check, the early sign-off on the placed
-DEF, and the equivalence proof of the placed netlist against the RTL (7 min 28 s on a clean checkout of commit 0cf0f70, 8 threads). Other targets: `make gds`
+DEF, and the equivalence proof of the placed netlist against the RTL (7 min 42 s on a clean checkout of commit b651443, 8 threads). Other targets: `make gds`
 (synthesis to GDS with the hold ECO, about 3 minutes), `make views` (abstract LEF and Liberty
 timing models at SS and FF, with the GDS, netlist, SPEF and SDC), `make release` (the views,
 the sign-off with its release bars and the project's checks), `make pin-order`, `make signoff` (the whole
