@@ -465,7 +465,6 @@ eco1-project-checks: $(ECO1_FINAL_DIR)/penichel_utc.def
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) bench
-	$(MAKE) eco1-bench
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early

@@ -399,23 +399,43 @@ module ahb_regs_tb;
   endtask
 
   // SLAVE PROTOCOL MONITOR
-  // Every ERROR is exactly two cycles, and hreadyout stays high through a reset.
+  // Every ERROR is exactly two cycles, and hreadyout is high from the first edge of an hclk reset. The
+  // slave stays in reset through the second edge after harst_n rises, and a transfer that starts there
+  // is held with hreadyout low and hresp low.
   logic [1:0] monitor_ready = 2'b11;
   logic [1:0] monitor_resp = 2'b00;
+  logic [1:0] monitor_held = 2'b00;
   int         reset_cycles = 0;
+  int         release_edges = 0;
 
   always @(posedge hclk) begin
+    bit         low_at_edge;
+    bit         slave_in_reset;
+    logic [1:0] starts;
+    low_at_edge = !harst_n;
+    for (int s = 0; s < 2; s++) starts[s] = hsel[s] && htrans[1] && hready;
     #0.2;
-    if (!harst_n) reset_cycles++;
-    else reset_cycles = 0;
+    if (low_at_edge) begin
+      reset_cycles++;
+      release_edges = 0;
+    end else begin
+      reset_cycles = 0;
+      if (release_edges < 3) release_edges++;
+    end
+    slave_in_reset = low_at_edge || release_edges <= 2;
     for (int s = 0; s < 2; s++) begin
+      if (starts[s]) monitor_held[s] = slave_in_reset && !low_at_edge;
+      else if (!slave_in_reset || low_at_edge) monitor_held[s] = 1'b0;
+      if (monitor_held[s] && (hreadyout[s] || hresp[s]))
+        fail($sformatf("slave %0d: transfer in the slave's reset not held (hreadyout %b, hresp %b)", s,
+                       hreadyout[s], hresp[s]));
       if (hrst_n && harst_n && reset_cycles == 0) begin
         if (monitor_resp[s] && !monitor_ready[s] && !(hresp[s] && hreadyout[s]))
           fail($sformatf("slave %0d: ERROR first cycle not followed by the second", s));
         if (hresp[s] && hreadyout[s] && !(monitor_resp[s] && !monitor_ready[s]))
           fail($sformatf("slave %0d: ERROR second cycle without the first", s));
       end
-      if (reset_cycles >= 2 && !(hreadyout[s] && !hresp[s]))
+      if (reset_cycles >= 1 && !(hreadyout[s] && !hresp[s]))
         fail($sformatf("slave %0d: hreadyout low or hresp high in reset", s));
       monitor_ready[s] = hreadyout[s];
       monitor_resp[s] = hresp[s];
@@ -621,7 +641,8 @@ module ahb_regs_tb;
   endtask
 
   // Repeats a read from the first cycle after a reset until the first OKAY, and returns the number of
-  // ERROR answers before it. Once an OKAY has come, every later read must be OKAY too.
+  // ERROR answers before it, which the callers require to be 0. Once an OKAY has come, every later read
+  // must be OKAY too.
   task automatic read_until_okay(input logic [15:0] addr, input logic [31:0] expected, output int refused);
     int id;
     refused = 0;
@@ -984,7 +1005,8 @@ module ahb_regs_tb;
     check_outputs("pipeline");
   endtask
 
-  // While the core is in reset every access gets ERROR and nothing is written
+  // While the core stays in reset every access gets ERROR in data-phase cycles 9 and 10, after nine wait
+  // cycles, and nothing is written
   task automatic test_core_in_reset();
     int          refused;
     int          writes;
@@ -998,10 +1020,12 @@ module ahb_regs_tb;
       id = push(0, 1'b0, A_ID, 0);
       wait_done(id);
       if (!done_error[id]) fail("read answered while the core was in reset");
+      else if (done_waits[id] != 9) fail($sformatf("read in core reset got ERROR after %0d wait cycles", done_waits[id]));
       id = push(0, 1'b1, (i == 0) ? A_ONU_ID : (i == 1) ? A_PLOAM + 16'h4 : (i == 2) ? A_PATTERN : A_MATRIX + 16'h4,
                 32'h3);
       wait_done(id);
       if (!done_error[id]) fail("write answered while the core was in reset");
+      else if (done_waits[id] != 9) fail($sformatf("write in core reset got ERROR after %0d wait cycles", done_waits[id]));
     end
     repeat (20) @(posedge core_clk);
     if (ploam_writes + matrix_writes + pattern_writes != writes) fail("memory written while the core was in reset");
@@ -1012,7 +1036,7 @@ module ahb_regs_tb;
     core_arst_n = 1'b1;
     read_until_okay(A_ID, BLOCK_ID, refused);
     $display("core reset released: %0d accesses refused before the first OKAY", refused);
-    if (refused > 3) fail("core reset release took more than three accesses");
+    if (refused != 0) fail("access after the core reset refused");
     read_all();
   endtask
 
@@ -1031,7 +1055,7 @@ module ahb_regs_tb;
     harst_n = 1'b1;
     read_until_okay(A_QEN, 32'h5A, refused);
     $display("hclk reset released: %0d accesses refused before the first OKAY", refused);
-    if (refused > 1) fail("hclk reset release took more than one refused access");
+    if (refused != 0) fail("access after the hclk reset refused");
     read_all();
   endtask
 
@@ -1145,7 +1169,7 @@ module ahb_regs_tb;
       read_until_okay(A_ONU_ID, trial_request_seen ? new_value : old_value, refused);
       if (trial_request_seen) m_onu = new_value[9:0];
     end
-    if (refused > 1) fail("more than one refused access after the hclk reset");
+    if (refused != 0) fail("access refused after the hclk reset");
     check_outputs($sformatf("hclk reset at %0.2f ns", offset));
   endtask
 
@@ -1184,6 +1208,7 @@ module ahb_regs_tb;
                      ploam_writes - writes));
     end
     read_until_okay(A_ONU_ID, 32'd0, refused);
+    if (refused != 0) fail($sformatf("core reset at %0.2f ns: access after it refused", offset));
     check_outputs($sformatf("core reset at %0.2f ns", offset));
   endtask
 
@@ -1248,7 +1273,7 @@ module ahb_regs_tb;
     if (!done_error[next] && pattern_memory[8'h13] !== next_value)
       fail("first write after both resets wrote wrong data");
     read_until_okay(A_QEN, 32'd0, refused);
-    if (refused > 3) fail("both resets: more than three refused accesses after the write");
+    if (refused != 0) fail("both resets: access after the write refused");
     check_outputs($sformatf("both resets at %0.2f ns", offset));
   endtask
 
