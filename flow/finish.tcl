@@ -7,7 +7,7 @@ set_signal_layers
 # Every gap in the rows is filled, so that wells and implants run through; taps stay in place.
 # The gaps between cells of the two flavors take fillers of either flavor.
 set fillers {}
-foreach flavor {L SL} {
+foreach flavor {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fillers ${cell}_ASAP7_75t_$flavor
     }

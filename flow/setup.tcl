@@ -4,7 +4,7 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES AT SS
-foreach flavor {LVT SLVT} {
+foreach flavor {LVT RVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
@@ -18,6 +18,7 @@ foreach master $macro_masters {
 # LEF VIEWS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach master $macro_masters {
     read_lef $platform/lef/$master.lef

@@ -8,7 +8,7 @@ set_thread_count $::env(FLOW_THREADS)
 # typical view, which serves both corners under the constraints' macro derates.
 define_corners ss ff
 foreach corner {ss ff} process {SS FF} {
-    foreach flavor {LVT SLVT} {
+    foreach flavor {LVT RVT SLVT} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_${process}_nldm_211120.lib.gz
@@ -23,6 +23,7 @@ foreach corner {ss ff} process {SS FF} {
 # LEF VIEWS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach master $macro_masters {
     read_lef $platform/lef/$master.lef

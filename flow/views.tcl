@@ -9,7 +9,7 @@ set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES OF ONE CORNER
 # Each view is written in a session of its own, so that no delay of another corner leaks into it.
-foreach flavor {LVT SLVT} {
+foreach flavor {LVT RVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_${process}_nldm_211120.lib.gz

@@ -7,7 +7,7 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64
 # Setup is read at SS and hold at FF. The memory macros have one typical view for both.
 define_corners ss ff
 foreach corner {ss ff} process {SS FF} {
-    foreach flavor {LVT SLVT} {
+    foreach flavor {LVT RVT SLVT} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_${process}_nldm_211120.lib.gz
@@ -22,6 +22,7 @@ foreach corner {ss ff} process {SS FF} {
 # LAYOUT
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach master $macro_masters {
     read_lef $platform/lef/$master.lef

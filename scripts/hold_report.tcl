@@ -2,7 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64}
 
 # LIBRARIES AT FF
-foreach flavor {LVT SLVT} {
+foreach flavor {LVT RVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_FF_nldm_211120.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_FF_nldm_220122.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_FF_nldm_211120.lib.gz
@@ -16,6 +16,7 @@ foreach master $macro_masters {
 # ROUTED BLOCK
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach master $macro_masters {
     read_lef $platform/lef/$master.lef

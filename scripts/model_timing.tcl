@@ -30,7 +30,7 @@ if {[llength $header] < 10} {
 # DESIGN
 if {$side eq "flat"} {
     set process [string toupper $corner]
-    foreach flavor {LVT SLVT} {
+    foreach flavor {LVT RVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_${process}_nldm_211120.lib.gz
         read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_${process}_nldm_220122.lib.gz
         read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_${process}_nldm_211120.lib.gz
