@@ -8,7 +8,7 @@ EQUIV_TOOL := eqcheck
 LAYOUT_HOOKS := tools/hooks
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-CELL_LIBS := $(foreach flavor,LVT SLVT,\
+CELL_LIBS := $(foreach flavor,LVT RVT SLVT,\
     $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
