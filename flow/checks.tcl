@@ -9,7 +9,14 @@ proc read_constraints {sdc_file} {
     if {$failed} {
         error "constraints: $sdc_file: $message"
     }
-    set warnings [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $text]
+    # The RVT XOR2 and XNOR2 cells have arcs at SS that their FF library lacks. They are never
+    # used (set_repair_cells), so that warning alone is let through.
+    set warnings {}
+    foreach line [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $text] {
+        if {![regexp {^\[WARNING STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_\S+/X(N)?OR2(x1|x2|xp5)_ASAP7_75t_R A to Y: } $line]} {
+            lappend warnings $line
+        }
+    }
     if {[llength $warnings]} {
         error "constraints: [llength $warnings] warnings while reading $sdc_file, the first: [lindex $warnings 0]"
     }

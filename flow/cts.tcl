@@ -29,6 +29,15 @@ proc clock_source {net} {
     }
 }
 
+proc clock_driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 proc pin_center {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -58,10 +67,16 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -no_inverters -max_slew 55 -max_skew 25
 
-# MACROS ON THE REGISTER TREE
-# Each macro gets a buffer of its own beside its nearest leaf buffer of the same source, fed
-# from the same net, so the memory is clocked with the registers around it and the leaf keeps
-# its load and its slew. The buffer is a strong one, since a clock pin of a macro takes 25 fF.
+# MACROS AHEAD OF THE REGISTER TREE
+# A macro input needs 50 ps of hold, which the flops' clock-to-output does not give when the
+# memory is clocked with its registers, so hold repair put about five buffers on every macro
+# input. Each macro is therefore clocked from the first net above its nearest leaf that the tree
+# reaches 70 ps (60 ps of lead and 10 ps for the macro's own buffer) before that leaf at FF. The
+# input side gives up about twice the lead at SS against over 400 ps of setup slack, and the
+# output side gains it. The buffer is a strong one, since a clock pin of a macro takes 25 fF.
+set macro_lead 60.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set leaves {}
 foreach net [$block getNets] {
     set sinks 0
@@ -97,8 +112,16 @@ foreach entry $macro_clocks {
             }
         }
         set index [dict size $macro_buffers]
+        set target [expr {[get_property [get_pins [$best getName]/Y] arrival_min_rise] - $macro_lead - 10.0}]
+        set feed [[$best findITerm A] getNet]
+        while {1} {
+            set feed_driver [clock_driver_of $feed]
+            if {$feed_driver eq "" || ![string match BUF* [[$feed_driver getMaster] getName]]} break
+            if {[get_property [get_pins [$feed_driver getName]/Y] arrival_min_rise] <= $target} break
+            set feed [[$feed_driver findITerm A] getNet]
+        }
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] "clkbuf_macro_$index"]
-        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect [odb::dbNet_create $block "clknet_macro_$index"]
         set macro_box [$macro getBBox]
         set step [expr {int(2.5 * [$block getDbUnitsPerMicron])}]
@@ -106,18 +129,21 @@ foreach entry $macro_clocks {
         $buffer setLocation $outside $pin_y
         $buffer setPlacementStatus PLACED
         dict set macro_buffers [$macro getName] $buffer
-        puts [format "clock tree: %s beside %s, %.1f um away" [$macro getName] [$best getName] \
-            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        puts [format "clock tree: %s beside %s, %.1f um away, fed from %s" [$macro getName] [$best getName] \
+            [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$feed getName]]
     }
     $iterm connect [[[dict get $macro_buffers [$macro getName]] findITerm Y] getNet]
 }
 global_connect
 
 # SCAN ORDER ALONG THE TREE
-# Neighbouring flops on different leaves of the tree need hold buffers on almost every scan hop,
-# because the derates on their clock paths outweigh a flop's own delay. Within each chain and
-# clock domain the flops are therefore taken leaf by leaf, the nearest leaf next and the
-# nearest flop first. Chain lengths, ends and the lockup latches stay as stitched.
+# A scan hop between flops on different leaves of the tree needs hold cells, because the derates
+# on the two clock paths outweigh a flop's own delay, while a hop under one leaf buffer needs
+# none. The core_clk flops of all chains are therefore taken leaf by leaf, in the order in which
+# a walk of the tree from its root meets the leaves (nearest branch first), so that a leaf's flops
+# sit in one chain and the next leaf is a close relative. The sequence is then cut again into the
+# chains' stitched lengths, which differ by one flop at most. The head of chain 0 (its hclk flops
+# and the lockup latch), the scan ports and their buffers stay as stitched.
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
@@ -146,35 +172,48 @@ proc nearest_first {start insts} {
     return $order
 }
 
-proc order_run {run} {
-    set head [lindex $run 0]
-    set leaves {}
-    foreach inst [lrange $run 1 end] {
-        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-    }
-    set order [list $head]
-    set head_leaf [[[$head findITerm CLK] getNet] getName]
-    while {[dict size $leaves]} {
-        set last [lindex $order end]
-        set next_leaf ""
-        if {[dict exists $leaves $head_leaf]} {
-            set next_leaf $head_leaf
-        } else {
-            set best_distance inf
-            dict for {leaf insts} $leaves {
-                foreach inst $insts {
-                    set d [distance $last $inst]
-                    if {$d < $best_distance} {
-                        set next_leaf $leaf
-                        set best_distance $d
-                    }
+# Leaves in the order of a walk from the net down, each branch taken nearest first.
+proc walk_leaves {net from pool_name leaves_name} {
+    upvar $pool_name pool
+    upvar $leaves_name leaves
+    set flops {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $pool [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend flops $inst
+            dict unset pool [$inst getName]
+        } elseif {![[$inst getMaster] isBlock] && ![regexp {^(SDF|DFF|DLL|DHL)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend branches [list $inst [$output getNet]]
                 }
             }
         }
-        lappend order {*}[nearest_first $last [dict get $leaves $next_leaf]]
-        dict unset leaves $next_leaf
     }
-    return $order
+    if {[llength $flops]} {
+        lappend leaves [nearest_first $from $flops]
+        set from [lindex $leaves end end]
+    }
+    while {[llength $branches]} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach branch $branches {
+            set d [distance $from [lindex $branch 0]]
+            if {$d < $best_distance} {
+                set best $index
+                set best_distance $d
+            }
+            incr index
+        }
+        lassign [lindex $branches $best] inst branch_net
+        set branches [lreplace $branches $best $best]
+        set from [walk_leaves $branch_net $inst pool leaves]
+    }
+    return $from
 }
 
 set chains {}
@@ -185,29 +224,62 @@ while {[gets $chain_file line] >= 0} {
 }
 close $chain_file
 
+# Chain 0 begins with its hclk flops and the lockup latch. Flops that a walk of the hclk tree
+# reaches join them ahead of the latch; all other chains and the rest of chain 0 take the walk of
+# the core_clk tree.
+set lengths {}
+set scan_in_nets {}
+set pool {}
+set old_orders {}
+dict for {chain members} $chains {
+    dict set scan_in_nets $chain [[[lindex $members 0 1] findITerm SI] getNet]
+    dict set old_orders $chain [lmap entry $members {lindex $entry 1}]
+    set lockup [lsearch -index 0 $members lockup]
+    set free [lrange $members [expr {$lockup + 1}] end]
+    dict set lengths $chain [llength $free]
+    foreach entry $free {
+        dict set pool [[lindex $entry 1] getName] 1
+    }
+}
+set members [dict get $chains 0]
+set lockup [lsearch -index 0 $members lockup]
+if {$lockup < 1} {
+    error "scan order: chain 0 has no lockup latch"
+}
+set prefix [lmap entry [lrange $members 0 $lockup-1] {lindex $entry 1}]
+set latch [lindex $members $lockup 1]
+set pool_size [dict size $pool]
+
+set leaves {}
+walk_leaves [[$block findBTerm hclk] getNet] [lindex $prefix end] pool leaves
+set fabric_sequence [concat {*}$leaves]
+set leaves {}
+walk_leaves [[$block findBTerm core_clk] getNet] $latch pool leaves
+set sequence [concat {*}$leaves]
+if {[dict size $pool]} {
+    error "scan order: [dict size $pool] of $pool_size scan flops are on neither clock tree"
+}
+dict set heads 0 [concat $prefix $fabric_sequence [list $latch]]
+dict incr lengths 0 [expr {-[llength $fabric_sequence]}]
+
 set hops_before 0
 set hops_after 0
-dict for {chain members} $chains {
-    set order {}
-    set run {}
-    set run_domain ""
-    foreach entry [concat $members {{end {}}}] {
-        lassign $entry domain inst
-        if {$domain ne $run_domain || $domain eq "lockup"} {
-            if {[llength $run]} {
-                lappend order {*}[expr {$run_domain eq "lockup" ? $run : [order_run $run]}]
-            }
-            set run {}
-            set run_domain $domain
-        }
-        lappend run $inst
+set first 0
+dict for {chain length} $lengths {
+    set order [lrange $sequence $first [expr {$first + $length - 1}]]
+    if {$chain == 0} {
+        set order [concat [dict get $heads 0] $order]
     }
-    set old_order [lmap entry $members {lindex $entry 1}]
-    foreach sequence [list $old_order $order] counter {hops_before hops_after} {
-        for {set i 1} {$i < [llength $sequence]} {incr i} {
-            set a [lindex $sequence $i-1]
-            set b [lindex $sequence $i]
-            if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+    incr first $length
+
+    # A chain that ends on a synchronizer's first stage would launch shift data into a
+    # metastable stage, so that flop trades places with the one before it.
+    if {[string match *first_q* [[lindex $order end] getName]]} {
+        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+    foreach old_or_new [list [dict get $old_orders $chain] $order] counter {hops_before hops_after} {
+        for {set i 1} {$i < [llength $old_or_new]} {incr i} {
+            if {[[[lindex $old_or_new $i-1] findITerm CLK] getNet] ne [[[lindex $old_or_new $i] findITerm CLK] getNet]} {
                 incr $counter
             }
         }
@@ -222,6 +294,9 @@ dict for {chain members} $chains {
         }
     }
 
+    set head [lindex $order 0]
+    [$head findITerm SI] disconnect
+    [$head findITerm SI] connect [dict get $scan_in_nets $chain]
     for {set i 1} {$i < [llength $order]} {incr i} {
         set previous [lindex $order $i-1]
         set inst [lindex $order $i]
@@ -232,6 +307,7 @@ dict for {chain members} $chains {
     }
     [$tail_buffer findITerm A] disconnect
     [$tail_buffer findITerm A] connect [[[lindex $order end] findITerm QN] getNet]
+    puts "scan order: chain $chain, [llength $order] cells"
 }
 puts "scan order: hops between leaves $hops_before before, $hops_after after"
 
@@ -337,22 +413,13 @@ report_port_registers 1
 # them keeps its hold and the hop to the west station, clocked on time, gains it. The input
 # path keeps over 200 ps of setup slack, and the east station is listed as clocked apart in
 # the sign-off configuration.
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    error "clock tree: [$net getName] has no driver"
-}
-
 set station_levels {east 4 middle 2}
 set station_groups [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^u_through_bus\.(east|middle)_q} [$inst getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     for {set level 0} {$level < [dict get $station_levels [lindex [regexp -inline {^u_through_bus\.([a-z]+)_q} [$inst getName]] 1]]} {incr level} {
-        set net [[[clock_driver $net] findITerm A] getNet]
+        set net [[[clock_driver_of $net] findITerm A] getNet]
     }
     dict lappend station_groups [$net getName] $inst
 }
@@ -411,7 +478,9 @@ report_port_registers
 # Repair moves no cells, so that the leaves keep their registers close and their slew.
 repair_design
 repair_timing -setup -setup_margin 10 -skip_cell_moves
+set_hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -skip_cell_moves
+set_repair_cells
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1

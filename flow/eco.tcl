@@ -35,7 +35,9 @@ set insts_before [llength [$block getInsts]]
 run_hook bus_layers
 global_route
 global_route -start_incremental
+set_hold_cells
 repair_timing -hold -hold_margin 3 -skip_cell_moves
+set_repair_cells
 set added [expr {[llength [$block getInsts]] - $insts_before}]
 puts "eco: $added cells added"
 

@@ -23,7 +23,9 @@ report_stage_timing 5_1_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_cell_moves
+set_hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -skip_cell_moves
+set_repair_cells
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_repair.rpt

@@ -4,7 +4,7 @@ set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES AT SS
-foreach flavor {LVT RVT SLVT} {
+foreach flavor {LVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz

@@ -63,9 +63,18 @@ proc set_signal_layers {} {
 }
 
 # CELL CHOICE
-# Repair keeps to the synthesis flavors and adds no flops or clock gates.
+# Repair adds no flops or clock gates, and keeps to the synthesis flavors. RVT comes in only as
+# hold cells and by the recovery stage after routing.
 proc set_repair_cells {} {
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DLL* DHL*}
+    unset_dont_use {BUF* HB*}
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DLL* DHL* *_ASAP7_75t_R}
+}
+
+# Hold repair takes the RVT delay cells alone. HB4xp67 in RVT gives about 35 ps at FF, three
+# LVT BUFx2 for 1.4 times the area of one, and leaks far less.
+proc set_hold_cells {} {
+    set_dont_use {BUF* HB*}
+    unset_dont_use {HB*xp67_ASAP7_75t_R}
 }
 
 # TIMING REPORT
