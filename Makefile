@@ -163,15 +163,12 @@ final: $(FINAL_DIR)/penichel_utc.def
 
 gds: $(FINAL_DIR)/penichel_utc.gds
 
-# The whole sign-off takes about half an hour and most of the memory, so each run goes alone:
-# release 1.0 on its layout, then release 1.1 on the ECO's layout, each followed by the project's
-# own checks on that layout. Any one failing fails the target.
-signoff: $(FINAL_DIR)/penichel_utc.gds views eco1-views
+# The whole sign-off takes about 45 minutes and most of the memory, so it runs alone, followed by
+# the project's own checks on the same layout. Either failing fails the target.
+signoff: $(FINAL_DIR)/penichel_utc.gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-project-checks || status=1; \
 	exit $$status
 
 # RELEASE
@@ -184,18 +181,11 @@ release: $(FINAL_DIR)/penichel_utc.gds views
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
-# Release 1.1 records its own figures in runs/signoff.csv with a whole run, and its release run
-# then holds the ECO's layout to them.
-.PHONY: eco1-record eco1-release
+# A release compares its figures with runs/signoff.csv, which a whole run records.
+.PHONY: record
 
-eco1-record: eco1-views
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/eco1-record
-
-eco1-release: eco1-views
-	status=0; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/eco1-release || status=1; \
-	$(MAKE) --no-print-directory eco1-project-checks || status=1; \
-	exit $$status
+record: $(FINAL_DIR)/penichel_utc.gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/record
 
 # PICTURE
 picture: $(BUILD)/picture/penichel_utc.png $(BUILD)/picture/penichel_utc_routed.png
@@ -292,175 +282,6 @@ hold-report: $(FINAL_DEF)
 	    HOLD_DEF=$(FINAL_DEF) HOLD_SPEF=$(FINAL_SPEF) HOLD_SDC=constraints/$$mode.sdc \
 	    openroad -no_init -no_splash -threads 4 -exit scripts/hold_report.tcl > $(CHECKS_DIR)/hold_$$mode.log 2>&1 || exit 1; \
 	    echo "mode $$mode"; sed -n '/^Class/,$$p' $(CHECKS_DIR)/hold_$$mode.log; done
-
-# RELEASE 1.1: FUNCTIONAL ECO
-# The change is a set of patches under eco/eco1/. They are applied to a copy of rtl/ and tb/ under
-# the build folder, never to the checkout, so the released design keeps rebuilding unchanged. The
-# copy gets its own design.json, made from the released one with every rtl/ and tb/ path moved
-# into the copy.
-ECO1_DIR := $(BUILD)/eco1
-ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
-ECO1_DESIGN := $(ECO1_DIR)/design.json
-ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
-ECO1_NETLIST := $(ECO1_SYNTH_DIR)/penichel_utc.synth.v
-
-.PHONY: eco1-src eco1-synth eco1-bench
-
-eco1-src: $(ECO1_DESIGN)
-
-$(ECO1_DESIGN): $(call stamp,design.json $(ECO1_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/unit/*.sv tb/unit/cells/*)))
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	    patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done
-	! find $(ECO1_SRC) -name '*.rej' -o -name '*.orig' | grep .
-	sed -E 's#"(rtl|tb)/#"$(ECO1_SRC)/\1/#g' design.json > $@.tmp
-	python3 -m json.tool $@.tmp > /dev/null
-	mv $@.tmp $@
-
-# The release 1.1 configuration's sources and bench, on the patched copy.
-ECO1_SIGNOFF_CONFIG := signoff/penichel_utc_eco1.toml
-
-eco1-bench: $(ECO1_DESIGN)
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco1-bench
-
-eco1-synth: $(ECO1_NETLIST)
-
-$(ECO1_NETLIST): $(ECO1_DESIGN) $(call stamp,$(FUNC_SDC) tools/synth.tcl)
-	rm -rf $(ECO1_SYNTH_DIR)
-	mkdir -p $(ECO1_SYNTH_DIR)
-	$(call synthesize,$(ECO1_SYNTH_DIR),$(FUNC_SDC),$(ECO1_RTL_FILES))
-
-# RELEASE 1.1: ECO LAYOUT
-# The registers that eco/eco1/registers.txt names take the synthesized patch's logic on the
-# released routed database. Each step saves a database, so a rerun starts at the step whose inputs
-# changed. Only new cells move, and only nets whose pins change are routed again.
-ECO1_LAYOUT_DIR := $(ECO1_DIR)/layout
-ECO1_FINAL_DIR := $(ECO1_DIR)/final
-ECO1_VIEWS_DIR := $(ECO1_DIR)/views
-ECO1_REGISTERS := eco/eco1/registers.txt
-ECO1_COMMON := flow/eco1_procs.tcl $(CORNER_COMMON)
-ECO1_ENV := FLOW_DIR=$(CURDIR)/flow FLOW_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) FLOW_RESULTS=$(abspath $(ECO1_LAYOUT_DIR)) \
-    FLOW_FINAL=$(abspath $(ECO1_FINAL_DIR)) FLOW_THREADS=$(THREADS) FLOW_SDC=$(CURDIR)/$(FUNC_SDC) \
-    FLOW_NETLIST=$(abspath $(ECO1_NETLIST))
-run_eco1_stage = mkdir -p $(ECO1_LAYOUT_DIR) && $(ECO1_ENV) $(3) $(call layout,flow/$(1).tcl,$(ECO1_LAYOUT_DIR)/$(2).log)
-
-.PHONY: eco1 eco1-gds eco1-equivalence eco1-equivalence-fault eco1-views eco1-views-commit eco1-project-checks
-
-$(ECO1_LAYOUT_DIR)/eco1_1_patch.odb: $(call stamp,$(LAYOUT_DIR)/6_final.odb $(ECO1_NETLIST) $(ECO1_REGISTERS) flow/eco1.tcl $(ECO1_COMMON))
-	$(call run_eco1_stage,eco1,eco1_1_patch,FLOW_START=$(abspath $(LAYOUT_DIR))/6_final.odb \
-	    FLOW_START_SPEF=$(abspath $(FINAL_DIR))/penichel_utc.spef FLOW_REGISTERS=$(abspath $(ECO1_REGISTERS)))
-
-$(ECO1_LAYOUT_DIR)/eco1_2_place.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_1_patch.odb flow/eco1_place.tcl $(ECO1_COMMON))
-	$(call run_eco1_stage,eco1_place,eco1_2_place)
-
-$(ECO1_LAYOUT_DIR)/eco1_3_route.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_2_place.odb flow/eco1_route.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(ECO1_COMMON))
-	$(call run_eco1_stage,eco1_route,eco1_3_route)
-
-# Setup, hold and limits are repaired on the extracted wires in each mode in turn, scan shift with
-# its own constraints, since the new chain hops are timed there too.
-$(ECO1_LAYOUT_DIR)/eco1_4_repair_func.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_3_route.odb flow/eco1_repair.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(ECO1_COMMON))
-	$(call run_eco1_stage,eco1_repair,eco1_4_repair_func,FLOW_MODE=func FLOW_PREVIOUS=eco1_3_route FLOW_STAGE=eco1_4_repair_func)
-
-$(ECO1_LAYOUT_DIR)/eco1_5_repair_shift.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_4_repair_func.odb flow/eco1_repair.tcl constraints/shift.sdc $(LAYOUT_HOOKS)/bus_layers.tcl $(ECO1_COMMON))
-	$(call run_eco1_stage,eco1_repair,eco1_5_repair_shift,FLOW_MODE=shift FLOW_SDC=$(CURDIR)/constraints/shift.sdc \
-	    FLOW_PREVIOUS=eco1_4_repair_func FLOW_STAGE=eco1_5_repair_shift)
-
-# The last step writes the sign-off DEF, the netlist, SDC and SPEF, and the summary of the change.
-$(ECO1_LAYOUT_DIR)/6_final.odb: $(call stamp,$(ECO1_LAYOUT_DIR)/eco1_5_repair_shift.odb flow/eco1_finish.tcl $(ECO1_COMMON))
-	$(call run_eco1_stage,eco1_finish,6_final)
-
-$(ECO1_FINAL_DIR)/penichel_utc.def $(ECO1_FINAL_DIR)/penichel_utc.v: $(ECO1_LAYOUT_DIR)/6_final.odb ;
-
-$(ECO1_FINAL_DIR)/penichel_utc.gds: $(call stamp,$(ECO1_LAYOUT_DIR)/6_final.odb flow/gds.tcl)
-	$(call run_eco1_stage,gds,6_gds)
-
-eco1: $(ECO1_FINAL_DIR)/penichel_utc.def
-
-eco1-gds: $(ECO1_FINAL_DIR)/penichel_utc.gds
-
-# The ECO's final netlist against the patched RTL, as for release 1.0. A register whose new logic
-# was not copied, because registers.txt misses it, fails here.
-ECO1_EQUIV_DIR := $(ECO1_DIR)/equivalence
-
-eco1-equivalence: $(ECO1_EQUIV_DIR)/pass
-
-$(ECO1_EQUIV_DIR)/pass: $(call stamp,$(ECO1_FINAL_DIR)/penichel_utc.v) $(ECO1_DESIGN)
-	$(call equivalence,$(ECO1_EQUIV_DIR),$(ECO1_FINAL_DIR)/penichel_utc.v,$(ECO1_SYNTH_DIR)/stages,$(ECO1_RTL_FILES))
-	touch $@
-
-# The fault ties hresp's next state low in a copy of the ECO's netlist, so the slave never answers
-# ERROR, and the check must find the difference. A register that a new one reaches and that the
-# list leaves out is refused earlier, by the patch step.
-ECO1_FAULT_DIR := $(ECO1_DIR)/fault
-
-eco1-equivalence-fault: $(ECO1_FINAL_DIR)/penichel_utc.v
-	mkdir -p $(ECO1_FAULT_DIR)/final
-	sed -E '/u_regs\.u_slave\.hresp\$$_DFF_P_ /,/;/s/\.D\([^)]*\)/.D(1'\''b0)/' $< > $(ECO1_FAULT_DIR)/final/penichel_utc.v
-	! cmp -s $< $(ECO1_FAULT_DIR)/final/penichel_utc.v
-	$(MAKE) --no-print-directory eco1-equivalence ECO1_FINAL_DIR=$(ECO1_FAULT_DIR)/final ECO1_EQUIV_DIR=$(ECO1_FAULT_DIR)/equivalence; \
-	    status=$$?; if [ $$status -ne 0 ] && $(call equivalence_differs,$(ECO1_FAULT_DIR)/equivalence); then \
-	    echo "caught: the equivalence check fails on an ECO netlist whose hresp never rises"; \
-	    else echo "MISSED: the equivalence check does not fail on an ECO netlist whose hresp never rises"; false; fi
-
-# Hand-off views of release 1.1, built as those of release 1.0 from the ECO's database. The
-# constraints are unchanged, so the stand-alone SDC files are the release's own. The abstract keeps
-# the first line of release 1.0's, since the two must be the same file.
-ECO1_VIEW_MODELS := $(patsubst $(VIEWS_DIR)/%,$(ECO1_VIEWS_DIR)/%,$(VIEW_MODELS))
-run_eco1_views = mkdir -p $(ECO1_VIEWS_DIR) && $(ECO1_ENV) FLOW_VIEWS=$(abspath $(ECO1_VIEWS_DIR)) FLOW_MODE=$(1) FLOW_CORNER=$(2) \
-    $(call layout,flow/views.tcl,$(ECO1_LAYOUT_DIR)/7_views_$(1)_$(2).log)
-
-$(ECO1_VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/%.sdc
-	mkdir -p $(ECO1_VIEWS_DIR)
-	cp $< $@
-
-$(ECO1_VIEWS_DIR)/penichel_utc_func_ss.lib $(ECO1_VIEWS_DIR)/penichel_utc.lef: $(call stamp,$(ECO1_LAYOUT_DIR)/6_final.odb flow/views.tcl) $(ECO1_VIEWS_DIR)/model_func.sdc
-	$(call run_eco1_views,func,ss)
-	(echo '/* Generated by make eco1-views from the routed block of release 1.1: functional mode at SS. */'; grep -v 'generated-by:' $(ECO1_VIEWS_DIR)/penichel_utc_func_ss.lib.raw) > $(ECO1_VIEWS_DIR)/penichel_utc_func_ss.lib
-	(echo '# Generated by make views from the routed block: abstract.'; grep -v 'generated-by:' $(ECO1_VIEWS_DIR)/penichel_utc.lef.raw) > $(ECO1_VIEWS_DIR)/penichel_utc.lef
-
-$(ECO1_VIEWS_DIR)/penichel_utc_func_ff.lib: $(call stamp,$(ECO1_LAYOUT_DIR)/6_final.odb flow/views.tcl) $(ECO1_VIEWS_DIR)/model_func.sdc
-	$(call run_eco1_views,func,ff)
-	(echo '/* Generated by make eco1-views from the routed block of release 1.1: functional mode at FF. */'; grep -v 'generated-by:' $@.raw) > $@
-
-$(ECO1_VIEWS_DIR)/penichel_utc_shift_ss.lib: $(call stamp,$(ECO1_LAYOUT_DIR)/6_final.odb flow/views.tcl) $(ECO1_VIEWS_DIR)/model_shift.sdc
-	$(call run_eco1_views,shift,ss)
-	(echo '/* Generated by make eco1-views from the routed block of release 1.1: scan shift at SS. */'; grep -v 'generated-by:' $@.raw) > $@
-
-eco1-views: $(ECO1_FINAL_DIR)/penichel_utc.gds $(ECO1_VIEWS_DIR)/penichel_utc.lef $(ECO1_VIEW_MODELS) \
-        $(ECO1_VIEWS_DIR)/penichel_utc_func.sdc $(ECO1_VIEWS_DIR)/penichel_utc_shift.sdc
-	cp $(ECO1_FINAL_DIR)/penichel_utc.gds $(ECO1_FINAL_DIR)/penichel_utc.spef $(ECO1_VIEWS_DIR)/
-	FLOW_VIEWS=$(abspath $(ECO1_VIEWS_DIR)) $(call layout,flow/views_read.tcl,$(ECO1_VIEWS_DIR)/read_layout.log)
-	grep '^views:' $(ECO1_VIEWS_DIR)/read_layout.log
-	FLOW_VIEWS=$(abspath $(ECO1_VIEWS_DIR)) sta -no_init -no_splash -exit flow/views_read_timer.tcl > $(ECO1_VIEWS_DIR)/read_timer.log 2>&1 || (tail -5 $(ECO1_VIEWS_DIR)/read_timer.log; exit 1)
-	grep '^views:' $(ECO1_VIEWS_DIR)/read_timer.log
-	cmp views/penichel_utc.lef $(ECO1_VIEWS_DIR)/penichel_utc.lef
-	ls -l $(ECO1_VIEWS_DIR)
-
-# The committed copies, apart from release 1.0's.
-eco1-views-commit: eco1-views
-	mkdir -p views/1.1
-	cp $(ECO1_VIEWS_DIR)/penichel_utc.lef $(ECO1_VIEW_MODELS) views/1.1/
-
-# The routed picture of release 1.1, drawn from the ECO's DEF with the same script as release
-# 1.0's. The committed copy is reduced to 1,000 pixels and 128 colours.
-.PHONY: eco1-picture
-
-eco1-picture: $(ECO1_DIR)/picture/penichel_utc_routed.png
-
-$(ECO1_DIR)/picture/penichel_utc_routed.png: $(call stamp,$(ECO1_FINAL_DIR)/penichel_utc.def flow/picture.tcl)
-	mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO1_FINAL_DIR))/penichel_utc.def PICTURE_PNG=$(abspath $@) \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO1_DIR)/picture/picture.log 2>&1
-	convert $@ -resize 1000x -colors 128 $(ECO1_DIR)/picture/routed_1.1.png
-
-# The project's own checks on the ECO's netlist, DEF and SPEF.
-eco1-project-checks: $(ECO1_FINAL_DIR)/penichel_utc.def
-	$(MAKE) --no-print-directory project-checks FINAL_NETLIST=$(ECO1_FINAL_DIR)/penichel_utc.v \
-	    FINAL_DEF=$(ECO1_FINAL_DIR)/penichel_utc.def FINAL_SPEF=$(ECO1_FINAL_DIR)/penichel_utc.spef CHECKS_DIR=$(ECO1_DIR)/checks
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -613,7 +434,7 @@ bus-plan-fault: $(FINAL_DEF)
 # REPEATABLE PROOFS
 # These read the layout, views and RTL as they stand and never rebuild them. FINAL_DIR, VIEWS_DIR
 # and MODEL_DIR point the model comparison at another release, for example
-#   make model-compare FINAL_DIR=build/eco1/final VIEWS_DIR=build/eco1/views MODEL_DIR=build/eco1/views
+#   make model-compare FINAL_DIR=build/other/final VIEWS_DIR=build/other/views MODEL_DIR=build/other/views
 # and ENCODER_RTL points the mutant proof at another copy of the encoder.
 .PHONY: mutant-proof mutant-proof-fault mutant-checker model-compare model-compare-fault model-compare-inputs
 

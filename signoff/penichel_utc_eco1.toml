@@ -1,182 +1,0 @@
-include = "signoff/penichel_utc_eco1.limits.toml"
-design = "build/eco1/design.json"
-patience = 3
-
-# Release 1.1 is a functional ECO on the routed database of release 1.0. Synthesis of the patched
-# RTL gives the netlist that the layout's logic must match.
-[files]
-synth = "build/eco1/synth/penichel_utc.synth.v"
-def = "build/eco1/final/penichel_utc.def"
-gds = "build/eco1/final/penichel_utc.gds"
-
-# FROZEN
-# Everything but the patched slave's logic stays as release 1.0 placed and routed it.
-[frozen]
-start = "build/final/penichel_utc.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    # cells that the patch removes: the old next-state, launch and enable logic of the slave
-    "_055894_", "_055895_", "_055896_", "_055897_", "_055899_", "_055900_", "_086513_", "_086514_",
-    "_086515_", "_086516_", "_086517_", "_086518_", "_086519_", "_086520_", "_086521_", "_086522_",
-    "_086523_", "_086524_", "_086525_", "_086526_", "_086527_", "_086528_", "_086529_", "_086530_",
-    "_086531_", "_086532_", "_086533_", "_086534_", "_086536_", "_090349_", "_090350_", "_090351_",
-    "_090551_", "_090552_", "rebuffer2594",
-    # flops that the patch adds to the hclk tree, on the leaf of u_regs.u_slave.start_q
-    "u_regs.u_slave.start_before_q*", "u_regs.u_slave.reset_tail_q*", "u_regs.u_slave.core_wait_count*",
-]
-reason = "release 1.1 changes only the AHB slave's transfer control; the exceptions are the 35 cells of the old next-state, launch and clock-gate enable logic that the patch leaves driving nothing, and the six flops that it adds to the hclk tree"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["macros/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.v"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from hclk flops to core_clk flops; it is open while hclk is low"
-
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]"]
-reason = "a transfer is recognized from htrans[1] alone: NONSEQ and SEQ are handled alike, IDLE and BUSY are ignored"
-
-[[allow]]
-what = "unread_input"
-names = ["xgem_side[3]"]
-reason = "each queue knows from the descriptor's length where the next descriptor starts, so the start-of-frame flag is not read; eof is checked against that length"
-
-# CLOCKED APART
-[[timing.offset]]
-name = ["u_through_bus.east_q*"]
-reason = "the east through-bus station takes tbus_in with no delay beyond the mean clock arrival, so it is clocked from a branch some 60 ps (FF) to 120 ps (SS) ahead of the mean to meet hold without padding; the input path keeps over 200 ps of setup slack"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_bridge.bridge_ack", "u_regs.u_slave.bridge_req"]
-reason = "four-phase request and acknowledge of the register bridge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_hclk_reset.first_q", "u_hclk_reset.second_q"]
-modes = ["func"]
-reason = "the port reset clears its reset synchronizer asynchronously and is released through it in hclk"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.first_q", "u_core_reset.second_q"]
-modes = ["func"]
-reason = "the port reset clears its reset synchronizer asynchronously and is released through it in core_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.second_q"]
-modes = ["func"]
-reason = "the core reset status reaches the hclk domain only through the core-ready two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_bridge.result_error", "u_regs.u_bridge.result_rdata"]
-reason = "read data and error stay still from the acknowledge until hclk has taken them, and hclk reads them only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_slave.bridge_write", "u_regs.u_slave.bridge_wdata", "u_regs.u_slave.bridge_addr"]
-reason = "address, data and direction stay still while the request is high, and the core loads them only after the synchronized request"
-
-# COVERAGE EXCLUSIONS
-[[coverage.exclude]]
-module = "ahb_slave"
-text = ["default: state_next = IDLE;"]
-reason = "the state register only ever takes the six codes of its enumeration, so the default arm is never selected"
-
-[[coverage.exclude]]
-module = "burst_assembler"
-text = ["default: begin"]
-reason = "the state register only ever takes the nine codes of its enumeration, so the default arm is never selected"
-
-[[coverage.exclude]]
-module = "alloc_engine"
-text = ["end else if (writer_any) begin"]
-reason = "the writer enters its fill state only on a beat that writes a record, so writer_any is always set there and the final else is never taken"
-
-[[coverage.exclude]]
-module = "burst_assembler"
-text = ["if (room_zero) begin"]
-reason = "the frame state is entered with no room left only by an allocation with a grant of 0, which the record format excludes (grants are 1 to 97,000)"
-
-# ECO SIZE
-# Bounds derived in the specification (Release 1.1, Size of the change) from what the patch needs.
-[[goal]]
-figure = "cells_added"
-max = 81
-
-[[goal]]
-figure = "cells_removed"
-max = 53
-
-[[goal]]
-figure = "nets_rerouted"
-max = 206
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# HAND-OFF VIEWS
-# The committed abstract and timing models of release 1.1 must equal the ones built from the
-# ECO's database. The abstract is also the same file as release 1.0's.
-[[rebuilt]]
-built = "build/eco1/views/penichel_utc.lef"
-committed = "views/1.1/penichel_utc.lef"
-
-[[rebuilt]]
-built = "build/eco1/views/penichel_utc_func_ss.lib"
-committed = "views/1.1/penichel_utc_func_ss.lib"
-
-[[rebuilt]]
-built = "build/eco1/views/penichel_utc_func_ff.lib"
-committed = "views/1.1/penichel_utc_func_ff.lib"
-
-[[rebuilt]]
-built = "build/eco1/views/penichel_utc_shift_ss.lib"
-committed = "views/1.1/penichel_utc_shift_ss.lib"
