@@ -105,7 +105,8 @@ $(FINAL_DIR)/penichel_utc.gds: $(call stamp,$(LAYOUT_DIR)/6_final.odb flow/gds.t
 # mode at SS and at FF and for scan shift at SS, each in a session of its own. The hand-off SDC of
 # a mode stands alone: its port budgets count from the block's clock ports, where sign-off counts
 # them from the mean clock arrival at the registers. The models are built from it without its
-# driving cells. The abstract and the models are committed under views/, each with a first line
+# driving cells, and the port resets' checks leave out the clock latency that their bound ignores.
+# The abstract and the models are committed under views/, each with a first line
 # that names this target and without the writer's own stamp line; the sign-off run compares them
 # with the ones built here.
 VIEWS_DIR := $(BUILD)/views
