@@ -484,14 +484,12 @@ mutant-checker:
 # with the same port constraints, those of the model's SDC without derates, at SS and at FF, each
 # in a session of its own. The flat side also keeps the block's inner exceptions. A port end where
 # the model has more slack than the flat block by over MODEL_BOUND_PS fails, and so does a port
-# end that the flat block times and the model does not. The fault target takes 50 ps off the
-# clock-to-output arcs of phy_valid in the SS model.
+# end that the flat block times and the model does not. Every port is held to the bound, the port
+# resets too. The fault target takes 50 ps off the clock-to-output arcs of phy_valid, and in a
+# second copy off the setup check of core_rst_n, in the SS model.
 MODEL_COMPARE_DIR := $(BUILD)/model_compare
 MODEL_DIR ?= views
 MODEL_BOUND_PS ?= 1
-# The port resets are bounded by a maximum delay that ignores clock latency, which a model, whose
-# checks hold the clock tree's latency, cannot follow, so they are reported outside the bound.
-MODEL_UNBOUNDED ?= core_rst_n hresetn
 model_session = MODEL_SIDE=$(1) MODEL_CORNER=$(2) MODEL_NETLIST=$(FINAL_DIR)/penichel_utc.v MODEL_SPEF=$(FINAL_DIR)/penichel_utc.spef \
     MODEL_LIB=$(3) MODEL_SDC=$(MODEL_COMPARE_DIR)/ports.sdc MODEL_INNER_SDC=$(MODEL_COMPARE_DIR)/inner.sdc MODEL_TABLE=$(4) \
     timeout 1800 sta -no_init -no_splash -exit scripts/model_timing.tcl > $(basename $(4)).log 2>&1 \
@@ -511,25 +509,36 @@ model-compare: model-compare-inputs
 	$(call model_session,model,ss,$(MODEL_DIR)/penichel_utc_func_ss.lib,$(MODEL_COMPARE_DIR)/model_ss.txt)
 	$(call model_session,flat,ff,,$(MODEL_COMPARE_DIR)/flat_ff.txt)
 	$(call model_session,model,ff,$(MODEL_DIR)/penichel_utc_func_ff.lib,$(MODEL_COMPARE_DIR)/model_ff.txt)
-	tclsh scripts/model_compare.tcl $(MODEL_BOUND_PS) "$(MODEL_UNBOUNDED)" ss $(MODEL_COMPARE_DIR)/flat_ss.txt $(MODEL_COMPARE_DIR)/model_ss.txt \
+	tclsh scripts/model_compare.tcl $(MODEL_BOUND_PS) ss $(MODEL_COMPARE_DIR)/flat_ss.txt $(MODEL_COMPARE_DIR)/model_ss.txt \
 	    ff $(MODEL_COMPARE_DIR)/flat_ff.txt $(MODEL_COMPARE_DIR)/model_ff.txt > $(MODEL_COMPARE_DIR)/compare.log 2>&1; \
 	    status=$$?; grep -v -E '^(PASS|FAIL) ' $(MODEL_COMPARE_DIR)/compare.log; (exit $$status); \
 	    $(call verdict,model_compare,$(MODEL_COMPARE_DIR)/compare.log)
 
+# shorten_arcs PIN, GROUP, OUT: a copy of the SS model with 50 ps off every value in PIN's table
+# groups whose name matches GROUP.
+define shorten_arcs
+awk '/pin\("$(1)"\)/ { in_pin = 1 } \
+    in_pin && /^    }/ { in_pin = 0 } \
+    in_table && /}/ { in_table = 0 } \
+    in_table { line = $$0; $$0 = ""; \
+        while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+            $$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) - 50); line = substr(line, RSTART + RLENGTH) } \
+        $$0 = $$0 line } \
+    { print } \
+    in_pin && /$(2)/ { in_table = 1 }' \
+    $(MODEL_DIR)/penichel_utc_func_ss.lib > $(3)
+test "$$(diff $(MODEL_DIR)/penichel_utc_func_ss.lib $(3) | grep -c '^>')" -gt 0
+endef
+
 model-compare-fault: model-compare-inputs
 	test -s $(MODEL_COMPARE_DIR)/flat_ss.txt || { $(call model_session,flat,ss,,$(MODEL_COMPARE_DIR)/flat_ss.txt); }
-	awk '/pin\("phy_valid"\)/ { in_pin = 1 } \
-	    in_pin && /^    }/ { in_pin = 0 } \
-	    in_table && /}/ { in_table = 0 } \
-	    in_table { line = $$0; $$0 = ""; \
-	        while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
-	            $$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) - 50); line = substr(line, RSTART + RLENGTH) } \
-	        $$0 = $$0 line } \
-	    { print } \
-	    in_pin && /cell_(rise|fall)\(/ { in_table = 1 }' \
-	    $(MODEL_DIR)/penichel_utc_func_ss.lib > $(MODEL_COMPARE_DIR)/fast_arc_ss.lib
-	test "$$(diff $(MODEL_DIR)/penichel_utc_func_ss.lib $(MODEL_COMPARE_DIR)/fast_arc_ss.lib | grep -c '^>')" -gt 0
+	$(call shorten_arcs,phy_valid,cell_(rise|fall),$(MODEL_COMPARE_DIR)/fast_arc_ss.lib)
 	$(call model_session,model,ss,$(MODEL_COMPARE_DIR)/fast_arc_ss.lib,$(MODEL_COMPARE_DIR)/fast_arc_ss.txt)
-	tclsh scripts/model_compare.tcl $(MODEL_BOUND_PS) "$(MODEL_UNBOUNDED)" ss $(MODEL_COMPARE_DIR)/flat_ss.txt $(MODEL_COMPARE_DIR)/fast_arc_ss.txt \
+	tclsh scripts/model_compare.tcl $(MODEL_BOUND_PS) ss $(MODEL_COMPARE_DIR)/flat_ss.txt $(MODEL_COMPARE_DIR)/fast_arc_ss.txt \
 	    > $(MODEL_COMPARE_DIR)/fault.log 2>&1; \
 	    $(call expect_failure,model_compare,$(MODEL_COMPARE_DIR)/fault.log,phy_valid 50 ps faster in the SS model)
+	$(call shorten_arcs,core_rst_n,(rise|fall)_constraint,$(MODEL_COMPARE_DIR)/short_reset_ss.lib)
+	$(call model_session,model,ss,$(MODEL_COMPARE_DIR)/short_reset_ss.lib,$(MODEL_COMPARE_DIR)/short_reset_ss.txt)
+	tclsh scripts/model_compare.tcl $(MODEL_BOUND_PS) ss $(MODEL_COMPARE_DIR)/flat_ss.txt $(MODEL_COMPARE_DIR)/short_reset_ss.txt \
+	    > $(MODEL_COMPARE_DIR)/fault_reset.log 2>&1; \
+	    $(call expect_failure,model_compare,$(MODEL_COMPARE_DIR)/fault_reset.log,the setup check of core_rst_n 50 ps short in the SS model)

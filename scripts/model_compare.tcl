@@ -1,8 +1,6 @@
-# Usage: tclsh scripts/model_compare.tcl BOUND_PS UNBOUNDED_PORTS CORNER FLAT_TABLE MODEL_TABLE [CORNER FLAT_TABLE MODEL_TABLE]..
+# Usage: tclsh scripts/model_compare.tcl BOUND_PS CORNER FLAT_TABLE MODEL_TABLE [CORNER FLAT_TABLE MODEL_TABLE]..
 set bound [lindex $argv 0]
-set unbounded [lindex $argv 1]
 set problems {}
-set notes {}
 
 proc read_table {file} {
     set table [dict create]
@@ -33,15 +31,9 @@ proc median {values} {
 }
 
 puts [format "%-6s %-6s %6s %9s %9s %9s  %s" Corner Check Ends Median Worst "Most opt" "Most optimistic end"]
-foreach {corner flat_file model_file} [lrange $argv 2 end] {
+foreach {corner flat_file model_file} [lrange $argv 1 end] {
     set flat [read_table $flat_file]
     set model [read_table $model_file]
-    foreach port $unbounded {
-        if {![dict exists $flat $port]} {
-            lappend problems "$corner: unbounded port $port is no port of the block"
-        }
-    }
-
     # Port ends on one side only
     dict for {port entry} $flat {
         if {![dict exists $model $port]} {
@@ -74,10 +66,6 @@ foreach {corner flat_file model_file} [lrange $argv 2 end] {
                 continue
             }
             set difference [expr {$model_slack - $flat_slack}]
-            if {$port in $unbounded} {
-                lappend notes [format "%s %s: %s %+.2f ps (model %.2f, flat %.2f), outside the bound" $corner $check $port $difference $model_slack $flat_slack]
-                continue
-            }
             lappend differences $difference
             if {$most_optimistic eq "" || $difference > $most_optimistic} {
                 set most_optimistic $difference
@@ -100,10 +88,6 @@ foreach {corner flat_file model_file} [lrange $argv 2 end] {
     }
 }
 puts "Model slack minus flat slack in ps: Median and Worst (most pessimistic) below zero are safe, Most opt is the largest."
-foreach note $notes {
-    puts "model_compare: $note"
-}
-
 foreach problem [lrange $problems 0 19] {
     puts "model_compare: $problem"
 }
