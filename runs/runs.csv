@@ -19,3 +19,4 @@ r16-eco1,2026-12-21,f4c8ec0,3,release 1.1 ECO on the routed 1.0 database; partia
 r17-eco1-record,2026-12-21,f4c8ec0,3,release 1.1 whole sign-off with --record: SIGNOFF PASS,0.0864,0.0,0.0076,0,0,53450,291.6 x 145.8,61.8,r17-eco1-record.rst
 r18-release-1.1,2026-12-21,57f1d9c,3,releases 1.0 and 1.1 from clean checkouts: make signoff PASS for both; 1.1 release run PASS,0.0864,0.0,0.0076,0,0,53450,291.6 x 145.8,61.8,r18-release-1.1.rst
 r19-release-1.1,2026-12-22,32aa685,3,release 1.1 at its release commit: make signoff PASS for 1.0 and 1.1; 1.1 release run PASS,0.0864,0.0,0.0076,0,0,53450,291.6 x 145.8,61.8,r19-release-1.1-final.rst
+r20-model-resets,2026-12-22,0ac9879,3,timing models of releases 1.1 and 1.0 built again with the port resets' checks free of clock latency; make model-compare PASS with every port bounded (was FAIL; resets 263 ps optimistic),,,,,,,,,r20-model-resets.rst

@@ -141,11 +141,13 @@ of release 1.2 are committed. The pin order is in [doc/pin_order.rst](doc/pin_or
   equivalence proof covers them: the placed netlist (`make equivalence`) and the routed netlist
   (`make equivalence-final`) are proved equal to the RTL at every output and macro pin, with no
   point left open (r14).
-- At the port resets the timing models read more setup slack than flat timing of the block under
-  the hand-off SDC (263 ps at `core_rst_n` and 174 ps at `hresetn`, at SS), because the SDC's
-  bound on these ports ignores clock latency and a model cannot carry it. Every other port end
-  of the models is within 0.21 ps of flat timing on the optimistic side (`make model-compare`,
-  r14).
+- The model writer takes the clock latency off every input check, but the SDC bounds the port
+  resets by a maximum delay that ignores it, so the writer's checks at `core_rst_n` and `hresetn`
+  were 263 and 174 ps optimistic at SS. The views step adds the latency back, and stops if a
+  table no longer follows the clock slew. The models now read these ports 2.5 and 7.6 ps
+  pessimistic, and no port end more than 0.21 ps optimistic (`make model-compare`, r20). A parent
+  that times the resets as ordinary inputs of their clocks, rather than by the bound, reads them
+  pessimistic by the clock insertion delay (about 265 ps at SS).
 - Mutant survivor 110 is proved equivalent by an open induction proof of the encoder alone
   (`make mutant-proof`), with the base-matrix store's read word left free, because the equivalence
   checker gives no answer on it (`make mutant-checker`, r14).
