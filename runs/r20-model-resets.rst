@@ -7,7 +7,7 @@ Run r20 rebuilds the functional and shift timing models of releases 1.1 and
 commit 639c1c9, and compares them with flat timing by ``make model-compare``
 of commit 0ac9879, which holds every port to the 1 ps bound. The layouts,
 SPEF, netlists and constraints were not rebuilt. At most 4 threads were used,
-on a machine shared with other jobs.
+on a machine busy with other jobs.
 
 Cause
 =====
