@@ -10,7 +10,7 @@ NETLIST := $(SYNTH_DIR)/penichel_utc.synth.v
 PLACED := $(LAYOUT_DIR)/3_2_detail_place
 SIGNOFF_CONFIG := signoff/penichel_utc.toml
 
-.PHONY: synth floorplan place cts route eco final gds views views-commit hold-report signoff release picture equivalence early check-floorplan bench ci FORCE
+.PHONY: synth floorplan place cts route eco vt final gds views views-commit hold-report signoff release picture equivalence early check-floorplan bench ci FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -74,7 +74,7 @@ place: $(PLACED).odb
 # From the clock tree on, every stage times setup at SS and hold at FF.
 FINAL_DIR := $(BUILD)/final
 CORNER_COMMON := flow/setup_corners.tcl flow/checks.tcl $(FUNC_SDC)
-run_corner_stage = mkdir -p $(LAYOUT_DIR) && $(FLOW_ENV) FLOW_FINAL=$(abspath $(FINAL_DIR)) \
+run_corner_stage = mkdir -p $(LAYOUT_DIR) && $(FLOW_ENV) FLOW_FINAL=$(abspath $(FINAL_DIR)) $(3) \
     $(call layout,flow/$(1).tcl,$(LAYOUT_DIR)/$(2).log)
 
 $(LAYOUT_DIR)/4_cts.odb: $(call stamp,$(PLACED).odb flow/cts.tcl $(CORNER_COMMON))
@@ -91,7 +91,19 @@ $(LAYOUT_DIR)/5_2_route.odb: $(call stamp,$(LAYOUT_DIR)/5_1_global_route.odb flo
 $(LAYOUT_DIR)/5_3_eco.odb: $(call stamp,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(CORNER_COMMON))
 	$(call run_corner_stage,eco,5_3_eco)
 
-$(LAYOUT_DIR)/6_final.odb: $(call stamp,$(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl $(CORNER_COMMON))
+# THRESHOLD VOLTAGE
+# Every cell of the data paths and every register goes to RVT, and the paths under the setup
+# floor at SS get LVT and then SLVT back, with both modes timed on the extracted routed wires. A
+# swap keeps the footprint, so the routing stays. The clock network is left as it is. A second
+# session reports the standard-cell leakage at TT before and after.
+SHIFT_SDC := constraints/shift.sdc
+
+$(LAYOUT_DIR)/5_4_vt.odb: $(call stamp,$(LAYOUT_DIR)/5_3_eco.odb flow/vt_recover.tcl flow/vt_leakage.tcl $(SHIFT_SDC) $(CORNER_COMMON))
+	$(call run_corner_stage,vt_recover,5_4_vt,FLOW_SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC))
+	$(call run_corner_stage,vt_leakage,5_4_vt_leakage)
+	grep -h '^vt ' $(LAYOUT_DIR)/5_4_vt.log $(LAYOUT_DIR)/5_4_vt_leakage.log
+
+$(LAYOUT_DIR)/6_final.odb: $(call stamp,$(LAYOUT_DIR)/5_4_vt.odb flow/finish.tcl $(CORNER_COMMON))
 	$(call run_corner_stage,finish,6_final)
 
 # The final stage writes the sign-off DEF and the hand-off netlist, SDC and SPEF beside it.
@@ -158,6 +170,8 @@ cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
 
 eco: $(LAYOUT_DIR)/5_3_eco.odb
+
+vt: $(LAYOUT_DIR)/5_4_vt.odb
 
 final: $(FINAL_DIR)/penichel_utc.def
 

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup_corners.tcl
 set ::clock_tree_built 1
-load_stage 5_3_eco
+load_stage 5_4_vt
 set_signal_layers
 
 # FILLER CELLS
