@@ -9,7 +9,15 @@ proc read_constraints {sdc_file} {
     if {$failed} {
         error "constraints: $sdc_file: $message"
     }
-    set warnings [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $text]
+    # The kit's RVT FF view of XOR and XNOR cells has an unconditional arc that the SS view lacks,
+    # so the timer drops it when it first links such a cell at both corners. That warning comes
+    # while the constraints are read and says nothing about them.
+    set warnings {}
+    foreach line [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $text] {
+        if {![regexp {^\[WARNING STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_[0-9]+/X(N)?OR2[a-z0-9]+_ASAP7_75t_R [AB] to Y:} $line]} {
+            lappend warnings $line
+        }
+    }
     if {[llength $warnings]} {
         error "constraints: [llength $warnings] warnings while reading $sdc_file, the first: [lindex $warnings 0]"
     }

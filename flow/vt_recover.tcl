@@ -68,16 +68,27 @@ foreach library [get_libs *] {
         lappend ff_libraries $file
     }
 }
-set_mode shift
 set scene_parasitics [expr {$routed ? {-spef routed} : {}}]
-define_scene shift_ss -mode shift -liberty $ss_libraries {*}$scene_parasitics
-define_scene shift_ff -mode shift -liberty $ff_libraries {*}$scene_parasitics
-read_constraints $::env(FLOW_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-if {!$routed} {
-    estimate_parasitics -placement
+set scenes [dict create func {ss ff}]
+
+# The port budgets count from the register whose clock arrives nearest the mean, chosen when the
+# constraints are read, and the common clock path to it sets their pessimism removal. A swapped
+# register loads the tree a little differently and can move that choice, so the modes are read
+# again once the swaps settle, as later stages and sign-off will read them.
+proc add_mode {mode sdc} {
+    global ss_libraries ff_libraries scene_parasitics scenes routed
+    set_mode $mode
+    define_scene ${mode}_ss -mode $mode -liberty $ss_libraries {*}$scene_parasitics
+    define_scene ${mode}_ff -mode $mode -liberty $ff_libraries {*}$scene_parasitics
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+    if {!$routed} {
+        estimate_parasitics -placement
+    }
+    dict set scenes $mode [list ${mode}_ss ${mode}_ff]
 }
-set all_scenes {ss ff shift_ss shift_ff}
+add_mode shift $::env(FLOW_SHIFT_SDC)
+set active_scenes {ss ff shift_ss shift_ff}
 
 # FOOTPRINTS
 # A cell changes only to a flavor with the same size, site, pins, pin shapes and blockages, so
@@ -136,19 +147,48 @@ foreach inst [$block getInsts] {
 }
 puts "vt: footprints of [dict size $flavors_by_base] cells compared, [llength $refused] flavors refused: [lsort $refused]"
 
+# CLOCK NETWORK
+# Every cell that a clock passes on its way from its port to the registers: the tree's buffers,
+# the clock gates and any other gate on the way. The registers and macros end the trace.
+set clock_cells [dict create]
+set queue {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend queue [[$block findBTerm [get_full_name $source]] getNet]
+    }
+}
+set traced [dict create]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $traced [$net getName]]} continue
+    dict set traced [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set cell [get_cells [$inst getName]]
+        if {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} continue
+        dict set clock_cells [get_full_name $cell] 1
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+}
+
 # CELLS THAT MAY CHANGE
-# The clock network keeps its cells: clock gates and every cell with a pin on a clock path.
-# Registers change with the data paths when swap_registers is set; their clock pins load the
-# tree a little less as RVT, which the propagated clocks below take into account.
-# Taps, fillers, decaps and dont-touch cells stay.
+# The clock network keeps its cells. Registers change with the data paths when swap_registers
+# is set; as RVT their clock pins load the tree about 3% less, which the propagated clocks below
+# take into account. Taps, fillers, decaps and dont-touch cells stay.
 set flavor_index {R 0 L 1 SL 2}
 set original [dict create]
 set current [dict create]
 set allowed_by_cell [dict create]
 set area_by_cell [dict create]
-set kept [dict create clock 0 register 0 fixed 0 single 0 physical 0]
+set kept [dict create clock 0 register 0 dont_touch 0 single 0 physical 0]
 set std_cells 0
-set_mode func
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
@@ -161,29 +201,16 @@ foreach cell [get_cells *] {
     }
     incr std_cells
     dict set current $name $flavor
-    if {[get_property $cell is_clock_gate]} {
+    if {[dict exists $clock_cells $name]} {
         dict incr kept clock
         continue
     }
-    set sequential [get_property $cell is_sequential]
-    if {!$sequential} {
-        set on_clock 0
-        foreach pin [get_pins -of_objects $cell] {
-            if {[get_property $pin is_clock]} {
-                set on_clock 1
-                break
-            }
-        }
-        if {$on_clock} {
-            dict incr kept clock
-            continue
-        }
-    } elseif {!$swap_registers} {
+    if {[get_property $cell is_sequential] && !$swap_registers} {
         dict incr kept register
         continue
     }
-    if {[[$block findInst $name] isDoNotTouch]} {
-        dict incr kept fixed
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+        dict incr kept dont_touch
         continue
     }
     set allowed [dict get $flavors_by_base $base]
@@ -239,10 +266,12 @@ proc summary {label} {
     set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
     set line [format "vt summary %-6s RVT %6d  LVT %6d  SLVT %5d (%.2f%%)" $label \
         [dict get $counts R] [dict get $counts L] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
-    foreach {mode setup hold} {func ss ff shift shift_ss shift_ff} {
-        append line [format "  %s: setup WNS %.1f TNS %.1f hold %.1f (SS %.1f)" $mode \
+    dict for {mode pair} $::scenes {
+        lassign $pair setup hold
+        if {$setup ni $::active_scenes} continue
+        append line [format "  %s: setup WNS %.1f TNS %.1f hold %.1f (SS %.1f)" [regsub {_[0-9]+$} $mode {}] \
             [scene_worst_slack max $setup] [scene_total_negative_slack max $setup] [scene_worst_slack min $hold] \
-            [scene_worst_slack min [string map {ff ss} $hold]]]
+            [scene_worst_slack min $setup]]
     }
     puts $line
 }
@@ -251,7 +280,8 @@ proc summary {label} {
 # An endpoint that was already under a floor must only not get worse.
 proc endpoint_slacks {delay limit} {
     set slacks [dict create]
-    foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit] {
+    foreach end [find_timing_paths -path_delay $delay -scenes $::active_scenes -group_path_count 1000000 \
+            -endpoint_path_count 1 -slack_max $limit] {
         set name [get_full_name [get_property $end endpoint]]
         set slack [get_property $end slack]
         if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
@@ -268,8 +298,8 @@ summary before
 
 proc failing_paths {delay floor before} {
     set failing {}
-    foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
-            -slack_max $floor -sort_by_slack] {
+    foreach end [find_timing_paths -path_delay $delay -scenes $::active_scenes -group_path_count 1000000 \
+            -endpoint_path_count 1 -slack_max $floor -sort_by_slack] {
         set name [get_full_name [get_property $end endpoint]]
         set limit $floor
         if {[dict exists $before $name]} {
@@ -302,7 +332,7 @@ set speedup {R 0.22 L 0.16}
 # the arrival at the register's clock pin.
 proc clock_arrival {cell arrival} {
     foreach pin [get_pins -of_objects [get_cells $cell]] {
-        if {[get_property $pin is_clock]} {
+        if {[get_property $pin is_register_clock]} {
             return [get_property $pin arrival_max]
         }
     }
@@ -455,11 +485,13 @@ proc lower_pass {pass} {
         set slack ""
         set output_arrival ""
         set input_arrival ""
+        set clock_arrival ""
         foreach pin [get_pins -of_objects [get_cells $name]] {
-            if {[get_property $pin is_clock]} continue
             set arrival [get_property $pin arrival_max]
             if {$arrival eq ""} continue
-            if {[get_property $pin direction] eq "output"} {
+            if {[get_property $pin is_register_clock]} {
+                set clock_arrival $arrival
+            } elseif {[get_property $pin direction] eq "output"} {
                 set pin_slack [get_property $pin slack_max]
                 if {$slack eq "" || $pin_slack < $slack} {
                     set slack $pin_slack
@@ -470,6 +502,9 @@ proc lower_pass {pass} {
             } elseif {$input_arrival eq "" || $arrival > $input_arrival} {
                 set input_arrival $arrival
             }
+        }
+        if {$clock_arrival ne ""} {
+            set input_arrival $clock_arrival
         }
         if {$slack eq "" || $output_arrival eq "" || $input_arrival eq ""} continue
         set loss [expr {max(0.0, $output_arrival - $input_arrival) * [dict get $slowdown $flavor]}]
@@ -497,6 +532,17 @@ proc lower_pass {pass} {
 }
 for {set pass 1} {$pass <= 10} {incr pass} {
     if {![lower_pass $pass]} break
+}
+
+# FRESH MODES
+for {set index 1} {$index <= 3} {incr index} {
+    add_mode func_$index $::env(FLOW_SDC)
+    add_mode shift_$index $::env(FLOW_SHIFT_SDC)
+    set active_scenes [concat [dict get $scenes func_$index] [dict get $scenes shift_$index]]
+    set open [expr {[llength [failing_paths max $setup_floor $setup_before]] + [llength [failing_paths min $hold_floor $hold_before]]}]
+    puts "vt: constraints read again ($index), $open endpoints under a floor"
+    if {!$open} break
+    settle
 }
 
 # LAST RESORT
@@ -547,7 +593,8 @@ if {$slvt > $slvt_limit} {
 set xor_pins [get_pins -quiet -of_objects [get_cells -quiet -filter {ref_name =~ X*OR2*_ASAP7_75t_R}] -filter {direction == output}]
 if {[llength $xor_pins]} {
     set worst ""
-    foreach end [find_timing_paths -path_delay min -through $xor_pins -scenes {ff shift_ff} -group_path_count 1 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay min -through $xor_pins -scenes [lsearch -all -inline -regexp $active_scenes {(^|_)ff$}] \
+            -group_path_count 1 -endpoint_path_count 1] {
         set slack [get_property $end slack]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
