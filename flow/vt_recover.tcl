@@ -314,8 +314,13 @@ proc failing_paths {delay floor before} {
 }
 
 # ALL TO RVT
+# Each cell takes the slowest flavor whose footprint matches, RVT wherever it is allowed.
 foreach name [lsort [dict keys $original]] {
-    set_flavor $name R
+    set slowest [lindex [lsort -command {apply {{a b} {expr {[dict get $::flavor_index $a] - [dict get $::flavor_index $b]}}}} \
+        [dict get $allowed_by_cell $name]] 0]
+    if {$slowest ne [dict get $current $name]} {
+        set_flavor $name $slowest
+    }
 }
 summary rvt
 
