@@ -9,11 +9,12 @@ proc read_constraints {sdc_file} {
     if {$failed} {
         error "constraints: $sdc_file: $message"
     }
-    # The RVT XOR2 and XNOR2 cells have arcs at SS that their FF library lacks. They are never
-    # used (set_repair_cells), so that warning alone is let through.
+    # The kit's RVT FF view of XOR and XNOR cells has an unconditional arc that the SS view lacks,
+    # so the timer drops it when it first links such a cell at both corners. That warning comes
+    # while the constraints are read and says nothing about them.
     set warnings {}
     foreach line [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $text] {
-        if {![regexp {^\[WARNING STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_\S+/X(N)?OR2(x1|x2|xp5)_ASAP7_75t_R A to Y: } $line]} {
+        if {![regexp {^\[WARNING STA-1122\] asap7sc7p5t_SIMPLE_RVT_FF_nldm_[0-9]+/X(N)?OR2[a-z0-9]+_ASAP7_75t_R [AB] to Y:} $line]} {
             lappend warnings $line
         }
     }
