@@ -475,8 +475,8 @@ ci:
 # flow writes last. Every check prints one PASS or FAIL line; a run that ends badly or prints
 # neither fails. Each *-fault target runs the check on a damaged copy and passes only when the
 # check fails there.
-.PHONY: project-checks project-check-faults scan-shift four-state check-slvt check-tbus-flops bus-plan \
-    scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault
+.PHONY: project-checks project-check-faults scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles \
+    scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault workload-activity
 
 CHECKS_DIR := $(BUILD)/checks
 FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/penichel_utc.v) $(PLACED).v)
@@ -496,10 +496,10 @@ else echo "MISSED: $(1) does not fail on $(3)"; false; fi
 endef
 
 project-checks:
-	status=0; for check in scan-shift four-state check-slvt check-tbus-flops bus-plan; do \
+	status=0; for check in scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles; do \
 	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-project-check-faults: scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault
+project-check-faults: scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault
 
 # Cell models
 # Zero-delay models of the standard cells, built from the Liberty views that synthesis reads.
@@ -609,6 +609,60 @@ bus-plan-fault: $(FINAL_DEF)
 	    timeout 3600 openroad -no_init -no_splash -threads 4 -exit scripts/bus_plan.tcl > $(CHECKS_DIR)/bus_plan_layers.log 2>&1; \
 	    status=$$?; grep -h '^bus_plan:' $(CHECKS_DIR)/bus_plan_layers.log; (exit $$status); \
 	    $(call expect_failure,bus_plan,$(CHECKS_DIR)/bus_plan_layers.log,signal wires on M6 cut back to their first segment)
+
+# Cell roles
+# Cells of the layout by role, hold repair cells by the endpoints they serve, cells by threshold
+# voltage, and the standard cells' power at TT in the functional mode with the workload's
+# activity. The activity comes from the bench's workload run on the RTL of this checkout, built
+# once, whatever layout the check reads.
+WORKLOAD_DIR := $(BUILD)/workload
+WORKLOAD_SAIF := $(WORKLOAD_DIR)/workload.saif
+BENCH_FILES := tb/penichel_model_pkg.sv tb/penichel_utc_tb.sv
+WORKLOAD_SOURCES := $(RTL_FILES) $(sort $(wildcard macros/*.v)) tb/unit/cells/ICGx1_ASAP7_75t_L.sv $(BENCH_FILES) scripts/workload_dump.sv
+WORKLOAD_PLUSARGS := +test=workload +period_ns=1.0
+
+workload-activity: $(WORKLOAD_SAIF)
+
+$(WORKLOAD_SAIF): $(call stamp,$(WORKLOAD_SOURCES))
+	rm -rf $(WORKLOAD_DIR)
+	mkdir -p $(WORKLOAD_DIR)
+	verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -j 4 --Mdir $(WORKLOAD_DIR)/obj -o workload \
+	    $(addprefix $(CURDIR)/,$(WORKLOAD_SOURCES)) > $(WORKLOAD_DIR)/build.log 2>&1 || (tail -20 $(WORKLOAD_DIR)/build.log; exit 1)
+	cd $(WORKLOAD_DIR) && timeout 600 ./obj/workload $(WORKLOAD_PLUSARGS) > run.log 2>&1 || (tail -20 run.log; exit 1)
+	grep -q '^BENCH PASS$$' $(WORKLOAD_DIR)/run.log
+	! grep -q -E '^BENCH (FAIL|ERROR)' $(WORKLOAD_DIR)/run.log
+	test -s $@
+
+# Bounds derived from the baseline layout of release 1.2 (the rolled-in design on the release
+# flow), as make cell-roles measured it: 0.4 times its 10329 hold repair cells (4131.6, taken
+# down) and 0.6 times its standard-cell leakage of 121.87 uW at TT. The baseline fails both.
+CELL_ROLES_HOLD_MAX ?= 4131
+CELL_ROLES_LEAKAGE_MAX_UW ?= 73.12
+CELL_ROLES_SLVT_MAX_PCT ?= 28
+CELL_ROLES_ACTIVITY_MIN_PCT ?= 95
+cell_roles = CELL_ROLES_DEF=$(1) CELL_ROLES_NETLIST=$(FINAL_NETLIST) CELL_ROLES_SPEF=$(FINAL_SPEF) CELL_ROLES_SDC=$(FUNC_SDC) \
+    CELL_ROLES_SAIF=$(WORKLOAD_SAIF) CELL_ROLES_TABLE=$(2) CELL_ROLES_HOLD_MAX=$(4) CELL_ROLES_LEAKAGE_MAX_UW=$(5) \
+    CELL_ROLES_SLVT_MAX_PCT=$(CELL_ROLES_SLVT_MAX_PCT) CELL_ROLES_ACTIVITY_MIN_PCT=$(CELL_ROLES_ACTIVITY_MIN_PCT) \
+    timeout 1800 sta -no_init -no_splash -exit scripts/cell_roles.tcl > $(3) 2>&1
+
+cell-roles: $(FINAL_DEF) $(WORKLOAD_SAIF)
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/cell_roles.txt
+	$(call cell_roles,$(FINAL_DEF),$(CHECKS_DIR)/cell_roles.txt,$(CHECKS_DIR)/cell_roles.log,$(CELL_ROLES_HOLD_MAX),$(CELL_ROLES_LEAKAGE_MAX_UW)); \
+	    status=$$?; cat $(CHECKS_DIR)/cell_roles.txt 2>/dev/null; (exit $$status); \
+	    $(call verdict,cell_roles,$(CHECKS_DIR)/cell_roles.log)
+
+# The fault gives one hold buffer an inverter's master in a copy of the DEF, so the cell fits no
+# role. The bounds are lifted for this run, so that only the damage can fail it.
+cell-roles-fault: $(FINAL_DEF) $(WORKLOAD_SAIF)
+	mkdir -p $(CHECKS_DIR)
+	sed -E '0,/^( +- hold[0-9]+ )BUF[0-9a-z]+_ASAP7_75t_(L|R|SL) /s//\1INVx1_ASAP7_75t_\2 /' $(FINAL_DEF) > $(CHECKS_DIR)/cell_roles_fault.def
+	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/cell_roles_fault.def
+	$(call cell_roles,$(CHECKS_DIR)/cell_roles_fault.def,$(CHECKS_DIR)/cell_roles_fault.txt,$(CHECKS_DIR)/cell_roles_fault.log,1e9,1e9); \
+	    status=$$?; grep -h -E '^FAIL cell_roles' $(CHECKS_DIR)/cell_roles_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q -E '^FAIL cell_roles: .*fit no role: 1,' $(CHECKS_DIR)/cell_roles_fault.log; then \
+	    echo "caught: cell_roles fails on a hold buffer with an inverter's master"; \
+	    else echo "MISSED: cell_roles does not fail on a hold buffer with an inverter's master"; false; fi
 
 # REPEATABLE PROOFS
 # These read the layout, views and RTL as they stand and never rebuild them. FINAL_DIR, VIEWS_DIR

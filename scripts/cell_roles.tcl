@@ -1,0 +1,559 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64 fakeregfile_128x64}
+set faults {}
+
+proc fault {message} {
+    lappend ::faults $message
+    puts "cell_roles: $message"
+}
+
+proc stop {message} {
+    puts "FAIL cell_roles: $message"
+    exit 1
+}
+
+# INPUTS
+foreach {variable what} {CELL_ROLES_DEF DEF CELL_ROLES_NETLIST netlist CELL_ROLES_SPEF SPEF CELL_ROLES_SDC constraints
+        CELL_ROLES_SAIF "workload activity" CELL_ROLES_TABLE "table path" CELL_ROLES_HOLD_MAX "hold cell bound"
+        CELL_ROLES_LEAKAGE_MAX_UW "leakage bound" CELL_ROLES_SLVT_MAX_PCT "SLVT bound" CELL_ROLES_ACTIVITY_MIN_PCT "activity bound"} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        stop "no $what given ($variable)"
+    }
+}
+foreach variable {CELL_ROLES_DEF CELL_ROLES_NETLIST CELL_ROLES_SPEF CELL_ROLES_SDC CELL_ROLES_SAIF} {
+    if {![file isfile $::env($variable)] || [file size $::env($variable)] == 0} {
+        stop "no file at $::env($variable)"
+    }
+}
+foreach variable {CELL_ROLES_HOLD_MAX CELL_ROLES_LEAKAGE_MAX_UW CELL_ROLES_SLVT_MAX_PCT CELL_ROLES_ACTIVITY_MIN_PCT} {
+    if {![string is double -strict $::env($variable)]} {
+        stop "$variable is not a number: $::env($variable)"
+    }
+}
+set def_file $::env(CELL_ROLES_DEF)
+set scope [expr {[info exists ::env(CELL_ROLES_SCOPE)] ? $::env(CELL_ROLES_SCOPE) : "penichel_utc_tb/dut"}]
+
+# DEF COMPONENTS
+set handle [open $def_file]
+set in_components 0
+set declared -1
+set def_master [dict create]
+while {[gets $handle line] >= 0} {
+    if {!$in_components} {
+        if {[regexp {^COMPONENTS\s+(\d+)\s*;} $line -> declared]} {
+            set in_components 1
+        }
+        continue
+    }
+    if {[regexp {^END COMPONENTS} $line]} break
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)\s.*;\s*$} $line -> name master]} {
+        close $handle
+        stop "unparsed component line in $def_file: $line"
+    }
+    dict set def_master [string map {\\ {}} $name] $master
+}
+close $handle
+if {$declared < 0 || [dict size $def_master] != $declared} {
+    stop "read [dict size $def_master] components from $def_file, the DEF declares $declared"
+}
+
+# ROLES
+# Flops, ties and fill are known by their master. Buffers and inverters that the tree builder,
+# the resizer and the flow's own steps add are known by the names that these give them; any other
+# combinational cell must carry a name from synthesis, the RTL or the release 1.1 ECO.
+set role_order {logic sequential clock hold repair tie fill}
+set role_title {logic "Logic" sequential "Flops, latches and clock gates" clock "Clock tree" hold "Hold repair"
+    repair "Setup and slew repair" tie "Tie" fill "Fill, taps and decaps"}
+
+proc cell_role {name master} {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} { return fill }
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $master]} { return "" }
+    if {[regexp {^TIE(HI|LO)} $master]} { return tie }
+    if {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL|ICG)} $master]} { return sequential }
+    set repeater [regexp {^(BUF|HB[0-9])} $master]
+    set buffer [regexp {^(BUF|HB[0-9]|INV|CKINV)} $master]
+    if {[regexp {^(clkbuf_|clkload)} $name]} {
+        return [expr {$buffer ? "clock" : ""}]
+    }
+    if {[regexp {^hold[0-9]+$} $name]} {
+        return [expr {$repeater ? "hold" : ""}]
+    }
+    if {[regexp {^((rebuffer|split|wire|max_cap|max_length|load_slew|input|output)[0-9]+|scan_in_buffer_[0-9]+)$} $name]} {
+        return [expr {$buffer ? "repair" : ""}]
+    }
+    if {[regexp {^(_[0-9]+_|remap[0-9]+|eco[0-9]+_.+|u_.+)$} $name]} { return logic }
+    return ""
+}
+
+set roles [dict create]
+foreach role $role_order {
+    dict set roles $role 0
+}
+set details [dict create]
+set flavors [dict create L 0 R 0 SL 0]
+set unplaced {}
+set macros 0
+set cell_role_of [dict create]
+dict for {name master} $def_master {
+    if {$master in $macro_masters} {
+        incr macros
+        continue
+    }
+    set role [cell_role $name $master]
+    if {$role eq ""} {
+        lappend unplaced "$name ($master)"
+        continue
+    }
+    dict incr roles $role
+    dict set cell_role_of $name $role
+    if {$role ne "fill"} {
+        regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor
+        dict incr flavors $flavor
+    }
+    switch -regexp -- "$role $name $master" {
+        {^logic remap} { dict incr details rebuilt }
+        {^sequential \S+ (SDF|DFF|ASYNC_DFF)} { dict incr details flops }
+        {^sequential \S+ (DHL|DLL)} { dict incr details latches }
+        {^sequential \S+ ICG} { dict incr details gates }
+        {^repair (input|output|scan_in_buffer_)} { dict incr details ports }
+        {^repair } { dict incr details rebuffers }
+    }
+}
+set standard_cells [expr {[dict size $def_master] - $macros}]
+set counted [tcl::mathop::+ {*}[dict values $roles]]
+if {[llength $unplaced]} {
+    fault "cells that fit no role: [llength $unplaced], first [join [lrange $unplaced 0 4] {, }]"
+}
+if {$counted + [llength $unplaced] != $standard_cells} {
+    fault "role counts add up to $counted of $standard_cells standard cells"
+}
+
+# NETLIST AT TT
+# The power corner is the typical one. The memory macros have one typical view.
+sta::set_thread_count 4
+foreach flavor {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_TT_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_TT_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_TT_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_TT_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_TT_nldm_220123.lib
+}
+foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+read_verilog $::env(CELL_ROLES_NETLIST)
+if {[catch {link_design penichel_utc} message]} {
+    stop "the netlist does not link: $message"
+}
+
+# The netlist holds every cell of the DEF but the physical-only ones, with the same master.
+set netlist_cells [get_cells *]
+set mismatches {}
+set netlist_names [dict create]
+foreach cell $netlist_cells {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    set master [get_property $cell ref_name]
+    dict set netlist_names $name 1
+    if {![dict exists $def_master $name]} {
+        lappend mismatches "$name only in the netlist"
+    } elseif {[dict get $def_master $name] ne $master} {
+        lappend mismatches "$name is [dict get $def_master $name] in the DEF and $master in the netlist"
+    }
+}
+dict for {name master} $def_master {
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} $master] && ![dict exists $netlist_names $name]} {
+        lappend mismatches "$name only in the DEF"
+    }
+}
+if {[llength $mismatches]} {
+    fault "cells that differ between DEF and netlist: [llength $mismatches], first [join [lrange $mismatches 0 2] {, }]"
+}
+
+read_spef $::env(CELL_ROLES_SPEF)
+read_sdc $::env(CELL_ROLES_SDC)
+set_propagated_clock [all_clocks]
+
+# Nets without extracted parasitics, ties and unconnected ports among them, stay under 1%.
+with_output_to_variable parasitics { report_parasitic_annotation }
+puts -nonewline $parasitics
+if {![regexp {Found (\d+) unannotated drivers} $parasitics -> unextracted]} {
+    stop "no parasitic annotation summary"
+}
+set nets [llength [get_nets *]]
+if {$unextracted > 0.01 * $nets} {
+    fault "$unextracted of $nets nets have no parasitics from the SPEF"
+}
+
+# HOLD REPAIR BY ENDPOINT CLASS
+# Each hold cell's output is traced forward through buffers and logic to the timing endpoints it
+# feeds, and its input backward to the starts of its fan-in. An endpoint on a macro input is a
+# macro input; an SI pin or a lockup latch's D is a scan hop. Other endpoints, register inputs and
+# output ports alike, are port inputs when an input port starts the fan-in, and register to
+# register otherwise. Mode pins held by case analysis start no path. A cell whose chain feeds
+# several classes takes the first of macro inputs, scan hops, port inputs, register to register.
+proc cell_kind {cell} {
+    set master [get_property $cell ref_name]
+    if {$master in $::macro_masters} { return macro }
+    if {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL|ICG)} $master]} { return sequential }
+    if {[regexp {^TIE} $master]} { return tie }
+    return logic
+}
+
+proc net_of {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    expr {$net eq "NULL" ? "" : $net}
+}
+
+proc endpoints {net} {
+    if {[info exists ::endpoints_of($net)]} { return $::endpoints_of($net) }
+    set ::endpoints_of($net) {}
+    set found {}
+    if {[llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        lappend found other
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        switch [cell_kind $cell] {
+            macro { lappend found macro }
+            sequential {
+                set port [get_property $pin lib_pin_name]
+                set master [get_property $cell ref_name]
+                if {$port eq "SI" || ($port eq "D" && [string match DLL* $master] && [string match scan_lockup_* [get_name $cell]])} {
+                    lappend found scan
+                } else {
+                    lappend found other
+                }
+            }
+            logic {
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    set next [net_of $output]
+                    if {$next ne ""} {
+                        lappend found {*}[endpoints $next]
+                    }
+                }
+            }
+        }
+    }
+    set ::endpoints_of($net) [lsort -unique $found]
+}
+
+proc starts {net} {
+    if {[info exists ::starts_of($net)]} { return $::starts_of($net) }
+    set ::starts_of($net) {}
+    set found {}
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == input"] {
+        if {[sta::pin_case_logic_value [sta::get_port_pin $port]] eq "X"} {
+            lappend found port
+        }
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $pin]
+        switch [cell_kind $cell] {
+            macro - sequential { lappend found register }
+            logic {
+                foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                    set previous [net_of $input]
+                    if {$previous ne ""} {
+                        lappend found {*}[starts $previous]
+                    }
+                }
+            }
+        }
+    }
+    set ::starts_of($net) [lsort -unique $found]
+}
+
+set hold_classes [dict create macro 0 scan 0 port 0 register 0]
+set several 0
+set untraced {}
+foreach cell $netlist_cells {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {![dict exists $cell_role_of $name] || [dict get $cell_role_of $name] ne "hold"} continue
+    set output [net_of [get_pins -of_objects $cell -filter "direction == output"]]
+    set input [net_of [get_pins -of_objects $cell -filter "direction == input"]]
+    if {$output eq "" || $input eq ""} {
+        lappend untraced $name
+        continue
+    }
+    set ends [endpoints $output]
+    set classes {}
+    if {"macro" in $ends} { lappend classes macro }
+    if {"scan" in $ends} { lappend classes scan }
+    if {"other" in $ends} {
+        set from [starts $input]
+        if {"port" in $from} { lappend classes port }
+        if {"register" in $from || ![llength $from]} { lappend classes register }
+    }
+    if {![llength $classes]} {
+        lappend untraced $name
+        continue
+    }
+    dict incr hold_classes [lindex $classes 0]
+    if {[llength $classes] > 1} {
+        incr several
+    }
+}
+if {[llength $untraced]} {
+    fault "hold cells that reach no endpoint: [llength $untraced], first [join [lrange $untraced 0 4] {, }]"
+}
+if {[tcl::mathop::+ {*}[dict values $hold_classes]] + [llength $untraced] != [dict get $roles hold]} {
+    fault "hold classes count [tcl::mathop::+ {*}[dict values $hold_classes]] of [dict get $roles hold] hold cells"
+}
+
+# WORKLOAD ACTIVITY
+# The workload's run on the RTL gives the toggles of every register, clock gate output, macro
+# output and port. Registers keep their RTL names in the netlist, so each flop's output takes its
+# register's activity (inverted duty for QN), and the rest is propagated through the logic.
+set handle [open $::env(CELL_ROLES_SAIF)]
+set stack {}
+set timescale ""
+set duration ""
+set scope_path [split $scope /]
+set scope_depth [llength $scope_path]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*\((\S+)\s+\(T0\s+(\d+)\)\s+\(T1\s+(\d+)\)\s+.*\(TC\s+(\d+)\)} $line -> net high_low one toggles]} {
+        set path [lmap level $stack { if {$level eq ""} continue; set level }]
+        if {[lrange $path 0 $scope_depth-1] eq $scope_path} {
+            set saif([join [concat [lrange $path $scope_depth end] [list [string map {\\ {}} $net]]] .]) [list $high_low $one $toggles]
+        }
+    } elseif {[regexp {^\s*\(INSTANCE\s+(\S+)\s*$} $line -> instance]} {
+        lappend stack [string map {\\ {}} $instance]
+    } elseif {[regexp {^\s*\((NET|SAIFILE)\s*$} $line]} {
+        lappend stack ""
+    } elseif {[regexp {^\s*\)\s*$} $line]} {
+        set stack [lrange $stack 0 end-1]
+    } elseif {[regexp {^\s*\(TIMESCALE\s+([0-9.]+)\s*(fs|ps|ns|us|ms|s)\s*\)\s*$} $line -> value unit]} {
+        set timescale [expr {$value * [dict get {fs 1e-15 ps 1e-12 ns 1e-9 us 1e-6 ms 1e-3 s 1.0} $unit]}]
+    } elseif {[regexp {^\s*\(DURATION\s+([0-9.]+)\s*\)\s*$} $line -> duration]} {
+    } elseif {[regexp {^\s*(//.*|\((SAIFVERSION|DIRECTION|PROGRAM_NAME|VERSION|DATE|VENDOR|DIVIDER)\s.*\))?\s*$} $line]} {
+    } else {
+        close $handle
+        stop "unparsed line in $::env(CELL_ROLES_SAIF): $line"
+    }
+}
+close $handle
+if {$timescale eq "" || $duration eq "" || $duration <= 0} {
+    stop "no timescale or duration in $::env(CELL_ROLES_SAIF)"
+}
+if {![array exists saif]} {
+    stop "no signal under $scope in $::env(CELL_ROLES_SAIF)"
+}
+set seconds [expr {$duration * $timescale}]
+set unit [sta::time_ui_sta 1.0]
+
+# The timer starts its activity propagation at ports and register outputs only, and never at a
+# macro output, so each macro output leaves its net and the net's loads take its activity.
+proc annotate {pin key invert} {
+    if {![info exists ::saif($key)]} { return 0 }
+    lassign $::saif($key) high_low one toggles
+    set duty [expr {double($invert ? $high_low : $one) / ($high_low + $one)}]
+    set density [expr {$toggles / $::seconds * $::unit}]
+    if {[get_property $pin direction] eq "input"} {
+        set_power_activity -input_ports $pin -density $density -duty $duty
+    } elseif {[cell_kind [get_cells -of_objects $pin]] eq "macro"} {
+        set net [net_of $pin]
+        if {$net ne ""} {
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            disconnect_pin $net $pin
+            foreach load $loads {
+                set_power_activity -pins $load -density $density -duty $duty
+            }
+        }
+    } else {
+        set_power_activity -pins $pin -density $density -duty $duty
+    }
+    return 1
+}
+
+set sources 0
+set annotated 0
+set missing {}
+foreach port [get_ports -quiet * -filter "direction == input"] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+    incr sources
+    if {[annotate $port [get_full_name $port] 0]} {
+        incr annotated
+    } else {
+        lappend missing [get_full_name $port]
+    }
+}
+foreach cell $netlist_cells {
+    set kind [cell_kind $cell]
+    if {$kind ni {sequential macro}} continue
+    set name [string map {\\ {}} [get_full_name $cell]]
+    regsub {\$.*$} $name {} register
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set port [get_property $pin lib_pin_name]
+        incr sources
+        if {$kind eq "macro" || [string match ICG* [get_property $cell ref_name]]} {
+            set found [annotate $pin $name.[string map {\\ {}} $port] 0]
+        } else {
+            set found [annotate $pin $register [expr {$port eq "QN"}]]
+        }
+        if {$found} {
+            incr annotated
+        } else {
+            lappend missing $name/$port
+        }
+    }
+}
+
+# Tie outputs carry no function in the libraries, so they are held at their level here.
+set tie_pins 0
+foreach cell $netlist_cells {
+    set master [get_property $cell ref_name]
+    if {![regexp {^TIE(HI|LO)} $master -> level]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set_power_activity -pins $pin -density 0 -duty [expr {$level eq "HI" ? 1 : 0}]
+        incr tie_pins
+    }
+}
+
+set source_pct [expr {$sources ? 100.0 * $annotated / $sources : 0.0}]
+puts "cell_roles: activity for $annotated of $sources registers, clock gates, macro outputs and input ports"
+if {[llength $missing]} {
+    puts "cell_roles: no activity in the workload for [llength $missing], first [join [lrange $missing 0 4] {, }]"
+}
+if {$source_pct < $::env(CELL_ROLES_ACTIVITY_MIN_PCT)} {
+    fault [format "workload activity for only %.1f%% of the registers and ports, at least %s%% wanted" \
+        $source_pct $::env(CELL_ROLES_ACTIVITY_MIN_PCT)]
+}
+
+# POWER
+set power [sta::design_power [sta::cmd_scene]]
+report_power
+if {[llength $power] != 24} {
+    stop "power came back as [llength $power] figures, not 24"
+}
+foreach value $power {
+    if {![string is double -strict $value]} {
+        stop "power figure $value is not a number"
+    }
+}
+lassign [lrange $power 4 7] sequential_internal sequential_switching sequential_leakage
+lassign [lrange $power 8 11] logic_internal logic_switching logic_leakage
+lassign [lrange $power 12 15] clock_internal clock_switching clock_leakage
+lassign [lrange $power 16 19] macro_internal macro_switching macro_leakage
+set internal_mw [expr {1e3 * ($sequential_internal + $logic_internal + $clock_internal)}]
+set switching_mw [expr {1e3 * ($sequential_switching + $logic_switching + $clock_switching)}]
+set leakage_uw [expr {1e6 * ($sequential_leakage + $logic_leakage + $clock_leakage)}]
+if {$leakage_uw <= 0 || $switching_mw <= 0} {
+    stop "no standard-cell power computed"
+}
+
+# Pins by where their activity came from: the workload file, propagation from it, the clocks,
+# constants, or the default input activity.
+set origins [dict create]
+set pins 0
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] eq "internal" || [cell_kind [get_cells -of_objects $pin]] eq "macro"} continue
+    incr pins
+    set origin [lindex [get_property $pin activity] 2]
+    dict incr origins $origin
+    if {$origin ni {user propagated clock constant} && [dict get $origins $origin] <= 3} {
+        puts "cell_roles: activity $origin at [get_full_name $pin]"
+    }
+}
+set from_file [expr {([dict exists $origins user] ? [dict get $origins user] : 0) - $tie_pins}]
+set derived 0
+foreach origin {user propagated clock constant} {
+    if {[dict exists $origins $origin]} {
+        incr derived [dict get $origins $origin]
+    }
+}
+puts "cell_roles: pin activity by origin: $origins"
+set derived_pct [expr {$pins ? 100.0 * $derived / $pins : 0.0}]
+if {$derived_pct < $::env(CELL_ROLES_ACTIVITY_MIN_PCT)} {
+    fault [format "only %.1f%% of the pins have activity from the workload, the clocks or constants, at least %s%% wanted" \
+        $derived_pct $::env(CELL_ROLES_ACTIVITY_MIN_PCT)]
+}
+
+# TABLE
+set lines {}
+lappend lines "Cell roles of [file tail $def_file] ([file dirname [file normalize $def_file]])"
+lappend lines ""
+lappend lines [format "%-44s %8s %7s" Role Cells Share]
+proc row {label count {total ""}} {
+    if {$total eq ""} {
+        return [format "%-44s %8d" $label $count]
+    }
+    format "%-44s %8d %6.2f%%" $label $count [expr {$total ? 100.0 * $count / $total : 0.0}]
+}
+proc detail {key} {
+    expr {[dict exists $::details $key] ? [dict get $::details $key] : 0}
+}
+foreach role $role_order {
+    lappend lines [row [dict get $role_title $role] [dict get $roles $role] $standard_cells]
+    switch $role {
+        logic {
+            lappend lines [row "  rebuilt by setup repair (remap)" [detail rebuilt]]
+        }
+        sequential {
+            lappend lines [row "  flops" [detail flops]]
+            lappend lines [row "  latches" [detail latches]]
+            lappend lines [row "  clock gates" [detail gates]]
+        }
+        hold {
+            foreach class {macro scan port register} title {"macro inputs" "scan hops" "port inputs" "register to register"} {
+                lappend lines [row "  $title" [dict get $hold_classes $class]]
+            }
+            lappend lines [row "  (chains feeding several classes)" $several]
+        }
+        repair {
+            lappend lines [row "  rebuffer, split, wire and slew buffers" [detail rebuffers]]
+            lappend lines [row "  port buffers" [detail ports]]
+        }
+    }
+}
+if {[llength $unplaced]} {
+    lappend lines [row "No role" [llength $unplaced] $standard_cells]
+}
+lappend lines [row "Standard cells" $standard_cells]
+lappend lines [row "Macros (left out)" $macros]
+lappend lines ""
+set logic_cells [expr {[dict get $flavors L] + [dict get $flavors R] + [dict get $flavors SL]}]
+set slvt_pct [expr {$logic_cells ? 100.0 * [dict get $flavors SL] / $logic_cells : 0.0}]
+lappend lines [format "%-44s %8s %7s" "Threshold voltage (without fill)" Cells Share]
+foreach flavor {L R SL} title {LVT RVT SLVT} {
+    lappend lines [row $title [dict get $flavors $flavor] $logic_cells]
+}
+lappend lines ""
+lappend lines "Standard-cell power at TT, functional mode, workload activity"
+lappend lines [format "  %-42s %10.3f mW" "internal" $internal_mw]
+lappend lines [format "  %-42s %10.3f mW" "switching" $switching_mw]
+lappend lines [format "  %-42s %10.2f uW" "leakage" $leakage_uw]
+lappend lines [format "  %-42s %10.3f mW" "total" [expr {$internal_mw + $switching_mw + $leakage_uw / 1e3}]]
+lappend lines [format "  %-42s %10.3f mW (left out)" "macros" [expr {1e3 * ($macro_internal + $macro_switching + $macro_leakage)}]]
+lappend lines [format "  activity from the workload: %d of %d sources (%.1f%%), %.0f ns run" \
+    $annotated $sources $source_pct [expr {$seconds * 1e9}]]
+lappend lines [format "  pins annotated from the file %d of %d (%.1f%%), from it or clocks and constants %.1f%%" \
+    $from_file $pins [expr {100.0 * $from_file / $pins}] $derived_pct]
+lappend lines ""
+
+# JUDGEMENT
+set hold_cells [dict get $roles hold]
+set checks [list \
+    "hold repair cells" $hold_cells $::env(CELL_ROLES_HOLD_MAX) %d \
+    "standard-cell leakage (uW)" $leakage_uw $::env(CELL_ROLES_LEAKAGE_MAX_UW) %.2f \
+    "SLVT share (%)" $slvt_pct $::env(CELL_ROLES_SLVT_MAX_PCT) %.2f]
+lappend lines [format "%-44s %10s %10s" Check Value Bound]
+foreach {label value bound form} $checks {
+    set verdict [expr {$value > $bound ? "over" : "within"}]
+    lappend lines [format "%-44s %10s %10s  %s" $label [format $form $value] $bound $verdict]
+    if {$value > $bound} {
+        fault "$label [format $form $value] over the bound $bound"
+    }
+}
+
+set handle [open $::env(CELL_ROLES_TABLE) w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+
+set summary [format "%d standard cells, %d hold repair, leakage %.2f uW, switching %.3f mW, SLVT %.2f%%" \
+    $standard_cells $hold_cells $leakage_uw $switching_mw $slvt_pct]
+if {[llength $faults]} {
+    puts "FAIL cell_roles: [join $faults {; }]"
+    exit 1
+}
+puts "PASS cell_roles: $summary"

@@ -155,7 +155,7 @@ timing models at SS and FF, with the GDS, netlist, SPEF and SDC), `make release`
 the sign-off with its release bars and the project's checks), `make pin-order`, `make signoff` (the whole
 sign-off and the project's checks of release 1.0 and then of release 1.1, 63 minutes and 16 GB from
 a clean checkout), `make project-checks` (scan
-shift, four-state simulation, SLVT share, through-bus flops, bus plan), `make hold-report`,
+shift, four-state simulation, SLVT share, through-bus flops, bus plan, cell roles), `make hold-report`,
 `make check-floorplan`, `make picture`, `make equivalence`, `make early`. Results go to `build/`,
 which may be a link to a cache folder.
 
@@ -176,13 +176,24 @@ comparison at another layout (with `VIEWS_DIR` and `MODEL_DIR` for the views and
 `FINAL_DEF` and `FINAL_SPEF` point the bus plan. `mutant-proof-fault`, `model-compare-fault` and
 `bus-plan-fault` check that each of the project's checks fails on a damaged input.
 
+`make cell-roles` counts the cells of the final layout by role (logic, registers, clock tree,
+hold repair by the endpoints it serves, setup and slew repair, ties, fill) and by threshold
+voltage, and gives the standard cells' power at TT with the workload's activity. The activity
+comes from `make workload-activity`, the bench's workload run on the RTL with a SAIF dump, built
+once (about 2 minutes). The check itself takes about 3 minutes at 4 threads. It fails when hold
+repair, standard-cell leakage or the SLVT share is over its bound (`CELL_ROLES_HOLD_MAX`,
+`CELL_ROLES_LEAKAGE_MAX_UW`, 28%), and on release 1.2's baseline layout it fails on the first two
+by design. `FINAL_DEF`, `FINAL_NETLIST`, `FINAL_SPEF` and `CHECKS_DIR` point it at another layout,
+and `cell-roles-fault` checks that it fails on a DEF with a hold buffer that fits no role.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only a verdict of
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and equivalence run through
 the tools named in [tools/README.rst](tools/README.rst), with their command lines in
 `tools/tools.mk`. The open tools used besides them are OpenROAD (pictures, checks), Verilator
-(the bench, as the sign-off command runs it) and the ASAP7 platform of OpenROAD-flow-scripts.
+(the bench, as the sign-off command runs it, and the workload's activity dump) and the ASAP7
+platform of OpenROAD-flow-scripts.
 
 ## Layout of the repository
 
