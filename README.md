@@ -180,7 +180,8 @@ comparison at another layout (with `VIEWS_DIR` and `MODEL_DIR` for the views and
 hold repair by the endpoints it serves, setup and slew repair, ties, fill) and by threshold
 voltage, and gives the standard cells' power at TT with the workload's activity. The activity
 comes from `make workload-activity`, the bench's workload run on the RTL with a SAIF dump, built
-once (about 2 minutes). The check itself takes about 3 minutes at 4 threads. It fails when hold
+once (81 s). The check itself takes 3 minutes at 4 threads (184 to 194 s on the release 1.0 and
+1.1 layouts and the release 1.2 baseline, runs of commit 2df55b7). It fails when hold
 repair, standard-cell leakage or the SLVT share is over its bound (`CELL_ROLES_HOLD_MAX`,
 `CELL_ROLES_LEAKAGE_MAX_UW`, 28%), and on release 1.2's baseline layout it fails on the first two
 by design. `FINAL_DEF`, `FINAL_NETLIST`, `FINAL_SPEF` and `CHECKS_DIR` point it at another layout,
