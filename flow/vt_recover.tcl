@@ -7,7 +7,7 @@ set started [clock milliseconds]
 # less. Hold keeps hold_floor in every scene, or what it had before where that was less.
 set vt_from 5_3_eco
 set vt_to 5_4_vt
-set setup_floor 30.0
+set setup_floor 35.0
 set hold_floor 5.0
 set slvt_share 0.28
 set swap_registers 1

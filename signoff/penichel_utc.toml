@@ -138,3 +138,18 @@ committed = "views/penichel_utc_func_ff.lib"
 [[rebuilt]]
 built = "build/views/penichel_utc_shift_ss.lib"
 committed = "views/penichel_utc_shift_ss.lib"
+
+# RELEASE 1.2: MARGINS AND POWER
+# Derived in the specification (Release 1.2): setup keeps 25 ps at SS, hold 5 ps at FF in both
+# modes, and the workload's power falls below release 1.1's 90.79 mW.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "power_mw"
+max = 90.78
