@@ -314,10 +314,10 @@ proc failing_paths {delay floor before} {
 }
 
 # ALL TO RVT
-# Each cell takes the slowest flavor whose footprint matches, RVT wherever it is allowed.
+# Each cell takes the slowest flavor whose footprint matches (the allowed flavors are listed
+# slowest first), RVT wherever it is allowed.
 foreach name [lsort [dict keys $original]] {
-    set slowest [lindex [lsort -command {apply {{a b} {expr {[dict get $::flavor_index $a] - [dict get $::flavor_index $b]}}}} \
-        [dict get $allowed_by_cell $name]] 0]
+    set slowest [lindex [dict get $allowed_by_cell $name] 0]
     if {$slowest ne [dict get $current $name]} {
         set_flavor $name $slowest
     }
