@@ -182,12 +182,28 @@ while {[llength $queue]} {
 # The clock network keeps its cells. Registers change with the data paths when swap_registers
 # is set; as RVT their clock pins load the tree about 3% less, which the propagated clocks below
 # take into account. Taps, fillers, decaps and dont-touch cells stay.
+# The buffer trees of scan_en and test_mode keep their cells too. Both modes hold these ports by
+# case analysis, so no scene here times their slews, while sign-off checks them.
+set constant_cells [dict create]
+set queue [get_nets -of_objects [get_ports {scan_en test_mode}]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter {direction == input}] {
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} continue
+        if {[dict exists $constant_cells [get_full_name $cell]]} continue
+        dict set constant_cells [get_full_name $cell] 1
+        lappend queue {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter {direction == output}]]
+    }
+}
+
 set flavor_index {R 0 L 1 SL 2}
 set original [dict create]
 set current [dict create]
 set allowed_by_cell [dict create]
 set area_by_cell [dict create]
-set kept [dict create clock 0 register 0 dont_touch 0 single 0 physical 0]
+set kept [dict create clock 0 test_control 0 register 0 dont_touch 0 single 0 physical 0]
 set std_cells 0
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
@@ -203,6 +219,10 @@ foreach cell [get_cells *] {
     dict set current $name $flavor
     if {[dict exists $clock_cells $name]} {
         dict incr kept clock
+        continue
+    }
+    if {[dict exists $constant_cells $name]} {
+        dict incr kept test_control
         continue
     }
     if {[get_property $cell is_sequential] && !$swap_registers} {
@@ -575,6 +595,39 @@ foreach {delay floor before} [list max $setup_floor $setup_before min $hold_floo
         }
     }
     puts "vt: [llength $failing] $delay paths still under the floor, $restored cells on them restored"
+}
+
+# SLEW
+# A slower driver can take its net over the Liberty slew limit of 320 ps at SS. A cell that now
+# drives a net above 300 ps gets back its first flavor, and the rounds settle again.
+proc slew_restore {round} {
+    global original current flavor_index
+    set restored 0
+    dict for {name was} $original {
+        set flavor [dict get $current $name]
+        if {[dict get $flavor_index $flavor] >= [dict get $flavor_index $was]} continue
+        set worst 0.0
+        foreach output [get_pins -of_objects [get_cells $name] -filter {direction == output}] {
+            set net [get_nets -quiet -of_objects $output]
+            if {$net eq ""} continue
+            foreach pin [get_pins -of_objects $net] {
+                set slew [get_property $pin slew_max]
+                if {$slew ne "" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+        if {$worst > 300.0} {
+            set_flavor $name $was
+            incr restored
+        }
+    }
+    puts "vt: slew round $round, $restored drivers restored"
+    return $restored
+}
+for {set round 1} {$round <= 3} {incr round} {
+    if {![slew_restore $round]} break
+    settle
 }
 
 # FINAL CHECKS
