@@ -470,8 +470,8 @@ $(WORKLOAD_SAIF): $(call stamp,$(WORKLOAD_SOURCES))
 	test -s $@
 
 # Bounds derived from the baseline layout of release 1.2 (the rolled-in design on the release
-# flow), as make cell-roles measured it: 0.4 times its 10329 hold repair cells (4131.6, taken
-# down) and 0.6 times its standard-cell leakage of 121.87 uW at TT. The baseline fails both.
+# flow, run r21), as make cell-roles measured it: 0.4 times its 10329 hold repair cells (4131.6,
+# taken down) and 0.6 times its standard-cell leakage of 121.87 uW at TT. The baseline fails both.
 CELL_ROLES_HOLD_MAX ?= 4131
 CELL_ROLES_LEAKAGE_MAX_UW ?= 73.12
 CELL_ROLES_SLVT_MAX_PCT ?= 28

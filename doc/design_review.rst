@@ -12,7 +12,9 @@ F2), by rules at the ports (F3), by flow changes (F4, F5, F7) or by a test
 (F6). R15 was found by a probe while the stress run was written. Rows E1 to E11 are the findings
 of the review of the release 1.1 change, made on its written rule and its RTL
 before the RTL landed, in two rounds. Rows G1 to G5 are findings of a review of
-release 1.0, closed in release 1.1.
+release 1.0, closed in release 1.1. Rows H1 to H4 are findings of a review of
+release 1.1, taken up in release 1.2, and rows J are the findings of the review
+of release 1.2's change to the clock structure, made on its layout.
 Every fix is part of the specification (``spec.rst``, ``interface.rst``), and
 the last column names the bench run or flow run that covers it.
 
@@ -434,6 +436,38 @@ the last column names the bench run or flow run that covers it.
      - The table separates the pair the router is held to from the pair that
        carries most wire.
      - ``make bus-plan``, ``doc/bus_plan.rst``
+   * - H1
+     - The timing models were optimistic at the port resets
+     - medium
+     - The models read 263 ps (``core_rst_n``) and 174 ps (``hresetn``) more
+       setup slack at SS than flat timing, because the bound on these ports
+       ignores clock latency and the model writer took the latency off.
+     - The views step adds the latency back to these ports' setup tables, row
+       by row; the comparison bounds every port, with a fault on a reset.
+     - ``make model-compare`` (r20; release 1.2 in r24)
+   * - H2
+     - About 10,000 hold buffers, and +7.6 ps of hold at FF
+     - medium
+     - Release 1.1 had 10,513 hold repair cells, most at macro inputs and on
+       scan hops.
+     - Macro clock lead, scan chains cut along the tree, RVT delay cells as
+       hold cells (specification, Release 1.2).
+     - ``make cell-roles`` (r21, r22), sign-off goal on ``hold_slack_ns``
+   * - H3
+     - No threshold-voltage recovery
+     - medium
+     - Every cell LVT or SLVT with +86.4 ps of setup at SS.
+     - Recovery stage by slack with a 35 ps setup floor (specification,
+       Release 1.2).
+     - ``make cell-roles`` (r23), sign-off goals on ``setup_slack_ns`` and
+       ``power_mw``
+   * - H4
+     - Scan chain 0 was six flops longer than the others
+     - low
+     - 1,116 flops against 1,109 to 1,110.
+     - The six flops are in the RTL from release 1.2 and are stitched with
+       the rest; the re-cut keeps the stitched lengths (1,110 and 1,111).
+     - ``make scan-shift``, ``check-floorplan``
 
 The change for F1 alters the path between the buffer and the assembler, so it
 was reviewed against the specification before its RTL was written, by working

@@ -901,7 +901,8 @@ Clocks, resets and modes
   where a chain passes from ``hclk`` flops to ``core_clk`` flops. Every clock
   gate sits behind ``clock_gate`` and takes ``scan_en`` as test enable. Flops
   are swapped to scan flops after the floorplan and stitched by location
-  after global placement. ``scan_out`` is tied to 0 in the RTL.
+  after global placement. From release 1.2 the chains are cut again after the
+  clock tree is built (Release 1.2). ``scan_out`` is tied to 0 in the RTL.
 - Every port is registered next to its pin, and no path runs
   combinationally from an input to an output.
 
@@ -1120,7 +1121,9 @@ Release 1.1 changes how the AHB slave answers a transfer around either reset
 (``interface.rst``, AHB accesses and resets). It is built as a functional ECO
 on the routed database of release 1.0, the way a signed-off block takes a late
 fix. The released RTL, testbench, constraints and flow stay as they are, and
-``make gds`` still rebuilds the 1.0 database byte for byte.
+``make gds`` still rebuilds the 1.0 database byte for byte. From release 1.2 on
+the change stands in ``rtl/`` and ``tb/``, and the patches, the ECO stage and
+its configuration named below are found at commit 32aa685.
 
 The change
 ----------
@@ -1207,3 +1210,137 @@ netlists.
    * - ``cells_resized``, ``cells_moved``
      - 0
      - The patch resizes and moves no released cell.
+
+Release 1.2
+===========
+
+Release 1.2 is a new layout of the release 1.1 function, in the same outline
+and with the same pins, with hold repaired at its causes and leakage recovered
+by threshold voltage. It is a drop-in replacement of release 1.1: the RTL,
+testbench, constraints and macros are those of release 1.1, and the pins stage
+takes every signal pin's layer and shape from the released abstract. Every
+locked limit and every target of the earlier releases stands unchanged.
+
+Causes in release 1.1
+---------------------
+
+The baseline is the rolled-in design laid out by the release flow unchanged
+(r21). Its 10,329 hold repair cells fall into four classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Class
+     - Cells
+     - Cause
+   * - Macro inputs
+     - 5,956
+     - The macros need 50 ps of hold and are clocked with their registers,
+       whose clock-to-output is 31 to 35 ps at FF.
+   * - Scan hops
+     - 2,158
+     - Hops between leaves of the tree (1,986 of 17,747); the chains were cut
+       by location before the tree existed.
+   * - Port inputs
+     - 1,176
+     - No input delay beyond the mean clock arrival, as at release 1.0.
+   * - Register to register
+     - 1,039
+     - Short paths between leaves.
+
+Each class was mended with LVT buffers of about 11 ps at FF, the only cells
+that repair was allowed, and every cell was LVT or SLVT with 70 ps of setup
+slack at SS.
+
+Macro clock lead
+----------------
+
+Each macro is clocked from the first net above its nearest leaf that the tree
+reaches 70 ps before that leaf at FF: 60 ps of lead and 10 ps for the macro's
+own buffer, which stays beside its clock pin.
+
+- The lead covers the macro's hold of 50 ps and the 8 ps of uncertainty, less
+  the 31 to 35 ps of a scan flop's clock-to-output at FF, with 5 ps for the
+  repair's margin and about 30 ps for the spread of the launching registers'
+  arrivals around the nearest leaf: 50 + 8 - 33 + 5 + 30 = 60 ps.
+- The tree's delays at SS are about twice those at FF, so the input side gives
+  up about 120 ps of setup at SS. In release 1.1 the macro inputs had 422 to
+  695 ps of setup slack at SS, hold buffers included, and the outputs 558 to
+  687 ps, which the lead raises. On the layout of release 1.2 the inputs keep
+  514 to 612 ps and the outputs 598 to 778 ps, and hold at the macro outputs,
+  which starts from their 218 ps clock-to-output, keeps 108 ps at least at FF
+  (r22).
+- The tree builder ignores a latency set on a pin, so the lead is built by the
+  choice of feeding net, as for the through-bus stations.
+
+Scan chains along the tree
+--------------------------
+
+After the tree is built, the core_clk flops of all chains are taken leaf by
+leaf in the order of a walk of the tree from its root, nearest branch first,
+and the sequence is cut again into the stitched lengths (1,110 or 1,111 flops,
+chain 0 with the lockup latch). A leaf's flops then sit in one chain, and
+consecutive leaves are close relatives in the tree. The hclk flops that the
+hclk tree reaches go ahead of chain 0's lockup latch, and a chain that would
+end on a synchronizer's first stage swaps its last two flops.
+
+Hold cells
+----------
+
+Hold repair takes only the RVT delay cells HB1xp67 to HB4xp67. HB4xp67 in RVT
+gives about 35 ps at FF, the work of three LVT BUFx2, for 1.4 times the area
+of one. Setup and slew repair keep to LVT and SLVT, so RVT enters only as hold
+cells and in the recovery stage.
+
+Threshold voltage
+-----------------
+
+A recovery stage after the routed hold ECO assigns threshold voltage by slack
+on the extracted wires: RVT wherever the path allows, LVT where it must and
+SLVT only after that, at most 28% of the cells. Its floors are 35 ps of setup
+at SS and 5 ps of hold at FF in both modes. The setup floor is the target of
+25 ps and 10 ps for the difference between the stage's timing and sign-off's,
+of which the final stage's extraction took 1.2 ps (r23). The clock network and
+the buffer trees of ``scan_en`` and ``test_mode`` keep their cells, since the
+constraints hold both ports by case analysis and the stage does not see their
+slews. A driver whose net would pass 300 ps of slew at SS keeps its flavor.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Target
+     - Bound
+     - Derivation and check
+   * - Hold repair cells
+     - 4,131 at most
+     - 40% of the baseline's 10,329 (r21); ``make cell-roles``
+   * - Standard-cell leakage at TT, workload activity
+     - 73.12 uW at most
+     - 60% of the baseline's 121.87 uW (r21); ``make cell-roles``
+   * - Workload power (``power_mw``)
+     - under 90.79 mW
+     - release 1.1's figure (r17); sign-off goal, 90.78 mW at most
+   * - Setup at SS (``setup_slack_ns``)
+     - 25 ps at least
+     - sign-off goal
+   * - Hold at FF, both modes (``hold_slack_ns``)
+     - 5 ps at least
+     - sign-off goal
+   * - SLVT share
+     - 28% at most
+     - ``make check-slvt`` and ``make cell-roles``
+   * - Scan
+     - 16 chains within one flop
+     - the stitched lengths are kept; ``make scan-shift``
+   * - Abstract
+     - the same file as release 1.1's
+     - open: the RVT cells add the implant layers RVTN and RVTP to its
+       blockages (``signoff/pending``)
+   * - Timing models and other views
+     - rebuilt and committed
+     - the sign-off's check of the rebuilt views

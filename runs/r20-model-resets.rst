@@ -57,8 +57,9 @@ removal check at such a port, or a table whose rows still differ by more than
 1 ps. On both releases and all three models only these two tables changed. The
 rows now agree within 0.01 ps, for example ``core_rst_n`` at SS is 33.68 ps at
 zero slews, in place of -231.77 ps. The check keeps the SDC's 5% late derate
-on the path, like every other check of the models. The committed models
-(``views/`` and ``views/1.1/``) are the ones built here.
+on the path, like every other check of the models. The models built here
+were not committed: release 1.1's views stay at its commit, and ``views/`` takes
+release 1.2's, built with the same step (r24).
 
 Results
 =======
