@@ -182,7 +182,9 @@ while {[llength $queue]} {
 # The clock network keeps its cells. Registers change with the data paths when swap_registers
 # is set; as RVT their clock pins load the tree about 3% less, which the propagated clocks below
 # take into account. Taps, fillers, decaps and dont-touch cells stay.
-# The buffer trees of scan_en and test_mode keep their cells too. Both modes hold these ports by
+# The stages of the synchronizers and reset synchronizers and the lockup latch keep their flavor,
+# since a slower flop resolves metastability more slowly. The buffer trees of scan_en and
+# test_mode keep their cells too. Both modes hold these ports by
 # case analysis, so no scene here times their slews, while sign-off checks them.
 set constant_cells [dict create]
 set queue [get_nets -of_objects [get_ports {scan_en test_mode}]]
@@ -203,7 +205,7 @@ set original [dict create]
 set current [dict create]
 set allowed_by_cell [dict create]
 set area_by_cell [dict create]
-set kept [dict create clock 0 test_control 0 register 0 dont_touch 0 single 0 physical 0]
+set kept [dict create clock 0 test_control 0 synchronizer 0 register 0 dont_touch 0 single 0 physical 0]
 set std_cells 0
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
@@ -223,6 +225,10 @@ foreach cell [get_cells *] {
     }
     if {[dict exists $constant_cells $name]} {
         dict incr kept test_control
+        continue
+    }
+    if {[regexp {(^|\.)u_[a-z_]*(sync|reset)\.(first|second)_q|^scan_lockup_} $name]} {
+        dict incr kept synchronizer
         continue
     }
     if {[get_property $cell is_sequential] && !$swap_registers} {
