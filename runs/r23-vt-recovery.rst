@@ -79,6 +79,16 @@ still failed on six ``scan_en`` pins at 0.3206 ns: both modes hold
 tree, while sign-off checks it. The buffer trees of ``scan_en`` and
 ``test_mode`` now keep their cells, and ``--only electrical`` passed, 13 of 13.
 
+An early pass, taken back
+=========================
+
+A second pass of the stage on the placed tree, ahead of any hold repair, was
+tried on a copy of the flow, so that hold would be repaired on the slower
+cells. On placement estimates it left four endpoints 1.5 ps under the floor
+with no cell left to raise, and its memory grew with each reading of the
+constraints, up to 42 GB, when the machine stopped it. The flow keeps the one
+pass on the routed database.
+
 Not checked here
 ================
 
