@@ -468,6 +468,100 @@ the last column names the bench run or flow run that covers it.
      - The six flops are in the RTL from release 1.2 and are stitched with
        the rest; the re-cut keeps the stitched lengths (1,110 and 1,111).
      - ``make scan-shift``, ``check-floorplan``
+   * - J1
+     - The macro clock lead falls short of 60 ps on 9 of the 14 macros
+     - medium
+     - Lead at FF 25 to 48 ps on the prefetch lanes 0, 1, 3, 4 and 5, the
+       tables, the encoder store and the pattern store; 617 hold cells stay at
+       macro inputs, 500 of them on lanes 0, 1, 4 and 5. Every climb stopped two
+       levels under the root, and the branch to each macro buffer adds 23 to
+       46 ps where the script allows 10.
+     - Open. The lead should be timed at the macro pin against the launching
+       registers, with a buffered branch of its own for each macro. No macro's
+       lead is too large: setup at macro inputs keeps +514 ps at SS and hold
+       at macro outputs +108 ps at FF.
+     - review measurements (r24)
+   * - J2
+     - The macro buffers load two upper nets of a balanced tree
+     - medium
+     - The 3,079 registers under ``clknet_leaf_2_core_clk`` arrive 17 ps (FF)
+       and 25 ps (SS) after the rest; register arrival spread 42.4 ps at FF
+       against 22.8 ps in release 1.1; the farthest port register is +25.9 ps
+       from the mean at SS (limit 30 ps, release 1.1 +14.5 ps).
+     - Open, with J1. Sign-off's clock checks pass (r24).
+     - sign-off ``clocks`` (r24)
+   * - J3
+     - Hold cells at macro inputs outlive the threshold-voltage stage
+     - medium
+     - Hold is repaired before the stage makes the launching registers and data
+       paths slower; 360 of the 661 hold cells on the worst hold paths into
+       macros would leave over 5 ps without their own delay.
+     - Open. A pass before hold repair was tried and taken back (r23); a
+       removal pass after the stage is not written.
+     - run record r23
+   * - J4
+     - The lockup latch feeds a core_clk flop 198 um away
+     - medium
+     - The walk gives chain 0 a first core_clk flop far from the latch; the
+       functional path from the latch's hclk edge keeps +39.9 ps at SS.
+     - Open; the hop is timed and met in both modes.
+     - sign-off ``slack`` (r24)
+   * - J5
+     - Scan wire grew by about 60%
+     - low
+     - 42.9 mm to 68.1 mm of flop-to-flop distance, while cells on hops fell
+       from 2,320 to 244.
+     - Accepted; weighing distance in the walk is left for a later release.
+     - review measurements
+   * - J6
+     - In shift mode OpenSTA leaves the hops behind clock gates untimed
+     - low
+     - With ``scan_en`` = 1 the gates' rising clock arc is disabled by the
+       constant, so 13,419 of 17,748 hops report no path in shift.
+     - Scan hold is covered by the functional mode, where every hop is timed
+       (at least +13.0 ps at FF), and by sign-off, which times the gated
+       registers. The two hops that cross clock domains are not checked under
+       shift clocks.
+     - review measurements, sign-off ``slack``
+   * - J7
+     - The macro climb can stop at the root or a clock gate without a message
+     - low
+     - Not reached in this layout; later steps change the tree without timing
+       the lead again.
+     - Open, with J1.
+     - review of ``flow/cts.tcl``
+   * - J8
+     - Synchronizers and the lockup latch became RVT
+     - low
+     - Six synchronizer flops, four reset-synchronizer flops and the lockup
+       latch went to RVT, which resolves metastability more slowly.
+     - The threshold-voltage stage keeps these 13 cells at their synthesis
+       flavor.
+     - ``flow/vt_recover.tcl`` log (kept: synchronizer 13)
+   * - J9
+     - The east station's early branch moved up the tree
+     - low
+     - Its four-level climb lands one level under the root; the station is
+       126 to 131 ps ahead of the mean at SS (specification: about 120 ps),
+       and its buffers' inputs see 127 to 136 ps of slew at TT.
+     - Accepted; the specification gives the measured figures.
+     - review measurements
+   * - J10
+     - The port-register mover overshoots
+     - low
+     - A leaf's mean is not updated as registers move onto it; the farthest
+       port register went from +24.4 to +29.3 ps at that step (+25.9 ps in
+       the final layout).
+     - Open; unchanged from release 1.0.
+     - ``4_cts.log``
+   * - J11
+     - Smaller points in the scripts
+     - low
+     - The station climb's missing-driver message, the re-cut keeping only
+       chain 0's head, the name-based synchronizer check, and 112 SLVT
+       inverters in the ``scan_en`` tree.
+     - Open.
+     - review of ``flow/cts.tcl``
 
 The change for F1 alters the path between the buffer and the assembler, so it
 was reviewed against the specification before its RTL was written, by working

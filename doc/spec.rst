@@ -972,8 +972,8 @@ Through-bus stations
   the two clock paths alone take more than the port wire gives, so a station
   clocked at the mean arrival needs two to four hold buffers a bit. The east
   station is therefore clocked from the tree four levels above its leaves,
-  about 65 ps ahead of the mean at FF and 120 ps at SS, which is listed as an
-  offset in the sign-off configuration. The middle station is clocked two
+  about 65 ps ahead of the mean at FF and 120 ps at SS (126 to 131 ps in
+  release 1.2), which is listed as an offset in the sign-off configuration. The middle station is clocked two
   levels above its leaves, so that the hop from the east station keeps its
   hold. The west station stays on its leaves, next to the mean, as
   ``tbus_out`` needs.
@@ -1273,6 +1273,11 @@ own buffer, which stays beside its clock pin.
   (r22).
 - The tree builder ignores a latency set on a pin, so the lead is built by the
   choice of feeding net, as for the through-bus stations.
+- The lead achieved at FF against the launching registers is 25 to 65 ps: the
+  branch from the feeding net to each macro's buffer adds 23 to 46 ps where
+  10 ps are allowed, and the nearest leaf is not the launching registers'
+  (review row J1, open). Five macros reach 55 ps or more and need no hold
+  cell; the prefetch lanes 0, 1, 4 and 5 keep about 120 each.
 
 Scan chains along the tree
 --------------------------

@@ -20,3 +20,7 @@ r17-eco1-record,2026-12-21,f4c8ec0,3,release 1.1 whole sign-off with --record: S
 r18-release-1.1,2026-12-21,57f1d9c,3,releases 1.0 and 1.1 from clean checkouts: make signoff PASS for both; 1.1 release run PASS,0.0864,0.0,0.0076,0,0,53450,291.6 x 145.8,61.8,r18-release-1.1.rst
 r19-release-1.1,2026-12-22,32aa685,3,release 1.1 at its release commit: make signoff PASS for 1.0 and 1.1; 1.1 release run PASS,0.0864,0.0,0.0076,0,0,53450,291.6 x 145.8,61.8,r19-release-1.1-final.rst
 r20-model-resets,2026-12-22,0ac9879,3,timing models of releases 1.1 and 1.0 built again with the port resets' checks free of clock latency; make model-compare PASS with every port bounded (was FAIL; resets 263 ps optimistic),,,,,,,,,r20-model-resets.rst
+r21-baseline,2026-12-22,7a698ce,3,rolled-in design on the release flow unchanged; routed (flow timing); 10329 hold cells; leakage 121.87 uW at TT,0.0697,0.0,0.0074,0,0,53450,291.6 x 145.8,,r21-baseline-1.2.rst
+r22-hold-causes,2026-12-22,8ab1bf2,3,macro lead; scan re-cut; RVT delay cells for hold; pins from the abstract; routed (flow timing); 2359 hold cells,0.0369,0.0,0.0097,0,0,53450,291.6 x 145.8,,r22-hold-causes.rst
+r23-vt-recovery,2026-12-22,a3adff3,3,threshold voltage by slack after the routed hold ECO; routed (flow timing); leakage 33.40 uW at TT; sign-off electrical and slack PASS,0.0338,0.0,0.0126,0,0,53450,291.6 x 145.8,,r23-vt-recovery.rst
+r24-record-a3adff3,2026-12-22,a3adff3,3,whole sign-off with --record: SIGNOFF PASS 29 passed; power 89.242 mW,0.0368,0.0,0.0129,0,0,53450,291.6 x 145.8,59.5,r24-release-1.2.rst
