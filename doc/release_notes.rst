@@ -2,6 +2,67 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 is commit ea16596. It is the function of release 1.1 laid out
+again, a drop-in replacement in the same outline and with the same pins, with
+hold repaired at its causes and leakage recovered by threshold voltage. The
+RTL, testbench, constraints and memory models are those of release 1.1, now
+in ``rtl/`` and ``tb/``; the ECO of release 1.1 is retired from main.
+
+What changed
+------------
+
+- The memories are clocked from a net above their nearest leaf, about 25 to
+  65 ps ahead of the registers that write them at FF, so their inputs need
+  few hold cells.
+- The scan chains are cut again after the clock tree is built, along a walk
+  of the tree, so that a hop stays under one leaf buffer. The chains keep
+  their lengths (1,110 and 1,111 flops) and ports.
+- Hold repair uses only the RVT delay cells HB1xp67 to HB4xp67.
+- A stage after routing assigns threshold voltage by slack, with floors of
+  35 ps of setup at SS and 5 ps of hold at FF in both modes. The clock
+  network, the ``scan_en`` and ``test_mode`` trees, the synchronizers and the
+  lockup latch keep their flavors.
+- The timing models carry the clock latency at the port resets' checks, so
+  they no longer read those ports optimistic (review row H1).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r17)
+     - Release 1.2 (r24)
+   * - Placed standard cells, without fill
+     - 70,312
+     - 62,300
+   * - Hold repair cells
+     - 10,513
+     - 2,359
+   * - RVT / LVT / SLVT
+     - 0 / 69,592 / 720
+     - 55,132 / 5,831 / 1,337
+   * - Standard-cell leakage at TT, workload activity
+     - 116.71 uW
+     - 33.47 uW
+   * - Workload power (``power_mw``)
+     - 90.79 mW
+     - 89.24 mW
+   * - Setup at SS, hold at FF
+     - +86.4 ps, +7.6 ps
+     - +37.8 ps, +12.6 ps
+
+Open
+----
+
+The abstract adds the blockages of the RVT implant layers to release 1.1's
+(``signoff/pending``), and the review of the clock structure left rows J1 to
+J7 and J9 to J11 open or accepted (``design_review.rst``).
+
 Release 1.1
 ===========
 

@@ -1020,9 +1020,9 @@ selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``resets``
      - ``hresetn`` and ``core_rst_n`` each alone in mid-traffic, each at 24
        phases of a write handshake, and an access in the first cycle after each
-       reset ends. Accesses during a core reset get ERROR. The release 1.1
-       bench (``eco/eco1/tb.patch``) checks the rule of that release here
-       instead, with the cases listed in ``eco/eco1/README.rst``.
+       reset ends. From release 1.1 the run checks the rule of
+       ``interface.rst`` (AHB accesses and resets), with the cases that were
+       listed in ``eco/eco1/README.rst`` at commit 32aa685.
    * - ``features``
      - PLOAM insertion with the ready flags and a refused write to a ready
        slot, idle fill, shortening and puncturing (K = 1, 7, 50 and 228),

@@ -96,8 +96,9 @@ Attempts that failed or were taken back
 
 - **A fixed climb of four levels.** The first version fed every macro from the
   net four levels above its leaf. In this tree that is the net below the
-  root's first buffer, and the 14 long wires slowed that buffer from 88 to
-  189 ps at SS for half the die. Replaced by the climb that stops on arrival.
+  root's first buffer, which drives half the die. With the 14 long wires on
+  that net, the arrival at that buffer's output was 189 ps at SS, against
+  88 ps in the baseline, and the leaves followed. Replaced by the climb that stops on arrival.
 - **RVT read at placement.** With the RVT Liberty read from the first stage,
   the placement's own repair turned 35,395 cells to RVT at global placement
   and 53,083 by the end, with no setup floor (routed: 1,256 hold cells, setup

@@ -24,3 +24,4 @@ r21-baseline,2026-12-22,7a698ce,3,rolled-in design on the release flow unchanged
 r22-hold-causes,2026-12-22,8ab1bf2,3,macro lead; scan re-cut; RVT delay cells for hold; pins from the abstract; routed (flow timing); 2359 hold cells,0.0369,0.0,0.0097,0,0,53450,291.6 x 145.8,,r22-hold-causes.rst
 r23-vt-recovery,2026-12-22,a3adff3,3,threshold voltage by slack after the routed hold ECO; routed (flow timing); leakage 33.40 uW at TT; sign-off electrical and slack PASS,0.0338,0.0,0.0126,0,0,53450,291.6 x 145.8,,r23-vt-recovery.rst
 r24-record-a3adff3,2026-12-22,a3adff3,3,whole sign-off with --record: SIGNOFF PASS 29 passed; power 89.242 mW,0.0368,0.0,0.0129,0,0,53450,291.6 x 145.8,59.5,r24-release-1.2.rst
+r24-release-1.2,2026-12-22,ea16596,3,release 1.2: make signoff PASS (30 passed) and project checks; release run PASS; record run PASS,0.0378,0.0,0.0126,0,0,53450,291.6 x 145.8,60.0,r24-release-1.2.rst

@@ -9,11 +9,11 @@ penichel_utc,core_aspect,2
 penichel_utc,die_area_um2,44423.5
 penichel_utc,excepted_endpoints,354
 penichel_utc,exceptions,26
-penichel_utc,hold_slack_ns,0.012928
+penichel_utc,hold_slack_ns,0.012605
 penichel_utc,max_delays_ns,13.5
 penichel_utc,period_ns,1
-penichel_utc,power_mw,89.2424
-penichel_utc,setup_slack_ns,0.036769
+penichel_utc,power_mw,89.2432
+penichel_utc,setup_slack_ns,0.037795
 penichel_utc,synth_cells,53450
 penichel_utc,timed_endpoints,74918
 penichel_utc,wire_length_um,664700

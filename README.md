@@ -16,14 +16,13 @@ signed off again by checking out its commit and running `make signoff` there.
 |---|---|---|---|
 | 1.0 | acfc7b5 | first tape-out layout | `make signoff` at acfc7b5 |
 | 1.1 | 32aa685 | functional ECO on the routed 1.0 database: AHB accesses right after either reset get wait states instead of ERROR | `make signoff` at 32aa685 (signs off 1.0 and 1.1) |
-| 1.2 | in progress on main | the 1.1 function in `rtl/` and `tb/`, laid out again with hold repaired at its causes and leakage recovered by threshold voltage | `make signoff` |
+| 1.2 | ea16596 | the 1.1 function laid out again in the same outline and pins, with hold repaired at its causes and leakage recovered by threshold voltage | `make signoff` at ea16596 |
 
-Main holds the 1.1 function rolled into `rtl/` and `tb/`; the ECO's patches, stage scripts and
-configuration are retired from main and stay at commit 32aa685 with the release's views. Release
-records stay in `runs/` and `doc/release_notes.rst`. The figures below are those of release 1.1
-until release 1.2 is signed off.
+Main holds the 1.1 function in `rtl/` and `tb/`. The ECO's patches, stage scripts, configuration
+and views are retired from main and stay at commit 32aa685. Release records stay in `runs/` and
+`doc/release_notes.rst`.
 
-![Routed layout of release 1.1, run r17](doc/images/routed_1.1.png)
+![Routed layout of release 1.2, run r24](doc/images/routed_1.2.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and formats are in
 [doc/interface.rst](doc/interface.rst), and the review table is
@@ -32,125 +31,122 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and form
 
 ## Status
 
-Release 1.1 serves an AHB access made right after either reset with wait states, where release
-1.0 answered ERROR (rule in `doc/interface.rst`, AHB accesses and resets). It was built as a
-functional ECO on the routed database of release 1.0: the patches that were in `eco/eco1/` at commit 32aa685
-were applied to a copy of the RTL and testbench, and `make eco1` copied the changed registers'
-logic into the released layout and places, routes and repairs only what changed (69 cells added,
-35 removed, 141 nets routed again, run r16). The whole sign-off of release 1.1 gave **SIGNOFF
-PASS** (30 checks passed, 4 not applicable) on the ECO's layout of commit f4c8ec0 (run r17),
-recorded in `runs/signoff.csv`, and the frozen check found nothing changed beyond the listed
-exceptions. From a clean checkout of commit 32aa685, `make signoff` gave SIGNOFF PASS for release 1.0 (30
-passed) and for release 1.1 (31 passed), with the project's checks passing on both layouts, and
-the release run of release 1.1 gave SIGNOFF PASS (run r19; r18 had done the same at 57f1d9c,
-before the last bench cases). Commit b651443 added one more read-back case to the 1.1 bench after
-these runs; the design, bench, coverage and mutant checks passed with it.
-The pending list is empty.
+Release 1.2 is a drop-in replacement of release 1.1: the same function, outline and pins, laid out
+again. Its flow clocks the memories ahead of their registers (60 ps by design, 25 to 65 ps as built, review row J1), cuts the scan chains
+again along the clock tree, repairs hold with RVT delay cells, and assigns threshold voltage by
+slack after routing with a setup floor of 35 ps (specification, Release 1.2). Against the baseline
+of the same design on the release 1.1 flow (r21), hold repair cells fell from 10,329 to 2,359 and
+standard-cell leakage at TT from 121.87 to 33.47 uW, and 88% of the cells are now RVT.
 
-Release 1.0 passed the whole sign-off in r11 (commit d332a96), its release run in r13, and again
-from a clone in r15 (commit 2acdd94, the same DEF byte for byte); r18 and r19 repeat it with the same figures.
+From clean checkouts of commit ea16596, `make signoff` gave **SIGNOFF PASS** (30 checks passed,
+4 not applicable) with every project check passing, and the release run (`make release`) gave
+SIGNOFF PASS with the release bars, both comparing their figures with a `--record` run of commit
+a3adff3, whose layout differs in 13 cells (review row J8). A `--record` run of commit ea16596 then
+gave SIGNOFF PASS too, and its figures are now those in `runs/signoff.csv` (run r24).
+The pending list holds one row of the project's own: the abstract (see Open items).
 
-| Target | Goal | Release 1.1 | Run, commit |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | r17, f4c8ec0 |
-| Line rate over a burst (`bench_burst_mbps`) | at least 49,766.4 Mb/s | 49,777.8 Mb/s | r17, f4c8ec0 |
-| Line rate of the slowest stress burst (`bench_stress_burst_mbps`) | at least 49,766.4 Mb/s | 49,777.8 Mb/s, no hole in any burst | r17, f4c8ec0 |
-| Burst start latency | at most 5 cycles, the same for every burst | 4 cycles in every burst, spread 0 | r17, f4c8ec0 |
-| Setup slack, SS, 5% OCV, 30 ps uncertainty | at least 0 | +86.4 ps | r17, f4c8ec0 |
-| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +7.6 ps (FF; release 1.0 +8.3 ps) | r17, f4c8ec0 |
-| Clock-pin slew at TT | at most 60 ps | 40.3 ps | r17, f4c8ec0 |
-| Port-register skew | within 5% or 30 ps of the mean | 14.1 ps (east through-bus station listed as clocked apart) | r17, f4c8ec0 |
-| Static IR drop | at most 2.5% per rail | VDD 1.62%, VSS 1.64% | r17, f4c8ec0 |
-| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS and routing clean | r17, f4c8ec0 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, M8 and M9 power only | r17, f4c8ec0 |
-| Die area (`die_area_um2`) | 44,423 to 44,424 um2 | 44,423.5 um2, outline frozen | r17, f4c8ec0 |
-| Core aspect (`core_aspect`) | 1.99 to 2.01 | 2.000 | r17, f4c8ec0 |
-| Starting utilization | 53% at freeze | 53.0% at freeze, 54.9% with F1 and F2; 61.8% placed | r11, d332a96 |
-| Cells | about 50,000 | 53,450 synthesized, 70,312 placed | r17, f4c8ec0 |
-| ECO size (`cells_added`, `cells_removed`, `nets_rerouted`) | at most 81, 53 and 206 (specification, Release 1.1) | 69, 35 and 141; none resized or moved | r17, f4c8ec0 |
-| Frozen design | ports, pins, pin order, outline, placement, clock tree as release 1.0 | no change beyond the 35 removed cells and the 6 new flops | r17, f4c8ec0 |
-| SLVT share | at most 28% of cells | 1.02% | own check, r16, f4c8ec0 |
-| Through bus | three flops on every bit | 144 of 144 bits | own check, r16, f4c8ec0 |
-| Scan | 16 balanced chains | 16 chains of 1,109 to 1,116 flops, flushed without error (chain 0 took the 6 new flops) | own check, r16, f4c8ec0 |
-| Four-state control outputs | known after reset | known through reset and two accesses | own check, r16, f4c8ec0 |
-| Bus plan | stations, layer pair, repeaters, slack per segment | 10 segments; through bus held to M5/M6, 91 to 99% of its wire there | own check, r16, f4c8ec0 |
-| Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | r17, f4c8ec0 |
-| Mutants | 26 of 30 and 14 of 20 in control | 30 of 30, 19 of 20 (survivor 110 proved equivalent by `make mutant-proof`, r14) | r17, f4c8ec0 |
-| Equivalence of the routed netlist with the RTL | proved | proved, no point open (`make eco1-equivalence` at 32aa685) | r16, f4c8ec0 |
+| Target | Goal | Release 1.2 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 4 not applicable | SIGNOFF PASS (r17) | r24, ea16596 |
+| Hold repair cells (`make cell-roles`) | at most 4,131 (40% of the baseline's 10,329, r21) | 2,359 (macro inputs 638, scan hops 107, port inputs 558, register to register 1,056) | 10,513 | r24, ea16596 |
+| Standard-cell leakage at TT, workload activity (`make cell-roles`) | at most 73.12 uW (60% of the baseline's 121.87 uW, r21) | 33.47 uW | 116.71 uW | r24, ea16596 |
+| Workload power (`power_mw`) | under 90.79 mW (release 1.1) | 89.24 mW | 90.79 mW | r24, ea16596 |
+| Setup slack at SS, 5% OCV, 30 ps uncertainty (`setup_slack_ns`) | at least 25 ps | +37.8 ps | +86.4 ps | r24, ea16596 |
+| Hold slack at FF, both modes, 8 ps uncertainty (`hold_slack_ns`) | at least 5 ps | +12.6 ps | +7.6 ps | r24, ea16596 |
+| Threshold voltage | RVT where the path allows, SLVT at most 28% | RVT 88.5%, LVT 9.4%, SLVT 2.15% | LVT 99.0%, SLVT 1.02% | r24, ea16596 |
+| Scan | 16 chains within one flop | 1,110 to 1,111 flops, flushed without error | 1,109 to 1,116 | r24, ea16596 |
+| Abstract | the same file as release 1.1's | same size, pins and metal blockages; four added lines for the RVT implant layers (open) | | r24, ea16596 |
+| Timing models against flat timing | no port end optimistic by over 1 ps | at most 0.12 ps; resets 8.3 and 5.1 ps pessimistic at SS | resets 263 and 174 ps optimistic | r24, 5098958 |
+| Line rate over a burst (`bench_burst_mbps`) | at least 49,766.4 Mb/s | 49,777.8 Mb/s | 49,777.8 Mb/s | r24, ea16596 |
+| Line rate of the slowest stress burst (`bench_stress_burst_mbps`) | at least 49,766.4 Mb/s | 49,777.8 Mb/s | 49,777.8 Mb/s | r24, ea16596 |
+| Burst start latency | at most 5 cycles, the same for every burst | 4 cycles, spread 0 | 4 cycles, spread 0 | r24, ea16596 |
+| Clock-pin slew at TT | at most 60 ps | 41.4 ps | 40.3 ps | r24, ea16596 |
+| Port-register skew | within 5% or 30 ps of the mean | 25.5 ps | 14.1 ps | r24, ea16596 |
+| Static IR drop | at most 2.5% per rail | 1.64% | 1.64% | r24, ea16596 |
+| DRC, LVS, routing | clean | 0 markers beyond a stock block's, LVS and routing clean | clean | r24, ea16596 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | signals M2 to M7 | r24, ea16596 |
+| Die area (`die_area_um2`), core aspect | 44,423 to 44,424 um2, 1.99 to 2.01 | 44,423.5 um2, 2.000 | same | r24, ea16596 |
+| Starting utilization | 53% at freeze | 53.0% at freeze; 60.0% placed | 61.8% placed | r24, ea16596 |
+| Cells | about 50,000 | 53,450 synthesized, 62,300 placed | 53,450, 70,312 | r24, ea16596 |
+| Through bus | three flops on every bit | 144 of 144 bits | 144 of 144 | r24, ea16596 |
+| Four-state control outputs | known after reset | known through reset and two accesses | same | r24, ea16596 |
+| Bus plan | stations, layer pair, repeaters, slack per segment | 10 segments, every slack met | same | r24, ea16596 |
+| Coverage | 90% lines and branches | 99.6% lines, 98.9% branches | same | r24, ea16596 |
+| Mutants | 26 of 30 and 14 of 20 in control | 30 of 30, 19 of 20 (survivor 110 proved equivalent, r14) | same | r24, ea16596 |
+| Equivalence of the routed netlist with the RTL | proved | proved, no point open (`make equivalence-final`) | proved | r24, 5098958 |
 
-The sign-off summaries are in [runs/excerpts/r17-signoff.txt](runs/excerpts/r17-signoff.txt) (1.1)
-and [runs/excerpts/r15-signoff.txt](runs/excerpts/r15-signoff.txt) (1.0), the ECO's figures before
-and after in [runs/r16-eco1.rst](runs/r16-eco1.rst). Runs and their records are in
-[runs/](runs/), one line a run in `runs/runs.csv`. The release 1.0 figures are in its release
-notes and in r11.
+Runs and their records are in [runs/](runs/), one line a run in `runs/runs.csv`; the baseline
+and the causes of hold are in [runs/r21-baseline-1.2.rst](runs/r21-baseline-1.2.rst), the fixes
+in [runs/r22-hold-causes.rst](runs/r22-hold-causes.rst) and
+[runs/r23-vt-recovery.rst](runs/r23-vt-recovery.rst), and the sign-off runs in
+[runs/r24-release-1.2.rst](runs/r24-release-1.2.rst) with their summaries in `runs/excerpts/`.
 
 ### Hand-off
 
-At commit 32aa685, `make eco1-views` built the hand-off views of release 1.1 (`views/1.1/` there). On main, `make views` builds
-them from the layout of the checkout. The committed abstract and models in `views/` are still
-those of release 1.0, so the sign-off's check of the rebuilt views fails on main until the views
-of release 1.2 are committed. The pin order is in [doc/pin_order.rst](doc/pin_order.rst)
-(generated by `make pin-order`; the ECO moves no pin), the bus plan in
-[doc/bus_plan.rst](doc/bus_plan.rst) and integration notes in
-[doc/integration.rst](doc/integration.rst).
+`make views` builds the hand-off views from the routed database and reads each back: the GDS,
+the abstract (`views/penichel_utc.lef`), Liberty timing models for the functional mode at SS and
+FF and for scan shift at SS (`views/penichel_utc_*.lib`), the netlist with and without supply
+pins, the SPEF and one stand-alone SDC a mode. The abstract and models are committed, and the
+sign-off checks them against the ones just built. The pin order is in
+[doc/pin_order.rst](doc/pin_order.rst), the bus plan in [doc/bus_plan.rst](doc/bus_plan.rst) and
+integration notes in [doc/integration.rst](doc/integration.rst).
 
-### Known limits and weak points
+### Open items and weak points
 
-- Hold slack at FF is +7.6 ps in release 1.1 (+8.3 ps in release 1.0), a thin margin. The design
-  carries about 10,000 hold buffers, most of them on scan hops and at the macros.
-- Scan chain 0 took the six new flops of release 1.1 next to their neighbour, so it holds 1,116
-  flops against 1,109 to 1,110 in the other chains; a shift takes 6 more cycles. Spreading them
-  over the six shorter chains would have rewired six chains across the die.
+- The abstract is not byte for byte release 1.1's (`signoff/pending`). The RVT cells bring the
+  implant layers RVTN and RVTP, which the abstract writer blocks over the whole die as it does
+  LVTN and SLVTN, so four lines are added. Size, pins, supply pins and metal blockages are
+  unchanged. Keeping the file would mean no RVT cell, against the leakage target.
+- The memories' clock lead falls short of the derived 60 ps on 9 of the 14 macros (25 to 48 ps
+  at FF), so 617 hold cells stay at macro inputs, 500 of them on the write data of prefetch lanes
+  0, 1, 4 and 5 (review row J1). The macro buffers also load two upper nets of the balanced tree:
+  the registers under one of them arrive 17 ps late at FF, and the farthest port register is
+  25.9 ps from the mean at SS against the limit of 30 ps (J2). Hold was repaired before the
+  threshold-voltage stage slowed the paths, so about 360 hold cells at macro inputs are surplus
+  (J3). These rows are open; the clock checks of the sign-off pass.
+- The lockup latch of chain 0 feeds a core_clk flop 198 um away, and the chains' scan wire grew
+  by about 60% with the re-cut (J4, J5). The hop is timed and met.
+- In shift mode OpenSTA leaves the hops behind clock gates untimed (scan_en disables the gates'
+  rising arc), so the project's timing of scan hold rests on the functional mode, where every hop
+  is timed (J6).
+- The kit's RVT FF view of XOR2 and XNOR2 has an arc that its SS view lacks, so a session with
+  both corners drops it and reads hold through those cells a few ps optimistic. The layout's
+  stages work that way; the sign-off times one corner a session, and an FF-only session gave at
+  least +28.9 ps through them.
 - A first burst of n allocations is sent only if its map closes 4n + 22 cycles before its start,
   so a map closed 130 cycles ahead loses a first burst of 28 allocations as late (review row
-  R15, open; the bench's case at that boundary in release 1.1 corrected the limit, which had said
-  27). The specification states the earlier closing that such maps need.
+  R15, open). The specification states the earlier closing that such maps need.
 - SDUs of 0 and 9 to 16 bytes from a slowly filled queue read below the line rate; the interface
   states the smallest SDU (17 bytes, and 1 to 8 bytes) and the bench shows the counted holes below
   it. Allocations made only of a report word, one after another, go at one every two cycles.
 - The sign-off command's DRC deck checks a sample of the die's windows (96 of 480); the
   router's own check covered all of it.
-- The clock skew figure (131 ps) includes the early branches of the through-bus stations, on
-  purpose.
-- Release 1.1 serves an access after either reset. A transfer that starts while the bridge sees
-  the core in reset gets ERROR after data-phase cycle 8 if the core is still in reset; a core
-  reset that ends between 13 and 14 ns after the transfer's start edge may go either way, and a
-  synchronizer stage that resolves late moves that band down to 7 ns. The bridge's rules assume
-  that core_clk is at least as fast as hclk. The simulator has no metastability, so the bench does
-  not reach the late-stage cases; the review worked them by hand.
+- The clock skew figure includes the early branches of the through-bus stations and the
+  memories, on purpose.
+- A transfer that starts while the bridge sees the core in reset gets ERROR after data-phase cycle
+  8 if the core is still in reset; a core reset that ends between 13 and 14 ns after the
+  transfer's start edge may go either way, and a synchronizer stage that resolves late moves that
+  band down to 7 ns. The bridge's rules assume that core_clk is at least as fast as hclk. The
+  simulator has no metastability, so the bench does not reach the late-stage cases.
 - The mutant check draws 30 and 20 mutants from a fixed seed. Extra draws on release 1.1 (seeds 2
   to 7, most on an earlier version of its bench) caught 25 to 29 of 30 and 17 to 19 of 20; seed 4
-  fell below the bar of 26 of 30. Apart from one in the new ERROR path of a waiting transfer, now
-  caught, the survivors are in release 1.0 logic: a register write carried out twice (invisible at
-  the ports, since register writes repeat harmlessly and the memories are write-only), and the
-  bridge's refusal of a request that meets a short core reset, where the rule allows either answer.
-  A read word stuck low at bit 31 survived one draw; the read-back that catches it was added
-  after the release runs (commit b651443).
-- The ECO's equivalence proof gave no answer on a damaged ECO whose bridge clock-gate enable kept
-  its old logic, because that gate only reloads registers that the core ignores at the time; the
-  ECO stage's own guard stops on such a register list instead.
+  fell below the bar of 26 of 30. The survivors are in release 1.0 logic: a register write carried
+  out twice (invisible at the ports, since register writes repeat harmlessly and the memories are
+  write-only), and the bridge's refusal of a request that meets a short core reset, where the rule
+  allows either answer.
 - The sign-off command adds the limits' macro powers to each macro's own Liberty power, so the
   power and IR figures count the macros at about 74 mW rather than the 29 mW that the
   requirements give. The IR limit is met with that larger figure.
-- The sign-off command's comparison of the routed netlist with the RTL (check `rtl`) leaves 141
-  of its 55,173 compare points to 64 random runs of 20,000 cycles, so by itself it is not a full
-  proof (r11, r13). The points are the register bits that take the header error control (HEC) of
-  a header: all 26 HEC bits of the BIP register `u_assembler.bip` and 115 of the same bits in the
-  assembler's word queue. The RTL computes the HEC as a bit-serial remainder, which synthesis turns
-  into a flat XOR network, and the check's solver gives up on those cones. The project's own
-  equivalence proof covers them: the placed netlist (`make equivalence`) and the routed netlist
-  (`make equivalence-final`) are proved equal to the RTL at every output and macro pin, with no
-  point left open (r14).
-- The model writer takes the clock latency off every input check, but the SDC bounds the port
-  resets by a maximum delay that ignores it, so the writer's checks at `core_rst_n` and `hresetn`
-  were 263 and 174 ps optimistic at SS. The views step adds the latency back, and stops if a
-  table no longer follows the clock slew. The models now read these ports 2.5 and 7.6 ps
-  pessimistic, and no port end more than 0.21 ps optimistic (`make model-compare`, r20). A parent
-  that times the resets as ordinary inputs of their clocks, rather than by the bound, reads them
-  pessimistic by the clock insertion delay (about 265 ps at SS).
+- The sign-off command's comparison of the routed netlist with the RTL (check `rtl`) leaves the
+  header error control bits of `u_assembler.bip` and the assembler's word queue to random
+  simulation, because its solver gives up on their flat XOR cones. The project's own proof covers
+  them: `make equivalence-final` proves the routed netlist equal to the RTL with no point open.
+- The timing models read the port resets 8.3 ps (`core_rst_n`) and 5.1 ps (`hresetn`)
+  pessimistic at SS, and no port end more than 0.12 ps optimistic (`make model-compare`). A
+  parent that times the resets as ordinary inputs of their clocks, rather than by the bound,
+  reads them pessimistic by the clock insertion delay.
 - Mutant survivor 110 is proved equivalent by an open induction proof of the encoder alone
-  (`make mutant-proof`), with the base-matrix store's read word left free, because the equivalence
-  checker gives no answer on it (`make mutant-checker`, r14).
+  (`make mutant-proof`), because the equivalence checker gives no answer on it (r14).
 
 ## Running
 
@@ -160,11 +156,11 @@ The test command, which `.ci/run` calls on a clean checkout:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and the layout
 flow through detailed placement, the floorplan and scan check, the early sign-off on the placed
-DEF, and the equivalence proof of the placed netlist against the RTL (7 min 42 s on a clean checkout of commit b651443, 8 threads). Other targets: `make gds`
-(synthesis to GDS with the hold ECO, about 3 minutes), `make views` (abstract LEF and Liberty
+DEF, and the equivalence proof of the placed netlist against the RTL (8 min 26 s on a clean checkout of commit a3adff3, 8 threads). Other targets: `make gds`
+(synthesis to GDS with the hold ECO and the threshold-voltage stage, 3 to 4 minutes), `make views` (abstract LEF and Liberty
 timing models at SS and FF, with the GDS, netlist, SPEF and SDC), `make release` (the views,
 the sign-off with its release bars and the project's checks), `make pin-order`, `make signoff` (the whole
-sign-off and the project's checks), `make record` (a whole run that records its figures in
+sign-off and the project's checks, 39 minutes from a clean checkout), `make record` (a whole run that records its figures in
 `runs/signoff.csv`), `make project-checks` (scan
 shift, four-state simulation, SLVT share, through-bus flops, bus plan, cell roles), `make hold-report`,
 `make check-floorplan`, `make picture`, `make equivalence`, `make early`. Results go to `build/`,
