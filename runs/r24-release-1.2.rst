@@ -16,7 +16,7 @@ from synthesis at 8 threads:
   SIGNOFF PASS with the release bars, 30 passed, and every project check
   passed, 38 min 43 s.
 - ``signoff run --record`` at commit ea16596, in a third clone after the two
-  runs above: SIGNOFF PASS, 29 passed (record not compared), 28 min 33.321 s. Its figures
+  runs above: SIGNOFF PASS, 29 passed (record not compared), 28 min 33 s. Its figures
   differ from those of a3adff3 only in setup (+37.8 against +36.8 ps), hold
   (+12.6 against +12.9 ps) and power (89.243 against 89.242 mW), and replace
   them in ``runs/signoff.csv``.
