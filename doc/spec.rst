@@ -1349,3 +1349,35 @@ Targets
    * - Timing models and other views
      - rebuilt and committed
      - the sign-off's check of the rebuilt views
+
+Release 1.3
+===========
+
+Release 1.3 is a new layout of the release 1.2 function, in the same outline
+and with the same pins, with spare cells in the base layers and the clock
+structure of release 1.2 mended at the causes that its review found. It is a
+drop-in replacement of release 1.2: the RTL, testbench, macros and locked
+limits are those of release 1.2, the pins stage takes every signal pin from
+the released abstract, and the abstract is the same file. The next release
+will change the function in metal alone on these base layers.
+
+Spare cells
+-----------
+
+Macro clock branches
+--------------------
+
+Balanced tree and port registers
+--------------------------------
+
+Scan order
+----------
+
+Shift-mode timing
+-----------------
+
+Hold cells after the threshold-voltage stage
+--------------------------------------------
+
+Targets of release 1.3
+----------------------
