@@ -139,9 +139,10 @@ committed = "views/penichel_utc_func_ff.lib"
 built = "build/views/penichel_utc_shift_ss.lib"
 committed = "views/penichel_utc_shift_ss.lib"
 
-# RELEASE 1.2: MARGINS AND POWER
-# Derived in the specification (Release 1.2): setup keeps 25 ps at SS, hold 5 ps at FF in both
-# modes, and the workload's power falls below release 1.1's 90.79 mW.
+# RELEASE 1.3: MARGINS, POWER AND PORT SKEW
+# Derived in the specification (Release 1.3): setup keeps 25 ps at SS, hold 5 ps at FF in both
+# modes, the workload's power stays at release 1.2's 89.24 mW or below, and the farthest port
+# register stays within 20 ps of the mean clock arrival at SS.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.025
@@ -152,4 +153,8 @@ min = 0.005
 
 [[goal]]
 figure = "power_mw"
-max = 90.78
+max = 89.24
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.020
