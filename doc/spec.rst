@@ -1364,6 +1364,207 @@ will change the function in metal alone on these base layers.
 Spare cells
 -----------
 
+Release 1.3 carries spare modules in its base layers, so that the next
+release can change the function in metal alone. A module is a group of
+cells standing side by side in one row. Its kinds follow the fixes that a
+block like this one usually takes late: a few gates of control logic, a
+register bit with its reset, a 2:1 select in a datapath and a repeater on a
+long net.
+
+.. list-table:: Spare module
+   :header-rows: 1
+   :widths: 16 20 44 20
+
+   * - Cell (RVT)
+     - Names
+     - Serves
+     - Inputs tied
+   * - SDFHx1
+     - ``flop``
+     - a register bit; it is the design's own scan flop, so a used spare can
+       also be stitched into a chain in metal
+     - D, SE and SI low; CLK on ``core_clk``
+   * - AND2x2
+     - ``and2``
+     - the register bit's synchronous reset (next state AND the synchronized
+       reset), or an AND term
+     - low
+   * - NAND2x1
+     - ``nand2_0``, ``nand2_1``
+     - control logic
+     - low
+   * - NOR2x1
+     - ``nor2_0``, ``nor2_1``
+     - control logic
+     - high
+   * - AO22x1
+     - ``ao22``
+     - a 2:1 select, with ``inv1`` on its select, or an AND-OR term
+     - high
+   * - INVx1
+     - ``inv1``
+     - the select's inverter, or Q from the flop's QN
+     - high
+   * - INVx2, INVx4
+     - ``inv2``, ``inv4``
+     - a repeater on a long net (the two in series), or polarity
+     - high
+   * - TIEHIx1, TIELOx1
+     - ``tiehi``, ``tielo``
+     - the levels of the module's inputs, and of any input that a fix leaves
+       unused
+     -
+
+- The RTL resets every register synchronously and the scan flops have no
+  reset pin, so the register bit's reset is the AND2 in front of D, as
+  synthesis builds it. SDFHx1 has only QN, and ``inv1`` gives Q.
+- ASAP7 has no mux cell, so the select is AO22x1 with an inverter on its
+  select.
+- The repeater is a pair of inverters, the same two stages as a BUFx4f. The
+  clock-tree stage removes every buffer without a load after its scan re-cut
+  and stops on one that is dont-touch (ODB-0362), so a buffer would not
+  survive it.
+- Each input is tied to the level at which its cell leaks least at TT in the
+  Liberty's state tables: NAND2 and AND2 low (54 and 125 pW against 101 and
+  173 pW high), NOR2, AO22 and the inverters high.
+- A module has 12 cells, 1.21 um2 and 4.5 um of row (5.7 um with the
+  placement padding).
+
+The flavor is RVT. A metal-only change can never change a cell's flavor,
+since the threshold implants are base layers, so it is fixed now. From the
+Liberty files, with the inputs as tied, a module leaks 0.95 nW at TT in RVT,
+8.9 nW in LVT and about 90 nW in SLVT. RVT is about 25% slower than LVT at
+SS (NAND2x1 into 10 fF: 80 against 64 ps). The reach below is derived for
+RVT, so a fix that needs LVT speed is beyond metal alone and is not planned
+for.
+
+Reach
+~~~~~
+
+A fix at a register takes a spare gate and two legs of new wire: from the
+logic that feeds the gate to the module, and from the module back to the
+register. At SS an x1 RVT spare drives with about 6.4 kOhm (the tables of
+NAND2x1, NOR2x1 and AO22x1), and a leg of length L into a pin of 1 fF takes
+0.69 x 6.4 x (c L + 1) + 0.38 r c L\ :sup:`2` ps (r in kOhm/um, c in
+fF/um). The platform's layer values are r = 20 Ohm/um and c = 0.19 fF/um on
+M4 and M5, 46 Ohm/um on M2, and 12 Ohm/um with 0.15 to 0.18 fF/um on M6 and
+M7. Over the macro band only M6 and M7 are free, since the eight prefetch
+macros block M1 to M4 and the macro grid has its M5 straps there; their lower
+resistance makes a leg no slower. A leg of 50 um then takes about 50 ps (46
+ps of load and under 4 ps in the wire; 8 ps on M2), and its far end sees a
+slew of about 160 ps, half the Liberty limit of 320 ps.
+
+We give the two legs of a fix 110 ps at SS, so that a fix fits any path with
+135 ps of setup slack and keeps the target of 25 ps. In the layout of release
+1.2 (r24), 88% of the register data pins had 155 ps or more at SS. The reach
+is therefore 50 um, taken as the Manhattan distance from a register to the
+nearest complete module. The inverter pair drives with 1.6 kOhm and carries a
+net about four times as far for the same delay.
+
+Modules and places
+~~~~~~~~~~~~~~~~~~
+
+A fix of a few gates and a register bit at one place should find several
+modules within the reach, also at a register in a corner of a region, which
+sees only a quarter of the reach's diamond (1,250 um2). We want four there,
+one module per 312 um2, which a lattice of 25 by 12.5 um gives when
+alternate lattice rows are offset by 12.5 um. No point of the core is then
+more than 12.5 um from a lattice point.
+
+The stage finds the standard-cell regions by query: the rows, the macros with
+their halos, other placement blockages, and the macro channels, which are the
+spaces between two macros whose pin edges face each other (the four channels
+of the queue pairs, the PLOAM and report stores, and the two tables). A
+lattice point whose module would fall outside the rows or in a halo, channel
+or blockage is dropped. A module whose place is taken by fixed cells (taps,
+through-bus stations, another module) moves along its row or to a nearby
+row. The lattice follows the core and the macros, not the netlist, so the
+modules stand where the floorplan puts them whatever the placement. The
+logic most likely to change (the assembler's and engine's control and the
+bridge) is spread over the north strip and the east region, which the
+lattice covers evenly.
+
+We expect about 80 modules, about 97 um2 or 0.85% of release 1.2's 11,425
+um2 of standard cells. Registers inside the channels have their nearest
+modules in the band's gap, the west column or the east region, about 30 um
+away across a macro, on M6 and M7.
+
+Connections
+~~~~~~~~~~~
+
+- Every input is tied through the module's own tie cells, and every output
+  is left open.
+- The spare flop is clocked now. Its CLK joins ``core_clk`` before the tree
+  is built, so the tree builder puts it on the leaf of the registers around
+  it and balances it with them. A used spare flop then has the skew of its
+  neighbours, and its hold is timed and repaired like any register's, with
+  spare cells only. A flop clocked later would be an unclocked register,
+  which the flow's constraint check and sign-off fail, and the change would
+  add a sink to a balanced leaf. The cost is the clock pin (0.48 fF) and the
+  flop's internal energy at each edge, about 2 uW a flop at TT, or 0.16 mW
+  for 80 flops.
+- Spare flops stay off the scan chains. Their outputs stay open, the chains
+  keep the lengths that were stitched and cut again along the tree (16 chains
+  within one flop), and a spare does not toggle in shift. A fix that uses a
+  spare flop stitches it in metal into a hop of a shorter chain, so the
+  chains stay within one flop. The chain then has one more inversion, which
+  the scan-shift check reads from the netlist.
+
+Names and survival
+~~~~~~~~~~~~~~~~~~
+
+Every spare cell is named ``spare_NNN_KIND`` (for example
+``spare_007_nand2_0``) and its tie nets ``spare_NNN_high`` and
+``spare_NNN_low``, so that a later [frozen] check can name them all under
+except as ``spare_*``. The modules are created after global placement and
+scan stitching, in a stage of their own (``flow/spares.tcl``, database
+``3_1_spares``), ahead of detailed placement.
+
+- The cells are placed FIRM, so no legalization moves them.
+- The gates and tie cells are dont-touch, so repair neither sizes, buffers
+  nor removes them. The flop is not: a dont-touch flop stops the tree builder
+  (ODB-0370). Repair may not use scan flops, so it leaves the flop as well.
+- The clock-tree stage's scan re-cut moves only the flops that were stitched
+  into the chains; the spare flops are not among them.
+- The threshold-voltage stage keeps dont-touch cells, and it leaves out
+  ``spare_*``, so that the spare flop stays RVT.
+- Fill goes round the spares like any placed cell.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+The next release may change only the signal wires and vias (M2 to M7, V1 to
+V6). The cells, their M1, the implants and wells, the fill, and the M8 and M9
+grid with its vias stay. An incremental route stage on the final database of
+release 1.3 makes the change: it reconnects the spares that the fix uses
+(their inputs from the tie nets to the design's nets, their outputs to
+loads), starts an incremental global route, destroys the wires of every net
+whose pins changed, ends the incremental global route and routes in detail,
+as the routed hold ECO does. No cell is added, moved or removed, so the fill
+stays as it is.
+
+The base layers are then shown unchanged two ways. A [frozen] table of the
+change's sign-off configuration, started from release 1.3's final DEF, keeps
+the base layers, pins, pin order and outline, and names the spares under
+except for the logic and netlist. A layer-by-layer comparison of the two GDS
+files must find every layer below the first changed one (M1 and everything
+under it) identical. No change is made in release 1.3.
+
+Checks
+~~~~~~
+
+``make cell-roles`` gives the spares a role of their own and reports their
+count and area by kind, their area as a share of the standard-cell area,
+the largest distance from any register (flops, latches and clock gates) to
+the nearest complete module, that every spare input is tied and no spare
+output is connected, and their leakage at TT, which the leakage figure
+includes. It fails on a spare area over 2% of the standard-cell area, on a
+register beyond the reach of 50 um, on an incomplete module, on an input
+that is not tied or an output that is connected.
+``make cell-roles-spare-fault`` runs it on a copy of the DEF in which every
+module has been moved to the south-west corner, and passes only when the
+check fails there.
+
 Macro clock branches
 --------------------
 
