@@ -60,7 +60,11 @@ $(LAYOUT_DIR)/3_1_global_place.odb: $(call stamp,$(LAYOUT_DIR)/2_5_pdn.odb flow/
 $(LAYOUT_DIR)/3_1_scan_stitch.odb: $(call stamp,$(LAYOUT_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(call run_stage,scan_stitch,3_1_scan_stitch)
 
-$(PLACED).odb: $(call stamp,$(LAYOUT_DIR)/3_1_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON))
+# Spare modules join the placed design on a lattice, outside the macros, halos and channels.
+$(LAYOUT_DIR)/3_1_spares.odb: $(call stamp,$(LAYOUT_DIR)/3_1_scan_stitch.odb flow/spares.tcl $(FLOW_COMMON))
+	$(call run_stage,spares,3_1_spares)
+
+$(PLACED).odb: $(call stamp,$(LAYOUT_DIR)/3_1_spares.odb flow/detail_place.tcl $(FLOW_COMMON))
 	$(call run_stage,detail_place,3_2_detail_place)
 
 # The placement stage writes its DEF and its netlist beside the database.

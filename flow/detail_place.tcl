@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 3_1_scan_stitch
+load_stage 3_1_spares
 set_signal_layers
 
 # DETAILED PLACEMENT

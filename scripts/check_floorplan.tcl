@@ -174,16 +174,22 @@ verdict tbus_heights [expr {!$skewed}] "$skewed through-bus bits with tbus_in an
 
 # SCAN FLOPS
 # Only the two flops of each reset synchronizer keep their asynchronous clear and stay off scan.
+# Spare flops are scan flops that stay off the chains.
 set plain 0
 set scan 0
+set spare 0
 set asynchronous 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} { incr scan }
+    if {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
+        incr spare
+    } elseif {[string match SDF* $master]} {
+        incr scan
+    }
     if {[regexp {^DFF[HL]Q} $master]} { incr plain }
     if {[string match DFFASR* $master]} { incr asynchronous }
 }
-verdict scan_flops [expr {!$plain && $scan > 0 && $asynchronous <= 4}] "$scan scan flops, $plain plain flops, $asynchronous reset-synchronizer flops"
+verdict scan_flops [expr {!$plain && $scan > 0 && $asynchronous <= 4}] "$scan scan flops, $spare spare flops, $plain plain flops, $asynchronous reset-synchronizer flops"
 
 # SCAN CHAINS
 # Each chain is walked from its scan_in port along the scan path: a scan flop's SI, or through a

@@ -85,9 +85,10 @@ if {$failures} {
 }
 
 # EVERY FLOP ON ONE CHAIN
+# Spare flops stay off the chains until a metal fix stitches one in.
 set scan_flops 0
 foreach name [array names master] {
-    if {[regexp {^SDF[HL]x} $master($name)]} {
+    if {[regexp {^SDF[HL]x} $master($name)] && (![string match spare_* $name] || [dict exists $on_chains $name])} {
         incr scan_flops
     }
 }
