@@ -316,7 +316,8 @@ ci:
 # neither fails. Each *-fault target runs the check on a damaged copy and passes only when the
 # check fails there.
 .PHONY: project-checks project-check-faults scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles \
-    scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault workload-activity
+    scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault cell-roles-spare-fault \
+    workload-activity
 
 CHECKS_DIR := $(BUILD)/checks
 FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/penichel_utc.v) $(PLACED).v)
@@ -339,7 +340,8 @@ project-checks:
 	status=0; for check in scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles; do \
 	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-project-check-faults: scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault
+project-check-faults: scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault \
+    cell-roles-spare-fault
 
 # Cell models
 # Zero-delay models of the standard cells, built from the Liberty views that synthesis reads.
@@ -480,9 +482,15 @@ CELL_ROLES_HOLD_MAX ?= 4131
 CELL_ROLES_LEAKAGE_MAX_UW ?= 73.12
 CELL_ROLES_SLVT_MAX_PCT ?= 28
 CELL_ROLES_ACTIVITY_MIN_PCT ?= 95
+# Spare bounds of the specification (Release 1.3, Spare cells): spares take at most 2% of the
+# standard-cell area, and every register lies within 50 um of a complete spare module, the reach
+# that two legs of new wire driven by an x1 RVT spare at SS cover in 110 ps.
+CELL_ROLES_SPARE_AREA_MAX_PCT ?= 2
+CELL_ROLES_SPARE_REACH_UM ?= 50
 cell_roles = CELL_ROLES_DEF=$(1) CELL_ROLES_NETLIST=$(FINAL_NETLIST) CELL_ROLES_SPEF=$(FINAL_SPEF) CELL_ROLES_SDC=$(FUNC_SDC) \
     CELL_ROLES_SAIF=$(WORKLOAD_SAIF) CELL_ROLES_TABLE=$(2) CELL_ROLES_HOLD_MAX=$(4) CELL_ROLES_LEAKAGE_MAX_UW=$(5) \
     CELL_ROLES_SLVT_MAX_PCT=$(CELL_ROLES_SLVT_MAX_PCT) CELL_ROLES_ACTIVITY_MIN_PCT=$(CELL_ROLES_ACTIVITY_MIN_PCT) \
+    CELL_ROLES_SPARE_AREA_MAX_PCT=$(CELL_ROLES_SPARE_AREA_MAX_PCT) CELL_ROLES_SPARE_REACH_UM=$(CELL_ROLES_SPARE_REACH_UM) \
     timeout 1800 sta -no_init -no_splash -exit scripts/cell_roles.tcl > $(3) 2>&1
 
 cell-roles: $(FINAL_DEF) $(WORKLOAD_SAIF)
@@ -503,6 +511,18 @@ cell-roles-fault: $(FINAL_DEF) $(WORKLOAD_SAIF)
 	    if [ $$status -ne 0 ] && grep -q -E '^FAIL cell_roles: .*fit no role: 1,' $(CHECKS_DIR)/cell_roles_fault.log; then \
 	    echo "caught: cell_roles fails on a hold buffer with an inverter's master"; \
 	    else echo "MISSED: cell_roles does not fail on a hold buffer with an inverter's master"; false; fi
+
+# The spare fault moves every spare cell to the south-west corner of the core in a copy of the
+# DEF, so registers in the north-east lie far beyond the reach. The other bounds are lifted.
+cell-roles-spare-fault: $(FINAL_DEF) $(WORKLOAD_SAIF)
+	mkdir -p $(CHECKS_DIR)
+	sed -E 's/^( +- spare_[0-9]+_[a-z0-9_]+ [A-Za-z0-9_]+ .*\+ (PLACED|FIXED) )\( -?[0-9]+ -?[0-9]+ \)/\1( 2160 2160 )/' $(FINAL_DEF) > $(CHECKS_DIR)/cell_roles_spare_fault.def
+	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/cell_roles_spare_fault.def
+	$(call cell_roles,$(CHECKS_DIR)/cell_roles_spare_fault.def,$(CHECKS_DIR)/cell_roles_spare_fault.txt,$(CHECKS_DIR)/cell_roles_spare_fault.log,1e9,1e9); \
+	    status=$$?; grep -h -E '^FAIL cell_roles' $(CHECKS_DIR)/cell_roles_spare_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q -E '^FAIL cell_roles: .*farthest register from a spare module \(um\) [0-9.]+ over the bound' $(CHECKS_DIR)/cell_roles_spare_fault.log; then \
+	    echo "caught: cell_roles fails on every spare module moved to one corner"; \
+	    else echo "MISSED: cell_roles does not fail on every spare module moved to one corner"; false; fi
 
 # REPEATABLE PROOFS
 # These read the layout, views and RTL as they stand and never rebuild them. FINAL_DIR, VIEWS_DIR

@@ -15,7 +15,8 @@ proc stop {message} {
 # INPUTS
 foreach {variable what} {CELL_ROLES_DEF DEF CELL_ROLES_NETLIST netlist CELL_ROLES_SPEF SPEF CELL_ROLES_SDC constraints
         CELL_ROLES_SAIF "workload activity" CELL_ROLES_TABLE "table path" CELL_ROLES_HOLD_MAX "hold cell bound"
-        CELL_ROLES_LEAKAGE_MAX_UW "leakage bound" CELL_ROLES_SLVT_MAX_PCT "SLVT bound" CELL_ROLES_ACTIVITY_MIN_PCT "activity bound"} {
+        CELL_ROLES_LEAKAGE_MAX_UW "leakage bound" CELL_ROLES_SLVT_MAX_PCT "SLVT bound" CELL_ROLES_ACTIVITY_MIN_PCT "activity bound"
+        CELL_ROLES_SPARE_AREA_MAX_PCT "spare area bound" CELL_ROLES_SPARE_REACH_UM "spare reach"} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         stop "no $what given ($variable)"
     }
@@ -25,7 +26,8 @@ foreach variable {CELL_ROLES_DEF CELL_ROLES_NETLIST CELL_ROLES_SPEF CELL_ROLES_S
         stop "no file at $::env($variable)"
     }
 }
-foreach variable {CELL_ROLES_HOLD_MAX CELL_ROLES_LEAKAGE_MAX_UW CELL_ROLES_SLVT_MAX_PCT CELL_ROLES_ACTIVITY_MIN_PCT} {
+foreach variable {CELL_ROLES_HOLD_MAX CELL_ROLES_LEAKAGE_MAX_UW CELL_ROLES_SLVT_MAX_PCT CELL_ROLES_ACTIVITY_MIN_PCT
+        CELL_ROLES_SPARE_AREA_MAX_PCT CELL_ROLES_SPARE_REACH_UM} {
     if {![string is double -strict $::env($variable)]} {
         stop "$variable is not a number: $::env($variable)"
     }
@@ -37,9 +39,12 @@ set scope [expr {[info exists ::env(CELL_ROLES_SCOPE)] ? $::env(CELL_ROLES_SCOPE
 set handle [open $def_file]
 set in_components 0
 set declared -1
+set def_units ""
 set def_master [dict create]
+set def_place [dict create]
 while {[gets $handle line] >= 0} {
     if {!$in_components} {
+        regexp {^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $line -> def_units
         if {[regexp {^COMPONENTS\s+(\d+)\s*;} $line -> declared]} {
             set in_components 1
         }
@@ -50,9 +55,16 @@ while {[gets $handle line] >= 0} {
         close $handle
         stop "unparsed component line in $def_file: $line"
     }
-    dict set def_master [string map {\\ {}} $name] $master
+    set name [string map {\\ {}} $name]
+    dict set def_master $name $master
+    if {[regexp {\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> status x y]} {
+        dict set def_place $name [list $x $y]
+    }
 }
 close $handle
+if {$def_units eq ""} {
+    stop "no distance units in $def_file"
+}
 if {$declared < 0 || [dict size $def_master] != $declared} {
     stop "read [dict size $def_master] components from $def_file, the DEF declares $declared"
 }
@@ -61,13 +73,20 @@ if {$declared < 0 || [dict size $def_master] != $declared} {
 # Flops, ties and fill are known by their master. Buffers and inverters that the tree builder,
 # the resizer and the flow's own steps add are known by the names that these give them; any other
 # combinational cell must carry a name from synthesis, the RTL or the release 1.1 ECO.
-set role_order {logic sequential clock hold repair tie fill}
+set role_order {logic sequential clock hold repair tie spare fill}
 set role_title {logic "Logic" sequential "Flops, latches and clock gates" clock "Clock tree" hold "Hold repair"
-    repair "Setup and slew repair" tie "Tie" fill "Fill, taps and decaps"}
+    repair "Setup and slew repair" tie "Tie" spare "Spare cells" fill "Fill, taps and decaps"}
+
+# Every spare module holds one cell of each kind, named spare_NNN_KIND.
+set spare_kinds {flop SDFHx1 and2 AND2x2 nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1
+    ao22 AO22x1 inv1 INVx1 inv2 INVx2 inv4 INVx4 tiehi TIEHIx1 tielo TIELOx1}
 
 proc cell_role {name master} {
     if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} { return fill }
     if {![regexp {_ASAP7_75t_(L|R|SL)$} $master]} { return "" }
+    if {[regexp {^spare_[0-9]+_(.+)$} $name -> kind]} {
+        return [expr {[dict exists $::spare_kinds $kind] && [regexp "^[dict get $::spare_kinds $kind]_ASAP7_75t_" $master] ? "spare" : ""}]
+    }
     if {[regexp {^TIE(HI|LO)} $master]} { return tie }
     if {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL|ICG)} $master]} { return sequential }
     set repeater [regexp {^(BUF|HB[0-9])} $master]
@@ -128,6 +147,105 @@ if {$counted + [llength $unplaced] != $standard_cells} {
     fault "role counts add up to $counted of $standard_cells standard cells"
 }
 
+# SPARE MODULES
+# Cell sizes come from the kit's LEF views. A module is complete when it holds every kind, and a
+# register's reach is the Manhattan distance between its centre and the centre of the nearest
+# complete module.
+set cell_size [dict create]
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] {
+    set handle [open $lef]
+    set macro ""
+    while {[gets $handle line] >= 0} {
+        regexp {^MACRO\s+(\S+)} $line -> macro
+        if {$macro ne "" && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} {
+            dict set cell_size $macro [list $width $height]
+        }
+    }
+    close $handle
+}
+proc cell_centre {name} {
+    set master [dict get $::def_master $name]
+    if {![dict exists $::cell_size $master] || ![dict exists $::def_place $name]} {
+        stop "no size or place for $name ($master)"
+    }
+    lassign [dict get $::cell_size $master] width height
+    lassign [dict get $::def_place $name] x y
+    list [expr {$x / double($::def_units) + $width / 2.0}] [expr {$y / double($::def_units) + $height / 2.0}]
+}
+
+set standard_area 0.0
+set spare_area 0.0
+set spare_by_kind [dict create]
+set modules [dict create]
+set registers {}
+dict for {name master} $def_master {
+    if {$master in $macro_masters || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+    if {![dict exists $cell_size $master]} {
+        stop "no LEF size for $master"
+    }
+    lassign [dict get $cell_size $master] width height
+    set area [expr {$width * $height}]
+    set standard_area [expr {$standard_area + $area}]
+    set role [expr {[dict exists $cell_role_of $name] ? [dict get $cell_role_of $name] : ""}]
+    if {$role eq "spare"} {
+        regexp {^spare_([0-9]+)_(.+)$} $name -> index kind
+        set spare_area [expr {$spare_area + $area}]
+        dict set spare_by_kind $kind [list [expr {[dict exists $spare_by_kind $kind] ? [lindex [dict get $spare_by_kind $kind] 0] + 1 : 1}] \
+            [expr {[dict exists $spare_by_kind $kind] ? [lindex [dict get $spare_by_kind $kind] 1] + $area : $area}]]
+        dict set modules $index $kind $name
+    } elseif {$role eq "sequential"} {
+        lappend registers $name
+    }
+}
+set complete {}
+set incomplete {}
+dict for {index kinds} $modules {
+    if {[dict size $kinds] != [dict size $spare_kinds]} {
+        lappend incomplete "spare_$index ([dict size $kinds] of [dict size $spare_kinds] kinds)"
+        continue
+    }
+    set xs {}
+    set ys {}
+    dict for {kind name} $kinds {
+        lassign [cell_centre $name] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    lappend complete [list $index [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+if {[llength $incomplete]} {
+    fault "incomplete spare modules: [llength $incomplete], first [join [lrange $incomplete 0 2] {, }]"
+}
+set spare_area_pct [expr {100.0 * $spare_area / $standard_area}]
+set reach 0.0
+set reach_register ""
+set reach_module ""
+if {![llength $complete]} {
+    fault "no complete spare module"
+    set reach inf
+} else {
+    foreach register $registers {
+        lassign [cell_centre $register] x y
+        set nearest inf
+        foreach module $complete {
+            lassign $module index module_x module_y
+            set distance [expr {abs($module_x - $x) + abs($module_y - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_module $index
+            }
+        }
+        if {$nearest > $reach} {
+            set reach $nearest
+            set reach_register $register
+            set reach_module $nearest_module
+        }
+    }
+}
+puts [format "cell_roles: %d spare modules, %d complete, %.1f um2 of spares in %.1f um2 of standard cells; farthest register %.1f um from a complete module (%s, module %s)" \
+    [dict size $modules] [llength $complete] $spare_area $standard_area $reach $reach_register $reach_module]
+
 # NETLIST AT TT
 # The power corner is the typical one. The memory macros have one typical view.
 sta::set_thread_count 4
@@ -169,16 +287,93 @@ if {[llength $mismatches]} {
     fault "cells that differ between DEF and netlist: [llength $mismatches], first [join [lrange $mismatches 0 2] {, }]"
 }
 
+# SPARE CONNECTIONS
+# Every spare input but the flop's clock is driven by a tie cell of its own module, every tie net
+# reaches only spare inputs of that module, and no spare output reaches a load or a port.
+set spare_inputs 0
+set spare_outputs 0
+set untied {}
+set connected {}
+set spare_flops {}
+foreach cell $netlist_cells {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {![regexp {^spare_([0-9]+)_(.+)$} $name -> index kind] || ![dict exists $cell_role_of $name]
+            || [dict get $cell_role_of $name] ne "spare"} continue
+    if {$kind eq "flop"} {
+        lappend spare_flops $cell
+    }
+    foreach pin [get_pins -of_objects $cell] {
+        set port [get_property $pin lib_pin_name]
+        set net [get_nets -quiet -of_objects $pin]
+        if {[get_property $pin direction] eq "input"} {
+            if {$kind eq "flop" && $port eq "CLK"} continue
+            incr spare_inputs
+            set driver [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+            set driver_name [expr {[llength $driver] == 1 ? [string map {\\ {}} [get_full_name [get_cells -of_objects $driver]]] : ""}]
+            if {![regexp "^spare_${index}_tie(hi|lo)\$" $driver_name] || [llength [get_ports -quiet -of_objects $net]]} {
+                lappend untied $name/$port
+            }
+        } elseif {[get_property $pin direction] eq "output"} {
+            incr spare_outputs
+            if {$net eq ""} continue
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {$kind in {tiehi tielo}} {
+                foreach load $loads {
+                    if {![string match spare_${index}_* [string map {\\ {}} [get_full_name [get_cells -of_objects $load]]]]} {
+                        lappend connected "$name/$port to [get_full_name $load]"
+                    }
+                }
+                if {[llength [get_ports -quiet -of_objects $net]]} {
+                    lappend connected "$name/$port to a port"
+                }
+            } elseif {[llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+                lappend connected $name/$port
+            }
+        }
+    }
+}
+if {[llength $untied]} {
+    fault "spare inputs not tied within their module: [llength $untied], first [join [lrange $untied 0 2] {, }]"
+}
+if {[llength $connected]} {
+    fault "spare outputs that reach a load or a port: [llength $connected], first [join [lrange $connected 0 2] {, }]"
+}
+
 read_spef $::env(CELL_ROLES_SPEF)
 read_sdc $::env(CELL_ROLES_SDC)
 set_propagated_clock [all_clocks]
 
-# Nets without extracted parasitics, ties and unconnected ports among them, stay under 1%.
-with_output_to_variable parasitics { report_parasitic_annotation }
-puts -nonewline $parasitics
-if {![regexp {Found (\d+) unannotated drivers} $parasitics -> unextracted]} {
+set unclocked {}
+foreach cell $spare_flops {
+    set clocks [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] clocks]
+    if {[lmap clock $clocks {get_name $clock}] ne "core_clk"} {
+        lappend unclocked [get_full_name $cell]
+    }
+}
+if {[llength $unclocked]} {
+    fault "spare flops not clocked by core_clk alone: [llength $unclocked], first [join [lrange $unclocked 0 2] {, }]"
+}
+
+# Nets without extracted parasitics, ties and unconnected ports among them, stay under 1%. The
+# open outputs of spare cells have no net and are not counted.
+with_output_to_variable parasitics { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $parasitics -> unannotated]} {
     stop "no parasitic annotation summary"
 }
+set spare_open 0
+set listed 0
+foreach line [split $parasitics \n] {
+    if {![regexp {^\s+(\S+)/[^/\s]+\s*$} $line -> instance]} continue
+    incr listed
+    if {[regexp {^spare_[0-9]+_} $instance]} {
+        incr spare_open
+    }
+}
+if {$listed != $unannotated} {
+    stop "read $listed unannotated drivers, the report counts $unannotated"
+}
+set unextracted [expr {$unannotated - $spare_open}]
+puts "cell_roles: $unannotated drivers without parasitics, $spare_open of them open spare outputs"
 set nets [llength [get_nets *]]
 if {$unextracted > 0.01 * $nets} {
     fault "$unextracted of $nets nets have no parasitics from the SPEF"
@@ -377,9 +572,13 @@ foreach port [get_ports -quiet * -filter "direction == input"] {
         lappend missing [get_full_name $port]
     }
 }
+# A spare flop takes its tied D at every edge, so QN stays high.
+foreach cell $spare_flops {
+    set_power_activity -pins [get_pins -of_objects $cell -filter "lib_pin_name == QN"] -density 0 -duty 1
+}
 foreach cell $netlist_cells {
     set kind [cell_kind $cell]
-    if {$kind ni {sequential macro}} continue
+    if {$kind ni {sequential macro} || $cell in $spare_flops} continue
     set name [string map {\\ {}} [get_full_name $cell]]
     regsub {\$.*$} $name {} register
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -440,6 +639,14 @@ set leakage_uw [expr {1e6 * ($sequential_leakage + $logic_leakage + $clock_leaka
 if {$leakage_uw <= 0 || $switching_mw <= 0} {
     stop "no standard-cell power computed"
 }
+
+set spare_power {0.0 0.0 0.0}
+foreach cell $netlist_cells {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {![dict exists $cell_role_of $name] || [dict get $cell_role_of $name] ne "spare"} continue
+    set spare_power [lmap total $spare_power value [lrange [sta::instance_power $cell [sta::cmd_scene]] 0 2] {expr {$total + $value}}]
+}
+lassign $spare_power spare_internal spare_switching spare_leakage
 
 # Pins by where their activity came from: the workload file, propagation from it, the clocks,
 # constants, or the default input activity.
@@ -524,10 +731,25 @@ lappend lines [format "  %-42s %10.3f mW" "switching" $switching_mw]
 lappend lines [format "  %-42s %10.2f uW" "leakage" $leakage_uw]
 lappend lines [format "  %-42s %10.3f mW" "total" [expr {$internal_mw + $switching_mw + $leakage_uw / 1e3}]]
 lappend lines [format "  %-42s %10.3f mW (left out)" "macros" [expr {1e3 * ($macro_internal + $macro_switching + $macro_leakage)}]]
+lappend lines [format "  %-42s %10.2f uW" "leakage of the spare cells" [expr {1e6 * $spare_leakage}]]
+lappend lines [format "  %-42s %10.3f mW" "internal and switching of the spare cells" [expr {1e3 * ($spare_internal + $spare_switching)}]]
 lappend lines [format "  activity from the workload: %d of %d sources (%.1f%%), %.0f ns run" \
     $annotated $sources $source_pct [expr {$seconds * 1e9}]]
 lappend lines [format "  pins annotated from the file %d of %d (%.1f%%), from it or clocks and constants %.1f%%" \
     $from_file $pins [expr {100.0 * $from_file / $pins}] $derived_pct]
+lappend lines ""
+lappend lines [format "%-44s %8s %10s" "Spare cells by kind" Cells "Area um2"]
+foreach kind [dict keys $spare_kinds] {
+    lassign [expr {[dict exists $spare_by_kind $kind] ? [dict get $spare_by_kind $kind] : {0 0.0}}] count area
+    lappend lines [format "%-44s %8d %10.2f" "  $kind ([dict get $spare_kinds $kind])" $count $area]
+}
+lappend lines [format "%-44s %8d" "Spare modules, complete" [llength $complete]]
+lappend lines [format "%-44s %8d" "Spare modules, incomplete" [llength $incomplete]]
+lappend lines [format "%-44s %8.1f um2 of %.1f um2 (%.2f%%)" "Spare area, of the standard-cell area" $spare_area $standard_area $spare_area_pct]
+lappend lines [format "%-44s %8.1f um (%s, module %s)" "Farthest register from a complete module" $reach $reach_register $reach_module]
+lappend lines [format "%-44s %8d of %d" "Spare inputs tied within their module" [expr {$spare_inputs - [llength $untied]}] $spare_inputs]
+lappend lines [format "%-44s %8d of %d" "Spare outputs without a load" [expr {$spare_outputs - [llength $connected]}] $spare_outputs]
+lappend lines [format "%-44s %8d of %d" "Spare flops clocked by core_clk" [expr {[llength $spare_flops] - [llength $unclocked]}] [llength $spare_flops]]
 lappend lines ""
 
 # JUDGEMENT
@@ -535,7 +757,9 @@ set hold_cells [dict get $roles hold]
 set checks [list \
     "hold repair cells" $hold_cells $::env(CELL_ROLES_HOLD_MAX) %d \
     "standard-cell leakage (uW)" $leakage_uw $::env(CELL_ROLES_LEAKAGE_MAX_UW) %.2f \
-    "SLVT share (%)" $slvt_pct $::env(CELL_ROLES_SLVT_MAX_PCT) %.2f]
+    "SLVT share (%)" $slvt_pct $::env(CELL_ROLES_SLVT_MAX_PCT) %.2f \
+    "spare area (% of standard cells)" $spare_area_pct $::env(CELL_ROLES_SPARE_AREA_MAX_PCT) %.2f \
+    "farthest register from a spare module (um)" $reach $::env(CELL_ROLES_SPARE_REACH_UM) %.1f]
 lappend lines [format "%-44s %10s %10s" Check Value Bound]
 foreach {label value bound form} $checks {
     set verdict [expr {$value > $bound ? "over" : "within"}]
@@ -550,8 +774,8 @@ puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
 
-set summary [format "%d standard cells, %d hold repair, leakage %.2f uW, switching %.3f mW, SLVT %.2f%%" \
-    $standard_cells $hold_cells $leakage_uw $switching_mw $slvt_pct]
+set summary [format "%d standard cells, %d hold repair, leakage %.2f uW, switching %.3f mW, SLVT %.2f%%, %d spare modules (%.2f%% of the area), farthest register %.1f um" \
+    $standard_cells $hold_cells $leakage_uw $switching_mw $slvt_pct [llength $complete] $spare_area_pct $reach]
 if {[llength $faults]} {
     puts "FAIL cell_roles: [join $faults {; }]"
     exit 1
