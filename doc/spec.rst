@@ -1473,10 +1473,10 @@ more than 12.5 um from a lattice point.
 
 The stage finds the standard-cell regions by query: the rows, the macros with
 their halos, other placement blockages, and the macro channels, which are the
-spaces between two macros whose pin edges face each other (the four channels
-of the queue pairs, the PLOAM and report stores, and the two tables). A
-lattice point whose module would fall outside the rows or in a halo, channel
-or blockage is dropped. A module whose place is taken by fixed cells (taps,
+spaces of at most 20 um between two macros whose pin edges face each other
+(the four channels of the queue pairs, the PLOAM and report stores, and the
+two tables). A lattice point whose module would fall outside the rows or in a
+halo, channel or blockage is dropped. A module whose place is taken by fixed cells (taps,
 through-bus stations, another module) moves along its row or to a nearby
 row. The lattice follows the core and the macros, not the netlist, so the
 modules stand where the floorplan puts them whatever the placement. The
@@ -1484,10 +1484,16 @@ logic most likely to change (the assembler's and engine's control and the
 bridge) is spread over the north strip and the east region, which the
 lattice covers evenly.
 
-We expect about 80 modules, about 97 um2 or 0.85% of release 1.2's 11,425
-um2 of standard cells. Registers inside the channels have their nearest
-modules in the band's gap, the west column or the east region, about 30 um
-away across a macro, on M6 and M7.
+Registers inside the channels have their nearest modules in the band's gap,
+the west column or the east region, across a macro, on M6 and M7. A register
+still more than 40 um from every module after the lattice gets a module at
+the free place nearest to it. The 10 um under the reach are left to
+legalization and repair, which move registers after the stage; registers
+that global placement left over a macro count from the nearest row.
+
+Run r25 placed 96 modules (95 on the lattice and one for a prefetch head
+register), 116.2 um2 or 1.01% of the 11,511 um2 of standard cells, and its
+farthest register lies 39.8 um from a complete module.
 
 Connections
 ~~~~~~~~~~~
@@ -1501,8 +1507,10 @@ Connections
   spare cells only. A flop clocked later would be an unclocked register,
   which the flow's constraint check and sign-off fail, and the change would
   add a sink to a balanced leaf. The cost is the clock pin (0.48 fF) and the
-  flop's internal energy at each edge, about 2 uW a flop at TT, or 0.16 mW
-  for 80 flops.
+  flop's internal energy at each edge. In r25 the spare cells took 0.116 mW at
+  TT with the workload's activity, nearly all of it in the 96 flops, and the
+  tree that drives them 50 to 77 more buffers and 0.26 to 0.40 mW more than
+  release 1.2's.
 - Spare flops stay off the scan chains. Their outputs stay open, the chains
   keep the lengths that were stitched and cut again along the tree (16 chains
   within one flop), and a spare does not toggle in shift. A fix that uses a
@@ -1560,7 +1568,8 @@ the nearest complete module, that every spare input is tied and no spare
 output is connected, and their leakage at TT, which the leakage figure
 includes. It fails on a spare area over 2% of the standard-cell area, on a
 register beyond the reach of 50 um, on an incomplete module, on an input
-that is not tied or an output that is connected.
+that is not tied, an output that is connected or a spare flop that
+``core_clk`` does not clock.
 ``make cell-roles-spare-fault`` runs it on a copy of the DEF in which every
 module has been moved to the south-west corner, and passes only when the
 check fails there.
