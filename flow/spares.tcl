@@ -107,10 +107,7 @@ proc free_place {row x width} {
     set y [$box yMin]
     set site [[$row getSite] getWidth]
     set origin [lindex [$row getOrigin] 0]
-    set spans {}
-    foreach span [expr {[dict exists $::taken $y] ? [dict get $::taken $y] : {}}] {
-        lappend spans $span
-    }
+    set spans [expr {[dict exists $::taken $y] ? [dict get $::taken $y] : {}}]
     foreach area $::keep_clear {
         lassign $area left bottom right top
         if {$y < $top && [$box yMax] > $bottom} {
