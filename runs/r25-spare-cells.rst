@@ -137,9 +137,15 @@ spares move.
      - +12.6 ps
      - +11.8 ps
      - not run
+   * - Workload power (``power_mw``), sign-off
+     - 89.24 mW
+     - 89.57 mW
+     - not run
 
 The spares bring 77 and 50 clock buffers, 0.26 and 0.40 mW of clock power
-and 0.1 mW in their flops. The rest of each difference moves with the
+and 0.1 mW in their flops. Sign-off's ``--only power`` (7 min) read 89.57 mW
+on r25, 0.33 mW over release 1.2 and over the release 1.3 target, which is
+about what clocking the 96 spare flops costs. The rest of each difference moves with the
 lattice: hold cells went down by 730 in r25 and up by 632 in r25b, and
 standard-cell power up by 2.3 mW in r25 (combinational logic) and 0.16 mW in
 r25b. Both runs read leakage above release 1.2's 33.47 uW by more than the
@@ -152,12 +158,12 @@ budgets.
 Not checked here
 ================
 
-- The release targets for leakage (33.47 uW) and power are missed on this
-  layout, and hold cells at macro inputs meet theirs only in r25; they wait
-  for the clock-structure changes of release 1.3.
+- The release targets for leakage (33.47 uW) and power (89.24 mW) are
+  missed on this layout, and the hold-cell targets are met only in r25; they
+  wait for the clock-structure changes of release 1.3.
 - The threshold-voltage stage does not yet leave out ``spare_*``; the 96
   spare flops stayed RVT here because no timed path passes through them.
-- DRC, LVS, routing, antennas, power (``power_mw``), IR drop and the
+- DRC, LVS, routing, antennas, IR drop and the
   sign-off's placement check on the routed layout were not run. The abstract
   and timing models were not rebuilt, and the bus plan and the model
   comparison were not run.
