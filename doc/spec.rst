@@ -1510,7 +1510,7 @@ Connections
   flop's internal energy at each edge. In r25 the spare cells took 0.116 mW at
   TT with the workload's activity, nearly all of it in the 96 flops, and the
   tree that drives them 50 to 77 more buffers and 0.26 to 0.40 mW more than
-  release 1.2's.
+  release 1.2's. Sign-off's workload power rose by 0.33 mW (r25).
 - Spare flops stay off the scan chains. Their outputs stay open, the chains
   keep the lengths that were stitched and cut again along the tree (16 chains
   within one flop), and a spare does not toggle in shift. A fix that uses a
