@@ -145,15 +145,15 @@ spares move.
 The spares bring 77 and 50 clock buffers, 0.26 and 0.40 mW of clock power
 and 0.1 mW in their flops. Sign-off's ``--only power`` (7 min) read 89.57 mW
 on r25, 0.33 mW over release 1.2 and over the release 1.3 target, which is
-about what clocking the 96 spare flops costs. The rest of each difference moves with the
-lattice: hold cells went down by 730 in r25 and up by 632 in r25b, and
-standard-cell power up by 2.3 mW in r25 (combinational logic) and 0.16 mW in
-r25b. Both runs read leakage above release 1.2's 33.47 uW by more than the
-spares' own 0.09 uW, because the threshold-voltage stage kept more LVT and
-SLVT cells to hold its floor of 35 ps. The final stage of the flow read
-phy_data[35] at +23.3 ps in r25, where sign-off read +33.2 ps for the whole
-design: the two sessions take different reference registers for the port
-budgets.
+about what clocking the 96 spare flops costs. The rest of each difference
+moves with the lattice. Hold cells went down by 730 in r25 and up by 632 in
+r25b, and standard-cell power at TT rose by 2.3 mW in r25 (combinational
+logic) and by 0.16 mW in r25b. Both runs read leakage above release 1.2's
+33.47 uW by more than the spares' own 0.09 uW, because the threshold-voltage
+stage kept more LVT and SLVT cells to hold its floor of 35 ps. The final
+stage of the flow read phy_data[35] at +23.3 ps in r25, where sign-off read
++33.2 ps for the whole design, because the two sessions take different
+reference registers for the port budgets.
 
 Not checked here
 ================
@@ -163,9 +163,8 @@ Not checked here
   wait for the clock-structure changes of release 1.3.
 - The threshold-voltage stage does not yet leave out ``spare_*``; the 96
   spare flops stayed RVT here because no timed path passes through them.
-- DRC, LVS, routing, antennas, IR drop and the
-  sign-off's placement check on the routed layout were not run. The abstract
-  and timing models were not rebuilt, and the bus plan and the model
-  comparison were not run.
+- DRC, LVS, routing, antennas, IR drop and the sign-off's placement check on
+  the routed layout were not run. The abstract and timing models were not
+  rebuilt, and the bus plan and the model comparison were not run.
 - No metal-only change was made or routed, so the incremental route stage and
   the base-layer comparison of the specification are untried.
