@@ -475,11 +475,12 @@ $(WORKLOAD_SAIF): $(call stamp,$(WORKLOAD_SOURCES))
 	! grep -q -E '^BENCH (FAIL|ERROR)' $(WORKLOAD_DIR)/run.log
 	test -s $@
 
-# Bounds derived from the baseline layout of release 1.2 (the rolled-in design on the release
-# flow, run r21), as make cell-roles measured it: 0.4 times its 10329 hold repair cells (4131.6,
-# taken down) and 0.6 times its standard-cell leakage of 121.87 uW at TT. The baseline fails both.
-CELL_ROLES_HOLD_MAX ?= 4131
-CELL_ROLES_LEAKAGE_MAX_UW ?= 73.12
+# Bounds of release 1.3 (specification, Targets of release 1.3): at most 1900 hold repair cells
+# and 150 of them at macro inputs, against release 1.2's 2359 and 638, and the standard-cell
+# leakage at TT, spares included, at most release 1.2's 33.47 uW.
+CELL_ROLES_HOLD_MAX ?= 1900
+CELL_ROLES_MACRO_HOLD_MAX ?= 150
+CELL_ROLES_LEAKAGE_MAX_UW ?= 33.47
 CELL_ROLES_SLVT_MAX_PCT ?= 28
 CELL_ROLES_ACTIVITY_MIN_PCT ?= 95
 # Spare bounds of the specification (Release 1.3, Spare cells): spares take at most 2% of the
@@ -489,6 +490,7 @@ CELL_ROLES_SPARE_AREA_MAX_PCT ?= 2
 CELL_ROLES_SPARE_REACH_UM ?= 50
 cell_roles = CELL_ROLES_DEF=$(1) CELL_ROLES_NETLIST=$(FINAL_NETLIST) CELL_ROLES_SPEF=$(FINAL_SPEF) CELL_ROLES_SDC=$(FUNC_SDC) \
     CELL_ROLES_SAIF=$(WORKLOAD_SAIF) CELL_ROLES_TABLE=$(2) CELL_ROLES_HOLD_MAX=$(4) CELL_ROLES_LEAKAGE_MAX_UW=$(5) \
+    CELL_ROLES_MACRO_HOLD_MAX=$(if $(6),$(6),$(CELL_ROLES_MACRO_HOLD_MAX)) \
     CELL_ROLES_SLVT_MAX_PCT=$(CELL_ROLES_SLVT_MAX_PCT) CELL_ROLES_ACTIVITY_MIN_PCT=$(CELL_ROLES_ACTIVITY_MIN_PCT) \
     CELL_ROLES_SPARE_AREA_MAX_PCT=$(CELL_ROLES_SPARE_AREA_MAX_PCT) CELL_ROLES_SPARE_REACH_UM=$(CELL_ROLES_SPARE_REACH_UM) \
     timeout 1800 sta -no_init -no_splash -exit scripts/cell_roles.tcl > $(3) 2>&1
@@ -506,7 +508,7 @@ cell-roles-fault: $(FINAL_DEF) $(WORKLOAD_SAIF)
 	mkdir -p $(CHECKS_DIR)
 	sed -E '0,/^( +- hold[0-9]+ )BUF[0-9a-z]+_ASAP7_75t_(L|R|SL) /s//\1INVx1_ASAP7_75t_\2 /' $(FINAL_DEF) > $(CHECKS_DIR)/cell_roles_fault.def
 	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/cell_roles_fault.def
-	$(call cell_roles,$(CHECKS_DIR)/cell_roles_fault.def,$(CHECKS_DIR)/cell_roles_fault.txt,$(CHECKS_DIR)/cell_roles_fault.log,1e9,1e9); \
+	$(call cell_roles,$(CHECKS_DIR)/cell_roles_fault.def,$(CHECKS_DIR)/cell_roles_fault.txt,$(CHECKS_DIR)/cell_roles_fault.log,1e9,1e9,1e9); \
 	    status=$$?; grep -h -E '^FAIL cell_roles' $(CHECKS_DIR)/cell_roles_fault.log; \
 	    if [ $$status -ne 0 ] && grep -q -E '^FAIL cell_roles: .*fit no role: 1,' $(CHECKS_DIR)/cell_roles_fault.log; then \
 	    echo "caught: cell_roles fails on a hold buffer with an inverter's master"; \
@@ -518,7 +520,7 @@ cell-roles-spare-fault: $(FINAL_DEF) $(WORKLOAD_SAIF)
 	mkdir -p $(CHECKS_DIR)
 	sed -E 's/^( +- spare_[0-9]+_[a-z0-9_]+ [A-Za-z0-9_]+ .*\+ (PLACED|FIXED) )\( -?[0-9]+ -?[0-9]+ \)/\1( 2160 2160 )/' $(FINAL_DEF) > $(CHECKS_DIR)/cell_roles_spare_fault.def
 	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/cell_roles_spare_fault.def
-	$(call cell_roles,$(CHECKS_DIR)/cell_roles_spare_fault.def,$(CHECKS_DIR)/cell_roles_spare_fault.txt,$(CHECKS_DIR)/cell_roles_spare_fault.log,1e9,1e9); \
+	$(call cell_roles,$(CHECKS_DIR)/cell_roles_spare_fault.def,$(CHECKS_DIR)/cell_roles_spare_fault.txt,$(CHECKS_DIR)/cell_roles_spare_fault.log,1e9,1e9,1e9); \
 	    status=$$?; grep -h -E '^FAIL cell_roles' $(CHECKS_DIR)/cell_roles_spare_fault.log; \
 	    if [ $$status -ne 0 ] && grep -q -E '^FAIL cell_roles: .*farthest register from a spare module \(um\) [0-9.]+ over the bound' $(CHECKS_DIR)/cell_roles_spare_fault.log; then \
 	    echo "caught: cell_roles fails on every spare module moved to one corner"; \

@@ -15,6 +15,7 @@ proc stop {message} {
 # INPUTS
 foreach {variable what} {CELL_ROLES_DEF DEF CELL_ROLES_NETLIST netlist CELL_ROLES_SPEF SPEF CELL_ROLES_SDC constraints
         CELL_ROLES_SAIF "workload activity" CELL_ROLES_TABLE "table path" CELL_ROLES_HOLD_MAX "hold cell bound"
+        CELL_ROLES_MACRO_HOLD_MAX "macro-input hold cell bound"
         CELL_ROLES_LEAKAGE_MAX_UW "leakage bound" CELL_ROLES_SLVT_MAX_PCT "SLVT bound" CELL_ROLES_ACTIVITY_MIN_PCT "activity bound"
         CELL_ROLES_SPARE_AREA_MAX_PCT "spare area bound" CELL_ROLES_SPARE_REACH_UM "spare reach"} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -26,7 +27,7 @@ foreach variable {CELL_ROLES_DEF CELL_ROLES_NETLIST CELL_ROLES_SPEF CELL_ROLES_S
         stop "no file at $::env($variable)"
     }
 }
-foreach variable {CELL_ROLES_HOLD_MAX CELL_ROLES_LEAKAGE_MAX_UW CELL_ROLES_SLVT_MAX_PCT CELL_ROLES_ACTIVITY_MIN_PCT
+foreach variable {CELL_ROLES_HOLD_MAX CELL_ROLES_MACRO_HOLD_MAX CELL_ROLES_LEAKAGE_MAX_UW CELL_ROLES_SLVT_MAX_PCT CELL_ROLES_ACTIVITY_MIN_PCT
         CELL_ROLES_SPARE_AREA_MAX_PCT CELL_ROLES_SPARE_REACH_UM} {
     if {![string is double -strict $::env($variable)]} {
         stop "$variable is not a number: $::env($variable)"
@@ -756,6 +757,7 @@ lappend lines ""
 set hold_cells [dict get $roles hold]
 set checks [list \
     "hold repair cells" $hold_cells $::env(CELL_ROLES_HOLD_MAX) %d \
+    "hold repair cells at macro inputs" [dict get $hold_classes macro] $::env(CELL_ROLES_MACRO_HOLD_MAX) %d \
     "standard-cell leakage (uW)" $leakage_uw $::env(CELL_ROLES_LEAKAGE_MAX_UW) %.2f \
     "SLVT share (%)" $slvt_pct $::env(CELL_ROLES_SLVT_MAX_PCT) %.2f \
     "spare area (% of standard cells)" $spare_area_pct $::env(CELL_ROLES_SPARE_AREA_MAX_PCT) %.2f \
