@@ -1,12 +1,20 @@
 # CLOCKS
+# In shift the tester drives both clock ports at 100 MHz with their rising edges together, so the
+# two clocks are related and the scan hops between them (the lockup latch to its core_clk flop,
+# and any core_clk flop ahead of an hclk flop) are timed like any other hop, with no exception.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan shift: every scan flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: every scan flop takes its scan input. The case is set on the flops' SE pins and not
+# on scan_en, so that the clock gates' SE stays free. The kit's gate view has a rising CLK to GCLK
+# arc only as the default arc, and a falling one under the condition ENA or SE. With SE at 1 the
+# timer takes that condition as met, drops the default arc and passes no rising edge, which left
+# 13,432 of 17,763 hops behind the gates untimed. With SE free every gate passes both edges, as it
+# does while scan_en is high. Spare flops keep their tied SE.
+set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE && full_name !~ spare_*"]
 # Scan shift: test_mode holds the synchronized resets inactive.
 set_case_analysis 1 [get_ports test_mode]
 
