@@ -90,6 +90,18 @@ proc add_mode {mode sdc} {
 add_mode shift $::env(FLOW_SHIFT_SDC)
 set active_scenes {ss ff shift_ss shift_ff}
 
+# SCAN HOPS IN SHIFT
+# Every scan input of a scan flop must end a hold path in shift, behind clock gates too.
+set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI && full_name !~ spare_*"]
+set timed_hops [dict create]
+foreach end [find_timing_paths -path_delay min -scenes shift_ff -to $scan_inputs -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set timed_hops [get_full_name [get_property $end endpoint]] 1
+}
+puts "vt: [dict size $timed_hops] of [llength $scan_inputs] scan hops timed for hold in shift"
+if {[dict size $timed_hops] != [llength $scan_inputs]} {
+    error "vt: [expr {[llength $scan_inputs] - [dict size $timed_hops]}] scan hops have no hold path in shift"
+}
+
 # FOOTPRINTS
 # A cell changes only to a flavor with the same size, site, pins, pin shapes and blockages, so
 # that the routed wires stay valid. The implant layers name the flavor, so only their boxes are
@@ -178,16 +190,121 @@ while {[llength $queue]} {
     }
 }
 
+# METASTABLE STAGES
+# The stages of the synchronizers and reset synchronizers and the lockup latch keep their flavor,
+# since a slower flop resolves metastability more slowly. They are found by structure. A register
+# that captures from a register of another clock, and whose output reaches the data pin of
+# exactly one register and no port or macro, is a first stage, and that register is its second.
+# A register whose asynchronous clear or preset comes from an input port is a reset synchronizer
+# stage. Every latch outside the clock gates is a lockup latch.
+proc register_clocks {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} {
+            return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+        }
+    }
+    return {}
+}
+
+proc data_endpoints {cell} {
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set found {}
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        if {[get_property $pin lib_pin_name] ne "SI"} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+set_mode func
+set registers_by_clock [dict create]
+foreach cell [all_registers -edge_triggered] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    set clocks [register_clocks $cell]
+    if {[llength $clocks] == 1} {
+        dict lappend registers_by_clock $clocks $cell
+    }
+}
+set largest ""
+dict for {clock cells} $registers_by_clock {
+    if {$largest eq "" || [llength $cells] > [llength [dict get $registers_by_clock $largest]]} {
+        set largest $clock
+    }
+}
+set capturing [dict create]
+dict for {clock cells} $registers_by_clock {
+    if {$clock eq $largest} continue
+    foreach cell $cells {
+        set data_inputs {}
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] ni {SI SE} && ![get_property $pin is_register_clock]} {
+                lappend data_inputs $pin
+            }
+        }
+        foreach start [get_fanin -to $data_inputs -startpoints_only -only_cells -flat] {
+            set other [register_clocks $start]
+            if {[llength $other] && $other ne $clock} {
+                dict set capturing [get_full_name $cell] $cell
+            }
+        }
+        foreach pin [data_endpoints $cell] {
+            set end [get_cells -of_objects $pin]
+            set other [register_clocks $end]
+            if {[llength $other] && $other ne $clock} {
+                dict set capturing [get_full_name $end] $end
+            }
+        }
+    }
+}
+set metastable [dict create]
+dict for {name cell} $capturing {
+    set ends [data_endpoints $cell]
+    set cells [lsort -unique [lmap pin $ends {get_full_name [get_cells -quiet -of_objects $pin]}]]
+    if {[llength $cells] != 1 || [lindex $cells 0] eq ""} continue
+    set second [get_cells [lindex $cells 0]]
+    if {[[[sta::sta_to_db_inst $second] getMaster] isBlock]} continue
+    dict set metastable $name 1
+    dict set metastable [get_full_name $second] 1
+}
+foreach cell [all_registers -level_sensitive] {
+    dict set metastable [get_full_name $cell] 1
+}
+
+proc is_asynchronous {pin} {
+    set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+    set found 0
+    while {[$edges has_next]} {
+        if {[[$edges next] role] eq "recovery"} {
+            set found 1
+        }
+    }
+    $edges finish
+    return $found
+}
+
+foreach cell [all_registers -edge_triggered] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![is_asynchronous $pin]} continue
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+            if {[$start is_top_level_port]} {
+                dict set metastable [get_full_name $cell] 1
+            }
+        }
+    }
+}
+set_mode shift
+puts "vt: [dict size $metastable] synchronizer stages and lockup latches: [lsort [dict keys $metastable]]"
+
 # CELLS THAT MAY CHANGE
 # The clock network keeps its cells. Registers change with the data paths when swap_registers
 # is set; as RVT their clock pins load the tree about 3% less, which the propagated clocks below
-# take into account. Taps, fillers, decaps and dont-touch cells stay.
-# The stages of the synchronizers and reset synchronizers and the lockup latch keep their flavor,
-# since a slower flop resolves metastability more slowly. The buffer trees of scan_en and
-# test_mode keep their cells too. Both modes hold these ports by
-# case analysis, so no scene here times their slews, while sign-off checks them.
+# take into account. Taps, fillers, decaps, dont-touch cells and spare cells stay.
+# The buffer tree of test_mode keeps its cells, since both modes hold the port by case analysis,
+# so no scene here times its slews, while sign-off checks them. The shift mode holds the scan
+# flops' SE pins rather than scan_en, so the scan_en tree is timed there and may change.
 set constant_cells [dict create]
-set queue [get_nets -of_objects [get_ports {scan_en test_mode}]]
+set queue [get_nets -of_objects [get_ports test_mode]]
 while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -200,12 +317,45 @@ while {[llength $queue]} {
     }
 }
 
+# The scan_en tree's cells, and the worst slew at their pins, which only the shift scenes time.
+proc scan_enable_tree {} {
+    set cells [dict create]
+    set worst ""
+    set queue [get_nets -of_objects [get_ports scan_en]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && ($worst eq "" || $slew > $worst)} {
+                set worst $slew
+            }
+            if {[get_property $pin direction] ne "input"} continue
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} continue
+            if {[dict exists $cells [get_full_name $cell]]} continue
+            dict set cells [get_full_name $cell] [get_property $cell ref_name]
+            lappend queue {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter {direction == output}]]
+        }
+    }
+    set flavors [dict create R 0 L 0 SL 0]
+    foreach master [dict values $cells] {
+        dict incr flavors [lindex [flavor_of $master] 1]
+    }
+    if {$worst eq ""} {
+        error "vt: no slew on the scan_en tree"
+    }
+    return [format "%d cells (RVT %d, LVT %d, SLVT %d), worst slew %.1f ps" [dict size $cells] \
+        [dict get $flavors R] [dict get $flavors L] [dict get $flavors SL] $worst]
+}
+puts "vt: scan_en tree before [scan_enable_tree]"
+
 set flavor_index {R 0 L 1 SL 2}
 set original [dict create]
 set current [dict create]
 set allowed_by_cell [dict create]
 set area_by_cell [dict create]
-set kept [dict create clock 0 test_control 0 synchronizer 0 register 0 dont_touch 0 single 0 physical 0]
+set kept [dict create clock 0 test_control 0 synchronizer 0 spare 0 register 0 dont_touch 0 single 0 physical 0]
 set std_cells 0
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
@@ -227,8 +377,12 @@ foreach cell [get_cells *] {
         dict incr kept test_control
         continue
     }
-    if {[regexp {(^|\.)u_[a-z_]*(sync|reset)\.(first|second)_q|^scan_lockup_} $name]} {
+    if {[dict exists $metastable $name]} {
         dict incr kept synchronizer
+        continue
+    }
+    if {[string match spare_* $name]} {
+        dict incr kept spare
         continue
     }
     if {[get_property $cell is_sequential] && !$swap_registers} {
@@ -678,6 +832,7 @@ foreach name [lsort [dict keys $original]] {
 close $changes
 puts "vt: $changed cells changed flavor, listed in ${vt_to}_vt_changes.txt"
 summary after
+puts "vt: scan_en tree after [scan_enable_tree]"
 puts [format "vt: %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 if {[llength $failed]} {
     set report [open $results/${vt_to}_vt_failing.rpt w]
