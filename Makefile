@@ -10,7 +10,7 @@ NETLIST := $(SYNTH_DIR)/penichel_utc.synth.v
 PLACED := $(LAYOUT_DIR)/3_2_detail_place
 SIGNOFF_CONFIG := signoff/penichel_utc.toml
 
-.PHONY: synth floorplan place cts route eco vt final gds views views-commit hold-report signoff release picture equivalence early check-floorplan bench ci FORCE
+.PHONY: synth floorplan place cts route eco vt hold-removal final gds views views-commit hold-report hold-report-fault signoff release picture equivalence early check-floorplan bench ci FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -103,7 +103,15 @@ $(LAYOUT_DIR)/5_4_vt.odb: $(call stamp,$(LAYOUT_DIR)/5_3_eco.odb flow/vt_recover
 	$(call run_corner_stage,vt_leakage,5_4_vt_leakage)
 	grep -h '^vt ' $(LAYOUT_DIR)/5_4_vt.log $(LAYOUT_DIR)/5_4_vt_leakage.log
 
-$(LAYOUT_DIR)/6_final.odb: $(call stamp,$(LAYOUT_DIR)/5_4_vt.odb flow/finish.tcl $(CORNER_COMMON))
+# HOLD CELL REMOVAL
+# The threshold-voltage stage slows the launching registers and the data paths, so some hold
+# cells are no longer needed. Each one that every endpoint it feeds can spare in both modes is
+# taken out, its nets joined and routed again on the routed database.
+$(LAYOUT_DIR)/5_5_hold_removal.odb: $(call stamp,$(LAYOUT_DIR)/5_4_vt.odb flow/hold_removal.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(SHIFT_SDC) $(CORNER_COMMON))
+	$(call run_corner_stage,hold_removal,5_5_hold_removal,FLOW_SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC))
+	grep -h '^removal' $(LAYOUT_DIR)/5_5_hold_removal.log
+
+$(LAYOUT_DIR)/6_final.odb: $(call stamp,$(LAYOUT_DIR)/5_5_hold_removal.odb flow/finish.tcl $(CORNER_COMMON))
 	$(call run_corner_stage,finish,6_final)
 
 # The final stage writes the sign-off DEF and the hand-off netlist, SDC and SPEF beside it.
@@ -173,6 +181,8 @@ route: $(LAYOUT_DIR)/5_2_route.odb
 eco: $(LAYOUT_DIR)/5_3_eco.odb
 
 vt: $(LAYOUT_DIR)/5_4_vt.odb
+
+hold-removal: $(LAYOUT_DIR)/5_5_hold_removal.odb
 
 final: $(FINAL_DIR)/penichel_utc.def
 

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup_corners.tcl
 set ::clock_tree_built 1
-load_stage 5_4_vt
+load_stage 5_5_hold_removal
 set_signal_layers
 
 # FILLER CELLS
