@@ -305,8 +305,20 @@ hold-report: $(FINAL_DEF)
 	mkdir -p $(CHECKS_DIR)
 	for mode in func shift; do \
 	    HOLD_DEF=$(FINAL_DEF) HOLD_SPEF=$(FINAL_SPEF) HOLD_SDC=constraints/$$mode.sdc \
-	    openroad -no_init -no_splash -threads 4 -exit scripts/hold_report.tcl > $(CHECKS_DIR)/hold_$$mode.log 2>&1 || exit 1; \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/hold_report.tcl > $(CHECKS_DIR)/hold_$$mode.log 2>&1 \
+	    || { grep -h '^FAIL' $(CHECKS_DIR)/hold_$$mode.log; exit 1; }; \
 	    echo "mode $$mode"; sed -n '/^Class/,$$p' $(CHECKS_DIR)/hold_$$mode.log; done
+
+# The fault holds scan_en at 1 on its port in shift, as release 1.2 did, which leaves the hops
+# behind the clock gates without a hold path in the timer.
+hold-report-fault: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)
+	sed -E 's/^set_case_analysis 1 \[get_pins -of_objects \[all_registers -edge_triggered\] -filter "lib_pin_name == SE.*$$/set_case_analysis 1 [get_ports scan_en]/' \
+	    constraints/shift.sdc > $(CHECKS_DIR)/shift_port_case.sdc
+	! cmp -s constraints/shift.sdc $(CHECKS_DIR)/shift_port_case.sdc
+	HOLD_DEF=$(FINAL_DEF) HOLD_SPEF=$(FINAL_SPEF) HOLD_SDC=$(CHECKS_DIR)/shift_port_case.sdc \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/hold_report.tcl > $(CHECKS_DIR)/hold_fault.log 2>&1; \
+	    $(call expect_failure,hold_report,$(CHECKS_DIR)/hold_fault.log,scan_en held at 1 on its port in shift)
 
 # CONTINUOUS INTEGRATION
 ci:

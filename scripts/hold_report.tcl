@@ -66,3 +66,14 @@ foreach {name selection} $classes {
         set name ""
     }
 }
+
+# SCAN HOPS
+# Every scan input must end a timed hold path; a hop that the timer leaves without one fails.
+set hops [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI && full_name !~ spare_*"]
+set timed [llength [find_timing_paths -path_delay min -to $hops -group_path_count 1000000 -endpoint_path_count 1]]
+puts "scan hops timed for hold: $timed of [llength $hops]"
+if {$timed != [llength $hops]} {
+    puts "FAIL hold_report: [expr {[llength $hops] - $timed}] scan hops have no hold path"
+    exit 1
+}
+puts "PASS hold_report: every scan hop has a hold path"
