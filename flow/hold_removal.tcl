@@ -35,7 +35,7 @@ proc read_routed_parasitics {name} {
     foreach corner {ss ff} {
         read_spef -corner $corner $::results/$name.spef
     }
-    read_spef -name routed $::results/$name.spef
+    read_spef -name $name $::results/$name.spef
 }
 read_routed_parasitics ${removal_to}_before
 
@@ -53,15 +53,30 @@ foreach library [get_libs *] {
         lappend ff_libraries $file
     }
 }
-set_mode shift
-define_scene shift_ss -mode shift -liberty $ss_libraries -spef routed
-define_scene shift_ff -mode shift -liberty $ff_libraries -spef routed
-read_constraints $::env(FLOW_SHIFT_SDC)
-set_propagated_clock [all_clocks]
-set setup_scenes {ss shift_ss}
-set hold_scenes {ss ff shift_ss shift_ff}
-set fast_scenes {ff shift_ff}
-set slow_scenes {ss shift_ss}
+
+# The port budgets count from the register nearest the mean clock arrival, chosen when the
+# constraints are read, so the modes are read again on the new wires for the checks.
+proc add_mode {mode sdc parasitics} {
+    set_mode $mode
+    define_scene ${mode}_ss -mode $mode -liberty $::ss_libraries -spef $parasitics
+    define_scene ${mode}_ff -mode $mode -liberty $::ff_libraries -spef $parasitics
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+}
+
+proc use_modes {func shift} {
+    set ::modes [list $func $shift]
+    set ::func_fast [expr {$func eq "func" ? "ff" : "${func}_ff"}]
+    set ::func_slow [expr {$func eq "func" ? "ss" : "${func}_ss"}]
+    set ::shift_fast ${shift}_ff
+    set ::shift_slow ${shift}_ss
+    set ::setup_scenes [list $::func_slow $::shift_slow]
+    set ::hold_scenes [list $::func_slow $::func_fast $::shift_slow $::shift_fast]
+    set ::fast_scenes [list $::func_fast $::shift_fast]
+    set ::slow_scenes [list $::func_slow $::shift_slow]
+}
+add_mode shift $::env(FLOW_SHIFT_SDC) ${removal_to}_before
+use_modes func shift
 
 # ENDPOINT SLACKS
 # The worst slack of each endpoint under a bound over the given scenes.
@@ -131,12 +146,19 @@ proc hold_class {inst} {
     if {$scan} {
         return scan
     }
-    foreach start [get_fanin -to [sta_pin [pin_of $inst input]] -startpoints_only -flat] {
-        if {[$start is_top_level_port] && [sta::pin_case_logic_value $start] eq "X"} {
-            return port
-        }
+    if {[port_fed $inst]} {
+        return port
     }
     return register
+}
+
+proc port_fed {inst} {
+    foreach start [get_fanin -to [sta_pin [pin_of $inst input]] -startpoints_only -flat] {
+        if {[$start is_top_level_port] && [sta::pin_case_logic_value $start] eq "X"} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc class_counts {classes} {
@@ -149,8 +171,8 @@ proc class_counts {classes} {
 
 proc summary {label} {
     puts [format "removal summary %-7s setup at SS %.1f ps, hold at FF %.1f ps (func %.1f, shift %.1f), hold at SS %.1f ps" \
-        $label [worst [endpoint_slacks max {ss shift_ss} 1000]] [worst [endpoint_slacks min $::fast_scenes 1000]] \
-        [worst [endpoint_slacks min ff 1000]] [worst [endpoint_slacks min shift_ff 1000]] \
+        $label [worst [endpoint_slacks max $::setup_scenes 1000]] [worst [endpoint_slacks min $::fast_scenes 1000]] \
+        [worst [endpoint_slacks min $::func_fast 1000]] [worst [endpoint_slacks min $::shift_fast 1000]] \
         [worst [endpoint_slacks min $::slow_scenes 1000]]]
 }
 
@@ -158,9 +180,10 @@ proc summary {label} {
 # Violations of the Liberty limits in both modes, counted from the timer's report.
 proc electrical_violations {name} {
     set report $::results/${name}_electrical.rpt
-    set_mode func
+    lassign $::modes func shift
+    set_mode $func
     report_check_types -max_slew -max_capacitance -violators > $report
-    set_mode shift
+    set_mode $shift
     report_check_types -max_slew -max_capacitance -violators >> $report
     set handle [open $report]
     set count [regexp -all -line {VIOLATED} [read $handle]]
@@ -241,6 +264,9 @@ proc driver_setup_slack {net} {
 # late arrival, which is larger than the early one at SS. Removing the cell takes that much off
 # every path through it, so off each endpoint that it feeds at most. Spare and dont-touch cells,
 # cells that drive a port, and cells that feed more than endpoint_limit endpoints stay.
+# Cells on paths from an input port or to an output port stay too. Those budgets count from the
+# register nearest the mean clock arrival, which each session chooses anew on its own wires, so
+# the hold of a port path can move by several ps between this stage and the final one.
 set_mode func
 set candidates {}
 set classes_before {}
@@ -255,8 +281,17 @@ foreach inst [hold_cells] {
     set output [pin_of $inst output]
     if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
     if {[llength [[$output getNet] getBTerms]]} continue
-    set ends [lmap pin [get_fanout -from [sta_pin $output] -endpoints_only -flat] {get_full_name $pin}]
-    if {![llength $ends] || [llength $ends] > $endpoint_limit} continue
+    if {$class eq "port" || [port_fed $inst]} continue
+    set end_pins [get_fanout -from [sta_pin $output] -endpoints_only -flat]
+    if {![llength $end_pins] || [llength $end_pins] > $endpoint_limit} continue
+    set to_port 0
+    foreach pin $end_pins {
+        if {[$pin is_top_level_port]} {
+            set to_port 1
+        }
+    }
+    if {$to_port} continue
+    set ends [lmap pin $end_pins {get_full_name $pin}]
     if {[driver_setup_slack [$input getNet]] < $setup_floor + $setup_guard} continue
     set fast [cell_delay min ff $input $output]
     set slow [cell_delay max ss $input $output]
@@ -335,6 +370,9 @@ check_wiring
 
 # CHECKS ON THE NEW WIRES
 read_routed_parasitics $removal_to
+add_mode func_after $::env(FLOW_SDC) $removal_to
+add_mode shift_after $::env(FLOW_SHIFT_SDC) $removal_to
+use_modes func_after shift_after
 summary after
 
 proc failing {delay scenes floor before} {
@@ -352,7 +390,7 @@ proc failing {delay scenes floor before} {
 }
 set setup_open [failing max $setup_scenes $setup_floor $setup_before]
 set hold_open [failing min $hold_scenes $hold_floor $hold_before]
-set_mode func
+set_mode func_after
 set classes_after {}
 foreach inst [hold_cells] {
     lappend classes_after [hold_class $inst]
