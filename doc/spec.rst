@@ -1376,8 +1376,90 @@ Scan order
 Shift-mode timing
 -----------------
 
+In scan shift the tester drives ``core_clk`` and ``hclk`` at 100 MHz with
+their rising edges together. The shift constraints give both clocks a period
+of 10 ns and the same waveform, so the two clocks are related and a scan hop
+between them is timed like any other hop, with no exception. Every scan flop
+has its SE pin held at 1 by case analysis, and ``test_mode`` is held at 1 on
+its port. ``scan_en`` itself stays free.
+
+Holding ``scan_en`` on its port, as release 1.2 did, hides most hops from the
+timer. The PDK's clock-gate view has its rising CLK to GCLK arc only as the
+default arc, beside a falling arc under the condition ``ENA+(!ENA*SE)``. With
+SE at 1 the condition is known to hold, OpenSTA and OpenROAD drop the default
+arc, and no rising edge reaches the flops behind the gates. On release 1.2's
+layout only 4,331 of 17,763 scan inputs had a hold path in shift. The
+layout tool's timer keeps the default arc, and sign-off times its own copy of
+the view without the condition, so both saw every hop (see ``tools/``). With
+the gates' SE free, each gate passes both edges, as it does while ``scan_en``
+is high, and all 17,763 hops are timed by every timer. ``make hold-report``
+fails when a scan input has no hold path, and ``make hold-report-fault`` shows
+it failing on the release 1.2 form of the constraint.
+
+The ``scan_en`` tree is now timed in shift up to the clock gates' SE pins,
+where it meets clock-gating checks with 3.98 ns of setup slack at SS, and the
+threshold-voltage stage sees its slews (at most 271 ps at SS, r27). The change
+of ``scan_en`` between shift and capture is timed in neither mode, since both
+hold the flops' SE pins. The tree takes about 1.8 ns at SS to the gates, far
+inside a 10 ns tester cycle.
+
+Two hops cross between the clocks. Sign-off's shift timing on the layout of
+run r27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Setup at SS
+     - Hold at FF
+   * - ``scan_lockup_0`` (hclk, open while hclk is low) to
+       ``u_prefetch.g_queue[5].u_lane.gather_word[60]`` (core_clk)
+     - +4,823 ps
+     - +5,007 ps
+   * - ``u_prefetch.g_queue[0].u_head.g_entry[2].entry_register[23]``
+       (core_clk) to ``u_regs.u_slave.u_core_ready_sync.second_q`` (hclk)
+     - +9,608 ps
+     - +113 ps
+
+The lockup latch gives its hop half a period of hold. The second hop has no
+latch, so its hold rests on the two clock trees alone. It keeps 5 ps at FF as
+long as the tester's ``hclk`` edge arrives no more than about 100 ps after its
+``core_clk`` edge at the block's pins.
+
 Hold cells after the threshold-voltage stage
 --------------------------------------------
+
+Hold is repaired before the threshold-voltage stage, on a netlist that is
+almost all LVT. The stage then turns about 89% of the cells to RVT, which
+slows the launching registers and the data paths, and leaves many hold cells
+with nothing to do. A stage of its own, ``flow/hold_removal.tcl`` (5_5),
+takes them out on the routed database.
+
+- A hold cell is removed when every endpoint that it feeds keeps the hold
+  floor of 5 ps, plus a guard of 2 ps for the wires that change, in both
+  modes at FF and at SS. The cell's delay is the step of the early arrival
+  across it at FF, and of the late arrival at SS, which bounds the early one.
+- An endpoint's slack over the floor is a budget that the removed cells share,
+  so cells in series are never counted twice. Cells at macro inputs go first,
+  and within a class the shortest delay first.
+- The cell's driver takes over its loads. The paths through the driver need
+  40 ps of setup at SS, 5 ps over the stage's setup floor of 35 ps.
+- Cells on paths from an input port or to an output port stay. Their budgets
+  count from the register nearest the mean clock arrival, which each session
+  chooses again on its own wires. In a first run that removed them, the final
+  stage read 2.9 ps of hold at FF on a port input where the stage had read at
+  least 7 ps (r27).
+- Spare cells, dont-touch cells and cells that feed more than 64 endpoints
+  stay.
+
+Each removed cell's output net is joined to its input net, the joined nets
+lose their wires, and the router takes them again incrementally, as in the
+routed hold ECO. The stage then extracts the new wires, reads both modes
+again and stops if an endpoint falls under the hold floor or the setup floor,
+or if a slew or capacitance violation appears. On the release 1.2 flow it took
+1,368 of 2,359 hold cells away and left 991 (r27). The 324 left at macro
+inputs sit one to a pin, 256 of them on prefetch lanes 4 and 5, and only a
+longer macro clock lead can remove them.
 
 Targets of release 1.3
 ----------------------
