@@ -388,6 +388,62 @@ proc failing {delay scenes floor before} {
     }
     return $failing
 }
+# SETUP TOUCH-UP
+# The rerouted nets change the coupling of their neighbours, and the threshold-voltage stage
+# leaves many paths at the setup floor, so a few can fall a fraction of a ps under it. Cells on
+# such a path go one flavor faster, longest delay first, until the estimated gain covers the
+# shortfall: RVT to LVT saves about 22% of an arc and LVT to SLVT about 16%. A swap keeps the
+# footprint, which the threshold-voltage stage compared for every cell of the kit in use, so the
+# wires stay. Registers, hold cells, spare and dont-touch cells keep their flavor.
+proc raise_setup {round} {
+    set speedup {R 0.22 L 0.16}
+    set faster {R L L SL}
+    set raised 0
+    set shortfalls 0
+    dict for {name slack} [endpoint_slacks max $::setup_scenes $::setup_floor] {
+        set limit $::setup_floor
+        if {[dict exists $::setup_before $name]} {
+            set limit [expr {min($::setup_floor, [dict get $::setup_before $name])}]
+        }
+        if {$slack >= $limit - 0.01} continue
+        incr shortfalls
+        set need [expr {$limit - $slack + 1.0}]
+        set path [lindex [find_timing_paths -path_delay max -scenes $::setup_scenes -to [get_pins $name] \
+            -group_path_count 1 -endpoint_path_count 1] 0]
+        set steps {}
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+                set cell [get_cells -of_objects $pin]
+                set cell_name [get_full_name $cell]
+                if {![get_property $cell is_sequential] && ![regexp {^(hold[0-9]+|spare_)} $cell_name]
+                        && ![[sta::sta_to_db_inst $cell] isDoNotTouch]
+                        && [regexp {^(.+)_ASAP7_75t_(L|R)$} [get_property $cell ref_name] -> base flavor]} {
+                    lappend steps [list $cell_name $base $flavor [expr {$arrival - $previous}]]
+                }
+            }
+            set previous $arrival
+        }
+        set gain 0.0
+        foreach step [lsort -real -decreasing -index 3 $steps] {
+            if {$gain >= $need} break
+            lassign $step cell_name base flavor delay
+            replace_cell $cell_name ${base}_ASAP7_75t_[dict get $faster $flavor]
+            set gain [expr {$gain + $delay * [dict get $speedup $flavor]}]
+            incr raised
+        }
+    }
+    if {$shortfalls} {
+        puts "removal: setup round $round, $shortfalls endpoints under the floor, $raised cells one flavor faster"
+    }
+    return $raised
+}
+for {set round 1} {$round <= 3} {incr round} {
+    if {![raise_setup $round]} break
+}
+
 set setup_open [failing max $setup_scenes $setup_floor $setup_before]
 set hold_open [failing min $hold_scenes $hold_floor $hold_before]
 set_mode func_after
