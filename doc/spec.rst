@@ -1454,9 +1454,13 @@ takes them out on the routed database.
 
 Each removed cell's output net is joined to its input net, the joined nets
 lose their wires, and the router takes them again incrementally, as in the
-routed hold ECO. The stage then extracts the new wires, reads both modes
-again and stops if an endpoint falls under the hold floor or the setup floor,
-or if a slew or capacitance violation appears. On the release 1.2 flow it took
+routed hold ECO. The stage then extracts the new wires and reads both modes
+again. The rerouted nets change their neighbours' coupling, and many paths sit
+at the setup floor after the threshold-voltage stage, so a path can fall a
+fraction of a ps under it. The longest cells of such a path go one flavor
+faster, with the footprint kept, until the estimated gain covers the
+shortfall. The stage stops if an endpoint stays under the hold floor or the
+setup floor, or if a slew or capacitance violation appears. On the release 1.2 flow it took
 1,368 of 2,359 hold cells away and left 991 (r27). The 324 left at macro
 inputs sit one to a pin, 256 of them on prefetch lanes 4 and 5, and only a
 longer macro clock lead can remove them.

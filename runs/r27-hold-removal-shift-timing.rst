@@ -9,8 +9,10 @@ structure and recovers the ``scan_en`` tree, and a new stage (5_5) removes the
 hold cells that the threshold-voltage stage left without work. The layouts were
 built at 4 threads (about 3.5 minutes from synthesis to GDS). The spare cells
 and the clock-structure changes of release 1.3 are not in these layouts. The
-final layout is that of commit c003401. Sign-off ran the timing groups alone
-(``--only slack,electrical,sdc,constrained,exceptions,clocks``).
+final layout is that of commit c003401, and commit 2d085aa, which adds the
+setup touch-up below, gives the same final DEF and netlist. Sign-off ran the
+timing groups alone (``--only slack,electrical,sdc,constrained,exceptions,clocks``)
+and ``--only power``.
 
 Shift-mode timing
 =================
@@ -173,6 +175,14 @@ Attempts that failed
   checks. In the final layout the worst hold paths at FF are scan hops
   (+8.9 ps in the final stage).
 
+- **Neighbours of rerouted nets.** On a copy of the flow with the spare cells
+  (below) the stage stopped on ``u_assembler.bip[0]$_DFFE_PP_/D`` at 34.7 ps
+  of setup at SS, a path that sat at the floor and passes no removed cell's
+  driver, so the rerouted wires beside it had moved it. The stage now gives
+  the longest cells of such a path one faster flavor before its checks. There
+  it took two cells in two rounds and passed. On the final layout of this run
+  it finds nothing to do.
+
 Results
 =======
 
@@ -211,6 +221,10 @@ Results
      - +12.6, +12.6 ps
      - +12.6, +12.6 ps
      - +8.6, +8.6 ps
+   * - Workload power (``power_mw``), sign-off
+     - 89.24 mW
+     -
+     - 89.19 mW
    * - Scan hops timed for hold in shift (openroad)
      - 4,331 of 17,763
      - 17,763 of 17,763
@@ -228,6 +242,41 @@ passed ``slack``, ``electrical``, ``sdc``, ``constrained``, ``exceptions`` and
 ``clocks`` on the last two layouts. ``make cell-roles`` was not run on the
 middle layout.
 
+With the spare cells
+====================
+
+A probe, not committed: the spare-cell flow of release 1.3 as it stood
+(branch of run r25) with the changes of this run, built in a scratch folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Spares alone (r25)
+     - Spares and this run
+   * - Hold cells: macro inputs, scan hops, port inputs, register to register
+     - 136, 74, 657, 762
+     - 87, 30, 657, 111
+   * - Hold cells in all
+     - 1,629
+     - 885
+   * - Standard-cell leakage at TT, workload activity
+     - 35.20 uW
+     - 31.40 uW
+   * - Spare cells kept by the threshold-voltage stage
+     -
+     - 1,152 (96 modules)
+   * - Setup at SS and hold at FF, final stage
+     - +23.3 ps, +11.8 ps
+     - +23.4 ps, +8.2 ps
+
+The spare cells have the same master and place from detailed placement to the
+final DEF, and their leakage stays 0.09 uW. The final stage reads +23.3 ps at
+``phy_data[35]`` with or without the removal stage (a final stage run straight
+from the threshold-voltage stage gave +23.3 ps), for the cause that r25 gives:
+the final session takes another reference register for the port budgets than
+the stages before it.
+
 Timing models
 =============
 
@@ -240,8 +289,8 @@ The other tables differ from the committed models with the layout.
 Not checked here
 ================
 
-- The whole sign-off (gate simulation, equivalence, DRC, LVS, power, IR and
-  the goals) was not run. The sign-off goal on ``power_mw`` was not evaluated.
+- The whole sign-off (gate simulation, equivalence, DRC, LVS, IR and the
+  goals) was not run.
 - The removal stage was run on the release 1.2 clock structure only. With the
   longer macro clock lead of release 1.3, fewer hold cells reach it.
 - The second crossing hop has no lockup latch, and its hold at FF rests on the
