@@ -1436,8 +1436,12 @@ with nothing to do. A stage of its own, ``flow/hold_removal.tcl`` (5_5),
 takes them out on the routed database.
 
 - A hold cell is removed when every endpoint that it feeds keeps the hold
-  floor of 5 ps, plus a guard of 2 ps for the wires that change, in both
-  modes at FF and at SS. The cell's delay is the step of the early arrival
+  floor of 5 ps plus a guard of 6 ps, in both modes at FF and at SS. The
+  guard covers the wires that change and the difference between the stage's
+  timing and sign-off's at FF. On the same layouts sign-off read hold at FF
+  0.6 ps lower than the flow on average and up to 5.5 ps lower at single
+  endpoints, and with a guard of 2 ps it read 5.5 ps at an endpoint that had
+  lost its cell (r27). The cell's delay is the step of the early arrival
   across it at FF, and of the late arrival at SS, which bounds the early one.
 - An endpoint's slack over the floor is a budget that the removed cells share,
   so cells in series are never counted twice. Cells at macro inputs go first,
@@ -1460,10 +1464,11 @@ at the setup floor after the threshold-voltage stage, so a path can fall a
 fraction of a ps under it. The longest cells of such a path go one flavor
 faster, with the footprint kept, until the estimated gain covers the
 shortfall. The stage stops if an endpoint stays under the hold floor or the
-setup floor, or if a slew or capacitance violation appears. On the release 1.2 flow it took
-1,368 of 2,359 hold cells away and left 991 (r27). The 324 left at macro
-inputs sit one to a pin, 256 of them on prefetch lanes 4 and 5, and only a
-longer macro clock lead can remove them.
+setup floor, or if a slew or capacitance violation appears.
+
+On the release 1.2 flow the stage took 1,254 of 2,359 hold cells away and
+left 1,105 (r27). The 384 left at macro inputs sit one to a pin, 256 of them
+on prefetch lanes 4 and 5, and only a longer macro clock lead can remove them.
 
 Targets of release 1.3
 ----------------------

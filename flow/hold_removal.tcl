@@ -3,15 +3,17 @@ set ::clock_tree_built 1
 set started [clock milliseconds]
 
 # SETTINGS
-# A hold cell goes where every endpoint that it feeds keeps hold_floor in every scene without
-# it, less guard for the wires that the removal changes. Its driver then takes the cell's loads
+# A hold cell goes where every endpoint that it feeds keeps hold_floor plus guard in every scene
+# without it. The guard covers the wires that the removal changes and the difference between
+# this timing and sign-off's at FF, which read hold up to 5.5 ps lower at single endpoints
+# (0.6 ps on average) on the same layouts. Its driver then takes the cell's loads
 # and slows a little, so the paths through the driver need setup_guard over setup_floor at SS.
 # Setup keeps setup_floor at SS, or what it had before where that was less, and so does hold.
 set removal_from 5_4_vt
 set removal_to 5_5_hold_removal
 set hold_floor 5.0
 set setup_floor 35.0
-set guard 2.0
+set guard 6.0
 set setup_guard 5.0
 set endpoint_limit 64
 foreach {name variable} {FLOW_REMOVAL_HOLD_FLOOR hold_floor FLOW_REMOVAL_SETUP_FLOOR setup_floor
