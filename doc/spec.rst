@@ -1414,12 +1414,12 @@ run r27:
      - Hold at FF
    * - ``scan_lockup_0`` (hclk, open while hclk is low) to
        ``u_prefetch.g_queue[5].u_lane.gather_word[60]`` (core_clk)
-     - +4,823 ps
-     - +5,007 ps
+     - +4,824 ps
+     - +5,006 ps
    * - ``u_prefetch.g_queue[0].u_head.g_entry[2].entry_register[23]``
        (core_clk) to ``u_regs.u_slave.u_core_ready_sync.second_q`` (hclk)
-     - +9,608 ps
-     - +113 ps
+     - +9,607 ps
+     - +114 ps
 
 The lockup latch gives its hop half a period of hold. The second hop has no
 latch, so its hold rests on the two clock trees alone. It keeps 5 ps at FF as
@@ -1469,6 +1469,8 @@ setup floor, or if a slew or capacitance violation appears.
 On the release 1.2 flow the stage took 1,254 of 2,359 hold cells away and
 left 1,105 (r27). The 384 left at macro inputs sit one to a pin, 256 of them
 on prefetch lanes 4 and 5, and only a longer macro clock lead can remove them.
+With the spare cells of release 1.3 it left 986 of 1,629, 116 of them at macro
+inputs (r27).
 
 Targets of release 1.3
 ----------------------

@@ -9,10 +9,9 @@ structure and recovers the ``scan_en`` tree, and a new stage (5_5) removes the
 hold cells that the threshold-voltage stage left without work. The layouts were
 built at 4 threads (about 3.5 minutes from synthesis to GDS). The spare cells
 and the clock-structure changes of release 1.3 are not in these layouts. The
-final layout is that of commit c003401, and commit 2d085aa, which adds the
-setup touch-up below, gives the same final DEF and netlist. Sign-off ran the
-timing groups alone (``--only slack,electrical,sdc,constrained,exceptions,clocks``)
-and ``--only power``.
+final layout is that of commit 31c4065. Sign-off ran the timing groups
+alone (``--only slack,electrical,sdc,constrained,exceptions,clocks``) and
+``--only power``.
 
 Shift-mode timing
 =================
@@ -64,29 +63,30 @@ layout of this run:
      - Hold at FF
    * - ``scan_lockup_0`` to ``u_prefetch.g_queue[5].u_lane.gather_word[60]``
        (hclk to core_clk)
-     - +4,823.5 ps
-     - +5,006.6 ps
+     - +4,823.8 ps
+     - +5,006.4 ps
    * - ``u_prefetch.g_queue[0].u_head.g_entry[2].entry_register[23]`` to
        ``u_regs.u_slave.u_core_ready_sync.second_q`` (core_clk to hclk)
-     - +9,607.8 ps
-     - +112.7 ps
+     - +9,606.8 ps
+     - +113.5 ps
 
-A hop behind a clock gate in sign-off's shift-mode hold report at FF
-(``hold.rpt``): the capture clock of ``u_regs.u_slave.held_write`` passes
-``u_held_gate``, and the hop keeps +10.4 ps.
+A hop behind clock gates in sign-off's shift-mode hold report at FF
+(``hold.rpt``, final layout): ``u_regs.u_slave.held_write`` launches through
+``u_held_gate``, ``u_regs.u_slave.bridge_write`` captures through
+``u_bridge_gate``, and the hop keeps +14.1 ps.
 
 ::
 
-    Endpoint: u_regs.u_slave.held_write$_DFF_P_
-         1    1.4611    0.0100    0.0109    0.1270 ^ u_regs.u_slave.u_held_gate.u_cell/GCLK (ICGx1_ASAP7_75t_L)
-                                            0.0104   slack (MET)
+    Endpoint: u_regs.u_slave.bridge_write$_DFF_P_
+         1    1.1760    0.0085    0.0091    0.1118 ^ u_regs.u_slave.u_held_gate.u_cell/GCLK (ICGx1_ASAP7_75t_L)
+                        0.0155    0.0001    0.1627 v u_regs.u_slave.bridge_write$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+         1    1.4126    0.0100    0.0119    0.1166 ^ u_regs.u_slave.u_bridge_gate.u_cell/GCLK (ICGx1_ASAP7_75t_L)
+                                            0.0141   slack (MET)
 
 Sign-off's sdc, constrained and exceptions checks passed with the case on the
-SE pins, on both layouts of this run. The figures line of the last run:
-
-::
-
-    figures: period_ns=1 setup_slack_ns=0.037758 hold_slack_ns=0.0086 timed_endpoints=75084 exceptions=26 excepted_endpoints=354 max_delays_ns=13.5 ``make hold-report`` now fails when a scan input has no hold path.
+SE pins, on the layout with the new constraints alone and on the layout with
+the removal stage at a guard of 2 ps (both 6 of 6 timing groups).
+``make hold-report`` now fails when a scan input has no hold path.
 ``make hold-report-fault`` puts the case back on the port in a copy of the
 constraints, and the check failed there:
 
@@ -140,19 +140,19 @@ The stage 5_5 (``flow/hold_removal.tcl``) is described in the specification
 ::
 
     removal: hold cells by class before: macro 638 scan 107 port 558 register 1056
-    removal: 1779 candidates, 1368 chosen: macro 314 scan 73 port 0 register 981
-    removal: 1368 cells removed, 1340 nets to route again
-    removal summary after   setup at SS 35.0 ps, hold at FF 8.9 ps (func 8.9, shift 8.9), hold at SS 30.7 ps
-    removal: hold cells by class after: macro 324 scan 34 port 558 register 75
+    removal: 1779 candidates, 1254 chosen: macro 254 scan 55 port 0 register 945
+    removal: 1254 cells removed, 1227 nets to route again
+    removal summary after   setup at SS 35.0 ps, hold at FF 11.8 ps (func 11.8, shift 11.8), hold at SS 32.7 ps
+    removal: hold cells by class after: macro 384 scan 52 port 558 register 111
     removal: slew and capacitance violations before 0, after 0
 
-The router took the 1,340 joined nets with no violation left and no antenna
-violation, and the stage took 60 s. The 324 cells left at macro inputs sit one
-to a pin (no chains are left), 128 on each of prefetch lanes 4 and 5, 25 and 23
-on lanes 0 and 1, and 10 on each allocation table. On the final netlist the
-equivalence check with the RTL (``make equivalence-final``, EQUIVALENT in 11 s)
-and ``make scan-shift`` (16 chains, 18,813 bits checked after 2,286 shifts)
-passed.
+The router took the 1,227 joined nets with no violation left and no antenna
+violation, and the stage took 59 s. The 384 cells left at macro inputs sit one
+to a pin (no chains are left), 128 on each of prefetch lanes 4 and 5, 56 and 45
+on lanes 0 and 1, 14 and 12 on the allocation tables and one on the encoder
+store. On the final netlist the equivalence check with the RTL (``make
+equivalence-final``, EQUIVALENT in 11 s) and ``make scan-shift`` (16 chains,
+18,813 bits checked after 2,286 shifts) passed.
 
 Attempts that failed
 --------------------
@@ -172,9 +172,19 @@ Attempts that failed
   a port path's hold moves between sessions. The register that the stage had
   chosen was not recorded. Cells on paths from input ports or to output ports
   now stay, and the stage reads both modes again on the new wires before its
-  checks. In the final layout the worst hold paths at FF are scan hops
-  (+8.9 ps in the final stage).
+  checks.
 
+- **A guard of 2 ps.** With 2 ps over the floor the stage removed 1,368
+  cells and left 991 (macro inputs 324, scan hops 34, port inputs 558, register
+  to register 75). On this layout sign-off read +8.6 ps of hold at FF and
+  +37.8 ps of setup at SS, the leakage at TT was 30.12 uW and ``power_mw``
+  89.19. On the copy with the spare cells (below), though, sign-off read
+  +5.5 ps at ``u_output.phy_data[54]$_SDFF_PP0_/D``, whose hold cell
+  ``hold9501`` the stage had removed, where the flow read +8.2 ps. Over the
+  endpoints that sign-off reads under 30 ps at FF, the flow's timing reads
+  0.6 ps more on average and up to 4.9 ps (this layout) and 5.5 ps (the copy)
+  more at single endpoints. The stage's own timing reads both corners on one
+  extraction. The guard is now 6 ps.
 - **Neighbours of rerouted nets.** On a copy of the flow with the spare cells
   (below) the stage stopped on ``u_assembler.bip[0]$_DFFE_PP_/D`` at 34.7 ps
   of setup at SS, a path that sat at the floor and passes no removed cell's
@@ -196,11 +206,11 @@ Results
    * - Hold cells: macro inputs, scan hops, port inputs, register to register
      - 638, 107, 558, 1,056
      -
-     - 324, 34, 558, 75
+     - 384, 52, 558, 111
    * - Hold cells in all
      - 2,359
      - 2,359
-     - 991
+     - 1,105
    * - Standard-cell leakage at TT, workload activity (``make cell-roles``)
      - 33.47 uW
      -
@@ -208,19 +218,19 @@ Results
    * - RVT / LVT / SLVT (the middle column from the stage's summary)
      - 55,132 / 5,831 / 1,337
      - 55,583 / 5,492 / 1,225
-     - 54,257 / 5,467 / 1,208
+     - 54,371 / 5,467 / 1,208
    * - Final stage: setup at SS, hold at FF (functional mode)
      - +33.8, +11.8 ps
      - +33.8, +11.8 ps
-     - +33.8, +8.9 ps
+     - +33.8, +11.8 ps
    * - Sign-off: setup at SS, functional and shift
      - +37.8, +702.2 ps
      - +37.8, +702.2 ps
-     - +37.8, +702.2 ps
+     - +37.7, +702.2 ps
    * - Sign-off: hold at FF, functional and shift
      - +12.6, +12.6 ps
      - +12.6, +12.6 ps
-     - +8.6, +8.6 ps
+     - +11.9, +11.9 ps
    * - Workload power (``power_mw``), sign-off
      - 89.24 mW
      -
@@ -231,22 +241,22 @@ Results
      - 17,763 of 17,763
 
 ``make hold-report`` on the final layout gives the same worst hold at FF by
-class in both modes: port inputs +14.5 ps, into macros +17.0 ps, register to
-register +10.6 ps and scan hops +8.9 ps
-(``u_engine.table_write_data[58]`` to ``u_engine.bwm_record_q[38]``).
+class in both modes: port inputs +14.5 ps, into macros +18.2 ps, register to
+register +12.9 ps and scan hops +11.8 ps.
 
 The release 1.2 column is this flow's own rebuild of release 1.2, which gave
 the figures of r24 (2,359 hold cells and 33.47 uW from ``make cell-roles``);
 its sign-off figures are those of the release 1.2 sign-off's reports. Sign-off
 passed ``slack``, ``electrical``, ``sdc``, ``constrained``, ``exceptions`` and
-``clocks`` on the last two layouts. ``make cell-roles`` was not run on the
+``clocks`` on the middle layout and the guard-2 layout, and ``slack`` and
+``electrical`` on the final one. ``make cell-roles`` was not run on the
 middle layout.
 
 With the spare cells
 ====================
 
-A probe, not committed: the spare-cell flow of release 1.3 as it stood
-(branch of run r25) with the changes of this run, built in a scratch folder.
+A probe, not committed: the spare-cell flow of run r25 with the changes of
+this run, built in a scratch folder.
 
 .. list-table::
    :header-rows: 1
@@ -256,26 +266,29 @@ A probe, not committed: the spare-cell flow of release 1.3 as it stood
      - Spares and this run
    * - Hold cells: macro inputs, scan hops, port inputs, register to register
      - 136, 74, 657, 762
-     - 87, 30, 657, 111
+     - 116, 40, 657, 173
    * - Hold cells in all
      - 1,629
-     - 885
+     - 986
    * - Standard-cell leakage at TT, workload activity
      - 35.20 uW
-     - 31.40 uW
+     - 31.41 uW
    * - Spare cells kept by the threshold-voltage stage
      -
      - 1,152 (96 modules)
-   * - Setup at SS and hold at FF, final stage
-     - +23.3 ps, +11.8 ps
-     - +23.4 ps, +8.2 ps
+   * - Setup at SS, final stage
+     - +23.3 ps
+     - +23.3 ps
+   * - Setup at SS and hold at FF, sign-off (``--only slack,electrical``)
+     - +33.2, +11.8 ps
+     - +33.8, +10.3 ps
 
 The spare cells have the same master and place from detailed placement to the
 final DEF, and their leakage stays 0.09 uW. The final stage reads +23.3 ps at
 ``phy_data[35]`` with or without the removal stage (a final stage run straight
 from the threshold-voltage stage gave +23.3 ps), for the cause that r25 gives:
 the final session takes another reference register for the port budgets than
-the stages before it.
+the stages before it. The stage's setup touch-up took two cells there.
 
 Timing models
 =============
