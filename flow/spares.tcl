@@ -10,13 +10,13 @@ set core [$block getCoreArea]
 # Kind, master, and the level of each input: the one at which the cell leaks least at TT.
 set module {
     flop    SDFHx1_ASAP7_75t_R  {D 0 SE 0 SI 0}
-    and2    AND2x2_ASAP7_75t_R  {A 0 B 0}
     nand2_0 NAND2x1_ASAP7_75t_R {A 0 B 0}
-    nand2_1 NAND2x1_ASAP7_75t_R {A 0 B 0}
-    nor2_0  NOR2x1_ASAP7_75t_R  {A 1 B 1}
-    nor2_1  NOR2x1_ASAP7_75t_R  {A 1 B 1}
     ao22    AO22x1_ASAP7_75t_R  {A1 1 A2 1 B1 1 B2 1}
     inv1    INVx1_ASAP7_75t_R   {A 1}
+    nand2_1 NAND2x1_ASAP7_75t_R {A 0 B 0}
+    nand2_2 NAND2x1_ASAP7_75t_R {A 0 B 0}
+    nor2_0  NOR2x1_ASAP7_75t_R  {A 1 B 1}
+    nor2_1  NOR2x1_ASAP7_75t_R  {A 1 B 1}
     inv2    INVx2_ASAP7_75t_R   {A 1}
     inv4    INVx4_ASAP7_75t_R   {A 1}
     tiehi   TIEHIx1_ASAP7_75t_R {}
@@ -221,12 +221,13 @@ set lattice_modules [llength $module_places]
 
 # REGISTERS OUT OF REACH
 # Registers in the macro channels lie up to a macro's width from the nearest lattice module. A
-# register farther than fill_reach from every module gets a module at the free place nearest to
-# it. Legalization and repair still move registers after this stage, so fill_reach stays 10 um
-# under the reach of 50 um.
+# register with fewer than two modules within fill_reach gets a module at the free place nearest
+# to it, which may be at a channel's end or in a row at the die edge. Legalization and repair
+# still move registers after this stage, so fill_reach stays 10 um under the reach of 50 um.
 # Global placement leaves some registers over a macro. Legalization will put them on the nearest
 # row, so they count from there.
 set fill_reach [expr {40.0 * $dbu}]
+set reach [expr {50.0 * $dbu}]
 set halo [expr {int(2.0 * $dbu)}]
 set registers {}
 set nearest {}
@@ -260,18 +261,22 @@ foreach inst [$block getInsts] {
         incr moved_registers
     }
     lappend registers [list [$inst getName] $x $y]
-    lappend nearest inf
+    lappend nearest {inf inf}
 }
 puts "spares: $moved_registers registers over a macro counted from the nearest row"
 
+# The distances to the nearest and second nearest module of each register.
 proc update_nearest {place} {
     lassign $place x y
     set index 0
     foreach register $::registers {
         lassign $register name register_x register_y
         set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
-        if {$distance < [lindex $::nearest $index]} {
-            lset ::nearest $index $distance
+        lassign [lindex $::nearest $index] first second
+        if {$distance < $first} {
+            lset ::nearest $index [list $distance $first]
+        } elseif {$distance < $second} {
+            lset ::nearest $index [list $first $distance]
         }
         incr index
     }
@@ -280,10 +285,21 @@ proc update_nearest {place} {
 foreach place $module_places {
     update_nearest $place
 }
+set unfilled {}
 while {1} {
-    set farthest [tcl::mathfunc::max {*}$nearest]
-    if {$farthest <= $fill_reach} break
-    lassign [lindex $registers [lsearch -exact $nearest $farthest]] name register_x register_y
+    set worst -1
+    set worst_second 0
+    set index 0
+    foreach pair $nearest {
+        set second [lindex $pair 1]
+        if {$second > $fill_reach && $second > $worst_second && [lindex $registers $index 0] ni $unfilled} {
+            set worst $index
+            set worst_second $second
+        }
+        incr index
+    }
+    if {$worst < 0} break
+    lassign [lindex $registers $worst] name register_x register_y
     set best ""
     set best_cost inf
     foreach row [$block getRows] {
@@ -296,13 +312,15 @@ while {1} {
             set best_cost $cost
         }
     }
-    if {$best eq "" || $best_cost >= $farthest} {
-        error [format "spares: no free place nearer than %.1f um to %s" [expr {$farthest / double($dbu)}] $name]
+    if {$best eq "" || $best_cost > $fill_reach} {
+        puts [format "spares: no free place within the fill reach of %s, nearest %.1f um" $name [expr {$best_cost / double($dbu)}]]
+        lappend unfilled $name
+        continue
     }
     place_module {*}$best
     update_nearest [lindex $module_places end]
-    puts [format "spares: module %d for %s, %.1f um from the nearest module before" \
-        [expr {[llength $module_places] - 1}] $name [expr {$farthest / double($dbu)}]]
+    puts [format "spares: module %d for %s, %.1f um away, %.1f um from its second module before" \
+        [expr {[llength $module_places] - 1}] $name [expr {$best_cost / double($dbu)}] [expr {$worst_second / double($dbu)}]]
 }
 global_connect
 
@@ -322,8 +340,27 @@ foreach inst [$block getInsts] {
 puts [format "spares: %d modules of %d cells (%d on the lattice, %d lattice points of %d dropped), %.1f um2, %d channels kept clear" \
     [llength $module_places] [expr {[llength $module] / 3}] $lattice_modules $dropped [llength $points] $area $channels]
 
-set farthest [tcl::mathfunc::max {*}$nearest]
-lassign [lindex $registers [lsearch -exact $nearest $farthest]] farthest_name
+set firsts [lmap pair $nearest {lindex $pair 0}]
+set farthest [tcl::mathfunc::max {*}$firsts]
+lassign [lindex $registers [lsearch -exact $firsts $farthest]] farthest_name
 puts [format "spares: farthest register %.1f um from a module, %s" [expr {$farthest / double($dbu)}] $farthest_name]
+
+# Modules within the reach of each register
+set within [dict create]
+foreach register $registers {
+    lassign $register name register_x register_y
+    set count 0
+    foreach place $module_places {
+        lassign $place x y
+        if {abs($x - $register_x) + abs($y - $register_y) <= $reach} {
+            incr count
+        }
+    }
+    dict incr within [expr {min($count, 4)}]
+}
+puts "spares: registers by modules within 50 um (4 for four or more): [lsort -integer -stride 2 -index 0 $within]"
+if {[llength $unfilled]} {
+    puts "spares: [llength $unfilled] registers with fewer than two modules within the fill reach"
+}
 
 save_stage 3_1_spares

@@ -79,7 +79,7 @@ set role_title {logic "Logic" sequential "Flops, latches and clock gates" clock 
     repair "Setup and slew repair" tie "Tie" spare "Spare cells" fill "Fill, taps and decaps"}
 
 # Every spare module holds one cell of each kind, named spare_NNN_KIND.
-set spare_kinds {flop SDFHx1 and2 AND2x2 nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1
+set spare_kinds {flop SDFHx1 nand2_0 NAND2x1 nand2_1 NAND2x1 nand2_2 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1
     ao22 AO22x1 inv1 INVx1 inv2 INVx2 inv4 INVx4 tiehi TIEHIx1 tielo TIELOx1}
 
 proc cell_role {name master} {
@@ -226,16 +226,26 @@ if {![llength $complete]} {
     fault "no complete spare module"
     set reach inf
 } else {
+    set distances {}
+    set thin 0
     foreach register $registers {
         lassign [cell_centre $register] x y
         set nearest inf
+        set within 0
         foreach module $complete {
             lassign $module index module_x module_y
             set distance [expr {abs($module_x - $x) + abs($module_y - $y)}]
+            if {$distance <= $::env(CELL_ROLES_SPARE_REACH_UM)} {
+                incr within
+            }
             if {$distance < $nearest} {
                 set nearest $distance
                 set nearest_module $index
             }
+        }
+        lappend distances $nearest
+        if {$within < 2} {
+            incr thin
         }
         if {$nearest > $reach} {
             set reach $nearest
@@ -246,6 +256,12 @@ if {![llength $complete]} {
 }
 puts [format "cell_roles: %d spare modules, %d complete, %.1f um2 of spares in %.1f um2 of standard cells; farthest register %.1f um from a complete module (%s, module %s)" \
     [dict size $modules] [llength $complete] $spare_area $standard_area $reach $reach_register $reach_module]
+if {[llength $complete]} {
+    set distances [lsort -real $distances]
+    set count [llength $distances]
+    puts [format "cell_roles: register to nearest complete module, median %.1f um, 90%% within %.1f um; %d registers with fewer than two modules within the reach" \
+        [lindex $distances [expr {$count / 2}]] [lindex $distances [expr {int(0.9 * $count)}]] $thin]
+}
 
 # NETLIST AT TT
 # The power corner is the typical one. The memory macros have one typical view.
@@ -748,6 +764,11 @@ lappend lines [format "%-44s %8d" "Spare modules, complete" [llength $complete]]
 lappend lines [format "%-44s %8d" "Spare modules, incomplete" [llength $incomplete]]
 lappend lines [format "%-44s %8.1f um2 of %.1f um2 (%.2f%%)" "Spare area, of the standard-cell area" $spare_area $standard_area $spare_area_pct]
 lappend lines [format "%-44s %8.1f um (%s, module %s)" "Farthest register from a complete module" $reach $reach_register $reach_module]
+if {[llength $complete]} {
+    lappend lines [format "%-44s %8.1f um, 90%% within %.1f um" "Register to nearest module, median" \
+        [lindex $distances [expr {$count / 2}]] [lindex $distances [expr {int(0.9 * $count)}]]]
+    lappend lines [format "%-44s %8d" "Registers with under two modules in reach" $thin]
+}
 lappend lines [format "%-44s %8d of %d" "Spare inputs tied within their module" [expr {$spare_inputs - [llength $untied]}] $spare_inputs]
 lappend lines [format "%-44s %8d of %d" "Spare outputs without a load" [expr {$spare_outputs - [llength $connected]}] $spare_outputs]
 lappend lines [format "%-44s %8d of %d" "Spare flops clocked by core_clk" [expr {[llength $spare_flops] - [llength $unclocked]}] [llength $spare_flops]]
