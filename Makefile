@@ -81,7 +81,7 @@ CORNER_COMMON := flow/setup_corners.tcl flow/checks.tcl $(FUNC_SDC)
 run_corner_stage = mkdir -p $(LAYOUT_DIR) && $(FLOW_ENV) FLOW_FINAL=$(abspath $(FINAL_DIR)) $(3) \
     $(call layout,flow/$(1).tcl,$(LAYOUT_DIR)/$(2).log)
 
-$(LAYOUT_DIR)/4_cts.odb: $(call stamp,$(PLACED).odb flow/cts.tcl $(CORNER_COMMON))
+$(LAYOUT_DIR)/4_cts.odb: $(call stamp,$(PLACED).odb flow/cts.tcl flow/spare_clocks.tcl $(CORNER_COMMON))
 	$(call run_corner_stage,cts,4_cts)
 
 $(LAYOUT_DIR)/5_1_global_route.odb: $(call stamp,$(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(CORNER_COMMON))

@@ -63,9 +63,12 @@ puts "clock tree: [llength $macro_clocks] macro clock pins taken off their nets"
 # Clock wires are estimated on M5, where the tree is routed, and not by the platform's average.
 # Skew is bounded because every port register must stay near the mean arrival.
 set_wire_rc -clock -layer M5
+source $::env(FLOW_DIR)/spare_clocks.tcl
+detach_spare_clocks
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -no_inverters -max_slew 55 -max_skew 25
+join_spare_clocks
 
 # MACROS AHEAD OF THE REGISTER TREE
 # A macro input needs 50 ps of hold, which the flops' clock-to-output does not give when the
