@@ -258,9 +258,10 @@ puts [format "cell_roles: %d spare modules, %d complete, %.1f um2 of spares in %
     [dict size $modules] [llength $complete] $spare_area $standard_area $reach $reach_register $reach_module]
 if {[llength $complete]} {
     set distances [lsort -real $distances]
-    set count [llength $distances]
+    set median_distance [lindex $distances [expr {[llength $distances] / 2}]]
+    set tenth_distance [lindex $distances [expr {int(0.9 * [llength $distances])}]]
     puts [format "cell_roles: register to nearest complete module, median %.1f um, 90%% within %.1f um; %d registers with fewer than two modules within the reach" \
-        [lindex $distances [expr {$count / 2}]] [lindex $distances [expr {int(0.9 * $count)}]] $thin]
+        $median_distance $tenth_distance $thin]
 }
 
 # NETLIST AT TT
@@ -765,8 +766,7 @@ lappend lines [format "%-44s %8d" "Spare modules, incomplete" [llength $incomple
 lappend lines [format "%-44s %8.1f um2 of %.1f um2 (%.2f%%)" "Spare area, of the standard-cell area" $spare_area $standard_area $spare_area_pct]
 lappend lines [format "%-44s %8.1f um (%s, module %s)" "Farthest register from a complete module" $reach $reach_register $reach_module]
 if {[llength $complete]} {
-    lappend lines [format "%-44s %8.1f um, 90%% within %.1f um" "Register to nearest module, median" \
-        [lindex $distances [expr {$count / 2}]] [lindex $distances [expr {int(0.9 * $count)}]]]
+    lappend lines [format "%-44s %8.1f um, 90%% within %.1f um" "Register to nearest module, median" $median_distance $tenth_distance]
     lappend lines [format "%-44s %8d" "Registers with under two modules in reach" $thin]
 }
 lappend lines [format "%-44s %8d of %d" "Spare inputs tied within their module" [expr {$spare_inputs - [llength $untied]}] $spare_inputs]
