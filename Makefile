@@ -484,8 +484,8 @@ CELL_ROLES_LEAKAGE_MAX_UW ?= 33.47
 CELL_ROLES_SLVT_MAX_PCT ?= 28
 CELL_ROLES_ACTIVITY_MIN_PCT ?= 95
 # Spare bounds of the specification (Release 1.3, Spare cells): spares take at most 2% of the
-# standard-cell area, and every register lies within 50 um of a complete spare module, the reach
-# that two legs of new wire driven by an x1 RVT spare at SS cover in 110 ps.
+# standard-cell area, and every register lies within 50 um of a complete spare module. A one-gate
+# fix at that distance costs about 190 ps of setup slack at SS.
 CELL_ROLES_SPARE_AREA_MAX_PCT ?= 2
 CELL_ROLES_SPARE_REACH_UM ?= 50
 cell_roles = CELL_ROLES_DEF=$(1) CELL_ROLES_NETLIST=$(FINAL_NETLIST) CELL_ROLES_SPEF=$(FINAL_SPEF) CELL_ROLES_SDC=$(FUNC_SDC) \

@@ -1383,27 +1383,27 @@ long net.
      - ``flop``
      - a register bit; it is the design's own scan flop, so a used spare can
        also be stitched into a chain in metal
-     - D, SE and SI low; CLK on ``core_clk``
-   * - AND2x2
-     - ``and2``
-     - the register bit's synchronous reset (next state AND the synchronized
-       reset), or an AND term
-     - low
+     - D, SE and SI low; CLK on a leaf of ``core_clk``
    * - NAND2x1
-     - ``nand2_0``, ``nand2_1``
-     - control logic
+     - ``nand2_0``
+     - the register bit's synchronous reset, D = NAND(reset_n, next state),
+       with the true value on QN
      - low
-   * - NOR2x1
-     - ``nor2_0``, ``nor2_1``
-     - control logic
-     - high
    * - AO22x1
      - ``ao22``
      - a 2:1 select, with ``inv1`` on its select, or an AND-OR term
      - high
    * - INVx1
      - ``inv1``
-     - the select's inverter, or Q from the flop's QN
+     - the select's inverter
+     - high
+   * - NAND2x1
+     - ``nand2_1``, ``nand2_2``
+     - control logic
+     - low
+   * - NOR2x1
+     - ``nor2_0``, ``nor2_1``
+     - control logic
      - high
    * - INVx2, INVx4
      - ``inv2``, ``inv4``
@@ -1416,8 +1416,14 @@ long net.
      -
 
 - The RTL resets every register synchronously and the scan flops have no
-  reset pin, so the register bit's reset is the AND2 in front of D, as
-  synthesis builds it. SDFHx1 has only QN, and ``inv1`` gives Q.
+  reset pin, so the reset is a gate in front of D. SDFHx1 has only QN, and a
+  NAND2 in front of D gives both: D = NAND(reset_n, next) holds the
+  complement, so QN carries the true value and is low in reset. A register
+  bit with a 2:1 select then takes ``flop``, ``nand2_0``, ``ao22`` and
+  ``inv1``, and leaves two NAND2, two NOR2 and the repeater pair free. A bit
+  that resets high feeds the NAND2 with the complement of its next state,
+  which the fix's own NAND2 or NOR2 gives, and takes Q through a NAND2 or
+  NOR2 with one input tied as an inverter.
 - ASAP7 has no mux cell, so the select is AO22x1 with an inverter on its
   select.
 - The repeater is a pair of inverters, the same two stages as a BUFx4f. The
@@ -1425,41 +1431,107 @@ long net.
   and stops on one that is dont-touch (ODB-0362), so a buffer would not
   survive it.
 - Each input is tied to the level at which its cell leaks least at TT in the
-  Liberty's state tables: NAND2 and AND2 low (54 and 125 pW against 101 and
-  173 pW high), NOR2, AO22 and the inverters high.
+  Liberty's state tables: NAND2 low (54 pW against 101 pW high), NOR2, AO22
+  and the inverters high.
 - A module has 12 cells, 1.21 um2 and 4.5 um of row (5.7 um with the
   placement padding).
 
 The flavor is RVT. A metal-only change can never change a cell's flavor,
 since the threshold implants are base layers, so it is fixed now. From the
-Liberty files, with the inputs as tied, a module leaks 0.95 nW at TT in RVT,
-8.9 nW in LVT and about 90 nW in SLVT. RVT is about 25% slower than LVT at
-SS (NAND2x1 into 10 fF: 80 against 64 ps). The reach below is derived for
-RVT, so a fix that needs LVT speed is beyond metal alone and is not planned
-for.
+Liberty files, with the inputs as tied, a module leaks about 0.9 nW at TT
+in RVT (0.10 uW for the 113 modules of r28), against about 9 nW in LVT and
+about 90 nW in SLVT. RVT is about 25%
+slower than LVT at SS (NAND2x1 into 10 fF: 80 against 64 ps). The budget
+below is derived for RVT, so a fix that needs LVT speed is beyond metal
+alone and is not planned for.
 
 Reach
 ~~~~~
 
-A fix at a register takes a spare gate and two legs of new wire: from the
-logic that feeds the gate to the module, and from the module back to the
-register. At SS an x1 RVT spare drives with about 6.4 kOhm (the tables of
-NAND2x1, NOR2x1 and AO22x1), and a leg of length L into a pin of 1 fF takes
-0.69 x 6.4 x (c L + 1) + 0.38 r c L\ :sup:`2` ps (r in kOhm/um, c in
-fF/um). The platform's layer values are r = 20 Ohm/um and c = 0.19 fF/um on
-M4 and M5, 46 Ohm/um on M2, and 12 Ohm/um with 0.15 to 0.18 fF/um on M6 and
-M7. Over the macro band only M6 and M7 are free, since the eight prefetch
-macros block M1 to M4 and the macro grid has its M5 straps there; their lower
-resistance makes a leg no slower. A leg of 50 um then takes about 50 ps (46
-ps of load and under 4 ps in the wire; 8 ps on M2), and its far end sees a
-slew of about 160 ps, half the Liberty limit of 320 ps.
+A fix at a register puts one spare gate in series on a path, with two legs
+of new wire: from the existing driver to the module, and from the module
+back to the register. Both legs are about as long as the Manhattan distance
+d from the register to the module. The cost of a fix is the setup slack that
+it takes. We timed it in a short timer session on the RVT SS Liberty files
+with the sign-off's late derate of 1.05: a launching SDFHx1, an existing x1
+RVT driver (NAND2x1), the spare gate and the capturing SDFHx1, each leg a
+distributed RC line with the platform's layer values (M4 20 Ohm/um and 0.19
+fF/um, M6 12 Ohm/um and 0.18 fF/um), against the same path without the fix.
+The cost holds the existing driver's delay into the first leg (about 1.3
+ps/um), the spare gate's own delay (13 ps for NAND2 and 35 ps for AO22 at 1
+um, 130 ps for NAND2 into a 50 um leg at 140 ps input slew), the second leg,
+and the higher setup time of the capturing flop at a slow D slew.
 
-We give the two legs of a fix 110 ps at SS, so that a fix fits any path with
-135 ps of setup slack and keeps the target of 25 ps. In the layout of release
-1.2 (r24), 88% of the register data pins had 155 ps or more at SS. The reach
-is therefore 50 um, taken as the Manhattan distance from a register to the
-nearest complete module. The inverter pair drives with 1.6 kOhm and carries a
-net about four times as far for the same delay.
+.. list-table:: Cost of a one-gate fix at SS, and the register D pins it fits
+   :header-rows: 1
+
+   * - d (um)
+     - NAND2, M4 legs
+     - NOR2, M4 legs
+     - AO22, M4 legs
+     - NAND2, M6 legs
+     - D pins with cost + 25 ps
+   * - 5
+     - 25 ps
+     - 23 ps
+     - 50 ps
+     - 24 ps
+     - 99.4%
+   * - 12.5
+     - 55 ps
+     - 49 ps
+     - 80 ps
+     - 51 ps
+     - 96.0%
+   * - 25
+     - 105 ps
+     - 99 ps
+     - 135 ps
+     - 98 ps
+     - 84.2%
+   * - 40
+     - 156 ps
+     - 160 ps
+     - 187 ps
+     - 144 ps
+     - 72.3%
+   * - 50
+     - 191 ps
+     - 202 ps
+     - 223 ps
+     - 175 ps
+     - 67.1%
+
+The last column is the share of register D pins in release 1.2's sign-off
+(r24, func mode at SS) whose setup slack is at least the NAND2 fix's cost on
+M4 plus the target of 25 ps. It counts the 17,765 D pins and leaves out the
+SI pins, since a fix serves a functional path. For reference, 82.7% of those
+D pins have 135 ps or more and 78.2% have 155 ps or more. At 50 um the slew
+at D is 172 ps, under the Liberty limit of 320 ps.
+
+We keep 50 um as the reach that every register must meet. It bounds the
+coverage, not the distance that a fix usually runs: the lattice below puts a
+module within 12.5 um of every point that it covers. In r28 the median
+register lies 9.0 um from its nearest complete module, and 90% lie within
+29.6 um (the rest are mostly in the macro channels). A one-gate fix at 12.5
+um costs about 55 ps and fits 96% of the D pins. At the full reach it costs
+about 190 ps (AO22 223 ps) and fits two thirds of them. Taken register by
+register, with each D pin's own slack in r28's sign-off and the distance to
+its own nearest module, a NAND2 fix fits 97.4% of the D pins. Halving the
+reach would need four times the modules, about 5% of the standard-cell area,
+over the bound of 2%. A fix on a path with less slack
+takes a nearer module, runs its legs on M6 and M7, which are about 8% faster
+at 50 um, or is beyond metal alone.
+
+Over the macro band M1 to M4 are blocked by the eight prefetch macros and
+M5 carries the macro grid's straps, so a leg that crosses the band runs on
+M6 and M7. These are not empty either. They carry the M6 and M7 pads of the
+stacked vias from every M5 strap to the M8 mesh at each crossing, and the
+through bus. In the routed layout of release 1.2 (r24, counted by
+``scripts/band_tracks.py``), 52.2% of the M6 tracks that cross a prefetch
+macro from west to east and 74.1% of the M7 tracks that run along one from
+south to north are free over the macro's whole length. The power grid's pads
+alone block 14.2% of the M6 tracks and 8.3% of the M7 tracks there.
 
 Modules and places
 ~~~~~~~~~~~~~~~~~~
@@ -1476,41 +1548,52 @@ their halos, other placement blockages, and the macro channels, which are the
 spaces of at most 20 um between two macros whose pin edges face each other
 (the four channels of the queue pairs, the PLOAM and report stores, and the
 two tables). A lattice point whose module would fall outside the rows or in a
-halo, channel or blockage is dropped. A module whose place is taken by fixed cells (taps,
-through-bus stations, another module) moves along its row or to a nearby
-row. The lattice follows the core and the macros, not the netlist, so the
-modules stand where the floorplan puts them whatever the placement. The
-logic most likely to change (the assembler's and engine's control and the
-bridge) is spread over the north strip and the east region, which the
+halo, channel or blockage is dropped. A module whose place is taken by fixed
+cells (taps, through-bus stations, another module) moves along its row or to
+a nearby row. The lattice follows the core and the macros, not the netlist,
+so the modules stand where the floorplan puts them whatever the placement.
+The logic most likely to change (the assembler's and engine's control and
+the bridge) is spread over the north strip and the east region, which the
 lattice covers evenly.
 
 Registers inside the channels have their nearest modules in the band's gap,
-the west column or the east region, across a macro, on M6 and M7. A register
-still more than 40 um from every module after the lattice gets a module at
-the free place nearest to it. The 10 um under the reach are left to
+the west column or the east region, across a macro, on M6 and M7. After the
+lattice, a register with fewer than two modules within the fill reach of 40
+um gets a module at the free place nearest to it. That place may be in any
+row outside the halos, channels and blockages, so also in the rows at a
+channel's end and at the die edge. The 10 um under the reach are left to
 legalization and repair, which move registers after the stage; registers
 that global placement left over a macro count from the nearest row.
 
-Run r25 placed 96 modules (95 on the lattice and one for a prefetch head
-register), 116.2 um2 or 1.01% of the 11,511 um2 of standard cells, and its
-farthest register lies 39.8 um from a complete module.
+Run r28 placed 113 modules: 95 on the lattice and 18 by the fill rule, the
+first of them at the south end of the channel between queues 6 and 7 for
+``u_prefetch.g_queue[7].u_head.head_select[3]``, which had one module within
+50 um before. At placement every register had at least three modules within
+50 um. In the final layout the spares take 136.7 um2, 1.19% of the
+standard-cell area, no register has fewer than two complete modules within
+50 um, and the farthest register lies 39.3 um from one.
 
 Connections
 ~~~~~~~~~~~
 
 - Every input is tied through the module's own tie cells, and every output
   is left open.
-- The spare flop is clocked now. Its CLK joins ``core_clk`` before the tree
-  is built, so the tree builder puts it on the leaf of the registers around
-  it and balances it with them. A used spare flop then has the skew of its
-  neighbours, and its hold is timed and repaired like any register's, with
-  spare cells only. A flop clocked later would be an unclocked register,
-  which the flow's constraint check and sign-off fail, and the change would
-  add a sink to a balanced leaf. The cost is the clock pin (0.48 fF) and the
-  flop's internal energy at each edge. In r25 the spare cells took 0.116 mW at
-  TT with the workload's activity, nearly all of it in the 96 flops, and the
-  tree that drives them 50 to 77 more buffers and 0.26 to 0.40 mW more than
-  release 1.2's. Sign-off's workload power rose by 0.33 mW (r25).
+- The spare flop's clock pin leaves ``core_clk`` just before the tree is
+  built, as the macro clock pins do, and joins the leaf net that clocks the
+  ``core_clk`` register nearest to it right after the tree is built, gated or
+  not (``flow/spare_clocks.tcl``). The flop is then clocked like its
+  neighbours, by a leaf that exists anyway, and the tree builder adds no
+  buffer for it. Station flops are not taken as neighbours, because their
+  leaves move to early branches later in the stage. A used spare flop has
+  the skew of its leaf, and its hold is timed with the change and repaired
+  with spare cells. A fix that needs another clock moves the pin to another
+  leaf in metal.
+- A tied clock is not an option. A flop whose CLK is on a tie cell is an
+  unclocked register, which the timer reports and sign-off's constrained
+  check fails.
+- In r28 the spare flops joined leaves 1.9 um from their nearest register on
+  average and 19.6 um at most. Clocking them before the tree was built had
+  cost 77 more tree buffers and 0.33 mW of workload power in r25.
 - Spare flops stay off the scan chains. Their outputs stay open, the chains
   keep the lengths that were stitched and cut again along the tree (16 chains
   within one flop), and a spare does not toggle in shift. A fix that uses a
@@ -1530,8 +1613,9 @@ scan stitching, in a stage of their own (``flow/spares.tcl``, database
 
 - The cells are placed FIRM, so no legalization moves them.
 - The gates and tie cells are dont-touch, so repair neither sizes, buffers
-  nor removes them. The flop is not: a dont-touch flop stops the tree builder
-  (ODB-0370). Repair may not use scan flops, so it leaves the flop as well.
+  nor removes them. The flop is not, because the clock-tree stage reconnects
+  its clock pin and a dont-touch flop stops the tree builder (ODB-0370).
+  Repair may not use scan flops, so it leaves the flop as well.
 - The clock-tree stage's scan re-cut moves only the flops that were stitched
   into the chains; the spare flops are not among them.
 - The threshold-voltage stage keeps dont-touch cells, and it leaves out
@@ -1564,9 +1648,10 @@ Checks
 ``make cell-roles`` gives the spares a role of their own and reports their
 count and area by kind, their area as a share of the standard-cell area,
 the largest distance from any register (flops, latches and clock gates) to
-the nearest complete module, that every spare input is tied and no spare
-output is connected, and their leakage at TT, which the leakage figure
-includes. It fails on a spare area over 2% of the standard-cell area, on a
+the nearest complete module, the median of those distances, the registers
+with fewer than two modules within the reach, that every spare input is tied
+and no spare output is connected, and their leakage at TT, which the leakage
+figure includes. It fails on a spare area over 2% of the standard-cell area, on a
 register beyond the reach of 50 um, on an incomplete module, on an input
 that is not tied, an output that is connected or a spare flop that
 ``core_clk`` does not clock.
