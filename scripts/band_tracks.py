@@ -75,8 +75,10 @@ def main(def_path):
                 vias[name] = def_via(via_text)
                 via_text = ''
         elif section == 'COMPONENTS' and re.match(r'\s*- u_prefetch\.g_queue\\\[\d\\\]\.u_lane\.u_sram\.u_macro ', line):
-            x, y = map(int, re.search(r'\( (\d+) (\d+) \)', line).groups())
-            macros.append((x, y, x + MACRO[0], y + MACRO[1]))
+            place = re.search(r'\+ (?:FIXED|PLACED) \( (\d+) (\d+) \)', line)
+            if place:
+                x, y = map(int, place.groups())
+                macros.append((x, y, x + MACRO[0], y + MACRO[1]))
         elif section in ('SPECIALNETS', 'NETS'):
             found = re.search(r'(?:ROUTED|FIXED|COVER|NEW) (\S+)(.*)', line)
             if not found:
