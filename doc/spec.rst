@@ -1592,8 +1592,10 @@ Connections
   unclocked register, which the timer reports and sign-off's constrained
   check fails.
 - In r28 the spare flops joined leaves 1.9 um from their nearest register on
-  average and 19.6 um at most. Clocking them before the tree was built had
-  cost 77 more tree buffers and 0.33 mW of workload power in r25.
+  average and 19.6 um at most. The tree had 1,400 cells (release 1.2 1,414)
+  and sign-off's workload power was 89.20 mW (release 1.2 89.24 mW).
+  Clocking the spare flops before the tree was built had cost 77 more tree
+  cells and 0.33 mW of workload power in r25.
 - Spare flops stay off the scan chains. Their outputs stay open, the chains
   keep the lengths that were stitched and cut again along the tree (16 chains
   within one flop), and a spare does not toggle in shift. A fix that uses a
@@ -1618,8 +1620,9 @@ scan stitching, in a stage of their own (``flow/spares.tcl``, database
   Repair may not use scan flops, so it leaves the flop as well.
 - The clock-tree stage's scan re-cut moves only the flops that were stitched
   into the chains; the spare flops are not among them.
-- The threshold-voltage stage keeps dont-touch cells, and it leaves out
-  ``spare_*``, so that the spare flop stays RVT.
+- The threshold-voltage stage keeps dont-touch cells, so the gates and ties
+  stay RVT. It does not yet leave out ``spare_*``; the spare flops stayed RVT
+  in r25 and r28 only because no timed path passes through them.
 - Fill goes round the spares like any placed cell.
 
 A metal-only change

@@ -125,8 +125,10 @@ Checks
     Spare outputs without a load                     1356 of 1356
     Spare flops clocked by core_clk                   113 of 113
 
-  Its first run printed the median as 0.7 um, because a counter of the table
-  overwrote the register count. The script was mended and run again.
+The first run of ``make cell-roles`` printed the median as 0.7 um, because a
+counter of the table overwrote the register count. The script was mended and
+run again.
+
 - ``make cell-roles-spare-fault``: the first run started while the script
   was being rewritten, stopped on a Tcl parse error and printed MISSED. Run
   again on the mended script, it was caught:
@@ -203,7 +205,7 @@ Figures against release 1.2 and r25
      - +11.4 ps
    * - Farthest port register from the mean at SS
      - 25.5 ps
-     - 21.0 ps
+     - 20.7 ps
      - 26.4 ps
 
 The spares now cost 0.05 mW in their own flops and nothing in the tree, and
