@@ -81,7 +81,7 @@ CORNER_COMMON := flow/setup_corners.tcl flow/checks.tcl $(FUNC_SDC)
 run_corner_stage = mkdir -p $(LAYOUT_DIR) && $(FLOW_ENV) FLOW_FINAL=$(abspath $(FINAL_DIR)) $(3) \
     $(call layout,flow/$(1).tcl,$(LAYOUT_DIR)/$(2).log)
 
-$(LAYOUT_DIR)/4_cts.odb: $(call stamp,$(PLACED).odb flow/cts.tcl $(CORNER_COMMON))
+$(LAYOUT_DIR)/4_cts.odb: $(call stamp,$(PLACED).odb flow/cts.tcl flow/spare_clocks.tcl $(CORNER_COMMON))
 	$(call run_corner_stage,cts,4_cts)
 
 $(LAYOUT_DIR)/5_1_global_route.odb: $(call stamp,$(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(CORNER_COMMON))
@@ -506,8 +506,8 @@ CELL_ROLES_LEAKAGE_MAX_UW ?= 33.47
 CELL_ROLES_SLVT_MAX_PCT ?= 28
 CELL_ROLES_ACTIVITY_MIN_PCT ?= 95
 # Spare bounds of the specification (Release 1.3, Spare cells): spares take at most 2% of the
-# standard-cell area, and every register lies within 50 um of a complete spare module, the reach
-# that two legs of new wire driven by an x1 RVT spare at SS cover in 110 ps.
+# standard-cell area, and every register lies within 50 um of a complete spare module. A one-gate
+# fix at that distance costs about 190 ps of setup slack at SS.
 CELL_ROLES_SPARE_AREA_MAX_PCT ?= 2
 CELL_ROLES_SPARE_REACH_UM ?= 50
 cell_roles = CELL_ROLES_DEF=$(1) CELL_ROLES_NETLIST=$(FINAL_NETLIST) CELL_ROLES_SPEF=$(FINAL_SPEF) CELL_ROLES_SDC=$(FUNC_SDC) \
