@@ -95,13 +95,16 @@ $(LAYOUT_DIR)/5_3_eco.odb: $(call stamp,$(LAYOUT_DIR)/5_2_route.odb flow/eco.tcl
 # Every cell of the data paths and every register goes to RVT, and the paths under the setup
 # floor at SS get LVT and then SLVT back, with both modes timed on the extracted routed wires. A
 # swap keeps the footprint, so the routing stays. The clock network is left as it is. A second
-# session reports the standard-cell leakage at TT before and after.
+# session reports the standard-cell leakage at TT before and after, and a third the macro clock
+# leads on the stage's extracted wires.
 SHIFT_SDC := constraints/shift.sdc
 
-$(LAYOUT_DIR)/5_4_vt.odb: $(call stamp,$(LAYOUT_DIR)/5_3_eco.odb flow/vt_recover.tcl flow/vt_leakage.tcl $(SHIFT_SDC) $(CORNER_COMMON))
+$(LAYOUT_DIR)/5_4_vt.odb: $(call stamp,$(LAYOUT_DIR)/5_3_eco.odb flow/vt_recover.tcl flow/vt_leakage.tcl flow/clock_lead.tcl $(SHIFT_SDC) $(CORNER_COMMON))
 	$(call run_corner_stage,vt_recover,5_4_vt,FLOW_SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC))
 	$(call run_corner_stage,vt_leakage,5_4_vt_leakage)
+	$(call run_corner_stage,clock_lead,5_4_vt_clock_lead,FLOW_LEAD_STAGE=5_4_vt)
 	grep -h '^vt ' $(LAYOUT_DIR)/5_4_vt.log $(LAYOUT_DIR)/5_4_vt_leakage.log
+	grep -h '^macro lead 5_4_vt: FF' $(LAYOUT_DIR)/5_4_vt_clock_lead.log
 
 $(LAYOUT_DIR)/6_final.odb: $(call stamp,$(LAYOUT_DIR)/5_4_vt.odb flow/finish.tcl $(CORNER_COMMON))
 	$(call run_corner_stage,finish,6_final)

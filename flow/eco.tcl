@@ -19,6 +19,7 @@ proc read_routed_parasitics {name} {
 }
 read_routed_parasitics 5_3_before_eco
 report_stage_timing 5_3_before_eco
+report_macro_leads 5_2_route
 
 # HOLD ECO
 # Buffers are added only where hold misses on the routed wires. Every net whose pins change
@@ -67,5 +68,6 @@ if {$antenna_violations} {
 check_wiring
 
 read_routed_parasitics 5_3_eco
+report_macro_leads 5_3_eco
 report_stage_timing 5_3_eco
 save_stage 5_3_eco

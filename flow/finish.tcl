@@ -35,6 +35,7 @@ foreach corner {ss ff} {
 }
 report_port_registers
 report_clock_pin_slew
+report_macro_leads 6_final
 report_stage_timing 6_final
 report_clock_skew >> $results/6_final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/6_final_timing.rpt

@@ -17,6 +17,12 @@ global_route -congestion_report_file $results/5_1_congestion.rpt -verbose
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_stage_timing 5_1_before_repair
+report_macro_leads 5_1_before_repair
+
+# MACRO LEADS ON GLOBAL ROUTES
+# The routes move the leads by a few ps from the placement estimate, so each is trimmed again
+# before hold repair.
+trim_macro_leads 5_1_global_route -global_routing
 
 # TIMING REPAIR
 # Cells that repair moves or adds are legalized and their nets routed again incrementally.
@@ -34,5 +40,6 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_port_registers
 report_clock_pin_slew
+report_macro_leads 5_1_global_route
 report_stage_timing 5_1_global_route
 save_stage 5_1_global_route

@@ -136,6 +136,171 @@ proc report_port_registers {{histogram 0}} {
     }
 }
 
+# MACRO CLOCK LEAD
+# The lead of a macro is the mean arrival of its launching registers (the core_clk registers
+# whose paths end at its data inputs) less the arrival at its latest clock pin, at each corner.
+# Arrivals are midway between early and late, as the port budgets count them.
+proc clock_pin_arrival {pin {clock core_clk}} {
+    set found {}
+    foreach corner {ss ff} {
+        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+        set head "($clock ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+            error "clock arrival: no rising $clock edge at [get_full_name $pin] at $corner"
+        }
+        dict set found $corner [expr {($early + $late) / 2.0}]
+    }
+    return $found
+}
+
+proc macro_clock_pins {macro} {
+    set pins {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {[get_property $pin is_clock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc macro_launch_pins {macro} {
+    set inputs {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            lappend inputs $pin
+        }
+    }
+    set core_registers {}
+    foreach cell [all_registers -rise_clock core_clk -edge_triggered] {
+        dict set core_registers [get_full_name $cell] 1
+    }
+    set pins {}
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+        if {![dict exists $core_registers [get_full_name $cell]] || [string match fake* [get_property $cell ref_name]]} continue
+        lappend pins {*}[get_pins -of_objects $cell -filter "is_clock == 1"]
+    }
+    return $pins
+}
+
+# {ss lead ff lead} of one macro, in ps.
+proc macro_lead {macro} {
+    set launch [macro_launch_pins $macro]
+    if {![llength $launch]} {
+        error "macro lead: [get_full_name $macro] has no launching core_clk register"
+    }
+    set sums {ss 0.0 ff 0.0}
+    foreach pin $launch {
+        dict for {corner time} [clock_pin_arrival $pin] {
+            dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+        }
+    }
+    set latest {ss -1e9 ff -1e9}
+    foreach pin [macro_clock_pins $macro] {
+        dict for {corner time} [clock_pin_arrival $pin] {
+            dict set latest $corner [expr {max([dict get $latest $corner], $time)}]
+        }
+    }
+    dict map {corner sum} $sums {
+        expr {$sum / [llength $launch] - [dict get $latest $corner]}
+    }
+}
+
+# The lead at FF that a macro's branch aims at: the hold of 50 ps and the 8 ps of uncertainty,
+# less the fastest clock-to-output of an LVT scan flop at FF (28 ps), plus the launching
+# registers' spread below their mean and the derates of 5% on both clock paths below the root
+# buffer, where the branch leaves the tree, and 16 ps for the margin of hold repair at global
+# route and for the estimate.
+proc root_arrival {} {
+    set block [ord::get_db_block]
+    foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [dict get [clock_pin_arrival [get_pins "[[$iterm getInst] getName]/Y"]] ff]
+        }
+    }
+    error "macro lead: core_clk has no root buffer"
+}
+
+proc macro_lead_target {macro {root ""}} {
+    if {$root eq ""} {
+        set root [root_arrival]
+    }
+    set times [lmap pin [macro_launch_pins $macro] {dict get [clock_pin_arrival $pin] ff}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set arrival [tcl::mathfunc::max {*}[lmap pin [macro_clock_pins $macro] {dict get [clock_pin_arrival $pin] ff}]]
+    set derates [expr {0.05 * ($mean - $root) + 0.05 * ($arrival - $root)}]
+    expr {50.0 + 8.0 - 28.0 + $mean - [tcl::mathfunc::min {*}$times] + $derates + 16.0}
+}
+
+# The buffers of a macro's own branch, from its clock pin back to its trunk.
+proc macro_branch_buffers {macro} {
+    set buffers {}
+    set iterm [sta::sta_to_db_pin [lindex [macro_clock_pins $macro] 0]]
+    while {1} {
+        set driver [[$iterm getNet] getFirstDriverInst]
+        if {$driver eq "NULL" || ![regexp {^clkbuf_(early_macro|delay)_} [$driver getName]]} break
+        lappend buffers $driver
+        set iterm [$driver findITerm A]
+    }
+    return $buffers
+}
+
+# One step of delay on an early branch, in place: a delay buffer (clkbuf_delay_*) goes from SLVT
+# to LVT to RVT, about 3 to 6 ps at FF each, and a branch buffer from SLVT to LVT, about 2 ps.
+# A negative direction takes the same steps back. False when no step is left.
+proc branch_delay_step {buffers direction} {
+    set delays [lsearch -all -inline -glob [lmap buffer $buffers {$buffer getName}] clkbuf_delay_*]
+    if {$direction > 0} {
+        set steps {delay SL L delay L R branch SL L}
+    } else {
+        set steps {branch L SL delay R L delay L SL}
+    }
+    foreach {kind from to} $steps {
+        foreach buffer $buffers {
+            set master [[$buffer getMaster] getName]
+            set is_delay [expr {[lsearch -exact $delays [$buffer getName]] >= 0}]
+            if {$is_delay != ($kind eq "delay") || ![regexp "^(.*_ASAP7_75t_)$from\$" $master -> stem]} continue
+            replace_cell [$buffer getName] $stem$to
+            return 1
+        }
+    }
+    return 0
+}
+
+# Each macro's lead at FF is brought within 4 ps of its target by steps of delay on its branch,
+# which keep every cell in its place.
+proc trim_macro_leads {stage parasitics} {
+    set root [root_arrival]
+    for {set round 0} {$round < 12} {incr round} {
+        set stepped 0
+        foreach macro [get_cells -filter "ref_name =~ fake*"] {
+            set error [expr {[dict get [macro_lead $macro] ff] - [macro_lead_target $macro $root]}]
+            if {abs($error) > 4.0 && [branch_delay_step [macro_branch_buffers $macro] [expr {$error > 0 ? 1 : -1}]]} {
+                incr stepped
+            }
+        }
+        if {!$stepped} break
+        estimate_parasitics $parasitics
+    }
+    puts "macro lead $stage: branches trimmed in $round rounds"
+}
+
+proc report_macro_leads {stage} {
+    set leads {ss {} ff {}}
+    foreach macro [get_cells -filter "ref_name =~ fake*"] {
+        set lead [macro_lead $macro]
+        puts [format "macro lead %s: %-46s FF %5.1f ps, SS %5.1f ps" $stage [get_full_name $macro] \
+            [dict get $lead ff] [dict get $lead ss]]
+        dict for {corner value} $lead {
+            dict lappend leads $corner $value
+        }
+    }
+    puts [format "macro lead %s: FF %.1f to %.1f ps, SS %.1f to %.1f ps over %d macros" $stage \
+        [tcl::mathfunc::min {*}[dict get $leads ff]] [tcl::mathfunc::max {*}[dict get $leads ff]] \
+        [tcl::mathfunc::min {*}[dict get $leads ss]] [tcl::mathfunc::max {*}[dict get $leads ss]] \
+        [llength [dict get $leads ff]]]
+}
+
 # CLOCK PIN SLEW
 # The limit of 60 ps holds at TT; SS slews run about a seventh higher.
 proc report_clock_pin_slew {} {
