@@ -345,8 +345,8 @@ report_port_registers 1
 # Macros and the east and middle through-bus stations are clocked ahead of the registers. Each
 # has a buffered branch of its own from an early trunk, a buffer on the root net beside the
 # register tree's first buffer, so that none of their wires loads a net of the balanced tree.
-# There is one trunk for the macros of each part of the die, so that no trunk drives more than a
-# few branches. The two station branches start on the root net itself, since the east station
+# There is one SLVT trunk for the macros of each part of the die, so that no trunk drives more
+# than a few branches. The two station branches start on the root net itself, since the east station
 # lies farthest from it and must be earliest.
 set dbu [$block getDbUnitsPerMicron]
 set root_net ""
@@ -419,10 +419,10 @@ proc free_point {x y} {
 
 # A branch from the trunk to a point: its first buffer beside the trunk, so that the trunk
 # carries no long wire, a repeater every 75 um on the straight line, and the last buffer at the
-# point. The branch buffers start as SLVT, because a branch must reach a macro across the die in
-# less time than the tree takes to its registers, and most of a stage's delay is the buffer's
-# own. Returns the first buffer, the buffer after it, where delay buffers go, the last net and
-# all of the branch's buffers.
+# point. The branch buffers start as LVT. A branch that must reach a macro across the die in less
+# time than the tree takes to its registers turns them to SLVT one by one, since most of a
+# stage's delay is the buffer's own. Returns the first buffer, the buffer after it, where delay
+# buffers go, the last net and all of the branch's buffers.
 proc build_branch {name from_net from to} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -432,7 +432,7 @@ proc build_branch {name from_net from to} {
     set net $from_net
     set buffers {}
     for {set stage 0} {$stage <= $stages} {incr stage} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] "clkbuf_${name}_$stage"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] "clkbuf_${name}_$stage"]
         set next [odb::dbNet_create $block "clknet_${name}_$stage"]
         $next setSigType CLOCK
         [$buffer findITerm A] connect $net
@@ -528,15 +528,17 @@ estimate_parasitics -placement
 report_port_registers
 
 # PORT REGISTERS NEAR THE MEAN ARRIVAL
-# Port budgets count from the mean clock arrival, so a port register that the tree clocks far
-# from it moves to a nearby leaf of the same source whose arrival at SS is closer to the mean.
+# Port budgets count from the mean clock arrival, so a port register that the tree clocks more
+# than 15 ps from it at SS moves to a nearby leaf of the same source whose arrival is closer to
+# the mean. Any other register more than 22 ps from it does the same, which bounds the spread of
+# the register arrivals.
 # Every register that a leaf takes makes it later, so the moves go in rounds of at most four
 # registers onto any leaf, and the tree is timed again after each round.
 set reach [expr {25 * $dbu}]
 set moved 0
 for {set round 0} {$round < 6} {incr round} {
-    set arrivals [dict get [::clock_arrival::sinks core_clk] ss]
-    set arrivals [dict merge $arrivals [dict get [::clock_arrival::sinks hclk] ss]]
+    set core_arrivals [dict get [::clock_arrival::sinks core_clk] ss]
+    set arrivals [dict merge $core_arrivals [dict get [::clock_arrival::sinks hclk] ss]]
     set leaf_sum {}
     set leaf_count {}
     set register_leaf {}
@@ -562,13 +564,22 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set taken {}
     set round_moved 0
+    set candidates {}
     foreach name [port_registers] {
-        set odb_name [[sta::sta_to_db_inst [get_cells $name]] getName]
+        dict set candidates [[sta::sta_to_db_inst [get_cells $name]] getName] 15.0
+    }
+    dict for {pin time} $core_arrivals {
+        set odb_name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {abs($time - [dict get $means core_clk]) >= 22.0 && ![dict exists $candidates $odb_name]} {
+            dict set candidates $odb_name 22.0
+        }
+    }
+    dict for {odb_name threshold} $candidates {
         if {![dict exists $register_leaf $odb_name] || [regexp {^u_through_bus\.(east|middle)_q} $odb_name]} continue
         lassign [dict get $register_leaf $odb_name] iterm time
         set net [$iterm getNet]
-        set mean [dict get $means [expr {[string match u_regs.u_slave* $name] || [string match u_hclk_reset* $name] ? "hclk" : "core_clk"}]]
-        if {abs($time - $mean) < 15.0 || ![dict exists $leaf_places $net]} continue
+        set mean [dict get $means [expr {[string match u_regs.u_slave* $odb_name] || [string match u_hclk_reset* $odb_name] ? "hclk" : "core_clk"}]]
+        if {abs($time - $mean) < $threshold || ![dict exists $leaf_places $net]} continue
         set source [lindex [dict get $leaf_places $net] 3]
         lassign [[$iterm getInst] getLocation] register_x register_y
         set best $net
@@ -634,12 +645,11 @@ estimate_parasitics -placement
 
 # LEAD OF THE EARLY BRANCHES
 # Each branch is first delayed by LVT delay buffers ahead of its second buffer, about 15 ps
-# each at FF, until its lead at FF is within 8 ps of its target. Once the cells are legal,
-# the lead is brought within 4 ps by steps that keep every cell in place (a delay buffer from
-# SLVT to LVT to RVT, a branch buffer from SLVT to LVT), with a delay buffer more or less where
-# the steps run out. After repair, only the steps are taken. A branch that arrives too late
-# with no delay buffer and every buffer SLVT can't be made earlier from the root, and the stage
-# stops there.
+# each at FF, or made faster by SLVT branch buffers, until its lead at FF is within 8 ps of its
+# target. Once the cells are legal, the lead is brought within 4 ps by steps that keep every
+# cell in place (see branch_delay_step), with a delay buffer more or less where the steps run
+# out. After repair, only the steps are taken. A macro whose lead stays under the lower end of
+# its range can't be clocked early enough from the root, and the stage stops there.
 proc mean_arrival {pins corner} {
     set sum 0.0
     foreach pin $pins {
@@ -744,9 +754,9 @@ proc tune_early_branches {mode} {
         set flavors [lmap buffer [concat [dict get $delays $name] $stages] {regsub {^.*_ASAP7_75t_} [[$buffer getMaster] getName] {}}]
         puts [format "early branches: %-46s lead at FF %5.1f ps (target %.0f), %d delay buffers, flavors %s" $name \
             $value $lead [llength [dict get $delays $name]] [join $flavors {}]]
-        if {$value < $lead - 8.0 && ![llength [dict get $delays $name]] && [lsearch -exact $flavors L] < 0} {
-            error [format "early branches: %s is %.1f ps short of its lead of %.0f ps at FF with every branch buffer SLVT and no delay buffer, so the root is too late for it" \
-                $name [expr {$lead - $value}] $lead]
+        if {$reference ne "mean" && $value < $lead - 16.0} {
+            error [format "early branches: %s has a lead of %.1f ps at FF, under its lower end of %.1f ps, with %d delay buffers and flavors %s; the root is too late for it" \
+                $name $value [expr {$lead - 16.0}] [llength [dict get $delays $name]] [join $flavors {}]]
         }
     }
 }

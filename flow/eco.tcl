@@ -33,13 +33,20 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [lsort $pins]
 }
 set insts_before [llength [$block getInsts]]
+
+# MACRO LEADS ON THE ROUTED WIRES
+# The routed wires move the leads by a few ps from global route, so each is trimmed again before
+# the hold ECO. A branch that has to be faster may lose a delay buffer, whose nets are then
+# routed again with the ECO's.
+trim_macro_leads 5_3_eco "" 1
+set removed_delays [expr {$insts_before - [llength [$block getInsts]]}]
 run_hook bus_layers
 global_route
 global_route -start_incremental
 set_hold_cells
 repair_timing -hold -hold_margin 3 -skip_cell_moves
 set_repair_cells
-set added [expr {[llength [$block getInsts]] - $insts_before}]
+set added [expr {[llength [$block getInsts]] - $insts_before + $removed_delays}]
 puts "eco: $added cells added"
 
 set_placement_padding -global -left 1 -right 1

@@ -245,15 +245,16 @@ proc macro_branch_buffers {macro} {
     return $buffers
 }
 
-# One step of delay on an early branch, in place: a delay buffer (clkbuf_delay_*) goes from SLVT
-# to LVT to RVT, about 3 to 6 ps at FF each, and a branch buffer from SLVT to LVT, about 2 ps.
-# A negative direction takes the same steps back. False when no step is left.
+# One step of delay on an early branch, in place. Slower: a branch buffer from SLVT to LVT, or a
+# delay buffer (clkbuf_delay_*) from SLVT to LVT to RVT. Faster: the same steps back, the delay
+# buffers first, since an SLVT branch buffer leaks most. A step is about 2 to 6 ps at FF. False
+# when no step is left.
 proc branch_delay_step {buffers direction} {
     set delays [lsearch -all -inline -glob [lmap buffer $buffers {$buffer getName}] clkbuf_delay_*]
     if {$direction > 0} {
-        set steps {delay SL L delay L R branch SL L}
+        set steps {branch SL L delay SL L delay L R}
     } else {
-        set steps {branch L SL delay R L delay L SL}
+        set steps {delay R L delay L SL branch L SL}
     }
     foreach {kind from to} $steps {
         foreach buffer $buffers {
@@ -267,22 +268,60 @@ proc branch_delay_step {buffers direction} {
     return 0
 }
 
+# Takes the delay buffer nearest the clock pin out of a macro's branch; false when it has none.
+proc remove_branch_delay {buffers} {
+    foreach buffer $buffers {
+        if {![string match clkbuf_delay_* [$buffer getName]]} continue
+        set input_net [[$buffer findITerm A] getNet]
+        set output_net [[$buffer findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        odb::dbInst_destroy $buffer
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        odb::dbNet_destroy $output_net
+        return 1
+    }
+    return 0
+}
+
 # Each macro's lead at FF is brought within 4 ps of its target by steps of delay on its branch,
-# which keep every cell in its place.
-proc trim_macro_leads {stage parasitics} {
+# which keep every cell and wire in place, and where no faster step is left and removal is
+# allowed, by taking a delay buffer out. Without a parasitics option the stage's extracted wires
+# stay as they are.
+proc trim_macro_leads {stage {parasitics ""} {removal 0}} {
     set root [root_arrival]
+    set removed 0
     for {set round 0} {$round < 12} {incr round} {
         set stepped 0
         foreach macro [get_cells -filter "ref_name =~ fake*"] {
             set error [expr {[dict get [macro_lead $macro] ff] - [macro_lead_target $macro $root]}]
-            if {abs($error) > 4.0 && [branch_delay_step [macro_branch_buffers $macro] [expr {$error > 0 ? 1 : -1}]]} {
+            if {abs($error) <= 4.0} continue
+            set buffers [macro_branch_buffers $macro]
+            if {[branch_delay_step $buffers [expr {$error > 0 ? 1 : -1}]]} {
                 incr stepped
+            } elseif {$removal && $error < -8.0 && [remove_branch_delay $buffers]} {
+                incr stepped
+                incr removed
             }
         }
         if {!$stepped} break
-        estimate_parasitics $parasitics
+        if {$parasitics ne ""} {
+            estimate_parasitics $parasitics
+        }
     }
-    puts "macro lead $stage: branches trimmed in $round rounds"
+    foreach macro [get_cells -filter "ref_name =~ fake*"] {
+        set flavors [lmap buffer [lreverse [macro_branch_buffers $macro]] {regsub {^.*_ASAP7_75t_} [[$buffer getMaster] getName] {}}]
+        puts [format "macro lead %s: %-46s FF %5.1f ps, target %5.1f ps, branch %s" $stage [get_full_name $macro] \
+            [dict get [macro_lead $macro] ff] [macro_lead_target $macro $root] [join $flavors -]]
+    }
+    puts "macro lead $stage: branches trimmed in $round rounds, $removed delay buffers taken out"
 }
 
 proc report_macro_leads {stage} {
