@@ -314,8 +314,9 @@ ci:
 # flow writes last. Every check prints one PASS or FAIL line; a run that ends badly or prints
 # neither fails. Each *-fault target runs the check on a damaged copy and passes only when the
 # check fails there.
-.PHONY: project-checks project-check-faults scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles \
-    scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault workload-activity
+.PHONY: project-checks project-check-faults scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles clock-lead \
+    scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault clock-lead-fault \
+    workload-activity
 
 CHECKS_DIR := $(BUILD)/checks
 FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/penichel_utc.v) $(PLACED).v)
@@ -335,10 +336,11 @@ else echo "MISSED: $(1) does not fail on $(3)"; false; fi
 endef
 
 project-checks:
-	status=0; for check in scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles; do \
+	status=0; for check in scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles clock-lead; do \
 	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-project-check-faults: scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault
+project-check-faults: scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault \
+    clock-lead-fault
 
 # Cell models
 # Zero-delay models of the standard cells, built from the Liberty views that synthesis reads.
@@ -502,6 +504,35 @@ cell-roles-fault: $(FINAL_DEF) $(WORKLOAD_SAIF)
 	    if [ $$status -ne 0 ] && grep -q -E '^FAIL cell_roles: .*fit no role: 1,' $(CHECKS_DIR)/cell_roles_fault.log; then \
 	    echo "caught: cell_roles fails on a hold buffer with an inverter's master"; \
 	    else echo "MISSED: cell_roles does not fail on a hold buffer with an inverter's master"; false; fi
+
+# Macro clock leads
+# Each macro's lead at FF and SS against the range derived for it (specification, Release 1.3),
+# and the spread of the core_clk registers' clock arrival at FF, on the final layout with its
+# extracted wires. The spread is the latest less the earliest arrival, midway between early and
+# late, over the clock pins of the rising-edge core_clk registers, without the east and middle
+# through-bus stations, which are clocked ahead on purpose.
+CLOCK_LEAD_SPREAD_MAX_PS ?= 30
+clock_lead = CLOCK_LEAD_DEF=$(1) CLOCK_LEAD_SPEF=$(FINAL_SPEF) CLOCK_LEAD_SDC=$(FUNC_SDC) \
+    CLOCK_LEAD_SPREAD_MAX_PS=$(CLOCK_LEAD_SPREAD_MAX_PS) \
+    timeout 3600 openroad -no_init -no_splash -threads 4 -exit scripts/clock_lead.tcl > $(2) 2>&1
+
+clock-lead: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)
+	$(call clock_lead,$(FINAL_DEF),$(CHECKS_DIR)/clock_lead.log); \
+	    status=$$?; sed -n '/^Macro /,/^register arrival/p' $(CHECKS_DIR)/clock_lead.log; (exit $$status); \
+	    $(call verdict,clock_lead,$(CHECKS_DIR)/clock_lead.log)
+
+# The fault gives every buffer of the macro branches a weak RVT master in a copy of the DEF, so
+# that the macros are clocked late. Only a lead out of its range at FF counts as caught.
+clock-lead-fault: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)
+	sed -E 's/^( +- clkbuf_early_macro_[0-9]+_[0-9]+ )BUFx16f_ASAP7_75t_S?L /\1BUFx2_ASAP7_75t_R /' $(FINAL_DEF) > $(CHECKS_DIR)/clock_lead_fault.def
+	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/clock_lead_fault.def
+	$(call clock_lead,$(CHECKS_DIR)/clock_lead_fault.def,$(CHECKS_DIR)/clock_lead_fault.log); \
+	    status=$$?; grep -h -E '^FAIL clock_lead' $(CHECKS_DIR)/clock_lead_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q -E '^FAIL clock_lead: .*lead [0-9.-]+ ps at FF outside' $(CHECKS_DIR)/clock_lead_fault.log; then \
+	    echo "caught: clock_lead fails on weak RVT buffers on the macro branches"; \
+	    else echo "MISSED: clock_lead does not fail on weak RVT buffers on the macro branches"; false; fi
 
 # REPEATABLE PROOFS
 # These read the layout, views and RTL as they stand and never rebuild them. FINAL_DIR, VIEWS_DIR
