@@ -346,8 +346,8 @@ report_port_registers 1
 # has a buffered branch of its own from an early trunk, a buffer on the root net beside the
 # register tree's first buffer, so that none of their wires loads a net of the balanced tree.
 # There is one SLVT trunk for the macros of each part of the die, so that no trunk drives more
-# than a few branches. The two station branches start on the root net itself, since the east station
-# lies farthest from it and must be earliest.
+# than a few branches. The two station branches start on the root net itself, since the east
+# station lies farthest from it and must be earliest.
 set dbu [$block getDbUnitsPerMicron]
 set root_net ""
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
