@@ -1367,11 +1367,224 @@ Spare cells
 Macro clock branches
 --------------------
 
+Every macro is clocked ahead of the registers that launch into it, from a
+branch of its own that no register shares. Its launching registers are the
+core_clk registers whose paths end at its data inputs (42 to 138 a macro), and
+its lead is their mean clock arrival less the arrival at its latest clock pin,
+both midway between early and late, at each corner.
+
+- The branches start at three early trunks, one for the north strip and one
+  for each half of the macro band. A trunk is an SLVT ``BUFx16f`` on the root
+  net beside the register tree's first buffer, so none of the branches' wires
+  loads a net of the balanced tree. The two regfile macros take both clock
+  pins from one branch.
+- A branch is a ``BUFx16f`` beside its trunk, a repeater every 75 um on the
+  straight line to the clock pin, and a last ``BUFx16f`` 2.5 um outside the
+  macro edge at the pin's height, since a macro's clock pin takes 25 fF.
+- The lead is set at the clock tree stage by ``BUFx4`` delay buffers after the
+  first buffer (about 15 ps each at FF), and in finer steps that keep every
+  cell and wire in place: a branch buffer between SLVT and LVT (about 2 ps) and
+  a delay buffer between SLVT, LVT and RVT (3 to 6 ps). The branches start as
+  LVT and turn to SLVT only where the root is otherwise too late. The leads are
+  trimmed again after global route and before the routed hold ECO, which may
+  also take a delay buffer out, and reported after every later stage.
+- The stage stops with a message when a macro is clocked through a clock gate,
+  has no launching register, or keeps a lead under the lower end of its range
+  (review row J7). No branch climbs the tree any more.
+
+The range of a macro's lead at each corner is derived as follows. The lead
+moves hold and setup at the macro's pins one for one.
+
+- Lower end, hold at the macro inputs without a repair cell:
+  ``50 + 8 - c + s + d``. The macro's input hold is 50 ps and the hold
+  uncertainty 8 ps. ``c`` is the clock-to-output of the fastest launching flop
+  as hold repair sees it, an LVT ``SDFHx1`` with the early derate: 28 ps at FF
+  and 52 ps at SS. The threshold-voltage stage later makes most launching flops
+  RVT and slower, which only adds margin. ``s`` is the launching registers'
+  spread below their mean arrival. ``d`` is 5% of the clock path below the
+  root buffer on each side, launch and macro, which the reconvergence credit
+  does not return because the branch leaves the tree at the root.
+- Upper end: the largest lead at which hold at the macro outputs keeps the
+  5 ps goal and setup at the macro inputs the 25 ps goal, that is the lead plus
+  the smaller of (hold slack at the outputs - 5 ps) and (setup slack at the
+  inputs - 25 ps). Setup at the outputs only gains from the lead. Hold at the
+  outputs binds at SS, where the lead is about twice the FF lead because the
+  register tree's delays grow from FF to SS by more than a branch's.
+- The clock tree stage aims at the lower end at FF plus 16 ps: the 10 ps hold
+  margin of repair at global route and 6 ps for the difference between the
+  placement estimate and the routed wires.
+
+``make clock-lead`` computes ``s``, ``d`` and the slacks on the final layout
+with its extracted wires and checks each lead against its range. On the layout
+of run r26 (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - FF low
+     - FF lead
+     - FF high
+     - SS low
+     - SS lead
+     - SS high
+   * - PLOAM store
+     - 47.4
+     - 59.6
+     - 163.3
+     - 30.3
+     - 109.0
+     - 157.1
+   * - report store
+     - 45.2
+     - 58.1
+     - 168.8
+     - 28.4
+     - 106.2
+     - 168.3
+   * - encoder store
+     - 48.6
+     - 49.1
+     - 165.2
+     - 31.2
+     - 103.5
+     - 156.0
+   * - table 0
+     - 47.7
+     - 60.4
+     - 173.4
+     - 31.2
+     - 117.4
+     - 174.8
+   * - table 1
+     - 47.7
+     - 59.4
+     - 175.1
+     - 31.3
+     - 115.6
+     - 178.4
+   * - pattern store
+     - 45.2
+     - 63.2
+     - 155.4
+     - 28.1
+     - 127.4
+     - 136.7
+   * - prefetch lane 0
+     - 45.3
+     - 57.9
+     - 155.4
+     - 31.2
+     - 111.7
+     - 140.5
+   * - prefetch lane 1
+     - 44.9
+     - 58.1
+     - 153.5
+     - 31.5
+     - 107.3
+     - 139.1
+   * - prefetch lane 2
+     - 46.0
+     - 55.6
+     - 154.7
+     - 32.7
+     - 109.8
+     - 132.1
+   * - prefetch lane 3
+     - 48.8
+     - 62.0
+     - 151.7
+     - 35.7
+     - 107.6
+     - 129.2
+   * - prefetch lane 4
+     - 45.1
+     - 59.5
+     - 164.2
+     - 28.6
+     - 121.3
+     - 143.0
+   * - prefetch lane 5
+     - 44.2
+     - 61.7
+     - 161.9
+     - 29.4
+     - 124.6
+     - 140.6
+   * - prefetch lane 6
+     - 45.1
+     - 56.8
+     - 153.7
+     - 31.0
+     - 113.2
+     - 133.5
+   * - prefetch lane 7
+     - 44.5
+     - 56.6
+     - 155.5
+     - 29.9
+     - 110.8
+     - 133.8
+
+The encoder store, the macro farthest from the root, keeps only 0.5 ps over
+its lower end at FF with every buffer of its branch SLVT. The early branches
+hold 66 cells, 39 of them SLVT, which the threshold-voltage stage leaves
+alone as part of the clock network. They cost about 3.9 uW of leakage at TT
+(run r26).
+
 Balanced tree and port registers
 --------------------------------
 
+In release 1.2 the macro buffers and their long wires hung on two upper nets
+of the register tree, so the registers under one of them arrived 17 ps late at
+FF (review row J2). With every early branch on a trunk of its own, the
+register tree carries registers and clock gates alone.
+
+- The east and middle through-bus stations keep their leads of about 60 and
+  40 ps at FF ahead of the mean arrival, from two branches of their own that
+  start on the root net, each with a ``BUFx8`` for every 24 flops. This
+  replaces the climb of four and two levels above their leaves.
+- The port-register mover moves a port register that arrives more than 15 ps
+  from its clock's mean at SS, and any other core_clk register more than 22 ps
+  from it, to a leaf within 25 um whose mean is nearer. The moves go in rounds
+  of at most four registers onto any leaf, and the tree is timed again after
+  each round, so a leaf's mean follows the registers that it takes (review row
+  J10).
+- The targets are the farthest port register within 20 ps of the mean at SS
+  (sign-off's ``port_skew_ns``, 25.5 ps in release 1.2) and a register arrival
+  spread at FF of 30 ps at most. The spread is the latest less the earliest
+  arrival, midway between early and late, over the clock pins of the
+  rising-edge core_clk registers without the two stations; ``make
+  clock-lead`` measures it (42.4 ps in release 1.2, 22.8 ps in release 1.1).
+
+On the layout of run r26 no register was more than 15 ps (port registers) or
+22 ps (others) from the mean at SS after the tree was built, so the mover
+moved none, and sign-off's ``port_skew_ns`` is 10.5 ps. The register arrival spread at FF is 31.2 ps, 1.2 ps over its
+target, from 166.0 ps at a head pointer of prefetch queue 7 to 197.2 ps in
+queue 3. The spread grows after the tree, with repair and the routed wires,
+where the mover no longer acts (open).
+
 Scan order
 ----------
+
+The chains are still cut again along the tree after it is built (Release 1.2,
+Scan chains along the tree), with three changes.
+
+- The walk takes next the branch whose nearest chain flop is closest to the
+  last flop taken, and no longer the branch whose driver is closest. This
+  shortens the scan wire without adding a hop between leaves (review row J5).
+- The core_clk part of chain 0 starts at the leaf that holds the chain flop
+  nearest the lockup latch, with that flop first, so that the latch drives a
+  short hop. The target is 20 um at most (review row J4).
+- Every chain keeps its stitched head up to its own lockup latch, where
+  release 1.2 kept only chain 0's (review row J11). Flops outside the chains,
+  such as the spare flops on a leaf, are left out of the walk.
+
+On the layout of run r26 the latch drives a flop 0.5 um away (198 um in
+release 1.2), the hops between leaves are 1,147 (1,149), and the flop-to-flop
+distance of the chains is 48.6 mm (68.1 mm in release 1.2, 58.7 mm as
+stitched). The chains keep 1,110 and 1,111 flops.
 
 Shift-mode timing
 -----------------
