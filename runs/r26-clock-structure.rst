@@ -189,6 +189,11 @@ Attempts that failed or were taken back
   target, though 10 ps above its lower end; the stage now stops only under the
   lower end.
 
+- **Mover threshold of 18 ps for the spread.** With other registers joining
+  the mover from 18 ps (in place of 22 ps) from the mean at SS, the mover again
+  found none at the clock tree stage, and the clock tree database came out the
+  same byte for byte, so the spread does not form there. Taken back.
+
 Open
 ====
 
