@@ -180,10 +180,12 @@ Attempts that failed or were taken back
   macro's lower end and the branches became LVT first.
 - **Trim with delay buffers of one flavor.** Steps of 15 ps with a window of
   8 ps oscillated; the flavor steps of 2 to 6 ps converge.
-- **Leads trimmed only at the clock tree stage and global route (B).** The
-  routed wires moved the leads of lanes 4 and 5 about 12 ps down, and they
-  took 180 hold cells at their inputs; the trim before the ECO, with delay
-  buffers taken out, brought them back (C).
+- **Leads trimmed only at the clock tree stage and global route.** The layout
+  between B and C, with LVT-first branches and the targets of C, but no trim
+  before the ECO: the routed wires moved the leads of lanes 4 and 5 about
+  12 ps down (46.1 and 48.1 ps at FF on the final layout), and the macro
+  inputs kept 245 hold cells (1,833 in all, leakage 36.63 uW). The trim before
+  the ECO, which may take a delay buffer out, brought them back (C).
 - **A lower-end error at 8 ps short of the target.** It stopped the stage for
   the encoder store, whose branch is all SLVT and still 6 ps short of its
   target, though 10 ps above its lower end; the stage now stops only under the
