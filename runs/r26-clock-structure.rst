@@ -60,14 +60,15 @@ Lines from the last layout (commit 735c5cc)::
 Results
 =======
 
-The layouts are: A, release 1.2's flow; B, branches from SLVT trunks with one
-target of 56 to 62 ps (commit 1fb1655); C, LVT-first branches with the target
-of the lower end plus 16 ps and the trim before the ECO (commit 735c5cc, kept).
+The layouts are: A, release 1.2's flow; B, SLVT branches, each macro aiming
+at its lower end plus 16 ps and trimmed again at global route (commit
+1fb1655); C, LVT-first branches, trimmed again before the routed hold ECO
+(commit 735c5cc, kept).
 The leads by macro on C are in the specification (Release 1.3, Macro clock
 branches); every one is within its range at FF and SS. ``make clock-lead``
-on release 1.2's layout fails on the encoder store, both tables, the pattern
-store and the prefetch lanes 0, 1, 4, 5 and 6 (the nine of review row J1) and
-on the spread of 42.4 ps. ``make clock-lead-fault`` on C, with every macro
+on release 1.2's layout fails on ten leads at FF (the encoder store, both
+tables, the pattern store and the prefetch lanes 0, 1, 4, 5, 6 and 7) and on
+the spread of 42.4 ps. ``make clock-lead-fault`` on C, with every macro
 branch buffer turned into an RVT ``BUFx2``, fails on all 14 leads at FF
 (``caught``). ``make scan-shift`` on C: ``PASS scan_shift: 16 chains, 1110 to
 1111 flops, 18813 bits checked after 2286 shifts``. ``make cell-roles`` on C
@@ -89,7 +90,7 @@ passes.
      - 93.6 to 110.2 ps
      - 103.5 to 127.4 ps
    * - Macros with a lead out of range (``make clock-lead``)
-     - 9, all under the lower end at FF
+     - 10, all under the lower end at FF
      - 0
      - 0
    * - Hold cells at macro inputs
