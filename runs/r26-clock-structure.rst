@@ -178,7 +178,7 @@ Attempts that failed or were taken back
   grow less from FF to SS than the register tree, so the leads at SS reached
   139 ps and hold at the macro outputs failed at SS: 1,074 hold cells at
   global route on paths from the macro outputs. The target then came from each
-  macro's lower end and the branches became LVT first.
+  macro's lower end (B), and the branches became LVT first (C).
 - **Trim with delay buffers of one flavor.** Steps of 15 ps with a window of
   8 ps oscillated; the flavor steps of 2 to 6 ps converge.
 - **Leads trimmed only at the clock tree stage and global route.** The layout
