@@ -60,14 +60,15 @@ Lines from the last layout (commit 735c5cc)::
 Results
 =======
 
-The layouts are: A, release 1.2's flow; B, branches from SLVT trunks with one
-target of 56 to 62 ps (commit 1fb1655); C, LVT-first branches with the target
-of the lower end plus 16 ps and the trim before the ECO (commit 735c5cc, kept).
+The layouts are: A, release 1.2's flow; B, SLVT branches, each macro aiming
+at its lower end plus 16 ps and trimmed again at global route (commit
+1fb1655); C, LVT-first branches, trimmed again before the routed hold ECO
+(commit 735c5cc, kept).
 The leads by macro on C are in the specification (Release 1.3, Macro clock
 branches); every one is within its range at FF and SS. ``make clock-lead``
-on release 1.2's layout fails on the encoder store, both tables, the pattern
-store and the prefetch lanes 0, 1, 4, 5 and 6 (the nine of review row J1) and
-on the spread of 42.4 ps. ``make clock-lead-fault`` on C, with every macro
+on release 1.2's layout fails on ten leads at FF (the encoder store, both
+tables, the pattern store and the prefetch lanes 0, 1, 4, 5, 6 and 7) and on
+the spread of 42.4 ps. ``make clock-lead-fault`` on C, with every macro
 branch buffer turned into an RVT ``BUFx2``, fails on all 14 leads at FF
 (``caught``). ``make scan-shift`` on C: ``PASS scan_shift: 16 chains, 1110 to
 1111 flops, 18813 bits checked after 2286 shifts``. ``make cell-roles`` on C
@@ -89,7 +90,7 @@ passes.
      - 93.6 to 110.2 ps
      - 103.5 to 127.4 ps
    * - Macros with a lead out of range (``make clock-lead``)
-     - 9, all under the lower end at FF
+     - 10, all under the lower end at FF
      - 0
      - 0
    * - Hold cells at macro inputs
@@ -177,17 +178,24 @@ Attempts that failed or were taken back
   grow less from FF to SS than the register tree, so the leads at SS reached
   139 ps and hold at the macro outputs failed at SS: 1,074 hold cells at
   global route on paths from the macro outputs. The target then came from each
-  macro's lower end and the branches became LVT first.
+  macro's lower end (B), and the branches became LVT first (C).
 - **Trim with delay buffers of one flavor.** Steps of 15 ps with a window of
   8 ps oscillated; the flavor steps of 2 to 6 ps converge.
-- **Leads trimmed only at the clock tree stage and global route (B).** The
-  routed wires moved the leads of lanes 4 and 5 about 12 ps down, and they
-  took 180 hold cells at their inputs; the trim before the ECO, with delay
-  buffers taken out, brought them back (C).
+- **Leads trimmed only at the clock tree stage and global route.** The layout
+  between B and C, with LVT-first branches and the targets of C, but no trim
+  before the ECO: the routed wires moved the leads of lanes 4 and 5 about
+  12 ps down (46.1 and 48.1 ps at FF on the final layout), and the macro
+  inputs kept 245 hold cells (1,833 in all, leakage 36.63 uW). The trim before
+  the ECO, which may take a delay buffer out, brought them back (C).
 - **A lower-end error at 8 ps short of the target.** It stopped the stage for
   the encoder store, whose branch is all SLVT and still 6 ps short of its
   target, though 10 ps above its lower end; the stage now stops only under the
   lower end.
+
+- **Mover threshold of 18 ps for the spread.** With other registers joining
+  the mover from 18 ps (in place of 22 ps) from the mean at SS, the mover again
+  found none at the clock tree stage, and the clock tree database came out the
+  same byte for byte, so the spread does not form there. Taken back.
 
 Open
 ====
