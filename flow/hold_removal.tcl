@@ -410,7 +410,11 @@ proc raise_setup {round} {
         if {$slack >= $limit - 0.01} continue
         incr shortfalls
         set need [expr {$limit - $slack + 1.0}]
-        set path [lindex [find_timing_paths -path_delay max -scenes $::setup_scenes -to [get_pins $name] \
+        set end [get_ports -quiet $name]
+        if {![llength $end]} {
+            set end [get_pins $name]
+        }
+        set path [lindex [find_timing_paths -path_delay max -scenes $::setup_scenes -to $end \
             -group_path_count 1 -endpoint_path_count 1] 0]
         set steps {}
         set previous ""
