@@ -798,6 +798,34 @@ set_hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -skip_cell_moves
 set_repair_cells
 
+# PORT BUFFERS
+# Placement's repair left scan_en driving a flop and two repair buffers straight from its pin.
+# Every input port other than the clocks gets a buffer of its own again, beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk hclk}} continue
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ label
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "port_buffer_$label"]
+    set branch [odb::dbNet_create $block "port_net_$label"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$box xMin]))}] \
+        [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$box yMin]))}]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+    puts "port buffers: [$bterm getName] had [llength $loads] loads on its pin"
+}
+global_connect
+
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1
 detailed_placement

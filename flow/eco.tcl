@@ -36,9 +36,10 @@ set insts_before [llength [$block getInsts]]
 
 # MACRO LEADS ON THE ROUTED WIRES
 # The routed wires move the leads by a few ps from global route, so each is trimmed again before
-# the hold ECO. A branch that has to be faster may lose a delay buffer, whose nets are then
-# routed again with the ECO's.
-trim_macro_leads 5_3_eco "" 1
+# the hold ECO, to a margin of 6 ps over its lower end. A larger margin turned most branches to
+# SLVT here, for 2 uW of leakage. A branch that has to be faster may lose a delay buffer, whose
+# nets are then routed again with the ECO's.
+trim_macro_leads 5_3_eco "" 1 6.0
 set removed_delays [expr {$insts_before - [llength [$block getInsts]]}]
 run_hook bus_layers
 global_route

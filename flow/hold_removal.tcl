@@ -265,7 +265,10 @@ proc driver_setup_slack {net} {
 # A cell's delay at FF is the step of the early arrival across it, and at SS the step of the
 # late arrival, which is larger than the early one at SS. Removing the cell takes that much off
 # every path through it, so off each endpoint that it feeds at most. Spare and dont-touch cells,
-# cells that drive a port, and cells that feed more than endpoint_limit endpoints stay.
+# cells that drive a port or are driven by one, and cells that feed more than endpoint_limit
+# endpoints stay. A cell on a port net is that port's buffer: without it, logic would meet the
+# port directly (scan_en lost its buffer so once, where the case on the SE pins leaves that path
+# untimed and the stage had counted the cell as a register-to-register hold cell).
 # Cells on paths from an input port or to an output port stay too. Those budgets count from the
 # register nearest the mean clock arrival, which each session chooses anew on its own wires, so
 # the hold of a port path can move by several ps between this stage and the final one.
@@ -282,7 +285,7 @@ foreach inst [hold_cells] {
     set input [pin_of $inst input]
     set output [pin_of $inst output]
     if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} continue
-    if {[llength [[$output getNet] getBTerms]]} continue
+    if {[llength [[$output getNet] getBTerms]] || [llength [[$input getNet] getBTerms]]} continue
     if {$class eq "port" || [port_fed $inst]} continue
     set end_pins [get_fanout -from [sta_pin $output] -endpoints_only -flat]
     if {![llength $end_pins] || [llength $end_pins] > $endpoint_limit} continue

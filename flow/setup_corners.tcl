@@ -209,8 +209,9 @@ proc macro_lead {macro} {
 # The lead at FF that a macro's branch aims at: the hold of 50 ps and the 8 ps of uncertainty,
 # less the fastest clock-to-output of an LVT scan flop at FF (28 ps), plus the launching
 # registers' spread below their mean and the derates of 5% on both clock paths below the root
-# buffer, where the branch leaves the tree, and 16 ps for the margin of hold repair at global
-# route and for the estimate.
+# buffer, where the branch leaves the tree, and a margin: 16 ps for hold repair at global route
+# and for the placement estimate, and 6 ps on the routed wires, where only the extraction and the
+# routed hold ECO remain.
 proc root_arrival {} {
     set block [ord::get_db_block]
     foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
@@ -221,7 +222,7 @@ proc root_arrival {} {
     error "macro lead: core_clk has no root buffer"
 }
 
-proc macro_lead_target {macro {root ""}} {
+proc macro_lead_target {macro {root ""} {margin 16.0}} {
     if {$root eq ""} {
         set root [root_arrival]
     }
@@ -229,7 +230,7 @@ proc macro_lead_target {macro {root ""}} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set arrival [tcl::mathfunc::max {*}[lmap pin [macro_clock_pins $macro] {dict get [clock_pin_arrival $pin] ff}]]
     set derates [expr {0.05 * ($mean - $root) + 0.05 * ($arrival - $root)}]
-    expr {50.0 + 8.0 - 28.0 + $mean - [tcl::mathfunc::min {*}$times] + $derates + 16.0}
+    expr {50.0 + 8.0 - 28.0 + $mean - [tcl::mathfunc::min {*}$times] + $derates + $margin}
 }
 
 # The buffers of a macro's own branch, from its clock pin back to its trunk.
@@ -295,13 +296,13 @@ proc remove_branch_delay {buffers} {
 # which keep every cell and wire in place, and where no faster step is left and removal is
 # allowed, by taking a delay buffer out. Without a parasitics option the stage's extracted wires
 # stay as they are.
-proc trim_macro_leads {stage {parasitics ""} {removal 0}} {
+proc trim_macro_leads {stage {parasitics ""} {removal 0} {margin 16.0}} {
     set root [root_arrival]
     set removed 0
     for {set round 0} {$round < 12} {incr round} {
         set stepped 0
         foreach macro [get_cells -filter "ref_name =~ fake*"] {
-            set error [expr {[dict get [macro_lead $macro] ff] - [macro_lead_target $macro $root]}]
+            set error [expr {[dict get [macro_lead $macro] ff] - [macro_lead_target $macro $root $margin]}]
             if {abs($error) <= 4.0} continue
             set buffers [macro_branch_buffers $macro]
             if {[branch_delay_step $buffers [expr {$error > 0 ? 1 : -1}]]} {
@@ -319,7 +320,7 @@ proc trim_macro_leads {stage {parasitics ""} {removal 0}} {
     foreach macro [get_cells -filter "ref_name =~ fake*"] {
         set flavors [lmap buffer [lreverse [macro_branch_buffers $macro]] {regsub {^.*_ASAP7_75t_} [[$buffer getMaster] getName] {}}]
         puts [format "macro lead %s: %-46s FF %5.1f ps, target %5.1f ps, branch %s" $stage [get_full_name $macro] \
-            [dict get [macro_lead $macro] ff] [macro_lead_target $macro $root] [join $flavors -]]
+            [dict get [macro_lead $macro] ff] [macro_lead_target $macro $root $margin] [join $flavors -]]
     }
     puts "macro lead $stage: branches trimmed in $round rounds, $removed delay buffers taken out"
 }
