@@ -342,7 +342,7 @@ ci:
 # check fails there.
 .PHONY: project-checks project-check-faults scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles clock-lead \
     scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault cell-roles-spare-fault \
-    clock-lead-fault \
+    clock-lead-fault clock-lead-lockup-fault \
     workload-activity
 
 CHECKS_DIR := $(BUILD)/checks
@@ -367,7 +367,7 @@ project-checks:
 	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 project-check-faults: scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault \
-    cell-roles-spare-fault clock-lead-fault
+    cell-roles-spare-fault clock-lead-fault clock-lead-lockup-fault
 
 # Cell models
 # Zero-delay models of the standard cells, built from the Liberty views that synthesis reads.
@@ -557,10 +557,12 @@ cell-roles-spare-fault: $(FINAL_DEF) $(WORKLOAD_SAIF)
 # and the spread of the core_clk registers' clock arrival at FF, on the final layout with its
 # extracted wires. The spread is the latest less the earliest arrival, midway between early and
 # late, over the clock pins of the rising-edge core_clk registers, without the east and middle
-# through-bus stations, which are clocked ahead on purpose.
+# through-bus stations, which are clocked ahead on purpose. Also the distance from chain 0's
+# lockup latch to the flop that it feeds, at most 20 um (specification, Targets of release 1.3).
 CLOCK_LEAD_SPREAD_MAX_PS ?= 30
+CLOCK_LEAD_LOCKUP_MAX_UM ?= 20
 clock_lead = CLOCK_LEAD_DEF=$(1) CLOCK_LEAD_SPEF=$(FINAL_SPEF) CLOCK_LEAD_SDC=$(FUNC_SDC) \
-    CLOCK_LEAD_SPREAD_MAX_PS=$(CLOCK_LEAD_SPREAD_MAX_PS) \
+    CLOCK_LEAD_SPREAD_MAX_PS=$(CLOCK_LEAD_SPREAD_MAX_PS) CLOCK_LEAD_LOCKUP_MAX_UM=$(CLOCK_LEAD_LOCKUP_MAX_UM) \
     timeout 3600 openroad -no_init -no_splash -threads 4 -exit scripts/clock_lead.tcl > $(2) 2>&1
 
 clock-lead: $(FINAL_DEF)
@@ -580,6 +582,18 @@ clock-lead-fault: $(FINAL_DEF)
 	    if [ $$status -ne 0 ] && grep -q -E '^FAIL clock_lead: .*lead [0-9.-]+ ps at FF outside' $(CHECKS_DIR)/clock_lead_fault.log; then \
 	    echo "caught: clock_lead fails on weak RVT buffers on the macro branches"; \
 	    else echo "MISSED: clock_lead does not fail on weak RVT buffers on the macro branches"; false; fi
+
+# The lockup fault moves chain 0's lockup latch to the north-east corner of the core in a copy of
+# the DEF, about 400 um from the flop that it feeds.
+clock-lead-lockup-fault: $(FINAL_DEF)
+	mkdir -p $(CHECKS_DIR)
+	sed -E 's/^( +- scan_lockup_0 [A-Za-z0-9_]+ \+ PLACED )\( -?[0-9]+ -?[0-9]+ \)/\1( 290000 145000 )/' $(FINAL_DEF) > $(CHECKS_DIR)/clock_lead_lockup_fault.def
+	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/clock_lead_lockup_fault.def
+	$(call clock_lead,$(CHECKS_DIR)/clock_lead_lockup_fault.def,$(CHECKS_DIR)/clock_lead_lockup_fault.log); \
+	    status=$$?; grep -h -E '^(FAIL clock_lead|lockup latch)' $(CHECKS_DIR)/clock_lead_lockup_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q -E '^FAIL clock_lead: .*lockup latch [0-9.]+ um from its next flop' $(CHECKS_DIR)/clock_lead_lockup_fault.log; then \
+	    echo "caught: clock_lead fails on the lockup latch moved to the far corner"; \
+	    else echo "MISSED: clock_lead does not fail on the lockup latch moved to the far corner"; false; fi
 
 # REPEATABLE PROOFS
 # These read the layout, views and RTL as they stand and never rebuild them. FINAL_DIR, VIEWS_DIR

@@ -971,11 +971,12 @@ Through-bus stations
 - ``tbus_in`` has no delay beyond the mean clock arrival. At FF the derates on
   the two clock paths alone take more than the port wire gives, so a station
   clocked at the mean arrival needs two to four hold buffers a bit. The east
-  station is therefore clocked from the tree four levels above its leaves,
-  about 65 ps ahead of the mean at FF and 120 ps at SS (126 to 131 ps in
-  release 1.2), which is listed as an offset in the sign-off configuration. The middle station is clocked two
-  levels above its leaves, so that the hop from the east station keeps its
-  hold. The west station stays on its leaves, next to the mean, as
+  station is therefore clocked ahead of the mean arrival, about 60 ps at FF
+  and 100 ps at SS (release 1.3, from a branch of its own on the root net;
+  65 and 126 to 131 ps in release 1.2, four levels above its leaves), which
+  is listed as an offset in the sign-off configuration. The middle station
+  is clocked about 40 ps ahead at FF, so that the hop from the east station
+  keeps its hold. The west station stays on its leaves, next to the mean, as
   ``tbus_out`` needs.
 - A segment then needs the port buffer (east and west ends), the inverter
   behind each flop's inverted output (ASAP7's scan flop has only QN), and
@@ -1985,3 +1986,67 @@ inputs (r27).
 
 Targets of release 1.3
 ----------------------
+
+Every locked limit and every target of the requirements stands unchanged. The
+job targets of release 1.3 start from release 1.2's figures (r24), which no
+target may lose, and from the causes that its review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Target
+     - Bound
+     - Derivation and check
+   * - Sign-off verdict, setup at SS, hold at FF in both modes
+     - SIGNOFF PASS, 25 ps, 5 ps
+     - as in release 1.2; sign-off goals on ``setup_slack_ns`` and
+       ``hold_slack_ns``
+   * - Workload power (``power_mw``)
+     - 89.24 mW at most
+     - release 1.2's figure, since spares and new branches must pay for
+       themselves; sign-off goal
+   * - Standard-cell leakage at TT, workload activity, spares included
+     - 33.47 uW at most
+     - release 1.2's figure; ``make cell-roles``
+   * - Hold repair cells
+     - 1,900 at most, 150 at macro inputs
+     - release 1.2 had 2,359, of which 638 at macro inputs. With every
+       macro's lead in its range, about ten cells a macro remain for
+       launching registers beyond the spread that the lead covers, 150 in
+       all, so the total falls by 488 to 1,871, taken up to 1,900;
+       ``make cell-roles``
+   * - Macro clock lead
+     - within each macro's range at FF and SS
+     - Macro clock branches; ``make clock-lead``
+   * - Farthest port register from the mean clock arrival at SS
+     - 20 ps at most
+     - the sign-off limit of 30 ps, less 10 ps kept for a metal-only change
+       that adds a sink to a leaf and for the difference between the flow's
+       and sign-off's means; sign-off goal on ``port_skew_ns``
+   * - Register arrival spread at FF
+     - 30 ps at most
+     - release 1.1's 22.8 ps, when no early branch loaded the tree, and 7 ps
+       for the port-register moves and the spare flops on the leaves;
+       ``make clock-lead``
+   * - Spares
+     - every register within 50 um of a complete module, spare area 2% of
+       the standard-cell area at most
+     - Spare cells; ``make cell-roles``
+   * - Scan
+     - 16 chains within one flop, flushed; lockup latch within 20 um of its
+       next flop
+     - 20 um is about the span of one leaf's registers, so the hop needs no
+       repeater and sits under one leaf; ``make scan-shift`` and
+       ``make clock-lead``
+   * - Abstract
+     - the same file as release 1.2's
+     - the sign-off's check of the rebuilt views, against the committed
+       abstract that release 1.2 left
+   * - Timing models and other views
+     - rebuilt and committed
+     - the sign-off's check of the rebuilt views
+
+A target that three different, well-founded attempts miss is listed in
+``signoff/pending`` with its best figure and cause, and the release goes on
+from the best routed database.

@@ -806,7 +806,8 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk hclk}} continue
     set net [$bterm getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {![llength $loads] || ([llength $loads] == 1
+            && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]])} continue
     regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ label
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "port_buffer_$label"]
     set branch [odb::dbNet_create $block "port_net_$label"]

@@ -7,7 +7,8 @@ proc stop {message} {
 }
 
 # INPUTS
-foreach {variable what} {CLOCK_LEAD_DEF DEF CLOCK_LEAD_SPEF SPEF CLOCK_LEAD_SDC constraints CLOCK_LEAD_SPREAD_MAX_PS "spread bound"} {
+foreach {variable what} {CLOCK_LEAD_DEF DEF CLOCK_LEAD_SPEF SPEF CLOCK_LEAD_SDC constraints CLOCK_LEAD_SPREAD_MAX_PS "spread bound"
+        CLOCK_LEAD_LOCKUP_MAX_UM "lockup hop bound"} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         stop "no $what given ($variable)"
     }
@@ -19,6 +20,9 @@ foreach variable {CLOCK_LEAD_DEF CLOCK_LEAD_SPEF CLOCK_LEAD_SDC} {
 }
 if {![string is double -strict $::env(CLOCK_LEAD_SPREAD_MAX_PS)]} {
     stop "CLOCK_LEAD_SPREAD_MAX_PS is not a number: $::env(CLOCK_LEAD_SPREAD_MAX_PS)"
+}
+if {![string is double -strict $::env(CLOCK_LEAD_LOCKUP_MAX_UM)]} {
+    stop "CLOCK_LEAD_LOCKUP_MAX_UM is not a number: $::env(CLOCK_LEAD_LOCKUP_MAX_UM)"
 }
 
 # DERIVATION
@@ -206,8 +210,35 @@ if {$spread > $::env(CLOCK_LEAD_SPREAD_MAX_PS)} {
     lappend failures [format "register arrival spread at FF %.1f ps over %.1f ps" $spread $::env(CLOCK_LEAD_SPREAD_MAX_PS)]
 }
 
+# LOCKUP LATCH
+# The latch of chain 0 and the flop that its Q feeds, by the distance between their origins.
+set block [ord::get_db_block]
+set latches [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] scan_lockup_*]
+if {[llength $latches] != 1} {
+    lappend failures "[llength $latches] lockup latches where chain 0 has one"
+} else {
+    set latch [$block findInst [lindex $latches 0]]
+    set next {}
+    foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend next [$iterm getInst]
+        }
+    }
+    if {[llength $next] != 1} {
+        lappend failures "the lockup latch feeds [llength $next] scan inputs"
+    } else {
+        lassign [$latch getLocation] latch_x latch_y
+        lassign [[lindex $next 0] getLocation] next_x next_y
+        set hop [expr {(abs($latch_x - $next_x) + abs($latch_y - $next_y)) / double([$block getDbUnitsPerMicron])}]
+        puts [format "lockup latch: %s to %s, %.1f um, bound %.1f um" [$latch getName] [[lindex $next 0] getName] $hop $::env(CLOCK_LEAD_LOCKUP_MAX_UM)]
+        if {$hop > $::env(CLOCK_LEAD_LOCKUP_MAX_UM)} {
+            lappend failures [format "lockup latch %.1f um from its next flop, over %.1f um" $hop $::env(CLOCK_LEAD_LOCKUP_MAX_UM)]
+        }
+    }
+}
+
 if {[llength $failures]} {
     puts "FAIL clock_lead: [join $failures {; }]"
     exit 1
 }
-puts [format "PASS clock_lead: 14 macro leads within their ranges at FF and SS, register arrival spread at FF %.1f ps" $spread]
+puts [format "PASS clock_lead: 14 macro leads within their ranges at FF and SS, register arrival spread at FF %.1f ps, lockup hop %.1f um" $spread $hop]

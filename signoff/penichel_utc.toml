@@ -62,7 +62,7 @@ reason = "each queue knows from the descriptor's length where the next descripto
 # CLOCKED APART
 [[timing.offset]]
 name = ["u_through_bus.east_q*"]
-reason = "the east through-bus station takes tbus_in with no delay beyond the mean clock arrival, so it is clocked from a branch some 60 ps (FF) to 120 ps (SS) ahead of the mean to meet hold without padding; the input path keeps over 200 ps of setup slack"
+reason = "the east through-bus station takes tbus_in with no delay beyond the mean clock arrival, so it is clocked from a branch of its own on the root net, some 60 ps (FF) to 100 ps (SS) ahead of the mean to meet hold without padding; the input path keeps over 200 ps of setup slack"
 
 # CROSSINGS
 [[crossing]]
