@@ -98,7 +98,7 @@ proc cell_role {name master} {
     if {[regexp {^hold[0-9]+$} $name]} {
         return [expr {$repeater ? "hold" : ""}]
     }
-    if {[regexp {^((rebuffer|split|wire|max_cap|max_length|load_slew|input|output)[0-9]+|scan_in_buffer_[0-9]+)$} $name]} {
+    if {[regexp {^((rebuffer|split|wire|max_cap|max_length|load_slew|input|output)[0-9]+|scan_in_buffer_[0-9]+|port_buffer_\w+)$} $name]} {
         return [expr {$buffer ? "repair" : ""}]
     }
     if {[regexp {^(_[0-9]+_|remap[0-9]+|eco[0-9]+_.+|u_.+)$} $name]} { return logic }
@@ -135,7 +135,7 @@ dict for {name master} $def_master {
         {^sequential \S+ (SDF|DFF|ASYNC_DFF)} { dict incr details flops }
         {^sequential \S+ (DHL|DLL)} { dict incr details latches }
         {^sequential \S+ ICG} { dict incr details gates }
-        {^repair (input|output|scan_in_buffer_)} { dict incr details ports }
+        {^repair (input|output|scan_in_buffer_|port_buffer_)} { dict incr details ports }
         {^repair } { dict incr details rebuffers }
     }
 }
