@@ -274,10 +274,17 @@ dict for {chain length} $lengths {
     set order [concat [dict get $heads $chain] [lrange $sequence $first [expr {$first + $length - 1}]]]
     incr first $length
 
-    # A chain that ends on a synchronizer's first stage would launch shift data into a
-    # metastable stage, so that flop trades places with the one before it.
-    if {[string match *first_q* [[lindex $order end] getName]]} {
-        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    # A chain's last flop drives scan_out, so sign-off holds it to the mean clock arrival. A
+    # synchronizer's first stage there would launch shift data into a metastable stage, and a
+    # through-bus station flop is clocked ahead of the mean on purpose (a middle-station flop
+    # there was 60 ps early at SS, over the 50 ps limit), so the last flop that is neither goes
+    # to the end of the chain.
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [regexp {first_q|^u_through_bus\.(east|middle)_q} [[lindex $order $last] getName]]} {
+        incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
     foreach old_or_new [list [dict get $old_orders $chain] $order] counter {hops_before hops_after} wire {wire_before wire_after} {
         for {set i 1} {$i < [llength $old_or_new]} {incr i} {
