@@ -14,7 +14,10 @@ of the review of the release 1.1 change, made on its written rule and its RTL
 before the RTL landed, in two rounds. Rows G1 to G5 are findings of a review of
 release 1.0, closed in release 1.1. Rows H1 to H4 are findings of a review of
 release 1.1, taken up in release 1.2, and rows J are the findings of the review
-of release 1.2's change to the clock structure, made on its layout.
+of release 1.2's change to the clock structure, made on its layout and closed
+in release 1.3. Rows K are the findings of the review of release 1.3's plan
+(spare cells and clock structure), made on the plan with release 1.2's layout
+and a first layout with spares.
 Every fix is part of the specification (``spec.rst``, ``interface.rst``), and
 the last column names the bench run or flow run that covers it.
 
@@ -476,11 +479,11 @@ the last column names the bench run or flow run that covers it.
        macro inputs, 500 of them on lanes 0, 1, 4 and 5. Every climb stopped two
        levels under the root, and the branch to each macro buffer adds 23 to
        46 ps where the script allows 10.
-     - Open. The lead should be timed at the macro pin against the launching
-       registers, with a buffered branch of its own for each macro. No macro's
-       lead is too large: setup at macro inputs keeps +514 ps at SS and hold
-       at macro outputs +108 ps at FF.
-     - review measurements (r24)
+     - Release 1.3: each macro has a buffered branch of its own from an early
+       trunk on the root net, and its lead is timed at its clock pin against
+       its launching registers and held to a range derived for it at FF and
+       SS (specification, Release 1.3, Macro clock branches).
+     - ``make clock-lead`` (r26, r29)
    * - J2
      - The macro buffers load two upper nets of a balanced tree
      - medium
@@ -488,48 +491,56 @@ the last column names the bench run or flow run that covers it.
        and 25 ps (SS) after the rest; register arrival spread 42.4 ps at FF
        against 22.8 ps in release 1.1; the farthest port register is +25.9 ps
        from the mean at SS (limit 30 ps, release 1.1 +14.5 ps).
-     - Open, with J1. Sign-off's clock checks pass (r24).
-     - sign-off ``clocks`` (r24)
+     - Release 1.3: no early branch hangs on the balanced tree, and the
+       port-register mover works in rounds that follow the leaf means (J10).
+       The farthest port register is bound at 20 ps by a sign-off goal and
+       the arrival spread at FF at 30 ps by ``make clock-lead``.
+     - sign-off goal on ``port_skew_ns``, ``make clock-lead`` (r26, r29)
    * - J3
      - Hold cells at macro inputs outlive the threshold-voltage stage
      - medium
      - Hold is repaired before the stage makes the launching registers and data
        paths slower; 360 of the 661 hold cells on the worst hold paths into
        macros would leave over 5 ps without their own delay.
-     - Open. A pass before hold repair was tried and taken back (r23); a
-       removal pass after the stage is not written.
-     - run record r23
+     - Release 1.3: a removal stage after the threshold-voltage stage takes
+       out every hold cell whose endpoints keep 5 ps and a 6 ps guard in
+       both modes, and routes the joined nets again.
+     - ``make cell-roles`` (r27, r29)
    * - J4
      - The lockup latch feeds a core_clk flop 198 um away
      - medium
      - The walk gives chain 0 a first core_clk flop far from the latch; the
        functional path from the latch's hclk edge keeps +39.9 ps at SS.
-     - Open; the hop is timed and met in both modes.
-     - sign-off ``slack`` (r24)
+     - Release 1.3: chain 0's core part starts at the flop nearest the latch.
+       The hop is bound at 20 um.
+     - ``make clock-lead`` (r26, r29)
    * - J5
      - Scan wire grew by about 60%
      - low
      - 42.9 mm to 68.1 mm of flop-to-flop distance, while cells on hops fell
        from 2,320 to 244.
-     - Accepted; weighing distance in the walk is left for a later release.
-     - review measurements
+     - Release 1.3: the walk takes the branch whose nearest chain flop is
+       closest, which keeps the hops under one leaf.
+     - ``scan order`` lines of the clock-tree stage's log (r26)
    * - J6
      - In shift mode OpenSTA leaves the hops behind clock gates untimed
      - low
      - With ``scan_en`` = 1 the gates' rising clock arc is disabled by the
        constant, so 13,419 of 17,748 hops report no path in shift.
-     - Scan hold is covered by the functional mode, where every hop is timed
-       (at least +13.0 ps at FF), and by sign-off, which times the gated
-       registers. The two hops that cross clock domains are not checked under
-       shift clocks.
-     - review measurements, sign-off ``slack``
+     - Release 1.3: the shift constraints hold the scan flops' SE pins at 1
+       rather than ``scan_en``, so every hop is timed, and both shift clocks
+       are related, so the two crossing hops are timed for setup and hold.
+     - ``make hold-report`` and its fault target, sign-off ``slack`` (r27)
    * - J7
      - The macro climb can stop at the root or a clock gate without a message
      - low
      - Not reached in this layout; later steps change the tree without timing
        the lead again.
-     - Open, with J1.
-     - review of ``flow/cts.tcl``
+     - Release 1.3: no branch climbs the tree any more. The stage stops with
+       a message on a macro behind a clock gate, without a launching
+       register or under its lower end, and the leads are reported after
+       every later stage.
+     - ``macro lead`` lines of the stage logs (r26)
    * - J8
      - Synchronizers and the lockup latch became RVT
      - low
@@ -544,7 +555,8 @@ the last column names the bench run or flow run that covers it.
      - Its four-level climb lands one level under the root; the station is
        126 to 131 ps ahead of the mean at SS (specification: about 120 ps),
        and its buffers' inputs see 127 to 136 ps of slew at TT.
-     - Accepted; the specification gives the measured figures.
+     - Release 1.3: the station has a branch of its own on the root net; the
+       specification gives the new figures.
      - review measurements
    * - J10
      - The port-register mover overshoots
@@ -552,16 +564,93 @@ the last column names the bench run or flow run that covers it.
      - A leaf's mean is not updated as registers move onto it; the farthest
        port register went from +24.4 to +29.3 ps at that step (+25.9 ps in
        the final layout).
-     - Open; unchanged from release 1.0.
-     - ``4_cts.log``
+     - Release 1.3: registers move in rounds of at most four onto a leaf, and
+       the tree is timed again after each round.
+     - ``4_cts.log`` (r26)
    * - J11
      - Smaller points in the scripts
      - low
      - The station climb's missing-driver message, the re-cut keeping only
        chain 0's head, the name-based synchronizer check, and 112 SLVT
        inverters in the ``scan_en`` tree.
-     - Open.
-     - review of ``flow/cts.tcl``
+     - Release 1.3: the station climb is gone with its message, every chain
+       keeps its own head, synchronizers are found by structure, and the
+       ``scan_en`` tree is recovered by the threshold-voltage stage now that
+       shift timing sees it (no SLVT cell left there).
+     - ``flow/cts.tcl``, ``5_4_vt.log`` (r26, r27)
+   * - K1
+     - The spare reach left out the spare gate's own delay
+     - high
+     - The plan gave 50 ps for a 50 um leg; NAND2x1 in RVT at SS alone takes
+       83 to 132 ps into 10.5 fF, so a one-gate fix at 50 um costs about
+       190 ps, not 110.
+     - The fix cost is timed on the Liberty tables with the driver, the spare
+       gate, both legs and the capture setup. The reach stays 50 um with the
+       share of D pins that such a fix fits stated (67% at 50 um, 96% at
+       12.5 um; median distance 9 um).
+     - specification, Spare cells (r28)
+   * - K2
+     - The slack share counted scan inputs
+     - medium
+     - "88% of register data pins have 155 ps" included the SI pins; the D
+       pins alone give 78.2%.
+     - Shares are counted on D pins only.
+     - specification, Spare cells (r28)
+   * - K3
+     - Clocking every spare flop before the tree broke the power target
+     - high
+     - 96 spare sinks took 78 more tree buffers; ``power_mw`` 89.57 mW
+       against 89.24 mW (r25).
+     - The spare flops leave ``core_clk`` before the tree is built and join
+       the leaf of their nearest register after it, so no tree buffer serves
+       them. A tied clock was tried on a small case: the timer reports an
+       unclocked register, which sign-off's constrained check fails.
+     - r28 (``power_mw`` 89.20 mW on that layout)
+   * - K4
+     - The spares' leakage share was understated
+     - high
+     - The spare tree's LVT buffers leaked about five times the spares' own
+       0.09 uW, and the layout with spares read 35.20 uW against 33.47 uW.
+     - Removed with K3; the leakage bound counts the spares (``make
+       cell-roles``).
+     - ``make cell-roles`` (r28, r29)
+   * - K5
+     - Some registers saw only one module within the reach
+     - medium
+     - 13 registers had one complete module within 50 um, among them the
+       south end of the channel between queues 6 and 7.
+     - A register with fewer than two modules within 40 um gets one at the
+       nearest free place, channel ends and edge rows included (113 modules).
+     - ``make cell-roles`` (r28)
+   * - K6
+     - The lead target was not defined against the launching registers
+     - medium
+     - Timed against its launching registers, the encoder store's lead at FF
+       in release 1.2 was 1.2 ps where 25 to 48 ps had been read.
+     - Each macro's range is derived at FF and SS from its own launching
+       registers, and the lead is timed the same way.
+     - ``make clock-lead`` (r26, r29)
+   * - K7
+     - The walk order alone could not bring the lockup latch within 20 um
+     - medium
+     - The latch stays where placement put it, near the south-west corner.
+     - Chain 0's core part starts at the chain flop nearest the latch.
+     - ``make clock-lead`` (r29)
+   * - K8
+     - Shift timing had no mechanism for the gated hops
+     - low
+     - With the case on ``scan_en`` a hop into a gated flop reports no path.
+     - The case moves to the scan flops' SE pins (J6).
+     - ``make hold-report`` (r27)
+   * - K9
+     - Smaller errors in the spare module
+     - low
+     - ``inv1`` had two jobs; M6 and M7 over the band were taken as free; a
+       wrong claim on the inverter pair's reach.
+     - The register bit's reset is a NAND2, so ``inv1`` serves only the
+       select; the free M6 and M7 tracks over the band are measured
+       (52% and 74%); the claim is removed.
+     - specification, Spare cells (r28)
 
 The change for F1 alters the path between the buffer and the assembler, so it
 was reviewed against the specification before its RTL was written, by working

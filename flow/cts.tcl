@@ -274,17 +274,26 @@ dict for {chain length} $lengths {
     set order [concat [dict get $heads $chain] [lrange $sequence $first [expr {$first + $length - 1}]]]
     incr first $length
 
-    # A chain's last flop drives scan_out, so sign-off holds it to the mean clock arrival. A
-    # synchronizer's first stage there would launch shift data into a metastable stage, and a
-    # through-bus station flop is clocked ahead of the mean on purpose (a middle-station flop
-    # there was 60 ps early at SS, over the 50 ps limit), so the last flop that is neither goes
-    # to the end of the chain.
+    # The flops at a chain's ends take scan_in and drive scan_out, so sign-off holds them to the
+    # mean clock arrival as port registers. A synchronizer's first stage at the end would launch
+    # shift data into a metastable stage, and a through-bus station flop is clocked ahead of the
+    # mean on purpose (a middle-station flop at the head of chain 2 was 53 to 62 ps early at SS,
+    # over the 50 ps limit). The last flop that is neither goes to the end of the chain, and the
+    # first flop that is not a station flop to its head. Chain 0 starts with its hclk flops.
     set last [expr {[llength $order] - 1}]
     while {$last > 0 && [regexp {first_q|^u_through_bus\.(east|middle)_q} [[lindex $order $last] getName]]} {
         incr last -1
     }
     if {$last < [llength $order] - 1} {
         set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    }
+
+    set first_flop 0
+    while {$chain != 0 && $first_flop < $last && [regexp {^u_through_bus\.(east|middle)_q} [[lindex $order $first_flop] getName]]} {
+        incr first_flop
+    }
+    if {$first_flop > 0} {
+        set order [concat [list [lindex $order $first_flop]] [lreplace $order $first_flop $first_flop]]
     }
     foreach old_or_new [list [dict get $old_orders $chain] $order] counter {hops_before hops_after} wire {wire_before wire_after} {
         for {set i 1} {$i < [llength $old_or_new]} {incr i} {
