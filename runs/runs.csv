@@ -25,3 +25,9 @@ r22-hold-causes,2026-12-22,8ab1bf2,3,macro lead; scan re-cut; RVT delay cells fo
 r23-vt-recovery,2026-12-22,a3adff3,3,threshold voltage by slack after the routed hold ECO; routed (flow timing); leakage 33.40 uW at TT; sign-off electrical and slack PASS,0.0338,0.0,0.0126,0,0,53450,291.6 x 145.8,,r23-vt-recovery.rst
 r24-record-a3adff3,2026-12-22,a3adff3,3,whole sign-off with --record: SIGNOFF PASS 29 passed; power 89.242 mW,0.0368,0.0,0.0129,0,0,53450,291.6 x 145.8,59.5,r24-release-1.2.rst
 r24-release-1.2,2026-12-22,ea16596,3,release 1.2: make signoff PASS (30 passed) and project checks; release run PASS; record run PASS,0.0378,0.0,0.0126,0,0,53450,291.6 x 145.8,60.0,r24-release-1.2.rst
+r25-spare-cells,2026-12-22,fa7bac3,3,spare modules of release 1.3 on the release 1.2 flow; routed; sign-off timing groups PASS; power 89.57 mW,0.0332,0.0,0.0118,0,0,,291.6 x 145.8,,r25-spare-cells.rst
+r26-clock-structure,2026-12-22,735c5cc,3,macro and station branches from early trunks; mover in rounds; scan walk by distance; routed,,,,0,0,,291.6 x 145.8,,r26-clock-structure.rst
+r27-hold-removal,2026-12-22,31c4065,3,shift case on SE pins (all hops timed); hold removal stage after threshold voltage; routed; 1105 hold cells,,,,0,0,,291.6 x 145.8,,r27-hold-removal-shift-timing.rst
+r28-spare-review,2026-12-22,87c70b4,3,spare flops joined to leaves after the tree; NAND2 reset; fill rule; routed; power 89.20 mW,,,,0,0,,291.6 x 145.8,,r28-spare-review.rst
+r29-integration,2026-12-22,4e2f312,3,release 1.3 flow integrated; routed; sign-off slack electrical clocks power PASS; power 89.576 mW and port skew 25.7 ps over their goals; 834 hold cells,0.0358,0.0,0.0057,0,0,53450,291.6 x 145.8,,r29-integration-1.3.rst
+r29-a5-shared-branches,2026-12-22,4e2f312,3,memories of one kind share a clock branch (scratch change); power 89.359 mW,,,,0,0,53450,291.6 x 145.8,,r29-integration-1.3.rst
