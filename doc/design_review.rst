@@ -494,7 +494,11 @@ the last column names the bench run or flow run that covers it.
      - Release 1.3: no early branch hangs on the balanced tree, and the
        port-register mover works in rounds that follow the leaf means (J10).
        The farthest port register is bound at 20 ps by a sign-off goal and
-       the arrival spread at FF at 30 ps by ``make clock-lead``.
+       the arrival spread at FF at 30 ps by ``make clock-lead``. In r29 the
+       spread at FF is 26.1 ps, but the farthest port register is 25.7 ps
+       from the mean at SS, over the goal (open, in ``signoff/pending``):
+       ``u_output.phy_data[4]`` is on a leaf with three sinks, which the
+       mover's estimate before routing did not catch.
      - sign-off goal on ``port_skew_ns``, ``make clock-lead`` (r26, r29)
    * - J3
      - Hold cells at macro inputs outlive the threshold-voltage stage
