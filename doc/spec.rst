@@ -1677,9 +1677,21 @@ both midway between early and late, at each corner.
   net beside the register tree's first buffer, so none of the branches' wires
   loads a net of the balanced tree. The two regfile macros take both clock
   pins from one branch.
-- A branch is a ``BUFx16f`` beside its trunk, a repeater every 75 um on the
-  straight line to the clock pin, and a last ``BUFx16f`` 2.5 um outside the
-  macro edge at the pin's height, since a macro's clock pin takes 25 fF.
+- A branch is a ``BUFx6f`` beside its trunk, a ``BUFx6f`` repeater every
+  75 um on the straight line to the clock pin, and a last ``BUFx8`` 2.5 um
+  outside the macro edge at the pin's height, since a macro's clock pin takes
+  25 fF. The repeaters drive only the next 75 um of wire and one input, so the
+  smaller buffer keeps the slew and saves power: ``BUFx16f`` at every stage
+  cost 0.40 mW of workload power over release 1.2's one buffer a macro
+  (run r29).
+- Two memories of one kind whose clock pins lie within 30 um of each other
+  (the two tables, and the prefetch lanes 0 and 1, 2 and 3, 4 and 5, 6 and 7)
+  share the branch up to a point midway between their pins. There each has a
+  ``BUFx4f`` of its own beside its pin, which is its anchor: its delay buffers
+  and flavor steps follow it, so each memory's lead is still set and checked
+  on its own. Only memories of one kind are paired, since a pair of different
+  memories (the ploam store with a lane) left one of them under the lower end
+  of its range (r29).
 - The lead is set at the clock tree stage by ``BUFx4`` delay buffers after the
   first buffer (about 15 ps each at FF), and in finer steps that keep every
   cell and wire in place: a branch buffer between SLVT and LVT (about 2 ps) and

@@ -451,7 +451,8 @@ proc build_branch {name from_net from to} {
     set net $from_net
     set buffers {}
     for {set stage 0} {$stage <= $stages} {incr stage} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] "clkbuf_${name}_$stage"]
+        set master [expr {$stage == $stages ? "BUFx8_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_${name}_$stage"]
         set next [odb::dbNet_create $block "clknet_${name}_$stage"]
         $next setSigType CLOCK
         [$buffer findITerm A] connect $net
@@ -640,22 +641,79 @@ report_port_registers 1
 # (5% of each). The target adds 16 ps for the margin of hold repair at global route and for the
 # estimate. Its branch ends in a strong buffer beside the clock pin, since a clock pin of a
 # macro takes 25 fF.
+# Two memories of one kind whose clock pins face each other across a channel share the long part
+# of their branch, which ends between their pins. Each keeps a last buffer and delay buffers of its own.
+set outside_of {}
 dict for {macro_name entries} $macro_clocks {
     set macro [$block findInst $macro_name]
     lassign [lindex $entries 0] iterm source location
     lassign $location pin_x pin_y
     set macro_box [$macro getBBox]
     set step [expr {int(2.5 * $dbu)}]
-    set outside [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $pin_x - $step : $pin_x + $step}]
-    set index [llength $early_items]
-    lassign [build_branch "early_macro_$index" [early_trunk [die_region $outside $pin_y]] [list $trunk_x $trunk_y] [list $outside $pin_y]] head anchor end_net stages
-    set ends {}
-    foreach entry $entries {
-        set iterm [lindex $entry 0]
-        $iterm connect $end_net
-        lappend ends [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
+    dict set outside_of $macro_name [list [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? $pin_x - $step : $pin_x + $step}] $pin_y]
+}
+set pair_reach [expr {30 * $dbu}]
+set groups {}
+set grouped {}
+foreach name [dict keys $outside_of] {
+    if {$name in $grouped} continue
+    lassign [dict get $outside_of $name] x y
+    set partner ""
+    set partner_distance inf
+    foreach other [dict keys $outside_of] {
+        if {$other eq $name || $other in $grouped} continue
+        if {[[[$block findInst $other] getMaster] getName] ne [[[$block findInst $name] getMaster] getName]} continue
+        lassign [dict get $outside_of $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance <= $pair_reach && $distance < $partner_distance} {
+            set partner $other
+            set partner_distance $distance
+        }
     }
-    lappend early_items [list $macro_name $anchor $ends 0.0 launch $stages]
+    set group [expr {$partner eq "" ? [list $name] : [list $name $partner]}]
+    lappend groups $group
+    lappend grouped {*}$group
+}
+set pair_index 0
+set macro_index [llength $early_items]
+foreach group $groups {
+    if {[llength $group] == 1} {
+        lassign [dict get $outside_of [lindex $group 0]] to_x to_y
+        lassign [build_branch "early_macro_$macro_index" [early_trunk [die_region $to_x $to_y]] [list $trunk_x $trunk_y] [list $to_x $to_y]] head anchor end_net stages
+        set own [list [list [lindex $group 0] $anchor $end_net $stages]]
+        incr macro_index
+    } else {
+        lassign [dict get $outside_of [lindex $group 0]] x0 y0
+        lassign [dict get $outside_of [lindex $group 1]] x1 y1
+        set middle [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        lassign [build_branch "early_pair_$pair_index" [early_trunk [die_region {*}$middle]] [list $trunk_x $trunk_y] $middle] head anchor shared_net shared
+        incr pair_index
+        set own {}
+        foreach macro_name $group {
+            set index $macro_index
+            incr macro_index
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "clkbuf_early_macro_${index}_0"]
+            set net [odb::dbNet_create $block "clknet_early_macro_${index}_0"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $shared_net
+            [$buffer findITerm Y] connect $net
+            lassign [dict get $outside_of $macro_name] x y
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            lappend own [list $macro_name $buffer $net [list $buffer]]
+        }
+    }
+    foreach entry $own {
+        lassign $entry macro_name anchor end_net stages
+        set ends {}
+        foreach clock_entry [dict get $macro_clocks $macro_name] {
+            set iterm [lindex $clock_entry 0]
+            $iterm connect $end_net
+            lappend ends [get_pins "$macro_name/[[$iterm getMTerm] getName]"]
+        }
+        lappend early_items [list $macro_name $anchor $ends 0.0 launch $stages]
+    }
+    puts "early branches: [join $group { and }] on [expr {[llength $group] == 1 ? {a branch of its own} : {a shared branch}}]"
 }
 global_connect
 read_constraints $::env(FLOW_SDC)
