@@ -176,17 +176,20 @@ each a layout to GDS with sign-off's power check:
      - 89.359
    * - r29-a6
      - a5 with ``BUFx6f`` repeaters and ``BUFx4f`` own buffers
-     - see below
+     - 89.235 (memory branches 0.427 mW)
    * - r29-a7
      - a6 with a repeater every 110 um
      - no result: killed in the threshold-voltage stage (memory, see below)
 
 a3 to a5 were built at 4 threads from commit ac0c90d with the change applied in
 a scratch checkout, so their clocks check was not run (the chain-head fix came
-later); a5 was built again on commit 4e2f312 for its power. None of them is in
-the flow: the best, a5, still misses the goal by 0.12 mW, and it is a change
-of the clock structure that has not had the lead, hold and skew checks of a
-release. The goal is in ``signoff/pending``.
+later); a5 and a6 were built on commit 4e2f312 with the change applied. a6
+meets the goal by 0.005 mW. On its 4-thread layout sign-off's slack,
+electrical and clocks checks passed (setup +40.5 ps at SS, hold +11.2 ps at
+FF, port skew 26.1 ps at ``u_output.phy_data[4]`` again), ``make clock-lead``
+passed (14 leads in range, spread 23.3 ps at FF, lockup hop 0.5 um) and ``make
+cell-roles`` passed (824 hold cells, 32.98 uW). a6 is taken into the flow
+(commit df096c4, run r30).
 
 Memory of the threshold-voltage stage
 =====================================
@@ -198,6 +201,20 @@ once on this 47 GB machine were killed without a message (the first build of
 commit 4e2f312, a6 twice and a7). A layout must run alone through that stage;
 ``make signoff`` and ``make record`` in two clean checkouts at once must be
 started apart.
+
+Whole sign-off
+==============
+
+``make signoff`` on the layout of commit 4e2f312, with the two goals in
+``signoff/pending`` (``runs/excerpts/r29-signoff.txt``): 28 checks passed,
+goals open on ``power_mw`` and ``port_skew_ns``, and ``record`` failed on
+``wire_length_um``, 648,060 um against the 664,700 um of release 1.2's record
+run, outside its band of 13,300 um. The record check compares a run with the
+figures of the last ``--record`` run, which are release 1.2's; a record run of
+release 1.3's layout is needed before its sign-off can pass. The project
+checks that ``make signoff`` runs after the command were stopped when a flow
+change was committed under them; scan shift and four-state had passed, and
+cell roles, clock lead and scan shift had passed on the same layout before.
 
 Open
 ====
