@@ -8,9 +8,9 @@ Release 1.3 (in progress, not released)
 Release 1.3 is the function of release 1.1 laid out again, a drop-in
 replacement in the same outline and with the same pins and abstract, with
 spare cells in its base layers for a later metal-only change. It is on main
-and not signed off: the goals on workload power and on the farthest port
-register are open (``signoff/pending``). The figures are those of run r29, the
-layout of commit 4e2f312.
+and not signed off: the goal on the farthest port register is open
+(``signoff/pending``), and the record, sign-off and release runs have not been
+made. The figures are those of run r30, the layout of commit df096c4.
 
 What changes
 ------------
@@ -23,13 +23,14 @@ What changes
   spare flops are clocked from the leaf of their nearest register. Every
   spare cell is named ``spare_NNN_KIND`` (specification, Release 1.3, Spare
   cells).
-- Each memory and each through-bus station has a buffered clock branch of its
-  own from an early trunk on the root net, and each memory's clock lead lies
+- Each memory and each through-bus station has a buffered clock branch from an
+  early trunk on the root net (two memories of one kind share its long part,
+  each with a last buffer of its own), and each memory's clock lead lies
   within the range derived for it at FF and SS (``make clock-lead``). The
   balanced tree carries no early branch, and the register arrival spread at
-  FF is 26.1 ps (release 1.2: 42.4 ps).
+  FF is 23.3 ps (release 1.2: 42.4 ps).
 - A stage after the threshold-voltage stage removes the hold cells that are
-  no longer needed: 834 hold cells, 27 at memory inputs (release 1.2: 2,359
+  no longer needed: 824 hold cells, 12 at memory inputs (release 1.2: 2,359
   and 638).
 - Shift timing holds the scan flops' SE pins at 1, so every scan hop is timed
   in shift, the two crossing hops included.
@@ -44,30 +45,29 @@ Figures
 
    * - Figure
      - Release 1.2 (r24)
-     - Release 1.3 as it stands (r29)
+     - Release 1.3 as it stands (r30)
    * - Hold repair cells
      - 2,359
-     - 834
+     - 824
    * - Standard-cell leakage at TT, workload activity
      - 33.47 uW
-     - 33.06 uW, spares included
+     - 32.98 uW, spares included
    * - Workload power (``power_mw``)
      - 89.24 mW
-     - 89.576 mW (goal 89.24 mW, open)
+     - 89.235 mW (goal 89.24 mW)
    * - Setup at SS, hold at FF
      - +37.8 ps, +12.6 ps
-     - +35.8 ps, +5.7 ps
+     - +40.5 ps, +11.2 ps
    * - Farthest port register from the mean at SS
      - 25.9 ps
-     - 25.7 ps (goal 20 ps, open)
+     - 26.1 ps (goal 20 ps, open)
 
 Open
 ----
 
-- Workload power is 0.34 mW over release 1.2's, from the memories' clock
-  branches (run r29).
-- One port register, ``u_output.phy_data[4]``, arrives 25.8 ps early at SS on
+- One port register, ``u_output.phy_data[4]``, arrives 26.1 ps early at SS on
   a lightly loaded leaf.
+- Workload power meets release 1.2's figure by 0.005 mW only.
 - The whole sign-off, the record run and the release run have not passed.
 
 Release 1.2
