@@ -482,8 +482,10 @@ the last column names the bench run or flow run that covers it.
      - Release 1.3: each macro has a buffered branch of its own from an early
        trunk on the root net, and its lead is timed at its clock pin against
        its launching registers and held to a range derived for it at FF and
-       SS (specification, Release 1.3, Macro clock branches).
-     - ``make clock-lead`` (r26, r29)
+       SS (specification, Release 1.3, Macro clock branches). From r30 two
+       memories of one kind share the long part of a branch for power, each
+       with its own last buffer, delay buffers and lead.
+     - ``make clock-lead`` (r26, r29, r30)
    * - J2
      - The macro buffers load two upper nets of a balanced tree
      - medium
