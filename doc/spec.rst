@@ -1862,6 +1862,14 @@ register tree carries registers and clock gates alone.
   of at most four registers onto any leaf, and the tree is timed again after
   each round, so a leaf's mean follows the registers that it takes (review row
   J10).
+- The ECO stage moves port registers once more, on the extracted routed
+  wires, since placement estimates can leave a port register on a light leaf
+  well ahead of the mean (run r30: 26.1 ps at SS). Each port register more
+  than 12 ps from its clock's mean at SS moves to another leaf of the same
+  source within 70 um: the nearest whose mean is within 5 ps of the clock's
+  mean, or else the leaf nearest the mean if that is at least 5 ps nearer.
+  A leaf takes at most two, leaves of memories and stations take none, and
+  both nets are routed again with the hold ECO's.
 - The targets are the farthest port register within 20 ps of the mean at SS
   (sign-off's ``port_skew_ns``, 25.5 ps in release 1.2) and a register arrival
   spread at FF of 30 ps at most. The spread is the latest less the earliest
