@@ -33,3 +33,4 @@ r29-integration,2026-12-22,4e2f312,3,release 1.3 flow integrated; routed; sign-o
 r29-a5-shared-branches,2026-12-22,4e2f312,3,memories of one kind share a clock branch (scratch change); power 89.359 mW,,,,0,0,53450,291.6 x 145.8,,r29-integration-1.3.rst
 r29-a6-light-branches,2026-12-22,4e2f312,3,a5 with BUFx6f repeaters and BUFx4f own buffers (scratch change at 4 threads); power 89.235 mW; sign-off slack electrical clocks PASS,0.0405,0.0,0.0112,0,0,53450,291.6 x 145.8,,r29-integration-1.3.rst
 r30-shared-branches,2026-12-22,df096c4,3,a6 taken into the flow; same DEF as r29-a6; power 89.235 mW; port skew 26.1 ps over its goal; 824 hold cells,0.0405,0.0,0.0112,0,0,53450,291.6 x 145.8,,r30-shared-branches.rst
+r31-routed-port-move,2026-12-22,77effae,3,port registers moved on the routed wires in the ECO stage; port skew 12.5 ps; power 89.236 mW; sign-off slack electrical clocks power PASS; 823 hold cells,0.0408,0.0,0.0112,0,0,53450,291.6 x 145.8,,r31-routed-port-move.rst
