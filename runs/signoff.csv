@@ -3,20 +3,20 @@ penichel_utc,bench_burst_mbps,49777.8
 penichel_utc,bench_burst_start_cycles,4
 penichel_utc,bench_stress_burst_mbps,49777.8
 penichel_utc,burst_start_spread_cycles,0
-penichel_utc,cell_area_um2,11425.4
+penichel_utc,cell_area_um2,11433.6
 penichel_utc,core_area_um2,42515.3
 penichel_utc,core_aspect,2
 penichel_utc,die_area_um2,44423.5
 penichel_utc,excepted_endpoints,354
 penichel_utc,exceptions,26
-penichel_utc,hold_slack_ns,0.012605
+penichel_utc,hold_slack_ns,0.011181
 penichel_utc,max_delays_ns,13.5
 penichel_utc,period_ns,1
-penichel_utc,power_mw,89.2432
-penichel_utc,setup_slack_ns,0.037795
+penichel_utc,power_mw,89.2361
+penichel_utc,setup_slack_ns,0.040831
 penichel_utc,synth_cells,53450
-penichel_utc,timed_endpoints,74918
-penichel_utc,wire_length_um,664700
+penichel_utc,timed_endpoints,75084
+penichel_utc,wire_length_um,646880
 penichel_utc_eco1,bench_burst_mbps,49777.8
 penichel_utc_eco1,bench_burst_start_cycles,4
 penichel_utc_eco1,bench_stress_burst_mbps,49777.8
