@@ -498,10 +498,14 @@ the last column names the bench run or flow run that covers it.
        The farthest port register is bound at 20 ps by a sign-off goal and
        the arrival spread at FF at 30 ps by ``make clock-lead``. In r29 the
        spread at FF is 26.1 ps, but the farthest port register is 25.7 ps
-       from the mean at SS, over the goal (open, in ``signoff/pending``):
-       ``u_output.phy_data[4]`` is on a leaf with three sinks, which the
-       mover's estimate before routing did not catch.
-     - sign-off goal on ``port_skew_ns``, ``make clock-lead`` (r26, r29)
+       from the mean at SS, over the goal: ``u_output.phy_data[4]`` is on a
+       leaf with three sinks, which the mover's estimate before routing did
+       not catch (26.1 ps in r30). From r31 the ECO stage moves port
+       registers again on the extracted routed wires; the register moved to
+       a leaf 58 um away, and ``port_skew_ns`` is 12.5 ps with a spread at FF
+       of 26.8 ps.
+     - sign-off goal on ``port_skew_ns``, ``make clock-lead`` (r26, r29,
+       r31)
    * - J3
      - Hold cells at macro inputs outlive the threshold-voltage stage
      - medium

@@ -2,22 +2,24 @@
 Release notes
 =============
 
-Release 1.3 (in progress, not released)
-=======================================
+Release 1.3
+===========
 
-Release 1.3 is the function of release 1.1 laid out again, a drop-in
-replacement in the same outline and with the same pins and abstract, with
-spare cells in its base layers for a later metal-only change. It is on main
-and not signed off: the goal on the farthest port register is open
-(``signoff/pending``), and the record, sign-off and release runs have not been
-made. The figures are those of run r30, the layout of commit df096c4.
+Release 1.3 is commit cd02971. It is the function of release 1.1 laid out
+again, a drop-in replacement in the same outline and with the same pins and
+abstract, with spare cells in its base layers for a later metal-only change.
+From clean checkouts of that commit ``make signoff`` and the release run gave
+SIGNOFF PASS (30 passed) with every project check, and a record run of the
+same commit passed with the figures that ``runs/signoff.csv`` holds (run
+r32). The figures are those of the layout of commit 77effae (run r31), which
+commit cd02971 rebuilds as the same DEF.
 
 What changes
 ------------
 
 - Spare cells: 113 modules of 12 RVT cells (a scan flop for a register bit
   with its reset, three NAND2, two NOR2, an AO22 as the 2:1 select, three
-  inverters of drives 1, 2 and 4, a tie-high and a tie-low), 1.19% of the
+  inverters of drives 1, 2 and 4, a tie-high and a tie-low), 1.20% of the
   standard-cell area, every register within 39.3 um of a complete module.
   Every spare input is tied within its module, every output is open, and the
   spare flops are clocked from the leaf of their nearest register. Every
@@ -28,9 +30,12 @@ What changes
   each with a last buffer of its own), and each memory's clock lead lies
   within the range derived for it at FF and SS (``make clock-lead``). The
   balanced tree carries no early branch, and the register arrival spread at
-  FF is 23.3 ps (release 1.2: 42.4 ps).
+  FF is 26.8 ps (release 1.2: 42.4 ps).
+- The routed hold ECO first moves a port register that the routed wires leave
+  more than 12 ps from its clock's mean to a leaf nearer it, so the farthest
+  port register is 12.5 ps from the mean at SS (release 1.2: 25.9 ps).
 - A stage after the threshold-voltage stage removes the hold cells that are
-  no longer needed: 824 hold cells, 12 at memory inputs (release 1.2: 2,359
+  no longer needed: 823 hold cells, 12 at memory inputs (release 1.2: 2,359
   and 638).
 - Shift timing holds the scan flops' SE pins at 1, so every scan hop is timed
   in shift, the two crossing hops included.
@@ -45,30 +50,31 @@ Figures
 
    * - Figure
      - Release 1.2 (r24)
-     - Release 1.3 as it stands (r30)
+     - Release 1.3 (r32)
    * - Hold repair cells
      - 2,359
-     - 824
+     - 823
    * - Standard-cell leakage at TT, workload activity
      - 33.47 uW
-     - 32.98 uW, spares included
+     - 33.09 uW, spares included
    * - Workload power (``power_mw``)
      - 89.24 mW
-     - 89.235 mW (goal 89.24 mW)
+     - 89.236 mW (goal 89.24 mW)
    * - Setup at SS, hold at FF
      - +37.8 ps, +12.6 ps
-     - +40.5 ps, +11.2 ps
+     - +40.8 ps, +11.2 ps
    * - Farthest port register from the mean at SS
      - 25.9 ps
-     - 26.1 ps (goal 20 ps, open)
+     - 12.5 ps (goal 20 ps)
+   * - Register arrival spread at FF
+     - 42.4 ps
+     - 26.8 ps (goal 30 ps)
 
 Open
 ----
 
-- One port register, ``u_output.phy_data[4]``, arrives 26.1 ps early at SS on
-  a lightly loaded leaf.
-- Workload power meets release 1.2's figure by 0.005 mW only.
-- The whole sign-off, the record run and the release run have not passed.
+- Workload power meets release 1.2's figure by 0.004 mW only.
+- The metal-only change that the spares serve is designed but not tried.
 
 Release 1.2
 ===========

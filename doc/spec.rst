@@ -1879,10 +1879,14 @@ register tree carries registers and clock gates alone.
 
 On the layout of run r26 no register was more than 15 ps (port registers) or
 22 ps (others) from the mean at SS after the tree was built, so the mover
-moved none, and sign-off's ``port_skew_ns`` is 10.5 ps. The register arrival spread at FF is 31.2 ps, 1.2 ps over its
-target, from 166.0 ps at a head pointer of prefetch queue 7 to 197.2 ps in
-queue 3. The spread grows after the tree, with repair and the routed wires,
-where the mover no longer acts (open).
+moved none, and sign-off's ``port_skew_ns`` is 10.5 ps. The register arrival
+spread at FF is 31.2 ps, 1.2 ps over its target, from 166.0 ps at a head
+pointer of prefetch queue 7 to 197.2 ps in queue 3. The spread grows after the
+tree, with repair and the routed wires. In run r30 the spread at FF was
+23.3 ps, but ``u_output.phy_data[4]`` sat 26.1 ps early at SS on a leaf of
+three sinks. In run r31 the ECO stage's move took it to a leaf 58 um away:
+``port_skew_ns`` is 12.5 ps, and the spread at FF 26.8 ps, with the moved
+register now the latest.
 
 Scan order
 ----------
@@ -2070,3 +2074,19 @@ target may lose, and from the causes that its review found.
 A target that three different, well-founded attempts miss is listed in
 ``signoff/pending`` with its best figure and cause, and the release goes on
 from the best routed database.
+
+Figures of release 1.3
+----------------------
+
+Release 1.3 is commit cd02971 (run r32). Every target above is met: SIGNOFF
+PASS with setup +40.8 ps at SS and hold +11.2 ps at FF in both modes;
+``power_mw`` 89.236 mW; standard-cell leakage 33.09 uW; 823 hold repair
+cells, 12 at macro inputs; the 14 macro leads in their ranges (FF 51.1 to
+60.5 ps); ``port_skew_ns`` 12.5 ps; register arrival spread at FF 26.8 ps;
+every register within 39.3 um of a complete spare module, spares 1.20% of the
+standard-cell area; 16 chains of 1,110 to 1,111 flops, flushed, with the
+lockup latch 0.5 um from its next flop; the abstract the same file as release
+1.2's and the timing models rebuilt. The sign-off configuration's reason for
+the east station's offset gives some 60 ps (FF) to 100 ps (SS); the branch
+built in release 1.3 led by about 54 ps at FF and 104 ps at SS in run r30,
+and the reason was left as it is, since it names no bound.

@@ -34,3 +34,7 @@ r29-a5-shared-branches,2026-12-22,4e2f312,3,memories of one kind share a clock b
 r29-a6-light-branches,2026-12-22,4e2f312,3,a5 with BUFx6f repeaters and BUFx4f own buffers (scratch change at 4 threads); power 89.235 mW; sign-off slack electrical clocks PASS,0.0405,0.0,0.0112,0,0,53450,291.6 x 145.8,,r29-integration-1.3.rst
 r30-shared-branches,2026-12-22,df096c4,3,a6 taken into the flow; same DEF as r29-a6; power 89.235 mW; port skew 26.1 ps over its goal; 824 hold cells,0.0405,0.0,0.0112,0,0,53450,291.6 x 145.8,,r30-shared-branches.rst
 r31-routed-port-move,2026-12-22,77effae,3,port registers moved on the routed wires in the ECO stage; port skew 12.5 ps; power 89.236 mW; sign-off slack electrical clocks power PASS; 823 hold cells,0.0408,0.0,0.0112,0,0,53450,291.6 x 145.8,,r31-routed-port-move.rst
+r32-record-b9df156,2026-12-22,b9df156,3,release 1.3 record run from synthesis in a clean checkout; SIGNOFF PASS 29 passed; same DEF as r31,0.0408,0.0,0.0112,0,0,53450,291.6 x 145.8,,r32-release-1.3.rst
+r32-signoff,2026-12-22,cd02971,3,make signoff; SIGNOFF PASS 30 passed with every project check,0.0408,0.0,0.0112,0,0,53450,291.6 x 145.8,,r32-release-1.3.rst
+r32-release,2026-12-22,cd02971,3,make release; SIGNOFF PASS 30 passed with the release bars and every project check,0.0408,0.0,0.0112,0,0,53450,291.6 x 145.8,,r32-release-1.3.rst
+r32-record,2026-12-22,cd02971,3,make record; SIGNOFF PASS 29 passed; runs/signoff.csv unchanged,0.0408,0.0,0.0112,0,0,53450,291.6 x 145.8,,r32-release-1.3.rst

@@ -17,7 +17,7 @@ signed off again by checking out its commit and running `make signoff` there.
 | 1.0 | acfc7b5 | first tape-out layout | `make signoff` at acfc7b5 |
 | 1.1 | 32aa685 | functional ECO on the routed 1.0 database: AHB accesses right after either reset get wait states instead of ERROR | `make signoff` at 32aa685 (signs off 1.0 and 1.1) |
 | 1.2 | ea16596 | the 1.1 function laid out again in the same outline and pins, with hold repaired at its causes and leakage recovered by threshold voltage | `make signoff` at ea16596 |
-| 1.3 | not released | the same function with spare cells in the base layers and the clock structure closed at its causes; on main, one goal open (see below) | not yet signed off |
+| 1.3 | cd02971 | the same function with spare cells in the base layers and the clock structure closed at its causes | `make signoff` at cd02971 |
 
 Main holds the 1.1 function in `rtl/` and `tb/`. The ECO's patches, stage scripts, configuration
 and views are retired from main and stay at commit 32aa685. Release records stay in `runs/` and
@@ -28,57 +28,60 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and form
 [doc/design_review.rst](doc/design_review.rst). Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 lays out the 1.1 function again in the same outline and pins, with 113 spare modules in
-the base layers for a later metal-only change, and with the clock-structure rows of release 1.2's
-review (J1 to J7, J10, J11) closed at their causes: each memory and each through-bus station has a
-buffered branch from an early trunk (two memories of one kind may share its long part), the lead of
-every memory is checked after every stage, hold cells that the threshold-voltage stage left without
-work are removed, and shift timing sees every scan hop (specification, Release 1.3). It is **not
-signed off**: one of its own goals is missed and stands in `signoff/pending`, and its record,
-sign-off and release runs have not been made. The figures below are from the layout of commit
-df096c4 (run r30, [runs/r30-shared-branches.rst](runs/r30-shared-branches.rst)), whose views are
-committed at c8be929; the integration before it is in
-[runs/r29-integration-1.3.rst](runs/r29-integration-1.3.rst).
+Release 1.3 is commit cd02971. It lays out the 1.1 function again in the same outline and pins, with
+113 spare modules in the base layers for a later metal-only change, and with the clock-structure
+rows of release 1.2's review (J1 to J7, J10, J11) closed at their causes: each memory and each
+through-bus station has a buffered branch from an early trunk (two memories of one kind may share
+its long part), the lead of every memory is checked after every stage, hold cells that the
+threshold-voltage stage left without work are removed, shift timing sees every scan hop, and the
+routed ECO moves a port register that the routed wires leave far from the mean (specification,
+Release 1.3).
 
-![Routed layout of release 1.3 as it stands, commit df096c4, run r30](doc/images/routed_1.3.png)
+From clean checkouts of commit cd02971, `make signoff` gave **SIGNOFF PASS** (30 passed) with
+every project check passing, the release run (`make release`) gave SIGNOFF PASS with the release
+bars, and a `--record` run gave SIGNOFF PASS (29 passed, record not compared) with the same
+figures as the record run of commit b9df156 that `runs/signoff.csv` holds. The pending list is
+empty and removed. The layout was built once from synthesis at 8 threads in a clean checkout, for
+the record run of b9df156, and is the same DEF as run r31's; commit cd02971 changes no input of it,
+so the other three runs took that layout or a copy of it.
+Records: [runs/r32-release-1.3.rst](runs/r32-release-1.3.rst), with the port-register move in
+[runs/r31-routed-port-move.rst](runs/r31-routed-port-move.rst) and the integration in
+[runs/r29-integration-1.3.rst](runs/r29-integration-1.3.rst) and
+[runs/r30-shared-branches.rst](runs/r30-shared-branches.rst).
 
-| Target of release 1.3 | Goal | Release 1.3 now (r30) | Release 1.2 (r24) |
+![Routed layout of release 1.3, commit cd02971 (the layout of commit 77effae, run r31)](doc/images/routed_1.3.png)
+
+| Target of release 1.3 | Goal | Release 1.3 (r32, cd02971) | Release 1.2 (r24) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not yet: see below | SIGNOFF PASS |
-| Setup at SS (`setup_slack_ns`) | at least 25 ps | +40.5 ps | +37.8 ps |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run and record run pass | SIGNOFF PASS |
+| Setup at SS (`setup_slack_ns`) | at least 25 ps | +40.8 ps | +37.8 ps |
 | Hold at FF, both modes (`hold_slack_ns`) | at least 5 ps | +11.2 ps | +12.6 ps |
-| Workload power (`power_mw`) | at most 89.24 mW | 89.235 mW | 89.24 mW |
-| Standard-cell leakage at TT, spares included (`make cell-roles`) | at most 33.47 uW | 32.98 uW | 33.47 uW |
-| Hold repair cells, at macro inputs (`make cell-roles`) | at most 1,900 and 150 | 824 and 12 | 2,359 and 638 |
+| Workload power (`power_mw`) | at most 89.24 mW | 89.236 mW | 89.24 mW |
+| Standard-cell leakage at TT, spares included (`make cell-roles`) | at most 33.47 uW | 33.09 uW | 33.47 uW |
+| Hold repair cells, at macro inputs (`make cell-roles`) | at most 1,900 and 150 | 823 and 12 | 2,359 and 638 |
 | Memory clock leads (`make clock-lead`) | each in its range at FF and SS | 14 of 14 | 10 of 14 under the lower end |
-| Farthest port register at SS (`port_skew_ns`) | within 20 ps of the mean | **26.1 ps, missed** (pending) | 25.9 ps |
-| Register arrival spread at FF (`make clock-lead`) | at most 30 ps | 23.3 ps | 42.4 ps |
+| Farthest port register at SS (`port_skew_ns`) | within 20 ps of the mean | 12.5 ps | 25.9 ps |
+| Register arrival spread at FF (`make clock-lead`) | at most 30 ps | 26.8 ps | 42.4 ps |
 | Spares (`make cell-roles`) | every register within 50 um of a complete module; at most 2% of the area | 39.3 um; 1.20% (113 modules of 12 cells) | none |
 | Scan (`make scan-shift`, `make clock-lead`) | 16 chains within one flop, flushed; lockup latch within 20 um of its next flop | 1,110 to 1,111 flops, flushed; 0.5 um | 1,110 to 1,111; 198 um |
 | Abstract | the same file as release 1.2's | the same file | |
-| Timing models and other views | rebuilt and committed | rebuilt at c8be929 | |
+| Timing models and other views | rebuilt and committed | rebuilt at b9df156, checked by `rebuilt` | |
 
-Sign-off figures are from `signoff run --only slack,electrical,clocks,power` on the layout
-(`runs/excerpts/r30-signoff-quick.txt`), the others from the project's checks
-(`runs/excerpts/r30-project-checks.txt`). The 8-thread layout of df096c4 is the same DEF as the
-4-thread layout of the same flow (r29-a6).
+Sign-off figures are from the runs of commit cd02971 (`runs/excerpts/r32-*.txt`), the others
+from its project checks.
 
 Open in release 1.3:
 
-- `port_skew_ns` is 26.1 ps: one output register, `u_output.phy_data[4]`, sits on a leaf with only
-  two other sinks and arrives 26.1 ps early at SS. The flow moves port registers only on placement
-  estimates; a move on the routed wires is the next step.
-- Workload power meets its goal by 0.005 mW only. By role (`scripts/power_groups.py`) the memory
-  branches still cost 0.11 mW and the station branches 0.05 mW more than release 1.2's buffers,
+- Workload power meets its goal by 0.004 mW only. By role (`scripts/power_groups.py`, run r30) the
+  memory branches cost 0.11 mW and the station branches 0.05 mW more than release 1.2's buffers,
   paid back by the balanced tree (0.10 mW) and the hold cells (0.09 mW).
-- The whole sign-off has not run on this layout. On the previous layout (r29, commit 4e2f312)
-  `make signoff` passed 28 checks, with the power and port-skew goals open and `record` failing on
-  wire length against release 1.2's record run, as it must until a record run of release 1.3 is
-  made. The record run, the sign-off and the release run of release 1.3 are still to come.
+- The routed port-register move picks a leaf by its mean alone; its 58 um of new wire made the
+  moved register 10.6 ps later than the leaf (run r31), and its clock pin has the block's worst
+  clock slew at TT, 44.4 ps against the limit of 60 ps (release 1.2: 41.4 ps).
 - The threshold-voltage stage can take 28 GB; two layouts through it at once were killed on a
-  47 GB machine (r29). Record and sign-off runs in two checkouts must be started apart.
+  47 GB machine (r29). Build one layout, then run sign-offs side by side on copies of it.
 - The spare plan's metal-only change is designed but not tried (specification, Spare cells).
 
 ## Release 1.2
@@ -264,7 +267,7 @@ platform of OpenROAD-flow-scripts.
 | constraints/ | SDC for the functional and shift modes |
 | flow/ | the layout flow, one script per stage |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configuration, and the locked limits (the pending list is empty and removed) |
 | runs/ | the table of runs, a record of each run that decided something, report excerpts |
 | doc/ | specification, interface, review table |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
