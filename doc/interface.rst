@@ -363,6 +363,75 @@ word goes out in the next valid slot. A burst on the line is:
 Preamble and delimiter are not scrambled. Between bursts ``phy_valid``,
 ``phy_burst_en`` and ``phy_data`` are 0.
 
+Transmitter disable
+-------------------
+
+Release 1.4 adds ``tx_disable`` (``CTRL[2]``), so that firmware can silence
+the upstream transmitter at once without resetting the core, and enable it
+again without the PHY ever seeing part of a burst. In release 1.3 bit 2 of
+``CTRL`` is reserved: it reads 0, a write to it is ignored, and the line can
+only be stopped by ``core_rst_n`` or by clearing ``engine_en``.
+
+The rule counts ``core_clk`` edges. A write to ``CTRL`` takes effect in the
+core domain at edge w: the first edge after which ``CTRL`` holds the new
+value. A burst's first word is the first preamble word, or the delimiter when
+the profile's preamble count is 0. The PHY outputs of an edge are the values
+that ``phy_burst_en``, ``phy_valid`` and ``phy_data`` take at it. A burst is
+on the line from the edge at which its first word is taken (``phy_burst_en``
+and ``phy_valid`` rise together there, or ``phy_burst_en`` stays 1 when it
+follows the burst before without a gap) up to the edge at which its last word
+is taken.
+
+.. list-table:: ``tx_disable`` in release 1.4
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Outcome
+   * - Register
+     - ``CTRL[2]`` is RW and reads back. It is 0 after the core leaves reset,
+       like every writable register, and ``hresetn`` alone leaves it as it is.
+   * - Set (the bit goes from 0 to 1 at edge w)
+     - The PHY outputs of edge w are still those of release 1.3 (unless the
+       burst on the line is silenced already), and from edge w + 1 on ``phy_burst_en``, ``phy_valid`` and ``phy_data`` are 0 while
+       the bit is 1, also in the middle of a burst: in its preamble, delimiter,
+       data and parity words, in the empty slot of phase 4 or 8, and at its
+       last word. The silence therefore begins exactly one ``core_clk`` cycle
+       after the write takes effect (specification, Release 1.4).
+   * - A burst that the bit meets
+     - A burst is silenced whole from the first edge of its time on the line
+       at which the bit has been 1 since the edge before (edge w + 1 or later
+       for a set at w), up to its last word, whatever the bit does after. A
+       burst whose first word is taken at an edge f with the bit 1 since
+       edge f - 1 or earlier is silent whole.
+   * - Clear (the bit goes from 1 to 0 at edge w)
+     - A burst that is silenced stays silent to its end: no word of it reaches
+       the line after the clear, and ``phy_burst_en`` stays 0 through it. The
+       next burst whose first word is taken at an edge f >= w + 1 is sent
+       whole, with ``phy_burst_en`` rising at f as in release 1.3. With no
+       burst on the line at w, that is the next burst.
+   * - Clear and a first word at the same edge (f = w)
+     - The first word is taken while the bit still reads 1, so that burst is
+       silent whole, and the burst after it is sent whole.
+   * - Behind the output stage
+     - Nothing changes. Bursts are handed over, fire, and are built, encoded
+       and scrambled as in release 1.3, payload leaves the queues and the line
+       FIFO at the same rate, and the engine's correction pause follows a
+       silenced burst as if it were sent. ``BURSTS_SENT`` counts every burst
+       that the output stage finished, silenced or not, and ``LINE_UNDERRUN``
+       counts the empty slots inside a silenced burst as well.
+   * - Bit at 0
+     - Line, line rate and burst start latency are those of release 1.3.
+   * - Core reset while the bit is 1
+     - The PHY outputs are 0 from the first ``core_clk`` edge of the reset, as
+       in release 1.3. After the core leaves reset the bit is 0 and the first
+       burst is sent whole.
+   * - One write that changes ``engine_en`` and ``tx_disable``
+     - Both take effect at the same edge w and each acts as it does alone. A
+       burst that was handed over before an ``engine_en`` clear still fires
+       and is built, and is on the line or silent by the rows above. Setting
+       both bits at once silences every burst of the new schedule.
+
 Registers
 =========
 
@@ -393,7 +462,9 @@ bits read 0 and are ignored on writes. Every writable register resets to 0.
    * - 0x0004
      - ``CTRL``
      - RW
-     - [0] ``engine_en``, [1] ``encoder_en``, both 0 after reset
+     - [0] ``engine_en``, [1] ``encoder_en``, [2] ``tx_disable`` (release
+       1.4; reserved in release 1.3, see Transmitter disable), all 0 after
+       reset
    * - 0x0008
      - ``ONU_ID``
      - RW
