@@ -17,7 +17,9 @@ release 1.1, taken up in release 1.2, and rows J are the findings of the review
 of release 1.2's change to the clock structure, made on its layout and closed
 in release 1.3. Rows K are the findings of the review of release 1.3's plan
 (spare cells and clock structure), made on the plan with release 1.2's layout
-and a first layout with spares.
+and a first layout with spares. Rows L are the findings of the review of the
+release 1.4 change (``tx_disable``), made on its written rule and its RTL patch
+before the patch landed.
 Every fix is part of the specification (``spec.rst``, ``interface.rst``), and
 the last column names the bench run or flow run that covers it.
 
@@ -661,6 +663,83 @@ the last column names the bench run or flow run that covers it.
        select; the free M6 and M7 tracks over the band are measured
        (52% and 74%); the claim is removed.
      - specification, Spare cells (r28)
+   * - L1
+     - The correction pause is defined on ``phy_burst_en``, which a silenced
+       burst does not show
+     - medium
+     - A strobe two cycles early leaves P = +2 while a burst is on the line,
+       and ``CTRL[2]`` is set at edge w in its data words, with the last word
+       at a later edge e. By the specification (Correction pause) and the
+       interface row on a strobe and a busy burst, ``phy_burst_en`` falls at
+       w + 1, so the step to edge w + 2 may carry a correction. By the
+       Transmitter disable rule (the pause follows a silenced burst as if it
+       were sent) and by the RTL, where ``line_busy`` follows the sequencer,
+       the first step that may carry one is to edge e + 2. A burst that is
+       silent whole never raises ``phy_burst_en``, so the pause has no edge f
+       at all.
+     - No RTL change. The Correction pause takes f from the burst's last
+       word (the edge after the one at which its last word is taken, sent or
+       silenced), which is where ``phy_burst_en`` falls while ``CTRL[2]`` is
+       0, and the interface row refers to it.
+     - test to add: bench run ``frames``, strobe two cycles early while a
+       burst is cut by a set in its data words, first correction two edges
+       after its last word
+   * - L2
+     - The latency of a set is cited to a section that does not exist
+     - low
+     - The Set row derives the silence from edge w + 1 from the
+       specification, Release 1.4, which has no such section. The figure is
+       right: ``CTRL[2]`` is a register that takes its value at w, and only
+       gates lie between it and the PHY registers, so their first zero is at
+       w + 1. Worked at every point of a burst, the first word at f = w
+       included (that word is sent).
+     - The specification gets a Release 1.4 section with this path (the
+       ``CTRL[2]`` register, the silence gates and the hold register of the
+       output stage, then the PHY registers), or the reference is dropped.
+     - bench run ``features``, set at the first word (that word sent, silent
+       from the next edge), and sets in the preamble, at the first empty
+       slot, in the data and at the last word
+   * - L3
+     - "Silenced whole from" contradicts a cut burst
+     - low
+     - A set at w in the data words of a burst leaves the words up to edge w
+       on the line, yet the row on a burst that the bit meets says that the
+       burst "is silenced whole from the first edge" at which the bit has
+       been 1 since the edge before. Read as whole, the burst shows no word,
+       which is a second outcome.
+     - The row says "silenced from the first edge ... up to its last word",
+       and keeps "silent whole" for a burst whose first word comes with the
+       bit already 1.
+     - bench run ``features``, set in the data
+   * - L4
+     - Other rules still say that a handed-over burst is sent and that
+       ``phy_burst_en`` covers every burst
+     - low
+     - One write clears ``engine_en`` and sets ``tx_disable`` between a
+       hand-over and its fire. The interface row on ``engine_en`` cleared
+       says that this burst "still fires and is sent whole", the Transmitter
+       disable rule says it is silent whole. The Burst start section keeps
+       ``phy_burst_en`` high through the last word of every burst, and
+       ``BURSTS_SENT`` is described as bursts sent, though it also counts
+       silenced ones.
+     - The three texts name the exception: the burst is sent or silenced by
+       the Transmitter disable rule, ``phy_burst_en`` covers the burst while
+       ``CTRL[2]`` is 0, and ``BURSTS_SENT`` counts the bursts that the output
+       stage finished, silenced ones included.
+     - bench run ``features``, one write that clears ``engine_en`` and sets
+       ``tx_disable`` between a hand-over and its fire
+   * - L5
+     - A driver written for release 1.3 can silence the line
+     - low
+     - Release 1.3 ignores writes to reserved bits, so a driver may enable
+       the engine with ``CTRL`` = 0x7 or all ones. In release 1.4 every burst
+       is then silent, while the engine, the queues and ``BURSTS_SENT`` run as
+       normal, so nothing in the block shows the loss.
+     - The release notes and integration notes of release 1.4 state that
+       firmware writes ``CTRL[2]`` as 0 unless it means to silence the line,
+       and the register section asks for reserved bits to be written as 0.
+     - no bench case, since this is a rule for firmware; the release notes
+       carry it
 
 The change for F1 alters the path between the buffer and the assembler, so it
 was reviewed against the specification before its RTL was written, by working

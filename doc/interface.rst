@@ -399,9 +399,9 @@ is taken.
        last word. The silence therefore begins exactly one ``core_clk`` cycle
        after the write takes effect (specification, Release 1.4).
    * - A burst that the bit meets
-     - A burst is silenced whole from the first edge of its time on the line
-       at which the bit has been 1 since the edge before (edge w + 1 or later
-       for a set at w), up to its last word, whatever the bit does after. A
+     - A burst is silenced from the first edge of its time on the line at
+       which the bit has been 1 since the edge before (edge w + 1 or later
+       for a set at w) up to its last word, whatever the bit does after. A
        burst whose first word is taken at an edge f with the bit 1 since
        edge f - 1 or earlier is silent whole.
    * - Clear (the bit goes from 1 to 0 at edge w)
@@ -445,7 +445,8 @@ An access gets ERROR when its address is unmapped or not on a word boundary,
 its ``hsize`` is not a word, the bridge sees the core in reset for too long
 (AHB accesses and resets), or the write is refused. A
 refused write changes nothing. Reads of write-only windows return 0. Reserved
-bits read 0 and are ignored on writes. Every writable register resets to 0.
+bits read 0 and are ignored on writes. Firmware writes them as 0. Every
+writable register resets to 0.
 
 .. list-table::
    :header-rows: 1
@@ -530,7 +531,8 @@ bits read 0 and are ignored on writes. Every writable register resets to 0.
    * - 0x005C
      - ``BURSTS_SENT``
      - RO, W clears
-     - [15:0] bursts sent
+     - [15:0] bursts finished by the output stage (in release 1.4 silenced
+       ones included)
    * - 0x0100 + 4p
      - ``PROFILE[p]``, p = 0 to 15
      - RW
@@ -1062,7 +1064,8 @@ Where requests meet
        unlocked only sets the value that the lock uses.
    * - Strobe or ``EQD`` write and a busy burst
      - The pending offset changes as usual, but no correction is applied from
-       a burst's hand-over until the cycle after its ``phy_burst_en`` falls.
+       a burst's hand-over until the cycle after its last word, sent or
+       silenced.
        A burst that is already handed over therefore fires on the uncorrected
        counter, and the correction follows the line. The edges are given in
        the specification (Correction pause).
@@ -1071,7 +1074,8 @@ Where requests meet
        so no event is lost.
    * - ``engine_en`` cleared and scheduled bursts
      - Closed tables are freed uncounted and nothing more is handed over. A
-       burst that was already handed over still fires and is sent whole.
+       burst that was already handed over still fires and is built, and is
+       sent or silenced by Transmitter disable.
    * - Bridge and resets
      - See AHB accesses and resets. An access that has not raised its
        request and still sees the core in reset at the end of data-phase

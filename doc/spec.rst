@@ -503,12 +503,13 @@ A burst holds corrections from its hand-over until its last word has left
 from N(x - 1) to N(x) the step to edge x. Take a burst with extended start S,
 handed over at edge h (the first edge with N at or past S - 64, or the
 previous burst's fire edge if that is later), fired at edge t (the first edge
-with N at or past S) and whose ``phy_burst_en`` falls at edge f. Then:
+with N at or past S) and whose last word is taken at edge f - 1, sent or
+silenced (with ``CTRL[2]`` at 0, ``phy_burst_en`` falls at edge f). Then:
 
 - the steps to edges h + 1 through f carry no correction, so N advances by
   exactly 1 on each of them,
-- the step to edge f + 1, made in the first cycle with ``phy_burst_en`` low,
-  is the first that can carry a correction again,
+- the step to edge f + 1, made in the first cycle after the burst's last
+  word (with ``phy_burst_en`` low while ``CTRL[2]`` is 0), is the first that can carry a correction again,
 - without holes f = t + 4 + L, where L is the burst's line cycles (see Burst
   length). Holes on the line, or a start delayed by a busy line, move f later,
 - a burst handed over before f continues the pause without a gap up to its
@@ -701,8 +702,8 @@ burst that starts at the computed end of the one before finds the line free. The
 after the hand-over (``burst_load``, then four reads), and every burst is handed
 over at least 16 cycles before t, so they are ready. The output stage keeps
 two pattern sets, one for the burst on the line and one for the burst that
-waits. ``phy_burst_en`` stays high from the first preamble word through the
-last word of the burst, idle phases included, and ``phy_data`` is 0 whenever
+waits. While ``CTRL[2]`` is 0, ``phy_burst_en`` stays high from the first
+preamble word through the last word of the burst, idle phases included, and ``phy_data`` is 0 whenever
 ``phy_valid`` is 0.
 
 Limits
