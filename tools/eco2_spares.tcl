@@ -1,5 +1,5 @@
-lassign $argv out_file module
-set rtl_files [lrange $argv 2 end]
+lassign $argv out_file module sdc_file
+set rtl_files [lrange $argv 3 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # SPARE CELL KINDS
@@ -19,5 +19,6 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top $module $rtl_files
-synthesize -goal area
+read_sdc $sdc_file
+synthesize
 write_netlist $out_file
