@@ -201,6 +201,7 @@ signoff: $(FINAL_DIR)/penichel_utc.gds views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 
 # RELEASE
@@ -330,6 +331,7 @@ hold-report-fault: $(FINAL_DEF)
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) bench
+	$(MAKE) eco2-bench
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
@@ -705,3 +707,303 @@ model-compare-fault: model-compare-inputs
 	tclsh scripts/model_compare.tcl $(MODEL_BOUND_PS) ss $(MODEL_COMPARE_DIR)/flat_ss.txt $(MODEL_COMPARE_DIR)/short_reset_ss.txt \
 	    > $(MODEL_COMPARE_DIR)/fault_reset.log 2>&1; \
 	    $(call expect_failure,model_compare,$(MODEL_COMPARE_DIR)/fault_reset.log,the setup check of core_rst_n 50 ps short in the SS model)
+
+# RELEASE 1.4: METAL-ONLY ECO
+# Release 1.4 changes the function in metal alone, on the base layers of release 1.3. The change is
+# held as patches under eco/eco2; make applies them to a copy under build/eco2/src, never to the
+# checkout, and writes the copy's design.json from the base one. Everything above keeps building
+# release 1.3.
+ECO2_DIR := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := $(wildcard eco/eco2/rtl.patch eco/eco2/tb.patch)
+ECO2_BASE_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/unit/*.sv)) $(wildcard constraints/*.sdc constraints/*.tcl) design.json
+ECO2_NEW_RTL := $(ECO2_SRC)/rtl/output_silence.sv $(ECO2_SRC)/rtl/tx_disable_register.sv
+ECO2_RTL_FILES = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(filter-out rtl/$(TOP_FILE),$(RTL_FILES))) $(ECO2_NEW_RTL) $(ECO2_SRC)/rtl/$(TOP_FILE)
+TOP_FILE := penichel_utc.sv
+ECO2_CONFIG := signoff/penichel_utc_eco2.toml
+
+.PHONY: eco2-src eco2-bench
+eco2-src: $(ECO2_SRC)/design.json
+
+$(ECO2_SRC)/design.json: $(call stamp,$(ECO2_PATCHES) $(ECO2_BASE_SOURCES) scripts/eco_design.py)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	for p in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) --no-backup-if-mismatch < $$p || exit 1; done
+	! find $(ECO2_SRC) -name '*.rej' -o -name '*.orig' | grep -q .
+	python3 scripts/eco_design.py design.json $(ECO2_SRC) $(ECO2_NEW_RTL) > $@.tmp
+	mv $@.tmp $@
+
+# The constraints of release 1.4 take the used spare flops into scan shift. They are patched apart
+# from the RTL, since the spares' names come from the mapping.
+ECO2_SDC_DIR := $(ECO2_DIR)/constraints
+ECO2_SDC := $(ECO2_SDC_DIR)/func.sdc $(ECO2_SDC_DIR)/shift.sdc
+
+$(ECO2_SDC_DIR)/shift.sdc: $(call stamp,$(wildcard constraints/*) eco/eco2/constraints.patch)
+	rm -rf $(ECO2_SDC_DIR) $(ECO2_DIR)/constraints_copy
+	mkdir -p $(ECO2_DIR)/constraints_copy
+	cp -r constraints $(ECO2_DIR)/constraints_copy/
+	patch -p1 -s -d $(ECO2_DIR)/constraints_copy --no-backup-if-mismatch < eco/eco2/constraints.patch
+	mv $(ECO2_DIR)/constraints_copy/constraints $(ECO2_SDC_DIR)
+	rmdir $(ECO2_DIR)/constraints_copy
+
+$(ECO2_SDC_DIR)/func.sdc: $(ECO2_SDC_DIR)/shift.sdc ;
+
+# The ECO configuration's lock, design and bench checks, on the patched copy.
+eco2-bench: $(ECO2_SRC)/design.json
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-eco2-bench
+
+# The patched RTL synthesized by the same script as release 1.3. Its netlist gives the new logic's
+# function and the cut points, and is the reference netlist of the ECO's equivalence check.
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_SYNTH := $(ECO2_SYNTH_DIR)/penichel_utc.synth.v
+
+$(ECO2_RTL_FILES): $(ECO2_SRC)/design.json ;
+
+$(ECO2_SYNTH): $(call stamp,$(ECO2_SRC)/design.json $(ECO2_RTL_FILES) $(FUNC_SDC) tools/synth.tcl)
+	rm -rf $(ECO2_SYNTH_DIR)
+	mkdir -p $(ECO2_SYNTH_DIR)
+	$(call synthesize,$(ECO2_SYNTH_DIR),$(FUNC_SDC),$(ECO2_RTL_FILES))
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_SYNTH)
+
+# The same RTL with the new modules kept whole, whose ports name the cut points.
+ECO2_KEPT := $(ECO2_SYNTH_DIR)/penichel_utc.kept.v
+ECO2_KEEP := output_silence,tx_disable_register
+
+$(ECO2_KEPT): $(ECO2_SYNTH) tools/eco2_synth.tcl
+	$(SYNTH_TOOL) tools/eco2_synth.tcl $(ECO2_SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(ECO2_KEEP) $(ECO2_RTL_FILES) \
+	    > $(ECO2_SYNTH_DIR)/kept.log 2>&1 || (tail -20 $(ECO2_SYNTH_DIR)/kept.log; exit 1)
+
+# CUT POINTS AND SPARES
+# The kept modules' ports are found in release 1.3's netlist by their function, each module is
+# synthesized with a wrapper that takes the polarities found there from the spare cell kinds alone,
+# and each gate goes to the nearest free spare of its kind. The mapper checks the changed netlist
+# against the patched RTL's netlist at every endpoint before it writes the change list.
+ECO2_MAP_DIR := $(ECO2_DIR)/map
+ECO2_LEFS := $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+ECO2_MAP_ARGS = --config eco/eco2/cuts.json --dir $(ECO2_MAP_DIR) --base-netlist $(FINAL_DIR)/penichel_utc.v \
+    --base-def $(FINAL_DIR)/penichel_utc.def --kept-netlist $(ECO2_KEPT) \
+    --liberty $(foreach flavor,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+        $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
+        $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib) \
+        $(MACRO_LIBS) \
+    --lef $(ECO2_LEFS)
+ECO2_CHANGES := $(ECO2_MAP_DIR)/changes.tcl
+
+$(ECO2_MAP_DIR)/cuts.json: $(call stamp,$(ECO2_KEPT) $(FINAL_DIR)/penichel_utc.v eco/eco2/cuts.json scripts/eco_cuts.py scripts/eco_netlist.py)
+	rm -rf $(ECO2_MAP_DIR)
+	mkdir -p $(ECO2_MAP_DIR)
+	python3 scripts/eco_cuts.py $(ECO2_MAP_ARGS) > $(ECO2_MAP_DIR)/cuts.log 2>&1 || { tail -5 $(ECO2_MAP_DIR)/cuts.log; exit 1; }
+	grep '^cut' $(ECO2_MAP_DIR)/cuts.log
+
+$(ECO2_CHANGES): $(ECO2_MAP_DIR)/cuts.json $(call stamp,tools/eco2_spares.tcl eco/eco2/cuts.sdc scripts/eco_map.py)
+	for module in $(subst $(comma), ,$(ECO2_KEEP)); do \
+	    $(SYNTH_TOOL) tools/eco2_spares.tcl $(ECO2_MAP_DIR)/$${module}_cut.v $${module}_cut eco/eco2/cuts.sdc $(ECO2_MAP_DIR)/$${module}_cut.sv \
+	        $(ECO2_SRC)/rtl/$$module.sv > $(ECO2_MAP_DIR)/$$module.log 2>&1 || { tail -5 $(ECO2_MAP_DIR)/$$module.log; exit 1; }; done
+	python3 scripts/eco_map.py $(ECO2_MAP_ARGS) > $(ECO2_MAP_DIR)/map.log 2>&1 || { tail -5 $(ECO2_MAP_DIR)/map.log; exit 1; }
+	grep -E '^(check|map):' $(ECO2_MAP_DIR)/map.log
+
+.PHONY: eco2-map
+eco2-map: $(ECO2_CHANGES)
+
+# METAL-ONLY STAGE
+# The change list applied to release 1.3's final database, and only the nets whose pins changed
+# routed again. The stage writes the DEF, netlist, SDC and SPEF of release 1.4, and the GDS stage
+# streams them out as for release 1.3.
+ECO2_LAYOUT_DIR := $(ECO2_DIR)/layout
+ECO2_FINAL_DIR := $(ECO2_DIR)/final
+ECO2_FLOW_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) FLOW_RESULTS=$(abspath $(ECO2_LAYOUT_DIR)) \
+    FLOW_THREADS=$(THREADS) FLOW_SDC=$(CURDIR)/$(FUNC_SDC) FLOW_FINAL=$(abspath $(ECO2_FINAL_DIR)) \
+    FLOW_BASE_DB=$(abspath $(LAYOUT_DIR))/6_final.odb FLOW_ECO_CHANGES=$(abspath $(ECO2_CHANGES))
+
+$(ECO2_LAYOUT_DIR)/6_final.odb: $(call stamp,$(ECO2_CHANGES) $(LAYOUT_DIR)/6_final.odb flow/eco2.tcl $(LAYOUT_HOOKS)/bus_layers.tcl $(CORNER_COMMON))
+	mkdir -p $(ECO2_LAYOUT_DIR)
+	$(ECO2_FLOW_ENV) $(call layout,flow/eco2.tcl,$(ECO2_LAYOUT_DIR)/eco2.log)
+	grep -h '^eco2' $(ECO2_LAYOUT_DIR)/eco2.log | grep -v '^eco2 path' || true
+
+$(ECO2_FINAL_DIR)/penichel_utc.def: $(ECO2_LAYOUT_DIR)/6_final.odb ;
+
+$(ECO2_FINAL_DIR)/penichel_utc.gds: $(call stamp,$(ECO2_LAYOUT_DIR)/6_final.odb flow/gds.tcl)
+	$(ECO2_FLOW_ENV) $(call layout,flow/gds.tcl,$(ECO2_LAYOUT_DIR)/6_gds.log)
+
+.PHONY: eco2
+eco2: $(ECO2_FINAL_DIR)/penichel_utc.gds
+
+# HAND-OFF VIEWS OF RELEASE 1.4
+# Built as for release 1.3, from the ECO's database and the patched constraints, and committed
+# under views/eco2.
+ECO2_VIEWS_DIR := $(ECO2_DIR)/views
+ECO2_VIEW_MODELS := $(ECO2_VIEWS_DIR)/penichel_utc_func_ss.lib $(ECO2_VIEWS_DIR)/penichel_utc_func_ff.lib \
+    $(ECO2_VIEWS_DIR)/penichel_utc_shift_ss.lib
+run_eco2_views = mkdir -p $(ECO2_VIEWS_DIR) && $(ECO2_FLOW_ENV) FLOW_VIEWS=$(abspath $(ECO2_VIEWS_DIR)) \
+    FLOW_MODE=$(1) FLOW_CORNER=$(2) $(call layout,flow/views.tcl,$(ECO2_LAYOUT_DIR)/7_views_$(1)_$(2).log)
+
+$(ECO2_VIEWS_DIR)/penichel_utc_%.sdc: $(ECO2_SDC_DIR)/shift.sdc
+	mkdir -p $(ECO2_VIEWS_DIR)
+	sed -e '/^source .*sdc.tcl$$/d' -e '/^set \(core\|fabric\)_edge /d' \
+	    -e 's/^# Port delays count from the mean clock arrival.*/# Port delays count from the clock ports./' \
+	    -e 's/{\*}\$$core_edge/-clock core_clk/' -e 's/{\*}\$$fabric_edge/-clock hclk/' $(ECO2_SDC_DIR)/$*.sdc > $@
+	! grep -q -E 'source|at_mean_arrival|_edge' $@
+
+$(ECO2_VIEWS_DIR)/model_%.sdc: $(ECO2_VIEWS_DIR)/penichel_utc_%.sdc
+	grep -v '^set_driving_cell ' $< > $@
+
+$(ECO2_VIEWS_DIR)/penichel_utc_func_ss.lib $(ECO2_VIEWS_DIR)/penichel_utc.lef: $(call stamp,$(ECO2_LAYOUT_DIR)/6_final.odb flow/views.tcl) $(ECO2_VIEWS_DIR)/model_func.sdc
+	$(call run_eco2_views,func,ss)
+	(echo '/* Generated by make views from the routed block: functional mode at SS. */'; grep -v 'generated-by:' $(ECO2_VIEWS_DIR)/penichel_utc_func_ss.lib.raw) > $(ECO2_VIEWS_DIR)/penichel_utc_func_ss.lib
+	(echo '# Generated by make views from the routed block: abstract.'; grep -v 'generated-by:' $(ECO2_VIEWS_DIR)/penichel_utc.lef.raw) > $(ECO2_VIEWS_DIR)/penichel_utc.lef
+
+$(ECO2_VIEWS_DIR)/penichel_utc_func_ff.lib: $(call stamp,$(ECO2_LAYOUT_DIR)/6_final.odb flow/views.tcl) $(ECO2_VIEWS_DIR)/model_func.sdc
+	$(call run_eco2_views,func,ff)
+	(echo '/* Generated by make views from the routed block: functional mode at FF. */'; grep -v 'generated-by:' $@.raw) > $@
+
+$(ECO2_VIEWS_DIR)/penichel_utc_shift_ss.lib: $(call stamp,$(ECO2_LAYOUT_DIR)/6_final.odb flow/views.tcl) $(ECO2_VIEWS_DIR)/model_shift.sdc
+	$(call run_eco2_views,shift,ss)
+	(echo '/* Generated by make views from the routed block: scan shift at SS. */'; grep -v 'generated-by:' $@.raw) > $@
+
+.PHONY: eco2-views eco2-views-commit
+eco2-views: $(ECO2_FINAL_DIR)/penichel_utc.gds $(ECO2_VIEWS_DIR)/penichel_utc.lef $(ECO2_VIEW_MODELS) \
+        $(ECO2_VIEWS_DIR)/penichel_utc_func.sdc $(ECO2_VIEWS_DIR)/penichel_utc_shift.sdc
+	cp $(ECO2_FINAL_DIR)/penichel_utc.gds $(ECO2_FINAL_DIR)/penichel_utc.spef $(ECO2_VIEWS_DIR)/
+	FLOW_VIEWS=$(abspath $(ECO2_VIEWS_DIR)) $(call layout,flow/views_read.tcl,$(ECO2_VIEWS_DIR)/read_layout.log)
+	grep '^views:' $(ECO2_VIEWS_DIR)/read_layout.log
+	FLOW_VIEWS=$(abspath $(ECO2_VIEWS_DIR)) sta -no_init -no_splash -exit flow/views_read_timer.tcl > $(ECO2_VIEWS_DIR)/read_timer.log 2>&1 || (tail -5 $(ECO2_VIEWS_DIR)/read_timer.log; exit 1)
+	grep '^views:' $(ECO2_VIEWS_DIR)/read_timer.log
+	cmp $(ECO2_VIEWS_DIR)/penichel_utc.lef views/penichel_utc.lef
+
+eco2-views-commit: eco2-views
+	mkdir -p views/eco2
+	cp $(ECO2_VIEWS_DIR)/penichel_utc.lef $(ECO2_VIEW_MODELS) views/eco2/
+
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+# GDS MASKS OF RELEASE 1.4
+# Release 1.4 may differ from release 1.3 only on the layers in ECO2_MAY_CHANGE. Both GDS files are
+# read as they stand and never rebuilt. On a pass the changed layers go to a table for the release
+# notes.
+ECO2_MAY_CHANGE ?= M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+MASKS_DIR := $(ECO2_DIR)/masks
+MASKS_BASE := $(FINAL_DIR)/penichel_utc.gds
+
+.PHONY: eco2-masks eco2-masks-fault
+eco2-masks:
+	mkdir -p $(MASKS_DIR)
+	$(PYTHON_EXE) scripts/gds_masks.py $(MASKS_BASE) $(ECO2_DIR)/final/penichel_utc.gds --may-change $(ECO2_MAY_CHANGE) \
+	    --table $(MASKS_DIR)/changed_layers.rst > $(MASKS_DIR)/gds_masks.log 2>&1; \
+	    status=$$?; grep -h '^gds_masks: changed' $(MASKS_DIR)/gds_masks.log; (exit $$status); \
+	    $(call verdict,gds_masks,$(MASKS_DIR)/gds_masks.log)
+
+# Damaged copies of release 1.3
+# The rewritten copy must pass, so that a failure on the others comes from the damage and not
+# from the GDS writer.
+define masks_damage
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+layout.write(sys.argv[2])
+
+step = round(0.02 / layout.dbu)
+strap = next(iter(layout.top_cell().shapes(layout.layer(80, 0)).each()))
+print(f"moved 20 nm north: M8 {strap}")
+strap.transform(db.Trans(0, step))
+layout.write(sys.argv[3])
+strap.transform(db.Trans(0, -step))
+
+gate = layout.layer(7, 0)
+cell = next(cell for cell in layout.each_cell() if not cell.shapes(gate).is_empty())
+shape = next(iter(cell.shapes(gate).each()))
+print(f"deleted: gate {shape} in {cell.name}")
+shape.delete()
+layout.write(sys.argv[4])
+endef
+export masks_damage
+
+eco2-masks-fault:
+	mkdir -p $(MASKS_DIR)
+	$(PYTHON_EXE) -c "$$masks_damage" $(MASKS_BASE) $(MASKS_DIR)/rewritten.gds $(MASKS_DIR)/strap_moved.gds $(MASKS_DIR)/gate_deleted.gds
+	$(PYTHON_EXE) scripts/gds_masks.py $(MASKS_BASE) $(MASKS_DIR)/rewritten.gds --may-change $(ECO2_MAY_CHANGE) \
+	    > $(MASKS_DIR)/rewritten.log 2>&1; \
+	    $(call verdict,gds_masks,$(MASKS_DIR)/rewritten.log)
+	$(PYTHON_EXE) scripts/gds_masks.py $(MASKS_BASE) $(MASKS_DIR)/strap_moved.gds --may-change $(ECO2_MAY_CHANGE) \
+	    > $(MASKS_DIR)/strap_moved.log 2>&1; \
+	    $(call expect_failure,gds_masks,$(MASKS_DIR)/strap_moved.log,one M8 strap moved)
+	$(PYTHON_EXE) scripts/gds_masks.py $(MASKS_BASE) $(MASKS_DIR)/gate_deleted.gds --may-change $(ECO2_MAY_CHANGE) \
+	    > $(MASKS_DIR)/gate_deleted.log 2>&1; \
+	    $(call expect_failure,gds_masks,$(MASKS_DIR)/gate_deleted.log,one gate shape deleted in a standard cell)
+	rm -f $(MASKS_DIR)/rewritten.gds $(MASKS_DIR)/strap_moved.gds $(MASKS_DIR)/gate_deleted.gds
+
+# The shift constraints patch names the used spare flops, which the mapping chooses.
+.PHONY: eco2-constraints-patch
+eco2-constraints-patch: $(ECO2_CHANGES)
+	cp $(ECO2_MAP_DIR)/constraints.patch eco/eco2/constraints.patch
+
+# PROJECT CHECKS OF RELEASE 1.4
+# The project checks on the ECO's layout, each in its own make call as for release 1.3. The
+# workload activity comes from the patched RTL and bench, in a folder of its own, and the checks
+# read the functional constraints of release 1.4. ECO2_CHECKS_LAYOUT points them at a copy of the
+# layout, so that they can run while the ECO stage writes a new one.
+ECO2_CHECKS_LAYOUT ?= $(ECO2_FINAL_DIR)
+ECO2_CHECKS_DIR := $(ECO2_DIR)/checks
+ECO2_CHECKS_SDC ?= $(ECO2_SDC_DIR)/func.sdc
+ECO2_WORKLOAD_DIR := $(ECO2_DIR)/workload
+ECO2_BENCH_FILES := $(ECO2_SRC)/tb/penichel_model_pkg.sv $(ECO2_SRC)/tb/penichel_utc_tb.sv
+ECO2_CHECK_VARIABLES = FINAL_NETLIST=$(ECO2_CHECKS_LAYOUT)/penichel_utc.v FINAL_DEF=$(ECO2_CHECKS_LAYOUT)/penichel_utc.def \
+    FINAL_SPEF=$(ECO2_CHECKS_LAYOUT)/penichel_utc.spef CHECKS_DIR=$(ECO2_CHECKS_DIR) FUNC_SDC=$(ECO2_CHECKS_SDC) \
+    WORKLOAD_DIR=$(ECO2_WORKLOAD_DIR) WORKLOAD_SAIF=$(ECO2_WORKLOAD_DIR)/workload.saif \
+    WORKLOAD_SOURCES="$(ECO2_RTL_FILES) $(sort $(wildcard macros/*.v)) tb/unit/cells/ICGx1_ASAP7_75t_L.sv $(ECO2_BENCH_FILES) scripts/workload_dump.sv"
+
+$(ECO2_BENCH_FILES): $(ECO2_SRC)/design.json ;
+
+.PHONY: eco2-checks cell-roles-used-fault cell-roles-used-run
+eco2-checks: $(ECO2_CHECKS_LAYOUT)/penichel_utc.def $(ECO2_CHECKS_SDC) $(ECO2_BENCH_FILES)
+	$(MAKE) --no-print-directory project-checks $(ECO2_CHECK_VARIABLES)
+
+# The fault gives one free spare inverter of release 1.4 an output on the net that a used spare
+# drives, in a copy of the netlist, so the net has two drivers and the inverter looks used. The
+# other bounds are lifted.
+ECO2_USED_FAULT := $(ECO2_CHECKS_DIR)/cell_roles_used_fault.v
+
+cell-roles-used-fault: $(ECO2_CHECKS_LAYOUT)/penichel_utc.def $(ECO2_CHECKS_SDC) $(ECO2_BENCH_FILES)
+	mkdir -p $(ECO2_CHECKS_DIR)
+	net=$$(awk '/^ [A-Za-z0-9_]+ / { spare = ($$2 ~ /^spare_[0-9]+_/) } \
+	    spare && match($$0, /\.Y\([^)]+\)/) { print substr($$0, RSTART + 3, RLENGTH - 4); exit }' $(ECO2_CHECKS_LAYOUT)/penichel_utc.v); \
+	    echo "$$net" | grep -q -E '^[A-Za-z_][A-Za-z0-9_]*$$' || { echo "FAIL cell_roles: no used spare output in $(ECO2_CHECKS_LAYOUT)/penichel_utc.v"; exit 1; }; \
+	    sed -E "0,/^( INVx[124]_ASAP7_75t_R spare_([0-9]+)_inv[124] \(\.A\(spare_\2_high\))\);$$/s//\1,\n    .Y($$net));/" \
+	    $(ECO2_CHECKS_LAYOUT)/penichel_utc.v > $(ECO2_USED_FAULT)
+	! cmp -s $(ECO2_CHECKS_LAYOUT)/penichel_utc.v $(ECO2_USED_FAULT)
+	diff $(ECO2_CHECKS_LAYOUT)/penichel_utc.v $(ECO2_USED_FAULT) | grep '^[<>]'
+	$(MAKE) --no-print-directory cell-roles-used-run $(filter-out FINAL_NETLIST=%,$(ECO2_CHECK_VARIABLES)) FINAL_NETLIST=$(ECO2_USED_FAULT)
+
+cell-roles-used-run: $(WORKLOAD_SAIF)
+	$(call cell_roles,$(FINAL_DEF),$(CHECKS_DIR)/cell_roles_used_fault.txt,$(CHECKS_DIR)/cell_roles_used_fault.log,1e9,1e9,1e9); \
+	    $(call expect_failure,cell_roles: .*used spare pins not on a net of one driver,$(CHECKS_DIR)/cell_roles_used_fault.log,a free spare inverter joined to a used spare's net)
+
+# EQUIVALENCE OF RELEASE 1.4
+# The ECO's routed netlist against the patched RTL, with the hints of release 1.3's synthesis,
+# whose netlist the ECO keeps.
+.PHONY: eco2-equivalence
+eco2-equivalence: $(ECO2_FINAL_DIR)/penichel_utc.def $(ECO2_SYNTH)
+	$(call equivalence,$(ECO2_DIR)/equivalence,$(ECO2_FINAL_DIR)/penichel_utc.v,$(SYNTH_DIR)/stages,$(ECO2_RTL_FILES))
+
+# SIGN-OFF OF RELEASE 1.4
+# The ECO's configuration on its layout and views, then the project checks and the changed-mask
+# list on the ECO's layout. make signoff runs it after release 1.3's.
+ECO2_SIGNOFF_INPUTS = $(ECO2_FINAL_DIR)/penichel_utc.gds $(ECO2_SDC) $(ECO2_SRC)/design.json $(ECO2_SYNTH) eco2-views
+
+.PHONY: eco2-signoff eco2-release eco2-record
+eco2-signoff: $(ECO2_SIGNOFF_INPUTS)
+	status=0; \
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco2-full || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-masks || status=1; \
+	exit $$status
+
+eco2-release: $(ECO2_SIGNOFF_INPUTS)
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff/eco2-release
+
+eco2-record: $(ECO2_SIGNOFF_INPUTS)
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/eco2-record
