@@ -7,8 +7,9 @@ proc fault {message} {
     puts "cell_roles: $message"
 }
 
+# A stop keeps the faults found before it in its line.
 proc stop {message} {
-    puts "FAIL cell_roles: $message"
+    puts "FAIL cell_roles: [join [concat $::faults [list $message]] {; }]"
     exit 1
 }
 
@@ -70,6 +71,47 @@ if {$declared < 0 || [dict size $def_master] != $declared} {
     stop "read [dict size $def_master] components from $def_file, the DEF declares $declared"
 }
 
+# NETLIST AT TT
+# The power corner is the typical one. The memory macros have one typical view.
+sta::set_thread_count 4
+foreach flavor {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_TT_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_TT_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_TT_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_TT_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_TT_nldm_220123.lib
+}
+foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+read_verilog $::env(CELL_ROLES_NETLIST)
+if {[catch {link_design penichel_utc} message]} {
+    stop "the netlist does not link: $message"
+}
+
+# The netlist holds every cell of the DEF but the physical-only ones, with the same master.
+set netlist_cells [get_cells *]
+set mismatches {}
+set netlist_names [dict create]
+foreach cell $netlist_cells {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    set master [get_property $cell ref_name]
+    dict set netlist_names $name 1
+    if {![dict exists $def_master $name]} {
+        lappend mismatches "$name only in the netlist"
+    } elseif {[dict get $def_master $name] ne $master} {
+        lappend mismatches "$name is [dict get $def_master $name] in the DEF and $master in the netlist"
+    }
+}
+dict for {name master} $def_master {
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} $master] && ![dict exists $netlist_names $name]} {
+        lappend mismatches "$name only in the DEF"
+    }
+}
+if {[llength $mismatches]} {
+    fault "cells that differ between DEF and netlist: [llength $mismatches], first [join [lrange $mismatches 0 2] {, }]"
+}
+
 # ROLES
 # Flops, ties and fill are known by their master. Buffers and inverters that the tree builder,
 # the resizer and the flow's own steps add are known by the names that these give them; any other
@@ -82,11 +124,58 @@ set role_title {logic "Logic" sequential "Flops, latches and clock gates" clock 
 set spare_kinds {flop SDFHx1 nand2_0 NAND2x1 nand2_1 NAND2x1 nand2_2 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1
     ao22 AO22x1 inv1 INVx1 inv2 INVx2 inv4 INVx4 tiehi TIEHIx1 tielo TIELOx1}
 
+# A spare cell is in use when an input other than the flop's clock leaves its module's tie nets, or
+# when its output reaches a load or a port. It then takes the role of its function. The tie cells
+# stay spares, since their loads are the module's own inputs.
+proc pin_net {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    expr {$net eq "NULL" ? "" : $net}
+}
+
+proc tied_in_module {net index} {
+    if {$net eq "" || [llength [get_ports -quiet -of_objects $net]]} { return 0 }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { return 0 }
+    regexp "^spare_${index}_tie(hi|lo)\$" [string map {\\ {}} [get_full_name [get_cells -of_objects $driver]]]
+}
+
+set used_spares [dict create]
+set used_cells {}
+foreach cell $netlist_cells {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {![regexp {^spare_([0-9]+)_(.+)$} $name -> index kind] || $kind in {tiehi tielo} || ![dict exists $spare_kinds $kind]
+            || ![regexp "^[dict get $spare_kinds $kind]_ASAP7_75t_" [get_property $cell ref_name]]} continue
+    set used 0
+    foreach pin [get_pins -of_objects $cell] {
+        set net [pin_net $pin]
+        switch [get_property $pin direction] {
+            input {
+                if {($kind ne "flop" || [get_property $pin lib_pin_name] ne "CLK") && ![tied_in_module $net $index]} {
+                    set used 1
+                }
+            }
+            output {
+                if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                        || [llength [get_ports -quiet -of_objects $net]])} {
+                    set used 1
+                }
+            }
+        }
+    }
+    if {$used} {
+        dict set used_spares $name $index
+        lappend used_cells $cell
+    }
+}
+set used_modules [lsort -unique [dict values $used_spares]]
+
 proc cell_role {name master} {
     if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} { return fill }
     if {![regexp {_ASAP7_75t_(L|R|SL)$} $master]} { return "" }
     if {[regexp {^spare_[0-9]+_(.+)$} $name -> kind]} {
-        return [expr {[dict exists $::spare_kinds $kind] && [regexp "^[dict get $::spare_kinds $kind]_ASAP7_75t_" $master] ? "spare" : ""}]
+        if {![dict exists $::spare_kinds $kind] || ![regexp "^[dict get $::spare_kinds $kind]_ASAP7_75t_" $master]} { return "" }
+        if {![dict exists $::used_spares $name]} { return spare }
+        return [expr {$kind eq "flop" ? "sequential" : "logic"}]
     }
     if {[regexp {^TIE(HI|LO)} $master]} { return tie }
     if {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL|ICG)} $master]} { return sequential }
@@ -149,9 +238,9 @@ if {$counted + [llength $unplaced] != $standard_cells} {
 }
 
 # SPARE MODULES
-# Cell sizes come from the kit's LEF views. A module is complete when it holds every kind, and a
-# register's reach is the Manhattan distance between its centre and the centre of the nearest
-# complete module.
+# Cell sizes come from the kit's LEF views. A module is complete when it holds every kind and none
+# of its cells is in use, and a register's reach is the Manhattan distance between its centre and
+# the centre of the nearest complete module.
 set cell_size [dict create]
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] {
     set handle [open $lef]
@@ -197,6 +286,10 @@ dict for {name master} $def_master {
     } elseif {$role eq "sequential"} {
         lappend registers $name
     }
+    if {[dict exists $used_spares $name]} {
+        regexp {^spare_([0-9]+)_(.+)$} $name -> index kind
+        dict set modules $index $kind $name
+    }
 }
 set complete {}
 set incomplete {}
@@ -205,6 +298,7 @@ dict for {index kinds} $modules {
         lappend incomplete "spare_$index ([dict size $kinds] of [dict size $spare_kinds] kinds)"
         continue
     }
+    if {$index in $used_modules} continue
     set xs {}
     set ys {}
     dict for {kind name} $kinds {
@@ -256,6 +350,9 @@ if {![llength $complete]} {
 }
 puts [format "cell_roles: %d spare modules, %d complete, %.1f um2 of spares in %.1f um2 of standard cells; farthest register %.1f um from a complete module (%s, module %s)" \
     [dict size $modules] [llength $complete] $spare_area $standard_area $reach $reach_register $reach_module]
+if {[dict size $used_spares]} {
+    puts "cell_roles: spare cells used by the change: [dict size $used_spares] in modules [join $used_modules {, }]"
+}
 if {[llength $complete]} {
     set distances [lsort -real $distances]
     set median_distance [lindex $distances [expr {[llength $distances] / 2}]]
@@ -264,50 +361,10 @@ if {[llength $complete]} {
         $median_distance $tenth_distance $thin]
 }
 
-# NETLIST AT TT
-# The power corner is the typical one. The memory macros have one typical view.
-sta::set_thread_count 4
-foreach flavor {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_TT_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_TT_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_TT_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_TT_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_TT_nldm_220123.lib
-}
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
-}
-read_verilog $::env(CELL_ROLES_NETLIST)
-if {[catch {link_design penichel_utc} message]} {
-    stop "the netlist does not link: $message"
-}
-
-# The netlist holds every cell of the DEF but the physical-only ones, with the same master.
-set netlist_cells [get_cells *]
-set mismatches {}
-set netlist_names [dict create]
-foreach cell $netlist_cells {
-    set name [string map {\\ {}} [get_full_name $cell]]
-    set master [get_property $cell ref_name]
-    dict set netlist_names $name 1
-    if {![dict exists $def_master $name]} {
-        lappend mismatches "$name only in the netlist"
-    } elseif {[dict get $def_master $name] ne $master} {
-        lappend mismatches "$name is [dict get $def_master $name] in the DEF and $master in the netlist"
-    }
-}
-dict for {name master} $def_master {
-    if {![regexp {^(FILLER|DECAP|TAPCELL)} $master] && ![dict exists $netlist_names $name]} {
-        lappend mismatches "$name only in the DEF"
-    }
-}
-if {[llength $mismatches]} {
-    fault "cells that differ between DEF and netlist: [llength $mismatches], first [join [lrange $mismatches 0 2] {, }]"
-}
-
 # SPARE CONNECTIONS
-# Every spare input but the flop's clock is driven by a tie cell of its own module, every tie net
-# reaches only spare inputs of that module, and no spare output reaches a load or a port.
+# Every input of a free spare but the flop's clock is driven by a tie cell of its own module, every
+# tie net reaches only spare inputs of that module, and no free spare output reaches a load or a
+# port.
 set spare_inputs 0
 set spare_outputs 0
 set untied {}
@@ -357,6 +414,34 @@ if {[llength $connected]} {
     fault "spare outputs that reach a load or a port: [llength $connected], first [join [lrange $connected 0 2] {, }]"
 }
 
+# A spare in use has every pin on a net with one driver, and its output reaches a load or a port,
+# so that a free spare joined to a net of the design is never taken for a used one.
+set loose {}
+foreach cell $used_cells {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    foreach pin [get_pins -of_objects $cell] {
+        set port [get_property $pin lib_pin_name]
+        set direction [get_property $pin direction]
+        if {$direction ni {input output}} continue
+        set net [pin_net $pin]
+        if {$net eq ""} {
+            lappend loose "$name/$port open"
+            continue
+        }
+        set drivers [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == output"]]
+            + [llength [get_ports -quiet -of_objects $net -filter "direction == input"]]}]
+        if {$drivers != 1} {
+            lappend loose "$name/$port on [get_full_name $net] with $drivers drivers"
+        } elseif {$direction eq "output" && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                && ![llength [get_ports -quiet -of_objects $net]]} {
+            lappend loose "$name/$port without a load"
+        }
+    }
+}
+if {[llength $loose]} {
+    fault "used spare pins not on a net of one driver, or outputs without a load: [llength $loose], first [join [lrange $loose 0 2] {, }]"
+}
+
 read_spef $::env(CELL_ROLES_SPEF)
 read_sdc $::env(CELL_ROLES_SDC)
 set_propagated_clock [all_clocks]
@@ -383,7 +468,7 @@ set listed 0
 foreach line [split $parasitics \n] {
     if {![regexp {^\s+(\S+)/[^/\s]+\s*$} $line -> instance]} continue
     incr listed
-    if {[regexp {^spare_[0-9]+_} $instance]} {
+    if {[regexp {^spare_[0-9]+_} $instance] && ![dict exists $used_spares $instance]} {
         incr spare_open
     }
 }
@@ -763,6 +848,10 @@ foreach kind [dict keys $spare_kinds] {
 }
 lappend lines [format "%-44s %8d" "Spare modules, complete" [llength $complete]]
 lappend lines [format "%-44s %8d" "Spare modules, incomplete" [llength $incomplete]]
+if {[dict size $used_spares]} {
+    lappend lines [format "%-44s %8d" "Spare modules, in use" [llength $used_modules]]
+    lappend lines [format "%-44s %8d in modules %s" "Spare cells used by the change" [dict size $used_spares] [join $used_modules {, }]]
+}
 lappend lines [format "%-44s %8.1f um2 of %.1f um2 (%.2f%%)" "Spare area, of the standard-cell area" $spare_area $standard_area $spare_area_pct]
 lappend lines [format "%-44s %8.1f um (%s, module %s)" "Farthest register from a complete module" $reach $reach_register $reach_module]
 if {[llength $complete]} {
@@ -799,6 +888,9 @@ puts [join $lines \n]
 
 set summary [format "%d standard cells, %d hold repair, leakage %.2f uW, switching %.3f mW, SLVT %.2f%%, %d spare modules (%.2f%% of the area), farthest register %.1f um" \
     $standard_cells $hold_cells $leakage_uw $switching_mw $slvt_pct [llength $complete] $spare_area_pct $reach]
+if {[dict size $used_spares]} {
+    append summary ", spare cells used by the change: [dict size $used_spares] in modules [join $used_modules {, }]"
+}
 if {[llength $faults]} {
     puts "FAIL cell_roles: [join $faults {; }]"
     exit 1
