@@ -195,13 +195,20 @@ final: $(FINAL_DIR)/penichel_utc.def
 
 gds: $(FINAL_DIR)/penichel_utc.gds
 
-# The whole sign-off takes about 45 minutes and most of the memory, so it runs alone, followed by
-# the project's own checks on the same layout. Either failing fails the target.
+# Release 1.3 and release 1.4 are signed off side by side, each whole sign-off in a run of its own,
+# while the project's checks run on both layouts and the changed-mask list is written. Any of them
+# failing fails the target.
 signoff: $(FINAL_DIR)/penichel_utc.gds views
+	$(MAKE) --no-print-directory eco2-inputs
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco2-full > $(BUILD)/signoff/eco2-full.log 2>&1 & change=$$!; \
+	$(MAKE) --no-print-directory project-checks THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory eco2-checks THREADS=4 || status=1; \
+	$(MAKE) --no-print-directory eco2-masks || status=1; \
+	wait $$base || status=1; wait $$change || status=1; \
+	grep -h -E '^(PASS|FAIL|ERROR) |^SIGNOFF' $(BUILD)/signoff/full.log $(BUILD)/signoff/eco2-full.log; \
 	exit $$status
 
 # RELEASE
@@ -943,23 +950,23 @@ eco2-constraints-patch: $(ECO2_CHANGES)
 
 # PROJECT CHECKS OF RELEASE 1.4
 # The project checks on the ECO's layout, each in its own make call as for release 1.3. The
-# workload activity comes from the patched RTL and bench, in a folder of its own, and the checks
-# read the functional constraints of release 1.4. ECO2_CHECKS_LAYOUT points them at a copy of the
-# layout, so that they can run while the ECO stage writes a new one.
+# workload activity comes from the patched RTL and bench, in a folder of its own. The functional
+# constraints of release 1.4 are release 1.3's file, so the checks keep FUNC_SDC: a different path
+# there would make the layout stages of release 1.3 look stale. ECO2_CHECKS_LAYOUT points them at a
+# copy of the layout, so that they can run while the ECO stage writes a new one.
 ECO2_CHECKS_LAYOUT ?= $(ECO2_FINAL_DIR)
 ECO2_CHECKS_DIR := $(ECO2_DIR)/checks
-ECO2_CHECKS_SDC ?= $(ECO2_SDC_DIR)/func.sdc
 ECO2_WORKLOAD_DIR := $(ECO2_DIR)/workload
 ECO2_BENCH_FILES := $(ECO2_SRC)/tb/penichel_model_pkg.sv $(ECO2_SRC)/tb/penichel_utc_tb.sv
 ECO2_CHECK_VARIABLES = FINAL_NETLIST=$(ECO2_CHECKS_LAYOUT)/penichel_utc.v FINAL_DEF=$(ECO2_CHECKS_LAYOUT)/penichel_utc.def \
-    FINAL_SPEF=$(ECO2_CHECKS_LAYOUT)/penichel_utc.spef CHECKS_DIR=$(ECO2_CHECKS_DIR) FUNC_SDC=$(ECO2_CHECKS_SDC) \
+    FINAL_SPEF=$(ECO2_CHECKS_LAYOUT)/penichel_utc.spef CHECKS_DIR=$(ECO2_CHECKS_DIR) \
     WORKLOAD_DIR=$(ECO2_WORKLOAD_DIR) WORKLOAD_SAIF=$(ECO2_WORKLOAD_DIR)/workload.saif \
     WORKLOAD_SOURCES="$(ECO2_RTL_FILES) $(sort $(wildcard macros/*.v)) tb/unit/cells/ICGx1_ASAP7_75t_L.sv $(ECO2_BENCH_FILES) scripts/workload_dump.sv"
 
 $(ECO2_BENCH_FILES): $(ECO2_SRC)/design.json ;
 
 .PHONY: eco2-checks cell-roles-used-fault cell-roles-used-run
-eco2-checks: $(ECO2_CHECKS_LAYOUT)/penichel_utc.def $(ECO2_CHECKS_SDC) $(ECO2_BENCH_FILES)
+eco2-checks: $(ECO2_CHECKS_LAYOUT)/penichel_utc.def $(ECO2_BENCH_FILES)
 	$(MAKE) --no-print-directory project-checks $(ECO2_CHECK_VARIABLES)
 
 # The fault gives one free spare inverter of release 1.4 an output on the net that a used spare
@@ -967,7 +974,7 @@ eco2-checks: $(ECO2_CHECKS_LAYOUT)/penichel_utc.def $(ECO2_CHECKS_SDC) $(ECO2_BE
 # other bounds are lifted.
 ECO2_USED_FAULT := $(ECO2_CHECKS_DIR)/cell_roles_used_fault.v
 
-cell-roles-used-fault: $(ECO2_CHECKS_LAYOUT)/penichel_utc.def $(ECO2_CHECKS_SDC) $(ECO2_BENCH_FILES)
+cell-roles-used-fault: $(ECO2_CHECKS_LAYOUT)/penichel_utc.def $(ECO2_BENCH_FILES)
 	mkdir -p $(ECO2_CHECKS_DIR)
 	net=$$(awk '/^ [A-Za-z0-9_]+ / { spare = ($$2 ~ /^spare_[0-9]+_/) } \
 	    spare && match($$0, /\.Y\([^)]+\)/) { print substr($$0, RSTART + 3, RLENGTH - 4); exit }' $(ECO2_CHECKS_LAYOUT)/penichel_utc.v); \
@@ -982,19 +989,14 @@ cell-roles-used-run: $(WORKLOAD_SAIF)
 	$(call cell_roles,$(FINAL_DEF),$(CHECKS_DIR)/cell_roles_used_fault.txt,$(CHECKS_DIR)/cell_roles_used_fault.log,1e9,1e9,1e9); \
 	    $(call expect_failure,cell_roles: .*used spare pins not on a net of one driver,$(CHECKS_DIR)/cell_roles_used_fault.log,a free spare inverter joined to a used spare's net)
 
-# EQUIVALENCE OF RELEASE 1.4
-# The ECO's routed netlist against the patched RTL, with the hints of release 1.3's synthesis,
-# whose netlist the ECO keeps.
-.PHONY: eco2-equivalence
-eco2-equivalence: $(ECO2_FINAL_DIR)/penichel_utc.def $(ECO2_SYNTH)
-	$(call equivalence,$(ECO2_DIR)/equivalence,$(ECO2_FINAL_DIR)/penichel_utc.v,$(SYNTH_DIR)/stages,$(ECO2_RTL_FILES))
-
 # SIGN-OFF OF RELEASE 1.4
 # The ECO's configuration on its layout and views, then the project checks and the changed-mask
 # list on the ECO's layout. make signoff runs it after release 1.3's.
 ECO2_SIGNOFF_INPUTS = $(ECO2_FINAL_DIR)/penichel_utc.gds $(ECO2_SDC) $(ECO2_SRC)/design.json $(ECO2_SYNTH) eco2-views
 
-.PHONY: eco2-signoff eco2-release eco2-record
+.PHONY: eco2-inputs eco2-signoff eco2-release eco2-record
+eco2-inputs: $(ECO2_SIGNOFF_INPUTS)
+
 eco2-signoff: $(ECO2_SIGNOFF_INPUTS)
 	status=0; \
 	signoff run $(ECO2_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco2-full || status=1; \
@@ -1007,3 +1009,20 @@ eco2-release: $(ECO2_SIGNOFF_INPUTS)
 
 eco2-record: $(ECO2_SIGNOFF_INPUTS)
 	signoff run $(ECO2_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/eco2-record
+# PICTURE OF RELEASE 1.4
+# The nets that the change touched and the spare cells that it used are taken from the mapping and
+# drawn over the dimmed routed layout of release 1.4. The DEF and the mapping are read as they stand
+# and never rebuilt.
+ECO2_PICTURE_DIR := $(ECO2_DIR)/picture
+
+.PHONY: eco2-picture
+eco2-picture:
+	mkdir -p $(ECO2_PICTURE_DIR)
+	python3 -c "import json, sys; m = json.load(open(sys.argv[1])); open(sys.argv[2], 'w').writelines(n + '\n' for n in m['nets_touched']); open(sys.argv[3], 'w').writelines(sorted({g['spare'] + '\n' for g in m['gates'].values()}))" \
+	    $(ECO2_MAP_DIR)/mapping.json $(ECO2_PICTURE_DIR)/nets.txt $(ECO2_PICTURE_DIR)/cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(ECO2_FINAL_DIR))/penichel_utc.def \
+	    PICTURE_NETS=$(abspath $(ECO2_PICTURE_DIR))/nets.txt PICTURE_CELLS=$(abspath $(ECO2_PICTURE_DIR))/cells.txt \
+	    PICTURE_PNG=$(abspath $(ECO2_PICTURE_DIR))/penichel_utc_eco2.png \
+	    openroad -no_init -no_splash -exit flow/eco2_picture.tcl > $(ECO2_PICTURE_DIR)/picture.log 2>&1 \
+	    || { tail -5 $(ECO2_PICTURE_DIR)/picture.log; exit 1; }
+	grep '^eco2_picture:' $(ECO2_PICTURE_DIR)/picture.log

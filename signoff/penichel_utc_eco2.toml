@@ -150,7 +150,16 @@ committed = "views/eco2/penichel_utc_shift_ss.lib"
 start = "build/final/penichel_utc.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M1", "M8", "M9", "V7", "V8"]
-reason = "a metal-only revision of release 1.3: only signal wires and vias on M2 to M7 change"
+# The nets whose pins the change moves get new V1 vias on the cell pins they reach, whose M1 pads
+# lie inside the pins (the M1 mask is unchanged, make eco2-masks): the new nets, the nets of
+# release 1.3 that gain a spare input or lose a moved load, the two scan hops and the tie nets of
+# the used modules. _000199_ keeps its pins; the router moved its wire beside a new one.
+except = ["eco2_*", "_017475_", "_021237_", "_022050_", "_022696_", "_022722_", "_022738_", "_024238_",
+    "_054546_", "_054662_", "net1978", "net3568", "net3573", "net395", "net441",
+    "spare_064_high", "spare_072_low", "spare_073_high", "spare_080_high", "spare_080_low", "spare_081_high",
+    "spare_082_high", "spare_089_high", "spare_089_low", "spare_091_high", "spare_103_high", "spare_103_low",
+    "_000199_"]
+reason = "a metal-only revision of release 1.3: only signal wires and vias on M2 to M7 change, and the V1 vias of the nets listed under except"
 
 # RELEASE 1.4 TARGETS
 # Derived in the specification (Release 1.4).
@@ -169,6 +178,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 55
 
 [[goal]]
 figure = "setup_slack_ns"
