@@ -19,7 +19,9 @@ in release 1.3. Rows K are the findings of the review of release 1.3's plan
 (spare cells and clock structure), made on the plan with release 1.2's layout
 and a first layout with spares. Rows L are the findings of the review of the
 release 1.4 change (``tx_disable``), made on its written rule and its RTL patch
-before the patch landed.
+before the patch landed; rows L6 to L9 are its second part, on the metal side,
+made on the mapping and a first routed ECO. Rows N are findings of the review
+of release 1.3, closed in release 1.4.
 Every fix is part of the specification (``spec.rst``, ``interface.rst``), and
 the last column names the bench run or flow run that covers it.
 
@@ -740,6 +742,120 @@ the last column names the bench run or flow run that covers it.
        and the register section asks for reserved bits to be written as 0.
      - no bench case, since this is a rule for firmware; the release notes
        carry it
+   * - L6
+     - The [frozen] table of release 1.4 fails on M1, which the change keeps
+       as a mask
+     - high
+     - Sign-off run eco2-full fails its frozen check on ``layer/M1`` with 49
+       changes, each a new V1 via on a cell pin (``_017475_`` at 132.597
+       133.533, ``_000199_`` at 104.949 122.697 and 47 more). The GDS
+       comparison of the two releases finds the M1 mask the same (0 polygons
+       of difference), and the router left no wire on M1, so the layers claim
+       holds and the table contradicts the specification (Release 1.4,
+       Layers). The run read the configuration without an except list. The
+       except list added since has not yet been run, so whether it clears
+       the layer items is not shown.
+     - Closed. The except list names the 49 nets, each with its reason in
+       the configuration, and the frozen check passes with it (``layer/M1``:
+       frozen.except allows 49 changes); M1 stays in the table's layers and
+       ``make eco2-masks`` holds the mask.
+     - sign-off frozen check (run r33, partial run); ``make eco2-masks``
+   * - L7
+     - A side load on ``start`` takes 30 ps from the worst path of release
+       1.4
+     - medium
+     - The silence register's NOR2 (``spare_081_nor2_1``) reads ``start``
+       over a 12.2 um leg. The net's wire goes from 0.14 to 1.53 fF and its
+       slew at SS from 42 to 93 ps behind the INVxp67 that drives it, so
+       ``u_output.preamble_left[7]`` falls from 60.0 to 29.6 ps in a timer
+       session of this review on both releases' final DEF and SPEF (func
+       mode, SS). The layout tool's final timing of the ECO stage has it at
+       24.1 ps, under the 25 ps goal, where release 1.3 had 33.9 ps at worst.
+       Sign-off times it at 43.5 ps. The mapper does not weigh a side load
+       against the path that already runs through the net.
+     - Accepted. Sign-off times the path at 43.5 ps, over the goal of 25 ps,
+       and the block's worst setup stays release 1.3's 40.8 ps. The mapper
+       already weighs the D logic's nets of release 1.3 twenty times, which
+       brought the leg from 20.9 to 12.2 um (run r33); it still does not time
+       a side load against the path through the net, and that stays listed.
+     - sign-off slack check (run r33, 43.5 ps at SS); the ECO stage's
+       final timing
+   * - L8
+     - Three of the six silence gates stand in series on the PHY data paths
+     - medium
+     - The specification (Release 1.4, Onto the spares) says that the gates
+       stay off the late path. That holds for the two gates taken into the
+       register-driven input of ``current_set``. The gates on ``_022696_``,
+       ``_022722_`` and ``_022738_`` sit between the phase decode and the
+       PHY registers. In the same timer session ``phy_data[34]`` falls from
+       101.0 to 52.8 ps and ``phy_data[41]`` from 117.3 to 62.4 ps. The gate
+       on ``_022738_`` stands at its loads with legs of 86.6 um from the
+       driver and 77.2 um from the silence inverter, beyond the 50 um reach.
+       The ECO stage's final timing has ``phy_data[34]`` at 24.8 ps and
+       sign-off at 41.2 ps.
+     - Accepted. The paths keep 41.2 ps at sign-off, over the goal. The
+       specification now names the gates in series with their cost, and the
+       run record lists every leg over the reach.
+     - sign-off slack check (run r33, 41.2 ps at SS); run record r33
+   * - L9
+     - The count of nets routed again is off by one and its goal is given
+       twice
+     - low
+     - The specification derives 50 nets and a goal of 50. Sign-off measures
+       51 (``nets_rerouted``), since the router also rerouted ``_000199_``,
+       whose pins stayed, and the goal added to the sign-off configuration
+       since is 55. Its new except list names 14 nets of release 1.3 where
+       the mapping changes the pins of 16, without the scan hop nets
+       ``_000662_`` and ``_005553_``.
+     - Closed. The specification derives 55 (50 and a tenth for the
+       router's neighbours) and names the extra net; the goal is that
+       figure. The two scan hop nets keep their M1 vias (the hop's new pin is
+       the spare flop's SI on the same net), so the frozen check has nothing
+       to allow on them and the except list names only nets that change.
+     - sign-off frozen check (run r33, ``nets_rerouted`` 51)
+   * - N1
+     - Workload power met its goal by 4 uW
+     - medium
+     - Release 1.3 read 89.236 mW against 89.24 mW, and the change adds
+       switching and wire.
+     - The specification (Release 1.4, Power) derives the change's own power
+       (a few uW with the bit at 0) and the goal of 89.26 mW holds it;
+       sign-off reads 89.237 mW.
+     - sign-off goal on ``power_mw`` (run r33)
+   * - N2
+     - The spare plan let the change touch M1
+     - medium
+     - ASAP7's pins are on M1 and a router may add M1 shapes for pin access.
+     - Release 1.3's 237,030 M1 routing shapes are all V1 landing pads; the
+       change routes on M2 to M7 and its V1 pads lie inside the pins, so the
+       M1 mask is unchanged (changed-mask list) and the frozen table keeps
+       M1 with the moved vias' nets listed.
+     - ``make eco2-masks``; sign-off frozen check (run r33)
+   * - N3
+     - A used spare flop was not under the shift constraints
+     - medium
+     - Release 1.3's shift SDC holds SE at 1 on every scan flop but the
+       spares.
+     - The constraints patch of release 1.4 holds SE at 1 on the two used
+       spare flops, and sign-off's shift-mode reports time both new hops of
+       each (run record r33).
+     - ``eco/eco2/constraints.patch``; sign-off slack check in shift mode
+   * - N4
+     - A spare flop was the earliest core_clk register at FF
+     - low
+     - ``spare_043_flop`` arrived at 163.7 ps with a spread of 26.8 ps.
+     - The used flops are on ungated core_clk leaves and keep them; their
+       hold with the new drivers and the setup and hold of every new path
+       are listed in the run record (worst hold of a new hop 23.5 ps at FF).
+     - run record r33; sign-off slack check
+   * - N5
+     - The README was no longer short
+     - low
+     - It carried two layout pictures and full tables for releases 1.3 and
+       1.2.
+     - The README keeps one small picture and release 1.4's targets; the
+       earlier tables moved to the release notes.
+     - ``README.md``, ``doc/release_notes.rst``
 
 The change for F1 alters the path between the buffer and the assembler, so it
 was reviewed against the specification before its RTL was written, by working

@@ -2091,3 +2091,192 @@ lockup latch 0.5 um from its next flop; the abstract the same file as release
 the east station's offset gives some 60 ps (FF) to 100 ps (SS); the branch
 built in release 1.3 led by about 54 ps at FF and 104 ps at SS in run r30,
 and the reason was left as it is, since it names no bound.
+
+Release 1.4
+===========
+
+Release 1.4 adds the transmitter disable bit ``CTRL[2]`` (interface,
+Transmitter disable) in metal alone, on the base layers of release 1.3 as
+made. No cell is added, removed, moved or resized. The change uses spare cells
+of release 1.3 and changes only signal wires and vias. The released RTL,
+bench, constraints and flow stay as they are and rebuild release 1.3; the
+change is held as patches (``eco/eco2``) and a scripted stage on release 1.3's
+final database (``make eco2``).
+
+The function
+------------
+
+``CTRL[2]`` is a register of the core domain beside ``engine_en`` and
+``encoder_en``, with the same write strobe, reset and read-back. The output
+stage keeps a silence register of its own. It is loaded with the bit's next
+value at the edge at which the bit itself changes, and it holds a silence to
+the end of the burst under way:
+
+- silence after edge e = ``CTRL[2]`` after edge e, or silence after edge e - 1
+  while no burst starts in the cycle before e;
+- ``phy_data``, ``phy_valid`` and ``phy_burst_en`` take their release 1.3
+  inputs gated by the silence.
+
+Behind the PHY registers nothing changes: the sequencer, the line FIFO, the
+scrambler, the counters' events and ``line_busy`` are release 1.3's, so the
+engine's correction pause and the counters follow a silenced burst as if it
+were sent.
+
+Latency
+~~~~~~~
+
+A write takes effect at edge w, the first edge after which ``CTRL`` holds the
+new value. The silence register takes the same value at the same edge, and
+only gates lie between it and the PHY registers, so the PHY registers take
+their silenced inputs at edge w + 1. A set therefore silences the line exactly
+one ``core_clk`` cycle after it takes effect, and the PHY outputs of edge w are
+still those of release 1.3.
+
+A burst's sequencer start s is the edge after the cycle in which ``start`` is
+high, and its first word is taken at f = s + 1 (Burst start). At edge s the
+silence register drops its hold and takes the bit alone, so the first word is
+silenced exactly when the bit is 1 after edge f - 1. A clear at w lets a burst
+through whole when f >= w + 1; at f = w that burst is silent whole, and every
+later word of a burst follows its first word. This is the rule's row on a
+clear and a first word at the same edge.
+
+The silence is a register, loaded with the bit's next value, rather than the
+bit and a hold register ORed in front of the gates. The bit comes from the
+register file in the north strip and the gates sit at the east end of the
+output stage, 40 to 100 um away; with the OR in front, the gated selects of the
+preamble and delimiter words missed setup at SS by 60 ps in the layout trials
+(run r33).
+
+Onto the spares
+---------------
+
+The new logic stands in two modules of its own, ``tx_disable_register`` and
+``output_silence``, which the ECO's synthesis keeps whole, so that their ports
+name the points where the spares join release 1.3's netlist
+(``scripts/eco_cuts.py``):
+
+- each input port is found in release 1.3's netlist by its function, by
+  word-parallel simulation of both netlists over the registers of release 1.3
+  with a support check, in either polarity;
+- the read-back output replaces the read data bit 2 at its one load;
+- the silence gates nets of release 1.3 that only the changed PHY registers
+  read: a greedy search over the nets under the changed endpoints picks the
+  net whose gating brings the most drawn states right, lifts it through
+  buffers and inverters, and takes it into the register-driven input of an OR
+  that drives it, which takes the gate off the late path there. The search
+  ends with every changed endpoint equal to the patched netlist. Two of the
+  six gates were taken so into a register-driven input; the gates on
+  ``send`` and on two word selects stay in series on late paths, at about
+  50 ps each (review row L8);
+- each module, in a wrapper that takes the polarities found, is synthesized
+  from the spare module's cell kinds alone (``tools/eco2_spares.tcl``), and an
+  OR on a late select becomes the module's AO22 with one input of each pair on
+  its own tie-high net;
+- each gate takes the nearest free spare of its kind after a weighted
+  placement of the new logic (``scripts/eco_map.py``). The gates of a late
+  select sit at the loads that they take over, a net of four loads or more gets
+  the module's INVx4, or its inverter pair behind a gate, and a spare flop on a
+  gated leaf is not used, since the new registers are clocked by ``core_clk``
+  itself.
+
+The mapper then checks the changed netlist against the patched RTL's netlist
+at every endpoint over 8,192 drawn states, and the sign-off's equivalence check
+proves it.
+
+Layers
+------
+
+Release 1.3's routing puts no wire on M1: its 237,030 M1 routing shapes are the
+landing pads of V1 vias on the cells' M1 pins. The change is routed on M2 to
+M7 alone (wires and vias between them, ``flow/eco2.tcl``). Each connection to a
+cell pin lands with a V1 via, whose M1 pad lies inside the M1 pin shape, so the
+M1 mask stays as it is although the pads' shapes change with the vias. The
+masks that may change are therefore V1, M2 to M7 and V2 to V6. Every base
+layer, M1, V7, M8, V8 and M9, with the pins and labels, stays. The changed-mask
+list (``make eco2-masks``) compares the two GDS files layer by layer and fails
+when a layer outside that set differs as a mask, and the [frozen] table keeps
+the base layers, the ports, pins, pin order and outline, and M1, M8, M9, V7 and
+V8.
+
+Nets routed again
+-----------------
+
+Only the nets whose pins change lose their wires: the new nets of the spare
+cells, the nets of release 1.3 that gain a spare input or lose a moved load, the
+two scan hops, and the tie nets of the modules that the change uses, whose
+spare inputs leave them. With the mapping of run r33 these are 38 nets of the
+change and 12 tie nets, 50 in all. Detailed routing may also move a neighbour's
+wire where a new wire needs its track; we allow a tenth of the changed nets for
+that, so the sign-off goal on ``nets_rerouted`` is 55 at most. Run r33 moved
+one neighbour (51 nets), whose M1 pads moved with its vias; the [frozen] table
+lists it under except with the changed nets.
+
+Scan
+----
+
+The two spare flops that the change uses join two chains of 1,110 flops, one
+each, in the hop nearest to them between two ``core_clk`` flops, with SE on that
+hop's scan enable net, so the 16 chains stay within one flop (1,110 to 1,111).
+Each adds an inversion, which the scan-shift check reads from the netlist. The
+shift constraints of release 1.4 hold SE at 1 on the two flops, like every
+chain flop (``eco/eco2/constraints.patch``), so sign-off times both new hops in
+shift. A used spare flop keeps its leaf, and its hold is timed with its new
+driver in both modes.
+
+Power
+-----
+
+With the bit at 0 the silence register stays 0, and its D logic sees only the
+sequencer's start behind a constant. The gates on the selects switch with the
+selects, a few times a burst, and the gate on ``send`` with the cadence (2 of
+9 cycles). At 0.7 V and 1.0 GHz each spare cell with its legs (about 5 to 20
+fF) costs 0.5 to 2 uW at that activity, and the read-back and write paths
+switch only on register accesses, so the change costs a few uW of the
+workload's power. Its leakage is that of the used spares' new input states,
+a few nW. The power goal stays release 1.3's figure with 20 uW for the change,
+89.26 mW, and the leakage bound stays 33.47 uW.
+
+Targets of release 1.4
+----------------------
+
+Every locked limit and every target of the requirements stands unchanged. The
+job targets of release 1.4 follow from the change being metal only and from
+release 1.3's figures (r32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Target
+     - Bound
+     - Derivation and check
+   * - Sign-off verdict
+     - SIGNOFF PASS for release 1.3 within its record and for release 1.4
+     - the frozen check passing; ``make signoff``
+   * - Cells added, removed, moved, resized
+     - 0 each
+     - a metal-only change; sign-off goals on ``cells_*``
+   * - Nets routed again
+     - 55 at most
+     - Nets routed again, above; sign-off goal on ``nets_rerouted``
+   * - Changed masks
+     - V1, M2 to M7 and V2 to V6 only
+     - Layers, above; ``make eco2-masks``
+   * - Setup at SS, hold at FF in both modes
+     - 25 ps, 5 ps
+     - as in release 1.3; sign-off goals
+   * - Workload power, standard-cell leakage at TT
+     - 89.26 mW, 33.47 uW
+     - Power, above; sign-off goal on ``power_mw`` and ``make cell-roles``
+   * - Scan
+     - 16 chains within one flop, flushed, each used spare flop in a chain
+     - Scan, above; ``make scan-shift`` on the ECO's netlist
+   * - Line rate, stress line rate, burst start with the bit at 0
+     - the locked goals
+     - the bench on the patched RTL and on the ECO's netlist (gatesim)
+   * - Equivalence
+     - the ECO's netlist equal to the patched RTL
+     - sign-off ``equiv`` and ``rtl``
+   * - Views
+     - the abstract the same file as release 1.3's, timing models rebuilt
+     - sign-off ``rebuilt`` against ``views/eco2``

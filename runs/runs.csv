@@ -38,3 +38,10 @@ r32-record-b9df156,2026-12-22,b9df156,3,release 1.3 record run from synthesis in
 r32-signoff,2026-12-22,cd02971,3,make signoff; SIGNOFF PASS 30 passed with every project check,0.0408,0.0,0.0112,0,0,53450,291.6 x 145.8,,r32-release-1.3.rst
 r32-release,2026-12-22,cd02971,3,make release; SIGNOFF PASS 30 passed with the release bars and every project check,0.0408,0.0,0.0112,0,0,53450,291.6 x 145.8,,r32-release-1.3.rst
 r32-record,2026-12-22,cd02971,3,make record; SIGNOFF PASS 29 passed; runs/signoff.csv unchanged,0.0408,0.0,0.0112,0,0,53450,291.6 x 145.8,,r32-release-1.3.rst
+r33-trial-1,2026-12-23,,3,eco2 stage; silence ORed in front of the gates; first placement,-0.4636,,0.0121,0,0,53450,291.6 x 145.8,,r33-eco2.rst
+r33-trial-2,2026-12-23,,3,eco2 stage; gated word selects at the buffers' inputs,-0.0688,,0.0121,0,0,53450,291.6 x 145.8,,r33-eco2.rst
+r33-trial-3,2026-12-23,,3,eco2 stage; silence register loaded with the bit's next value,-0.0216,,0.0121,0,0,53450,291.6 x 145.8,,r33-eco2.rst
+r33-trial-4,2026-12-23,,3,eco2 stage; gates lifted and taken into an OR's register input,0.0150,0.0,0.0121,0,0,53450,291.6 x 145.8,,r33-eco2.rst
+r33-eco2,2026-12-23,0180a96,3,eco2 stage; start's leg weighed; layout tool's timing on extracted wires,0.0241,0.0,0.0121,0,0,53450,291.6 x 145.8,,r33-eco2.rst
+r33-signoff-1,2026-12-23,c68823e,3,signoff penichel_utc_eco2; SIGNOFF FAIL: frozen on M1 vias; power and gatesim builds killed,0.0408,0.0,0.0112,0,0,53443,291.6 x 145.8,,r33-eco2.rst
+r33-partial,2026-12-23,,3,signoff penichel_utc_eco2 --only frozen gatesim power ir; all four pass (power 89.237 mW),,,,0,0,53443,291.6 x 145.8,,r33-eco2.rst
