@@ -35,3 +35,21 @@ penichel_utc_eco1,setup_slack_ns,0.086422
 penichel_utc_eco1,synth_cells,53450
 penichel_utc_eco1,timed_endpoints,74918
 penichel_utc_eco1,wire_length_um,650103
+penichel_utc_eco2,bench_burst_mbps,49777.8
+penichel_utc_eco2,bench_burst_start_cycles,4
+penichel_utc_eco2,bench_stress_burst_mbps,49777.8
+penichel_utc_eco2,burst_start_spread_cycles,0
+penichel_utc_eco2,cell_area_um2,11433.6
+penichel_utc_eco2,core_area_um2,42515.3
+penichel_utc_eco2,core_aspect,2
+penichel_utc_eco2,die_area_um2,44423.5
+penichel_utc_eco2,excepted_endpoints,354
+penichel_utc_eco2,exceptions,27
+penichel_utc_eco2,hold_slack_ns,0.011181
+penichel_utc_eco2,max_delays_ns,13.5
+penichel_utc_eco2,period_ns,1
+penichel_utc_eco2,power_mw,89.2367
+penichel_utc_eco2,setup_slack_ns,0.040832
+penichel_utc_eco2,synth_cells,53443
+penichel_utc_eco2,timed_endpoints,75092
+penichel_utc_eco2,wire_length_um,647398
