@@ -846,8 +846,9 @@ the last column names the bench run or flow run that covers it.
      - ``spare_043_flop`` arrived at 163.7 ps with a spread of 26.8 ps.
      - The used flops are on ungated core_clk leaves and keep them; their
        hold with the new drivers and the setup and hold of every new path
-       are listed in the run record (worst hold of a new hop 23.5 ps at FF).
-     - run record r33; sign-off slack check
+       are listed in the run records (worst hold of a new hop at sign-off
+       17.1 ps, shift mode at FF).
+     - run records r33 and r34; sign-off slack check
    * - N5
      - The README was no longer short
      - low

@@ -2280,3 +2280,15 @@ release 1.3's figures (r32).
    * - Views
      - the abstract the same file as release 1.3's, timing models rebuilt
      - sign-off ``rebuilt`` against ``views/eco2``
+
+Figures of release 1.4
+----------------------
+
+Release 1.4 is the ECO of run r33 on release 1.3's layout, signed off in run
+r34: SIGNOFF PASS with setup +40.8 ps at SS and hold +11.2 ps at FF in both
+modes, the frozen check passing with no cell added, removed, moved or
+resized and 51 nets routed again, ``power_mw`` 89.237 mW, standard-cell
+leakage 33.10 uW, 16 chains of 1,110 to 1,111 flops flushed with the two used
+spare flops in chains 5 and 6, and only V1, M2 to M7 and V2 to V6 changed as
+masks. The gates that stay in series on late paths keep 41.2 ps at sign-off
+(review row L8).

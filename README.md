@@ -52,7 +52,7 @@ record are in progress; until they land, release 1.4 is not signed off.
 | Nets routed again (`nets_rerouted`) | at most 55 | 51 | |
 | Changed masks (`make eco2-masks`) | only V1, M2 to M7, V2 to V6 | those 12 layers; M1 and every other layer the same mask | |
 | Setup at SS (`setup_slack_ns`) | at least 25 ps | +40.8 ps (through the change +41.2 ps) | +40.8 ps |
-| Hold at FF, both modes (`hold_slack_ns`) | at least 5 ps | +11.2 ps (new hops +23.5 ps) | +11.2 ps |
+| Hold at FF, both modes (`hold_slack_ns`) | at least 5 ps | +11.2 ps (new scan hops +17.1 ps) | +11.2 ps |
 | Workload power (`power_mw`) | at most 89.26 mW | 89.237 mW | 89.236 mW |
 | Standard-cell leakage at TT (`make cell-roles`) | at most 33.47 uW | 33.10 uW | 33.09 uW |
 | Scan (`make scan-shift`) | 16 chains within one flop, flushed, used spare flops in chains | 1,110 to 1,111, flushed; spares in chains 5 and 6 | 1,110 to 1,111 |
