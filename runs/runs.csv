@@ -45,3 +45,7 @@ r33-trial-4,2026-12-23,,3,eco2 stage; gates lifted and taken into an OR's regist
 r33-eco2,2026-12-23,0180a96,3,eco2 stage; start's leg weighed; layout tool's timing on extracted wires,0.0241,0.0,0.0121,0,0,53450,291.6 x 145.8,,r33-eco2.rst
 r33-signoff-1,2026-12-23,c68823e,3,signoff penichel_utc_eco2; SIGNOFF FAIL: frozen on M1 vias; power and gatesim builds killed,0.0408,0.0,0.0112,0,0,53443,291.6 x 145.8,,r33-eco2.rst
 r33-partial,2026-12-23,,3,signoff penichel_utc_eco2 --only frozen gatesim power ir; all four pass (power 89.237 mW),,,,0,0,53443,291.6 x 145.8,,r33-eco2.rst
+r34-record,2026-12-23,0180a96,3,signoff penichel_utc_eco2 --record; SIGNOFF PASS 30 passed; runs/signoff.csv gains release 1.4,0.0408,0.0,0.0112,0,0,53443,291.6 x 145.8,,r34-release-1.4.rst
+r34-signoff-1.3,2026-12-23,0180a96,3,signoff penichel_utc; SIGNOFF PASS 30 passed; project checks pass at 7fa8825,0.0408,0.0,0.0112,0,0,53450,291.6 x 145.8,,r34-release-1.4.rst
+r34-signoff-1.4,2026-12-23,7fa8825,3,make eco2-signoff; SIGNOFF PASS 31 passed with the project checks and the changed-mask list,0.0408,0.0,0.0112,0,0,53443,291.6 x 145.8,,r34-release-1.4.rst
+r34-release-1.4,2026-12-23,7fa8825,3,make eco2-release; SIGNOFF PASS 31 passed with the release bars,0.0408,0.0,0.0112,0,0,53443,291.6 x 145.8,,r34-release-1.4.rst

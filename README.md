@@ -18,7 +18,7 @@ signed off again by checking out its commit and running `make signoff` there.
 | 1.1 | 32aa685 | functional ECO on the routed 1.0 database: AHB accesses right after either reset get wait states instead of ERROR | `make signoff` at 32aa685 (signs off 1.0 and 1.1) |
 | 1.2 | ea16596 | the 1.1 function laid out again in the same outline and pins, with hold repaired at its causes and leakage recovered by threshold voltage | `make signoff` at ea16596 |
 | 1.3 | cd02971 | the same function with spare cells in the base layers and the clock structure closed at its causes | `make signoff` at cd02971 |
-| 1.4 | (in progress) | metal-only ECO on the 1.3 base layers: the transmitter disable bit `CTRL[2]` | `make signoff` (signs off 1.3 and 1.4) |
+| 1.4 | 7fa8825 | metal-only ECO on the 1.3 base layers: the transmitter disable bit `CTRL[2]` | `make signoff` at 7fa8825 (signs off 1.3 and 1.4) |
 
 Main holds the 1.3 design in `rtl/`, `tb/`, `constraints/` and `flow/`, which rebuild release 1.3,
 and release 1.4 as patches in `eco/eco2/` with the metal-only stage `flow/eco2.tcl`. Release
@@ -38,16 +38,21 @@ release 1.3 in 9 modules, 51 nets routed again on M2 to M7, no cell added, remov
 resized, and the abstract the same file (specification, Release 1.4). Records:
 [runs/r33-eco2.rst](runs/r33-eco2.rst) and [runs/r34-release-1.4.rst](runs/r34-release-1.4.rst).
 
-A `--record` run of release 1.4's configuration on the layout of commit 0180a96 gave **SIGNOFF
-PASS** (30 passed, record not compared), and its figures are in `runs/signoff.csv`. The whole
-`make signoff` of both releases and the release run of release 1.4 on the commit that holds that
-record are in progress; until they land, release 1.4 is not signed off.
+Release 1.4 is commit 7fa8825. A `--record` run of its configuration on the layout of commit
+0180a96 gave **SIGNOFF PASS** (30 passed) and wrote its figures into `runs/signoff.csv`. In a clean
+checkout, with the build folder copied from that layout, release 1.3's whole sign-off gave SIGNOFF
+PASS (30 passed, within its record) at 0180a96 and its project checks passed at 7fa8825; at
+7fa8825 `make eco2-signoff` gave **SIGNOFF PASS** (31 passed, within the record) with every
+project check on release 1.4's layout and the changed-mask list passing, and `make eco2-release`
+gave SIGNOFF PASS with the release bars. These are the parts of `make signoff`, which was not run
+as one target (run r34). CI (`.ci/run`) passed on a clean checkout of 7fa8825 in 27 minutes,
+beside three sign-offs.
 
 ![Release 1.4, routed: the nets that the change touched (yellow) and the spare cells it used (red)](doc/images/routed_1.4.png)
 
 | Target | Goal | Release 1.4 | Release 1.3 (r32) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS for both, frozen check passing | record run SIGNOFF PASS, 30 passed; `make signoff` and the release run in progress | SIGNOFF PASS |
+| Sign-off verdict | SIGNOFF PASS for both, frozen check passing | SIGNOFF PASS, 31 passed; release run and record run pass | SIGNOFF PASS, 30 passed (r34) |
 | Cells added, removed, moved, resized (`cells_*`) | 0 each | 0, 0, 0, 0 | |
 | Nets routed again (`nets_rerouted`) | at most 55 | 51 | |
 | Changed masks (`make eco2-masks`) | only V1, M2 to M7, V2 to V6 | those 12 layers; M1 and every other layer the same mask | |
@@ -62,8 +67,8 @@ record are in progress; until they land, release 1.4 is not signed off.
 | Abstract; timing models | same file; rebuilt | same file; `views/eco2/`, checked by `rebuilt` | |
 | Free spares (`make cell-roles`) | every register within 50 um of a complete module | 104 complete modules, farthest register 40.8 um | 113, 39.3 um |
 
-Release 1.4 figures are from the record run of commit 0180a96 (run r34) and the project checks
-on the same layout (run r33); release 1.3's from r32.
+Release 1.4 figures are from the sign-off runs of r34 and the project checks on its layout
+(`runs/excerpts/r34-*.txt`, r33); release 1.3's from r32 and r34.
 
 Open in release 1.4:
 
