@@ -20,6 +20,7 @@ module ahb_register_file
   // CONFIGURATION
   output logic         cfg_engine_en,
   output logic         cfg_encoder_en,
+  output logic         cfg_tx_disable_next,   // value that CTRL[2] takes at the next edge
   output logic [9:0]   cfg_onu_id,
   output logic [16:0]  cfg_eqd,
   output logic         cfg_eqd_write,
@@ -192,11 +193,18 @@ module ahb_register_file
 
   assign ploam_set = (write_ok & decoded_register[PLOAM_READY]) ? command_wdata[7:0] : 8'd0;
 
+  // The transmitter disable bit is also given as the value that it takes at the next edge, so that
+  // the output stage silences the line in the cycle after the write (interface, Transmitter disable).
+  logic cfg_tx_disable;
+
+  assign cfg_tx_disable_next = (write_ok & decoded_register[CTRL]) ? command_wdata[2] : cfg_tx_disable;
+
   // A clear from the assembler wins over a set of the same slot, whose message was just sent.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_engine_en <= 1'b0;
       cfg_encoder_en <= 1'b0;
+      cfg_tx_disable <= 1'b0;
       cfg_qen <= '0;
       cfg_ploam_ready <= '0;
       cfg_eqd_write <= 1'b0;
@@ -205,6 +213,7 @@ module ahb_register_file
         cfg_engine_en <= command_wdata[0];
         cfg_encoder_en <= command_wdata[1];
       end
+      cfg_tx_disable <= cfg_tx_disable_next;
       if (write_ok & decoded_register[QEN]) cfg_qen <= command_wdata[7:0];
       cfg_ploam_ready <= (cfg_ploam_ready | ploam_set) & ~ploam_clear;
       cfg_eqd_write <= write_ok & decoded_register[EQD];
@@ -387,7 +396,7 @@ module ahb_register_file
   always_comb begin
     command_rdata = '0;
     if (decoded_register[ID]) command_rdata |= BLOCK_ID;
-    if (decoded_register[CTRL]) command_rdata |= {30'd0, cfg_encoder_en, cfg_engine_en};
+    if (decoded_register[CTRL]) command_rdata |= {29'd0, cfg_tx_disable, cfg_encoder_en, cfg_engine_en};
     if (decoded_register[ONU_ID]) command_rdata |= {22'd0, cfg_onu_id};
     if (decoded_register[EQD]) command_rdata |= {15'd0, cfg_eqd};
     if (decoded_register[STATUS]) command_rdata |= {8'd0, raw_frame_q, frame_q, 7'd0, locked_q};

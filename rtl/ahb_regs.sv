@@ -23,6 +23,7 @@ module ahb_regs #(
   // CONFIGURATION
   output logic         cfg_engine_en,
   output logic         cfg_encoder_en,
+  output logic         cfg_tx_disable_next,
   output logic [9:0]   cfg_onu_id,
   output logic [16:0]  cfg_eqd,
   output logic         cfg_eqd_write,
@@ -137,6 +138,7 @@ module ahb_regs #(
     .command_rdata        (command_rdata),
     .cfg_engine_en        (cfg_engine_en),
     .cfg_encoder_en       (cfg_encoder_en),
+    .cfg_tx_disable_next  (cfg_tx_disable_next),
     .cfg_onu_id           (cfg_onu_id),
     .cfg_eqd              (cfg_eqd),
     .cfg_eqd_write        (cfg_eqd_write),

@@ -25,6 +25,7 @@ module output_stage
   output logic [63:0]  phy_data,
   output logic         phy_valid,
   output logic         phy_burst_en,
+  input  logic         tx_disable_next,   // value that CTRL[2] takes at the next edge
   output logic         line_busy,
 
   output logic         ev_line_underrun,
@@ -306,6 +307,21 @@ module output_stage
     end
   end
 
+  // TRANSMITTER DISABLE
+  // Silence rises with CTRL[2], since it is loaded with the bit's next value, and holds to the end of
+  // the burst under way. It is dropped where a burst starts, so in the cycle of a burst's first word
+  // the bit alone decides, and a clear never resumes a burst midway (interface, Transmitter
+  // disable). Only the PHY registers' inputs change: the sequencer, the counters' events and
+  // line_busy run whether the line is silent or not.
+  logic silence;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      silence <= 1'b0;
+    else
+      silence <= tx_disable_next | (silence & !start);
+  end
+
   // PHY REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,9 +331,9 @@ module output_stage
       ev_line_underrun <= 1'b0;
       ev_burst_sent <= 1'b0;
     end else begin
-      phy_data <= send ? word_next : '0;
-      phy_valid <= send;
-      phy_burst_en <= active;
+      phy_data <= (send && !silence) ? word_next : '0;
+      phy_valid <= send && !silence;
+      phy_burst_en <= active && !silence;
       ev_line_underrun <= underrun;
       ev_burst_sent <= finish;
     end

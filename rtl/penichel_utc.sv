@@ -70,6 +70,7 @@ module penichel_utc #(
   // CONFIGURATION
   logic         cfg_engine_en;
   logic         cfg_encoder_en;
+  logic         cfg_tx_disable_next;
   logic [9:0]   cfg_onu_id;
   logic [16:0]  cfg_eqd;
   logic         cfg_eqd_write;
@@ -162,6 +163,7 @@ module penichel_utc #(
     .hrdata               (hrdata),
     .cfg_engine_en        (cfg_engine_en),
     .cfg_encoder_en       (cfg_encoder_en),
+    .cfg_tx_disable_next  (cfg_tx_disable_next),
     .cfg_onu_id           (cfg_onu_id),
     .cfg_eqd              (cfg_eqd),
     .cfg_eqd_write        (cfg_eqd_write),
@@ -335,6 +337,7 @@ module penichel_utc #(
     .phy_data         (phy_data),
     .phy_valid        (phy_valid),
     .phy_burst_en     (phy_burst_en),
+    .tx_disable_next  (cfg_tx_disable_next),
     .line_busy        (line_busy),
     .ev_line_underrun (ev_line_underrun),
     .ev_burst_sent    (ev_burst_sent)

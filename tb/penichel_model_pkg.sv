@@ -891,6 +891,37 @@ package penichel_model_pkg;
       return result;
     endfunction
 
+    // Line words of a burst as sent, up to the first one that depends on a report word or on ingress timing;
+    // returns how many are known. A silenced burst is checked against them up to its silence.
+    function int expected_line(expected_burst burst, ref word_t words[$]);
+      scrambler key = new();
+      word_t codeword[$];
+      word_t parity[$];
+      word_t bip = '0;
+      int position = 0;
+      words.delete();
+      for (int i = 0; i < burst.pre; i++) words.push_back(burst.preamble);
+      words.push_back(burst.delimiter);
+      if (!burst.exact) return words.size();
+      while (position < burst.fs.size()) begin
+        int take = burst.fs.size() - position;
+        if (take > burst.k) take = burst.k;
+        codeword.delete();
+        for (int i = 0; i < take; i++) begin
+          word_t value = burst.fs[position];
+          if (burst.report_index[position] >= 0) return words.size();
+          if (burst.report_index[position] == -2) value = bip;
+          bip ^= value;
+          codeword.push_back(value);
+          words.push_back(value ^ key.next_word());
+          position++;
+        end
+        code.parity(codeword, burst.x, parity);
+        foreach (parity[i]) words.push_back(parity[i] ^ key.next_word());
+      end
+      return words.size();
+    endfunction
+
     // Compare one finished burst with its expectation; returns the number of errors.
     // observed_edges holds the edge at which each line word was on phy_data; a report word is read
     // before its place in the FS burst, so no update after that edge can be in it.

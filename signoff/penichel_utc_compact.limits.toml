@@ -103,11 +103,10 @@ max = 0
 figure = "bench_stress_burst_mbps"
 min = 49766.4
 
-# OUTLINE, FIXED AT RTL FREEZE
+# COMPACT OUTLINE: AT MOST 85% OF THE 44,423.5 UM2 DIE OF RELEASES 1.0 TO 1.4
 [[goal]]
 figure = "die_area_um2"
-min = 44423.0
-max = 44424.0
+max = 37760.0
 
 [[goal]]
 figure = "core_aspect"

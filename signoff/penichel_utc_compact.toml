@@ -1,4 +1,4 @@
-include = "signoff/penichel_utc.limits.toml"
+include = "signoff/penichel_utc_compact.limits.toml"
 design = "design.json"
 patience = 3
 
