@@ -253,6 +253,12 @@ pin-order:
 	    || (tail -5 $(PIN_ORDER_DIR)/pin_order.log; exit 1)
 	cp $(PIN_ORDER_DIR)/pin_order.rst doc/pin_order.rst
 
+# The pin table of release 1.4, which the pin stage follows edge by edge and in order.
+pin-table:
+	mkdir -p $(PIN_ORDER_DIR)
+	git show 7fa8825:views/penichel_utc.lef > $(PIN_ORDER_DIR)/release_1.4.lef
+	python3 scripts/pin_table.py $(PIN_ORDER_DIR)/release_1.4.lef flow/pins_release_1.4.tsv
+
 pin-order-fault:
 	test -f $(ROUTED_DEF) || (echo "no routed DEF at $(ROUTED_DEF)"; false)
 	mkdir -p $(PIN_ORDER_DIR)

@@ -5,11 +5,12 @@ link_design penichel_utc
 read_constraints $::env(FLOW_SDC)
 
 # OUTLINE
-# The outline was frozen at RTL freeze (commit 914a27d), when the synthesized area gave 53% over
-# this core. Later netlists keep it, and the utilization that they start from is printed.
+# The largest 2:1 core on the row and site grid whose die, with the pin margin, stays within the
+# compact ceiling of 37,760 um2: 496 rows of 0.27 um and 4,960 sites of 0.054 um. One more row
+# and its two sites give a die of 37,772 um2.
 set margin 2.16
-set core_width 291.60
-set core_height 145.80
+set core_width 267.84
+set core_height 133.92
 set cell_area 0.0
 set macro_area 0.0
 set block [ord::get_db_block]

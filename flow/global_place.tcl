@@ -86,7 +86,7 @@ place_station middle_q {tbus_in[%d]} $gap_middle
 place_station west_q {tbus_out[%d]} [expr {[$core xMin] + int(4.0 * $dbu)}]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.74 -pad_left 1 -pad_right 1
 
 # PORT BUFFERS, DESIGN AND TIMING REPAIR
 estimate_parasitics -placement

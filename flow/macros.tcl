@@ -36,12 +36,13 @@ proc place_at {name x y orientation} {
 # MACRO BAND
 # The eight queue macros stand in four pairs along the south edge. Within a pair the pins face
 # a 12 um channel that holds the address, write and read registers. The pairs stand back to
-# back, and a 15 um gap between the second and third pair holds the middle through-bus station.
+# back, and a 12 um gap between the second and third pair holds the middle through-bus station.
+# The 8 um west column holds the west station.
 set queue_macros [find_macros fakeram_256x128 {u_prefetch.*} 8]
 set queue_width 16.72
 set channel 12.0
-set middle_gap 15.0
-set x [expr {$core_left + 15.0}]
+set middle_gap 12.0
+set x [expr {$core_left + 8.0}]
 foreach {west east} $queue_macros pair {0 1 2 3} {
     if {$pair == 2} {
         set x [expr {$x + $middle_gap}]

@@ -33,25 +33,25 @@ proc setting {file pattern} {
 }
 
 # OUTLINE
-# The outline is frozen: die 295.92 x 150.12 um and core 291.60 x 145.80 um, 2.16 um inside it.
+# The compact outline: die 272.16 x 138.24 um and core 267.84 x 133.92 um, 2.16 um inside it.
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
-set frozen_die [expr {abs($die_width - 295.92) < 0.001 && abs($die_height - 150.12) < 0.001}]
-verdict die $frozen_die [format "die %.2f x %.2f um, frozen at 295.92 x 150.12 um" $die_width $die_height]
+set frozen_die [expr {abs($die_width - 272.16) < 0.001 && abs($die_height - 138.24) < 0.001 && $die_width * $die_height <= 37760.0}]
+verdict die $frozen_die [format "die %.2f x %.2f um, set at 272.16 x 138.24 um, within 37,760 um2" $die_width $die_height]
 set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
 set core_x [expr {[$core xMin] / $dbu}]
 set core_y [expr {[$core yMin] / $dbu}]
-set frozen_core [expr {abs($core_width - 291.60) < 0.001 && abs($core_height - 145.80) < 0.001 \
+set frozen_core [expr {abs($core_width - 267.84) < 0.001 && abs($core_height - 133.92) < 0.001 \
     && abs($core_x - 2.16) < 0.001 && abs($core_y - 2.16) < 0.001}]
-verdict core $frozen_core [format "core %.2f x %.2f um at (%.2f, %.2f), frozen at 291.60 x 145.80 um at (2.16, 2.16)" \
+verdict core $frozen_core [format "core %.2f x %.2f um at (%.2f, %.2f), set at 267.84 x 133.92 um at (2.16, 2.16)" \
     $core_width $core_height $core_x $core_y]
 set aspect [expr {$core_width / $core_height}]
 verdict outline [expr {abs($aspect - 2.0) < 0.01}] [format "core aspect %.3f, long axis east-west" $aspect]
 
 # UTILIZATION
-# The starting utilization was 53% at freeze. Taps, port buffers, repair and later RTL changes
-# add to it, and the placed design must stay routable.
+# The compact core starts at 64% with the synthesized area. Taps, scan flops, spares, port
+# buffers and repair add to it, and the placed design must stay routable.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict utilization [expr {$utilization >= 53.0 && $utilization <= 65.0}] [format "placed %.1f%% (cells %.0f um2, macros %.0f um2), between 53 and 65" $utilization $cell_area $macro_area]
+verdict utilization [expr {$utilization >= 60.0 && $utilization <= 78.0}] [format "placed %.1f%% (cells %.0f um2, macros %.0f um2), between 60 and 78" $utilization $cell_area $macro_area]
 
 # MACRO ORIENTATION
 # Queue macros alternate MY and R0 from west to east, so each pair faces its channel.
