@@ -2292,3 +2292,316 @@ leakage 33.10 uW, 16 chains of 1,110 to 1,111 flops flushed with the two used
 spare flops in chains 5 and 6, and only V1, M2 to M7 and V2 to V6 changed as
 masks. The gates that stay in series on late paths keep 41.2 ps at sign-off
 (review row L8).
+
+Release 2.0
+===========
+
+Release 2.0 is a compact derivative: release 1.4's function, macros, clocks,
+modes, port budgets and neighbors, laid out again in a 2:1 outline of at most
+37,760 um2 of die, 85% of release 1.4's. The transmitter disable bit is an
+ordinary bit of ``CTRL`` and of the output stage in the RTL. Its rule and its
+cycle-exact edge are release 1.4's (interface, Transmitter disable). Releases
+1.0 to 1.4 are rebuilt at their own commits.
+
+Outline
+-------
+
+The core is the largest 2:1 rectangle on the row grid (0.27 um) and the site
+grid (0.054 um) whose die, with the 2.16 um pin margin of release 1.x on every
+side, stays within the ceiling. The die is (2h + 4.32)(h + 4.32) for a core
+height h, which gives h = 134.2 um at 37,760 um2, so the core takes 496 rows.
+
+.. list-table:: Compact outline
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 1.4
+   * - Die
+     - 272.16 x 138.24 um, 37,623.4 um2 (84.7%)
+     - 295.92 x 150.12 um, 44,423.5 um2
+   * - Core
+     - 267.84 x 133.92 um, 35,869.1 um2, aspect 2.000
+     - 291.60 x 145.80 um, 42,515.3 um2
+   * - One row more
+     - die 272.70 x 138.51 um, 37,772 um2, over the ceiling
+     -
+   * - Synthesized cells, rolled-in RTL
+     - 53,438 cells, 9,224 um2, of which 17,769 registers
+     - 53,450 cells
+   * - Macros
+     - 13,857 um2 (14 macros)
+     - same
+   * - Starting utilization
+     - 64.3%
+     - 53.0% at freeze
+
+In release 1.3 the cell area grew by 35% from synthesis to the placed
+database (taps, scan flops, spares, port buffers and repair). The same growth
+gives about 12,400 um2 of cells and 73% of the core. The free area inside the
+rows, halos and channels taken off, is about 18,300 um2, so placement runs at
+a target density of 0.74, against 0.62 in release 1.x.
+
+Floorplan
+---------
+
+The data flow runs west to east: the packet engine's payload enters on the
+west edge, is stored in the eight queues, read by the assembler above them,
+encoded in the east region and sent on the east edge. The through bus runs
+the other way across the band. The shorter edges leave the band's height
+(84 um, one queue macro) unchanged and take 12 um off the north strip and
+24 um off the width, so the plan keeps release 1.x's order of regions and
+spends the width where the logic is densest.
+
+.. list-table:: Regions of release 2.0 (um, die coordinates)
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Region
+     - Place
+     - Contents
+   * - West column
+     - x 2.16 to 10.16, y 2.16 to 86.16
+     - west through-bus station at x = 6.16 and its port buffers
+   * - Macro band
+     - x 10.16 to 203.92, y 2.16 to 86.16
+     - the eight queues in four mirrored pairs, pins facing a 12 um channel
+       with their address, write and read registers, and a 12 um middle
+       gap (x 101.04 to 113.04) for the middle station and the clock pins
+   * - North strip
+     - x 2.16 to 207.16, y 88.16 to 136.08
+     - ingress and write gather (west), queue pointers and read heads, the
+       burst assembler under the PLOAM and report stores, the AHB slave and
+       register file at the AHB pins, the engine's table side under the two
+       tables and the pattern store at the east end
+   * - East region
+     - x 207.16 to 270.00, whole height
+     - LDPC encoder with the base-matrix store on the north edge, line FIFO,
+       cadence, scrambler, start compare, pattern registers and PHY
+       registers at the ``phy_*`` pins, east through-bus station at
+       x = 264.0
+
+- The west column is 8 um, against 15 um in release 1.x: it holds only the
+  west station (144 flops, 144 inverters and the port buffers, about 110 um2
+  on 504 um2 of rows). The ingress registers stand above the band, at the
+  ``xgem_*`` pins.
+- The channels stay 12 um. Each holds the address, write and read registers
+  of two queues (about 550 flops) and their hold cells, about 320 um2 on the
+  8 um of rows between the halos (672 um2). A 10 um channel would leave
+  504 um2, too little once hold cells are added (up to five buffers an input
+  at the macro pins).
+- The middle gap shrinks from 15 to 12 um. It holds the middle station
+  (about 110 um2) and the clock and reset pins, which come up from the south
+  edge inside it, so the clock root is central.
+- The band then ends at x = 203.92 um and the east region is 62.8 um wide
+  (71 um in release 1.x), 8,400 um2. The encoder took about 60% of the east
+  region in release 1.x, about 5,800 um2 of rows at 60% local density, so
+  the east region runs at about 70% local density. This is the densest part
+  of the die and the first place to look at global route.
+- The tables and the pattern store stand on the north edge at the band's
+  east end (x 153.36 to 207.16), the pattern store's pins facing east into
+  the east region, and the PLOAM and report stores on the north edge over
+  the assembler (x 63.40 to 92.12). Their tops are at the north edge, so a
+  corridor of 14 rows (3.9 um) runs under the 42 um macros between their
+  halos and the band's.
+- The base-matrix store stands on the north edge in the middle of the east
+  region (x 234.40 to 242.76).
+- Every macro keeps its 2 um halo.
+
+Tracks over the macros
+----------------------
+
+The macros block M1 to M4. Over them M5 and M7 run north-south and M6
+east-west. The macro grid's M5 straps (0.12 um pairs at a 2.7 um pitch) take
+8 of every 56 M5 tracks. M6 and M7 carry no supply.
+
+.. list-table:: Tracks over the macro band (84 x 193.76 um)
+   :header-rows: 1
+   :widths: 20 16 20 44
+
+   * - Layer
+     - Tracks
+     - Planned use
+     - Margin
+   * - M6, east-west
+     - 1,312 (0.064 um)
+     - through bus, 144 wires
+     - 1,168 free tracks (89%)
+   * - M5, north-south
+     - 4,036 (0.048 um), 3,460 after the straps
+     - channel registers to the north strip, through-bus jogs
+     - the channels' 550 wires each leave north, 11 um of M3, M5 and M7 in
+       the channel and the same over the macros beside it
+   * - M7, north-south
+     - 3,027 (0.064 um)
+     - clock branches to the macros, long north-south nets
+     - no planned bus
+
+- The payload leaves each channel to the north and runs east through the
+  north strip, 48 um of rows (750 M6 and 1,000 M4 tracks east-west).
+- The buffer-to-encoder bus (64 bits and control) passes the tables on its
+  way east: under them in the 3.9 um corridor (81 M4 and 61 M6 tracks), or
+  over them on M6 (656 tracks over the 42 um tables), or over the band's
+  east pair on M6. Each of these has ten times the bus's width free.
+- The encoder-to-PHY bus (64 bits) stays inside the east region, 50 um of
+  M2 to M4 from the line FIFO to the PHY registers, and crosses no macro.
+- The tables-to-output-stage path leaves the table channel (x 170.08 to
+  182.08) to the east, over the pattern store or through the corridor, about
+  90 um to the start compare.
+
+Pins
+----
+
+Each edge keeps release 1.4's ports and their order along it, so the
+neighbors see the same bit order (pin order file). A pin's position along its
+edge follows the macros that its group serves, piece by piece: the west and
+east edges keep release 1.4's heights up to the band's top (86.16 um on both
+releases) and are compressed above it, the north edge follows the store and
+table channels, and the south edge the middle gap and the band's end. Each
+pin then takes the nearest track of its layer that keeps two tracks to the
+one before it. The pins stage fails when an edge's order differs from
+release 1.4's.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - Edge
+     - Pins
+     - Layers, pitch
+     - Place
+   * - West
+     - 222
+     - M6 at 0.512 um (``tbus_out``), M4 at 0.096 um or more
+     - through bus y 5.008 to 78.224 as in release 1.4, XGEM y 87.9 to
+       100.7, ``xgem_side[3]`` alone at y = 134.1
+   * - East
+     - 210
+     - M6 at 0.512 um (``tbus_in``), M4 at 0.096 um or more
+     - through bus as on the west edge, PHY y 99.8 to 113.0
+   * - North
+     - 206
+     - M5 at 0.096 um or more
+     - report pins over the store channel, AHB pins between the report
+       store and the first table, the bandwidth-map record pins over the
+       table channel
+   * - South
+     - 38
+     - M5 at 0.096 um or more
+     - clocks, resets and modes inside the middle gap, scan pins east of
+       the band
+
+An edge of 138.24 um holds 1,440 M4 tracks at 0.096 um and the north edge
+2,835 M5 tracks, so every edge keeps more than five times its pins free.
+
+Through-bus stations
+--------------------
+
+The three stations stay columns of 144 flops at their pins' heights: east at
+x = 264.0 um (6 um inside the core's east edge), middle at x = 107.04 um (the
+middle of the gap), west at x = 6.16 um. The hops are 157 um (east to middle)
+and 101 um (middle to west), against 170 and 111 um in release 1.x. At SS a
+157 um M6 hop with one repeater takes about 70 ps, far inside the cycle. At FF
+the shorter hops take 3 to 5 ps less wire delay, so the station leads of
+release 1.3 (east about 60 ps, middle about 40 ps ahead of the mean at FF)
+are kept, and hold on the hops is checked on the routed database.
+
+Burst start
+-----------
+
+The start path runs from the frame counter through the start compare and
+the pattern registers to the PHY registers, all in the east region at the
+``phy_*`` pins. The allocation tables and the pattern store are read well
+ahead of a burst. The pattern store's pins at x = 207.16 um are 58 um from the
+PHY registers (about 77 um in release 1.x), and the table channel about
+90 um. None of these paths gains a cycle, so burst start stays at 4 cycles.
+
+Power grid
+----------
+
+The grid is release 1.x's: M1 and M2 rails, M5 straps over the rows at 5.4 um
+and over the macros at 2.7 um, and M8 and M9 meshes at 10.8 um that carry the
+current, with every M9 strap a pin. The workload power stays at 89.24 mW or
+below on a 15% smaller die, so the power density rises from 2.01 to
+2.37 W/mm2. Release 1.3's static drop was 1.62% (VDD) and 1.64% (VSS), most
+of it in the via stacks and rails under each strap, which scale with the
+current density and not with the die. The expected drop is about 1.9% a rail,
+0.6% under the 2.5% limit, so the grid keeps its pitch.
+
+Spare lattice
+-------------
+
+The lattice of release 1.3 (one module per 312 um2, 25 by 12.5 um, alternate
+rows offset) is kept, and a denser part covers the PHY registers in the east
+region and the register file's outputs, where release 1.4's change found no
+free module within 50 um (legs of 72 to 87 um). Reach is measured from every
+register, from the PHY registers' inputs and from the register file's
+outputs, and spares stay within 2% of the standard-cell area. Every spare
+flop's clock joins an ungated ``core_clk`` leaf, and the spare check fails
+on a spare flop behind a clock gate.
+
+Clock structure
+---------------
+
+The structure of release 1.3 is kept: a balanced ``core_clk`` register tree
+from the root in the middle gap, three early trunks for the macro branches
+(north strip and the two halves of the band), two branches on the root net
+for the east and middle stations, and the port-register mover. The longest
+branch, from the root to the base-matrix store, shortens from about 200 to
+175 um, so it needs one repeater fewer.
+
+Targets of release 2.0
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Target
+     - Bound
+     - Derivation and check
+   * - Sign-off verdict
+     - SIGNOFF PASS for ``penichel_utc_compact``, with its ``--record`` and
+       ``--release`` runs
+     - ``make signoff`` from a clean checkout, ``make record``,
+       ``make release``
+   * - Die and aspect
+     - at most 37,760 um2, 2:1, long axis east-west
+     - Outline; locked limits and ``make check-floorplan``
+   * - Setup at SS, hold at FF in both modes
+     - 25 ps, 5 ps
+     - release 1.3's margins; sign-off goals
+   * - Workload power (``power_mw``)
+     - 89.24 mW at most
+     - release 1.4's figure, so no power is given away for area; sign-off
+       goal
+   * - Standard-cell leakage at TT; SLVT
+     - 33.47 uW at most; 28% at most
+     - release 1.2's leakage; ``make cell-roles``, ``make check-slvt``
+   * - Hold repair cells
+     - 1,000 at most
+     - release 1.3 had 823; ``make cell-roles``
+   * - Macro leads; arrival spread at FF; port registers at SS
+     - every lead in its range; 30 ps; 20 ps
+     - as in release 1.3; ``make clock-lead`` and the sign-off goal on
+       ``port_skew_ns``
+   * - Spares
+     - every register, PHY register input and register file output within
+       50 um of a complete free module; 2% of the standard-cell area at
+       most; every spare flop on an ungated leaf
+     - Spare lattice; ``make cell-roles``
+   * - Scan
+     - 16 chains within one flop, flushed, lockup hop within 20 um
+     - ``make scan-shift``, ``make clock-lead``
+   * - Through bus and bus plan
+     - three flops on every bit; the four long buses on the routed
+       database with extracted parasitics and slack per segment
+     - ``make check-tbus-flops``, ``make bus-plan-doc``
+   * - Hand-off views
+     - GDS, abstract, timing models at SS and FF and for shift, netlist,
+       SPEF and SDC; pin order equal in edge and order to release 1.4's
+     - ``make views``, ``make pin-order``, ``make model-compare``
+   * - Verification
+     - coverage and mutants on the rolled-in RTL, gate simulation on the
+       final netlist, equivalence of the final netlist with the RTL
+     - sign-off checks, ``make equivalence-final``

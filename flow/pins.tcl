@@ -9,7 +9,7 @@ set die_width [expr {[$die xMax] / $dbu}]
 set die_height [expr {[$die yMax] / $dbu}]
 
 # LANDMARKS
-# Read off the placed macros: the band's top, the middle gap, the band's east end, and the
+# Read off the placed macros: the band's top, the middle gap's sides, the band's east end, and the
 # channels of the north stores and of the allocation tables.
 proc macro_boxes {master} {
     set boxes {}
@@ -32,7 +32,8 @@ foreach box [macro_boxes fakeram7_256x32] {
     }
 }
 set band_top [lindex $queues 0 2]
-set gap_middle [expr {([lindex $queues 3 1] + [lindex $queues 4 0]) / 2.0}]
+set gap_west [lindex $queues 3 1]
+set gap_east [lindex $queues 4 0]
 set band_end [lindex $queues 7 1]
 set store_channel [expr {([lindex $ploam 1] + [lindex $report 0]) / 2.0}]
 set table_channel [expr {([lindex $tables 0 1] + [lindex $tables 1 0]) / 2.0}]
@@ -41,7 +42,8 @@ set table_channel [expr {([lindex $tables 0 1] + [lindex $tables 1 0]) / 2.0}]
 set old_width 295.92
 set old_height 150.12
 set old_band_top 86.16
-set old_gap_middle 115.54
+set old_gap_west 108.04
+set old_gap_east 123.04
 set old_band_end 213.92
 set old_store_channel 82.76
 set old_table_channel 186.08
@@ -63,7 +65,7 @@ proc map_linear {value points} {
 
 set side_points [list 0.0 0.0 $old_band_top $band_top $old_height $die_height]
 set north_points [list 0.0 0.0 $old_store_channel $store_channel $old_table_channel $table_channel $old_width $die_width]
-set south_points [list 0.0 0.0 $old_gap_middle $gap_middle $old_band_end $band_end $old_width $die_width]
+set south_points [list 0.0 0.0 $old_gap_west $gap_west $old_gap_east $gap_east $old_band_end $band_end $old_width $die_width]
 
 # PIN TABLE OF RELEASE 1.4
 set pins {}
