@@ -68,6 +68,7 @@ module ahb_regs_tb;
   logic [7:0]   ploam_clear;
   logic         cfg_engine_en;
   logic         cfg_encoder_en;
+  logic         cfg_tx_disable_next;
   logic [9:0]   cfg_onu_id;
   logic [16:0]  cfg_eqd;
   logic         cfg_eqd_write;
@@ -107,6 +108,7 @@ module ahb_regs_tb;
     .hrdata               (hrdata[0]),
     .cfg_engine_en        (cfg_engine_en),
     .cfg_encoder_en       (cfg_encoder_en),
+    .cfg_tx_disable_next  (cfg_tx_disable_next),
     .cfg_onu_id           (cfg_onu_id),
     .cfg_eqd              (cfg_eqd),
     .cfg_eqd_write        (cfg_eqd_write),
@@ -165,6 +167,7 @@ module ahb_regs_tb;
     .hrdata               (hrdata[1]),
     .cfg_engine_en        (),
     .cfg_encoder_en       (single_encoder_en),
+    .cfg_tx_disable_next  (),
     .cfg_onu_id           (),
     .cfg_eqd              (),
     .cfg_eqd_write        (),
@@ -459,7 +462,7 @@ module ahb_regs_tb;
   localparam logic [15:0] A_PATTERN = 16'h2000;
   localparam logic [15:0] A_MATRIX = 16'h3000;
 
-  logic [1:0]  m_ctrl;
+  logic [2:0]  m_ctrl;
   logic [9:0]  m_onu;
   logic [16:0] m_eqd;
   logic [63:0] m_qmap;
@@ -468,9 +471,12 @@ module ahb_regs_tb;
   logic [23:0] m_profile [16];
   logic [15:0] m_count [8];
   logic [31:0] m_low = '0;
+  bit          tx_expected_value = 1'b0;  // CTRL[2] after the last accepted write
+  int          tx_expected_changes = 0;
 
   task automatic model_reset();
     m_ctrl = '0;
+    tx_expected_value = 1'b0;
     m_onu = '0;
     m_eqd = '0;
     m_qmap = '0;
@@ -509,8 +515,8 @@ module ahb_regs_tb;
           error = write;
         end
         A_CTRL: begin
-          rdata = {30'd0, m_ctrl};
-          if (write) m_ctrl = data[1:0];
+          rdata = {29'd0, m_ctrl};
+          if (write) m_ctrl = data[2:0];
         end
         A_ONU_ID: begin
           rdata = {22'd0, m_onu};
@@ -578,7 +584,7 @@ module ahb_regs_tb;
 
   task automatic check_outputs(input string where);
     bit bad = 1'b0;
-    if ({cfg_encoder_en, cfg_engine_en} !== m_ctrl) bad = 1'b1;
+    if ({cfg_tx_disable_next, cfg_encoder_en, cfg_engine_en} !== m_ctrl) bad = 1'b1;
     if (cfg_onu_id !== m_onu || cfg_eqd !== m_eqd || cfg_qmap !== m_qmap || cfg_qen !== m_qen) bad = 1'b1;
     if (cfg_ploam_ready !== m_ready) bad = 1'b1;
     for (int p = 0; p < 16; p++) begin
@@ -598,6 +604,8 @@ module ahb_regs_tb;
       eqd_expected_old = cfg_eqd;
       eqd_expected_new = data[16:0];
     end
+    if (tx_expected_value != m_ctrl[2]) tx_expected_changes++;
+    tx_expected_value = m_ctrl[2];
     id = push(0, write, addr, data, size);
     wait_done(id);
     if (done_error[id] !== expect_error)
@@ -1337,6 +1345,99 @@ module ahb_regs_tb;
     end
   endtask
 
+  // TRANSMITTER DISABLE
+  // cfg_tx_disable_next is the value that CTRL[2] takes at the next edge. It may change only
+  // within the cycle of an accepted CTRL write, and the bit then takes it at edge w, the same edge
+  // at which engine_en and encoder_en take the written value. Changes in reset are not counted.
+  int tx_changes = 0;
+  int core_edges = 0;
+  int tx_change_edge = -1;
+  int ctrl_change_edge = -1;
+
+  always @(posedge core_clk) begin
+    logic       next_before;
+    logic [1:0] ctrl_before;
+    logic       rst_before;
+    next_before = cfg_tx_disable_next;
+    ctrl_before = {cfg_encoder_en, cfg_engine_en};
+    rst_before = rst_n;
+    core_edges++;
+    #0.1;
+    if (rst_before && rst_n) begin
+      if (dut.u_registers.cfg_tx_disable !== next_before)
+        fail($sformatf("CTRL[2] took %b at core edge %0d, while its next value before it was %b",
+                       dut.u_registers.cfg_tx_disable, core_edges, next_before));
+      if (cfg_tx_disable_next !== next_before) begin
+        tx_changes++;
+        tx_change_edge = core_edges + 1;
+      end
+      if ({cfg_encoder_en, cfg_engine_en} !== ctrl_before) ctrl_change_edge = core_edges;
+    end
+  end
+
+  // One CTRL write, with the edges at which the bit and the other two bits change
+  task automatic ctrl_write(input logic [31:0] data, input bit tx_moves, input bit ctrl_moves);
+    int tx_edge;
+    int ctrl_edge;
+    tx_edge = tx_change_edge;
+    ctrl_edge = ctrl_change_edge;
+    access(1'b1, A_CTRL, data);
+    access(1'b0, A_CTRL);
+    if ((tx_change_edge != tx_edge) != tx_moves)
+      fail($sformatf("CTRL write 0x%08h: tx_disable %s", data, tx_moves ? "did not change" : "changed"));
+    if ((ctrl_change_edge != ctrl_edge) != ctrl_moves)
+      fail($sformatf("CTRL write 0x%08h: engine_en or encoder_en %s", data, ctrl_moves ? "did not change" : "changed"));
+    if (tx_moves && ctrl_moves && tx_change_edge != ctrl_change_edge)
+      fail($sformatf("CTRL write 0x%08h: tx_disable changed at core edge %0d, the other bits at %0d", data,
+                     tx_change_edge, ctrl_change_edge));
+  endtask
+
+  task automatic test_tx_disable();
+    int refused;
+    int writes;
+    access(1'b1, A_CTRL, 32'h0);
+    ctrl_write(32'h4, 1'b1, 1'b0);
+    ctrl_write(32'h7, 1'b0, 1'b1);
+    ctrl_write(32'h3, 1'b1, 1'b0);
+    ctrl_write(32'h4, 1'b1, 1'b1);
+    ctrl_write(32'h3, 1'b1, 1'b1);
+    ctrl_write(32'h6, 1'b1, 1'b1);
+    ctrl_write(32'hFFFF_FFF9, 1'b1, 1'b1);
+    ctrl_write(32'hFFFF_FFFC, 1'b1, 1'b1);
+    // Other writes leave the bit
+    access(1'b1, A_ONU_ID, 32'h0000_0004);
+    access(1'b1, A_QEN, 32'hFFFF_FFFB);
+    access(1'b1, A_COUNTER, 32'h4);
+    access(1'b1, A_ID, 32'h0);
+    // The base matrix is locked by encoder_en alone
+    writes = matrix_writes;
+    access(1'b1, A_MATRIX + 16'h30, 32'h8100_8000);
+    access(1'b1, A_MATRIX + 16'h34, 32'h0000_8200);
+    repeat (2) @(posedge core_clk);
+    if (matrix_writes != writes + 1) fail("matrix write refused with tx_disable set and the encoder disabled");
+    // An hclk reset alone keeps the bit
+    harst_n = 1'b0;
+    repeat (3) @(posedge hclk);
+    if (cfg_tx_disable_next !== 1'b1) fail("tx_disable lost in the hclk reset");
+    @(posedge hclk);
+    #0.3;
+    harst_n = 1'b1;
+    read_until_okay(A_CTRL, 32'h4, refused);
+    if (refused != 0) fail("access after the hclk reset refused");
+    // A core reset clears it, and a write in the first access after the reset sets it again
+    core_arst_n = 1'b0;
+    repeat (6) @(posedge core_clk);
+    if (cfg_tx_disable_next !== 1'b0) fail("tx_disable kept through the core reset");
+    @(posedge hclk);
+    #0.3;
+    core_arst_n = 1'b1;
+    model_reset();
+    access(1'b1, A_CTRL, 32'h5);
+    access(1'b0, A_CTRL);
+    access(1'b1, A_CTRL, 32'h0);
+    check_outputs("tx_disable cases");
+  endtask
+
   // SEQUENCE
   initial begin
     events = '0;
@@ -1357,11 +1458,16 @@ module ahb_regs_tb;
     test_ploam_ready();
     test_status();
     test_pipeline();
+    test_tx_disable();
     test_core_in_reset();
     test_hclk_in_reset();
     test_reset_phases();
     test_both_reset_phases();
     test_pipeline();
+    if (tx_changes != tx_expected_changes)
+      fail($sformatf("tx_disable changed %0d times, %0d accepted CTRL writes changed it", tx_changes,
+                     tx_expected_changes));
+    $display("tx_disable changes: %0d", tx_changes);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
