@@ -291,6 +291,49 @@ early: $(PLACED).odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
+# UNIT BENCHES
+# Every bench under tb/unit runs on the simulator from unknown state. It passes when its last line
+# is TEST PASS or BENCH PASS and it printed no error.
+.PHONY: unit unit-fault
+UNIT_DIR := $(BUILD)/unit
+UNIT_BENCHES := $(basename $(notdir $(sort $(wildcard tb/unit/*_tb.sv))))
+UNIT_MODELS := $(sort $(wildcard macros/*.v)) tb/unit/cells/ICGx1_ASAP7_75t_L.sv
+
+# unit_run BENCH, LOG, RTL files
+define unit_run
+$(call simulate,$(1),$(2),$(3) $(UNIT_MODELS) tb/unit/$(1).sv); run=$$?; \
+if [ $$run -eq 0 ] && tail -1 $(2) | grep -q -E '^(TEST|BENCH) PASS$$' && ! grep -q -E '^(ERROR|TEST FAIL|BENCH FAIL)' $(2); \
+then echo "PASS unit $(1)"; else echo "FAIL unit $(1): run status $$run, log $(2)"; false; fi
+endef
+
+unit:
+	mkdir -p $(UNIT_DIR)
+	status=0; for bench in $(UNIT_BENCHES); do \
+	    { $(call unit_run,$$bench,$(UNIT_DIR)/$$bench.log,$(RTL_FILES)); } || status=1; done; exit $$status
+
+# Each fault damages the transmitter disable logic in a copy of the RTL, and passes only when the
+# bench named with it fails there.
+UNIT_FAULT_DIR := $(UNIT_DIR)/fault
+UNIT_FAULT_HOLD := s/silence <= tx_disable_next \| \(silence & !start\);/silence <= tx_disable_next;/
+UNIT_FAULT_BUSY := s/line_busy <= active \| burst_fire/line_busy <= (active \&\& !silence) | burst_fire/
+UNIT_FAULT_LATE := s/assign cfg_tx_disable_next = .*/assign cfg_tx_disable_next = cfg_tx_disable;/; \
+    s/cfg_tx_disable <= cfg_tx_disable_next;/if (write_ok \& decoded_register[CTRL]) cfg_tx_disable <= command_wdata[2];/
+
+# unit_fault NAME, RTL file, edit, BENCH, description
+define unit_fault
+rm -rf $(UNIT_FAULT_DIR)/$(1) && mkdir -p $(UNIT_FAULT_DIR)/$(1)/rtl
+cp $(RTL_FILES) $(UNIT_FAULT_DIR)/$(1)/rtl/
+sed -E -i '$(3)' $(UNIT_FAULT_DIR)/$(1)/rtl/$(2)
+! cmp -s rtl/$(2) $(UNIT_FAULT_DIR)/$(1)/rtl/$(2)
+$(call unit_run,$(4),$(UNIT_FAULT_DIR)/$(1)/$(4).log,$(addprefix $(UNIT_FAULT_DIR)/$(1)/,$(RTL_FILES))); \
+if [ $$? -ne 0 ]; then echo "caught: unit $(4) fails on $(5)"; else echo "MISSED: unit $(4) passes on $(5)"; false; fi
+endef
+
+unit-fault:
+	$(call unit_fault,silence_not_held,output_stage.sv,$(UNIT_FAULT_HOLD),output_stage_tb,a silence that ends when the bit clears)
+	$(call unit_fault,busy_silenced,output_stage.sv,$(UNIT_FAULT_BUSY),correction_pause_tb,line_busy dropped by the silence)
+	$(call unit_fault,bit_late,ahb_register_file.sv,$(UNIT_FAULT_LATE),ahb_regs_tb,CTRL[2] taken one edge after its write)
+
 # FLOORPLAN AND SCAN TARGETS
 # The check must pass on the placed design and fail on two damaged copies: one whose first queue
 # macro is turned away from its channel, and one whose die is a row taller than the frozen one.

@@ -1,7 +1,7 @@
 // Unit testbench of the LDPC encoder against a bit-level model of the code.
 module ldpc_encoder_tb;
 
-  parameter int ROTATORS = 2;
+  parameter int ROTATORS = 3;
 
   localparam int INFO_WORDS = 228;
   localparam int COLUMNS = 57;
