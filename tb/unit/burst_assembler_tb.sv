@@ -781,7 +781,10 @@ module burst_assembler_tb;
     rst_n = 1'b1;
     cycles(5);
 
-    // Report store contents of every index that the scenarios use
+    // Report store contents. The store has no reset, so every index is written once first: the
+    // later scenarios read indices of their own, and the model takes them as 0.
+    for (int i = 0; i < 256; i++)
+      report_update(i, 32'd0);
     for (int i = 0; i < 16; i++)
       report_update(i, 32'hA000_0000 + 32'(i));
     report_update(77, 32'hA000_004D);
