@@ -382,6 +382,7 @@ hold-report-fault: $(FINAL_DEF)
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) bench
+	$(MAKE) unit
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
