@@ -253,6 +253,19 @@ pin-order:
 	    || (tail -5 $(PIN_ORDER_DIR)/pin_order.log; exit 1)
 	cp $(PIN_ORDER_DIR)/pin_order.rst doc/pin_order.rst
 
+# Every edge of the final DEF must hold release 1.4's pins in release 1.4's order.
+pin-order-check:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/pin_order_check.py flow/pins_release_1.4.tsv $(FINAL_DEF) > $(CHECKS_DIR)/pin_order_check.log 2>&1; \
+	    $(call verdict,pin_order_1.4,$(CHECKS_DIR)/pin_order_check.log)
+
+pin-order-check-fault:
+	mkdir -p $(CHECKS_DIR)
+	sed -E '/^    - tbus_in\[7\] /,/PLACED|FIXED/s/\( ([0-9]+) 8592 \)/( \1 9200 )/' $(FINAL_DEF) > $(CHECKS_DIR)/pin_order_fault.def
+	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/pin_order_fault.def
+	python3 scripts/pin_order_check.py flow/pins_release_1.4.tsv $(CHECKS_DIR)/pin_order_fault.def > $(CHECKS_DIR)/pin_order_fault.log 2>&1; \
+	    $(call expect_failure,pin_order_1.4,$(CHECKS_DIR)/pin_order_fault.log,tbus_in[7] moved above tbus_in[8])
+
 # The pin table of release 1.4, which the pin stage follows edge by edge and in order.
 pin-table:
 	mkdir -p $(PIN_ORDER_DIR)
@@ -263,7 +276,7 @@ pin-order-fault:
 	test -f $(ROUTED_DEF) || (echo "no routed DEF at $(ROUTED_DEF)"; false)
 	mkdir -p $(PIN_ORDER_DIR)
 	rm -f $(PIN_ORDER_DIR)/fault.rst
-	sed -E '/^    - tbus_in\[7\] /,/PLACED|FIXED/s/\( 295820 8592 \)/( 295820 8656 )/' $(ROUTED_DEF) > $(PIN_ORDER_DIR)/fault.def
+	sed -E '/^    - tbus_in\[7\] /,/PLACED|FIXED/s/\( ([0-9]+) 8592 \)/( \1 8656 )/' $(ROUTED_DEF) > $(PIN_ORDER_DIR)/fault.def
 	! cmp -s $(ROUTED_DEF) $(PIN_ORDER_DIR)/fault.def
 	PIN_ORDER_RUN=$(PIN_ORDER_RUN) PIN_ORDER_DEF=$(abspath $(PIN_ORDER_DIR))/fault.def PIN_ORDER_RST=$(abspath $(PIN_ORDER_DIR))/fault.rst \
 	    openroad -no_init -no_splash -exit scripts/pin_order.tcl > $(PIN_ORDER_DIR)/fault.log 2>&1; \
@@ -416,10 +429,10 @@ else echo "MISSED: $(1) does not fail on $(3)"; false; fi
 endef
 
 project-checks:
-	status=0; for check in scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles clock-lead; do \
+	status=0; for check in scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles clock-lead pin-order-check; do \
 	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-project-check-faults: scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault \
+project-check-faults: scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault pin-order-check-fault \
     cell-roles-spare-fault clock-lead-fault clock-lead-lockup-fault
 
 # Cell models
