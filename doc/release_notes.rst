@@ -2,16 +2,143 @@
 Release notes
 =============
 
+Release 2.0
+===========
+
+Release 2.0 is commit @@2.0:commit@@. It is a compact derivative of release
+1.4: the same function, the same 14 macros, clocks, modes, port budgets and
+neighbors, laid out again in a 2:1 die of 272.16 x 138.24 um, 84.7% of release
+1.4's (specification, Release 2.0). The ports and their order on each edge are
+release 1.4's, but the block is smaller and its pins moved, so a parent takes
+the new abstract and gives the block its new slot.
+
+What changes
+------------
+
+- The die is 272.16 x 138.24 um (37,623.4 um2, against 44,423.5 um2) and the
+  core 267.84 x 133.92 um at (2.16, 2.16), 496 rows, aspect 2.000. It is the
+  largest 2:1 core on the row and site grid whose die stays within 37,760 um2.
+  The rolled-in RTL synthesizes to 53,438 cells (9,224 um2), which with
+  13,857 um2 of macros is a starting utilization of 64.3% (release 1.4:
+  53.0%).
+- The floorplan is designed again from the data flow for the shorter edges,
+  not scaled from release 1.x. The west column is 8 um (15 um before), the
+  middle gap 12 um (15 um), the east region 62.8 um wide (71 um), and the
+  channels keep 12 um. The tables and the pattern store stand on the north
+  edge at the band's east end, the PLOAM and report stores over the
+  assembler, and the base-matrix store on the north edge of the east region.
+- The through-bus stations stand at x = 264.0, 107.04 and 6.16 um, so the
+  hops are 157 and 101 um (170 and 111 um before). The bus keeps three flops
+  on every bit.
+- Each edge keeps release 1.4's ports and their order, so the neighbors see
+  the same bit order. The pins follow the new edges: the through-bus pins
+  keep their heights (y 5.008 to 78.224 um), and the other pins move with the
+  macros and regions that they serve. The pin stage reads release 1.4's pin
+  table (``make pin-table``) and fails when an edge's order differs from it.
+- The abstract changes in size and pin positions. Its pins, their
+  directions, layers and order on each edge are release 1.4's. The timing
+  models are rebuilt.
+- ``tx_disable`` (``CTRL[2]``) is an ordinary bit of ``CTRL`` and of the
+  output stage in the RTL and the unit benches. Its rule and cycle-exact
+  edge are release 1.4's (interface, Transmitter disable). The module
+  boundaries of the metal-only change, and its comments on spares, are not
+  kept.
+- The metal-only machinery of release 1.4 (its patches, the mapper, the
+  metal-only stage, its sign-off configuration and views) and the sign-off
+  configurations of release 1.x left main. Releases 1.0 to 1.4 are rebuilt
+  and signed off at their own commits. Release 2.0's configuration is
+  ``signoff/penichel_utc_compact.toml`` with the compact limits.
+- The base layers carry spare modules as in release 1.3. The lattice is
+  denser at the PHY registers and the register file's outputs, where release
+  1.4's change found no free module within 50 um. Reach is measured from
+  every register, every PHY register input and every register file output,
+  and every spare flop is clocked from an ungated ``core_clk`` leaf (review
+  rows P3, P5).
+- ``make unit`` runs the seven unit benches on the simulator, and CI runs
+  it. New cases put empty slots inside silenced bursts (``output_stage_tb``)
+  and keep a correction pending while bursts are silenced
+  (``correction_pause_tb``), which release 1.4 left open.
+  ``make unit-fault`` damages the transmitter disable logic in copies of the
+  RTL and passes only when the named bench fails.
+- The power grid and the clock structure are release 1.3's, with the grid's
+  pitch kept for the higher power density (specification, Release 2.0, Power
+  grid).
+
+Sign-off
+--------
+
+@@2.0:signoff record@@
+
+``make signoff`` runs the compact configuration's whole sign-off beside the
+project's checks. For release 2.0 it is run once as one target from a clean
+checkout with an empty build folder, on the commit that holds the record
+(review row P1), after a ``--record`` run and before a ``--release`` run on
+the same commit.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (r34)
+     - Release 2.0 (@@2.0:run@@)
+   * - Die, core aspect
+     - 44,423.5 um2, 2.000
+     - 37,623.4 um2, 2.000
+   * - Starting utilization; placed
+     - 53.0%; 11,434 um2 of standard cells
+     - 64.3%; @@2.0:placed utilization@@
+   * - Synthesized cells; placed cells without taps and fill
+     - 53,443; 61,831
+     - 53,438; @@2.0:placed cells@@
+   * - Setup at SS, hold at FF
+     - +40.8 ps, +11.2 ps
+     - @@2.0:setup@@, @@2.0:hold@@
+   * - Workload power (``power_mw``)
+     - 89.237 mW
+     - @@2.0:power_mw@@
+   * - Standard-cell leakage at TT; SLVT
+     - 33.10 uW; 2.50%
+     - @@2.0:leakage@@; @@2.0:slvt@@
+   * - Hold repair cells
+     - 823
+     - @@2.0:hold repair cells@@
+   * - Static IR drop, VDD and VSS
+     - within 2.5% (figure not kept)
+     - @@2.0:ir_vdd@@, @@2.0:ir_vss@@
+   * - Wire length (``wire_length_um``)
+     - 647,398 um
+     - @@2.0:wire_length_um@@
+   * - Spares: modules, area, farthest register
+     - 104 free of 113, 1.17%, 40.8 um
+     - @@2.0:spares@@
+
+The targets of release 2.0, with release 1.4's figures beside them, are the
+README's two tables: the requirements' targets and the job targets.
+
+Open
+----
+
+The README lists what is open in release 2.0. Among it, the assembler's unit
+bench (``burst_assembler_tb``) with the simulator's seed 2 reports empty
+cycles inside one burst of random short allocations. The default seed passes,
+and the miss is not yet investigated. @@2.0:open@@
+
 Release 1.4
 ===========
 
-Release 1.4 adds the transmitter disable bit ``CTRL[2]`` (interface,
-Transmitter disable) as a metal-only revision of release 1.3. Its base layers
-are release 1.3's as made: no cell is added, removed, moved or resized, and 22
-spare cells of release 1.3 in 9 modules carry the change (specification,
-Release 1.4). The abstract is the same file as release 1.3's, so a parent
-takes release 1.4 without a new floorplan. Its timing models are rebuilt
-(``views/eco2/``).
+Release 1.4 is commit 7fa8825. It adds the transmitter disable bit
+``CTRL[2]`` (interface, Transmitter disable) as a metal-only revision of
+release 1.3. Its base layers are release 1.3's as made: no cell is added,
+removed, moved or resized, 22 spare cells of release 1.3 in 9 modules carry
+the change, and 51 nets are routed again on M2 to M7 (specification, Release
+1.4). The abstract is the same file as release 1.3's, so a parent takes
+release 1.4 without a new floorplan. Its timing models are rebuilt
+(``views/eco2/`` at commit 7fa8825). The records are runs r33 (the ECO) and
+r34 (the sign-off), and the picture ``doc/images/routed_1.4.png`` shows the nets
+that the change touched and the spare cells that it used.
 
 What changes
 ------------
@@ -77,6 +204,129 @@ both releases, run r33.
    * - M7 drawing
      - 70/0
      - 95
+
+Rebuild
+-------
+
+At commit 7fa8825, ``make signoff`` signs off releases 1.3 and 1.4 side by
+side, with the project's checks on both layouts and the changed-mask list.
+The release 1.4 targets there are ``make eco2-src`` (the patched copy under
+``build/eco2/src``), ``make eco2-map`` (cut points, the cuts from the spare
+kinds, the mapping onto spares and its check, about 6 minutes), ``make eco2``
+(the metal-only stage and its GDS, under a minute), ``make eco2-views``,
+``make eco2-checks`` (the project checks on release 1.4's layout),
+``make eco2-masks`` (the changed-mask list) and ``eco2-masks-fault``,
+``make eco2-record`` and ``make eco2-release``. None of these is on main
+since release 2.0.
+
+Sign-off
+--------
+
+A ``--record`` run of release 1.4's configuration on the layout of commit
+0180a96 gave SIGNOFF PASS (30 passed) and wrote its figures into
+``runs/signoff.csv``. In a clean checkout, with the build folder copied from
+that layout, release 1.3's whole sign-off gave SIGNOFF PASS (30 passed, within
+its record) at 0180a96, and its project checks passed at 7fa8825. At 7fa8825
+``make eco2-signoff`` gave SIGNOFF PASS (31 passed, within the record) with
+every project check on release 1.4's layout and the changed-mask list
+passing, and ``make eco2-release`` gave SIGNOFF PASS with the release bars.
+These are the parts of ``make signoff``, which was not run as one target (run
+r34, review row P1). CI (``.ci/run``) passed on a clean checkout of 7fa8825 in
+27 minutes, beside three sign-offs.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Goal
+     - Release 1.4
+     - Release 1.3 (r32)
+   * - Sign-off verdict
+     - SIGNOFF PASS for both, frozen check passing
+     - SIGNOFF PASS, 31 passed; release run and record run pass
+     - SIGNOFF PASS, 30 passed (r34)
+   * - Cells added, removed, moved, resized (``cells_*``)
+     - 0 each
+     - 0, 0, 0, 0
+     -
+   * - Nets routed again (``nets_rerouted``)
+     - at most 55
+     - 51
+     -
+   * - Changed masks (``make eco2-masks``)
+     - only V1, M2 to M7, V2 to V6
+     - those 12 layers; M1 and every other layer the same mask
+     -
+   * - Setup at SS (``setup_slack_ns``)
+     - at least 25 ps
+     - +40.8 ps (through the change +41.2 ps)
+     - +40.8 ps
+   * - Hold at FF, both modes (``hold_slack_ns``)
+     - at least 5 ps
+     - +11.2 ps (new scan hops +17.1 ps)
+     - +11.2 ps
+   * - Workload power (``power_mw``)
+     - at most 89.26 mW
+     - 89.237 mW
+     - 89.236 mW
+   * - Standard-cell leakage at TT (``make cell-roles``)
+     - at most 33.47 uW
+     - 33.10 uW
+     - 33.09 uW
+   * - Scan (``make scan-shift``)
+     - 16 chains within one flop, flushed, used spare flops in chains
+     - 1,110 to 1,111, flushed; spares in chains 5 and 6
+     - 1,110 to 1,111
+   * - Line rate, stress line rate, burst start (bench, bit at 0)
+     - locked goals
+     - 49,777.8 Mb/s, 49,777.8 Mb/s, 4 cycles
+     - same
+   * - Silence after a set
+     - one cycle, exact
+     - from edge w + 1 (bench runs features and resets)
+     -
+   * - Equivalence with the patched RTL
+     - proved
+     - sign-off ``equiv`` and ``rtl`` pass
+     -
+   * - Abstract; timing models
+     - same file; rebuilt
+     - same file; ``views/eco2/``, checked by ``rebuilt``
+     -
+   * - Free spares (``make cell-roles``)
+     - every register within 50 um of a complete module
+     - 104 complete modules, farthest register 40.8 um
+     - 113, 39.3 um
+
+Release 1.4 figures are from the sign-off runs of r34 and the project checks
+on its layout (``runs/excerpts/r34-*.txt``, r33); release 1.3's from r32 and
+r34.
+
+Open
+----
+
+- The mapper is not timing-driven. A load that it adds to a net of release
+  1.3 (``start``) and three gates in series on late PHY paths cost 20 to
+  50 ps on those paths (review rows L7, L8). They keep over 41 ps at sign-off.
+- No run of the bench puts an empty slot inside a silenced burst, so
+  ``LINE_UNDERRUN`` for silenced bursts is checked only as the visible count,
+  and no case has a correction pending during a silenced burst. The unit
+  benches of release 2.0 cover both.
+- The bench derives the write's core edge from the AHB transfer's timing
+  (edge w = start edge + 10 core cycles with the bus idle). A write that
+  waits for an earlier handshake is outside its exact check.
+- A driver written for release 1.3 that sets reserved bits silences every
+  burst (review row L5). Firmware writes reserved bits as 0.
+- The project's own equivalence proof of the ECO's netlist gave no answer
+  within its budget (run r33), and the target was dropped (review row P4).
+  The sign-off's ``equiv`` and ``rtl`` checks prove it.
+- The cut search takes about 5 minutes of the ECO's 8 and runs on one thread.
+- The spare reach was measured from registers only, and the change needed
+  legs of 72 to 87 um beside the output stage (review row P3). A spare flop
+  on a gated leaf could not be used (review row P5).
 
 
 Release 1.3
