@@ -7,10 +7,32 @@ with the (17280, 14592) LDPC code, scrambles it and drives the PHY on the east e
 144-bit bus from east to west in exactly three cycles. It is one flat ASAP7 block of about
 50,000 cells and 14 SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C).
 
+## Release 2.0
+
+Release 2.0 is a compact derivative of release 1.4. It has release 1.4's function, the same 14
+macros, clocks, modes, port budgets and neighbors, and the same ports in the same order on each
+edge, laid out again in a 2:1 die of 272.16 x 138.24 um (37,623.4 um2, 84.7% of release 1.4's
+44,423.5 um2). The floorplan was designed again for the shorter edges, and the pins moved along
+them. The transmitter disable bit `CTRL[2]` is now an ordinary bit of `CTRL` and of the output
+stage in the RTL, with release 1.4's rule and cycle-exact edge (interface, Transmitter disable).
+The base layers carry spare modules for a later metal-only change, as in release 1.3. The plan
+is the specification's section Release 2.0.
+
+Release 2.0 is commit @@2.0:commit@@ (run @@2.0:run@@).
+
+- `make signoff`, run once as one target from a clean checkout with an empty build folder:
+  @@2.0:signoff verdict@@, project checks @@2.0:project checks verdict@@.
+- `make record` (`--record`): @@2.0:record verdict@@.
+- `make release` (`--release`) on the same commit: @@2.0:release verdict@@.
+
+![Release 2.0, routed](doc/images/routed_2.0.png)
+
 ## Releases
 
-Each release is named by its commit; the repository carries no tags. A release is rebuilt and
-signed off again by checking out its commit and running `make signoff` there.
+Each release is named by its commit; the repository carries no tags. Main holds release 2.0.
+Releases 1.0 to 1.4 are rebuilt and signed off again by checking out their own commit and
+running `make signoff` there. The metal-only machinery of release 1.4 (its patches, mapper,
+stage and sign-off configuration) is no longer on main and stays at 7fa8825.
 
 | Release | Commit | What it is | Rebuild |
 |---|---|---|---|
@@ -19,73 +41,87 @@ signed off again by checking out its commit and running `make signoff` there.
 | 1.2 | ea16596 | the 1.1 function laid out again in the same outline and pins, with hold repaired at its causes and leakage recovered by threshold voltage | `make signoff` at ea16596 |
 | 1.3 | cd02971 | the same function with spare cells in the base layers and the clock structure closed at its causes | `make signoff` at cd02971 |
 | 1.4 | 7fa8825 | metal-only ECO on the 1.3 base layers: the transmitter disable bit `CTRL[2]` | `make signoff` at 7fa8825 (signs off 1.3 and 1.4) |
+| 2.0 | @@2.0:commit@@ | compact derivative: the 1.4 function in a 2:1 die of 37,623.4 um2, 84.7% of release 1.4's | `make signoff` at @@2.0:commit@@ |
 
-Main holds the 1.3 design in `rtl/`, `tb/`, `constraints/` and `flow/`, which rebuild release 1.3,
-and release 1.4 as patches in `eco/eco2/` with the metal-only stage `flow/eco2.tcl`. Release
-records stay in `runs/`, and the targets and open items of earlier releases are in
-[doc/release_notes.rst](doc/release_notes.rst).
-
-The specification is [doc/spec.rst](doc/spec.rst), the ports, registers and formats are in
-[doc/interface.rst](doc/interface.rst), and the review table is
+Release records stay in `runs/`, and the targets and open items of every release are in
+[doc/release_notes.rst](doc/release_notes.rst). The specification is
+[doc/spec.rst](doc/spec.rst), the ports, registers and formats are in
+[doc/interface.rst](doc/interface.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst), and the review table is
 [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.4
+## Targets
 
-Release 1.4 adds `tx_disable` (`CTRL[2]`): firmware silences the upstream line from the next
-`core_clk` cycle without a reset, and a clear never resumes a burst midway (interface,
-Transmitter disable). It is a metal-only ECO on release 1.3's routed database: 22 spare cells of
-release 1.3 in 9 modules, 51 nets routed again on M2 to M7, no cell added, removed, moved or
-resized, and the abstract the same file (specification, Release 1.4). Records:
-[runs/r33-eco2.rst](runs/r33-eco2.rst) and [runs/r34-release-1.4.rst](runs/r34-release-1.4.rst).
+The requirements' targets hold for release 2.0 with one change, the compact outline. Release
+2.0's figures are from run @@2.0:run@@. Release 1.4's are from its sign-off runs (r34) and the
+project checks on its layout (r33, r34); where the change left the base layers of release 1.3
+as they were, the figure is release 1.3's (r32).
 
-Release 1.4 is commit 7fa8825. A `--record` run of its configuration on the layout of commit
-0180a96 gave **SIGNOFF PASS** (30 passed) and wrote its figures into `runs/signoff.csv`. In a clean
-checkout, with the build folder copied from that layout, release 1.3's whole sign-off gave SIGNOFF
-PASS (30 passed, within its record) at 0180a96 and its project checks passed at 7fa8825; at
-7fa8825 `make eco2-signoff` gave **SIGNOFF PASS** (31 passed, within the record) with every
-project check on release 1.4's layout and the changed-mask list passing, and `make eco2-release`
-gave SIGNOFF PASS with the release bars. These are the parts of `make signoff`, which was not run
-as one target (run r34). CI (`.ci/run`) passed on a clean checkout of 7fa8825 in 27 minutes,
-beside three sign-offs.
-
-![Release 1.4, routed: the nets that the change touched (yellow) and the spare cells it used (red)](doc/images/routed_1.4.png)
-
-| Target | Goal | Release 1.4 | Release 1.3 (r32) |
+| Target | Requirement | Release 2.0 | Release 1.4 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS for both, frozen check passing | SIGNOFF PASS, 31 passed; release run and record run pass | SIGNOFF PASS, 30 passed (r34) |
-| Cells added, removed, moved, resized (`cells_*`) | 0 each | 0, 0, 0, 0 | |
-| Nets routed again (`nets_rerouted`) | at most 55 | 51 | |
-| Changed masks (`make eco2-masks`) | only V1, M2 to M7, V2 to V6 | those 12 layers; M1 and every other layer the same mask | |
-| Setup at SS (`setup_slack_ns`) | at least 25 ps | +40.8 ps (through the change +41.2 ps) | +40.8 ps |
-| Hold at FF, both modes (`hold_slack_ns`) | at least 5 ps | +11.2 ps (new scan hops +17.1 ps) | +11.2 ps |
-| Workload power (`power_mw`) | at most 89.26 mW | 89.237 mW | 89.236 mW |
-| Standard-cell leakage at TT (`make cell-roles`) | at most 33.47 uW | 33.10 uW | 33.09 uW |
-| Scan (`make scan-shift`) | 16 chains within one flop, flushed, used spare flops in chains | 1,110 to 1,111, flushed; spares in chains 5 and 6 | 1,110 to 1,111 |
-| Line rate, stress line rate, burst start (bench, bit at 0) | locked goals | 49,777.8 Mb/s, 49,777.8 Mb/s, 4 cycles | same |
-| Silence after a set | one cycle, exact | from edge w + 1 (bench runs features and resets) | |
-| Equivalence with the patched RTL | proved | sign-off `equiv` and `rtl` pass | |
-| Abstract; timing models | same file; rebuilt | same file; `views/eco2/`, checked by `rebuilt` | |
-| Free spares (`make cell-roles`) | every register within 50 um of a complete module | 104 complete modules, farthest register 40.8 um | 113, 39.3 um |
+| Outline | 2:1 rectangle, long axis east-west, fixed at RTL freeze; release 2.0 at most 37,760 um2 of die | 272.16 x 138.24 um, 37,623.4 um2, core aspect 2.000 (@@2.0:die_area_um2@@) | 295.92 x 150.12 um, 44,423.5 um2, core aspect 2.000 (r34) |
+| Starting utilization | 53%; release 2.0 takes the compact outline instead | 64.3% at the first synthesis of the rolled-in RTL; placed @@2.0:placed utilization@@ | 53.0% at freeze (r24); 11,434 um2 of standard cells placed (r34) |
+| Size | about 50,000 cells and 14 SRAM macros | 53,438 synthesized cells (9,224 um2), 14 macros (13,857 um2); @@2.0:placed cells@@ placed | 53,443 synthesized cells, 14 macros (r34) |
+| Circulant rotators | 1 to 3, the encoder keeping pace with the line | 3 | 3 |
+| Setup at SS | 1.0 GHz at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV, both modes | @@2.0:setup@@ | +40.8 ps (functional), +734.6 ps (shift) (r34) |
+| Hold at SS and FF | 8 ps uncertainty, both modes | @@2.0:hold@@ | +11.2 ps at FF, +28.2 ps at SS, the same in both modes (r34) |
+| Fabric clock and crossings | `hclk` at 400 MHz, asynchronous to `core_clk` | @@2.0:crossings@@ | sign-off `crossings` passed (r34) |
+| Port budgets | the input and output delays of each edge | @@2.0:port budgets@@ | met in both modes at sign-off (r34); farthest port register 12.5 ps from the mean at SS (r32) |
+| Routing layers | M1 to M7 for signals, M8 and M9 for power | @@2.0:routing layers@@ | signals on M2 to M7, M8 and M9 power only (r32; the change routed on M2 to M7, r33) |
+| Static IR drop | at most 2.5% per rail | VDD @@2.0:ir_vdd@@, VSS @@2.0:ir_vss@@ | within 2.5% (sign-off `ir` passed, r34); the figure per rail was not kept for releases 1.3 and 1.4, and the last one kept is 1.64% at worst (release 1.2, r24) |
+| Vt mix | SLVT at most 28% of cells | @@2.0:slvt@@ | SLVT 2.50% (1,545 of 61,831 cells), LVT 6,116, RVT 54,170 (r34) |
+| Scan | full scan in 16 balanced chains, shift at 100 MHz | @@2.0:scan@@ | 16 chains of 1,110 to 1,111 flops, flushed without error (r34) |
+| Line rate | 49.7664 Gb/s over a full burst | @@2.0:line rate@@ | 49,777.8 Mb/s over a burst and in the slowest stress burst (r34) |
+| Burst start | at most 5 cycles, identical for every burst | @@2.0:burst start@@ | 4 cycles, spread 0 (r34) |
+| Through bus | exactly three cycles on every bit, registered at both ports; a check confirms three flops | @@2.0:through bus@@ | 144 of 144 bits, 432 flops (r34) |
+| Pin order | each edge in its neighbor's bit order | release 1.4's order on every edge (@@2.0:pin order@@) | the pin order file (r32, unchanged in r34) |
+| Bus plan | the four long buses on the routed database with extracted parasitics: stations, layer pair, repeaters, worst slack per segment | @@2.0:bus plan@@ | 10 segments, every slack met (r34) |
+| Four-state control outputs | no control output unknown after reset | @@2.0:four-state@@ | known through reset and two accesses (r34) |
+| Sign-off | SIGNOFF PASS: bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing, electrical, placement, routing, grid, DRC, LVS | @@2.0:signoff verdict@@ | SIGNOFF PASS, 31 passed; antenna not applicable, the kit has no antenna rules (r34) |
+| Hand-off | routed block, abstract, pin order, timing models at both corners, bus plan | @@2.0:views@@ | abstract the same file as release 1.3's; timing models rebuilt (r34) |
 
-Release 1.4 figures are from the sign-off runs of r34 and the project checks on its layout
-(`runs/excerpts/r34-*.txt`, r33); release 1.3's from r32 and r34.
+The job targets of release 2.0 are stated and derived in the specification (Release 2.0,
+Targets of release 2.0).
 
-Open in release 1.4:
+| Goal | Release 2.0 | Release 1.4 |
+|---|---|---|
+| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | @@2.0:signoff verdict@@; record @@2.0:record verdict@@; release @@2.0:release verdict@@ | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
+| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | @@2.0:make signoff one target@@ | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
+| Die at most 37,760 um2, 2:1, long axis east-west | 37,623.4 um2, 2.000 (@@2.0:die_area_um2@@) | 44,423.5 um2, 2.000 (the release 1.x outline) |
+| Setup at SS at least +25 ps; hold at FF at least +5 ps in both modes | @@2.0:setup@@; @@2.0:hold@@ | +40.8 ps; +11.2 ps (r34) |
+| Workload power (`power_mw`) at most 89.24 mW | @@2.0:power_mw@@ | 89.237 mW (r34) |
+| Standard-cell leakage at TT at most 33.47 uW; SLVT at most 28% | @@2.0:leakage@@; @@2.0:slvt@@ | 33.10 uW; 2.50% (r34) |
+| Hold repair at most 1,000 cells | @@2.0:hold repair cells@@ | 823 (r34) |
+| Every macro clock lead in its range; register arrival spread at FF at most 30 ps | @@2.0:macro leads@@; @@2.0:arrival spread@@ | 14 of 14; 26.8 ps (r34) |
+| Every port register within 20 ps of its clock's mean at SS | @@2.0:port skew@@ | 12.5 ps (r32) |
+| Spares: every register, PHY register input and register file output within 50 um of a complete free module; at most 2% of the standard-cell area; every spare flop on an ungated `core_clk` leaf (review rows P3, P5) | @@2.0:spare reach@@; @@2.0:spare area@@; @@2.0:spare clocks@@ | registers only, farthest 40.8 um, with 104 free modules (1.17%) after the change; PHY register inputs and register file outputs not measured; spare flops on gated leaves existed (r33, r34) |
+| 16 chains within one flop, flushed; lockup hop within 20 um | @@2.0:scan@@; @@2.0:lockup hop@@ | 1,110 to 1,111 flops, flushed; 0.5 um (r34) |
+| Through bus at three flops on every bit; bus plan of the four long buses on the routed database | @@2.0:through bus@@; @@2.0:bus plan@@ | 144 of 144; 10 segments, every slack met (r34) |
+| Hand-off views: GDS, abstract, timing models at SS and FF and for shift, netlist, SPEF, SDC; pin order equal in edge and order to release 1.4's | @@2.0:views@@; @@2.0:pin order@@ | abstract the same file as release 1.3's, timing models rebuilt (r34) |
+| Timing models against flat timing (`make model-compare`) | @@2.0:model compare@@ | not run for release 1.4; release 1.2's models at most 0.12 ps optimistic (r24) |
+| Coverage and mutants on the rolled-in RTL, with mutants drawn in the `tx_disable` logic | @@2.0:coverage@@; @@2.0:mutants@@ | 99.6% lines, 98.9% branches; 30 of 30 and 19 of 20 in control, both mutants drawn in the new logic caught (r33, on the patched copy) |
+| Gate simulation on the final netlist | @@2.0:gatesim@@ | sign-off `gatesim` passed (r34) |
+| Project's equivalence proof of the final netlist concludes (`make equivalence-final`, review row P4) | @@2.0:equivalence-final@@ | no answer within its 1,800 s budget, dropped; sign-off `equiv` and `rtl` passed (r33) |
+| Unit benches (`make unit`, `make unit-fault`) | seven benches pass with the default seed; `burst_assembler_tb` fails with seed 2 (see Open); @@2.0:unit@@ | the ECO had no unit benches of its own |
+| CI in about 20 minutes | @@2.0:ci time@@ | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
 
-- The mapper is not timing-driven: a load that it adds to a net of release 1.3 (`start`) and three
-  gates in series on late PHY paths cost 20 to 50 ps on those paths (review rows L7, L8). They keep
-  over 41 ps at sign-off.
-- No run of the bench puts an empty slot inside a silenced burst, so `LINE_UNDERRUN` for silenced
-  bursts is checked only as the visible count, and no case has a correction pending during a
-  silenced burst.
-- The bench derives the write's core edge from the AHB transfer's timing (edge w = start edge + 10
-  core cycles with the bus idle); a write that waits for an earlier handshake is outside its exact
-  check.
-- A driver written for release 1.3 that sets reserved bits silences every burst (review row L5);
-  firmware writes reserved bits as 0.
-- The project's own equivalence proof of the ECO's netlist gave no answer within its budget (run
-  r33); the sign-off's `equiv` and `rtl` checks prove it.
-- The cut search takes about 5 minutes of the ECO's 8 and runs on one thread.
+## Open in release 2.0
+
+- With the simulator's seed 2, `burst_assembler_tb` reports "random short allocations 3: empty
+  cycles inside the burst". The default seed passes. The miss is listed and not yet investigated;
+  whether the design or the bench is at fault is not known.
+- The top-level bench, locked as release 1.4's, still derives a write's core edge from the AHB
+  transfer's timing (edge w = start edge + 10 core cycles with the bus idle), so a write that waits
+  for an earlier handshake is outside its exact check.
+- The top-level bench puts no empty slot inside a silenced burst and no pending correction during
+  one. The unit benches now cover both (`output_stage_tb`, `correction_pause_tb`); the top-level
+  bench is locked and stays as it is.
+- A driver written for release 1.3 that sets reserved bits silences every burst (review row L5).
+  Firmware writes reserved bits as 0.
+- @@2.0:open@@
+
+The limits of the design that still hold from release 1.0 on (late maps, small SDUs, report-only
+allocations) are in the release notes and the integration notes.
 
 ## Running
 
@@ -93,25 +129,35 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the lock, design and
-bench checks of release 1.4's configuration on the patched copy, synthesis and the layout
+It runs the sign-off command's lock, design, bench, coverage and mutant checks of the compact
+configuration (`signoff/penichel_utc_compact.toml`), the unit benches, synthesis and the layout
 flow through detailed placement, the floorplan and scan check, the early sign-off on the placed
-DEF, and the equivalence proof of the placed netlist against the RTL (8 min 26 s on a clean checkout of commit a3adff3, 8 threads). Other targets: `make gds`
-(synthesis to GDS with the hold ECO and the threshold-voltage stage, 3 to 4 minutes), `make views` (abstract LEF and Liberty
-timing models at SS and FF, with the GDS, netlist, SPEF and SDC), `make release` (the views,
-the sign-off with its release bars and the project's checks), `make pin-order`, `make signoff` (the whole
-sign-offs of releases 1.3 and 1.4 side by side, with the project's checks on both layouts and the
-changed-mask list), `make record` (a whole run that records its figures in
-`runs/signoff.csv`), `make project-checks` (scan
-shift, four-state simulation, SLVT share, through-bus flops, bus plan, cell roles), `make hold-report`,
-`make check-floorplan`, `make picture`, `make equivalence`, `make early`. Results go to `build/`,
-which may be a link to a cache folder.
+DEF, and the equivalence proof of the placed netlist against the RTL (@@2.0:ci time@@ on a clean
+checkout, 8 threads).
 
-Release 1.4: `make eco2-src` (the patched copy under `build/eco2/src`), `make eco2-map` (cut
-points, the cuts from the spare kinds, the mapping onto spares and its check, about 6 minutes),
-`make eco2` (the metal-only stage and its GDS, under a minute), `make eco2-views`,
-`make eco2-checks` (the project checks on release 1.4's layout), `make eco2-masks` (the
-changed-mask list) and `eco2-masks-fault`, `make eco2-record` and `make eco2-release`.
+Other targets:
+
+- `make gds`: synthesis to GDS with the hold ECO, the threshold-voltage stage and the removal of
+  surplus hold cells.
+- `make views`: the abstract and the Liberty timing models at SS and FF and for shift, with the
+  GDS, netlist, SPEF and SDC.
+- `make signoff`: the compact configuration's whole sign-off, with the project's checks running
+  beside it on the same layout. Either failing fails the target.
+- `make record`: a whole sign-off run that writes its figures into `runs/signoff.csv`.
+- `make release`: the whole sign-off with its release bars, then the project's checks. It compares
+  its figures with `runs/signoff.csv`.
+- `make unit`: every unit bench in `tb/unit/` on the simulator. A bench fails when it does not end
+  with its pass line or prints an error. `make unit-fault` damages the transmitter disable logic in
+  copies of the RTL and passes only when the named bench fails.
+- `make pin-table`: release 1.4's pin table, read from its abstract at 7fa8825 into
+  `flow/pins_release_1.4.tsv`, which the pin stage follows edge by edge and in order.
+- `make pin-order`: the pin order file `doc/pin_order.rst`, generated from the routed DEF.
+- `make project-checks`: scan shift, four-state simulation, SLVT share, through-bus flops, bus plan,
+  cell roles and clock leads. `make project-check-faults` runs each on a damaged input and passes
+  only when it fails there.
+- `make hold-report`, `make check-floorplan`, `make picture`, `make equivalence`, `make early`.
+
+Results go to `build/`, which may be a link to a cache folder.
 
 Proofs and comparisons of a release (times from r14, at most 4 threads): `make equivalence-final`
 (the routed netlist against the RTL, under a minute), `make mutant-proof` (mutant survivor 110,
@@ -123,15 +169,13 @@ comparison at another layout (with `VIEWS_DIR` and `MODEL_DIR` for the views and
 `bus-plan-fault` check that each of the project's checks fails on a damaged input.
 
 `make cell-roles` counts the cells of the final layout by role (logic, registers, clock tree,
-hold repair by the endpoints it serves, setup and slew repair, ties, fill) and by threshold
-voltage, and gives the standard cells' power at TT with the workload's activity. The activity
-comes from `make workload-activity`, the bench's workload run on the RTL with a SAIF dump, built
-once (81 s). The check itself takes 3 minutes at 4 threads (184 to 194 s on the release 1.0 and
-1.1 layouts and the release 1.2 baseline, runs of commit 2df55b7). It fails when hold
-repair, standard-cell leakage or the SLVT share is over its bound (`CELL_ROLES_HOLD_MAX`,
-`CELL_ROLES_LEAKAGE_MAX_UW`, 28%), and on release 1.2's baseline layout it fails on the first two
-by design. `FINAL_DEF`, `FINAL_NETLIST`, `FINAL_SPEF` and `CHECKS_DIR` point it at another layout,
-and `cell-roles-fault` checks that it fails on a DEF with a hold buffer that fits no role.
+hold repair by the endpoints it serves, setup and slew repair, spares, ties, fill) and by
+threshold voltage, and gives the standard cells' power at TT with the workload's activity. The
+activity comes from `make workload-activity`, the bench's workload run on the RTL with a SAIF
+dump, built once. The check fails when hold repair, standard-cell leakage, the SLVT share or the
+spares are out of their bounds. `FINAL_DEF`, `FINAL_NETLIST`, `FINAL_SPEF` and `CHECKS_DIR`
+point it at another layout, and `cell-roles-fault` and `cell-roles-spare-fault` check that it
+fails on a damaged DEF.
 
 ## Tools
 
@@ -148,12 +192,12 @@ platform of OpenROAD-flow-scripts.
 |---|---|
 | rtl/ | the design, one module per file |
 | macros/ | behavioural models of the five memory macros, with their LEF pins |
-| tb/ | the reference model, the top-level testbench, unit benches and the netlist benches |
+| tb/ | the reference model, the top-level testbench, the netlist benches, and unit benches in `tb/unit/` |
 | constraints/ | SDC for the functional and shift modes |
-| flow/ | the layout flow, one script per stage |
+| flow/ | the layout flow, one script per stage, and release 1.4's pin table |
 | scripts/ | the project's own checks |
-| eco/ | release 1.4 as patches of the RTL, bench and constraints, with the cut settings |
-| signoff/ | the sign-off configurations of releases 1.3 and 1.4, and the locked limits |
+| signoff/ | the sign-off configuration of release 2.0 and its locked limits |
+| views/ | the committed abstract and timing models |
 | runs/ | the table of runs, a record of each run that decided something, report excerpts |
-| doc/ | specification, interface, review table |
+| doc/ | specification, interface, integration notes, pin order, bus plan, review table, release notes |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
