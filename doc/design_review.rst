@@ -21,7 +21,10 @@ and a first layout with spares. Rows L are the findings of the review of the
 release 1.4 change (``tx_disable``), made on its written rule and its RTL patch
 before the patch landed; rows L6 to L9 are its second part, on the metal side,
 made on the mapping and a first routed ECO. Rows N are findings of the review
-of release 1.3, closed in release 1.4.
+of release 1.3, closed in release 1.4. Rows P are findings of the review of
+release 1.4, closed in release 2.0, and rows Q are the findings of the review
+of the release 2.0 floorplan plan, made before its first layout (see the end
+of this page).
 Every fix is part of the specification (``spec.rst``, ``interface.rst``), and
 the last column names the bench run or flow run that covers it.
 
@@ -857,6 +860,71 @@ the last column names the bench run or flow run that covers it.
      - The README keeps one small picture and release 1.4's targets; the
        earlier tables moved to the release notes.
      - ``README.md``, ``doc/release_notes.rst``
+   * - P1
+     - ``make signoff`` of release 1.4 was not run as one target
+     - medium
+     - Its parts ran on two commits (0180a96 and 7fa8825), in a clean
+       checkout whose build folder was copied from the working tree (run
+       r34). No single run shows that the release commit rebuilds from a
+       clean checkout and signs off with every project check.
+     - For release 2.0, ``make signoff`` is run once as one target from a
+       clean checkout with an empty build folder, on the commit that holds
+       the record, after a ``--record`` run and with a ``--release`` run on
+       the same commit. The release is that commit.
+     - run @@2.0:run@@ (``make signoff``, one target)
+   * - P2
+     - The README gave only the job targets of release 1.4
+     - medium
+     - The requirements' targets (outline and utilization, routing layers,
+       IR drop per rail, Vt mix, line rate, burst start, through bus, bus
+       plan, timing at SS and FF) stood only in the release notes, with
+       figures of earlier releases. A reader of the README could not see
+       the current release against the requirements.
+     - The README gives one table of the requirements' targets with release
+       2.0's figures and release 1.4's beside them, naming the run of each
+       figure, and then the job targets of release 2.0.
+     - ``README.md`` (Targets), figures of run @@2.0:run@@ and r34
+   * - P3
+     - Release 1.3's spare reach was measured from registers only
+     - low
+     - Every register was within 39.3 um of a complete module, yet release
+       1.4's mapping needed legs of 72 to 87 um beside the output stage,
+       where the gates go in front of the PHY registers and no free spare
+       was nearer (run r33, review row L8).
+     - The spare plan of release 2.0 takes the release 1.4 change as its
+       test case. Reach is also measured from the PHY registers' inputs and
+       the register file's outputs, and the lattice is denser there
+       (specification, Release 2.0, Spare lattice).
+     - ``make cell-roles`` on the release 2.0 layout
+       (@@2.0:spare reach@@, run @@2.0:run@@)
+   * - P4
+     - The project's equivalence proof of release 1.4's netlist did not
+       conclude
+     - low
+     - The proof of the ECO's netlist against the patched RTL ended
+       INCONCLUSIVE at its 1,800 s budget twice (run r33), and the target
+       was dropped. Release 1.4 rests on the sign-off's ``equiv`` and
+       ``rtl`` checks alone.
+     - For release 2.0 the project's proof of the final routed netlist
+       against the RTL (``make equivalence-final``) must conclude, as it
+       did for releases 1.0 to 1.3.
+     - ``make equivalence-final`` (@@2.0:equivalence-final@@, run
+       @@2.0:run@@)
+   * - P5
+     - A spare flop on a gated clock leaf could not be used
+     - low
+     - Release 1.3 clocked each spare flop from the leaf of its nearest
+       register. For release 1.4 the spare flop beside the register file
+       sat on a leaf behind the bridge's command gate, so its clock stopped
+       with the gate and it was rejected (run r33).
+     - Every spare flop's clock joins an ungated ``core_clk`` leaf
+       (specification, Release 2.0, Spare lattice), and the project's spare
+       check fails on a spare flop on a gated leaf. The check is seen to
+       fail once on a damaged copy of the layout.
+     - ``make cell-roles`` and its fault on a spare flop moved to a gated
+       leaf (@@2.0:spare gated-leaf fault@@)
+
+.. @@2.0:Q rows@@ go here, after P5.
 
 The change for F1 alters the path between the buffer and the assembler, so it
 was reviewed against the specification before its RTL was written, by working
@@ -897,3 +965,8 @@ Two areas were not reached by the review. Static IR drop has the macro powers
 but no estimate of the cells' power yet, and the clock skew of the west-edge
 port registers, which lie farthest from the clock root, depends on the tree.
 The first routed run reports both.
+
+Rows Q are the findings of the review of the release 2.0 floorplan plan. The
+new floorplan changes the architecture, so the plan was reviewed before the
+first layout, on the requirements, the specification and the floorplan plan
+alone. @@2.0:Q cases worked and findings@@
