@@ -2523,9 +2523,10 @@ The grid is release 1.x's: M1 and M2 rails, M5 straps over the rows at 5.4 um
 and over the macros at 2.7 um, and M8 and M9 meshes at 10.8 um that carry the
 current, with every M9 strap a pin. The workload power stays at 89.24 mW or
 below on a 15% smaller die, so the power density rises from 2.01 to
-2.37 W/mm2. Release 1.3's static drop was 1.62% (VDD) and 1.64% (VSS), most
-of it in the via stacks and rails under each strap, which scale with the
-current density and not with the die. The expected drop is about 1.9% a rail,
+2.37 W/mm2. Release 1.0's static drop was 1.62% (VDD) and 1.64% (VSS) (run
+r11, the last record that keeps the figure a rail), most of it in the via
+stacks and rails under each strap, which scale with the current density and
+not with the die. The expected drop is about 1.9% a rail,
 0.6% under the 2.5% limit, so the grid keeps its pitch.
 
 Spare lattice
