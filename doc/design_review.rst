@@ -923,8 +923,88 @@ the last column names the bench run or flow run that covers it.
        fail once on a damaged copy of the layout.
      - ``make cell-roles`` and its fault on a spare flop moved to a gated
        leaf (@@2.0:spare gated-leaf fault@@)
+   * - Q1
+     - The plan breaks the requirements' 53% starting utilization and its
+       targets do not say so
+     - high
+     - (9,224 + 13,857) / 35,869.1 = 64.3% against 53%. At 53% the core
+       would need 43,549 um2, over the 37,760 um2 ceiling, so both cannot
+       hold.
+     - The targets of release 2.0 name the replaced target: the derivative's
+       outline sets the utilization, at 64.3% on 496 rows, and the
+       floorplan check holds the placed design between 60% and 78%.
+     - Specification (Release 2.0, Targets); ``make check-floorplan``: placed
+       70.5% (r36)
+   * - Q2
+     - The east region's density is taken on its gross area, and the
+       encoder's share has no source
+     - medium
+     - The base-matrix store and the halos leave 7,887 um2 of rows, so the
+       plan's 5,880 um2 of cells is 74.6% of them, the placement target with
+       no margin. The registers placed there alone are 6,130 scan flops,
+       2,234 um2.
+     - Judge the east region at global placement and global route, and
+       widen it or move the base-matrix store if it overflows.
+     - Global placement at a density of 0.74 and global and detailed routing
+       with no overflow and no violation in r35 and r36; setup at SS
+       +41.2 ps at sign-off (r35)
+   * - Q3
+     - Under the north-edge macros the strip is open below M5 only in a
+       7.92 um gap, and the plan counts the north strip as open end to end
+     - medium
+     - 165 M4 and 780 M6 tracks, 834 after the M6 via pads, cross the report
+       store's column and the table block. Channels 3 and 4 send 1,100 wires
+       if the read heads stand west of the assembler; the corridor holds
+       about twice the buffer-to-encoder bus, not ten times.
+     - The plan sends the payload of channels 3 and 4 west on M6 over the band
+       and up the gap and channels 1 and 2, and the buffer-to-encoder bus
+       over the tables on M6. Counts corrected in the specification (Tracks
+       over the macros).
+     - Global route without overflow (r35, r36); bus plan of r36: read heads
+       to their registers 38% on M5/M6, setup +67.5 ps at SS
+   * - Q4
+     - The band's M6 and M7 margins leave out the via pads of the grid
+     - low
+     - The pads block about 14% of M6 and 8% of M7, and in release 1.2 only
+       52% of M6 over a macro stayed free: about 685 tracks, not 1,168. The
+       144 through-bus wires still fit 4.7 times over.
+     - Margins corrected in the specification.
+     - Bus plan of r36: through bus 97% to 100% on M5/M6 on every segment
+   * - Q5
+     - Shorter through-bus hops take hold slack away, and the plan reasoned
+       the other way
+     - medium
+     - At FF the middle-to-west hop loses 2.6 ps and the east-to-middle hop
+       3.3 ps. With the middle station 40 ps ahead and 5% clock derate, the
+       review's model reads -4.9 ps on the middle-to-west hop against the
+       5 ps target.
+     - Leads kept and the hop left to hold repair, which may take one or two
+       cells a bit against the bound of 1,000 hold cells; the specification
+       (Through-bus stations) says so.
+     - Bus plan of r36: middle to west hold +9.1 ps at FF with 246 repeaters
+       and inverters on 144 bits, the block's worst hold path; hold cells
+       771 in r36
+   * - Q6
+     - The drop estimate scales with die power density, while the cells'
+       current density rises 1.30 times
+     - low
+     - Release 1.0's 1.62% and 1.64% become about 2.11% and 2.14%, 0.36%
+       under the limit rather than 0.6%.
+     - Estimate corrected; a denser M5 pitch in the east region is the
+       fallback above 2.3%.
+     - Sign-off static drop in r35: 1.74% (VDD) and 1.56% (VSS)
+   * - Q7
+     - The base-matrix store's branch keeps its two repeaters, and its lead
+       is not derived again
+     - low
+     - With a repeater every 75 um, a 175 um branch has repeaters at 75 and
+       150 um like a 200 um one. The store kept only 0.5 ps over the lower
+       end of its lead at FF in release 1.3.
+     - Repeater statement corrected; the lead is read on the routed
+       database.
+     - ``make clock-lead`` at the final stage of r36: the store's lead 56.8 ps
+       at FF, 106.7 ps at SS, inside its range
 
-.. @@2.0:Q rows@@ go here, after P5.
 
 The change for F1 alters the path between the buffer and the assembler, so it
 was reviewed against the specification before its RTL was written, by working
@@ -967,6 +1047,14 @@ port registers, which lie farthest from the clock root, depends on the tree.
 The first routed run reports both.
 
 Rows Q are the findings of the review of the release 2.0 floorplan plan. The
-new floorplan changes the architecture, so the plan was reviewed before the
-first layout, on the requirements, the specification and the floorplan plan
-alone. @@2.0:Q cases worked and findings@@
+review was made on the requirements, the specification and the floorplan plan
+alone, by a reviewer with no part in the plan, who saw no layout. It was not
+made before the first layout, as the release asked: the first two trial
+layouts (r35 and r36) ran while the plan was under review. Its findings
+changed the plan's text and figures (Q1, Q3 to Q7) and named the checks that
+cover them, but no layout setting. The cases that it worked without a fault:
+the outline arithmetic and the pin counts and pitch on every edge; through-bus
+setup at SS (at least 687 ps of slack on its model); the burst-start path,
+whose four-cycle pipeline is unchanged; spares (79 to 92 modules, 0.8% to
+0.9% of the cell area, the farthest point 38 um from one, on a lattice model);
+and the area of the west column, the channels and the middle gap.

@@ -2394,10 +2394,10 @@ spends the width where the logic is densest.
   (about 110 um2) and the clock and reset pins, which come up from the south
   edge inside it, so the clock root is central.
 - The band then ends at x = 203.92 um and the east region is 62.8 um wide
-  (71 um in release 1.x), 8,400 um2. The encoder took about 60% of the east
-  region in release 1.x, about 5,800 um2 of rows at 60% local density, so
-  the east region runs at about 70% local density. This is the densest part
-  of the die and the first place to look at global route.
+  (71 um in release 1.x), 8,400 um2, of which the base-matrix store and the
+  halos leave 7,887 um2 of rows. Its cells come to about 75% of those rows,
+  the placement target with no margin (review row Q2), so it is the densest
+  part of the die and the first place to look at global route.
 - The tables and the pattern store stand on the north edge at the band's
   east end (x 153.36 to 207.16), the pattern store's pins facing east into
   the east region, and the PLOAM and report stores on the north edge over
@@ -2413,7 +2413,9 @@ Tracks over the macros
 
 The macros block M1 to M4. Over them M5 and M7 run north-south and M6
 east-west. The macro grid's M5 straps (0.12 um pairs at a 2.7 um pitch) take
-8 of every 56 M5 tracks. M6 and M7 carry no supply.
+8 of every 56 M5 tracks. M6 and M7 carry no straps, but the pads of the M5 to
+M8 via stacks block about 14% of M6 and 8% of M7 (Release 1.3, Reach), and in
+release 1.2's routing 52% of the M6 tracks over a macro stayed free.
 
 .. list-table:: Tracks over the macro band (84 x 193.76 um)
    :header-rows: 1
@@ -2424,9 +2426,9 @@ east-west. The macro grid's M5 straps (0.12 um pairs at a 2.7 um pitch) take
      - Planned use
      - Margin
    * - M6, east-west
-     - 1,312 (0.064 um)
-     - through bus, 144 wires
-     - 1,168 free tracks (89%)
+     - 1,312 (0.064 um), about 1,126 after the pads
+     - through bus, 144 wires; payload of channels 3 and 4
+     - about 685 free at release 1.2's share, 4.7 times the through bus
    * - M5, north-south
      - 4,036 (0.048 um), 3,460 after the straps
      - channel registers to the north strip, through-bus jogs
@@ -2437,12 +2439,16 @@ east-west. The macro grid's M5 straps (0.12 um pairs at a 2.7 um pitch) take
      - clock branches to the macros, long north-south nets
      - no planned bus
 
-- The payload leaves each channel to the north and runs east through the
-  north strip, 48 um of rows (750 M6 and 1,000 M4 tracks east-west).
+- The payload leaves each channel to the north. Where a north-edge macro
+  stands, the strip is open below M5 only in the 7.92 um between the band's
+  top and the macro's bottom: 165 M4 and 780 M6 tracks, 834 after the M6
+  via pads. Channels 3 and 4 therefore send their payload west on M6 over
+  the band, where about 980 tracks are free after the through bus and the
+  pads, and up through the middle gap and channels 1 and 2, rather than
+  across the report store's column (review row Q3).
 - The buffer-to-encoder bus (64 bits and control) passes the tables on its
-  way east: under them in the 3.9 um corridor (81 M4 and 61 M6 tracks), or
-  over them on M6 (656 tracks over the 42 um tables), or over the band's
-  east pair on M6. Each of these has ten times the bus's width free.
+  way east over them on M6 (656 tracks over the 42 um tables, less the
+  pads), since the corridor under them holds only about twice its width.
 - The encoder-to-PHY bus (64 bits) stays inside the east region, 50 um of
   M2 to M4 from the line FIFO to the PHY registers, and crosses no macro.
 - The tables-to-output-stage path leaves the table channel (x 170.08 to
@@ -2501,10 +2507,14 @@ The three stations stay columns of 144 flops at their pins' heights: east at
 x = 264.0 um (6 um inside the core's east edge), middle at x = 107.04 um (the
 middle of the gap), west at x = 6.16 um. The hops are 157 um (east to middle)
 and 101 um (middle to west), against 170 and 111 um in release 1.x. At SS a
-157 um M6 hop with one repeater takes about 70 ps, far inside the cycle. At FF
-the shorter hops take 3 to 5 ps less wire delay, so the station leads of
-release 1.3 (east about 60 ps, middle about 40 ps ahead of the mean at FF)
-are kept, and hold on the hops is checked on the routed database.
+157 um M6 hop with one repeater takes 90 to 150 ps, far inside the cycle. At
+FF the shorter hops take 2.6 ps (middle to west) and 3.3 ps (east to middle)
+less wire delay, and less delay takes hold slack away. With the middle
+station kept 40 ps ahead, the middle-to-west hop would read about -5 ps on
+the review's model (row Q5), so the leads of release 1.3 are kept and the
+hops are left to the hold repair, which may take one or two cells a bit
+(up to 288 against the bound of 1,000). Hold at the 432 station inputs is
+read on the routed, extracted database.
 
 Burst start
 -----------
@@ -2526,8 +2536,11 @@ below on a 15% smaller die, so the power density rises from 2.01 to
 2.37 W/mm2. Release 1.0's static drop was 1.62% (VDD) and 1.64% (VSS) (run
 r11, the last record that keeps the figure a rail), most of it in the via
 stacks and rails under each strap, which scale with the current density and
-not with the die. The expected drop is about 1.9% a rail,
-0.6% under the 2.5% limit, so the grid keeps its pitch.
+not with the die. Macro power and area stay the same while the cells' area
+shrinks from 28,658 to 22,012 um2, so the cells' current density rises 1.30
+times and the expected drop is about 2.1% a rail, 0.4% under the 2.5% limit
+(review row Q6). The grid keeps its pitch, and a denser M5 pitch in the east
+region is the fallback if the first routed run reads more than 2.3%.
 
 Spare lattice
 -------------
@@ -2549,7 +2562,9 @@ from the root in the middle gap, three early trunks for the macro branches
 (north strip and the two halves of the band), two branches on the root net
 for the east and middle stations, and the port-register mover. The longest
 branch, from the root to the base-matrix store, shortens from about 200 to
-175 um, so it needs one repeater fewer.
+175 um and keeps its two repeaters. That store kept only 0.5 ps over the
+lower end of its lead at FF in release 1.3, so its lead is read again on the
+routed database (review row Q7).
 
 Targets of release 2.0
 ----------------------
@@ -2569,6 +2584,12 @@ Targets of release 2.0
    * - Die and aspect
      - at most 37,760 um2, 2:1, long axis east-west
      - Outline; locked limits and ``make check-floorplan``
+   * - Starting utilization
+     - 64.3%, from the compact outline
+     - The requirements' 53% at an outline frozen at RTL freeze gives way to
+       the derivative's outline: at 53% the core would need 43,549 um2, over
+       the ceiling (review row Q1). The floorplan check holds the placed
+       design between 60% and 78%.
    * - Setup at SS, hold at FF in both modes
      - 25 ps, 5 ps
      - release 1.3's margins; sign-off goals
