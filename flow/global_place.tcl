@@ -86,10 +86,7 @@ place_station middle_q {tbus_in[%d]} $gap_middle
 place_station west_q {tbus_out[%d]} [expr {[$core xMin] + int(4.0 * $dbu)}]
 
 # GLOBAL PLACEMENT
-# The timing-driven passes repair the design on the placement of the moment. Kept from the first
-# pass, at an overflow of 0.31, its buffers came to 4.8% of the cell area and 1.5 mW of workload
-# power (r35), so every pass is only an estimate and the repair below works on the final spread.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.74 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.74 -pad_left 1 -pad_right 1
 
 # PORT BUFFERS, DESIGN AND TIMING REPAIR
 estimate_parasitics -placement

@@ -29,6 +29,12 @@ trim_macro_leads 5_1_global_route -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_cell_moves
+
+# POWER RECOVERY
+# On the compact die the workload power sits at its goal, with setup some 50 ps over its margin
+# at this stage (r36). Cells on paths with more than 45 ps of slack take a smaller size, which
+# cuts the load on their drivers; threshold voltages are left to the later stage.
+repair_timing -recover_power 100 -setup_margin 45 -skip_cell_moves -skip_vt_swap
 set_hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -skip_cell_moves
 set_repair_cells

@@ -85,3 +85,40 @@ worst hold path, with 246 cells on its 144 bits, which review row Q5
 predicted.
 
 What was not run: a sign-off of r36 beyond its power check.
+
+Power of r36 and r37
+====================
+
+Sign-off's power check alone (``signoff run --only power``, 4 threads) read
+r36 at 89.283 mW. The memories take 44.9 mW of it and are fixed by the
+workload. Of the cells' 15.4 mW, the repair buffers' nets take 1.5 mW of
+switching power, the balanced tree 2.8 mW and the registers' clock pins
+6.9 mW of internal power.
+
+r37 (commit cf3d620) tried two changes. The middle station's lead went from
+40 to 25 ps (review row Q5), which took the hold cells from 771 to 454 and
+kept the hops' hold. Placement kept none of the timing-driven passes' buffers
+(``-keep_resize_below_overflow 0``), which cut the repair buffers at detailed
+placement from 4,188 to 751. The repair after placement then put in larger
+ones: power rose to 89.578 mW, the repair buffers' share from 1.80 to
+2.05 mW with 1,180 fewer cells. That change was taken back, and the lead
+kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role (``scripts/power_groups.py``)
+     - r36
+     - r37
+   * - Repair buffers
+     - 5,078 cells, 1.796 mW
+     - 3,898 cells, 2.046 mW
+   * - Balanced tree
+     - 2.786 mW
+     - 2.883 mW
+   * - Hold cells
+     - 771, 0.090 mW
+     - 454, 0.055 mW
+   * - ``power_mw``
+     - 89.283
+     - 89.578

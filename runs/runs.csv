@@ -49,3 +49,9 @@ r34-record,2026-12-23,0180a96,3,signoff penichel_utc_eco2 --record; SIGNOFF PASS
 r34-signoff-1.3,2026-12-23,0180a96,3,signoff penichel_utc; SIGNOFF PASS 30 passed; project checks pass at 7fa8825,0.0408,0.0,0.0112,0,0,53450,291.6 x 145.8,,r34-release-1.4.rst
 r34-signoff-1.4,2026-12-23,7fa8825,3,make eco2-signoff; SIGNOFF PASS 31 passed with the project checks and the changed-mask list,0.0408,0.0,0.0112,0,0,53443,291.6 x 145.8,,r34-release-1.4.rst
 r34-release-1.4,2026-12-23,7fa8825,3,make eco2-release; SIGNOFF PASS 31 passed with the release bars,0.0408,0.0,0.0112,0,0,53443,291.6 x 145.8,,r34-release-1.4.rst
+r35-place,2026-12-23,2e5eaa4,3,detailed placement (compact floorplan),0.0525,0.0,0.0133,,,53438,267.84 x 133.92,70.3,r35-compact-floorplan.rst
+r35-route,2026-12-23,2e5eaa4,3,global route,,,,63,,53438,267.84 x 133.92,70.3,r35-compact-floorplan.rst
+r35-gds,2026-12-23,2e5eaa4,3,final (flow timing),0.0347,0.0,0.0103,,0,53438,267.84 x 133.92,70.3,r35-compact-floorplan.rst
+r35-signoff,2026-12-23,2e5eaa4,3,signoff penichel_utc_compact; SIGNOFF FAIL 27 passed; failed rebuilt record goals (power_mw 89.266),0.0412,0.0,0.0101,0,0,53424,267.84 x 133.92,,r35-compact-floorplan.rst
+r36-gds,2026-12-23,65dbd42,3,final (flow timing),0.0341,0.0,0.0091,,0,53438,267.84 x 133.92,70.5,r35-compact-floorplan.rst
+r37-gds,2026-12-23,cf3d620,3,final (flow timing); power_mw 89.578 by signoff --only power,0.0346,0.0,0.0111,,0,53438,267.84 x 133.92,,r35-compact-floorplan.rst
