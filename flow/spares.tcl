@@ -36,9 +36,11 @@ foreach {kind master_name ties} $module {
 }
 
 # STANDARD-CELL REGIONS
-# Rows are already cut round the macros and their halos. Blockages and the macro channels, the
-# spaces between two macros whose pin edges face each other, are kept clear as well: the
-# channels are crowded with the macros' registers and their hold cells.
+# Rows are already cut round the macros and their halos. Blockages are kept clear as well, and the
+# lattice keeps out of the macro channels, the spaces between two macros whose pin edges face
+# each other, since they are crowded with the macros' registers and their hold cells. The
+# queues stand on the core's south edge, so no row lies beyond a channel's south end, and only
+# a module inside the channel reaches its southern half: the fill below may use channel rows.
 proc pin_side {inst} {
     set box [$inst getBBox]
     set sum 0.0
@@ -67,10 +69,9 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend keep_clear [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-# A wider space between facing pins is a region of its own, such as the 34 um of the east
-# region between the pattern store and the base-matrix store.
+# A wider space between facing pins is a region of its own.
 set channel_limit [expr {20 * $dbu}]
-set channels 0
+set channels {}
 foreach west $macros {
     if {[pin_side $west] ne "east"} continue
     set west_box [$west getBBox]
@@ -86,9 +87,8 @@ foreach west $macros {
     if {$nearest eq "" || [pin_side $nearest] ne "west"} continue
     set east_box [$nearest getBBox]
     if {[$east_box xMin] - [$west_box xMax] > $channel_limit} continue
-    lappend keep_clear [list [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
+    lappend channels [list [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
         [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]]
-    incr channels
     puts [format "spares: channel between %s and %s, %.1f um wide" [$west getName] [$nearest getName] \
         [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}]]
 }
@@ -102,13 +102,13 @@ foreach inst [$block getInsts] {
 }
 
 # The place in one row piece nearest to x for a span of width, or "" where none is free.
-proc free_place {row x width} {
+proc free_place {row x width clear} {
     set box [$row getBBox]
     set y [$box yMin]
     set site [[$row getSite] getWidth]
     set origin [lindex [$row getOrigin] 0]
     set spans [expr {[dict exists $::taken $y] ? [dict get $::taken $y] : {}}]
-    foreach area $::keep_clear {
+    foreach area $clear {
         lassign $area left bottom right top
         if {$y < $top && [$box yMax] > $bottom} {
             lappend spans [list $left $right]
@@ -144,12 +144,90 @@ foreach row [$block getRows] {
 }
 set row_ys [lsort -integer [dict keys $rows_by_y]]
 
+set lattice_clear [concat $keep_clear $channels]
 set points {}
 set lattice_row 0
 for {set y [expr {[$core yMin] + $step_y / 2}]} {$y < [$core yMax]} {incr y $step_y} {
     set offset [expr {$lattice_row % 2 ? $step_x / 2 : 0}]
     for {set x [expr {[$core xMin] + $step_x / 4 + $offset}]} {$x < [$core xMax]} {incr x $step_x} {
         lappend points [list $x $y]
+    }
+    incr lattice_row
+}
+set lattice_points [llength $points]
+
+# CHANGE CASE
+# Release 1.4's change took 22 spare cells beside the output stage's PHY registers and the
+# register file's CTRL bits: 6 AO22, 4 NAND2, 3 NOR2, 7 inverters and 2 flops. Some of its legs
+# ran 72 to 87 um, because no free spare was nearer. The lattice therefore takes the points
+# halfway along its rows within 25 um of the PHY registers and of the register file's outputs,
+# and each PHY register and CTRL bit wants six modules, one for each AO22, within the fill reach
+# below.
+proc register_behind {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|HB[0-9]|INV)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set change_registers [dict create]
+set phy_registers 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^phy_(data|valid|burst_en)} [$bterm getName]]} continue
+    set inst [register_behind [$bterm getNet]]
+    if {$inst eq ""} {
+        error "spares: no register drives the port [$bterm getName]"
+    }
+    dict set change_registers [$inst getName] $inst
+    incr phy_registers
+}
+set ctrl_registers 0
+set dense_registers $change_registers
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    if {[regexp {^u_regs\.u_registers\.(cfg_|g_qmap\[[0-9]+\]\.map_q|g_profile\[[0-9]+\]\.(info|puncture|preamble)_q)} $name]} {
+        dict set dense_registers $name $inst
+    }
+    if {[regexp {^u_regs\.u_registers\.cfg_(engine_en|encoder_en|tx_disable)\$} $name]} {
+        dict set change_registers $name $inst
+        incr ctrl_registers
+    }
+}
+
+if {$phy_registers != 66 || $ctrl_registers != 3} {
+    error "spares: $phy_registers PHY registers and $ctrl_registers CTRL bits found, 66 and 3 expected"
+}
+puts "spares: [dict size $dense_registers] PHY and register-file registers take the denser lattice"
+
+set dense_reach [expr {25.0 * $dbu}]
+set dense_places [dict values [dict map {name inst} $dense_registers {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}]]
+set lattice_row 0
+for {set y [expr {[$core yMin] + $step_y / 2}]} {$y < [$core yMax]} {incr y $step_y} {
+    set offset [expr {$lattice_row % 2 ? 0 : $step_x / 2}]
+    for {set x [expr {[$core xMin] + $step_x / 4 + $offset}]} {$x < [$core xMax]} {incr x $step_x} {
+        foreach place $dense_places {
+            lassign $place dense_x dense_y
+            if {abs($x - $dense_x) + abs($y - $dense_y) <= $dense_reach} {
+                lappend points [list $x $y]
+                break
+            }
+        }
     }
     incr lattice_row
 }
@@ -202,7 +280,7 @@ foreach point $points {
     foreach row_y $row_ys {
         if {abs($row_y - $point_y) > $search_y} continue
         foreach row [dict get $rows_by_y $row_y] {
-            set place [free_place $row $target $module_width]
+            set place [free_place $row $target $module_width $lattice_clear]
             if {$place eq "" || abs($place - $target) > $search_x} continue
             set cost [expr {abs($place - $target) + abs($row_y - $point_y)}]
             if {$cost < $best_cost} {
@@ -232,6 +310,7 @@ set halo [expr {int(2.0 * $dbu)}]
 set registers {}
 set nearest {}
 set moved_registers 0
+set change_want 6
 foreach inst [$block getInsts] {
     if {![regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
@@ -260,23 +339,22 @@ foreach inst [$block getInsts] {
         lassign $place x y
         incr moved_registers
     }
-    lappend registers [list [$inst getName] $x $y]
-    lappend nearest {inf inf}
+    set want [expr {[dict exists $change_registers [$inst getName]] ? $change_want : 2}]
+    lappend registers [list [$inst getName] $x $y $want]
+    lappend nearest [lrepeat $want inf]
 }
 puts "spares: $moved_registers registers over a macro counted from the nearest row"
 
-# The distances to the nearest and second nearest module of each register.
+# The distances to the modules nearest to each register, as many as it wants.
 proc update_nearest {place} {
     lassign $place x y
     set index 0
     foreach register $::registers {
         lassign $register name register_x register_y
         set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
-        lassign [lindex $::nearest $index] first second
-        if {$distance < $first} {
-            lset ::nearest $index [list $distance $first]
-        } elseif {$distance < $second} {
-            lset ::nearest $index [list $first $distance]
+        set distances [lindex $::nearest $index]
+        if {$distance < [lindex $distances end]} {
+            lset ::nearest $index [lrange [lsort -real [linsert $distances 0 $distance]] 0 end-1]
         }
         incr index
     }
@@ -285,25 +363,26 @@ proc update_nearest {place} {
 foreach place $module_places {
     update_nearest $place
 }
-set unfilled {}
+set unfilled [dict create]
+set fill_modules 0
 while {1} {
     set worst -1
-    set worst_second 0
+    set worst_last 0
     set index 0
-    foreach pair $nearest {
-        set second [lindex $pair 1]
-        if {$second > $fill_reach && $second > $worst_second && [lindex $registers $index 0] ni $unfilled} {
+    foreach distances $nearest {
+        set last [lindex $distances end]
+        if {$last > $fill_reach && $last > $worst_last && ![dict exists $unfilled $index]} {
             set worst $index
-            set worst_second $second
+            set worst_last $last
         }
         incr index
     }
     if {$worst < 0} break
-    lassign [lindex $registers $worst] name register_x register_y
+    lassign [lindex $registers $worst] name register_x register_y want
     set best ""
     set best_cost inf
     foreach row [$block getRows] {
-        set place [free_place $row [expr {$register_x - $module_width / 2}] $module_width]
+        set place [free_place $row [expr {$register_x - $module_width / 2}] $module_width $keep_clear]
         if {$place eq ""} continue
         set row_y [expr {[[$row getBBox] yMin] + [[$row getSite] getHeight] / 2}]
         set cost [expr {abs($place + $module_width / 2 - $register_x) + abs($row_y - $register_y)}]
@@ -314,13 +393,14 @@ while {1} {
     }
     if {$best eq "" || $best_cost > $fill_reach} {
         puts [format "spares: no free place within the fill reach of %s, nearest %.1f um" $name [expr {$best_cost / double($dbu)}]]
-        lappend unfilled $name
+        dict set unfilled $worst $name
         continue
     }
     place_module {*}$best
     update_nearest [lindex $module_places end]
-    puts [format "spares: module %d for %s, %.1f um away, %.1f um from its second module before" \
-        [expr {[llength $module_places] - 1}] $name [expr {$best_cost / double($dbu)}] [expr {$worst_second / double($dbu)}]]
+    incr fill_modules
+    puts [format "spares: module %d for %s, %.1f um away; module %d of the %d it wants was %.1f um away before" \
+        [expr {[llength $module_places] - 1}] $name [expr {$best_cost / double($dbu)}] $want $want [expr {$worst_last / double($dbu)}]]
 }
 global_connect
 
@@ -331,24 +411,30 @@ set_dont_touch [get_cells $gates]
 
 # REPORT
 set area 0.0
+set standard_area 0.0
 foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set standard_area [expr {$standard_area + $cell_area}]
     if {[string match spare_* [$inst getName]]} {
-        set master [$inst getMaster]
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        set area [expr {$area + $cell_area}]
     }
 }
-puts [format "spares: %d modules of %d cells (%d on the lattice, %d lattice points of %d dropped), %.1f um2, %d channels kept clear" \
-    [llength $module_places] [expr {[llength $module] / 3}] $lattice_modules $dropped [llength $points] $area $channels]
+puts [format "spares: %d modules of %d cells (%d on the lattice, %d by the fill; %d lattice points and %d at half step, %d dropped), %.1f um2, %.2f%% of %.1f um2 of standard cells, %d channels left to the fill" \
+    [llength $module_places] [expr {[llength $module] / 3}] $lattice_modules $fill_modules $lattice_points \
+    [expr {[llength $points] - $lattice_points}] $dropped $area [expr {100.0 * $area / $standard_area}] $standard_area [llength $channels]]
 
-set firsts [lmap pair $nearest {lindex $pair 0}]
+set firsts [lmap distances $nearest {lindex $distances 0}]
 set farthest [tcl::mathfunc::max {*}$firsts]
 lassign [lindex $registers [lsearch -exact $firsts $farthest]] farthest_name
 puts [format "spares: farthest register %.1f um from a module, %s" [expr {$farthest / double($dbu)}] $farthest_name]
 
 # Modules within the reach of each register
 set within [dict create]
+set change_fewest inf
 foreach register $registers {
-    lassign $register name register_x register_y
+    lassign $register name register_x register_y want
     set count 0
     foreach place $module_places {
         lassign $place x y
@@ -357,10 +443,15 @@ foreach register $registers {
         }
     }
     dict incr within [expr {min($count, 4)}]
+    if {[dict exists $change_registers $name] && $count < $change_fewest} {
+        set change_fewest $count
+        set change_fewest_name $name
+    }
 }
 puts "spares: registers by modules within 50 um (4 for four or more): [lsort -integer -stride 2 -index 0 $within]"
-if {[llength $unfilled]} {
-    puts "spares: [llength $unfilled] registers with fewer than two modules within the fill reach"
+puts "spares: PHY registers and CTRL bits with the fewest modules within 50 um: $change_fewest, $change_fewest_name"
+if {[dict size $unfilled]} {
+    puts "spares: [dict size $unfilled] registers with fewer modules within the fill reach than they want"
 }
 
 save_stage 3_1_spares
