@@ -395,7 +395,7 @@ ci:
 # check fails there.
 .PHONY: project-checks project-check-faults scan-shift four-state check-slvt check-tbus-flops bus-plan cell-roles clock-lead \
     scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault cell-roles-spare-fault \
-    clock-lead-fault clock-lead-lockup-fault \
+    cell-roles-gated-fault clock-lead-fault clock-lead-lockup-fault \
     workload-activity
 
 CHECKS_DIR := $(BUILD)/checks
@@ -420,7 +420,7 @@ project-checks:
 	    $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 project-check-faults: scan-shift-fault four-state-fault check-slvt-fault check-tbus-flops-fault bus-plan-fault cell-roles-fault \
-    cell-roles-spare-fault clock-lead-fault clock-lead-lockup-fault
+    cell-roles-spare-fault cell-roles-gated-fault clock-lead-fault clock-lead-lockup-fault
 
 # Cell models
 # Zero-delay models of the standard cells, built from the Liberty views that synthesis reads.
@@ -564,15 +564,19 @@ CELL_ROLES_SLVT_MAX_PCT ?= 28
 CELL_ROLES_ACTIVITY_MIN_PCT ?= 95
 # Spare bounds of the specification (Release 1.3, Spare cells): spares take at most 2% of the
 # standard-cell area, and every register lies within 50 um of a complete spare module. A one-gate
-# fix at that distance costs about 190 ps of setup slack at SS.
+# fix at that distance costs about 190 ps of setup slack at SS. Release 2.0 holds the PHY
+# registers' D pins and the register file's outputs to the same reach, and takes release 1.4's
+# change as its test case: its 22 spare cells by kind, within the reach of every PHY register
+# input and CTRL bit.
 CELL_ROLES_SPARE_AREA_MAX_PCT ?= 2
 CELL_ROLES_SPARE_REACH_UM ?= 50
-cell_roles = CELL_ROLES_DEF=$(1) CELL_ROLES_NETLIST=$(FINAL_NETLIST) CELL_ROLES_SPEF=$(FINAL_SPEF) CELL_ROLES_SDC=$(FUNC_SDC) \
+CELL_ROLES_CHANGE_CASE ?= ao22 6 nand2 4 nor2 3 inverter 7 flop 2
+cell_roles = CELL_ROLES_DEF=$(1) CELL_ROLES_NETLIST=$(if $(7),$(7),$(FINAL_NETLIST)) CELL_ROLES_SPEF=$(FINAL_SPEF) CELL_ROLES_SDC=$(FUNC_SDC) \
     CELL_ROLES_SAIF=$(WORKLOAD_SAIF) CELL_ROLES_TABLE=$(2) CELL_ROLES_HOLD_MAX=$(4) CELL_ROLES_LEAKAGE_MAX_UW=$(5) \
     CELL_ROLES_MACRO_HOLD_MAX=$(if $(6),$(6),$(CELL_ROLES_MACRO_HOLD_MAX)) \
     CELL_ROLES_SLVT_MAX_PCT=$(CELL_ROLES_SLVT_MAX_PCT) CELL_ROLES_ACTIVITY_MIN_PCT=$(CELL_ROLES_ACTIVITY_MIN_PCT) \
     CELL_ROLES_SPARE_AREA_MAX_PCT=$(CELL_ROLES_SPARE_AREA_MAX_PCT) CELL_ROLES_SPARE_REACH_UM=$(CELL_ROLES_SPARE_REACH_UM) \
-    timeout 1800 sta -no_init -no_splash -exit scripts/cell_roles.tcl > $(3) 2>&1
+    CELL_ROLES_CHANGE_CASE="$(CELL_ROLES_CHANGE_CASE)" timeout 1800 sta -no_init -no_splash -exit scripts/cell_roles.tcl > $(3) 2>&1
 
 cell-roles: $(FINAL_DEF) $(WORKLOAD_SAIF)
 	mkdir -p $(CHECKS_DIR)
@@ -594,16 +598,35 @@ cell-roles-fault: $(FINAL_DEF) $(WORKLOAD_SAIF)
 	    else echo "MISSED: cell_roles does not fail on a hold buffer with an inverter's master"; false; fi
 
 # The spare fault moves every spare cell to the south-west corner of the core in a copy of the
-# DEF, so registers in the north-east lie far beyond the reach. The other bounds are lifted.
+# DEF, so registers in the north-east, the PHY registers and the register file lie far beyond the
+# reach, and release 1.4's change finds no spare beside them. The other bounds are lifted.
 cell-roles-spare-fault: $(FINAL_DEF) $(WORKLOAD_SAIF)
 	mkdir -p $(CHECKS_DIR)
 	sed -E 's/^( +- spare_[0-9]+_[a-z0-9_]+ [A-Za-z0-9_]+ .*\+ (PLACED|FIXED) )\( -?[0-9]+ -?[0-9]+ \)/\1( 2160 2160 )/' $(FINAL_DEF) > $(CHECKS_DIR)/cell_roles_spare_fault.def
 	! cmp -s $(FINAL_DEF) $(CHECKS_DIR)/cell_roles_spare_fault.def
 	$(call cell_roles,$(CHECKS_DIR)/cell_roles_spare_fault.def,$(CHECKS_DIR)/cell_roles_spare_fault.txt,$(CHECKS_DIR)/cell_roles_spare_fault.log,1e9,1e9,1e9); \
 	    status=$$?; grep -h -E '^FAIL cell_roles' $(CHECKS_DIR)/cell_roles_spare_fault.log; \
-	    if [ $$status -ne 0 ] && grep -q -E '^FAIL cell_roles: .*farthest register from a spare module \(um\) [0-9.]+ over the bound' $(CHECKS_DIR)/cell_roles_spare_fault.log; then \
-	    echo "caught: cell_roles fails on every spare module moved to one corner"; \
-	    else echo "MISSED: cell_roles does not fail on every spare module moved to one corner"; false; fi
+	    if [ $$status -ne 0 ] && grep -q -E '^FAIL cell_roles: .*farthest register from a spare module \(um\) [0-9.]+ over the bound' $(CHECKS_DIR)/cell_roles_spare_fault.log \
+	    && grep -q -E '^FAIL cell_roles: .*farthest PHY input from a spare module \(um\) [0-9.]+ over the bound' $(CHECKS_DIR)/cell_roles_spare_fault.log \
+	    && grep -q -E '^FAIL cell_roles: .*farthest register-file output from a spare module \(um\) [0-9.]+ over the bound' $(CHECKS_DIR)/cell_roles_spare_fault.log \
+	    && grep -q -E "^FAIL cell_roles: .*PHY register inputs and CTRL bits without release 1.4's change within the reach: ([0-9]+) of \1," $(CHECKS_DIR)/cell_roles_spare_fault.log; then \
+	    echo "caught: cell_roles fails on every spare module moved to one corner, from the registers, PHY inputs, register-file outputs and the change case"; \
+	    else echo "MISSED: cell_roles does not fail on every spare module moved to one corner in each of its reach checks"; false; fi
+
+# The gated-leaf fault moves one spare flop's clock pin, in a copy of the netlist, onto the leaf of
+# a profile register, which the profile's clock gate drives. The other bounds are lifted. The
+# extracted wires still put the pin on its old leaf, so the parasitic count stops the run as well.
+cell-roles-gated-fault: $(FINAL_DEF) $(WORKLOAD_SAIF)
+	mkdir -p $(CHECKS_DIR)
+	leaf=$$(grep -m 1 -E '^ +SDF[A-Za-z0-9_]+ \\u_regs\.u_registers\.g_profile\[[0-9]+\]\.preamble_q\[[0-9]+\]\S* +\(\.CLK\(' $(FINAL_NETLIST) \
+	    | sed -E 's/.*\(\.CLK\(([^)]*)\).*/\1/' | sed 's/[\\&|]/\\&/g') && test -n "$$leaf" && \
+	    sed -E "0,/^( +SDFHx1_ASAP7_75t_R spare_[0-9]+_flop +\(\.CLK\()[^)]*\)/s||\1$$leaf)|" $(FINAL_NETLIST) > $(CHECKS_DIR)/cell_roles_gated_fault.v
+	! cmp -s $(FINAL_NETLIST) $(CHECKS_DIR)/cell_roles_gated_fault.v
+	$(call cell_roles,$(FINAL_DEF),$(CHECKS_DIR)/cell_roles_gated_fault.txt,$(CHECKS_DIR)/cell_roles_gated_fault.log,1e9,1e9,1e9,$(CHECKS_DIR)/cell_roles_gated_fault.v); \
+	    status=$$?; grep -h -E '^FAIL cell_roles' $(CHECKS_DIR)/cell_roles_gated_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q -E '^FAIL cell_roles: .*spare flops on a gated or other leaf, not on an ungated core_clk leaf: 1, first spare_[0-9]+_flop on \S+ behind the clock gate ' $(CHECKS_DIR)/cell_roles_gated_fault.log; then \
+	    echo "caught: cell_roles fails on a spare flop moved onto a gated leaf"; \
+	    else echo "MISSED: cell_roles does not fail on a spare flop moved onto a gated leaf"; false; fi
 
 # Macro clock leads
 # Each macro's lead at FF and SS against the range derived for it (specification, Release 1.3),

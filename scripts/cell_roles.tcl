@@ -18,7 +18,8 @@ foreach {variable what} {CELL_ROLES_DEF DEF CELL_ROLES_NETLIST netlist CELL_ROLE
         CELL_ROLES_SAIF "workload activity" CELL_ROLES_TABLE "table path" CELL_ROLES_HOLD_MAX "hold cell bound"
         CELL_ROLES_MACRO_HOLD_MAX "macro-input hold cell bound"
         CELL_ROLES_LEAKAGE_MAX_UW "leakage bound" CELL_ROLES_SLVT_MAX_PCT "SLVT bound" CELL_ROLES_ACTIVITY_MIN_PCT "activity bound"
-        CELL_ROLES_SPARE_AREA_MAX_PCT "spare area bound" CELL_ROLES_SPARE_REACH_UM "spare reach"} {
+        CELL_ROLES_SPARE_AREA_MAX_PCT "spare area bound" CELL_ROLES_SPARE_REACH_UM "spare reach"
+        CELL_ROLES_CHANGE_CASE "spare cells of the change case"} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         stop "no $what given ($variable)"
     }
@@ -34,6 +35,14 @@ foreach variable {CELL_ROLES_HOLD_MAX CELL_ROLES_MACRO_HOLD_MAX CELL_ROLES_LEAKA
         stop "$variable is not a number: $::env($variable)"
     }
 }
+if {[catch {dict size $::env(CELL_ROLES_CHANGE_CASE)}] || ![dict size $::env(CELL_ROLES_CHANGE_CASE)]} {
+    stop "CELL_ROLES_CHANGE_CASE is not a list of kinds and counts: $::env(CELL_ROLES_CHANGE_CASE)"
+}
+dict for {group count} $::env(CELL_ROLES_CHANGE_CASE) {
+    if {$group ni {flop nand2 nor2 ao22 inverter} || ![string is integer -strict $count]} {
+        stop "CELL_ROLES_CHANGE_CASE holds $group $count, not a spare kind and a count"
+    }
+}
 set def_file $::env(CELL_ROLES_DEF)
 set scope [expr {[info exists ::env(CELL_ROLES_SCOPE)] ? $::env(CELL_ROLES_SCOPE) : "penichel_utc_tb/dut"}]
 
@@ -44,6 +53,7 @@ set declared -1
 set def_units ""
 set def_master [dict create]
 set def_place [dict create]
+set def_orient [dict create]
 while {[gets $handle line] >= 0} {
     if {!$in_components} {
         regexp {^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $line -> def_units
@@ -59,8 +69,9 @@ while {[gets $handle line] >= 0} {
     }
     set name [string map {\\ {}} $name]
     dict set def_master $name $master
-    if {[regexp {\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> status x y]} {
+    if {[regexp {\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)} $line -> status x y orient]} {
         dict set def_place $name [list $x $y]
+        dict set def_orient $name $orient
     }
 }
 close $handle
@@ -238,17 +249,34 @@ if {$counted + [llength $unplaced] != $standard_cells} {
 }
 
 # SPARE MODULES
-# Cell sizes come from the kit's LEF views. A module is complete when it holds every kind and none
-# of its cells is in use, and a register's reach is the Manhattan distance between its centre and
-# the centre of the nearest complete module.
+# Cell sizes and pin shapes come from the kit's LEF views. A module is complete when it holds every
+# kind and none of its cells is in use, and a register's reach is the Manhattan distance between
+# its centre and the centre of the nearest complete module.
 set cell_size [dict create]
+set pin_box [dict create]
 foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] {
     set handle [open $lef]
     set macro ""
+    set pin ""
     while {[gets $handle line] >= 0} {
-        regexp {^MACRO\s+(\S+)} $line -> macro
+        if {[regexp {^MACRO\s+(\S+)} $line -> macro]} {
+            set pin ""
+        }
         if {$macro ne "" && [regexp {^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $line -> width height]} {
             dict set cell_size $macro [list $width $height]
+        }
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+        if {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+        }
+        if {$pin ne "" && [regexp {^\s*RECT\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*;} $line -> x0 y0 x1 y1]} {
+            if {[dict exists $pin_box $macro $pin]} {
+                lassign [dict get $pin_box $macro $pin] left bottom right top
+                dict set pin_box $macro $pin [list [expr {min($left, $x0)}] [expr {min($bottom, $y0)}] \
+                    [expr {max($right, $x1)}] [expr {max($top, $y1)}]]
+            } else {
+                dict set pin_box $macro $pin [list $x0 $y0 $x1 $y1]
+            }
         }
     }
     close $handle
@@ -261,6 +289,27 @@ proc cell_centre {name} {
     lassign [dict get $::cell_size $master] width height
     lassign [dict get $::def_place $name] x y
     list [expr {$x / double($::def_units) + $width / 2.0}] [expr {$y / double($::def_units) + $height / 2.0}]
+}
+
+# The centre of a pin's shapes, in the cell's row orientation.
+proc pin_centre {name pin} {
+    set master [dict get $::def_master $name]
+    if {![dict exists $::pin_box $master $pin] || ![dict exists $::def_place $name]} {
+        stop "no shape or place for $name/$pin ($master)"
+    }
+    lassign [dict get $::cell_size $master] width height
+    lassign [dict get $::pin_box $master $pin] left bottom right top
+    set pin_x [expr {($left + $right) / 2.0}]
+    set pin_y [expr {($bottom + $top) / 2.0}]
+    switch [dict get $::def_orient $name] {
+        N { }
+        S { set pin_x [expr {$width - $pin_x}]; set pin_y [expr {$height - $pin_y}] }
+        FN { set pin_x [expr {$width - $pin_x}] }
+        FS { set pin_y [expr {$height - $pin_y}] }
+        default { stop "$name has the orientation [dict get $::def_orient $name], not that of a row" }
+    }
+    lassign [dict get $::def_place $name] x y
+    list [expr {$x / double($::def_units) + $pin_x}] [expr {$y / double($::def_units) + $pin_y}]
 }
 
 set standard_area 0.0
@@ -361,6 +410,152 @@ if {[llength $complete]} {
         $median_distance $tenth_distance $thin]
 }
 
+# REACH FROM THE PHY REGISTERS AND THE REGISTER FILE
+# A fix beside the output stage starts or ends at the D pin of a PHY port register, which is found
+# from its port through buffers and inverters. A fix of the configuration starts at an output of
+# the register file, the registers behind its cfg outputs (CTRL, ONU_ID, EQD, QEN, PLOAM ready,
+# QMAP and the profiles). Each pin is measured to the centre of the nearest complete module.
+set phy_points {}
+set untraced_ports {}
+foreach port [get_ports -quiet phy_*] {
+    set port_name [get_full_name $port]
+    if {![regexp {^phy_(data\[[0-9]+\]|valid|burst_en)$} $port_name]} continue
+    set net [get_nets -quiet $port_name]
+    set register ""
+    while {$net ne ""} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            set register $cell
+            break
+        }
+        if {![regexp {^(BUF|HB[0-9]|INV)} $master]} break
+        set net [pin_net [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    if {$register eq ""} {
+        lappend untraced_ports $port_name
+        continue
+    }
+    lappend phy_points [list [string map {\\ {}} [get_full_name $register]] D]
+}
+if {[llength $untraced_ports]} {
+    fault "PHY ports without a register behind them: [llength $untraced_ports], first [join [lrange $untraced_ports 0 2] {, }]"
+}
+
+set regfile_points {}
+set ctrl_points {}
+foreach cell $netlist_cells {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {![regexp {^u_regs\.u_registers\.(cfg_|g_qmap\[[0-9]+\]\.map_q|g_profile\[[0-9]+\]\.(info|puncture|preamble)_q)} $name]
+            || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend regfile_points [list $name [get_property $pin lib_pin_name]]
+        if {[regexp {^u_regs\.u_registers\.cfg_(engine_en|encoder_en|tx_disable)\$} $name]} {
+            lappend ctrl_points [list $name [get_property $pin lib_pin_name]]
+        }
+    }
+}
+foreach {population points expected} [list "PHY register inputs" $phy_points 66 "CTRL register outputs" $ctrl_points 3] {
+    if {[llength $points] != $expected} {
+        fault "[llength $points] $population found, $expected expected"
+    }
+}
+if {![llength $regfile_points]} {
+    fault "no register-file output found"
+}
+
+# Free cells of the complete modules by the kinds that a fix asks for.
+proc kind_group {kind} {
+    switch -regexp -- $kind {
+        {^flop$} { return flop }
+        {^nand2_} { return nand2 }
+        {^nor2_} { return nor2 }
+        {^ao22$} { return ao22 }
+        {^inv} { return inverter }
+    }
+    return ""
+}
+set module_cells [dict create]
+foreach module $complete {
+    set index [lindex $module 0]
+    dict for {kind name} [dict get $modules $index] {
+        set group [kind_group $kind]
+        if {$group eq ""} continue
+        set count [expr {[dict exists $module_cells $index $group] ? [dict get $module_cells $index $group] : 0}]
+        dict set module_cells $index $group [expr {$count + 1}]
+    }
+}
+
+# Nearest complete module of each pin, and the free cells within the reach.
+proc pin_reach {points} {
+    set result {}
+    foreach point $points {
+        lassign $point name pin
+        lassign [pin_centre $name $pin] x y
+        set nearest inf
+        set cells [dict create]
+        foreach module $::complete {
+            lassign $module index module_x module_y
+            set distance [expr {abs($module_x - $x) + abs($module_y - $y)}]
+            set nearest [expr {min($nearest, $distance)}]
+            if {$distance <= $::env(CELL_ROLES_SPARE_REACH_UM)} {
+                dict for {group count} [dict get $::module_cells $index] {
+                    dict incr cells $group $count
+                }
+            }
+        }
+        lappend result [list $name/$pin $nearest $cells]
+    }
+    return $result
+}
+
+set population_reach [dict create]
+foreach {key points} [list phy $phy_points regfile $regfile_points ctrl $ctrl_points] {
+    set reached [lsort -real -index 1 [pin_reach $points]]
+    if {![llength $reached]} {
+        dict set population_reach $key [list inf inf none {}]
+        continue
+    }
+    dict set population_reach $key [list [lindex $reached end 1] [lindex $reached [expr {[llength $reached] / 2}] 1] \
+        [lindex $reached end 0] $reached]
+}
+foreach {key title} {phy "PHY register input" regfile "register-file output" ctrl "CTRL register output"} {
+    lassign [dict get $population_reach $key] farthest median farthest_pin
+    puts [format "cell_roles: %s to nearest complete module, farthest %.1f um (%s), median %.1f um" $title $farthest $farthest_pin $median]
+}
+
+# Release 1.4's change as the test case: every PHY register input and CTRL bit must see the cells
+# that the change took, kind by kind, in complete modules within the reach.
+set change_case $::env(CELL_ROLES_CHANGE_CASE)
+set change_points [concat [lindex [dict get $population_reach phy] 3] [lindex [dict get $population_reach ctrl] 3]]
+set fewest [dict create]
+set short {}
+dict for {group need} $change_case {
+    dict set fewest $group [list inf ""]
+}
+foreach point $change_points {
+    lassign $point pin nearest cells
+    set missing {}
+    dict for {group need} $change_case {
+        set have [expr {[dict exists $cells $group] ? [dict get $cells $group] : 0}]
+        if {$have < [lindex [dict get $fewest $group] 0]} {
+            dict set fewest $group [list $have $pin]
+        }
+        if {$have < $need} {
+            lappend missing "$group $have of $need"
+        }
+    }
+    if {[llength $missing]} {
+        lappend short "$pin ([join $missing {, }])"
+    }
+}
+puts "cell_roles: fewest free spare cells within the reach of a PHY register input or CTRL bit, by kind: [join [lmap {group pair} $fewest {format {%s %s (%s)} $group {*}$pair}] {; }]"
+if {[llength $short]} {
+    fault "PHY register inputs and CTRL bits without release 1.4's change within the reach: [llength $short] of [llength $change_points], first [join [lrange $short 0 1] {; }]"
+}
+
 # SPARE CONNECTIONS
 # Every input of a free spare but the flop's clock is driven by a tie cell of its own module, every
 # tie net reaches only spare inputs of that module, and no free spare output reaches a load or a
@@ -455,6 +650,48 @@ foreach cell $spare_flops {
 }
 if {[llength $unclocked]} {
     fault "spare flops not clocked by core_clk alone: [llength $unclocked], first [join [lrange $unclocked 0 2] {, }]"
+}
+
+# A spare flop on a gated leaf can't take a register bit that its gate does not enable, so every
+# spare flop's clock net, traced back through buffers and inverters, reaches the core_clk port
+# without passing a clock gate.
+proc clock_start {net} {
+    while {$net ne ""} {
+        set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $port]} {
+            return [expr {[get_full_name $port] eq "core_clk" ? "" : "the port [get_full_name $port]"}]
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return "[llength $driver] drivers"
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return "the clock gate [get_full_name $cell]"
+        }
+        if {![regexp {^(BUF|HB[0-9]|INV|CKINV)} $master]} {
+            return "the cell [get_full_name $cell] ($master)"
+        }
+        set net [pin_net [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return "an open input"
+}
+
+set gated_spares {}
+set all_spare_flops 0
+foreach cell $netlist_cells {
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {![regexp {^spare_[0-9]+_flop$} $name]} continue
+    incr all_spare_flops
+    set net [pin_net [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
+    set start [clock_start $net]
+    if {$start ne ""} {
+        lappend gated_spares "$name on [expr {$net eq "" ? "no net" : [get_full_name $net]}] behind $start"
+    }
+}
+if {[llength $gated_spares]} {
+    fault "spare flops on a gated or other leaf, not on an ungated core_clk leaf: [llength $gated_spares], first [join [lrange $gated_spares 0 1] {; }]"
 }
 
 # Nets without extracted parasitics, ties and unconnected ports among them, stay under 1%. The
@@ -861,6 +1098,21 @@ if {[llength $complete]} {
 lappend lines [format "%-44s %8d of %d" "Spare inputs tied within their module" [expr {$spare_inputs - [llength $untied]}] $spare_inputs]
 lappend lines [format "%-44s %8d of %d" "Spare outputs without a load" [expr {$spare_outputs - [llength $connected]}] $spare_outputs]
 lappend lines [format "%-44s %8d of %d" "Spare flops clocked by core_clk" [expr {[llength $spare_flops] - [llength $unclocked]}] [llength $spare_flops]]
+lappend lines [format "%-44s %8d of %d" "Spare flops on ungated core_clk leaves" [expr {$all_spare_flops - [llength $gated_spares]}] $all_spare_flops]
+lappend lines ""
+lappend lines [format "%-44s %8s %8s %8s  %s" "Reach from pins to a complete module" Pins Farthest Median "Farthest pin"]
+foreach {key title points} [list phy "PHY register inputs (D)" $phy_points regfile "Register-file outputs" $regfile_points \
+        ctrl "CTRL register outputs" $ctrl_points] {
+    lassign [dict get $population_reach $key] farthest median farthest_pin
+    lappend lines [format "%-44s %8d %8.1f %8.1f  %s" "  $title" [llength $points] $farthest $median $farthest_pin]
+}
+lappend lines ""
+lappend lines [format "%-44s %8s %8s" "Release 1.4's change within the reach" Needed Fewest]
+dict for {group need} $change_case {
+    lassign [dict get $fewest $group] have pin
+    lappend lines [format "%-44s %8d %8s  %s" "  $group" $need $have $pin]
+}
+lappend lines [format "%-44s %8d of %d" "PHY inputs and CTRL bits short of it" [llength $short] [llength $change_points]]
 lappend lines ""
 
 # JUDGEMENT
@@ -871,7 +1123,9 @@ set checks [list \
     "standard-cell leakage (uW)" $leakage_uw $::env(CELL_ROLES_LEAKAGE_MAX_UW) %.2f \
     "SLVT share (%)" $slvt_pct $::env(CELL_ROLES_SLVT_MAX_PCT) %.2f \
     "spare area (% of standard cells)" $spare_area_pct $::env(CELL_ROLES_SPARE_AREA_MAX_PCT) %.2f \
-    "farthest register from a spare module (um)" $reach $::env(CELL_ROLES_SPARE_REACH_UM) %.1f]
+    "farthest register from a spare module (um)" $reach $::env(CELL_ROLES_SPARE_REACH_UM) %.1f \
+    "farthest PHY input from a spare module (um)" [lindex [dict get $population_reach phy] 0] $::env(CELL_ROLES_SPARE_REACH_UM) %.1f \
+    "farthest register-file output from a spare module (um)" [lindex [dict get $population_reach regfile] 0] $::env(CELL_ROLES_SPARE_REACH_UM) %.1f]
 lappend lines [format "%-44s %10s %10s" Check Value Bound]
 foreach {label value bound form} $checks {
     set verdict [expr {$value > $bound ? "over" : "within"}]
@@ -886,8 +1140,9 @@ puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
 
-set summary [format "%d standard cells, %d hold repair, leakage %.2f uW, switching %.3f mW, SLVT %.2f%%, %d spare modules (%.2f%% of the area), farthest register %.1f um" \
-    $standard_cells $hold_cells $leakage_uw $switching_mw $slvt_pct [llength $complete] $spare_area_pct $reach]
+set summary [format "%d standard cells, %d hold repair, leakage %.2f uW, switching %.3f mW, SLVT %.2f%%, %d spare modules (%.2f%% of the area), farthest register %.1f um, PHY register input %.1f um, register-file output %.1f um" \
+    $standard_cells $hold_cells $leakage_uw $switching_mw $slvt_pct [llength $complete] $spare_area_pct $reach \
+    [lindex [dict get $population_reach phy] 0] [lindex [dict get $population_reach regfile] 0]]
 if {[dict size $used_spares]} {
     append summary ", spare cells used by the change: [dict size $used_spares] in modules [join $used_modules {, }]"
 }
