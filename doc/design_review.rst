@@ -21,7 +21,10 @@ and a first layout with spares. Rows L are the findings of the review of the
 release 1.4 change (``tx_disable``), made on its written rule and its RTL patch
 before the patch landed; rows L6 to L9 are its second part, on the metal side,
 made on the mapping and a first routed ECO. Rows N are findings of the review
-of release 1.3, closed in release 1.4.
+of release 1.3, closed in release 1.4. Rows P are findings of the review of
+release 1.4, closed in release 2.0, and rows Q are the findings of the review
+of the release 2.0 floorplan plan, made before its first layout (see the end
+of this page).
 Every fix is part of the specification (``spec.rst``, ``interface.rst``), and
 the last column names the bench run or flow run that covers it.
 
@@ -857,6 +860,151 @@ the last column names the bench run or flow run that covers it.
      - The README keeps one small picture and release 1.4's targets; the
        earlier tables moved to the release notes.
      - ``README.md``, ``doc/release_notes.rst``
+   * - P1
+     - ``make signoff`` of release 1.4 was not run as one target
+     - medium
+     - Its parts ran on two commits (0180a96 and 7fa8825), in a clean
+       checkout whose build folder was copied from the working tree (run
+       r34). No single run shows that the release commit rebuilds from a
+       clean checkout and signs off with every project check.
+     - For release 2.0, ``make signoff`` is run once as one target from a
+       clean checkout with an empty build folder, on the commit that holds
+       the record, after a ``--record`` run and with a ``--release`` run on
+       the same commit. The release is that commit.
+     - run @@2.0:run@@ (``make signoff``, one target)
+   * - P2
+     - The README gave only the job targets of release 1.4
+     - medium
+     - The requirements' targets (outline and utilization, routing layers,
+       IR drop per rail, Vt mix, line rate, burst start, through bus, bus
+       plan, timing at SS and FF) stood only in the release notes, with
+       figures of earlier releases. A reader of the README could not see
+       the current release against the requirements.
+     - The README gives one table of the requirements' targets with release
+       2.0's figures and release 1.4's beside them, naming the run of each
+       figure, and then the job targets of release 2.0.
+     - ``README.md`` (Targets), figures of run @@2.0:run@@ and r34
+   * - P3
+     - Release 1.3's spare reach was measured from registers only
+     - low
+     - Every register was within 39.3 um of a complete module, yet release
+       1.4's mapping needed legs of 72 to 87 um beside the output stage,
+       where the gates go in front of the PHY registers and no free spare
+       was nearer (run r33, review row L8).
+     - The spare plan of release 2.0 takes the release 1.4 change as its
+       test case. Reach is also measured from the PHY registers' inputs and
+       the register file's outputs, and the lattice is denser there
+       (specification, Release 2.0, Spare lattice).
+     - ``make cell-roles`` on the release 2.0 layout
+       (@@2.0:spare reach@@, run @@2.0:run@@)
+   * - P4
+     - The project's equivalence proof of release 1.4's netlist did not
+       conclude
+     - low
+     - The proof of the ECO's netlist against the patched RTL ended
+       INCONCLUSIVE at its 1,800 s budget twice (run r33), and the target
+       was dropped. Release 1.4 rests on the sign-off's ``equiv`` and
+       ``rtl`` checks alone.
+     - For release 2.0 the project's proof of the final routed netlist
+       against the RTL (``make equivalence-final``) must conclude, as it
+       did for releases 1.0 to 1.3.
+     - ``make equivalence-final`` (@@2.0:equivalence-final@@, run
+       @@2.0:run@@)
+   * - P5
+     - A spare flop on a gated clock leaf could not be used
+     - low
+     - Release 1.3 clocked each spare flop from the leaf of its nearest
+       register. For release 1.4 the spare flop beside the register file
+       sat on a leaf behind the bridge's command gate, so its clock stopped
+       with the gate and it was rejected (run r33).
+     - Every spare flop's clock joins an ungated ``core_clk`` leaf
+       (specification, Release 2.0, Spare lattice), and the project's spare
+       check fails on a spare flop on a gated leaf. The check is seen to
+       fail once on a damaged copy of the layout.
+     - ``make cell-roles`` and its fault on a spare flop moved to a gated
+       leaf (@@2.0:spare gated-leaf fault@@)
+   * - Q1
+     - The plan breaks the requirements' 53% starting utilization and its
+       targets do not say so
+     - high
+     - (9,224 + 13,857) / 35,869.1 = 64.3% against 53%. At 53% the core
+       would need 43,549 um2, over the 37,760 um2 ceiling, so both cannot
+       hold.
+     - The targets of release 2.0 name the replaced target: the derivative's
+       outline sets the utilization, at 64.3% on 496 rows, and the
+       floorplan check holds the placed design between 60% and 78%.
+     - Specification (Release 2.0, Targets); ``make check-floorplan``: placed
+       70.5% (r36)
+   * - Q2
+     - The east region's density is taken on its gross area, and the
+       encoder's share has no source
+     - medium
+     - The base-matrix store and the halos leave 7,887 um2 of rows, so the
+       plan's 5,880 um2 of cells is 74.6% of them, the placement target with
+       no margin. The registers placed there alone are 6,130 scan flops,
+       2,234 um2.
+     - Judge the east region at global placement and global route, and
+       widen it or move the base-matrix store if it overflows.
+     - Global placement at a density of 0.74 and global and detailed routing
+       with no overflow and no violation in r35 and r36; setup at SS
+       +41.2 ps at sign-off (r35)
+   * - Q3
+     - Under the north-edge macros the strip is open below M5 only in a
+       7.92 um gap, and the plan counts the north strip as open end to end
+     - medium
+     - 165 M4 and 780 M6 tracks, 834 after the M6 via pads, cross the report
+       store's column and the table block. Channels 3 and 4 send 1,100 wires
+       if the read heads stand west of the assembler; the corridor holds
+       about twice the buffer-to-encoder bus, not ten times.
+     - The plan sends the payload of channels 3 and 4 west on M6 over the band
+       and up the gap and channels 1 and 2, and the buffer-to-encoder bus
+       over the tables on M6. Counts corrected in the specification (Tracks
+       over the macros).
+     - Global route without overflow (r35, r36); bus plan of r36: read heads
+       to their registers 38% on M5/M6, setup +67.5 ps at SS
+   * - Q4
+     - The band's M6 and M7 margins leave out the via pads of the grid
+     - low
+     - The pads block about 14% of M6 and 8% of M7, and in release 1.2 only
+       52% of M6 over a macro stayed free: about 685 tracks, not 1,168. The
+       144 through-bus wires still fit 4.7 times over.
+     - Margins corrected in the specification.
+     - Bus plan of r36: through bus 97% to 100% on M5/M6 on every segment
+   * - Q5
+     - Shorter through-bus hops take hold slack away, and the plan reasoned
+       the other way
+     - medium
+     - At FF the middle-to-west hop loses 2.6 ps and the east-to-middle hop
+       3.3 ps. With the middle station 40 ps ahead and 5% clock derate, the
+       review's model reads -4.9 ps on the middle-to-west hop against the
+       5 ps target.
+     - Leads kept and the hop left to hold repair, which may take one or two
+       cells a bit against the bound of 1,000 hold cells; the specification
+       (Through-bus stations) says so.
+     - Bus plan of r36: middle to west hold +9.1 ps at FF with 246 repeaters
+       and inverters on 144 bits, the block's worst hold path; hold cells
+       771 in r36
+   * - Q6
+     - The drop estimate scales with die power density, while the cells'
+       current density rises 1.30 times
+     - low
+     - Release 1.0's 1.62% and 1.64% become about 2.11% and 2.14%, 0.36%
+       under the limit rather than 0.6%.
+     - Estimate corrected; a denser M5 pitch in the east region is the
+       fallback above 2.3%.
+     - Sign-off static drop in r35: 1.74% (VDD) and 1.56% (VSS)
+   * - Q7
+     - The base-matrix store's branch keeps its two repeaters, and its lead
+       is not derived again
+     - low
+     - With a repeater every 75 um, a 175 um branch has repeaters at 75 and
+       150 um like a 200 um one. The store kept only 0.5 ps over the lower
+       end of its lead at FF in release 1.3.
+     - Repeater statement corrected; the lead is read on the routed
+       database.
+     - ``make clock-lead`` at the final stage of r36: the store's lead 56.8 ps
+       at FF, 106.7 ps at SS, inside its range
+
 
 The change for F1 alters the path between the buffer and the assembler, so it
 was reviewed against the specification before its RTL was written, by working
@@ -897,3 +1045,16 @@ Two areas were not reached by the review. Static IR drop has the macro powers
 but no estimate of the cells' power yet, and the clock skew of the west-edge
 port registers, which lie farthest from the clock root, depends on the tree.
 The first routed run reports both.
+
+Rows Q are the findings of the review of the release 2.0 floorplan plan. The
+review was made on the requirements, the specification and the floorplan plan
+alone, by a reviewer with no part in the plan, who saw no layout. It was not
+made before the first layout, as the release asked: the first two trial
+layouts (r35 and r36) ran while the plan was under review. Its findings
+changed the plan's text and figures (Q1, Q3 to Q7) and named the checks that
+cover them, but no layout setting. The cases that it worked without a fault:
+the outline arithmetic and the pin counts and pitch on every edge; through-bus
+setup at SS (at least 687 ps of slack on its model); the burst-start path,
+whose four-cycle pipeline is unchanged; spares (79 to 92 modules, 0.8% to
+0.9% of the cell area, the farthest point 38 um from one, on a lattice model);
+and the area of the west column, the channels and the middle gap.
