@@ -2546,13 +2546,34 @@ Spare lattice
 -------------
 
 The lattice of release 1.3 (one module per 312 um2, 25 by 12.5 um, alternate
-rows offset) is kept, and a denser part covers the PHY registers in the east
-region and the register file's outputs, where release 1.4's change found no
-free module within 50 um (legs of 72 to 87 um). Reach is measured from every
-register, from the PHY registers' inputs and from the register file's
-outputs, and spares stay within 2% of the standard-cell area. Every spare
-flop's clock joins an ungated ``core_clk`` leaf, and the spare check fails
-on a spare flop behind a clock gate.
+rows offset) is kept and made denser where release 1.4's change found no free
+module within 50 um (legs of 72 to 87 um beside the output stage).
+
+- Lattice rows get extra points halfway along them within 25 um of the PHY
+  registers, found from the ``phy_*`` ports, and of the register file's
+  registers (``cfg_*``, QMAP and the profiles, 464 in all).
+- Every PHY register and ``CTRL`` bit gets six modules within 40 um, one for
+  each AO22 of release 1.4's change.
+- The lattice keeps out of the macro channels, but the fill that follows may
+  use their rows. The queues stand on the south edge, so only a module inside
+  a channel reaches its southern half; without it 739 registers in the west
+  column and the first channel were beyond 50 um (farthest 89 um) on the
+  first compact placement.
+- Reach is measured at the pin from every register, from the PHY registers'
+  D pins and from the register file's outputs, each within 50 um of a
+  complete free module. Release 1.4's change is the test case: its 6 AO22,
+  4 NAND2, 3 NOR2, 7 inverters and 2 flops must all lie free within 50 um of
+  every PHY register input and ``CTRL`` bit.
+- Spares stay within 2% of the standard-cell area.
+- Every spare flop's clock joins the leaf of the nearest register whose clock
+  passes no clock gate, since a spare flop on a gated leaf can take no bit
+  that the gate does not enable. Only about 4,000 of the 17,300 ``core_clk``
+  registers are on ungated leaves, so a leg can be long in the encoder,
+  where every register is gated. The clock gates' own leaves are left out:
+  they arrive 45 to 95 ps early, and spare flops on them widened the
+  register arrival spread at FF to 96 ps. The spare check fails on a spare
+  flop whose clock, traced back through buffers and inverters, passes a
+  clock gate (``make cell-roles-gated-fault`` shows it).
 
 Clock structure
 ---------------
