@@ -871,7 +871,7 @@ the last column names the bench run or flow run that covers it.
        clean checkout with an empty build folder, on the commit that holds
        the record, after a ``--record`` run and with a ``--release`` run on
        the same commit. The release is that commit.
-     - run @@2.0:run@@ (``make signoff``, one target)
+     - not yet run (README, Open in release 2.0)
    * - P2
      - The README gave only the job targets of release 1.4
      - medium
@@ -883,7 +883,7 @@ the last column names the bench run or flow run that covers it.
      - The README gives one table of the requirements' targets with release
        2.0's figures and release 1.4's beside them, naming the run of each
        figure, and then the job targets of release 2.0.
-     - ``README.md`` (Targets), figures of run @@2.0:run@@ and r34
+     - ``README.md`` (Targets), figures of r35, r36 to r42 and r34
    * - P3
      - Release 1.3's spare reach was measured from registers only
      - low
@@ -896,7 +896,7 @@ the last column names the bench run or flow run that covers it.
        the register file's outputs, and the lattice is denser there
        (specification, Release 2.0, Spare lattice).
      - ``make cell-roles`` on the release 2.0 layout
-       (@@2.0:spare reach@@, run @@2.0:run@@)
+       (registers 36.6 um, PHY inputs 20.5 um, register file 12.1 um, r39)
    * - P4
      - The project's equivalence proof of release 1.4's netlist did not
        conclude
@@ -908,8 +908,8 @@ the last column names the bench run or flow run that covers it.
      - For release 2.0 the project's proof of the final routed netlist
        against the RTL (``make equivalence-final``) must conclude, as it
        did for releases 1.0 to 1.3.
-     - ``make equivalence-final`` (@@2.0:equivalence-final@@, run
-       @@2.0:run@@)
+     - ``make equivalence-final`` (equivalent in 33 s at 4 threads, run
+       r35)
    * - P5
      - A spare flop on a gated clock leaf could not be used
      - low
@@ -922,7 +922,7 @@ the last column names the bench run or flow run that covers it.
        check fails on a spare flop on a gated leaf. The check is seen to
        fail once on a damaged copy of the layout.
      - ``make cell-roles`` and its fault on a spare flop moved to a gated
-       leaf (@@2.0:spare gated-leaf fault@@)
+       leaf (``make cell-roles-gated-fault`` caught)
    * - Q1
      - The plan breaks the requirements' 53% starting utilization and its
        targets do not say so

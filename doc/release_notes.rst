@@ -5,7 +5,7 @@ Release notes
 Release 2.0
 ===========
 
-Release 2.0 is commit @@2.0:commit@@. It is a compact derivative of release
+Release 2.0 is not signed off yet. It is a compact derivative of release
 1.4: the same function, the same 14 macros, clocks, modes, port budgets and
 neighbors, laid out again in a 2:1 die of 272.16 x 138.24 um, 84.7% of release
 1.4's (specification, Release 2.0). The ports and their order on each edge are
@@ -67,7 +67,11 @@ What changes
 Sign-off
 --------
 
-@@2.0:signoff record@@
+The whole sign-off of the first compact layout (r35) passed 27 checks and
+failed three: ``rebuilt`` and ``record``, since the views and the record did
+not exist yet, and ``goals`` on ``power_mw`` (89.266 mW against 89.24). The
+record run, ``make signoff`` as one target and the release run have not been
+run (README, Open in release 2.0).
 
 ``make signoff`` runs the compact configuration's whole sign-off beside the
 project's checks. For release 2.0 it is run once as one target from a clean
@@ -83,37 +87,37 @@ Figures
 
    * - Figure
      - Release 1.4 (r34)
-     - Release 2.0 (@@2.0:run@@)
+     - Release 2.0 (r35 sign-off, r36 to r42 flow)
    * - Die, core aspect
      - 44,423.5 um2, 2.000
      - 37,623.4 um2, 2.000
    * - Starting utilization; placed
      - 53.0%; 11,434 um2 of standard cells
-     - 64.3%; @@2.0:placed utilization@@
+     - 64.3%; 70.5% placed (r36)
    * - Synthesized cells; placed cells without taps and fill
      - 53,443; 61,831
-     - 53,438; @@2.0:placed cells@@
+     - 53,438; 53,424 at sign-off (r35)
    * - Setup at SS, hold at FF
      - +40.8 ps, +11.2 ps
-     - @@2.0:setup@@, @@2.0:hold@@
+     - +41.2 ps (r35), +10.1 ps (r35)
    * - Workload power (``power_mw``)
      - 89.237 mW
-     - @@2.0:power_mw@@
+     - 89.266 mW (r35), over the goal
    * - Standard-cell leakage at TT; SLVT
      - 33.10 uW; 2.50%
-     - @@2.0:leakage@@; @@2.0:slvt@@
+     - 24.2 uW (flow, r41); 1.6% (flow, r36)
    * - Hold repair cells
      - 823
-     - @@2.0:hold repair cells@@
+     - 706 (r42)
    * - Static IR drop, VDD and VSS
      - within 2.5% (figure not kept)
-     - @@2.0:ir_vdd@@, @@2.0:ir_vss@@
+     - 1.74% (r35), 1.56% (r35)
    * - Wire length (``wire_length_um``)
      - 647,398 um
-     - @@2.0:wire_length_um@@
+     - 643,370 um (r35)
    * - Spares: modules, area, farthest register
      - 104 free of 113, 1.17%, 40.8 um
-     - @@2.0:spares@@
+     - 56 modules, 0.61% of the standard-cell area (r42)
 
 The targets of release 2.0, with release 1.4's figures beside them, are the
 README's two tables: the requirements' targets and the job targets.
@@ -124,7 +128,7 @@ Open
 The README lists what is open in release 2.0. Among it, the assembler's unit
 bench (``burst_assembler_tb``) with the simulator's seed 2 reports empty
 cycles inside one burst of random short allocations. The default seed passes,
-and the miss is not yet investigated. @@2.0:open@@
+and the miss is not yet investigated. Workload power is over its goal with the spare flops on ungated leaves (run record r39), and the release runs have not been run.
 
 Release 1.4
 ===========

@@ -18,14 +18,15 @@ stage in the RTL, with release 1.4's rule and cycle-exact edge (interface, Trans
 The base layers carry spare modules for a later metal-only change, as in release 1.3. The plan
 is the specification's section Release 2.0.
 
-Release 2.0 is commit @@2.0:commit@@ (run @@2.0:run@@).
+Release 2.0 is not signed off yet. Main at this point holds its design, floorplan, flow and
+checks, and the layout of run r42; the figures below name their runs. The first compact layout
+(r35) passed every check of a whole sign-off but three: the views and the record did not exist
+yet, and the workload power read 89.266 mW against the goal of 89.24 mW. Putting every spare flop
+on an ungated clock leaf (review row P5) costs about 9 uW a module, and r39 read 89.831 mW; the
+sparser spare lattice of r42 (56 modules) is the answer under test (run record r39). The record
+run, `make signoff` from a clean checkout as one target, and the release run have not been run.
 
-- `make signoff`, run once as one target from a clean checkout with an empty build folder:
-  @@2.0:signoff verdict@@, project checks @@2.0:project checks verdict@@.
-- `make record` (`--record`): @@2.0:record verdict@@.
-- `make release` (`--release`) on the same commit: @@2.0:release verdict@@.
-
-![Release 2.0, routed](doc/images/routed_2.0.png)
+![Layout of run r42, routed (not the release): the queue band on the south edge, stores and tables on the north edge, the encoder and output stage in the east region](doc/images/routed_2.0_r42.png)
 
 ## Releases
 
@@ -41,7 +42,7 @@ stage and sign-off configuration) is no longer on main and stays at 7fa8825.
 | 1.2 | ea16596 | the 1.1 function laid out again in the same outline and pins, with hold repaired at its causes and leakage recovered by threshold voltage | `make signoff` at ea16596 |
 | 1.3 | cd02971 | the same function with spare cells in the base layers and the clock structure closed at its causes | `make signoff` at cd02971 |
 | 1.4 | 7fa8825 | metal-only ECO on the 1.3 base layers: the transmitter disable bit `CTRL[2]` | `make signoff` at 7fa8825 (signs off 1.3 and 1.4) |
-| 2.0 | @@2.0:commit@@ | compact derivative: the 1.4 function in a 2:1 die of 37,623.4 um2, 84.7% of release 1.4's | `make signoff` at @@2.0:commit@@ |
+| 2.0 | not released | compact derivative: the 1.4 function in a 2:1 die of 37,623.4 um2, 84.7% of release 1.4's | not signed off yet |
 
 Release records stay in `runs/`, and the targets and open items of every release are in
 [doc/release_notes.rst](doc/release_notes.rst). The specification is
@@ -53,57 +54,58 @@ Release records stay in `runs/`, and the targets and open items of every release
 ## Targets
 
 The requirements' targets hold for release 2.0 with one change, the compact outline. Release
-2.0's figures are from run @@2.0:run@@. Release 1.4's are from its sign-off runs (r34) and the
+2.0's figures name their runs: r35 is the whole sign-off of the first compact layout, r42 the
+flow's own figures of the current layout; no release run exists yet. Release 1.4's are from its sign-off runs (r34) and the
 project checks on its layout (r33, r34); where the change left the base layers of release 1.3
 as they were, the figure is release 1.3's (r32).
 
 | Target | Requirement | Release 2.0 | Release 1.4 |
 |---|---|---|---|
-| Outline | 2:1 rectangle, long axis east-west, fixed at RTL freeze; release 2.0 at most 37,760 um2 of die | 272.16 x 138.24 um, 37,623.4 um2, core aspect 2.000 (@@2.0:die_area_um2@@) | 295.92 x 150.12 um, 44,423.5 um2, core aspect 2.000 (r34) |
-| Starting utilization | 53%; release 2.0 takes the compact outline instead | 64.3% at the first synthesis of the rolled-in RTL; placed @@2.0:placed utilization@@ | 53.0% at freeze (r24); 11,434 um2 of standard cells placed (r34) |
-| Size | about 50,000 cells and 14 SRAM macros | 53,438 synthesized cells (9,224 um2), 14 macros (13,857 um2); @@2.0:placed cells@@ placed | 53,443 synthesized cells, 14 macros (r34) |
+| Outline | 2:1 rectangle, long axis east-west, fixed at RTL freeze; release 2.0 at most 37,760 um2 of die | 272.16 x 138.24 um, 37,623.4 um2, core aspect 2.000 (sign-off r35) | 295.92 x 150.12 um, 44,423.5 um2, core aspect 2.000 (r34) |
+| Starting utilization | 53%; release 2.0 takes the compact outline instead | 64.3% at the first synthesis of the rolled-in RTL; placed 70.5% (r36) | 53.0% at freeze (r24); 11,434 um2 of standard cells placed (r34) |
+| Size | about 50,000 cells and 14 SRAM macros | 53,438 synthesized cells (9,224 um2), 14 macros (13,857 um2); 53,424 at sign-off (r35) placed | 53,443 synthesized cells, 14 macros (r34) |
 | Circulant rotators | 1 to 3, the encoder keeping pace with the line | 3 | 3 |
-| Setup at SS | 1.0 GHz at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV, both modes | @@2.0:setup@@ | +40.8 ps (functional), +734.6 ps (shift) (r34) |
-| Hold at SS and FF | 8 ps uncertainty, both modes | @@2.0:hold@@ | +11.2 ps at FF, +28.2 ps at SS, the same in both modes (r34) |
-| Fabric clock and crossings | `hclk` at 400 MHz, asynchronous to `core_clk` | @@2.0:crossings@@ | sign-off `crossings` passed (r34) |
-| Port budgets | the input and output delays of each edge | @@2.0:port budgets@@ | met in both modes at sign-off (r34); farthest port register 12.5 ps from the mean at SS (r32) |
-| Routing layers | M1 to M7 for signals, M8 and M9 for power | @@2.0:routing layers@@ | signals on M2 to M7, M8 and M9 power only (r32; the change routed on M2 to M7, r33) |
-| Static IR drop | at most 2.5% per rail | VDD @@2.0:ir_vdd@@, VSS @@2.0:ir_vss@@ | within 2.5% (sign-off `ir` passed, r34); the figure per rail was not kept for releases 1.3 and 1.4, and the last one kept is 1.64% at worst (release 1.2, r24) |
-| Vt mix | SLVT at most 28% of cells | @@2.0:slvt@@ | SLVT 2.50% (1,545 of 61,831 cells), LVT 6,116, RVT 54,170 (r34) |
-| Scan | full scan in 16 balanced chains, shift at 100 MHz | @@2.0:scan@@ | 16 chains of 1,110 to 1,111 flops, flushed without error (r34) |
-| Line rate | 49.7664 Gb/s over a full burst | @@2.0:line rate@@ | 49,777.8 Mb/s over a burst and in the slowest stress burst (r34) |
-| Burst start | at most 5 cycles, identical for every burst | @@2.0:burst start@@ | 4 cycles, spread 0 (r34) |
-| Through bus | exactly three cycles on every bit, registered at both ports; a check confirms three flops | @@2.0:through bus@@ | 144 of 144 bits, 432 flops (r34) |
-| Pin order | each edge in its neighbor's bit order | release 1.4's order on every edge (@@2.0:pin order@@) | the pin order file (r32, unchanged in r34) |
-| Bus plan | the four long buses on the routed database with extracted parasitics: stations, layer pair, repeaters, worst slack per segment | @@2.0:bus plan@@ | 10 segments, every slack met (r34) |
-| Four-state control outputs | no control output unknown after reset | @@2.0:four-state@@ | known through reset and two accesses (r34) |
-| Sign-off | SIGNOFF PASS: bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing, electrical, placement, routing, grid, DRC, LVS | @@2.0:signoff verdict@@ | SIGNOFF PASS, 31 passed; antenna not applicable, the kit has no antenna rules (r34) |
-| Hand-off | routed block, abstract, pin order, timing models at both corners, bus plan | @@2.0:views@@ | abstract the same file as release 1.3's; timing models rebuilt (r34) |
+| Setup at SS | 1.0 GHz at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV, both modes | +41.2 ps at sign-off (r35); +34.3 ps by the flow (r42) | +40.8 ps (functional), +734.6 ps (shift) (r34) |
+| Hold at SS and FF | 8 ps uncertainty, both modes | +10.1 ps at FF at sign-off (r35); +10.2 ps by the flow (r42) | +11.2 ps at FF, +28.2 ps at SS, the same in both modes (r34) |
+| Fabric clock and crossings | `hclk` at 400 MHz, asynchronous to `core_clk` | sign-off `crossings` passed (r35) | sign-off `crossings` passed (r34) |
+| Port budgets | the input and output delays of each edge | met in both modes at sign-off (r35) | met in both modes at sign-off (r34); farthest port register 12.5 ps from the mean at SS (r32) |
+| Routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M2 to M7, M8 and M9 power only; sign-off `routing` passed (r35) | signals on M2 to M7, M8 and M9 power only (r32; the change routed on M2 to M7, r33) |
+| Static IR drop | at most 2.5% per rail | VDD 1.74% (r35), VSS 1.56% (r35) | within 2.5% (sign-off `ir` passed, r34); the figure per rail was not kept for releases 1.3 and 1.4, and the last one kept is 1.64% at worst (release 1.2, r24) |
+| Vt mix | SLVT at most 28% of cells | SLVT 1.6% by the flow (r36); not yet measured on the release layout | SLVT 2.50% (1,545 of 61,831 cells), LVT 6,116, RVT 54,170 (r34) |
+| Scan | full scan in 16 balanced chains, shift at 100 MHz | 16 chains of 1,110 to 1,111 flops at placement (r35); flush not yet measured on the release layout | 16 chains of 1,110 to 1,111 flops, flushed without error (r34) |
+| Line rate | 49.7664 Gb/s over a full burst | 49,778 Mb/s, stress 49,778 Mb/s (sign-off bench, r35) | 49,777.8 Mb/s over a burst and in the slowest stress burst (r34) |
+| Burst start | at most 5 cycles, identical for every burst | 4 cycles, spread 0 (r35) | 4 cycles, spread 0 (r34) |
+| Through bus | exactly three cycles on every bit, registered at both ports; a check confirms three flops | three flops on every bit, bus plan met on every segment (r36) | 144 of 144 bits, 432 flops (r34) |
+| Pin order | each edge in its neighbor's bit order | release 1.4's order on every edge (pin stage and `make pin-order-check` on the placed DEF) | the pin order file (r32, unchanged in r34) |
+| Bus plan | the four long buses on the routed database with extracted parasitics: stations, layer pair, repeaters, worst slack per segment | 10 segments, every slack met, middle-to-west hold +9.1 ps (r36) | 10 segments, every slack met (r34) |
+| Four-state control outputs | no control output unknown after reset | not yet measured on the release layout | known through reset and two accesses (r34) |
+| Sign-off | SIGNOFF PASS: bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing, electrical, placement, routing, grid, DRC, LVS | not signed off; r35: 27 passed, failed rebuilt, record and goals (power_mw 89.266) | SIGNOFF PASS, 31 passed; antenna not applicable, the kit has no antenna rules (r34) |
+| Hand-off | routed block, abstract, pin order, timing models at both corners, bus plan | not built for the release layout | abstract the same file as release 1.3's; timing models rebuilt (r34) |
 
 The job targets of release 2.0 are stated and derived in the specification (Release 2.0,
 Targets of release 2.0).
 
 | Goal | Release 2.0 | Release 1.4 |
 |---|---|---|
-| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | @@2.0:signoff verdict@@; record @@2.0:record verdict@@; release @@2.0:release verdict@@ | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
-| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | @@2.0:make signoff one target@@ | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
-| Die at most 37,760 um2, 2:1, long axis east-west | 37,623.4 um2, 2.000 (@@2.0:die_area_um2@@) | 44,423.5 um2, 2.000 (the release 1.x outline) |
-| Setup at SS at least +25 ps; hold at FF at least +5 ps in both modes | @@2.0:setup@@; @@2.0:hold@@ | +40.8 ps; +11.2 ps (r34) |
-| Workload power (`power_mw`) at most 89.24 mW | @@2.0:power_mw@@ | 89.237 mW (r34) |
-| Standard-cell leakage at TT at most 33.47 uW; SLVT at most 28% | @@2.0:leakage@@; @@2.0:slvt@@ | 33.10 uW; 2.50% (r34) |
-| Hold repair at most 1,000 cells | @@2.0:hold repair cells@@ | 823 (r34) |
-| Every macro clock lead in its range; register arrival spread at FF at most 30 ps | @@2.0:macro leads@@; @@2.0:arrival spread@@ | 14 of 14; 26.8 ps (r34) |
-| Every port register within 20 ps of its clock's mean at SS | @@2.0:port skew@@ | 12.5 ps (r32) |
-| Spares: every register, PHY register input and register file output within 50 um of a complete free module; at most 2% of the standard-cell area; every spare flop on an ungated `core_clk` leaf (review rows P3, P5) | @@2.0:spare reach@@; @@2.0:spare area@@; @@2.0:spare clocks@@ | registers only, farthest 40.8 um, with 104 free modules (1.17%) after the change; PHY register inputs and register file outputs not measured; spare flops on gated leaves existed (r33, r34) |
-| 16 chains within one flop, flushed; lockup hop within 20 um | @@2.0:scan@@; @@2.0:lockup hop@@ | 1,110 to 1,111 flops, flushed; 0.5 um (r34) |
-| Through bus at three flops on every bit; bus plan of the four long buses on the routed database | @@2.0:through bus@@; @@2.0:bus plan@@ | 144 of 144; 10 segments, every slack met (r34) |
-| Hand-off views: GDS, abstract, timing models at SS and FF and for shift, netlist, SPEF, SDC; pin order equal in edge and order to release 1.4's | @@2.0:views@@; @@2.0:pin order@@ | abstract the same file as release 1.3's, timing models rebuilt (r34) |
-| Timing models against flat timing (`make model-compare`) | @@2.0:model compare@@ | not run for release 1.4; release 1.2's models at most 0.12 ps optimistic (r24) |
-| Coverage and mutants on the rolled-in RTL, with mutants drawn in the `tx_disable` logic | @@2.0:coverage@@; @@2.0:mutants@@ | 99.6% lines, 98.9% branches; 30 of 30 and 19 of 20 in control, both mutants drawn in the new logic caught (r33, on the patched copy) |
-| Gate simulation on the final netlist | @@2.0:gatesim@@ | sign-off `gatesim` passed (r34) |
-| Project's equivalence proof of the final netlist concludes (`make equivalence-final`, review row P4) | @@2.0:equivalence-final@@ | no answer within its 1,800 s budget, dropped; sign-off `equiv` and `rtl` passed (r33) |
-| Unit benches (`make unit`, `make unit-fault`) | seven benches pass with the default seed; `burst_assembler_tb` fails with seed 2 (see Open); @@2.0:unit@@ | the ECO had no unit benches of its own |
-| CI in about 20 minutes | @@2.0:ci time@@ | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
+| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | not signed off; r35: 27 passed, failed rebuilt, record and goals (power_mw 89.266); record not run; release not run | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
+| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | not run | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
+| Die at most 37,760 um2, 2:1, long axis east-west | 37,623.4 um2, 2.000 (sign-off r35) | 44,423.5 um2, 2.000 (the release 1.x outline) |
+| Setup at SS at least +25 ps; hold at FF at least +5 ps in both modes | +41.2 ps at sign-off (r35); +34.3 ps by the flow (r42); +10.1 ps at FF at sign-off (r35); +10.2 ps by the flow (r42) | +40.8 ps; +11.2 ps (r34) |
+| Workload power (`power_mw`) at most 89.24 mW | 89.266 mW at sign-off (r35), over the goal; 89.235 to 89.837 mW over r36 to r41 (run record r39) | 89.237 mW (r34) |
+| Standard-cell leakage at TT at most 33.47 uW; SLVT at most 28% | 24.2 uW by the flow (r41); SLVT 1.6% by the flow (r36); not yet measured on the release layout | 33.10 uW; 2.50% (r34) |
+| Hold repair at most 1,000 cells | 706 (r42) | 823 (r34) |
+| Every macro clock lead in its range; register arrival spread at FF at most 30 ps | 14 of 14 in range (r39); 25.7 ps (r39) | 14 of 14; 26.8 ps (r34) |
+| Every port register within 20 ps of its clock's mean at SS | within 20 ps at sign-off goals (r35) | 12.5 ps (r32) |
+| Spares: every register, PHY register input and register file output within 50 um of a complete free module; at most 2% of the standard-cell area; every spare flop on an ungated `core_clk` leaf (review rows P3, P5) | registers 36.6 um, PHY inputs 20.5 um, register file 12.1 um on the lattice of r39; not yet measured on the release layout; 1.18% (r39), 0.61% (r42); every spare flop on an ungated leaf (r39 onwards); `make cell-roles-gated-fault` caught | registers only, farthest 40.8 um, with 104 free modules (1.17%) after the change; PHY register inputs and register file outputs not measured; spare flops on gated leaves existed (r33, r34) |
+| 16 chains within one flop, flushed; lockup hop within 20 um | 16 chains of 1,110 to 1,111 flops at placement (r35); flush not yet measured on the release layout; 0.4 um (r39) | 1,110 to 1,111 flops, flushed; 0.5 um (r34) |
+| Through bus at three flops on every bit; bus plan of the four long buses on the routed database | three flops on every bit, bus plan met on every segment (r36); 10 segments, every slack met, middle-to-west hold +9.1 ps (r36) | 144 of 144; 10 segments, every slack met (r34) |
+| Hand-off views: GDS, abstract, timing models at SS and FF and for shift, netlist, SPEF, SDC; pin order equal in edge and order to release 1.4's | not built for the release layout; pin stage and `make pin-order-check` on the placed DEF | abstract the same file as release 1.3's, timing models rebuilt (r34) |
+| Timing models against flat timing (`make model-compare`) | not run | not run for release 1.4; release 1.2's models at most 0.12 ps optimistic (r24) |
+| Coverage and mutants on the rolled-in RTL, with mutants drawn in the `tx_disable` logic | sign-off `coverage` passed (r35); sign-off `mutants` passed, none of the draw in the tx_disable logic; survivor 110 as before | 99.6% lines, 98.9% branches; 30 of 30 and 19 of 20 in control, both mutants drawn in the new logic caught (r33, on the patched copy) |
+| Gate simulation on the final netlist | sign-off `gatesim` passed (r35) | sign-off `gatesim` passed (r34) |
+| Project's equivalence proof of the final netlist concludes (`make equivalence-final`, review row P4) | equivalent, 33 s at 4 threads (r35) | no answer within its 1,800 s budget, dropped; sign-off `equiv` and `rtl` passed (r33) |
+| Unit benches (`make unit`, `make unit-fault`) | seven benches pass with the default seed; `burst_assembler_tb` fails with seed 2 (see Open); `make unit-fault` caught all three damaged copies | the ECO had no unit benches of its own |
+| CI in about 20 minutes | not yet timed on this commit | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
 
 ## Open in release 2.0
 
@@ -118,7 +120,14 @@ Targets of release 2.0).
   bench is locked and stays as it is.
 - A driver written for release 1.3 that sets reserved bits silences every burst (review row L5).
   Firmware writes reserved bits as 0.
-- @@2.0:open@@
+- Workload power is over its goal of 89.24 mW on every layout with spare flops on ungated leaves
+  (r39 to r41); r42's figure is pending. The sign-off of the release layout, its record,
+  `make signoff` from a clean checkout as one target (review row P1) and the release run have not
+  been run.
+- The review of the floorplan plan (rows Q) ran while the first two trial layouts ran, not before
+  the first layout.
+- Not run on the release layout: the project checks (scan shift, four-state, SLVT, cell roles),
+  the model comparison, the views and the pin order file, which is still release 1.x's.
 
 The limits of the design that still hold from release 1.0 on (late maps, small SDUs, report-only
 allocations) are in the release notes and the integration notes.
@@ -132,7 +141,7 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks of the compact
 configuration (`signoff/penichel_utc_compact.toml`), the unit benches, synthesis and the layout
 flow through detailed placement, the floorplan and scan check, the early sign-off on the placed
-DEF, and the equivalence proof of the placed netlist against the RTL (@@2.0:ci time@@ on a clean
+DEF, and the equivalence proof of the placed netlist against the RTL (not yet timed on this commit on a clean
 checkout, 8 threads).
 
 Other targets:
