@@ -30,9 +30,9 @@ threads:
      - lattice of one module per 1,250 um2, fill to two modules within
        40 um of each register, 73 modules
      - 89.450
-   * - r42
+   * - r42 (commit b3b240f)
      - the same lattice, fill to one module within 40 um, 56 modules
-     - see the sign-off of r42 below
+     - 89.429 (whole sign-off)
 
 Between r38 and r39 the clock tree rose from 2.78 to 3.18 mW and the spare
 cells from 0.05 to 0.14 mW (``scripts/power_groups.py``): the leaf drivers
@@ -50,3 +50,12 @@ the one-module fill of r42, which still holds every register, PHY register
 input and register-file output within the reach and release 1.4's change
 beside every PHY register and ``CTRL`` bit. Its power against the goal is the
 open item of this release (README).
+
+The whole sign-off of r42 (``signoff run``, 12 threads, in a copy of the
+build, ``runs/excerpts/r42-signoff.txt``) passed 27 checks, with setup
++38.4 ps at SS and hold +10.1 ps at FF, and failed three: ``rebuilt`` and
+``record``, since the views and the record of release 2.0 were not built, and
+``goals`` on ``power_mw`` at 89.429 mW, 0.19 mW over the goal.
+
+``.ci/run`` on a clean checkout of commit 26ba418 passed in 17 min 57 s
+(8 threads, beside that sign-off).

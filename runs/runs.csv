@@ -59,4 +59,5 @@ r38-gds,2026-12-23,0908853,3,final (flow timing); power_mw 89.235 by signoff --o
 r39-gds,2026-12-23,40695f3,3,final (flow timing); spare flops on ungated leaves; power_mw 89.831 by signoff --only power,0.0338,0.0,0.0109,,0,53438,267.84 x 133.92,,r39-spare-clock-power.rst
 r40-gds,2026-12-23,40695f3+ndr,3,final (flow timing); all clock nets double-spaced; power_mw 89.837 by signoff --only power,0.0343,0.0,0.0108,,0,53438,267.84 x 133.92,,r39-spare-clock-power.rst
 r41-gds,2026-12-23,4b038de+lattice,3,final (flow timing); 73 spare modules; power_mw 89.450 by signoff --only power,0.0342,0.0,0.0088,,0,53438,267.84 x 133.92,,r39-spare-clock-power.rst
-r42-gds,2026-12-23,4b038de+lattice,3,final (flow timing); 56 spare modules,0.0343,0.0,0.0102,,0,53438,267.84 x 133.92,,r39-spare-clock-power.rst
+r42-gds,2026-12-23,b3b240f,3,final (flow timing); 56 spare modules,0.0343,0.0,0.0102,,0,53438,267.84 x 133.92,,r39-spare-clock-power.rst
+r42-signoff,2026-12-23,b3b240f,3,signoff penichel_utc_compact; SIGNOFF FAIL 27 passed; failed rebuilt record goals (power_mw 89.429),0.0384,0.0,0.0101,0,0,53424,267.84 x 133.92,,r39-spare-clock-power.rst

@@ -23,7 +23,7 @@ checks, and the layout of run r42; the figures below name their runs. The first 
 (r35) passed every check of a whole sign-off but three: the views and the record did not exist
 yet, and the workload power read 89.266 mW against the goal of 89.24 mW. Putting every spare flop
 on an ungated clock leaf (review row P5) costs about 9 uW a module, and r39 read 89.831 mW; the
-sparser spare lattice of r42 (56 modules) is the answer under test (run record r39). The record
+sparser spare lattice of r42 (56 modules) brought it to 89.429 mW, still 0.19 mW over (whole sign-off of r42: 27 passed, failed rebuilt, record and goals; run record r39). The record
 run, `make signoff` from a clean checkout as one target, and the release run have not been run.
 
 ![Layout of run r42, routed (not the release): the queue band on the south edge, stores and tables on the north edge, the encoder and output stage in the east region](doc/images/routed_2.0_r42.png)
@@ -105,7 +105,7 @@ Targets of release 2.0).
 | Gate simulation on the final netlist | sign-off `gatesim` passed (r35) | sign-off `gatesim` passed (r34) |
 | Project's equivalence proof of the final netlist concludes (`make equivalence-final`, review row P4) | equivalent, 33 s at 4 threads (r35) | no answer within its 1,800 s budget, dropped; sign-off `equiv` and `rtl` passed (r33) |
 | Unit benches (`make unit`, `make unit-fault`) | seven benches pass with the default seed; `burst_assembler_tb` fails with seed 2 (see Open); `make unit-fault` caught all three damaged copies | the ECO had no unit benches of its own |
-| CI in about 20 minutes | not yet timed on this commit | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
+| CI in about 20 minutes | 17 min 57 s on a clean checkout of 26ba418, beside a sign-off | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
 
 ## Open in release 2.0
 
@@ -121,7 +121,7 @@ Targets of release 2.0).
 - A driver written for release 1.3 that sets reserved bits silences every burst (review row L5).
   Firmware writes reserved bits as 0.
 - Workload power is over its goal of 89.24 mW on every layout with spare flops on ungated leaves
-  (r39 to r41); r42's figure is pending. The sign-off of the release layout, its record,
+  (r39 to r42; r42 at 89.429 mW). The sign-off of the release layout, its record,
   `make signoff` from a clean checkout as one target (review row P1) and the release run have not
   been run.
 - The review of the floorplan plan (rows Q) ran while the first two trial layouts ran, not before
@@ -141,7 +141,7 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks of the compact
 configuration (`signoff/penichel_utc_compact.toml`), the unit benches, synthesis and the layout
 flow through detailed placement, the floorplan and scan check, the early sign-off on the placed
-DEF, and the equivalence proof of the placed netlist against the RTL (not yet timed on this commit on a clean
+DEF, and the equivalence proof of the placed netlist against the RTL (17 min 57 s on a clean checkout of 26ba418, beside a sign-off, on a clean
 checkout, 8 threads).
 
 Other targets:
