@@ -141,8 +141,8 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks of the compact
 configuration (`signoff/penichel_utc_compact.toml`), the unit benches, synthesis and the layout
 flow through detailed placement, the floorplan and scan check, the early sign-off on the placed
-DEF, and the equivalence proof of the placed netlist against the RTL (17 min 57 s on a clean checkout of 26ba418, beside a sign-off, on a clean
-checkout, 8 threads).
+DEF, and the equivalence proof of the placed netlist against the RTL (17 min 57 s on a clean checkout
+of 26ba418 at 8 threads, beside a sign-off).
 
 Other targets:
 
