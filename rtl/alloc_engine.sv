@@ -140,6 +140,7 @@ module alloc_engine
   logic        last_length_valid;
   logic        last_length_ready;
   logic        length_to_last;
+  logic        last_slot;          // slot whose length the last handed-over burst waits for
 
   // OFFSET COMPUTATION
   // A strobe replaces the pending offset, an EQD write adds (old - new). Corrections stop while busy.
@@ -159,11 +160,14 @@ module alloc_engine
   logic        op_below;
   logic        strobe_start;
   logic        eqd_event;
+  logic        lock_load;
   logic        op_busy;
   logic        op_load;
 
   assign strobe_start = strobe_d2 & locked;
-  assign eqd_event = cfg_eqd_write & locked;
+  // A write in the cycle of the lock is taken as a correction too, because the lock loads the
+  // target of the old value.
+  assign eqd_event = cfg_eqd_write & (locked | lock_load);
   assign op_busy = op_stage != 3'd0;
   assign op_load = op_stage == 3'd4;
 
@@ -276,7 +280,6 @@ module alloc_engine
   logic [16:0] count_plus_one;
   logic [16:0] count_plus_two;
   logic        wrap;
-  logic        lock_load;
 
   assign at_last = count == LAST_COUNT;
   assign at_second_last = count == LAST_COUNT - 17'd1;
@@ -453,11 +456,33 @@ module alloc_engine
   logic [6:0]  read_tag_1;     // first, last, profile, PLOAM of a stream read
   logic [6:0]  read_tag_2;
   logic [6:0]  read_tag_3;
+  logic        read_epoch_1;   // scan reads of an abandoned walk are dropped by epoch
+  logic        read_epoch_2;
+  logic        read_epoch_3;
   logic [48:0] record;
 
   logic        scan_request;
+  logic        scan_epoch;
+
+  // Stream jobs
+  logic [1:0] job_valid;
+  logic       job_table [2];
+  logic [7:0] job_first [2];
+  logic [8:0] job_records [2];
+  logic [1:0] job_known;      // record count known
+  logic [3:0] job_profile [2];
+  logic       job_ploam [2];
+  logic       job_head;
+  logic       job_tail;
+  logic [8:0] job_sent;
+  logic [2:0] stream_inflight;
+  logic [2:0] alloc_count;
+  logic       job_done;
+  logic       job_more;
+  logic       head_closing;
   logic [7:0]  scan_address;
   logic        stream_request;
+  logic        stream_go;
   logic [7:0]  stream_address;
   logic        stream_table;
   logic [6:0]  stream_tag;
@@ -466,9 +491,9 @@ module alloc_engine
   logic [7:0]  read_address;
   logic        scan_granted;
 
-  assign read_now = stream_request | scan_request;
-  assign scan_granted = scan_request & !stream_request;
-  assign read_address = stream_request ? stream_address : scan_address;
+  assign read_now = stream_go | scan_request;
+  assign scan_granted = scan_request & !stream_go;
+  assign read_address = stream_go ? stream_address : scan_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -497,7 +522,7 @@ module alloc_engine
       end
     end
     table_write_data <= bwm_record_q;
-    read_stream_1 <= stream_request;
+    read_stream_1 <= stream_go;
     read_stream_2 <= read_stream_1;
     read_stream_3 <= read_stream_2;
     read_table_1 <= read_table;
@@ -505,6 +530,9 @@ module alloc_engine
     read_tag_1 <= stream_tag;
     read_tag_2 <= read_tag_1;
     read_tag_3 <= read_tag_2;
+    read_epoch_1 <= scan_epoch;
+    read_epoch_2 <= read_epoch_1;
+    read_epoch_3 <= read_epoch_2;
     record <= read_table_2 ? table_read_data[1][48:0] : table_read_data[0][48:0];
   end
 
@@ -541,7 +569,7 @@ module alloc_engine
   logic signed [18:0] eval_base;
   logic [2:0]        eval_steps;
   logic              slot_open;
-  logic              slot_close;      // records counted, the burst can be handed over
+  logic              slot_close;      // records counted
   logic              slot_measure;    // line length known
   logic [1:0]        slot_measured;
   logic              head;
@@ -563,19 +591,23 @@ module alloc_engine
   end
 
   // SCANNER
+  // A burst's first record is read alone and evaluated. The walk then requests one record a cycle
+  // in cycles that the stream leaves free, up to the next first record or the end of the table.
   localparam logic [2:0] S_IDLE = 3'd0;
   localparam logic [2:0] S_WAIT = 3'd1;
   localparam logic [2:0] S_EVAL_LOAD = 3'd2;
   localparam logic [2:0] S_EVAL_CHECK = 3'd3;
-  localparam logic [2:0] S_LENGTH = 3'd4;
+  localparam logic [2:0] S_WALK = 3'd4;
 
   logic [2:0]  scan_state;
   logic        scan_active;
   logic        scan_table;
   logic [1:0]  scan_tag;
   logic [8:0]  scan_records;
-  logic [8:0]  scan_index;
+  logic [8:0]  scan_index;       // next record to take in
+  logic [8:0]  scan_issue;       // next record to request on the walk
   logic        scan_in_burst;
+  logic        scan_ending;      // the walk met the next first record
   logic        scan_dropped;
   logic [19:0] scan_sum;
   logic [8:0]  scan_burst_records;
@@ -589,14 +621,27 @@ module alloc_engine
   logic        scan_data;
   logic        finalize;
   logic        scan_finished;
+  logic        walk_request;
+  logic        feeding;          // the walk hands its records to the stream
+  logic        feed_push;
+  logic        feed_wait;        // a record reached the stream's frontier while its reads were on their way
+  logic [3:0]  queue_fill;
+  logic [2:0]  walk_inflight;
+  logic [16:0] hold_grant;       // last record of the burst that the walk took in
+  logic [7:0]  hold_index;
+  logic        hold_report;
+  logic        first_request;
   logic [19:0] sum_next;
   logic [20:0] sum_wide;
 
   logic        length_start;
   logic        length_busy;
   logic        length_done;
+  logic        length_owned;     // the running computation belongs to this enable period
+  logic        length_slot;
   logic [19:0] length_cycles;
   logic [19:0] length_words;
+  logic [20:0] length_fields;
   logic [20:0] profile_fields;
   logic        scan_ploam;
 
@@ -604,7 +649,7 @@ module alloc_engine
   assign take_table = (table_state[0] == T_CLOSED && table_state[1] == T_CLOSED) ? closed_first
                     : (table_state[0] != T_CLOSED);
   assign take_distance = table_tag[take_table] - frame[1:0];
-  assign scan_data = read_valid_3 & !read_stream_3;
+  assign scan_data = read_valid_3 & !read_stream_3 & (read_epoch_3 == scan_epoch);
   assign scan_finished = scan_index == scan_records;
 
   always_comb begin
@@ -615,13 +660,36 @@ module alloc_engine
     endcase
   end
 
-  assign scan_request = enabled && scan_state == S_IDLE && scan_active && !scan_finished
-                      && (scan_in_burst || !slot_valid[tail]);
-  assign scan_address = scan_index[7:0];
+  assign first_request = scan_state == S_IDLE && scan_active && !scan_finished && !slot_valid[tail];
+  assign walk_request = scan_state == S_WALK && !scan_ending && scan_issue != scan_records
+                      && !(feeding && queue_fill >= 4'd4);
+  assign scan_request = enabled & (first_request | walk_request);
+  assign scan_address = (scan_state == S_WALK) ? scan_issue[7:0] : scan_index[7:0];
 
-  assign finalize = enabled && !length_busy
-                  && ((scan_state == S_IDLE && scan_active && scan_finished && scan_in_burst)
-                   || (scan_state == S_WAIT && scan_data && scan_in_burst && record_new));
+  assign walk_inflight = {2'b00, read_valid_1 & !read_stream_1} + {2'b00, read_valid_2 & !read_stream_2}
+                       + {2'b00, read_valid_3 & !read_stream_3};
+
+  // Once the stream of a burst that is still being counted has caught up with the walk, the walk
+  // passes each record on as soon as the record after it shows that it is not the last, so every
+  // record is read once.
+  assign feeding = job_valid[job_head] && !job_known[job_head]
+                 && {1'b0, job_sent} + 10'd1 == {1'b0, scan_burst_records};
+  assign feed_push = feeding && scan_state == S_WALK && scan_data && !record_new && stream_inflight == '0;
+  assign feed_wait = feeding && scan_state == S_WALK && scan_data && !record_new && stream_inflight != '0;
+  assign queue_fill = {1'b0, alloc_count} + {1'b0, stream_inflight} + {1'b0, walk_inflight};
+
+  always_ff @(posedge clk) begin
+    if ((scan_state == S_WAIT && scan_data && record_new)
+        || (scan_state == S_WALK && scan_data && !record_new && !feed_wait)) begin
+      hold_grant <= record_grant;
+      hold_index <= record_index;
+      hold_report <= record_report;
+    end
+  end
+
+  // The length unit takes one burst at a time; a burst that is dropped needs none.
+  assign finalize = enabled && scan_state == S_WALK && (scan_ending || scan_finished)
+                  && (scan_dropped || !length_busy);
 
   assign sum_wide = {1'b0, scan_sum} + {4'd0, record_grant};
   assign sum_next = (sum_wide > {1'b0, SUM_LIMIT}) ? SUM_LIMIT : sum_wide[19:0];
@@ -630,13 +698,31 @@ module alloc_engine
   assign slot_load[0] = scan_state == S_EVAL_LOAD && tail == 1'b0;
   assign slot_load[1] = scan_state == S_EVAL_LOAD && tail == 1'b1;
 
+  // LENGTH
+  // Its inputs are held from the start to the result, while the scanner goes on to the next burst.
   assign length_start = finalize & !scan_dropped;
-  // Length inputs are registered; the length unit reads them one cycle after its start.
+
   always_ff @(posedge clk) begin
-    length_words <= scan_sum + 20'd2 + (scan_ploam ? 20'd8 : 20'd0);
     if (slot_open) begin
       profile_fields <= {cfg_profile[24 * record_profile + 16 +: 8], cfg_profile[24 * record_profile +: 13]};
       scan_ploam <= record_ploam;
+    end
+    if (length_start) begin
+      length_words <= scan_sum + 20'd2 + (scan_ploam ? 20'd8 : 20'd0);
+      length_fields <= profile_fields;
+      length_slot <= tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      length_owned <= 1'b0;
+    end else if (!enabled) begin
+      length_owned <= 1'b0;
+    end else if (length_start) begin
+      length_owned <= 1'b1;
+    end else if (length_done) begin
+      length_owned <= 1'b0;
     end
   end
 
@@ -645,9 +731,9 @@ module alloc_engine
     .rst_n          (rst_n),
     .start          (length_start),
     .fs_words       (length_words),
-    .info_words     (profile_fields[7:0]),
-    .extra_puncture (profile_fields[12:8]),
-    .preamble_count (profile_fields[20:13]),
+    .info_words     (length_fields[7:0]),
+    .extra_puncture (length_fields[12:8]),
+    .preamble_count (length_fields[20:13]),
     .busy           (length_busy),
     .done           (length_done),
     .line_cycles    (length_cycles)
@@ -662,8 +748,11 @@ module alloc_engine
       scan_state <= S_IDLE;
       scan_active <= 1'b0;
       scan_in_burst <= 1'b0;
+      scan_ending <= 1'b0;
       scan_dropped <= 1'b0;
       scan_index <= '0;
+      scan_issue <= '0;
+      scan_epoch <= 1'b0;
       scan_late <= 1'b0;
       scan_orphan <= 1'b0;
       scan_stale <= 1'b0;
@@ -676,7 +765,11 @@ module alloc_engine
         scan_state <= S_IDLE;
         scan_active <= 1'b0;
         scan_in_burst <= 1'b0;
+        scan_ending <= 1'b0;
         tail <= head;
+        if (scan_state != S_IDLE) begin
+          scan_epoch <= !scan_epoch;
+        end
       end else begin
         case (scan_state)
           S_IDLE: begin
@@ -688,47 +781,28 @@ module alloc_engine
                   scan_tag <= table_tag[take_table];
                   scan_records <= table_records[take_table];
                   scan_index <= '0;
-                  scan_in_burst <= 1'b0;
                 end else begin
                   scan_stale <= 1'b1;
                 end
               end
             end else if (scan_finished) begin
-              if (finalize) begin
-                scan_in_burst <= 1'b0;
-                scan_state <= scan_dropped ? S_IDLE : S_LENGTH;
-              end else if (!scan_in_burst) begin
-                scan_active <= 1'b0;
-              end
+              scan_active <= 1'b0;
             end else if (scan_granted) begin
               scan_state <= S_WAIT;
             end
           end
           S_WAIT: begin
             if (scan_data) begin
-              if (!scan_in_burst) begin
-                scan_index <= scan_index + 9'd1;
-                if (record_new) begin
-                  scan_in_burst <= 1'b1;
-                  scan_dropped <= 1'b0;
-                  scan_sum <= {3'd0, record_grant};
-                  scan_burst_records <= 9'd1;
-                  scan_state <= S_EVAL_LOAD;
-                end else begin
-                  scan_orphan <= 1'b1;
-                  scan_state <= S_IDLE;
-                end
-              end else if (record_new) begin
-                // The record opens the next burst and is read again after this one is closed.
-                scan_state <= S_IDLE;
-                if (finalize) begin
-                  scan_in_burst <= 1'b0;
-                  scan_state <= scan_dropped ? S_IDLE : S_LENGTH;
-                end
+              scan_index <= scan_index + 9'd1;
+              scan_issue <= scan_index + 9'd1;
+              if (record_new) begin
+                scan_in_burst <= 1'b1;
+                scan_dropped <= 1'b0;
+                scan_sum <= {3'd0, record_grant};
+                scan_burst_records <= 9'd1;
+                scan_state <= S_EVAL_LOAD;
               end else begin
-                scan_index <= scan_index + 9'd1;
-                scan_sum <= sum_next;
-                scan_burst_records <= scan_burst_records + 9'd1;
+                scan_orphan <= 1'b1;
                 scan_state <= S_IDLE;
               end
             end
@@ -741,12 +815,30 @@ module alloc_engine
               scan_dropped <= 1'b1;
               scan_late <= 1'b1;
             end
-            scan_state <= S_IDLE;
+            scan_state <= S_WALK;
           end
-          S_LENGTH: begin
-            if (length_done) begin
-              tail <= !tail;
+          S_WALK: begin
+            if (scan_granted) begin
+              scan_issue <= scan_issue + 9'd1;
+            end
+            if (scan_data && (record_new || feed_wait)) begin
+              // The next burst's first record is read again alone, and a record that the stream's reads
+              // would overtake is read again; reads already on their way are dropped.
+              scan_ending <= record_new;
+              scan_issue <= scan_index;
+              scan_epoch <= !scan_epoch;
+            end else if (scan_data) begin
+              scan_index <= scan_index + 9'd1;
+              scan_sum <= sum_next;
+              scan_burst_records <= scan_burst_records + 9'd1;
+            end
+            if (finalize) begin
+              scan_in_burst <= 1'b0;
+              scan_ending <= 1'b0;
               scan_state <= S_IDLE;
+              if (!scan_dropped) begin
+                tail <= !tail;
+              end
             end
           end
           default: begin
@@ -779,8 +871,8 @@ module alloc_engine
   logic [1:0] slot_late;
   logic       promote_late;
 
-  assign late_pop = slot_valid[head] & slot_ready[head] & slot_late[head] & !handover_now;
-  assign overlap_pop = slot_valid[head] & slot_ready[head] & slot_checked[head] & !slot_late[head]
+  assign late_pop = slot_valid[head] & slot_late[head] & !handover_now;
+  assign overlap_pop = slot_valid[head] & slot_checked[head] & !slot_late[head]
                      & head_settled & last_length_ready & overlap & !handover_now;
   assign promote_late = handover_pop & slot_valid[!head] & slot_checked[!head] & !slot_late[!head]
                       & (slot_distance[!head] < EVAL_MARGIN);
@@ -831,15 +923,15 @@ module alloc_engine
       if (slot_close) begin
         slot_ready[tail] <= 1'b1;
       end
-      if (slot_measure && !(handover_pop && head == tail)) begin
-        slot_measured[tail] <= 1'b1;
+      if (slot_measure && !(handover_pop && head == length_slot)) begin
+        slot_measured[length_slot] <= 1'b1;
       end
     end
   end
 
   assign slot_open = scan_state == S_WAIT && scan_data && !scan_in_burst && record_new;
   assign slot_close = length_start;
-  assign slot_measure = scan_state == S_LENGTH && length_done;
+  assign slot_measure = length_done & length_owned;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot_fields
     logic open_clk;
@@ -862,7 +954,7 @@ module alloc_engine
 
     clock_gate u_measure_gate (
       .clk         (clk),
-      .enable      (slot_measure && tail == 1'(i)),
+      .enable      (slot_measure && length_slot == 1'(i)),
       .test_enable (scan_en),
       .gated_clk   (measure_clk)
     );
@@ -913,7 +1005,9 @@ module alloc_engine
   logic               drop_offset_now;
   logic               drop_late_now;
 
-  assign head_ready = slot_valid[head] & slot_ready[head];
+  // A burst is handed over while its records are still being counted; its stream then stays
+  // behind the walk.
+  assign head_ready = slot_valid[head];
   assign head_distance = slot_distance[head];
 
   always_comb begin
@@ -968,13 +1062,14 @@ module alloc_engine
       if (accept) begin
         if (slot_measured[head]) begin
           last_length <= slot_length[head];
-        end else if (slot_measure && head == tail) begin
+        end else if (slot_measure && head == length_slot) begin
           last_length <= length_cycles;
         end else begin
           last_length_valid <= 1'b0;
           length_to_last <= 1'b1;
+          last_slot <= head;
         end
-      end else if (slot_measure && length_to_last) begin
+      end else if (slot_measure && length_to_last && length_slot == last_slot) begin
         last_length <= length_cycles;
         last_length_valid <= 1'b1;
         length_to_last <= 1'b0;
@@ -1005,46 +1100,48 @@ module alloc_engine
   end
 
   // STREAM JOBS
-  logic [1:0] job_valid;
-  logic       job_table [2];
-  logic [7:0] job_first [2];
-  logic [8:0] job_records [2];
-  logic [3:0] job_profile [2];
-  logic       job_ploam [2];
-  logic       job_head;
-  logic       job_tail;
-  logic [8:0] job_sent;
-  logic [2:0] stream_inflight;
-  logic [2:0] alloc_count;
-  logic       job_done;
-
   assign stream_inflight = {2'b00, read_valid_1 & read_stream_1} + {2'b00, read_valid_2 & read_stream_2}
                          + {2'b00, read_valid_3 & read_stream_3};
-  assign stream_request = job_valid[job_head] && job_sent != job_records[job_head]
-                        && (alloc_count + stream_inflight) < 3'd4;
+  // Before its count is known, a job reads only records that the walk has passed, so none of them
+  // is its last.
+  assign job_more = job_known[job_head] ? job_sent != job_records[job_head]
+                                        : {1'b0, job_sent} + 10'd1 < {1'b0, scan_burst_records};
+  assign stream_request = job_valid[job_head] && job_more && (alloc_count + stream_inflight) < 3'd4;
   assign stream_address = job_first[job_head] + job_sent[7:0];
   assign stream_table = job_table[job_head];
-  assign stream_tag = {job_sent == '0, job_sent == job_records[job_head] - 9'd1,
+  assign stream_tag = {job_sent == '0, job_known[job_head] && job_sent == job_records[job_head] - 9'd1,
                        job_profile[job_head], job_ploam[job_head]};
-  assign read_table = stream_request ? stream_table : scan_table;
-  assign job_done = job_valid[job_head] && job_sent == job_records[job_head];
+  assign read_table = stream_go ? stream_table : scan_table;
+
+  assign stream_go = stream_request;
+  assign job_done = job_valid[job_head] && job_known[job_head] && job_sent == job_records[job_head];
+  assign head_closing = slot_close && tail == head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid <= '0;
+      job_known <= '0;
       job_head <= 1'b0;
       job_tail <= 1'b0;
       job_sent <= '0;
     end else begin
+      for (int j = 0; j < 2; j++) begin
+        if (job_valid[j] && !job_known[j] && slot_close) begin
+          job_records[j] <= scan_burst_records;
+          job_known[j] <= 1'b1;
+        end
+      end
       if (accept) begin
         job_valid[job_tail] <= 1'b1;
+        job_known[job_tail] <= slot_ready[head] | head_closing;
+        job_records[job_tail] <= head_closing ? scan_burst_records : slot_records[head];
         job_tail <= !job_tail;
       end
       if (job_done) begin
         job_valid[job_head] <= 1'b0;
         job_head <= !job_head;
         job_sent <= '0;
-      end else if (stream_request) begin
+      end else if (stream_go || feed_push) begin
         job_sent <= job_sent + 9'd1;
       end
     end
@@ -1062,21 +1159,18 @@ module alloc_engine
 
     logic       table_value;
     logic [7:0] first_value;
-    logic [8:0] records_value;
     logic [3:0] profile_value;
     logic       ploam_value;
 
     always_ff @(posedge job_clk) begin
       table_value <= slot_table[head];
       first_value <= slot_first[head];
-      records_value <= slot_records[head];
       profile_value <= slot_profile[head];
       ploam_value <= slot_ploam[head];
     end
 
     assign job_table[j] = table_value;
     assign job_first[j] = first_value;
-    assign job_records[j] = records_value;
     assign job_profile[j] = profile_value;
     assign job_ploam[j] = ploam_value;
   end
@@ -1091,9 +1185,17 @@ module alloc_engine
   logic                  alloc_pop;
   logic [ALLOC_BITS-1:0] alloc_word;
 
-  assign alloc_push = read_valid_3 & read_stream_3;
+  assign alloc_push = (read_valid_3 & read_stream_3) | feed_push;
   assign alloc_pop = alloc_valid & alloc_ready;
-  assign alloc_word = {read_tag_3, record_report, record_index, record_grant};
+
+  always_comb begin
+    if (feed_push) begin
+      alloc_word = {job_sent == '0, 1'b0, job_profile[job_head], job_ploam[job_head], hold_report, hold_index,
+                    hold_grant};
+    end else begin
+      alloc_word = {read_tag_3, record_report, record_index, record_grant};
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_alloc
     logic                  entry_clk;

@@ -445,6 +445,7 @@ module alloc_engine_lead_tb;
   // SCENARIOS
   int totals [8] = '{21, 41, 61, 81, 101, 121, 201, 256};
   int first_counts [5] = '{26, 28, 64, 128, 255};
+  int follow_counts [7] = '{26, 64, 128, 160, 180, 200, 255};
   string kinds [3] = '{"late map", "early map", "two maps"};
 
   initial begin
@@ -453,12 +454,12 @@ module alloc_engine_lead_tb;
       for (int third = 0; third < 2; third++) begin
         for (int paced = 0; paced < 2; paced++) begin
           foreach (totals[t]) begin
+            // one table holds at most 256 records, so the full three-burst map has 255 in its first two
             if (third && kinds[k] != "two maps" && totals[t] + 1 > TABLE_RECORDS) begin
-              $display("NOT RUN later burst, %s, %0d records, 3 bursts, alloc_ready %s: a table holds %0d records",
-                       kinds[k], totals[t] + 1, paced ? "7/9" : "1", TABLE_RECORDS);
-              continue;
+              run_later_burst(kinds[k], TABLE_RECORDS - 1, third, paced);
+            end else begin
+              run_later_burst(kinds[k], totals[t], third, paced);
             end
-            run_later_burst(kinds[k], totals[t], third, paced);
           end
         end
       end
@@ -472,6 +473,23 @@ module alloc_engine_lead_tb;
         run_bursts($sformatf("first burst, map closed %0d ahead, %0d allocations, alloc_ready %s", MAP_LEAD,
                              first_counts[c], paced ? "7/9" : "1"),
                    '{FIRST_START}, '{first_counts[c]}, '{0}, close, paced);
+      end
+    end
+
+    // A long first burst in a map closed 128 cycles before its start, and a burst at its computed end.
+    // With a consumer at the line rate from the hand-over on, the follower of 128 or more one-word
+    // allocations is read late; these cases run only with +limits.
+    for (int paced = 0; paced < 2; paced++) begin
+      foreach (follow_counts[c]) begin
+        if (paced && follow_counts[c] >= 128 && !$test$plusargs("limits")) begin
+          continue;
+        end
+        int close [2];
+        close = '{FIRST_START - MAP_LEAD, FIRST_START - MAP_LEAD};
+        run_bursts($sformatf("first burst and its follower, map closed %0d ahead, %0d + 1 allocations, alloc_ready %s",
+                             MAP_LEAD, follow_counts[c], paced ? "7/9" : "1"),
+                   '{FIRST_START, FIRST_START + line_cycles(follow_counts[c])}, '{follow_counts[c], 1}, '{0, 0},
+                   close, paced);
       end
     end
 
