@@ -87,6 +87,7 @@ reason = "the port reset clears its reset synchronizer asynchronously and is rel
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.second_q"]
+to = ["u_regs.u_slave.u_core_ready_sync.first_q"]
 modes = ["func"]
 reason = "the core reset status reaches the hclk domain only through the core-ready two-flop synchronizer"
 
