@@ -310,10 +310,15 @@ the last column names the bench run or flow run that covers it.
        record. The probe put the boundary at 27 allocations; the bench case
        of release 1.1 measured it at 28 (a first burst of n allocations needs
        4n + 22 cycles).
-     - Open. The limit stands in the specification (Limits, Long bursts in a
-       late map): such a map must close earlier by 4 cycles for each
-       allocation of its first burst beyond 26.
-     - bench run ``maps`` of release 1.1 (G4)
+     - Closed in release 2.0. A burst is handed over before its records are
+       counted, the walk reads a record a cycle and hands records to the
+       stream once the stream has caught up, and the length runs beside the
+       next walk (specification, Lead times). First bursts of 26 to 255
+       allocations in a map closed 128 cycles ahead are sent, and so is a
+       later burst at the first one's end. One case stays a limit
+       (specification, Limits, Long bursts in a late map).
+     - bench run ``maps`` of release 1.1 (G4); unit bench
+       ``alloc_engine_lead_tb``; ``make unit-limits`` for the limit
    * - E1
      - A request raised too early after both resets is closed by an old
        refusal

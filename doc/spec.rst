@@ -599,16 +599,26 @@ Lead times
   a hand-over. The shortest burst (no preamble, a grant of one word, X = 22)
   is 24 line words, 30 cycles, so a burst that follows the previous one on the
   line is evaluated at least 64 + 30 = 94 cycles before its start, less the
-  engine's read time. That read time must stay within 14 cycles. A table read
-  takes 4 cycles a record in the RTL.
+  engine's read time. That read time must stay within 14 cycles. The engine
+  reads a burst's first record alone (4 cycles) and evaluates it (2 cycles).
+- Record walk. After the evaluation the engine walks the burst's other records
+  at one a cycle, in the cycles that the stream to the assembler leaves free,
+  up to the next first record or the end of the table. A burst is handed over
+  whether or not its records are all counted. Until they are, its stream reads
+  only records that the walk has passed. Once the stream has caught up, the
+  walk hands each record to the stream as soon as the record after it shows
+  that it is not the last, so every record is read once. The next burst's
+  first record is read when the walk reaches it.
 - Map closing. A map must close at least 128 cycles before its first start
   time. Between ``bwm_last`` and the evaluation of the first record the engine
   chooses the table and reads it, which takes 7 cycles in the RTL when the
   engine is free. The counter may advance by 2 a cycle then, so the 48 values
   beyond 80 give the engine 24 cycles.
 - Burst length. The end of a burst (below) is needed only for the overlap check
-  of the burst after it, so its computation (about 50 cycles in the RTL) runs
-  after the burst's records are read and does not delay its own hand-over.
+  of the burst after it, so its computation (about 50 cycles in the RTL) starts
+  when the walk has counted the burst and runs beside the walk of the next one.
+  It delays neither hand-over. A walk that ends while the computation before it
+  still runs waits for it.
 
 Drops
 -----
@@ -739,15 +749,17 @@ These follow from the rules above and are not errors of the block.
 - A PLOAM flag counts 8 words in the engine's burst length even when no slot
   is ready, so the computed end can lie after the real end. Without holes it
   never lies before it.
-- Long bursts in a late map. The engine reads every record of a burst, about
-  4 cycles each, before its hand-over, while the lead times above budget only
-  the first record. A first burst of n allocations is sent only if its map
-  closes (the ``core_clk`` edge that captures ``bwm_last``) at least 4n + 22
-  cycles before its start: 26 allocations from 126 cycles, 27 from 130 and 28
-  from 134. A map closed 130 cycles before its first start therefore loses a
-  first burst of 28 allocations as ``drop_late``, and 27 pass. A map that
-  keeps the 128-cycle lead time must close 4 cycles earlier for each
-  allocation of its first burst beyond 26.
+- Long bursts in a late map. A burst that is handed over before its records
+  are counted shares the table port with its own stream, and once the stream
+  has caught up the walk goes at the pace at which the assembler takes
+  allocations. If the assembler takes them at exactly the line rate from the
+  hand-over on, a burst that starts at the computed end of a first burst of 128
+  or more one-word allocations, in a map closed 128 cycles before that first
+  start, is evaluated late and dropped (``make unit-limits``). At the line rate
+  a one-word allocation lasts 9/7 cycles, so that walk ends only a few cycles
+  before the evaluation is due. The assembler of this block takes allocations
+  faster while the line FIFO fills, which shortens the walk, but this case was
+  not measured at the ports.
 
 Floorplan
 =========
