@@ -263,6 +263,9 @@ queue (``xgem_side[2:0]``) is 1. The ready is a registered output, so the
 packet engine sees it one cycle after the block decides it. The packet engine
 may drop ``xgem_valid`` at any word. Words of one frame arrive in order on one
 queue, and frames of different queues may interleave at frame boundaries only.
+A frame longer than its queue's free room holds the port until an allocation
+of that queue has read enough of it. No frame of another queue can start
+meanwhile.
 
 A frame is its descriptor (sof = 1) followed by ceil(L/8) payload words, the
 last with eof = 1. For L = 0 the descriptor itself carries eof. An eof that
@@ -342,8 +345,9 @@ counter rules are in the specification (Frame counter).
 Through bus
 -----------
 
-``tbus_out`` at edge k + 3 equals ``tbus_in`` at edge k, on every bit, in the
-functional mode and through either reset. The bus passes three register stations
+``tbus_out`` takes at edge k + 2 the value that ``tbus_in`` had at edge k, on
+every bit, in the functional mode and through either reset, so the packet
+engine samples it at edge k + 3. The bus passes three register stations
 (``east_q``, ``middle_q``, ``west_q``) and has no reset.
 
 Line
@@ -437,13 +441,21 @@ Registers
 
 The registers are 32 bits at byte addresses on ``haddr[15:0]``, word accesses
 only. All registers live in the core domain behind the bridge, so every access
-holds ``hreadyout`` low for the handshake time, about 10 to 16 ``hclk``
-cycles. An ERROR response is the standard two-cycle AHB-Lite ERROR (``hresp`` =
-1 with ``hreadyout`` = 0, then ``hresp`` = 1 with ``hreadyout`` = 1).
+holds ``hreadyout`` low while its request crosses to the core and back. The
+request rises at the end of data-phase cycle 2 at the earliest (AHB accesses
+and resets gives when). If it rises at the end of cycle n, the answer (OKAY,
+or the first cycle of ERROR) comes at the rated clocks in cycle n + 5 to
+n + 7, and in cycle n + 6 to n + 10 for a write to the pattern window, which
+may wait up to four ``core_clk`` cycles for the output stage's pattern reads.
+The latest cycles allow for a late first synchronizer stage on both sides, and
+the exact cycle within these bounds is free. An ERROR response is the
+standard two-cycle AHB-Lite ERROR (``hresp`` = 1 with ``hreadyout`` = 0, then
+``hresp`` = 1 with ``hreadyout`` = 1).
 
 An access gets ERROR when its address is unmapped or not on a word boundary,
 its ``hsize`` is not a word, the bridge sees the core in reset for too long
-(AHB accesses and resets), or the write is refused. A
+(AHB accesses and resets), it is a write to ``ID``, ``STATUS`` or
+``BM_MAX_WEIGHT``, or the write is refused. A
 refused write changes nothing. Reads of write-only windows return 0. Reserved
 bits read 0 and are ignored on writes. Firmware writes them as 0. Every
 writable register resets to 0.
@@ -553,8 +565,9 @@ writable register resets to 0.
      - base-matrix window
      - WO
      - 128 words of 64 bits, low half then high half commits, as for PLOAM.
-       Refused while ``encoder_en`` = 1, when a valid entry's row exceeds 11,
-       or (``ROTATORS`` = 1) when an odd word holds more than one valid entry.
+       Either half is refused while ``encoder_en`` = 1. A high half is also
+       refused when a valid entry's row exceeds 11, or (``ROTATORS`` = 1) when
+       an odd word holds more than one valid entry.
 
 The counters are 16 bits and saturate at 0xFFFF. A write of any value clears
 a counter.
@@ -799,8 +812,8 @@ resets are held inactive.
 ``core_rst_n`` alone
 --------------------
 
-From the first ``core_clk`` edge after ``core_rst_n`` falls until the core
-leaves reset:
+From the first ``core_clk`` edge after ``core_rst_n`` falls up to and including
+the edge at which the core leaves reset:
 
 - ``xgem_ready`` is 0, so no XGEM word transfers. Words that transferred
   before are lost with the queues.
@@ -815,7 +828,10 @@ so the engine and the encoder are disabled), the counters are 0, the frame
 counter is unlocked and free-runs from 0, both tables are free, every queue is
 empty, every PLOAM flag is clear and ``next`` is 0. The PLOAM, report,
 base-matrix and pattern stores keep their words and are used as they are.
-What the tables and queues held is discarded.
+What the tables and queues held is discarded. After the reset the packet
+engine must start every queue with a descriptor and must not send the rest of
+a frame cut by the reset, because the block takes the first word of each
+queue as a descriptor.
 
 The bridge sees the core's reset through a two-flop synchronizer in ``hclk``.
 How an access fares around a core reset is given in AHB accesses and resets.
@@ -901,7 +917,9 @@ until the edges given below after it rises.
   earlier handshake has closed.
 - Once its request is raised, a transfer ends with the core's answer when the
   acknowledge arrives: OKAY for an access that the core carried out, ERROR for
-  one that it refused. A request that was high through a core reset is always
+  one that it refused. Without a core reset in between, the answer comes
+  within the bounds given under Registers, for the first request after a core
+  reset as well. A request that was high through a core reset is always
   refused, so a core reset too short for the rule below still ends the
   transfer with ERROR once the core is out of reset, and the access is never
   executed.
@@ -1053,9 +1071,10 @@ Where requests meet
        change during a burst.
    * - Pattern write and burst load
      - One port, and the output stage has it first. It reads the profile's
-       four words in the 10 cycles after the hand-over, and a bridge write
-       waits for a free cycle. A write that completes before those reads is
-       used by the burst, a later one from the next burst of that profile on.
+       four words in the 10 cycles after the hand-over. A write to the words
+       of a profile whose burst is between its evaluation and its end is
+       forbidden (Registers). A write to other words waits for a free cycle of
+       the port.
    * - ``EQD`` write and strobe
      - Both change the pending offset. The strobe's offset is computed with
        the ``EQD`` in force when it is computed, and a write adds old e minus
