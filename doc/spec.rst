@@ -77,8 +77,8 @@ phases 0, 1, 2, 3, 5, 6 and 7, and phases 4 and 8 are idle.
   ``burst_mbps`` is 49,777.8 Mb/s when no slot of a burst is empty.
 
 M line words take 9 x floor(M/7) + r cycles, plus one more when r > 4, with
-r = M mod 7. This count (the first free cycle after the last word) is the
-burst length used by the engine.
+r = M mod 7. This count (the first free cycle after the last word, or the
+cycle after it when r = 0) is the burst length used by the engine.
 
 Code and profiles
 =================
@@ -468,12 +468,15 @@ edge s + 3.
 Lock
 ----
 
-After a core reset N free-runs from 0 and the counter is unlocked. The first
-strobe after reset, or after ``engine_en`` rises while unlocked, loads N
-directly with its target and sets ``locked``. The corrected frame number is
-then the raw frame number (as counted with this strobe), less one if the
-target lies in the previous frame (k - e < 0). Nothing is scheduled before
-lock, so the load cannot skip an event.
+After a core reset N free-runs from 0 and the counter is unlocked. A strobe
+while unlocked loads N directly with its target and sets ``locked``. The
+corrected frame number is then the raw frame number (as counted with this
+strobe), less one if the target lies in the previous frame (k - e < 0).
+Nothing is scheduled before lock, so the load cannot skip an event.
+
+A strobe locks the counter only while ``engine_en`` is 1, as it holds after
+edge s + 2. Clearing ``engine_en`` leaves the counter locked, and only a core
+reset unlocks it.
 
 Offsets and correction
 ----------------------
@@ -510,8 +513,9 @@ silenced (with ``CTRL[2]`` at 0, ``phy_burst_en`` falls at edge f). Then:
   exactly 1 on each of them,
 - the step to edge f + 1, made in the first cycle after the burst's last
   word (with ``phy_burst_en`` low while ``CTRL[2]`` is 0), is the first that can carry a correction again,
-- without holes f = t + 4 + L, where L is the burst's line cycles (see Burst
-  length). Holes on the line, or a start delayed by a busy line, move f later,
+- without holes f = t + 4 + L, or t + 3 + L when r = 0 (see Line rate),
+  where L is the burst's line cycles (see Burst length). Holes on the line,
+  or a start delayed by a busy line, move f later,
 - a burst handed over before f continues the pause without a gap up to its
   own f.
 
