@@ -357,13 +357,21 @@ it and the encoder always ready: 16 and 32 allocations of 14 words on queues 0
 and 1 in turn, allocations of 2 words and of 1 and 2 words over all eight
 queues, three allocations in a row on one queue, and random grants of 1 to 20
 words with report words all leave without an empty cycle inside the burst
-(226 words in 226 cycles for the first case). Before the buffer had a read
-head on every queue, a change of queue cost 4 to 6 cycles (5.5 on average in
-that case, 226 words in 312 cycles).
+(226 words in 226 cycles for the first case), unless a random burst begins
+with the last case below. Before the buffer had a read head on every queue, a
+change of queue cost 4 to 6 cycles (5.5 on average in that case, 226 words in
+312 cycles).
 
-Besides a run of one-word allocations, two things still leave an empty cycle
-between words: a pad in a slowly filled queue and a report word alone that
-follows another (both under Limits).
+Besides a run of one-word allocations, three things still leave empty cycles
+between words: a pad in a slowly filled queue, a report word alone that
+follows another (both under Limits), and a short first allocation followed by
+one that starts with its report word. The second allocation is ready three
+cycles later than one without a report word, when its report read has
+returned, so a first allocation of one word leaves two empty cycles at the
+head of the burst and one of two words leaves one. The line FIFO, full when
+the burst fires, absorbs them. In bursts that follow one another without a
+gap they fall while the FIFO still holds the burst before, so the line rate
+holds.
 
 Before word packing a frame started on a slot boundary, so a frame of two
 payload words read three words in two slots (0.75 words a cycle) and could not

@@ -110,8 +110,11 @@ Targets of release 2.0).
 ## Open in release 2.0
 
 - With the simulator's seed 2, `burst_assembler_tb` reports "random short allocations 3: empty
-  cycles inside the burst". The default seed passes. The miss is listed and not yet investigated;
-  whether the design or the bench is at fault is not known.
+  cycles inside the burst" (440 words in 442 cycles). That burst begins with a one-word allocation
+  followed by one that starts with its report word, which waits for its report read and leaves two
+  empty cycles at the head of the burst (specification, The assembler's word rate). The line FIFO
+  absorbs them, but the bench allows no empty cycle there, so it still fails with seed 2. The
+  default seed passes.
 - The top-level bench, locked as release 1.4's, still derives a write's core edge from the AHB
   transfer's timing (edge w = start edge + 10 core cycles with the bus idle), so a write that waits
   for an earlier handshake is outside its exact check.
