@@ -77,8 +77,8 @@ phases 0, 1, 2, 3, 5, 6 and 7, and phases 4 and 8 are idle.
   ``burst_mbps`` is 49,777.8 Mb/s when no slot of a burst is empty.
 
 M line words take 9 x floor(M/7) + r cycles, plus one more when r > 4, with
-r = M mod 7. This count (the first free cycle after the last word) is the
-burst length used by the engine.
+r = M mod 7. This count (the first free cycle after the last word, or the
+cycle after it when r = 0) is the burst length used by the engine.
 
 Code and profiles
 =================
@@ -357,13 +357,21 @@ it and the encoder always ready: 16 and 32 allocations of 14 words on queues 0
 and 1 in turn, allocations of 2 words and of 1 and 2 words over all eight
 queues, three allocations in a row on one queue, and random grants of 1 to 20
 words with report words all leave without an empty cycle inside the burst
-(226 words in 226 cycles for the first case). Before the buffer had a read
-head on every queue, a change of queue cost 4 to 6 cycles (5.5 on average in
-that case, 226 words in 312 cycles).
+(226 words in 226 cycles for the first case), unless a random burst begins
+with the last case below. Before the buffer had a read head on every queue, a
+change of queue cost 4 to 6 cycles (5.5 on average in that case, 226 words in
+312 cycles).
 
-Besides a run of one-word allocations, two things still leave an empty cycle
-between words: a pad in a slowly filled queue and a report word alone that
-follows another (both under Limits).
+Besides a run of one-word allocations, three things still leave empty cycles
+between words: a pad in a slowly filled queue, a report word alone that
+follows another (both under Limits), and a short first allocation followed by
+one that starts with its report word. The second allocation is ready three
+cycles later than one without a report word, when its report read has
+returned, so a first allocation of one word leaves two empty cycles at the
+head of the burst and one of two words leaves one. The line FIFO, full when
+the burst fires, absorbs them. In bursts that follow one another without a
+gap they fall while the FIFO still holds the burst before, so the line rate
+holds.
 
 Before word packing a frame started on a slot boundary, so a frame of two
 payload words read three words in two slots (0.75 words a cycle) and could not
@@ -468,12 +476,15 @@ edge s + 3.
 Lock
 ----
 
-After a core reset N free-runs from 0 and the counter is unlocked. The first
-strobe after reset, or after ``engine_en`` rises while unlocked, loads N
-directly with its target and sets ``locked``. The corrected frame number is
-then the raw frame number (as counted with this strobe), less one if the
-target lies in the previous frame (k - e < 0). Nothing is scheduled before
-lock, so the load cannot skip an event.
+After a core reset N free-runs from 0 and the counter is unlocked. A strobe
+while unlocked loads N directly with its target and sets ``locked``. The
+corrected frame number is then the raw frame number (as counted with this
+strobe), less one if the target lies in the previous frame (k - e < 0).
+Nothing is scheduled before lock, so the load cannot skip an event.
+
+A strobe locks the counter only while ``engine_en`` is 1, as it holds after
+edge s + 2. Clearing ``engine_en`` leaves the counter locked, and only a core
+reset unlocks it.
 
 Offsets and correction
 ----------------------
@@ -510,8 +521,9 @@ silenced (with ``CTRL[2]`` at 0, ``phy_burst_en`` falls at edge f). Then:
   exactly 1 on each of them,
 - the step to edge f + 1, made in the first cycle after the burst's last
   word (with ``phy_burst_en`` low while ``CTRL[2]`` is 0), is the first that can carry a correction again,
-- without holes f = t + 4 + L, where L is the burst's line cycles (see Burst
-  length). Holes on the line, or a start delayed by a busy line, move f later,
+- without holes f = t + 4 + L, or t + 3 + L when r = 0 (see Line rate),
+  where L is the burst's line cycles (see Burst length). Holes on the line,
+  or a start delayed by a busy line, move f later,
 - a burst handed over before f continues the pause without a gap up to its
   own f.
 
