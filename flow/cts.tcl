@@ -475,11 +475,10 @@ proc build_branch {name from_net from to} {
 # tbus_in has no delay beyond the mean clock arrival, and at FF the derates on the two clock
 # paths alone take more than the port wire gives, so hold repair put two to four buffers on
 # every bit. The east station is therefore clocked about 60 ps (FF) ahead of the mean, and the
-# middle station about 25 ps, so that both of its hops keep their hold: on the compact die the
-# hop to the west station is short, and a lead of 40 ps left it at 9 ps with 102 hold cells. The input path
-# keeps over 200 ps of setup slack, and the east station is listed as clocked apart in the
-# sign-off configuration. Each station has its own branch, which drives a buffer for every 24
-# flops beside them.
+# middle station about 25 ps, so that both of its hops keep their hold; the short hop to the west
+# station can take no larger lead without hold cells. The input path keeps over 200 ps of setup
+# slack, and the east station is listed as clocked apart in the sign-off configuration. Each
+# station has its own branch, which drives a buffer for every 24 flops beside them.
 set station_leads {east 60.0 middle 25.0}
 set early_items {}
 dict for {station lead} $station_leads {
