@@ -678,13 +678,20 @@ module alloc_engine
   assign feed_wait = feeding && scan_state == S_WALK && scan_data && !record_new && stream_inflight != '0;
   assign queue_fill = {1'b0, alloc_count} + {1'b0, stream_inflight} + {1'b0, walk_inflight};
 
-  always_ff @(posedge clk) begin
-    if ((scan_state == S_WAIT && scan_data && record_new)
-        || (scan_state == S_WALK && scan_data && !record_new && !feed_wait)) begin
-      hold_grant <= record_grant;
-      hold_index <= record_index;
-      hold_report <= record_report;
-    end
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      ((scan_state == S_WAIT && scan_data && record_new)
+                  || (scan_state == S_WALK && scan_data && !record_new && !feed_wait)),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_grant <= record_grant;
+    hold_index <= record_index;
+    hold_report <= record_report;
   end
 
   // The length unit takes one burst at a time; a burst that is dropped needs none.
@@ -707,11 +714,21 @@ module alloc_engine
       profile_fields <= {cfg_profile[24 * record_profile + 16 +: 8], cfg_profile[24 * record_profile +: 13]};
       scan_ploam <= record_ploam;
     end
-    if (length_start) begin
-      length_words <= scan_sum + 20'd2 + (scan_ploam ? 20'd8 : 20'd0);
-      length_fields <= profile_fields;
-      length_slot <= tail;
-    end
+  end
+
+  logic length_clk;
+
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (length_start),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    length_words <= scan_sum + 20'd2 + (scan_ploam ? 20'd8 : 20'd0);
+    length_fields <= profile_fields;
+    length_slot <= tail;
   end
 
   always_ff @(posedge clk) begin
