@@ -31,10 +31,11 @@ repair_design
 repair_timing -setup -setup_margin 5 -skip_cell_moves
 
 # POWER RECOVERY
-# On the compact die the workload power sits at its goal, with setup some 50 ps over its margin
-# at this stage (r36). Cells on paths with more than 45 ps of slack take a smaller size, which
-# cuts the load on their drivers; threshold voltages are left to the later stage.
-repair_timing -recover_power 100 -setup_margin 45 -skip_cell_moves -skip_vt_swap
+# On the compact die the workload power sits at its goal. The later stages hold setup at their
+# floor of 35 ps, and sign-off reads a few ps more, so cells on paths with more than 35 ps of
+# slack take a smaller size here, which cuts the load on their drivers; threshold voltages are
+# left to the later stage.
+repair_timing -recover_power 100 -setup_margin 35 -skip_cell_moves -skip_vt_swap
 set_hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -skip_cell_moves
 set_repair_cells
