@@ -28,6 +28,30 @@ trim_macro_leads 5_1_global_route -global_routing
 # Cells that repair moves or adds are legalized and their nets routed again incrementally.
 global_route -start_incremental
 repair_design
+
+# TEST_MODE DRIVERS
+# Both modes hold test_mode by case analysis, so no repair times the slews of the nets that the
+# port drives through its buffers, while sign-off checks them against 320 ps. An x1 inverter or
+# buffer on those nets drives logic spread over the core, so it takes the x2 size of its flavor;
+# the nets are static, so the larger cell costs leakage alone.
+set test_mode_resized 0
+set queue [get_nets -of_objects [get_ports test_mode]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter {direction == input}] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(INV|BUF)x1_(ASAP7_75t_\w+)$} $master -> kind flavor]} {
+            replace_cell $cell [get_lib_cells ${kind}x2_$flavor]
+            incr test_mode_resized
+        }
+        if {[string match BUF* $master]} {
+            lappend queue {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter {direction == output}]]
+        }
+    }
+}
+puts "test_mode: $test_mode_resized drivers set to x2"
 repair_timing -setup -setup_margin 5 -skip_cell_moves
 
 # POWER RECOVERY
