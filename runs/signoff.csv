@@ -17,6 +17,24 @@ penichel_utc,setup_slack_ns,0.040831
 penichel_utc,synth_cells,53450
 penichel_utc,timed_endpoints,75084
 penichel_utc,wire_length_um,646880
+penichel_utc_compact,bench_burst_mbps,49777.8
+penichel_utc_compact,bench_burst_start_cycles,4
+penichel_utc_compact,bench_stress_burst_mbps,49777.8
+penichel_utc_compact,burst_start_spread_cycles,0
+penichel_utc_compact,cell_area_um2,11426.7
+penichel_utc_compact,core_area_um2,35869.1
+penichel_utc_compact,core_aspect,2
+penichel_utc_compact,die_area_um2,37623.4
+penichel_utc_compact,excepted_endpoints,354
+penichel_utc_compact,exceptions,26
+penichel_utc_compact,hold_slack_ns,0.00812
+penichel_utc_compact,max_delays_ns,13.5
+penichel_utc_compact,period_ns,1
+penichel_utc_compact,power_mw,89.2914
+penichel_utc_compact,setup_slack_ns,0.031116
+penichel_utc_compact,synth_cells,53885
+penichel_utc_compact,timed_endpoints,75362
+penichel_utc_compact,wire_length_um,619719
 penichel_utc_eco1,bench_burst_mbps,49777.8
 penichel_utc_eco1,bench_burst_start_cycles,4
 penichel_utc_eco1,bench_stress_burst_mbps,49777.8

@@ -446,6 +446,7 @@ module alloc_engine_lead_tb;
   int totals [8] = '{21, 41, 61, 81, 101, 121, 201, 256};
   int first_counts [5] = '{26, 28, 64, 128, 255};
   int follow_counts [7] = '{26, 64, 128, 160, 180, 200, 255};
+  int feed_counts [3] = '{26, 64, 128};
   string kinds [3] = '{"late map", "early map", "two maps"};
 
   initial begin
@@ -491,6 +492,16 @@ module alloc_engine_lead_tb;
                    '{FIRST_START, FIRST_START + line_cycles(follow_counts[c])}, '{follow_counts[c], 1}, '{0, 0},
                    close, paced);
       end
+    end
+
+    // A long first burst and a follower of four allocations at its end
+    foreach (feed_counts[c]) begin
+      int close [2];
+      close = '{FIRST_START - MAP_LEAD, FIRST_START - MAP_LEAD};
+      run_bursts($sformatf("first burst and a follower of 4, map closed %0d ahead, %0d + 4 allocations, alloc_ready 1",
+                           MAP_LEAD, feed_counts[c]),
+                 '{FIRST_START, FIRST_START + line_cycles(feed_counts[c])}, '{feed_counts[c], 4}, '{0, 0},
+                 close, 1'b0);
     end
 
     // An EQD write one edge before, at and one edge after the lock
