@@ -702,7 +702,7 @@ clock-lead-lockup-fault: $(FINAL_DEF)
 # and ENCODER_RTL points the mutant proof at another copy of the encoder.
 .PHONY: mutant-proof mutant-proof-fault mutant-checker model-compare model-compare-fault model-compare-inputs
 
-# Mutant survivor 110
+# Mutant survivor: the clock gate of parity row 2
 # The mutant ties the clock-gate enable of parity row 2 to 1, on a copy of the encoder. The open
 # proof compares the encoder with that copy by one step of induction over the rows masked by
 # their live flags. The fault target keeps row 2's content while its live flag is clear, which
