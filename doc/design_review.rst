@@ -983,12 +983,13 @@ the last column names the bench run or flow run that covers it.
        3.3 ps. With the middle station 40 ps ahead and 5% clock derate, the
        review's model reads -4.9 ps on the middle-to-west hop against the
        5 ps target.
-     - Leads kept and the hop left to hold repair, which may take one or two
-       cells a bit against the bound of 1,000 hold cells; the specification
-       (Through-bus stations) says so.
-     - Bus plan of r36: middle to west hold +9.1 ps at FF with 246 repeaters
-       and inverters on 144 bits, the block's worst hold path; hold cells
-       771 in r36
+     - The clock-tree stage sets the middle station's lead to 25 ps at FF
+       (the east station's stays 60 ps), so that both of its hops keep their
+       hold; the specification (Release 2.0, Through-bus stations) says so.
+     - Bus plan of r46 on the routed, extracted layout: hold at FF +21.9 ps
+       east to middle and +26.7 ps middle to west, with 312 and 162
+       repeaters and inverters on 144 bits; 966 hold cells after removal in
+       r46
    * - Q6
      - The drop estimate scales with die power density, while the cells'
        current density rises 1.30 times

@@ -54,12 +54,26 @@ What changes
   every register, every PHY register input and every register file output,
   and every spare flop is clocked from an ungated ``core_clk`` leaf (review
   rows P3, P5).
-- ``make unit`` runs the seven unit benches on the simulator, and CI runs
+- The allocation engine hands a burst over before its records are all
+  counted, walks the records at one a cycle and hands them to the stream once
+  the stream has caught up, and computes a burst's length beside the next
+  walk (specification, Lead times). A later burst of a map that keeps the
+  interface's lead times is no longer dropped late behind a long burst, and
+  the first burst's limit of 4n + 22 cycles (review row R15) is gone. One
+  case stays a limit: the follower of a first burst of 128 or more one-word
+  allocations, with the assembler taking allocations at exactly the line rate
+  from the hand-over on (specification, Limits).
+- An ``EQD`` write whose pulse ends at the edge at which the lock loads N now
+  moves N to the new value's target, like a write while locked.
+- The crossing waiver of the core reset synchronizer's output names its one
+  destination, the core-ready synchronizer.
+- ``make unit`` runs the eight unit benches on the simulator, and CI runs
   it. New cases put empty slots inside silenced bursts (``output_stage_tb``)
   and keep a correction pending while bursts are silenced
   (``correction_pause_tb``), which release 1.4 left open.
-  ``make unit-fault`` damages the transmitter disable logic in copies of the
-  RTL and passes only when the named bench fails.
+  ``make unit-fault`` damages the transmitter disable logic and the engine's
+  lead-time logic in copies of the RTL and passes only when the named bench
+  fails.
 - The power grid and the clock structure are release 1.3's, with the grid's
   pitch kept for the higher power density (specification, Release 2.0, Power
   grid).
@@ -67,11 +81,12 @@ What changes
 Sign-off
 --------
 
-The whole sign-off of the first compact layout (r35) passed 27 checks and
-failed three: ``rebuilt`` and ``record``, since the views and the record did
-not exist yet, and ``goals`` on ``power_mw`` (89.266 mW against 89.24). The
-record run, ``make signoff`` as one target and the release run have not been
-run (README, Open in release 2.0).
+The whole sign-off of the layout of r46 (commit 55e0ff9), run as the
+``--record`` run, ends SIGNOFF OPEN. Every check passes except ``goals`` on
+``power_mw``, 89.291 mW against 89.24, which stands in ``tb/pending`` with
+its cause. The project's checks pass on the same layout. ``make signoff`` as
+one target from a clean checkout and the release run have not been run
+(README, Open in release 2.0).
 
 ``make signoff`` runs the compact configuration's whole sign-off beside the
 project's checks. For release 2.0 it is run once as one target from a clean
@@ -87,37 +102,37 @@ Figures
 
    * - Figure
      - Release 1.4 (r34)
-     - Release 2.0 (r35 sign-off, r36 to r42 flow)
+     - Release 2.0 (r46)
    * - Die, core aspect
      - 44,423.5 um2, 2.000
      - 37,623.4 um2, 2.000
    * - Starting utilization; placed
      - 53.0%; 11,434 um2 of standard cells
-     - 64.3%; 70.5% placed (r36)
-   * - Synthesized cells; placed cells without taps and fill
-     - 53,443; 61,831
-     - 53,438; 53,424 at sign-off (r35)
-   * - Setup at SS, hold at FF
+     - 64.3% (r35); 11,427 um2 of standard cells
+   * - Synthesized cells; at sign-off
+     - 53,443; 61,831 placed without taps and fill
+     - 53,899; 53,885
+   * - Setup at SS, hold at FF (sign-off)
      - +40.8 ps, +11.2 ps
-     - +41.2 ps (r35), +10.1 ps (r35)
+     - +31.1 ps, +8.1 ps
    * - Workload power (``power_mw``)
      - 89.237 mW
-     - 89.266 mW (r35), over the goal
+     - 89.291 mW, over the goal
    * - Standard-cell leakage at TT; SLVT
      - 33.10 uW; 2.50%
-     - 24.2 uW (flow, r41); 1.6% (flow, r36)
+     - 27.64 uW; 1.66%
    * - Hold repair cells
      - 823
-     - 706 (r42)
+     - 966
    * - Static IR drop, VDD and VSS
      - within 2.5% (figure not kept)
-     - 1.74% (r35), 1.56% (r35)
+     - 1.74%, 1.56%
    * - Wire length (``wire_length_um``)
      - 647,398 um
-     - 643,370 um (r35)
+     - 619,719 um
    * - Spares: modules, area, farthest register
      - 104 free of 113, 1.17%, 40.8 um
-     - 56 modules, 0.61% of the standard-cell area (r42)
+     - 54 modules, 0.57%, 39.5 um
 
 The targets of release 2.0, with release 1.4's figures beside them, are the
 README's two tables: the requirements' targets and the job targets.
@@ -127,8 +142,12 @@ Open
 
 The README lists what is open in release 2.0. Among it, the assembler's unit
 bench (``burst_assembler_tb``) with the simulator's seed 2 reports empty
-cycles inside one burst of random short allocations. The default seed passes,
-and the miss is not yet investigated. Workload power is over its goal with the spare flops on ungated leaves (run record r39), and the release runs have not been run.
+cycles inside one burst of random short allocations. The default seed passes.
+The cause is a short first allocation followed by one that starts with its
+report word (specification, The assembler's word rate), and the bench still
+fails there. Workload power is over its goal with the spare flops on ungated
+leaves (run records r39 and r43), and the release run and ``make signoff`` as
+one target have not been run.
 
 Release 1.4
 ===========

@@ -1000,9 +1000,9 @@ Through-bus stations
   and 100 ps at SS (release 1.3, from a branch of its own on the root net;
   65 and 126 to 131 ps in release 1.2, four levels above its leaves), which
   is listed as an offset in the sign-off configuration. The middle station
-  is clocked about 40 ps ahead at FF, so that the hop from the east station
-  keeps its hold. The west station stays on its leaves, next to the mean, as
-  ``tbus_out`` needs.
+  is clocked about 25 ps ahead at FF, so that both of its hops keep their hold
+  (Release 2.0, Through-bus stations). The west station stays on its leaves,
+  next to the mean, as ``tbus_out`` needs.
 - A segment then needs the port buffer (east and west ends), the inverter
   behind each flop's inverted output (ASAP7's scan flop has only QN), and
   about one repeater a bit on the 170 um hop from the east station to the
@@ -1878,7 +1878,7 @@ FF (review row J2). With every early branch on a trunk of its own, the
 register tree carries registers and clock gates alone.
 
 - The east and middle through-bus stations keep their leads of about 60 and
-  40 ps at FF ahead of the mean arrival, from two branches of their own that
+  25 ps at FF ahead of the mean arrival, from two branches of their own that
   start on the root net, each with a ``BUFx8`` for every 24 flops. This
   replaces the climb of four and two levels above their leaves.
 - The port-register mover moves a port register that arrives more than 15 ps
@@ -2534,11 +2534,13 @@ and 101 um (middle to west), against 170 and 111 um in release 1.x. At SS a
 157 um M6 hop with one repeater takes 90 to 150 ps, far inside the cycle. At
 FF the shorter hops take 2.6 ps (middle to west) and 3.3 ps (east to middle)
 less wire delay, and less delay takes hold slack away. With the middle
-station kept 40 ps ahead, the middle-to-west hop would read about -5 ps on
-the review's model (row Q5), so the leads of release 1.3 are kept and the
-hops are left to the hold repair, which may take one or two cells a bit
-(up to 288 against the bound of 1,000). Hold at the 432 station inputs is
-read on the routed, extracted database.
+station 40 ps ahead, the middle-to-west hop reads about -5 ps on the review's
+model (row Q5). The clock-tree stage therefore sets the middle station's lead
+to 25 ps at FF and the east station's to 60 ps (``station_leads``). On the
+routed, extracted layout of r46 the bus plan reads hold at FF of +43.4 ps at
+the input, +21.9 ps from east to middle, +26.7 ps from middle to west and
++66.3 ps at the output, with setup of +225 ps or more on every hop
+(Bus plan, Through-bus stations).
 
 Burst start
 -----------

@@ -18,15 +18,20 @@ stage in the RTL, with release 1.4's rule and cycle-exact edge (interface, Trans
 The base layers carry spare modules for a later metal-only change, as in release 1.3. The plan
 is the specification's section Release 2.0.
 
-Release 2.0 is not signed off yet. Main at this point holds its design, floorplan, flow and
-checks, and the layout of run r42; the figures below name their runs. The first compact layout
-(r35) passed every check of a whole sign-off but three: the views and the record did not exist
-yet, and the workload power read 89.266 mW against the goal of 89.24 mW. Putting every spare flop
-on an ungated clock leaf (review row P5) costs about 9 uW a module, and r39 read 89.831 mW; the
-sparser spare lattice of r42 (56 modules) brought it to 89.429 mW, still 0.19 mW over (whole sign-off of r42: 27 passed, failed rebuilt, record and goals; run record r39). The record
-run, `make signoff` from a clean checkout as one target, and the release run have not been run.
+Release 2.0 is not signed off. The whole sign-off of its layout, run r46 at commit 55e0ff9
+(the `--record` run), ends SIGNOFF OPEN: every check passes except the workload power goal,
+89.291 mW against 89.24 mW, which stands in `tb/pending`. Putting every spare flop on an
+ungated clock leaf (review row P5) costs about 9 uW a module (run record r39), and the sizing
+recovery and clock gates of run record r43 took back 0.09 mW of it. The release run and `make
+signoff` from a clean checkout as one target (review row P1) have not been run.
 
-![Layout of run r42, routed (not the release): the queue band on the south edge, stores and tables on the north edge, the encoder and output stage in the east region](doc/images/routed_2.0_r42.png)
+The allocation engine of r43 onwards hands a burst over before its records are all counted,
+walks them at one a cycle and lets the stream share that walk, so a later burst of a map that
+keeps the interface's lead times is no longer dropped late behind a long burst, and the first
+burst's limit of 4n + 22 cycles is gone (specification, Lead times). An `EQD` write in the
+cycle of the lock now takes effect. Figures below are from r46 unless they name another run.
+
+![Layout of run r46, routed: the queue band on the south edge, stores and tables on the north edge, the encoder and output stage in the east region](doc/images/routed_2.0_r46.png)
 
 ## Releases
 
@@ -54,58 +59,58 @@ Release records stay in `runs/`, and the targets and open items of every release
 ## Targets
 
 The requirements' targets hold for release 2.0 with one change, the compact outline. Release
-2.0's figures name their runs: r35 is the whole sign-off of the first compact layout, r42 the
-flow's own figures of the current layout; no release run exists yet. Release 1.4's are from its sign-off runs (r34) and the
+2.0's figures name their runs: r46 is the layout at commit 55e0ff9 with its whole sign-off (the
+record run) and the project's checks; no release run exists yet. Release 1.4's are from its sign-off runs (r34) and the
 project checks on its layout (r33, r34); where the change left the base layers of release 1.3
 as they were, the figure is release 1.3's (r32).
 
 | Target | Requirement | Release 2.0 | Release 1.4 |
 |---|---|---|---|
-| Outline | 2:1 rectangle, long axis east-west, fixed at RTL freeze; release 2.0 at most 37,760 um2 of die | 272.16 x 138.24 um, 37,623.4 um2, core aspect 2.000 (sign-off r35) | 295.92 x 150.12 um, 44,423.5 um2, core aspect 2.000 (r34) |
-| Starting utilization | 53%; release 2.0 takes the compact outline instead | 64.3% at the first synthesis of the rolled-in RTL; placed 70.5% (r36) | 53.0% at freeze (r24); 11,434 um2 of standard cells placed (r34) |
-| Size | about 50,000 cells and 14 SRAM macros | 53,438 synthesized cells (9,224 um2), 14 macros (13,857 um2); 53,424 at sign-off (r35) placed | 53,443 synthesized cells, 14 macros (r34) |
+| Outline | 2:1 rectangle, long axis east-west, fixed at RTL freeze; release 2.0 at most 37,760 um2 of die | 272.16 x 138.24 um, 37,623.4 um2, core aspect 2.000 (sign-off r46) | 295.92 x 150.12 um, 44,423.5 um2, core aspect 2.000 (r34) |
+| Starting utilization | 53%; release 2.0 takes the compact outline instead | 64.3% at the first synthesis of the rolled-in RTL (r35); placed 70.5% (r36) | 53.0% at freeze (r24); 11,434 um2 of standard cells placed (r34) |
+| Size | about 50,000 cells and 14 SRAM macros | 53,899 synthesized cells, 14 macros (13,857 um2); 53,885 at sign-off (r46) | 53,443 synthesized cells, 14 macros (r34) |
 | Circulant rotators | 1 to 3, the encoder keeping pace with the line | 3 | 3 |
-| Setup at SS | 1.0 GHz at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV, both modes | +41.2 ps at sign-off (r35); +34.3 ps by the flow (r42) | +40.8 ps (functional), +734.6 ps (shift) (r34) |
-| Hold at SS and FF | 8 ps uncertainty, both modes | +10.1 ps at FF at sign-off (r35); +10.2 ps by the flow (r42) | +11.2 ps at FF, +28.2 ps at SS, the same in both modes (r34) |
-| Fabric clock and crossings | `hclk` at 400 MHz, asynchronous to `core_clk` | sign-off `crossings` passed (r35) | sign-off `crossings` passed (r34) |
-| Port budgets | the input and output delays of each edge | met in both modes at sign-off (r35) | met in both modes at sign-off (r34); farthest port register 12.5 ps from the mean at SS (r32) |
-| Routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M2 to M7, M8 and M9 power only; sign-off `routing` passed (r35) | signals on M2 to M7, M8 and M9 power only (r32; the change routed on M2 to M7, r33) |
-| Static IR drop | at most 2.5% per rail | VDD 1.74% (r35), VSS 1.56% (r35) | within 2.5% (sign-off `ir` passed, r34); the figure per rail was not kept for releases 1.3 and 1.4, and the last one kept is 1.64% at worst (release 1.2, r24) |
-| Vt mix | SLVT at most 28% of cells | SLVT 1.6% by the flow (r36); not yet measured on the release layout | SLVT 2.50% (1,545 of 61,831 cells), LVT 6,116, RVT 54,170 (r34) |
-| Scan | full scan in 16 balanced chains, shift at 100 MHz | 16 chains of 1,110 to 1,111 flops at placement (r35); flush not yet measured on the release layout | 16 chains of 1,110 to 1,111 flops, flushed without error (r34) |
-| Line rate | 49.7664 Gb/s over a full burst | 49,778 Mb/s, stress 49,778 Mb/s (sign-off bench, r35) | 49,777.8 Mb/s over a burst and in the slowest stress burst (r34) |
-| Burst start | at most 5 cycles, identical for every burst | 4 cycles, spread 0 (r35) | 4 cycles, spread 0 (r34) |
-| Through bus | exactly three cycles on every bit, registered at both ports; a check confirms three flops | three flops on every bit, bus plan met on every segment (r36) | 144 of 144 bits, 432 flops (r34) |
-| Pin order | each edge in its neighbor's bit order | release 1.4's order on every edge (pin stage and `make pin-order-check` on the placed DEF) | the pin order file (r32, unchanged in r34) |
-| Bus plan | the four long buses on the routed database with extracted parasitics: stations, layer pair, repeaters, worst slack per segment | 10 segments, every slack met, middle-to-west hold +9.1 ps (r36) | 10 segments, every slack met (r34) |
-| Four-state control outputs | no control output unknown after reset | not yet measured on the release layout | known through reset and two accesses (r34) |
-| Sign-off | SIGNOFF PASS: bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing, electrical, placement, routing, grid, DRC, LVS | not signed off; r35: 27 passed, failed rebuilt, record and goals (power_mw 89.266) | SIGNOFF PASS, 31 passed; antenna not applicable, the kit has no antenna rules (r34) |
-| Hand-off | routed block, abstract, pin order, timing models at both corners, bus plan | not built for the release layout | abstract the same file as release 1.3's; timing models rebuilt (r34) |
+| Setup at SS | 1.0 GHz at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV, both modes | +31.1 ps at sign-off (r46); +34.4 ps by the flow (r46) | +40.8 ps (functional), +734.6 ps (shift) (r34) |
+| Hold at SS and FF | 8 ps uncertainty, both modes | +8.1 ps at FF at sign-off (r46); +9.1 ps by the flow (r46) | +11.2 ps at FF, +28.2 ps at SS, the same in both modes (r34) |
+| Fabric clock and crossings | `hclk` at 400 MHz, asynchronous to `core_clk` | sign-off `crossings` passed, with the core reset waiver narrowed to its one destination (r46) | sign-off `crossings` passed (r34) |
+| Port budgets | the input and output delays of each edge | met in both modes at sign-off (r46) | met in both modes at sign-off (r34); farthest port register 12.5 ps from the mean at SS (r32) |
+| Routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M2 to M7, M8 and M9 power only; sign-off `routing` passed (r46) | signals on M2 to M7, M8 and M9 power only (r32; the change routed on M2 to M7, r33) |
+| Static IR drop | at most 2.5% per rail | VDD 1.74%, VSS 1.56% (r46) | within 2.5% (sign-off `ir` passed, r34); the figure per rail was not kept for releases 1.3 and 1.4, and the last one kept is 1.64% at worst (release 1.2, r24) |
+| Vt mix | SLVT at most 28% of cells | SLVT 1.66% (1,018 of 61,398 standard cells), LVT 5,225, RVT 55,155 (r46) | SLVT 2.50% (1,545 of 61,831 cells), LVT 6,116, RVT 54,170 (r34) |
+| Scan | full scan in 16 balanced chains, shift at 100 MHz | 16 chains of 1,114 to 1,115 flops, flushed without error (r46) | 16 chains of 1,110 to 1,111 flops, flushed without error (r34) |
+| Line rate | 49.7664 Gb/s over a full burst | 49,778 Mb/s, stress 49,778 Mb/s (sign-off bench, r46) | 49,777.8 Mb/s over a burst and in the slowest stress burst (r34) |
+| Burst start | at most 5 cycles, identical for every burst | 4 cycles, spread 0 (r46) | 4 cycles, spread 0 (r34) |
+| Through bus | exactly three cycles on every bit, registered at both ports; a check confirms three flops | 144 of 144 bits, 432 flops (r46) | 144 of 144 bits, 432 flops (r34) |
+| Pin order | each edge in its neighbor's bit order | release 1.4's order on every edge, 676 pins (r46, `make pin-order-check`) | the pin order file (r32, unchanged in r34) |
+| Bus plan | the four long buses on the routed database with extracted parasitics: stations, layer pair, repeaters, worst slack per segment | 10 segments, every slack met; hold at FF +21.9 ps east to middle and +26.7 ps middle to west with the middle station 25 ps ahead; the last through-bus segment at its 90% floor (r46) | 10 segments, every slack met (r34) |
+| Four-state control outputs | no control output unknown after reset | known through reset and two accesses (r46) | known through reset and two accesses (r34) |
+| Sign-off | SIGNOFF PASS: bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing, electrical, placement, routing, grid, DRC, LVS | SIGNOFF OPEN, 28 passed, goals open on power_mw (pending) (r46, the record run) | SIGNOFF PASS, 31 passed; antenna not applicable, the kit has no antenna rules (r34) |
+| Hand-off | routed block, abstract, pin order, timing models at both corners, bus plan | abstract, timing models at SS, FF and shift, GDS, netlist, SPEF and SDC of r46 (`make views`); the committed views pass sign-off's `rebuilt` | abstract the same file as release 1.3's; timing models rebuilt (r34) |
 
 The job targets of release 2.0 are stated and derived in the specification (Release 2.0,
 Targets of release 2.0).
 
 | Goal | Release 2.0 | Release 1.4 |
 |---|---|---|
-| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | not signed off; r35: 27 passed, failed rebuilt, record and goals (power_mw 89.266); record not run; release not run | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
-| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | not run | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
-| Die at most 37,760 um2, 2:1, long axis east-west | 37,623.4 um2, 2.000 (sign-off r35) | 44,423.5 um2, 2.000 (the release 1.x outline) |
-| Setup at SS at least +25 ps; hold at FF at least +5 ps in both modes | +41.2 ps at sign-off (r35); +34.3 ps by the flow (r42); +10.1 ps at FF at sign-off (r35); +10.2 ps by the flow (r42) | +40.8 ps; +11.2 ps (r34) |
-| Workload power (`power_mw`) at most 89.24 mW | 89.266 mW at sign-off (r35), over the goal; 89.235 to 89.837 mW over r36 to r41 (run record r39) | 89.237 mW (r34) |
-| Standard-cell leakage at TT at most 33.47 uW; SLVT at most 28% | 24.2 uW by the flow (r41); SLVT 1.6% by the flow (r36); not yet measured on the release layout | 33.10 uW; 2.50% (r34) |
-| Hold repair at most 1,000 cells | 706 (r42) | 823 (r34) |
-| Every macro clock lead in its range; register arrival spread at FF at most 30 ps | 14 of 14 in range (r39); 25.7 ps (r39) | 14 of 14; 26.8 ps (r34) |
-| Every port register within 20 ps of its clock's mean at SS | within 20 ps at sign-off goals (r35) | 12.5 ps (r32) |
-| Spares: every register, PHY register input and register file output within 50 um of a complete free module; at most 2% of the standard-cell area; every spare flop on an ungated `core_clk` leaf (review rows P3, P5) | registers 36.6 um, PHY inputs 20.5 um, register file 12.1 um on the lattice of r39; not yet measured on the release layout; 1.18% (r39), 0.61% (r42); every spare flop on an ungated leaf (r39 onwards); `make cell-roles-gated-fault` caught | registers only, farthest 40.8 um, with 104 free modules (1.17%) after the change; PHY register inputs and register file outputs not measured; spare flops on gated leaves existed (r33, r34) |
-| 16 chains within one flop, flushed; lockup hop within 20 um | 16 chains of 1,110 to 1,111 flops at placement (r35); flush not yet measured on the release layout; 0.4 um (r39) | 1,110 to 1,111 flops, flushed; 0.5 um (r34) |
-| Through bus at three flops on every bit; bus plan of the four long buses on the routed database | three flops on every bit, bus plan met on every segment (r36); 10 segments, every slack met, middle-to-west hold +9.1 ps (r36) | 144 of 144; 10 segments, every slack met (r34) |
-| Hand-off views: GDS, abstract, timing models at SS and FF and for shift, netlist, SPEF, SDC; pin order equal in edge and order to release 1.4's | not built for the release layout; pin stage and `make pin-order-check` on the placed DEF | abstract the same file as release 1.3's, timing models rebuilt (r34) |
-| Timing models against flat timing (`make model-compare`) | not run | not run for release 1.4; release 1.2's models at most 0.12 ps optimistic (r24) |
-| Coverage and mutants on the rolled-in RTL, with mutants drawn in the `tx_disable` logic | sign-off `coverage` passed (r35); sign-off `mutants` passed, none of the draw in the tx_disable logic; survivor 110 as before | 99.6% lines, 98.9% branches; 30 of 30 and 19 of 20 in control, both mutants drawn in the new logic caught (r33, on the patched copy) |
-| Gate simulation on the final netlist | sign-off `gatesim` passed (r35) | sign-off `gatesim` passed (r34) |
-| Project's equivalence proof of the final netlist concludes (`make equivalence-final`, review row P4) | equivalent, 33 s at 4 threads (r35) | no answer within its 1,800 s budget, dropped; sign-off `equiv` and `rtl` passed (r33) |
-| Unit benches (`make unit`, `make unit-fault`) | seven benches pass with the default seed; `burst_assembler_tb` fails with seed 2 (see Open); `make unit-fault` caught all three damaged copies | the ECO had no unit benches of its own |
-| CI in about 20 minutes | 17 min 57 s on a clean checkout of 26ba418, beside a sign-off | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
+| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | SIGNOFF OPEN (r46, the `--record` run): 28 passed, `goals` open on power_mw; release run not run | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
+| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | not run; the project's bus plan check fails on r46 (see Open), so the target would fail | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
+| Die at most 37,760 um2, 2:1, long axis east-west | 37,623.4 um2, 2.000 (sign-off r46) | 44,423.5 um2, 2.000 (the release 1.x outline) |
+| Setup at SS at least +25 ps; hold at FF at least +5 ps in both modes | +31.1 ps, +8.1 ps at sign-off (r46) | +40.8 ps; +11.2 ps (r34) |
+| Workload power (`power_mw`) at most 89.24 mW | 89.291 mW at sign-off (r46), over the goal, listed as pending; 89.287 mW on r45 and 89.377 mW on r43 (run record r43) | 89.237 mW (r34) |
+| Standard-cell leakage at TT at most 33.47 uW; SLVT at most 28% | 27.64 uW; SLVT 1.66% (r46, `make cell-roles`, `make check-slvt`) | 33.10 uW; 2.50% (r34) |
+| Hold repair at most 1,000 cells | 966 (r46) | 823 (r34) |
+| Every macro clock lead in its range; register arrival spread at FF at most 30 ps | 14 of 14 in range; 18.4 ps (r46) | 14 of 14; 26.8 ps (r34) |
+| Every port register within 20 ps of its clock's mean at SS | 9.0 ps at sign-off goals (r46) | 12.5 ps (r32) |
+| Spares: every register, PHY register input and register file output within 50 um of a complete free module; at most 2% of the standard-cell area; every spare flop on an ungated `core_clk` leaf (review rows P3, P5) | 54 modules, 0.57% of the standard-cell area; farthest register 39.5 um, PHY register input 14.0 um, register-file output 21.6 um; every spare flop on an ungated leaf; `make cell-roles-gated-fault` caught (r39) | registers only, farthest 40.8 um, with 104 free modules (1.17%) after the change; PHY register inputs and register file outputs not measured; spare flops on gated leaves existed (r33, r34) |
+| 16 chains within one flop, flushed; lockup hop within 20 um | 16 chains of 1,114 to 1,115 flops, flushed without error; lockup hop 0.3 um | 1,110 to 1,111 flops, flushed; 0.5 um (r34) |
+| Through bus at three flops on every bit; bus plan of the four long buses on the routed database | 144 of 144 bits (r46); 10 segments, every slack met; hold at FF +21.9 ps east to middle and +26.7 ps middle to west with the middle station 25 ps ahead; the last through-bus segment at its 90% floor (r46) | 144 of 144; 10 segments, every slack met (r34) |
+| Hand-off views: GDS, abstract, timing models at SS and FF and for shift, netlist, SPEF, SDC; pin order equal in edge and order to release 1.4's | built and committed from r46; `rebuilt` passed at sign-off; pin order file generated from r46, release 1.4's edge and order on 676 pins | abstract the same file as release 1.3's, timing models rebuilt (r34) |
+| Timing models against flat timing (`make model-compare`) | models at most 0.20 ps optimistic against flat timing at SS and FF (r46) | not run for release 1.4; release 1.2's models at most 0.12 ps optimistic (r24) |
+| Coverage and mutants on the rolled-in RTL, with mutants drawn in the `tx_disable` logic | sign-off `coverage` passed; `mutants` passed, 28 of 30 and 19 of 20 in control, none of the draw in the tx_disable logic; survivors 13 and 29 in the engine and 108 in the encoder (see Open) | 99.6% lines, 98.9% branches; 30 of 30 and 19 of 20 in control, both mutants drawn in the new logic caught (r33, on the patched copy) |
+| Gate simulation on the final netlist | sign-off `gatesim` passed (r46) | sign-off `gatesim` passed (r34) |
+| Project's equivalence proof of the final netlist concludes (`make equivalence-final`, review row P4) | equivalent (r46, 4 threads) | no answer within its 1,800 s budget, dropped; sign-off `equiv` and `rtl` passed (r33) |
+| Unit benches (`make unit`, `make unit-fault`) | eight benches pass with the default seed; `burst_assembler_tb` fails with seed 2 and five lead-time cases fail in `make unit-limits` (see Open); `make unit-fault` caught all five damaged copies | the ECO had no unit benches of its own |
+| CI in about 20 minutes | @CI@ | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
 
 ## Open in release 2.0
 
@@ -124,13 +129,30 @@ Targets of release 2.0).
 - A driver written for release 1.3 that sets reserved bits silences every burst (review row L5).
   Firmware writes reserved bits as 0.
 - Workload power is over its goal of 89.24 mW on every layout with spare flops on ungated leaves
-  (r39 to r42; r42 at 89.429 mW). The sign-off of the release layout, its record,
-  `make signoff` from a clean checkout as one target (review row P1) and the release run have not
-  been run.
+  (r39 to r46; r46 at 89.291 mW at sign-off), listed in `tb/pending` with its cause.
+- The release run (`make release`) and `make signoff` from a clean checkout as one target (review
+  row P1) have not been run on release 2.0.
+- The engine's walk keeps pace with the assembler once the stream of a burst that is still being
+  counted has caught up. With the assembler taking allocations at exactly the line rate from the
+  hand-over on, the burst at the end of a first burst of 128 or more one-word allocations, in a
+  map closed 128 cycles ahead, is dropped late (`make unit-limits`, five cases; specification,
+  Limits, Long bursts in a late map). Whether the block's own assembler, which fills the line FIFO
+  faster after a hand-over, avoids it was not measured.
+- Mutant survivors of r46's draw in the engine: survivor 13 (the wait distance in
+  `engine_countdown` not stepping by 2) is argued to be unobservable (run record r43) but was not
+  proved equivalent. Survivor 29 drops the load of the record held for the stream when a burst's
+  first record is read; it matters only for a burst whose stream starts from the walk before the
+  walk has read past that record. No bench case builds that timing yet (the follower cases of
+  `alloc_engine_lead_tb` were tried and do not), so the survivor stands without a test.
+- Hold repair takes 966 cells against its bound of 1,000. From r45 on, 630 of them sit on
+  input-port paths, where r43 had 340; the cause of that shift was not found.
+- The bus plan's held share on the through bus's last segment (west station to `tbus_out`) is
+  90%, on its floor; the check passes on r46 and failed on r45 just under it (run record r43).
+- `make mutant-proof` (the open proof that the encoder's row-2 clock gate survivor is equivalent)
+  ended at its 3,600 s time-out on r46's RTL, run beside layouts and sign-offs; it did not
+  conclude for release 2.0.
 - The review of the floorplan plan (rows Q) ran while the first two trial layouts ran, not before
   the first layout.
-- Not run on the release layout: the project checks (scan shift, four-state, SLVT, cell roles),
-  the model comparison, the views and the pin order file, which is still release 1.x's.
 
 The limits of the design that still hold from release 1.0 on (late maps, small SDUs, report-only
 allocations) are in the release notes and the integration notes.
@@ -159,8 +181,10 @@ Other targets:
 - `make release`: the whole sign-off with its release bars, then the project's checks. It compares
   its figures with `runs/signoff.csv`.
 - `make unit`: every unit bench in `tb/unit/` on the simulator. A bench fails when it does not end
-  with its pass line or prints an error. `make unit-fault` damages the transmitter disable logic in
-  copies of the RTL and passes only when the named bench fails.
+  with its pass line or prints an error. `make unit-fault` damages the transmitter disable logic and
+  the engine's lead-time logic in copies of the RTL and passes only when the named bench fails.
+  `make unit-limits` runs the engine's lead-time cases that are a known miss (see Open) and fails
+  while they do.
 - `make pin-table`: release 1.4's pin table, read from its abstract at 7fa8825 into
   `flow/pins_release_1.4.tsv`, which the pin stage follows edge by edge and in order.
 - `make pin-order`: the pin order file `doc/pin_order.rst`, generated from the routed DEF.
@@ -172,7 +196,7 @@ Other targets:
 Results go to `build/`, which may be a link to a cache folder.
 
 Proofs and comparisons of a release (times from r14, at most 4 threads): `make equivalence-final`
-(the routed netlist against the RTL, under a minute), `make mutant-proof` (mutant survivor 110,
+(the routed netlist against the RTL, under a minute), `make mutant-proof` (the mutant survivor in the clock gate of parity row 2,
 about 33 minutes on one thread), `make model-compare` (the committed timing models against flat
 timing at SS and FF, about 8 minutes) and `make bus-plan-doc` (the bus plan, written into
 `doc/bus_plan.rst`, about 3 minutes). `FINAL_DIR` points the equivalence proof and the model
