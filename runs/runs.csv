@@ -61,3 +61,9 @@ r40-gds,2026-12-23,40695f3+ndr,3,final (flow timing); all clock nets double-spac
 r41-gds,2026-12-23,4b038de+lattice,3,final (flow timing); 73 spare modules; power_mw 89.450 by signoff --only power,0.0342,0.0,0.0088,,0,53438,267.84 x 133.92,,r39-spare-clock-power.rst
 r42-gds,2026-12-23,b3b240f,3,final (flow timing); 56 spare modules,0.0343,0.0,0.0102,,0,53438,267.84 x 133.92,,r39-spare-clock-power.rst
 r42-signoff,2026-12-23,b3b240f,3,signoff penichel_utc_compact; SIGNOFF FAIL 27 passed; failed rebuilt record goals (power_mw 89.429),0.0384,0.0,0.0101,0,0,53424,267.84 x 133.92,,r39-spare-clock-power.rst
+r43-gds,2026-12-23,8090fb8,3,final (flow timing); engine lead-time change; 50 spare modules,0.0344,0.0,0.0099,,0,53938,267.84 x 133.92,,r43-engine-lead-times.rst
+r43-signoff,2026-12-23,8090fb8,3,signoff penichel_utc_compact; SIGNOFF FAIL 27 passed; failed rebuilt record goals (power_mw 89.377),0.0388,0.0,0.0099,0,0,53924,267.84 x 133.92,,r43-engine-lead-times.rst
+r44-gds,2026-12-23,78bdcaf+margin37,3,final (flow timing); power recovery margin 37 ps; power_mw 89.294 by signoff --only power,0.0340,0.0,0.0099,,0,53938,267.84 x 133.92,,r43-engine-lead-times.rst
+r45-gds,2026-12-24,bae9b06,3,final (flow timing); margin 35 ps and clock gates on the engine's new registers; power_mw 89.287 by signoff --only power; 963 hold cells,0.0346,0.0,0.0094,,0,53899,267.84 x 133.92,,r43-engine-lead-times.rst
+r46-gds,2026-12-24,55e0ff9,3,final (flow timing); test_mode drivers at x2; 966 hold cells,0.0344,0.0,0.0091,,0,53899,267.84 x 133.92,,r43-engine-lead-times.rst
+r46-record,2026-12-24,55e0ff9,3,signoff penichel_utc_compact --record; SIGNOFF OPEN 28 passed; goals open (power_mw 89.291),0.0311,0.0,0.0081,0,0,53885,267.84 x 133.92,,r43-engine-lead-times.rst
