@@ -28,7 +28,8 @@ signoff` from a clean checkout as one target (review row P1) have not been run.
 The allocation engine of r43 onwards hands a burst over before its records are all counted,
 walks them at one a cycle and lets the stream share that walk, so a later burst of a map that
 keeps the interface's lead times is no longer dropped late behind a long burst, and the first
-burst's limit of 4n + 22 cycles is gone (specification, Lead times). An `EQD` write in the
+burst's limit of 4n + 22 cycles is gone (specification, Lead times); one case of a follower stays
+a limit (see Open). An `EQD` write in the
 cycle of the lock now takes effect. Figures below are from r46 unless they name another run.
 
 ![Layout of run r46, routed: the queue band on the south edge, stores and tables on the north edge, the encoder and output stage in the east region](doc/images/routed_2.0_r46.png)
@@ -110,7 +111,7 @@ Targets of release 2.0).
 | Gate simulation on the final netlist | sign-off `gatesim` passed (r46) | sign-off `gatesim` passed (r34) |
 | Project's equivalence proof of the final netlist concludes (`make equivalence-final`, review row P4) | equivalent (r46, 4 threads) | no answer within its 1,800 s budget, dropped; sign-off `equiv` and `rtl` passed (r33) |
 | Unit benches (`make unit`, `make unit-fault`) | eight benches pass with the default seed; `burst_assembler_tb` fails with seed 2 and five lead-time cases fail in `make unit-limits` (see Open); `make unit-fault` caught all five damaged copies | the ECO had no unit benches of its own |
-| CI in about 20 minutes | @CI@ | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
+| CI in about 20 minutes | 14 min 17 s on a clean checkout of 0f09ea0 at 8 threads | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
 
 ## Open in release 2.0
 
@@ -166,8 +167,8 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks of the compact
 configuration (`signoff/penichel_utc_compact.toml`), the unit benches, synthesis and the layout
 flow through detailed placement, the floorplan and scan check, the early sign-off on the placed
-DEF, and the equivalence proof of the placed netlist against the RTL (17 min 57 s on a clean checkout
-of 26ba418 at 8 threads, beside a sign-off).
+DEF, and the equivalence proof of the placed netlist against the RTL (14 min 17 s on a clean checkout
+of 0f09ea0 at 8 threads).
 
 Other targets:
 
