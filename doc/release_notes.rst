@@ -84,9 +84,11 @@ Sign-off
 The whole sign-off of the layout of r46 (commit 55e0ff9), run as the
 ``--record`` run, ends SIGNOFF OPEN. Every check passes except ``goals`` on
 ``power_mw``, 89.291 mW against 89.24, which stands in ``tb/pending`` with
-its cause. The project's checks pass on the same layout. ``make signoff`` as
-one target from a clean checkout and the release run have not been run
-(README, Open in release 2.0).
+its cause. The project's checks pass on the same layout. ``make signoff``,
+run once as one target from a clean checkout of b951795 with an empty build
+folder, rebuilt the same layout bit for bit and ended SIGNOFF OPEN with 29
+passed and every project check passing. The release run ends SIGNOFF FAIL on
+the power goal alone, which a release may not leave open.
 
 ``make signoff`` runs the compact configuration's whole sign-off beside the
 project's checks. For release 2.0 it is run once as one target from a clean
@@ -146,8 +148,7 @@ cycles inside one burst of random short allocations. The default seed passes.
 The cause is a short first allocation followed by one that starts with its
 report word (specification, The assembler's word rate), and the bench still
 fails there. Workload power is over its goal with the spare flops on ungated
-leaves (run records r39 and r43), and the release run and ``make signoff`` as
-one target have not been run.
+leaves (run records r39 and r43), so the release run fails on it.
 
 Release 1.4
 ===========

@@ -259,5 +259,11 @@ stream of the burst before still takes every read. Cases with a follower of
 four allocations were added to ``alloc_engine_lead_tb``; they pass on the
 mutant too, so survivor 29 has no test yet.
 
-Not run: ``make signoff`` from a clean checkout as one target and the release
-run.
+``make signoff`` ran once as one target in a clean checkout of b951795 with
+an empty build folder (8 threads, 72 minutes, ``runs/excerpts/r46-clean-signoff.txt``).
+Its layout equals r46's (the same DEF and netlist, by checksum), and it ended
+SIGNOFF OPEN with 29 passed, ``record`` among them, and every project check
+passing. ``make release`` on r46's build in the working checkout at the same
+time (``runs/excerpts/r46-release.txt``) ended SIGNOFF FAIL, 29 passed, on
+``goals`` alone: a release allows no pending row. Its project checks were
+still running when this record was written.

@@ -67,3 +67,5 @@ r44-gds,2026-12-23,78bdcaf+margin37,3,final (flow timing); power recovery margin
 r45-gds,2026-12-24,bae9b06,3,final (flow timing); margin 35 ps and clock gates on the engine's new registers; power_mw 89.287 by signoff --only power; 963 hold cells,0.0346,0.0,0.0094,,0,53899,267.84 x 133.92,,r43-engine-lead-times.rst
 r46-gds,2026-12-24,55e0ff9,3,final (flow timing); test_mode drivers at x2; 966 hold cells,0.0344,0.0,0.0091,,0,53899,267.84 x 133.92,,r43-engine-lead-times.rst
 r46-record,2026-12-24,55e0ff9,3,signoff penichel_utc_compact --record; SIGNOFF OPEN 28 passed; goals open (power_mw 89.291),0.0311,0.0,0.0081,0,0,53885,267.84 x 133.92,,r43-engine-lead-times.rst
+r46-clean-signoff,2026-12-24,b951795,3,make signoff from a clean checkout with an empty build; SIGNOFF OPEN 29 passed; goals open (power_mw 89.291); project checks pass,0.0311,0.0,0.0081,0,0,53885,267.84 x 133.92,,r43-engine-lead-times.rst
+r46-release,2026-12-24,b951795,3,signoff penichel_utc_compact --release; SIGNOFF FAIL 29 passed; failed goals (power_mw 89.291),0.0311,0.0,0.0081,0,0,53885,267.84 x 133.92,,r43-engine-lead-times.rst

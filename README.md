@@ -22,8 +22,11 @@ Release 2.0 is not signed off. The whole sign-off of its layout, run r46 at comm
 (the `--record` run), ends SIGNOFF OPEN: every check passes except the workload power goal,
 89.291 mW against 89.24 mW, which stands in `tb/pending`. Putting every spare flop on an
 ungated clock leaf (review row P5) costs about 9 uW a module (run record r39), and the sizing
-recovery and clock gates of run record r43 took back 0.09 mW of it. The release run and `make
-signoff` from a clean checkout as one target (review row P1) have not been run.
+recovery and clock gates of run record r43 took back 0.09 mW of it. `make signoff`, run once as
+one target from a clean checkout of b951795 with an empty build folder (review row P1), rebuilt
+the same layout bit for bit and ended SIGNOFF OPEN with 29 passed (its `record` check among them)
+and every project check passing, in 72 minutes. The release run (`make release` on the same
+layout) ends SIGNOFF FAIL on the power goal alone, since a release allows nothing open.
 
 The allocation engine of r43 onwards hands a burst over before its records are all counted,
 walks them at one a cycle and lets the stream share that walk, so a later burst of a map that
@@ -93,8 +96,8 @@ Targets of release 2.0).
 
 | Goal | Release 2.0 | Release 1.4 |
 |---|---|---|
-| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | SIGNOFF OPEN (r46, the `--record` run): 28 passed, `goals` open on power_mw; release run not run | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
-| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | not run; the project's bus plan check fails on r46 (see Open), so the target would fail | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
+| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | SIGNOFF OPEN (r46, the `--record` run): 28 passed, `goals` open on power_mw; clean `make signoff` SIGNOFF OPEN, 29 passed; release run SIGNOFF FAIL on power_mw alone | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
+| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | run at b951795 from a clean checkout with an empty build folder: the layout rebuilt bit for bit, SIGNOFF OPEN with 29 passed (record passed), every project check passed, exit 0, 72 min (r46) | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
 | Die at most 37,760 um2, 2:1, long axis east-west | 37,623.4 um2, 2.000 (sign-off r46) | 44,423.5 um2, 2.000 (the release 1.x outline) |
 | Setup at SS at least +25 ps; hold at FF at least +5 ps in both modes | +31.1 ps, +8.1 ps at sign-off (r46) | +40.8 ps; +11.2 ps (r34) |
 | Workload power (`power_mw`) at most 89.24 mW | 89.291 mW at sign-off (r46), over the goal, listed as pending; 89.287 mW on r45 and 89.377 mW on r43 (run record r43) | 89.237 mW (r34) |
@@ -131,8 +134,7 @@ Targets of release 2.0).
   Firmware writes reserved bits as 0.
 - Workload power is over its goal of 89.24 mW on every layout with spare flops on ungated leaves
   (r39 to r46; r46 at 89.291 mW at sign-off), listed in `tb/pending` with its cause.
-- The release run (`make release`) and `make signoff` from a clean checkout as one target (review
-  row P1) have not been run on release 2.0.
+- The release run ends SIGNOFF FAIL on the power goal, which it may not leave open (r46).
 - The engine's walk keeps pace with the assembler once the stream of a burst that is still being
   counted has caught up. With the assembler taking allocations at exactly the line rate from the
   hand-over on, the burst at the end of a first burst of 128 or more one-word allocations, in a
