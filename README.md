@@ -64,7 +64,7 @@ Release records stay in `runs/`, and the targets and open items of every release
 
 The requirements' targets hold for release 2.0 with one change, the compact outline. Release
 2.0's figures name their runs: r46 is the layout at commit 55e0ff9 with its whole sign-off (the
-record run) and the project's checks; no release run exists yet. Release 1.4's are from its sign-off runs (r34) and the
+record run), the clean `make signoff`, the release run and the project's checks. Release 1.4's are from its sign-off runs (r34) and the
 project checks on its layout (r33, r34); where the change left the base layers of release 1.3
 as they were, the figure is release 1.3's (r32).
 
