@@ -4,8 +4,6 @@ package penichel_model_pkg;
   localparam int HALF_FRAME = 62500;
   localparam int LEAD_CYCLES = 64;
   localparam int LATE_LIMIT = 80;
-  localparam int RECORD_READ_CYCLES = 4;
-  localparam int FIRST_BURST_CLOSE = 22;
   localparam int OFFSET_TOLERANCE = 8;
   localparam int FIRE_LATENCY = 4;
   localparam int INFO_WORDS = 228;
@@ -221,7 +219,6 @@ package penichel_model_pkg;
     int seq;
     int tag;
     longint closed_at;
-    bit steady;                          // closed with no offset pending
     alloc_record records[$];
   endclass
 
@@ -273,7 +270,6 @@ package penichel_model_pkg;
     map_table closed[$];
     map_table current;
     longint current_base;
-    bit current_untouched;
     int record_pointer;
     burst_plan candidate;
     burst_plan waiting;
@@ -317,7 +313,6 @@ package penichel_model_pkg;
       pendings.delete();
       closed.delete();
       current = null;
-      current_untouched = 0;
       candidate = null;
       waiting = null;
       burst_waiting = 0;
@@ -405,7 +400,6 @@ package penichel_model_pkg;
           building.seq = table_seq++;
           building.closed_at = now();
           last_closed_at = building.closed_at;
-          building.steady = (offset == 0 && pendings.size() == 0);
           if (engine_en && locked) closed.push_back(building);
           building = null;
         end
@@ -515,7 +509,6 @@ package penichel_model_pkg;
             end
             current = taken;
             current_base = frame + distance;
-            current_untouched = 1;
             record_pointer = 0;
           end
           if (record_pointer >= current.records.size()) begin
@@ -547,18 +540,11 @@ package penichel_model_pkg;
               profile_pre[burst.profile], burst.fs_words_planned,
               (profile_k[burst.profile] > 0) ? profile_k[burst.profile] : 1,
               profile_x[burst.profile]));
-          // The engine reads every record of a burst before its hand-over, so the first burst of a map needs
-          // the map closed 4n + 22 cycles ahead for n allocations, or it is dropped late. The model applies
-          // this only where no offset was pending at the close, so that the distance is fixed.
-          if (burst.start_abs - time_now < LATE_LIMIT ||
-              (current_untouched && current.steady &&
-               burst.start_abs - current.closed_at < RECORD_READ_CYCLES * burst.records.size() + FIRST_BURST_CLOSE)) begin
-            current_untouched = 0;
+          if (burst.start_abs - time_now < LATE_LIMIT) begin
             drop_late++;
             note(EV_DROP_LATE, burst, at_edge);
             continue;
           end
-          current_untouched = 0;
           if (have_previous && burst.start_abs < previous_end) begin
             drop_overlap++;
             note(EV_DROP_OVERLAP, burst, at_edge);

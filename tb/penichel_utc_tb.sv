@@ -1458,7 +1458,7 @@ module penichel_utc_tb;
 
   // RUN: MAPS CLOSED LATE, OVERRUN, STALE AND LOST MAPS
   // A map of one burst of one-word allocations, closed with its last record the given number of cycles
-  // before the burst's start. The specification's limit says whether the burst is dropped late.
+  // before the burst's start. A map closed 128 cycles or more ahead is sent whatever its allocations.
   task automatic long_burst_late_map(int allocations, int lead, bit dropped);
     int start;
     int model_before = early_model.drop_late;
@@ -1558,8 +1558,7 @@ module penichel_utc_tb;
     reg_write(16'h0004, 32'h3);
     wait_edges(4000);
 
-    // long first bursts in late maps: 26 and 27 allocations closed 130 cycles ahead pass, and 28 closed
-    // 134 cycles ahead pass
+    // long first bursts in late maps are sent
     long_burst_late_map(26, 130, 0);
     long_burst_late_map(27, 130, 0);
     long_burst_late_map(28, 134, 0);
