@@ -1,4 +1,4 @@
-// Sequential computation of a burst's length on the line in core cycles.
+// Burst length on the line in core cycles, by radix-4 division by K and radix-8 division by 7.
 module engine_length (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,46 +16,94 @@ module engine_length (
     IDLE,
     PREPARE,
     CODEWORDS,
-    PARITY,
     WORDS,
     CADENCE,
     RESULT
   } step_t;
 
   step_t       step;
-  logic [4:0]  iteration;
+  logic [3:0]  iteration;
+  logic [7:0]  divisor;
+  logic [9:0]  divisor_triple;
+  logic [5:0]  multiplier;
+  logic [6:0]  multiplier_triple;
   logic [7:0]  remainder;
   logic [19:0] quotient;
-  logic [5:0]  multiplier;
-  logic [25:0] parity_words;
-  logic [26:0] total_words;
+  logic [23:0] parity_words;     // digits so far times (42 - X)
+  logic [19:0] total_words;
   logic        saturated;
 
-  logic [7:0]  divisor;
-  logic [8:0]  shifted;
-  logic [9:0]  trial;
-  logic        fits;
-  logic [21:0] cycles_sum;
+  logic [7:0]  divisor_next;
+  logic [5:0]  multiplier_next;
+  logic [9:0]  shifted;
+  logic [10:0] trial_single;
+  logic [10:0] trial_double;
+  logic [10:0] trial_triple;
+  logic [1:0]  codeword_digit;
+  logic [7:0]  codeword_remainder;
+  logic [6:0]  parity_step;
+  logic [26:0] line_words;
+  logic [3:0]  cadence_trial;
+  logic [2:0]  cadence_digit;
+  logic [2:0]  cadence_remainder;
+  logic [20:0] cycles_sum;
 
-  // RESTORING DIVISION STEP
+  // OPERANDS
   // K = 0 is taken as 1.
+  assign divisor_next = (info_words == 8'd0) ? 8'd1 : info_words;
+  assign multiplier_next = 6'd42 - {1'b0, extra_puncture};
+
+  // RADIX-4 STEP BY K
+  assign shifted = {remainder, quotient[19:18]};
+  assign trial_single = {1'b0, shifted} - {3'b000, divisor};
+  assign trial_double = {1'b0, shifted} - {2'b00, divisor, 1'b0};
+  assign trial_triple = {1'b0, shifted} - {1'b0, divisor_triple};
+
   always_comb begin
-    if (step == CADENCE) begin
-      divisor = 8'd7;
-    end else if (info_words == 8'd0) begin
-      divisor = 8'd1;
+    if (!trial_triple[10]) begin
+      codeword_digit = 2'd3;
+      codeword_remainder = trial_triple[7:0];
+    end else if (!trial_double[10]) begin
+      codeword_digit = 2'd2;
+      codeword_remainder = trial_double[7:0];
+    end else if (!trial_single[10]) begin
+      codeword_digit = 2'd1;
+      codeword_remainder = trial_single[7:0];
     end else begin
-      divisor = info_words;
+      codeword_digit = 2'd0;
+      codeword_remainder = shifted[7:0];
     end
   end
 
-  assign shifted = {remainder, quotient[19]};
-  assign trial = {1'b0, shifted} - {2'b00, divisor};
-  assign fits = !trial[9];
+  // PARITY MULTIPLE
+  // The product takes the digit of the step before, so it runs one step behind the division.
+  always_comb begin
+    case (quotient[1:0])
+      2'd0: parity_step = 7'd0;
+      2'd1: parity_step = {1'b0, multiplier};
+      2'd2: parity_step = {multiplier, 1'b0};
+      default: parity_step = multiplier_triple;
+    endcase
+  end
 
-  assign cycles_sum = {2'b00, total_words[19:0]} + {1'b0, quotient[19:0], 1'b0}
-                    + {21'd0, remainder[2:0] > 3'd4};
+  // LINE WORDS
+  assign line_words = {19'd0, preamble_count} + 27'd1 + {7'd0, fs_words} + {1'b0, parity_words, 2'b00}
+                    + {20'd0, parity_step};
 
+  // RADIX-8 STEP BY 7
+  always_comb begin
+    cadence_remainder = remainder[2:0];
+    for (int position = 2; position >= 0; position--) begin
+      cadence_trial = {cadence_remainder, quotient[17 + position]};
+      cadence_digit[position] = cadence_trial >= 4'd7;
+      cadence_remainder = cadence_digit[position] ? 3'(cadence_trial - 4'd7) : cadence_trial[2:0];
+    end
+  end
+
+  // 9 x floor(M / 7) + r as M + 2 x floor(M / 7)
+  assign cycles_sum = {1'b0, total_words} + {2'b00, quotient[17:0], 1'b0} + {20'd0, remainder[2:0] > 3'd4};
+
+  // STEPS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= IDLE;
@@ -72,12 +120,7 @@ module engine_length (
           step <= CODEWORDS;
         end
         CODEWORDS: begin
-          if (iteration == 5'd19) begin
-            step <= PARITY;
-          end
-        end
-        PARITY: begin
-          if (iteration == 5'd5) begin
+          if (iteration == 4'd9) begin
             step <= WORDS;
           end
         end
@@ -85,7 +128,7 @@ module engine_length (
           step <= CADENCE;
         end
         CADENCE: begin
-          if (iteration == 5'd20 || (iteration != 5'd0 && saturated)) begin
+          if (iteration == 4'd5) begin
             step <= RESULT;
           end
         end
@@ -97,6 +140,7 @@ module engine_length (
     end
   end
 
+  // DATAPATH
   always_ff @(posedge clk) begin
     case (step)
       IDLE: begin
@@ -104,41 +148,38 @@ module engine_length (
       PREPARE: begin
         // ceil(W / K) as floor((W + K - 1) / K)
         iteration <= '0;
+        divisor <= divisor_next;
+        divisor_triple <= {1'b0, divisor_next, 1'b0} + {2'b00, divisor_next};
+        multiplier <= multiplier_next;
+        multiplier_triple <= {multiplier_next, 1'b0} + {1'b0, multiplier_next};
         remainder <= '0;
-        quotient <= fs_words + {12'd0, divisor} - 20'd1;
-        multiplier <= 6'd42 - {1'b0, extra_puncture};
-        parity_words <= '0;
+        quotient <= fs_words + {12'd0, divisor_next} - 20'd1;
       end
       CODEWORDS: begin
-        iteration <= (iteration == 5'd19) ? 5'd0 : iteration + 5'd1;
-        remainder <= fits ? trial[7:0] : shifted[7:0];
-        quotient <= {quotient[18:0], fits};
-      end
-      PARITY: begin
-        // n * (42 - X), multiplier bits from the top
-        iteration <= iteration + 5'd1;
-        multiplier <= {multiplier[4:0], 1'b0};
-        parity_words <= {parity_words[24:0], 1'b0} + (multiplier[5] ? {6'd0, quotient} : 26'd0);
-      end
-      WORDS: begin
-        total_words <= {19'd0, preamble_count} + 27'd1 + {7'd0, fs_words} + {1'b0, parity_words};
-        iteration <= '0;
-        remainder <= '0;
-      end
-      CADENCE: begin
-        // M / 7 with the quotient in place of the dividend
-        if (iteration == 5'd0) begin
-          saturated <= total_words[26:20] != '0;
-          quotient <= total_words[19:0];
-          iteration <= 5'd1;
+        iteration <= iteration + 4'd1;
+        remainder <= codeword_remainder;
+        quotient <= {quotient[17:0], codeword_digit};
+        if (iteration == 4'd0) begin
+          parity_words <= '0;
         end else begin
-          iteration <= iteration + 5'd1;
-          remainder <= fits ? trial[7:0] : shifted[7:0];
-          quotient <= {quotient[18:0], fits};
+          parity_words <= {parity_words[21:0], 2'b00} + {17'd0, parity_step};
         end
       end
+      WORDS: begin
+        // M / 7 starts with M[19:18] as the remainder, because it is below 7.
+        iteration <= '0;
+        saturated <= line_words[26:20] != '0;
+        total_words <= line_words[19:0];
+        remainder <= {6'd0, line_words[19:18]};
+        quotient <= {line_words[17:0], 2'b00};
+      end
+      CADENCE: begin
+        iteration <= iteration + 4'd1;
+        remainder <= {5'd0, cadence_remainder};
+        quotient <= {quotient[16:0], cadence_digit};
+      end
       default: begin
-        if (saturated || cycles_sum[21:20] != '0) begin
+        if (saturated || cycles_sum[20]) begin
           line_cycles <= '1;
         end else begin
           line_cycles <= cycles_sum[19:0];
