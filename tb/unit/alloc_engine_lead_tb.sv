@@ -1,4 +1,4 @@
-// Unit testbench of the allocation engine's lead times for long bursts and of an EQD write at the lock.
+// Unit testbench of the allocation engine's lead times, of engine_en clears and of an EQD write at the lock.
 module alloc_engine_lead_tb;
 
   localparam int FRAME = 125000;
@@ -11,10 +11,20 @@ module alloc_engine_lead_tb;
   localparam int EARLY_LEAD = 3000;
   localparam int FIRST_START = 433;
   localparam int MAP_LEAD = 128;
+  localparam int HANDOVER_LEAD = 64;
   localparam int EQD_FIRST = 1000;
   localparam int EQD_SECOND = 1200;
   localparam int EQD_START = 500;
   localparam int EQD_CLOSE = 100;         // edges after the lock at which the EQD case's map closes
+  localparam int PAIR_STEP = 96;          // start to start of two pairs of short bursts
+  localparam int SHORT_BURSTS = 100;
+  localparam int CLEAR_AFTER = 83;        // hand-over to the engine_en clear
+  localparam int CLEAR_CYCLES = 18;
+
+  // Consumers of the allocation port
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LINE = 1;          // 7 of 9 cycles, one-word allocations at the line rate
+  localparam int READY_HALF = 2;          // every other cycle, report words alone
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -107,8 +117,16 @@ module alloc_engine_lead_tb;
     return 9 * (m / 7) + r + (r > 4 ? 1 : 0);
   endfunction
 
-  function automatic logic [63:0] record_word(int start, int index, bit first);
-    return {15'd0, first, 1'b0, 1'b0, 4'd0, 8'(index), 17'd1, 17'(start)};
+  function automatic logic [63:0] record_word(int start, int index, bit first, bit report);
+    return {15'd0, first, report, 1'b0, 4'd0, 8'(index), 17'd1, 17'(start)};
+  endfunction
+
+  function automatic string consumer_name(int consumer);
+    case (consumer)
+      READY_LINE: return "7/9";
+      READY_HALF: return "1/2";
+      default: return "1";
+    endcase
   endfunction
 
   // Queues 0 to 7 serve indices 1, 17, ..., 113
@@ -123,11 +141,13 @@ module alloc_engine_lead_tb;
   bit          write_last [int];
   int          eqd_write [int];         // keyed by the edge that ends the cycle with cfg_eqd_write high
   int          strobe_edge;
+  int          engine_off_first;        // edges that capture cfg_engine_en low
+  int          engine_off_last;
 
   // MONITOR
   int          edge_count = 0;
   bit          monitor_on = 1'b0;
-  bit          ready_paced = 1'b0;
+  int          ready_mode = READY_ALWAYS;
   int          lock_edge;
   bit          check_counter;
   int          counter_miss;            // first edge at which N left e - lock, or -1
@@ -179,7 +199,11 @@ module alloc_engine_lead_tb;
         probe_count = int'(u_dut.count);
       end
     end
-    alloc_ready <= !ready_paced || (edge_count % 9) < 7;
+    case (ready_mode)
+      READY_LINE: alloc_ready <= (edge_count % 9) < 7;
+      READY_HALF: alloc_ready <= edge_count % 2 == 0;
+      default: alloc_ready <= 1'b1;
+    endcase
 
     // Line stand-in, as the output stage: busy from the edge after the fire for the burst's line cycles.
     if (monitor_on && burst_fire) begin
@@ -193,7 +217,7 @@ module alloc_engine_lead_tb;
   end
 
   // CASE CONTROL
-  task automatic reset_engine(bit paced);
+  task automatic reset_engine(int consumer);
     @(negedge clk);
     monitor_on = 1'b0;
     rst_n = 1'b0;
@@ -229,7 +253,9 @@ module alloc_engine_lead_tb;
     probe_edge = -1;
     probe_count = -1;
     strobe_edge = -1;
-    ready_paced = paced;
+    engine_off_first = -1;
+    engine_off_last = -1;
+    ready_mode = consumer;
     rst_n = 1'b1;
     cfg_engine_en = 1'b1;
     monitor_on = 1'b1;
@@ -245,6 +271,7 @@ module alloc_engine_lead_tb;
       bwm_index = write_index.exists(e) ? 8'(write_index[e]) : '0;
       bwm_last = write_last.exists(e);
       rng_strobe = e == strobe_edge;
+      cfg_engine_en = e < engine_off_first || e > engine_off_last;
       if (eqd_write.exists(e)) begin
         cfg_eqd_old = cfg_eqd;
         cfg_eqd = 17'(eqd_write[e]);
@@ -258,6 +285,7 @@ module alloc_engine_lead_tb;
     bwm_last = 1'b0;
     rng_strobe = 1'b0;
     cfg_eqd_write = 1'b0;
+    cfg_engine_en = 1'b1;
   endtask
 
   // RESULTS
@@ -271,6 +299,11 @@ module alloc_engine_lead_tb;
       text = {text, $sformatf("%s%0d", i == 0 ? "" : " ", edges[i] - base)};
     end
     return (edges.size() == 0) ? "none" : text;
+  endfunction
+
+  function automatic string beat_text(logic [32:0] beat);
+    return $sformatf("first %b last %b report %b index %0d grant %0d", beat[32], beat[31], beat[25], beat[24:17],
+                     beat[16:0]);
   endfunction
 
   // Compares the run with the expected fires and beats and prints the case's line.
@@ -312,17 +345,23 @@ module alloc_engine_lead_tb;
       failed++;
       $display("ERROR %s: fires at %s %s (expected %s), %0d loads, %0d beats (expected %0d)%s, %s%s%s", name, label,
                edge_list(fire_edges, base), edge_list(expect_fires, base), loads, beats.size(),
-               expect_beats.size(), mismatch >= 0 ? $sformatf(", beat %0d differs", mismatch) : "", events,
+               expect_beats.size(), mismatch >= 0 ? $sformatf(", beat %0d is %s (expected %s)", mismatch,
+               beat_text(beats[mismatch]), beat_text(expect_beats[mismatch])) : "", events,
                counter_miss >= 0 ? $sformatf(", N off its lock from edge lock + %0d", counter_miss - lock_edge) : "",
                extra);
     end
   endtask
 
   // LONG BURSTS
+  bit no_flags [$];
+
   // Bursts of profile 0 with a grant of 1 a record. map_of says which map holds a burst, close is the
   // N at the edge that captures each map's bwm_last, and a map's records are captured one an edge
-  // up to that edge.
-  task automatic run_bursts(string name, int starts [$], int records [$], int map_of [$], int close [2], bit paced);
+  // up to that edge. A burst marked in report has a report word alone in every grant. off gives the
+  // N at the edges at which engine_en falls and rises again (-1 for none), and a burst marked in
+  // freed was not handed over before the clear, so it must never fire nor be counted.
+  task automatic run_bursts(string name, int starts [$], int records [$], int map_of [$], int close [2],
+                            int consumer, bit report [$], bit freed [$], int off [2]);
     int          s;
     int          number;
     int          map_first [2];
@@ -331,12 +370,18 @@ module alloc_engine_lead_tb;
     logic [32:0] expect_beats [$];
     int          edge_at;
     int          last_edge;
+    bit          words;
+    bit          sent;
 
-    reset_engine(paced);
+    reset_engine(consumer);
     s = edge_count + STROBE_DELAY;
     strobe_edge = s;
     lock_edge = s + 3;
     check_counter = 1'b1;
+    if (off[0] >= 0) begin
+      engine_off_first = lock_edge + off[0] + 1;
+      engine_off_last = lock_edge + off[1];
+    end
 
     map_records = '{0, 0};
     foreach (starts[b]) begin
@@ -349,19 +394,25 @@ module alloc_engine_lead_tb;
     number = 0;
     map_records = '{0, 0};
     foreach (starts[b]) begin
+      words = b < report.size() && report[b];
+      sent = !(b < freed.size() && freed[b]);
       for (int r = 0; r < records[b]; r++) begin
         edge_at = map_first[map_of[b]] + map_records[map_of[b]];
-        write_word[edge_at] = record_word(r == 0 ? starts[b] : 0, record_index(number), r == 0);
+        write_word[edge_at] = record_word(r == 0 ? starts[b] : 0, record_index(number), r == 0, words);
         write_index[edge_at] = map_records[map_of[b]];
         if (edge_at == lock_edge + close[map_of[b]]) begin
           write_last[edge_at] = 1'b1;
         end
-        expect_beats.push_back({r == 0, r == records[b] - 1, 4'd0, 1'b0, 1'b0, 8'(record_index(number)), 17'd1});
+        if (sent) begin
+          expect_beats.push_back({r == 0, r == records[b] - 1, 4'd0, 1'b0, words, 8'(record_index(number)), 17'd1});
+        end
         map_records[map_of[b]]++;
         number++;
       end
-      expect_fires.push_back(lock_edge + starts[b]);
-      line_lengths.push_back(line_cycles(records[b]));
+      if (sent) begin
+        expect_fires.push_back(lock_edge + starts[b]);
+        line_lengths.push_back(line_cycles(records[b]));
+      end
     end
 
     // Long enough for the last burst to leave, and for a scanner at 4 cycles a record to reach the end.
@@ -369,14 +420,28 @@ module alloc_engine_lead_tb;
     if (lock_edge + close[1] + 4 * number + 300 > last_edge) begin
       last_edge = lock_edge + close[1] + 4 * number + 300;
     end
+    if (consumer == READY_HALF) begin
+      last_edge += 2 * number;
+    end
     drive_until(last_edge);
     judge(name, expect_fires, expect_beats, lock_edge, "N", "", 1'b0);
+  endtask
+
+  // Bursts at given starts and of given sizes, in one map, with no report words and no clear
+  task automatic run_map(string name, int starts [$], int records [$], int close, int consumer);
+    int map_of [$];
+
+    foreach (starts[b]) begin
+      map_of.push_back(0);
+    end
+    run_bursts($sformatf("%s, alloc_ready %s", name, consumer_name(consumer)), starts, records, map_of,
+               '{close, close}, consumer, no_flags, no_flags, '{-1, -1});
   endtask
 
   // A map whose first burst has one allocation and whose second starts at the first one's computed end,
   // optionally a third at the second one's computed end, in one map or with the first burst alone
   // in a map of its own.
-  task automatic run_later_burst(string kind, int total, bit third, bit paced);
+  task automatic run_later_burst(string kind, int total, bit third, int consumer);
     int starts [$];
     int records [$];
     int map_of [$];
@@ -402,8 +467,102 @@ module alloc_engine_lead_tb;
       close = '{LATE_CLOSE, LATE_CLOSE};
     end
     run_bursts($sformatf("later burst, %s, %0d records, %0d bursts, alloc_ready %s", kind,
-                         total + (third ? 1 : 0), third ? 3 : 2, paced ? "7/9" : "1"),
-               starts, records, map_of, close, paced);
+                         total + (third ? 1 : 0), third ? 3 : 2, consumer_name(consumer)),
+               starts, records, map_of, close, consumer, no_flags, no_flags, '{-1, -1});
+  endtask
+
+  // BURSTS BACK TO BACK
+  // Each burst starts at the computed end of the one before, in one map whose bwm_last is captured
+  // lead cycles before the first start.
+  function automatic int chain_first(int lead);
+    return (LATE_CLOSE + lead > FIRST_START) ? LATE_CLOSE + lead : FIRST_START;
+  endfunction
+
+  function automatic string count_list(int counts [$]);
+    string text;
+    text = "";
+    foreach (counts[b]) begin
+      text = {text, $sformatf("%s%0d", b == 0 ? "" : " / ", counts[b])};
+    end
+    return text;
+  endfunction
+
+  task automatic run_chain(int counts [$], bit report [$], int lead, int consumer);
+    int starts [$];
+    int map_of [$];
+    int close;
+
+    starts.push_back(chain_first(lead));
+    for (int b = 1; b < counts.size(); b++) begin
+      starts.push_back(starts[b - 1] + line_cycles(counts[b - 1]));
+    end
+    foreach (counts[b]) begin
+      map_of.push_back(0);
+    end
+    close = starts[0] - lead;
+    run_bursts($sformatf("bursts back to back, %s allocations%s, map closed %0d ahead, alloc_ready %s",
+                         count_list(counts), report.size() != 0 && report[0] ? " (report words alone in the first)" : "",
+                         lead, consumer_name(consumer)),
+               starts, counts, map_of, '{close, close}, consumer, report, no_flags, '{-1, -1});
+  endtask
+
+  // SHORT BURSTS IN PAIRS
+  // One-allocation bursts, the second of a pair at the end of the first, pairs PAIR_STEP apart.
+  task automatic run_pairs(int lead, int consumer);
+    int starts [$];
+    int records [$];
+    int map_of [$];
+    int first;
+    int close;
+
+    first = chain_first(lead);
+    for (int b = 0; b < SHORT_BURSTS; b++) begin
+      starts.push_back(first + PAIR_STEP * (b / 2) + line_cycles(1) * (b % 2));
+      records.push_back(1);
+      map_of.push_back(0);
+    end
+    close = first - lead;
+    run_bursts($sformatf("%0d one-allocation bursts in pairs %0d apart, map closed %0d ahead, alloc_ready %s",
+                         SHORT_BURSTS, PAIR_STEP, lead, consumer_name(consumer)),
+               starts, records, map_of, '{close, close}, consumer, no_flags, no_flags, '{-1, -1});
+  endtask
+
+  // ENGINE_EN CLEARED AFTER A HAND-OVER
+  // Bursts back to back in one map. engine_en falls clear_after cycles after the first burst's
+  // hand-over (N = S - 64) and rises again at N = on. Only the first burst is handed over by then,
+  // so it must leave whole and the others must be freed uncounted. A second map with one burst of
+  // four allocations closes 100 cycles after the rise or after the first map's last computed end,
+  // whichever is later, and must be sent.
+  task automatic run_clear(int counts [$], int lead, int clear_after, int on, int consumer);
+    int starts [$];
+    int records [$];
+    int map_of [$];
+    bit freed [$];
+    int close [2];
+    int last_end;
+    int off;
+
+    starts.push_back(chain_first(lead));
+    for (int b = 1; b < counts.size(); b++) begin
+      starts.push_back(starts[b - 1] + line_cycles(counts[b - 1]));
+    end
+    foreach (counts[b]) begin
+      records.push_back(counts[b]);
+      map_of.push_back(0);
+      freed.push_back(b != 0);
+    end
+    last_end = starts[starts.size() - 1] + line_cycles(counts[counts.size() - 1]);
+    off = starts[0] - HANDOVER_LEAD + clear_after;
+
+    close[0] = starts[0] - lead;
+    close[1] = ((on > last_end) ? on : last_end) + 100;
+    starts.push_back(close[1] + MAP_LEAD);
+    records.push_back(4);
+    map_of.push_back(1);
+    freed.push_back(1'b0);
+    run_bursts($sformatf("engine_en clear at hand-over + %0d up to N = S + %0d, %s allocations, map closed %0d ahead, then a map of one burst, alloc_ready %s",
+                         clear_after, on - starts[0], count_list(counts), lead, consumer_name(consumer)),
+               starts, records, map_of, close, consumer, no_flags, freed, '{off, on});
   endtask
 
   // EQD WRITE AT THE LOCK
@@ -417,7 +576,7 @@ module alloc_engine_lead_tb;
     bit          bad;
     string       extra;
 
-    reset_engine(1'b0);
+    reset_engine(READY_ALWAYS);
     eqd_write[edge_count + 20] = EQD_FIRST;
     s = edge_count + STROBE_DELAY;
     strobe_edge = s;
@@ -426,7 +585,7 @@ module alloc_engine_lead_tb;
     probe_edge = s + 3 + EQD_SECOND;
 
     close_edge = s + 3 + EQD_CLOSE;
-    write_word[close_edge] = record_word(EQD_START, 1, 1'b1);
+    write_word[close_edge] = record_word(EQD_START, 1, 1'b1, 1'b0);
     write_index[close_edge] = 0;
     write_last[close_edge] = 1'b1;
     expect_beats.push_back({1'b1, 1'b1, 4'd0, 1'b0, 1'b0, 8'd1, 17'd1});
@@ -448,18 +607,19 @@ module alloc_engine_lead_tb;
   int follow_counts [7] = '{26, 64, 128, 160, 180, 200, 255};
   int feed_counts [3] = '{26, 64, 128};
   string kinds [3] = '{"late map", "early map", "two maps"};
+  int consumers [2] = '{READY_ALWAYS, READY_LINE};
 
   initial begin
     // A later burst after a one-allocation first burst
     foreach (kinds[k]) begin
       for (int third = 0; third < 2; third++) begin
-        for (int paced = 0; paced < 2; paced++) begin
+        foreach (consumers[c]) begin
           foreach (totals[t]) begin
             // one table holds at most 256 records, so the full three-burst map has 255 in its first two
             if (third && kinds[k] != "two maps" && totals[t] + 1 > TABLE_RECORDS) begin
-              run_later_burst(kinds[k], TABLE_RECORDS - 1, third, paced);
+              run_later_burst(kinds[k], TABLE_RECORDS - 1, third, consumers[c]);
             end else begin
-              run_later_burst(kinds[k], totals[t], third, paced);
+              run_later_burst(kinds[k], totals[t], third, consumers[c]);
             end
           end
         end
@@ -467,42 +627,59 @@ module alloc_engine_lead_tb;
     end
 
     // A long first burst in a map closed 128 cycles before its start
-    for (int paced = 0; paced < 2; paced++) begin
+    foreach (consumers[k]) begin
       foreach (first_counts[c]) begin
-        int close [2];
-        close = '{FIRST_START - MAP_LEAD, FIRST_START - MAP_LEAD};
-        run_bursts($sformatf("first burst, map closed %0d ahead, %0d allocations, alloc_ready %s", MAP_LEAD,
-                             first_counts[c], paced ? "7/9" : "1"),
-                   '{FIRST_START}, '{first_counts[c]}, '{0}, close, paced);
+        run_map($sformatf("first burst, map closed %0d ahead, %0d allocations", MAP_LEAD, first_counts[c]),
+                '{FIRST_START}, '{first_counts[c]}, FIRST_START - MAP_LEAD, consumers[k]);
       end
     end
 
-    // A long first burst in a map closed 128 cycles before its start, and a burst at its computed end.
-    // With a consumer at the line rate from the hand-over on, the follower of 128 or more one-word
-    // allocations is read late; these cases run only with +limits.
-    for (int paced = 0; paced < 2; paced++) begin
+    // A long first burst in a map closed 128 cycles before its start, and a burst at its computed end
+    foreach (consumers[k]) begin
       foreach (follow_counts[c]) begin
-        if (paced && follow_counts[c] >= 128 && !$test$plusargs("limits")) begin
-          continue;
-        end
-        int close [2];
-        close = '{FIRST_START - MAP_LEAD, FIRST_START - MAP_LEAD};
-        run_bursts($sformatf("first burst and its follower, map closed %0d ahead, %0d + 1 allocations, alloc_ready %s",
-                             MAP_LEAD, follow_counts[c], paced ? "7/9" : "1"),
-                   '{FIRST_START, FIRST_START + line_cycles(follow_counts[c])}, '{follow_counts[c], 1}, '{0, 0},
-                   close, paced);
+        run_map($sformatf("first burst and its follower, map closed %0d ahead, %0d + 1 allocations", MAP_LEAD,
+                          follow_counts[c]),
+                '{FIRST_START, FIRST_START + line_cycles(follow_counts[c])}, '{follow_counts[c], 1},
+                FIRST_START - MAP_LEAD, consumers[k]);
       end
     end
 
     // A long first burst and a follower of four allocations at its end
     foreach (feed_counts[c]) begin
-      int close [2];
-      close = '{FIRST_START - MAP_LEAD, FIRST_START - MAP_LEAD};
-      run_bursts($sformatf("first burst and a follower of 4, map closed %0d ahead, %0d + 4 allocations, alloc_ready 1",
-                           MAP_LEAD, feed_counts[c]),
-                 '{FIRST_START, FIRST_START + line_cycles(feed_counts[c])}, '{feed_counts[c], 4}, '{0, 0},
-                 close, 1'b0);
+      run_map($sformatf("first burst and a follower of 4, map closed %0d ahead, %0d + 4 allocations", MAP_LEAD,
+                        feed_counts[c]),
+              '{FIRST_START, FIRST_START + line_cycles(feed_counts[c])}, '{feed_counts[c], 4},
+              FIRST_START - MAP_LEAD, READY_ALWAYS);
     end
+
+    // Three bursts back to back, each after the walk of a long one
+    foreach (consumers[k]) begin
+      run_chain('{80, 80, 1}, no_flags, MAP_LEAD, consumers[k]);
+      run_chain('{70, 70, 1}, no_flags, MAP_LEAD, consumers[k]);
+      run_chain('{80, 80, 1}, no_flags, EARLY_LEAD, consumers[k]);
+      run_chain('{1, 140, 1}, no_flags, MAP_LEAD, consumers[k]);
+      run_chain('{1, 130, 1}, no_flags, MAP_LEAD, consumers[k]);
+    end
+
+    // A burst of report words alone, taken at one every two cycles, and a burst at its computed end
+    run_chain('{214, 1}, '{1'b1, 1'b0}, MAP_LEAD, READY_HALF);
+
+    // Many short bursts, two in every 96 cycles
+    foreach (consumers[k]) begin
+      run_pairs(MAP_LEAD, consumers[k]);
+      run_pairs(EARLY_LEAD, consumers[k]);
+    end
+
+    // engine_en cleared while the first burst's records are still being counted, for 18 cycles and
+    // past the starts of the bursts after it, and cleared while later bursts of an early map wait
+    foreach (consumers[k]) begin
+      run_clear('{164}, MAP_LEAD, CLEAR_AFTER, FIRST_START + CLEAR_AFTER + CLEAR_CYCLES - HANDOVER_LEAD,
+                consumers[k]);
+    end
+    run_clear('{164, 1, 1}, MAP_LEAD, CLEAR_AFTER, FIRST_START + line_cycles(164) + 2 * line_cycles(1) + 100,
+              READY_LINE);
+    run_clear('{4, 1, 1}, EARLY_LEAD, 20, chain_first(EARLY_LEAD) + line_cycles(4) + 2 * line_cycles(1) + 100,
+              READY_LINE);
 
     // An EQD write one edge before, at and one edge after the lock
     for (int shift = -1; shift <= 1; shift++) begin
