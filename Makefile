@@ -313,7 +313,7 @@ bench:
 # UNIT BENCHES
 # Every bench under tb/unit runs on the simulator from unknown state. It passes when its last line
 # is TEST PASS or BENCH PASS and it printed no error.
-.PHONY: unit unit-fault unit-limits
+.PHONY: unit unit-fault
 UNIT_DIR := $(BUILD)/unit
 UNIT_BENCHES := $(basename $(notdir $(sort $(wildcard tb/unit/*_tb.sv))))
 UNIT_MODELS := $(sort $(wildcard macros/*.v)) tb/unit/cells/ICGx1_ASAP7_75t_L.sv
@@ -335,7 +335,8 @@ unit:
 UNIT_FAULT_DIR := $(UNIT_DIR)/fault
 UNIT_FAULT_HOLD := s/silence <= tx_disable_next \| \(silence & !start\);/silence <= tx_disable_next;/
 UNIT_FAULT_BUSY := s/line_busy <= active \| burst_fire/line_busy <= (active \&\& !silence) | burst_fire/
-UNIT_FAULT_COUNT := s/assign head_ready = slot_valid\[head\];/assign head_ready = slot_valid[head] \& slot_ready[head];/
+UNIT_FAULT_HANDED := s/assign walk_abandon = walk_state != K_IDLE \&\& !walk_handed/assign walk_abandon = walk_state != K_IDLE/
+UNIT_FAULT_UNCOUNTED := s/assign stream_count = walk_coop \&\& /assign stream_count = walk_coop \&\& !walk_coop \&\& /
 UNIT_FAULT_EQD := s/assign eqd_event = cfg_eqd_write \& \(locked \| lock_load\);/assign eqd_event = cfg_eqd_write \& locked;/
 UNIT_FAULT_LATE := s/assign cfg_tx_disable_next = .*/assign cfg_tx_disable_next = cfg_tx_disable;/; \
     s/cfg_tx_disable <= cfg_tx_disable_next;/if (write_ok \& decoded_register[CTRL]) cfg_tx_disable <= command_wdata[2];/
@@ -354,15 +355,9 @@ unit-fault:
 	$(call unit_fault,silence_not_held,output_stage.sv,$(UNIT_FAULT_HOLD),output_stage_tb,a silence that ends when the bit clears)
 	$(call unit_fault,busy_silenced,output_stage.sv,$(UNIT_FAULT_BUSY),correction_pause_tb,line_busy dropped by the silence)
 	$(call unit_fault,bit_late,ahb_register_file.sv,$(UNIT_FAULT_LATE),ahb_regs_tb,CTRL[2] taken one edge after its write)
-	$(call unit_fault,handover_waits_count,alloc_engine.sv,$(UNIT_FAULT_COUNT),alloc_engine_lead_tb,a hand-over that waits for the record count)
+	$(call unit_fault,handed_walk_dropped,alloc_engine.sv,$(UNIT_FAULT_HANDED),alloc_engine_lead_tb,a handed-over burst's walk dropped at an engine_en clear)
+	$(call unit_fault,stream_reads_uncounted,alloc_engine.sv,$(UNIT_FAULT_UNCOUNTED),alloc_engine_lead_tb,stream reads left out of the walk's sum)
 	$(call unit_fault,eqd_lock_lost,alloc_engine.sv,$(UNIT_FAULT_EQD),alloc_engine_lead_tb,an EQD write in the lock cycle left out)
-
-# Cases of the lead-time bench that the engine is known to miss: the follower of a long first burst in
-# a late map, with a consumer at the line rate from the hand-over on. The target fails while they do.
-unit-limits:
-	mkdir -p $(UNIT_DIR)
-	$(call simulate,alloc_engine_lead_tb,$(UNIT_DIR)/alloc_engine_lead_limits.log,$(RTL_FILES) $(UNIT_MODELS) tb/unit/alloc_engine_lead_tb.sv +limits); \
-	grep -E '^(ERROR|TEST)' $(UNIT_DIR)/alloc_engine_lead_limits.log; tail -1 $(UNIT_DIR)/alloc_engine_lead_limits.log | grep -q '^TEST PASS$$'
 
 # FLOORPLAN AND SCAN TARGETS
 # The check must pass on the placed design and fail on two damaged copies: one whose first queue

@@ -139,8 +139,6 @@ module alloc_engine
   logic        overlap;            // head starts before the end of the last handed-over burst
   logic        last_length_valid;
   logic        last_length_ready;
-  logic        length_to_last;
-  logic        last_slot;          // slot whose length the last handed-over burst waits for
 
   // OFFSET COMPUTATION
   // A strobe replaces the pending offset, an EQD write adds (old - new). Corrections stop while busy.
@@ -443,6 +441,44 @@ module alloc_engine
     end
   end
 
+  // FIRST-RECORD FLAGS
+  // Bit 48 of every record, kept beside each table and cleared when a map starts in it. The scanner
+  // finds the next burst's first record and the burst's record count here, without reading.
+  logic [255:0] first_flags [2];
+  logic [1:0]   flags_clear;
+
+  for (genvar t = 0; t < 2; t++) begin : g_flags
+    assign flags_clear[t] = writer_state == W_IDLE && map_event && free_found && free_table == 1'(t);
+
+    for (genvar g = 0; g < 4; g++) begin : g_quarter
+      logic quarter_clk;
+      logic quarter_write;
+
+      assign quarter_write = write_now && write_table == 1'(t) && bwm_index_q[7:6] == 2'(g);
+
+      clock_gate u_flags_gate (
+        .clk         (clk),
+        .enable      (flags_clear[t] || quarter_write),
+        .test_enable (scan_en),
+        .gated_clk   (quarter_clk)
+      );
+
+      logic [63:0] flags_value;
+
+      always_ff @(posedge quarter_clk) begin
+        for (int b = 0; b < 64; b++) begin
+          if (quarter_write && bwm_index_q[5:0] == 6'(b)) begin
+            flags_value[b] <= bwm_record_q[48];
+          end else if (flags_clear[t]) begin
+            flags_value[b] <= 1'b0;
+          end
+        end
+      end
+
+      assign first_flags[t][64 * g +: 64] = flags_value;
+    end
+  end
+
   // READ PIPELINE
   // Request, macro input registers, macro read, read data register.
   logic        read_valid_1;
@@ -451,49 +487,51 @@ module alloc_engine
   logic        read_stream_1;
   logic        read_stream_2;
   logic        read_stream_3;
+  logic        read_walk_1;
+  logic        read_walk_2;
+  logic        read_walk_3;
+  logic        read_count_1;    // stream read whose grant goes into the walk's sum
+  logic        read_count_2;
+  logic        read_count_3;
   logic        read_table_1;
   logic        read_table_2;
   logic [6:0]  read_tag_1;     // first, last, profile, PLOAM of a stream read
   logic [6:0]  read_tag_2;
   logic [6:0]  read_tag_3;
-  logic        read_epoch_1;   // scan reads of an abandoned walk are dropped by epoch
+  logic        read_epoch_1;   // reads of an abandoned scan or walk are dropped by epoch
   logic        read_epoch_2;
   logic        read_epoch_3;
   logic [48:0] record;
 
   logic        scan_request;
   logic        scan_epoch;
-
-  // Stream jobs
-  logic [1:0] job_valid;
-  logic       job_table [2];
-  logic [7:0] job_first [2];
-  logic [8:0] job_records [2];
-  logic [1:0] job_known;      // record count known
-  logic [3:0] job_profile [2];
-  logic       job_ploam [2];
-  logic       job_head;
-  logic       job_tail;
-  logic [8:0] job_sent;
-  logic [2:0] stream_inflight;
-  logic [2:0] alloc_count;
-  logic       job_done;
-  logic       job_more;
-  logic       head_closing;
   logic [7:0]  scan_address;
+  logic        scan_table;
+
   logic        stream_request;
   logic        stream_go;
   logic [7:0]  stream_address;
   logic        stream_table;
   logic [6:0]  stream_tag;
+  logic        stream_count;
+
+  logic        walk_request;
+  logic        walk_go;
+  logic [7:0]  walk_address;
+  logic        walk_table;
+  logic        walk_epoch;
+
   logic        read_now;
   logic        read_table;
   logic [7:0]  read_address;
-  logic        scan_granted;
 
-  assign read_now = stream_go | scan_request;
-  assign scan_granted = scan_request & !stream_go;
-  assign read_address = stream_go ? stream_address : scan_address;
+  // A first record goes ahead of the stream, which has four allocations queued, and the walk takes
+  // what both leave.
+  assign stream_go = stream_request & !scan_request;
+  assign walk_go = walk_request & !stream_request & !scan_request;
+  assign read_now = scan_request | stream_go | walk_go;
+  assign read_table = scan_request ? scan_table : (stream_go ? stream_table : walk_table);
+  assign read_address = scan_request ? scan_address : (stream_go ? stream_address : walk_address);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -525,12 +563,18 @@ module alloc_engine
     read_stream_1 <= stream_go;
     read_stream_2 <= read_stream_1;
     read_stream_3 <= read_stream_2;
+    read_walk_1 <= walk_go;
+    read_walk_2 <= read_walk_1;
+    read_walk_3 <= read_walk_2;
+    read_count_1 <= stream_go & stream_count;
+    read_count_2 <= read_count_1;
+    read_count_3 <= read_count_2;
     read_table_1 <= read_table;
     read_table_2 <= read_table_1;
     read_tag_1 <= stream_tag;
     read_tag_2 <= read_tag_1;
     read_tag_3 <= read_tag_2;
-    read_epoch_1 <= scan_epoch;
+    read_epoch_1 <= scan_request ? scan_epoch : walk_epoch;
     read_epoch_2 <= read_epoch_1;
     read_epoch_3 <= read_epoch_2;
     record <= read_table_2 ? table_read_data[1][48:0] : table_read_data[0][48:0];
@@ -543,7 +587,6 @@ module alloc_engine
   logic [3:0]  record_profile;
   logic        record_ploam;
   logic        record_report;
-  logic        record_new;
 
   assign record_start = record[16:0];
   assign record_grant = record[33:17];
@@ -551,12 +594,10 @@ module alloc_engine
   assign record_profile = record[45:42];
   assign record_ploam = record[46];
   assign record_report = record[47];
-  assign record_new = record[48];
 
   // PENDING BURSTS
   // Two slots: bursts evaluated ahead of their hand-over, in start order.
   logic [1:0]        slot_valid;
-  logic [1:0]        slot_ready;
   logic [1:0]        slot_table;
   logic [7:0]        slot_first [2];
   logic [8:0]        slot_records [2];
@@ -569,9 +610,12 @@ module alloc_engine
   logic signed [18:0] eval_base;
   logic [2:0]        eval_steps;
   logic              slot_open;
-  logic              slot_close;      // records counted
+  logic              slot_close;      // record count known
   logic              slot_measure;    // line length known
   logic [1:0]        slot_measured;
+  logic [1:0]        slot_summed;     // taken by the walk
+  logic [1:0]        slot_checked;
+  logic [1:0]        slot_late;
   logic              head;
   logic              tail;
 
@@ -590,66 +634,89 @@ module alloc_engine
     );
   end
 
+  // NEXT FIRST RECORD
+  // The first flag at or above the probe, in two register stages: groups of 16 flags, then the
+  // first group that holds one. None gives the table's record count.
+  logic [8:0]   scan_probe;
+  logic [1:0]   probe_age;
+  logic         probe_ready;
+  logic [8:0]   scan_records;
+  logic [255:0] probe_flags;
+  logic [15:0]  probe_low;        // flags at or above the probe's place in its group
+  logic [15:0]  group_any;
+  logic [3:0]   group_first [16];
+  logic [8:0]   next_first;
+
+  assign probe_flags = first_flags[scan_table];
+  assign probe_ready = probe_age == 2'd2;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      probe_low[b] = 4'(b) >= scan_probe[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++) begin
+      logic [15:0] masked;
+      if (scan_probe[8] || 4'(g) < scan_probe[7:4]) begin
+        masked = '0;
+      end else if (4'(g) == scan_probe[7:4]) begin
+        masked = probe_flags[16 * g +: 16] & probe_low;
+      end else begin
+        masked = probe_flags[16 * g +: 16];
+      end
+      group_any[g] <= masked != '0;
+      group_first[g] <= '0;
+      for (int b = 15; b >= 0; b--) begin
+        if (masked[b]) begin
+          group_first[g] <= 4'(b);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_first <= scan_records;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        next_first <= {1'b0, 4'(g), group_first[g]};
+      end
+    end
+  end
+
   // SCANNER
-  // A burst's first record is read alone and evaluated. The walk then requests one record a cycle
-  // in cycles that the stream leaves free, up to the next first record or the end of the table.
-  localparam logic [2:0] S_IDLE = 3'd0;
-  localparam logic [2:0] S_WAIT = 3'd1;
-  localparam logic [2:0] S_EVAL_LOAD = 3'd2;
-  localparam logic [2:0] S_EVAL_CHECK = 3'd3;
-  localparam logic [2:0] S_WALK = 3'd4;
+  // Records ahead of the table's first burst are counted one a cycle. A burst's first record is read
+  // alone and evaluated, and its record count comes from the flags.
+  localparam logic [1:0] S_IDLE = 2'd0;
+  localparam logic [1:0] S_WAIT = 2'd1;
+  localparam logic [1:0] S_EVAL_LOAD = 2'd2;
+  localparam logic [1:0] S_EVAL_CHECK = 2'd3;
 
-  logic [2:0]  scan_state;
+  logic [1:0]  scan_state;
   logic        scan_active;
-  logic        scan_table;
   logic [1:0]  scan_tag;
-  logic [8:0]  scan_records;
-  logic [8:0]  scan_index;       // next record to take in
-  logic [8:0]  scan_issue;       // next record to request on the walk
-  logic        scan_in_burst;
-  logic        scan_ending;      // the walk met the next first record
-  logic        scan_dropped;
-  logic [19:0] scan_sum;
-  logic [8:0]  scan_burst_records;
+  logic [8:0]  scan_index;
   logic        eval_stale;
-
+  logic        eval_drop;
   logic        take_found;
   logic        take_table;
   logic [1:0]  take_distance;
   logic [1:0]  record_distance;
   logic signed [18:0] frame_shift;
   logic        scan_data;
-  logic        finalize;
   logic        scan_finished;
-  logic        walk_request;
-  logic        feeding;          // the walk hands its records to the stream
-  logic        feed_push;
-  logic        feed_wait;        // a record reached the stream's frontier while its reads were on their way
-  logic [3:0]  queue_fill;
-  logic [2:0]  walk_inflight;
-  logic [16:0] hold_grant;       // last record of the burst that the walk took in
-  logic [7:0]  hold_index;
-  logic        hold_report;
+  logic        scan_orphan_now;
   logic        first_request;
-  logic [19:0] sum_next;
-  logic [20:0] sum_wide;
-
-  logic        length_start;
-  logic        length_busy;
-  logic        length_done;
-  logic        length_owned;     // the running computation belongs to this enable period
-  logic        length_slot;
-  logic [19:0] length_cycles;
-  logic [19:0] length_words;
-  logic [20:0] length_fields;
-  logic [20:0] profile_fields;
-  logic        scan_ploam;
+  logic        scan_late;
+  logic        scan_orphan;
+  logic        scan_stale;
 
   assign take_found = (table_state[0] == T_CLOSED) || (table_state[1] == T_CLOSED);
   assign take_table = (table_state[0] == T_CLOSED && table_state[1] == T_CLOSED) ? closed_first
                     : (table_state[0] != T_CLOSED);
   assign take_distance = table_tag[take_table] - frame[1:0];
-  assign scan_data = read_valid_3 & !read_stream_3 & (read_epoch_3 == scan_epoch);
+  assign scan_data = read_valid_3 & !read_stream_3 & !read_walk_3 & (read_epoch_3 == scan_epoch);
   assign scan_finished = scan_index == scan_records;
 
   always_comb begin
@@ -660,115 +727,25 @@ module alloc_engine
     endcase
   end
 
-  assign first_request = scan_state == S_IDLE && scan_active && !scan_finished && !slot_valid[tail];
-  assign walk_request = scan_state == S_WALK && !scan_ending && scan_issue != scan_records
-                      && !(feeding && queue_fill >= 4'd4);
-  assign scan_request = enabled & (first_request | walk_request);
-  assign scan_address = (scan_state == S_WALK) ? scan_issue[7:0] : scan_index[7:0];
-
-  assign walk_inflight = {2'b00, read_valid_1 & !read_stream_1} + {2'b00, read_valid_2 & !read_stream_2}
-                       + {2'b00, read_valid_3 & !read_stream_3};
-
-  // Once the stream of a burst that is still being counted has caught up with the walk, the walk
-  // passes each record on as soon as the record after it shows that it is not the last, so every
-  // record is read once.
-  assign feeding = job_valid[job_head] && !job_known[job_head]
-                 && {1'b0, job_sent} + 10'd1 == {1'b0, scan_burst_records};
-  assign feed_push = feeding && scan_state == S_WALK && scan_data && !record_new && stream_inflight == '0;
-  assign feed_wait = feeding && scan_state == S_WALK && scan_data && !record_new && stream_inflight != '0;
-  assign queue_fill = {1'b0, alloc_count} + {1'b0, stream_inflight} + {1'b0, walk_inflight};
-
-  logic hold_clk;
-
-  clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      ((scan_state == S_WAIT && scan_data && record_new)
-                  || (scan_state == S_WALK && scan_data && !record_new && !feed_wait)),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_grant <= record_grant;
-    hold_index <= record_index;
-    hold_report <= record_report;
-  end
-
-  // The length unit takes one burst at a time; a burst that is dropped needs none.
-  assign finalize = enabled && scan_state == S_WALK && (scan_ending || scan_finished)
-                  && (scan_dropped || !length_busy);
-
-  assign sum_wide = {1'b0, scan_sum} + {4'd0, record_grant};
-  assign sum_next = (sum_wide > {1'b0, SUM_LIMIT}) ? SUM_LIMIT : sum_wide[19:0];
+  assign scan_orphan_now = enabled && scan_state == S_IDLE && scan_active && probe_ready && !scan_finished
+                         && scan_index != next_first;
+  assign first_request = scan_state == S_IDLE && scan_active && probe_ready && !scan_finished
+                       && scan_index == next_first && !slot_valid[tail];
+  assign scan_request = enabled & first_request;
+  assign scan_address = scan_index[7:0];
+  assign eval_drop = eval_stale || slot_distance[tail] < EVAL_MARGIN;
 
   assign eval_steps = {1'b0, eval_first_step} + {1'b0, step};
   assign slot_load[0] = scan_state == S_EVAL_LOAD && tail == 1'b0;
   assign slot_load[1] = scan_state == S_EVAL_LOAD && tail == 1'b1;
 
-  // LENGTH
-  // Its inputs are held from the start to the result, while the scanner goes on to the next burst.
-  assign length_start = finalize & !scan_dropped;
-
-  always_ff @(posedge clk) begin
-    if (slot_open) begin
-      profile_fields <= {cfg_profile[24 * record_profile + 16 +: 8], cfg_profile[24 * record_profile +: 13]};
-      scan_ploam <= record_ploam;
-    end
-  end
-
-  logic length_clk;
-
-  clock_gate u_length_gate (
-    .clk         (clk),
-    .enable      (length_start),
-    .test_enable (scan_en),
-    .gated_clk   (length_clk)
-  );
-
-  always_ff @(posedge length_clk) begin
-    length_words <= scan_sum + 20'd2 + (scan_ploam ? 20'd8 : 20'd0);
-    length_fields <= profile_fields;
-    length_slot <= tail;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      length_owned <= 1'b0;
-    end else if (!enabled) begin
-      length_owned <= 1'b0;
-    end else if (length_start) begin
-      length_owned <= 1'b1;
-    end else if (length_done) begin
-      length_owned <= 1'b0;
-    end
-  end
-
-  engine_length u_length (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .start          (length_start),
-    .fs_words       (length_words),
-    .info_words     (length_fields[7:0]),
-    .extra_puncture (length_fields[12:8]),
-    .preamble_count (length_fields[20:13]),
-    .busy           (length_busy),
-    .done           (length_done),
-    .line_cycles    (length_cycles)
-  );
-
-  logic scan_late;
-  logic scan_orphan;
-  logic scan_stale;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_state <= S_IDLE;
       scan_active <= 1'b0;
-      scan_in_burst <= 1'b0;
-      scan_ending <= 1'b0;
-      scan_dropped <= 1'b0;
       scan_index <= '0;
-      scan_issue <= '0;
+      scan_probe <= '0;
+      probe_age <= '0;
       scan_epoch <= 1'b0;
       scan_late <= 1'b0;
       scan_orphan <= 1'b0;
@@ -776,13 +753,14 @@ module alloc_engine
       tail <= 1'b0;
     end else begin
       scan_late <= 1'b0;
-      scan_orphan <= 1'b0;
+      scan_orphan <= scan_orphan_now;
       scan_stale <= 1'b0;
+      if (!probe_ready) begin
+        probe_age <= probe_age + 2'd1;
+      end
       if (!enabled) begin
         scan_state <= S_IDLE;
         scan_active <= 1'b0;
-        scan_in_burst <= 1'b0;
-        scan_ending <= 1'b0;
         tail <= head;
         if (scan_state != S_IDLE) begin
           scan_epoch <= !scan_epoch;
@@ -798,67 +776,37 @@ module alloc_engine
                   scan_tag <= table_tag[take_table];
                   scan_records <= table_records[take_table];
                   scan_index <= '0;
+                  scan_probe <= '0;
+                  probe_age <= '0;
                 end else begin
                   scan_stale <= 1'b1;
                 end
               end
             end else if (scan_finished) begin
               scan_active <= 1'b0;
-            end else if (scan_granted) begin
+            end else if (scan_orphan_now) begin
+              scan_index <= scan_index + 9'd1;
+            end else if (scan_request) begin
+              scan_probe <= scan_index + 9'd1;
+              probe_age <= '0;
               scan_state <= S_WAIT;
             end
           end
           S_WAIT: begin
             if (scan_data) begin
-              scan_index <= scan_index + 9'd1;
-              scan_issue <= scan_index + 9'd1;
-              if (record_new) begin
-                scan_in_burst <= 1'b1;
-                scan_dropped <= 1'b0;
-                scan_sum <= {3'd0, record_grant};
-                scan_burst_records <= 9'd1;
-                scan_state <= S_EVAL_LOAD;
-              end else begin
-                scan_orphan <= 1'b1;
-                scan_state <= S_IDLE;
-              end
+              scan_state <= S_EVAL_LOAD;
             end
           end
           S_EVAL_LOAD: begin
             scan_state <= S_EVAL_CHECK;
           end
-          S_EVAL_CHECK: begin
-            if (eval_stale || slot_distance[tail] < EVAL_MARGIN) begin
-              scan_dropped <= 1'b1;
-              scan_late <= 1'b1;
-            end
-            scan_state <= S_WALK;
-          end
-          S_WALK: begin
-            if (scan_granted) begin
-              scan_issue <= scan_issue + 9'd1;
-            end
-            if (scan_data && (record_new || feed_wait)) begin
-              // The next burst's first record is read again alone, and a record that the stream's reads
-              // would overtake is read again; reads already on their way are dropped.
-              scan_ending <= record_new;
-              scan_issue <= scan_index;
-              scan_epoch <= !scan_epoch;
-            end else if (scan_data) begin
-              scan_index <= scan_index + 9'd1;
-              scan_sum <= sum_next;
-              scan_burst_records <= scan_burst_records + 9'd1;
-            end
-            if (finalize) begin
-              scan_in_burst <= 1'b0;
-              scan_ending <= 1'b0;
-              scan_state <= S_IDLE;
-              if (!scan_dropped) begin
-                tail <= !tail;
-              end
-            end
-          end
           default: begin
+            if (eval_drop) begin
+              scan_late <= 1'b1;
+            end else begin
+              tail <= !tail;
+            end
+            scan_index <= next_first;
             scan_state <= S_IDLE;
           end
         endcase
@@ -877,15 +825,198 @@ module alloc_engine
     end
   end
 
+  // RECORD WALK
+  // The walk sums a burst's grants for its length, one burst at a time in start order. It reads from
+  // the burst's last record down, in cycles that the scanner and the stream leave free. Once the
+  // burst's own stream runs, the stream's reads below the walk count too, and the sum is complete
+  // when the two meet, so the walk never waits for the assembler.
+  localparam logic [1:0] K_IDLE = 2'd0;
+  localparam logic [1:0] K_WALK = 2'd1;
+  localparam logic [1:0] K_DRAIN = 2'd2;
+  localparam logic [1:0] K_READY = 2'd3;
+
+  logic [1:0]  walk_state;
+  logic [8:0]  walk_first;
+  logic [8:0]  walk_low;         // lowest record requested
+  logic [19:0] walk_sum;
+  logic        walk_ploam;
+  logic [20:0] walk_fields;
+  logic        walk_slot;
+  logic        walk_handed;      // the burst is handed over
+  logic        walk_job;
+  logic [1:0]  walk_drain;
+  logic        walk_pick;
+  logic        walk_start;
+  logic        walk_abandon;
+  logic        walk_coop;        // the stream reads the walk's burst
+  logic        walk_covered;
+  logic [8:0]  stream_next;
+  logic        walk_add;
+  logic [19:0] walk_sum_next;
+  logic [20:0] walk_sum_wide;
+  logic [3:0]  pick_profile;
+
+  logic        handover_pop;
+  logic [1:0]  job_valid;
+  logic        job_head;
+  logic        job_tail;
+  logic [8:0]  job_sent;
+  logic [7:0]  job_first [2];
+
+  logic        length_start;
+  logic        length_busy;
+  logic        length_done;
+  logic        length_owned;     // the running computation still has its burst
+  logic        length_slot;
+  logic        length_handed;
+  logic        length_abandon;
+  logic [19:0] length_cycles;
+  logic [19:0] length_words;
+  logic [20:0] length_fields;
+
+  // Bursts are taken in order: the head slot first, the other one once the head has been taken.
+  assign walk_pick = (slot_valid[head] && !slot_summed[head]) ? head : !head;
+  assign walk_start = walk_state == K_IDLE && slot_valid[walk_pick] && slot_checked[walk_pick]
+                    && !slot_late[walk_pick] && !slot_summed[walk_pick]
+                    && !(handover_pop && head == walk_pick) && enabled;
+  assign walk_abandon = walk_state != K_IDLE && !walk_handed
+                      && (!enabled || (handover_pop && head == walk_slot && !accept));
+
+  assign stream_next = {1'b0, job_first[job_head]} + job_sent;
+  assign walk_coop = walk_handed && job_valid[walk_job] && job_head == walk_job;
+  assign walk_covered = walk_low == walk_first || (walk_coop && stream_next >= walk_low);
+  assign walk_request = walk_state == K_WALK && !walk_covered && !walk_abandon;
+  assign walk_address = 8'(walk_low - 9'd1);
+  assign stream_count = walk_coop && walk_state == K_WALK && stream_next < walk_low;
+
+  assign walk_add = read_valid_3 && ((read_walk_3 && read_epoch_3 == walk_epoch) || read_count_3);
+  assign walk_sum_wide = {1'b0, walk_sum} + {4'd0, record_grant};
+  assign walk_sum_next = (walk_sum_wide > {1'b0, SUM_LIMIT}) ? SUM_LIMIT : walk_sum_wide[19:0];
+  assign pick_profile = slot_profile[walk_pick];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_state <= K_IDLE;
+      walk_epoch <= 1'b0;
+      walk_handed <= 1'b0;
+    end else begin
+      case (walk_state)
+        K_IDLE: begin
+          if (walk_start) begin
+            walk_state <= K_WALK;
+            walk_handed <= 1'b0;
+          end
+        end
+        K_WALK: begin
+          if (walk_abandon) begin
+            walk_state <= K_IDLE;
+            walk_epoch <= !walk_epoch;
+          end else if (walk_covered) begin
+            walk_state <= K_DRAIN;
+          end
+        end
+        K_DRAIN: begin
+          if (walk_abandon) begin
+            walk_state <= K_IDLE;
+          end else if (walk_drain == 2'd0) begin
+            walk_state <= K_READY;
+          end
+        end
+        default: begin
+          if (walk_abandon || length_start) begin
+            walk_state <= K_IDLE;
+          end
+        end
+      endcase
+      if (walk_state != K_IDLE && !walk_handed && accept && head == walk_slot) begin
+        walk_handed <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      walk_table <= slot_table[walk_pick];
+      walk_first <= {1'b0, slot_first[walk_pick]};
+      walk_low <= {1'b0, slot_first[walk_pick]} + slot_records[walk_pick];
+      walk_ploam <= slot_ploam[walk_pick];
+      walk_fields <= {cfg_profile[24 * pick_profile + 16 +: 8], cfg_profile[24 * pick_profile +: 13]};
+      walk_slot <= walk_pick;
+      walk_sum <= '0;
+    end else begin
+      if (walk_go) begin
+        walk_low <= walk_low - 9'd1;
+      end
+      if (walk_add) begin
+        walk_sum <= walk_sum_next;
+      end
+    end
+    if (walk_state == K_WALK) begin
+      walk_drain <= 2'd2;
+    end else if (walk_drain != 2'd0) begin
+      walk_drain <= walk_drain - 2'd1;
+    end
+    if (accept && head == walk_slot) begin
+      walk_job <= job_tail;
+    end
+  end
+
+  // LENGTH
+  // Its inputs are held from the start to the result, while the walk goes on to the next burst.
+  assign length_start = walk_state == K_READY && !walk_abandon && !length_busy;
+  assign length_abandon = length_owned && !length_handed
+                        && (!enabled || (handover_pop && head == length_slot && !accept));
+
+  logic length_clk;
+
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (length_start),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    length_words <= walk_sum + 20'd2 + (walk_ploam ? 20'd8 : 20'd0);
+    length_fields <= walk_fields;
+    length_slot <= walk_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      length_owned <= 1'b0;
+      length_handed <= 1'b0;
+    end else begin
+      if (length_start) begin
+        length_owned <= 1'b1;
+        length_handed <= walk_handed || (accept && head == walk_slot);
+      end else if (length_done || length_abandon) begin
+        length_owned <= 1'b0;
+      end else if (length_owned && accept && head == length_slot) begin
+        length_handed <= 1'b1;
+      end
+    end
+  end
+
+  engine_length u_length (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (length_start),
+    .fs_words       (length_words),
+    .info_words     (length_fields[7:0]),
+    .extra_puncture (length_fields[12:8]),
+    .preamble_count (length_fields[20:13]),
+    .busy           (length_busy),
+    .done           (length_done),
+    .line_cycles    (length_cycles)
+  );
+
   // Slot contents
   // A burst is judged late again when the one ahead of it leaves the queue, which is when a
   // single-candidate engine would first read it. A late slot is counted then and dropped as head.
-  logic       handover_pop;
   logic       late_pop;
   logic       overlap_pop;
   logic       head_settled;     // the overlap flag belongs to the current head
-  logic [1:0] slot_checked;
-  logic [1:0] slot_late;
   logic       promote_late;
 
   assign late_pop = slot_valid[head] & slot_late[head] & !handover_now;
@@ -897,27 +1028,27 @@ module alloc_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      slot_ready <= '0;
       slot_checked <= '0;
       slot_late <= '0;
       slot_measured <= '0;
+      slot_summed <= '0;
       head <= 1'b0;
       head_settled <= 1'b0;
     end else if (!enabled) begin
       head_settled <= 1'b0;
       slot_valid <= '0;
-      slot_ready <= '0;
       slot_checked <= '0;
       slot_late <= '0;
       slot_measured <= '0;
+      slot_summed <= '0;
     end else begin
       head_settled <= !handover_pop;
       if (handover_pop) begin
         slot_valid[head] <= 1'b0;
-        slot_ready[head] <= 1'b0;
         slot_checked[head] <= 1'b0;
         slot_late[head] <= 1'b0;
         slot_measured[head] <= 1'b0;
+        slot_summed[head] <= 1'b0;
         head <= !head;
       end
       if (promote_late) begin
@@ -925,20 +1056,20 @@ module alloc_engine
       end
       if (slot_open) begin
         slot_valid[tail] <= 1'b1;
-        slot_ready[tail] <= 1'b0;
         slot_checked[tail] <= 1'b0;
         slot_late[tail] <= 1'b0;
         slot_measured[tail] <= 1'b0;
+        slot_summed[tail] <= 1'b0;
       end
       if (scan_state == S_EVAL_CHECK) begin
-        if (eval_stale || slot_distance[tail] < EVAL_MARGIN) begin
+        if (eval_drop) begin
           slot_valid[tail] <= 1'b0;
         end else begin
           slot_checked[tail] <= 1'b1;
         end
       end
-      if (slot_close) begin
-        slot_ready[tail] <= 1'b1;
+      if (walk_start) begin
+        slot_summed[walk_pick] <= 1'b1;
       end
       if (slot_measure && !(handover_pop && head == length_slot)) begin
         slot_measured[length_slot] <= 1'b1;
@@ -946,9 +1077,9 @@ module alloc_engine
     end
   end
 
-  assign slot_open = scan_state == S_WAIT && scan_data && !scan_in_burst && record_new;
-  assign slot_close = length_start;
-  assign slot_measure = length_done & length_owned;
+  assign slot_open = scan_state == S_WAIT && scan_data;
+  assign slot_close = scan_state == S_EVAL_CHECK;
+  assign slot_measure = length_done & length_owned & !length_handed;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot_fields
     logic open_clk;
@@ -991,7 +1122,7 @@ module alloc_engine
     end
 
     always_ff @(posedge close_clk) begin
-      records_value <= scan_burst_records;
+      records_value <= next_first - scan_index;
     end
 
     always_ff @(posedge measure_clk) begin
@@ -1022,8 +1153,6 @@ module alloc_engine
   logic               drop_offset_now;
   logic               drop_late_now;
 
-  // A burst is handed over while its records are still being counted; its stream then stays
-  // behind the walk.
   assign head_ready = slot_valid[head];
   assign head_distance = slot_distance[head];
 
@@ -1067,13 +1196,13 @@ module alloc_engine
   assign head_lead = 23'(head_distance) - 23'(wait_distance);
 
   // A burst can be handed over before its length is known; the next overlap test waits for it,
-  // and for one more cycle in which the overlap flag takes the new length.
+  // and for one more cycle in which the overlap flag takes the new length. A burst that was handed
+  // over keeps its walk and length through an engine_en clear.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_length <= '0;
       last_length_valid <= 1'b1;
       last_length_ready <= 1'b1;
-      length_to_last <= 1'b0;
     end else begin
       last_length_ready <= last_length_valid;
       if (accept) begin
@@ -1083,13 +1212,10 @@ module alloc_engine
           last_length <= length_cycles;
         end else begin
           last_length_valid <= 1'b0;
-          length_to_last <= 1'b1;
-          last_slot <= head;
         end
-      end else if (slot_measure && length_to_last && length_slot == last_slot) begin
+      end else if (length_done && length_owned && length_handed) begin
         last_length <= length_cycles;
         last_length_valid <= 1'b1;
-        length_to_last <= 1'b0;
       end
     end
   end
@@ -1117,48 +1243,40 @@ module alloc_engine
   end
 
   // STREAM JOBS
+  logic       job_table [2];
+  logic [8:0] job_records [2];
+  logic [3:0] job_profile [2];
+  logic       job_ploam [2];
+  logic [2:0] stream_inflight;
+  logic [2:0] alloc_count;
+  logic       job_done;
+
   assign stream_inflight = {2'b00, read_valid_1 & read_stream_1} + {2'b00, read_valid_2 & read_stream_2}
                          + {2'b00, read_valid_3 & read_stream_3};
-  // Before its count is known, a job reads only records that the walk has passed, so none of them
-  // is its last.
-  assign job_more = job_known[job_head] ? job_sent != job_records[job_head]
-                                        : {1'b0, job_sent} + 10'd1 < {1'b0, scan_burst_records};
-  assign stream_request = job_valid[job_head] && job_more && (alloc_count + stream_inflight) < 3'd4;
+  assign stream_request = job_valid[job_head] && job_sent != job_records[job_head]
+                        && (alloc_count + stream_inflight) < 3'd4;
   assign stream_address = job_first[job_head] + job_sent[7:0];
   assign stream_table = job_table[job_head];
-  assign stream_tag = {job_sent == '0, job_known[job_head] && job_sent == job_records[job_head] - 9'd1,
-                       job_profile[job_head], job_ploam[job_head]};
-  assign read_table = stream_go ? stream_table : scan_table;
-
-  assign stream_go = stream_request;
-  assign job_done = job_valid[job_head] && job_known[job_head] && job_sent == job_records[job_head];
-  assign head_closing = slot_close && tail == head;
+  assign stream_tag = {job_sent == '0, job_sent == job_records[job_head] - 9'd1, job_profile[job_head],
+                       job_ploam[job_head]};
+  assign job_done = job_valid[job_head] && job_sent == job_records[job_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid <= '0;
-      job_known <= '0;
       job_head <= 1'b0;
       job_tail <= 1'b0;
       job_sent <= '0;
     end else begin
-      for (int j = 0; j < 2; j++) begin
-        if (job_valid[j] && !job_known[j] && slot_close) begin
-          job_records[j] <= scan_burst_records;
-          job_known[j] <= 1'b1;
-        end
-      end
       if (accept) begin
         job_valid[job_tail] <= 1'b1;
-        job_known[job_tail] <= slot_ready[head] | head_closing;
-        job_records[job_tail] <= head_closing ? scan_burst_records : slot_records[head];
         job_tail <= !job_tail;
       end
       if (job_done) begin
         job_valid[job_head] <= 1'b0;
         job_head <= !job_head;
         job_sent <= '0;
-      end else if (stream_go || feed_push) begin
+      end else if (stream_go) begin
         job_sent <= job_sent + 9'd1;
       end
     end
@@ -1176,18 +1294,21 @@ module alloc_engine
 
     logic       table_value;
     logic [7:0] first_value;
+    logic [8:0] records_value;
     logic [3:0] profile_value;
     logic       ploam_value;
 
     always_ff @(posedge job_clk) begin
       table_value <= slot_table[head];
       first_value <= slot_first[head];
+      records_value <= slot_records[head];
       profile_value <= slot_profile[head];
       ploam_value <= slot_ploam[head];
     end
 
     assign job_table[j] = table_value;
     assign job_first[j] = first_value;
+    assign job_records[j] = records_value;
     assign job_profile[j] = profile_value;
     assign job_ploam[j] = ploam_value;
   end
@@ -1202,17 +1323,9 @@ module alloc_engine
   logic                  alloc_pop;
   logic [ALLOC_BITS-1:0] alloc_word;
 
-  assign alloc_push = (read_valid_3 & read_stream_3) | feed_push;
+  assign alloc_push = read_valid_3 & read_stream_3;
   assign alloc_pop = alloc_valid & alloc_ready;
-
-  always_comb begin
-    if (feed_push) begin
-      alloc_word = {job_sent == '0, 1'b0, job_profile[job_head], job_ploam[job_head], hold_report, hold_index,
-                    hold_grant};
-    end else begin
-      alloc_word = {read_tag_3, record_report, record_index, record_grant};
-    end
-  end
+  assign alloc_word = {read_tag_3, record_report, record_index, record_grant};
 
   for (genvar k = 0; k < 4; k++) begin : g_alloc
     logic                  entry_clk;
@@ -1262,6 +1375,7 @@ module alloc_engine
                    || (slot_valid[1] && slot_table[1] == 1'(t))
                    || (job_valid[0] && job_table[0] == 1'(t))
                    || (job_valid[1] && job_table[1] == 1'(t))
+                   || (walk_state != K_IDLE && walk_table == 1'(t))
                    || (read_valid_1 && read_table_1 == 1'(t))
                    || (read_valid_2 && read_table_2 == 1'(t));
     end

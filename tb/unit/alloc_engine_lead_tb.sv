@@ -159,6 +159,8 @@ module alloc_engine_lead_tb;
   int          loads;
   int          count_late;
   int          count_overlap;
+  int          expect_overlap;
+  int          pending_overlap;             // overlap drops that the next run_bursts expects
   int          count_offset;
   int          count_stale;
   int          count_overrun;
@@ -243,6 +245,7 @@ module alloc_engine_lead_tb;
     loads = 0;
     count_late = 0;
     count_overlap = 0;
+    expect_overlap = 0;
     count_offset = 0;
     count_stale = 0;
     count_overrun = 0;
@@ -326,7 +329,7 @@ module alloc_engine_lead_tb;
     if (beats.size() != expect_beats.size() || mismatch >= 0) begin
       bad = 1'b1;
     end
-    if (count_late + count_overlap + count_offset + count_stale + count_overrun != 0) begin
+    if (count_late + (count_overlap - expect_overlap) + count_offset + count_stale + count_overrun != 0) begin
       bad = 1'b1;
     end
     if (counter_miss >= 0) begin
@@ -339,8 +342,9 @@ module alloc_engine_lead_tb;
     end
     cases++;
     if (!bad) begin
-      $display("PASS %s: fires at %s %s, %0d beats in order, %0d loads, no drop%s", name, label,
-               edge_list(fire_edges, base), beats.size(), loads, extra);
+      $display("PASS %s: fires at %s %s, %0d beats in order, %0d loads, %s%s", name, label,
+               edge_list(fire_edges, base), beats.size(), loads,
+               expect_overlap != 0 ? $sformatf("drop_overlap %0d as expected", count_overlap) : "no drop", extra);
     end else begin
       failed++;
       $display("ERROR %s: fires at %s %s (expected %s), %0d loads, %0d beats (expected %0d)%s, %s%s%s", name, label,
@@ -374,6 +378,8 @@ module alloc_engine_lead_tb;
     bit          sent;
 
     reset_engine(consumer);
+    expect_overlap = pending_overlap;
+    pending_overlap = 0;
     s = edge_count + STROBE_DELAY;
     strobe_edge = s;
     lock_edge = s + 3;
@@ -508,6 +514,24 @@ module alloc_engine_lead_tb;
 
   // SHORT BURSTS IN PAIRS
   // One-allocation bursts, the second of a pair at the end of the first, pairs PAIR_STEP apart.
+  // A long burst and a one-allocation burst that starts one cycle before the long one's computed end,
+  // or at it. The long burst's length needs every grant, also those that its own stream reads first.
+  task automatic run_overlap(int count, int shift, int consumer);
+    int starts [$];
+    int map_of [$];
+    bit freed [$];
+
+    starts.push_back(chain_first(MAP_LEAD));
+    starts.push_back(starts[0] + line_cycles(count) - shift);
+    map_of = '{0, 0};
+    freed = '{1'b0, shift > 0};
+    pending_overlap = int'(shift > 0);
+    run_bursts($sformatf("burst %0d cycle%s before the end of %0d allocations, map closed %0d ahead, alloc_ready %s",
+                         shift, shift == 1 ? "" : "s", count, MAP_LEAD, consumer_name(consumer)),
+               starts, '{count, 1}, map_of, '{starts[0] - MAP_LEAD, starts[0] - MAP_LEAD}, consumer, no_flags,
+               freed, '{-1, -1});
+  endtask
+
   task automatic run_pairs(int lead, int consumer);
     int starts [$];
     int records [$];
@@ -663,6 +687,14 @@ module alloc_engine_lead_tb;
 
     // A burst of report words alone, taken at one every two cycles, and a burst at its computed end
     run_chain('{214, 1}, '{1'b1, 1'b0}, MAP_LEAD, READY_HALF);
+
+    // A burst one cycle before, and one at, the computed end of a long burst
+    foreach (consumers[k]) begin
+      foreach (feed_counts[c]) begin
+        run_overlap(feed_counts[c], 1, consumers[k]);
+        run_overlap(feed_counts[c], 0, consumers[k]);
+      end
+    end
 
     // Many short bursts, two in every 96 cycles
     foreach (consumers[k]) begin
