@@ -196,12 +196,24 @@ module alloc_engine
     end
   end
 
-  // The stage registers load every cycle; the stage count says which value is meant.
+  // The stage registers load in every busy cycle; the stage count says which value is meant.
   always_ff @(posedge clk) begin
     if (eqd_event) begin
       eq_old_q <= cfg_eqd_old;
       eq_new_q <= cfg_eqd;
     end
+  end
+
+  logic op_clk;
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (op_busy),
+    .test_enable (scan_en),
+    .gated_clk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
     eq_delta <= $signed({1'b0, eq_old_q}) - $signed({1'b0, eq_new_q});
     op_diff <= $signed({1'b0, eqd_target}) - $signed({1'b0, count});
     if (op_strobe) begin
@@ -656,7 +668,17 @@ module alloc_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The stages load only while the probe settles.
+  logic probe_clk;
+
+  clock_gate u_probe_gate (
+    .clk         (clk),
+    .enable      (!probe_ready),
+    .test_enable (scan_en),
+    .gated_clk   (probe_clk)
+  );
+
+  always_ff @(posedge probe_clk) begin
     for (int g = 0; g < 16; g++) begin
       logic [15:0] masked;
       if (scan_probe[8] || 4'(g) < scan_probe[7:4]) begin
@@ -676,7 +698,7 @@ module alloc_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge probe_clk) begin
     next_first <= scan_records;
     for (int g = 15; g >= 0; g--) begin
       if (group_any[g]) begin
@@ -816,13 +838,20 @@ module alloc_engine
 
   // Evaluation of a burst's first record: distance to its frame-extended start. The frame distance
   // of the table is registered from the next frame number, so it matches the counter of its cycle.
-  always_ff @(posedge clk) begin
+  logic eval_clk;
+
+  clock_gate u_eval_gate (
+    .clk         (clk),
+    .enable      (scan_state == S_WAIT),
+    .test_enable (scan_en),
+    .gated_clk   (eval_clk)
+  );
+
+  always_ff @(posedge eval_clk) begin
     record_distance <= scan_tag - frame_next[1:0];
     eval_base <= $signed({2'b00, record_start}) + frame_shift - $signed({2'b00, count});
     eval_first_step <= step;
-    if (scan_state == S_WAIT) begin
-      eval_stale <= record_distance == 2'd2;
-    end
+    eval_stale <= record_distance == 2'd2;
   end
 
   // RECORD WALK
@@ -934,14 +963,34 @@ module alloc_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic walk_clk;
+  logic sum_clk;
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_start),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (walk_start || walk_go || walk_add),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    walk_table <= slot_table[walk_pick];
+    walk_first <= {1'b0, slot_first[walk_pick]};
+    walk_ploam <= slot_ploam[walk_pick];
+    walk_fields <= {cfg_profile[24 * pick_profile + 16 +: 8], cfg_profile[24 * pick_profile +: 13]};
+    walk_slot <= walk_pick;
+  end
+
+  always_ff @(posedge sum_clk) begin
     if (walk_start) begin
-      walk_table <= slot_table[walk_pick];
-      walk_first <= {1'b0, slot_first[walk_pick]};
       walk_low <= {1'b0, slot_first[walk_pick]} + slot_records[walk_pick];
-      walk_ploam <= slot_ploam[walk_pick];
-      walk_fields <= {cfg_profile[24 * pick_profile + 16 +: 8], cfg_profile[24 * pick_profile +: 13]};
-      walk_slot <= walk_pick;
       walk_sum <= '0;
     end else begin
       if (walk_go) begin
@@ -951,6 +1000,9 @@ module alloc_engine
         walk_sum <= walk_sum_next;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (walk_state == K_WALK) begin
       walk_drain <= 2'd2;
     end else if (walk_drain != 2'd0) begin
@@ -1001,6 +1053,7 @@ module alloc_engine
   engine_length u_length (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (length_start),
     .fs_words       (length_words),
     .info_words     (length_fields[7:0]),

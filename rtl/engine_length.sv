@@ -2,6 +2,7 @@
 module engine_length (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [19:0] fs_words,        // W below 2^20 - 256, valid from the cycle after start to done
   input  logic [7:0]  info_words,      // K, likewise
@@ -141,7 +142,17 @@ module engine_length (
   end
 
   // DATAPATH
-  always_ff @(posedge clk) begin
+  // Clocked only while a computation runs; the result holds in between.
+  logic datapath_clk;
+
+  clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (step != IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     case (step)
       IDLE: begin
       end

@@ -21,6 +21,7 @@ module engine_length_tb;
   engine_length u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .start          (start),
     .fs_words       (fs_words),
     .info_words     (info_words),
