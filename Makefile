@@ -330,13 +330,16 @@ unit:
 	status=0; for bench in $(UNIT_BENCHES); do \
 	    { $(call unit_run,$$bench,$(UNIT_DIR)/$$bench.log,$(RTL_FILES)); } || status=1; done; exit $$status
 
-# Each fault damages the transmitter disable logic or the allocation engine's lead-time logic in a
-# copy of the RTL, and passes only when the bench named with it fails there.
+# Each fault damages the transmitter disable logic, the allocation engine or its length unit in a copy
+# of the RTL, and passes only when the bench named with it fails there. The last two are survivors of
+# the sign-off's mutant draw that the top-level bench does not reach.
 UNIT_FAULT_DIR := $(UNIT_DIR)/fault
 UNIT_FAULT_HOLD := s/silence <= tx_disable_next \| \(silence & !start\);/silence <= tx_disable_next;/
 UNIT_FAULT_BUSY := s/line_busy <= active \| burst_fire/line_busy <= (active \&\& !silence) | burst_fire/
 UNIT_FAULT_HANDED := s/assign walk_abandon = walk_state != K_IDLE \&\& !walk_handed/assign walk_abandon = walk_state != K_IDLE/
 UNIT_FAULT_UNCOUNTED := s/assign stream_count = walk_coop \&\& /assign stream_count = walk_coop \&\& !walk_coop \&\& /
+UNIT_FAULT_TRIPLE := s/divisor_triple <= \{1.b0, divisor_next, 1.b0\} \+ \{2.b00, divisor_next\};/divisor_triple <= ({1\x27b0, divisor_next, 1\x27b0} + {2\x27b00, divisor_next}) \& ~10\x27d64;/
+UNIT_FAULT_TABLE := s/\.addr_in \(table_address\[1\]\)/.addr_in ({1\x27b0, table_address[1][6:0]})/
 UNIT_FAULT_EQD := s/assign eqd_event = cfg_eqd_write \& \(locked \| lock_load\);/assign eqd_event = cfg_eqd_write \& locked;/
 UNIT_FAULT_LATE := s/assign cfg_tx_disable_next = .*/assign cfg_tx_disable_next = cfg_tx_disable;/; \
     s/cfg_tx_disable <= cfg_tx_disable_next;/if (write_ok \& decoded_register[CTRL]) cfg_tx_disable <= command_wdata[2];/
@@ -358,6 +361,8 @@ unit-fault:
 	$(call unit_fault,handed_walk_dropped,alloc_engine.sv,$(UNIT_FAULT_HANDED),alloc_engine_lead_tb,a handed-over burst's walk dropped at an engine_en clear)
 	$(call unit_fault,stream_reads_uncounted,alloc_engine.sv,$(UNIT_FAULT_UNCOUNTED),alloc_engine_lead_tb,stream reads left out of the walk's sum)
 	$(call unit_fault,eqd_lock_lost,alloc_engine.sv,$(UNIT_FAULT_EQD),alloc_engine_lead_tb,an EQD write in the lock cycle left out)
+	$(call unit_fault,triple_bit_lost,engine_length.sv,$(UNIT_FAULT_TRIPLE),engine_length_tb,bit 6 of 3K stuck at 0 in the length unit)
+	$(call unit_fault,table_address_bit_lost,alloc_engine.sv,$(UNIT_FAULT_TABLE),alloc_engine_lead_tb,bit 7 of the second table's address stuck at 0)
 
 # FLOORPLAN AND SCAN TARGETS
 # The check must pass on the placed design and fail on two damaged copies: one whose first queue
