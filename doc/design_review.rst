@@ -310,15 +310,18 @@ the last column names the bench run or flow run that covers it.
        record. The probe put the boundary at 27 allocations; the bench case
        of release 1.1 measured it at 28 (a first burst of n allocations needs
        4n + 22 cycles).
-     - Closed in release 2.0. A burst is handed over before its records are
-       counted, the walk reads a record a cycle and hands records to the
-       stream once the stream has caught up, and the length runs beside the
-       next walk (specification, Lead times). First bursts of 26 to 255
-       allocations in a map closed 128 cycles ahead are sent, and so is a
-       later burst at the first one's end. One case stays a limit
-       (specification, Limits, Long bursts in a late map).
+     - Closed in release 2.0. First-record flags beside each table give the
+       next burst's first record and each burst's record count, so a burst
+       is evaluated without reading the records of the one before it, and a
+       burst's stream knows its last record from the hand-over. The walk
+       only sums grants, from the last record down, and counts its own
+       stream's reads below it; the length unit takes 20 cycles
+       (specification, Lead times). First bursts of 26 to 255 allocations
+       in a map closed 128 cycles ahead are sent, so are bursts at the ends
+       of long bursts, 100 one-allocation bursts in pairs 96 cycles apart,
+       and a burst handed over before an ``engine_en`` clear.
      - bench run ``maps`` of release 1.1 (G4); unit bench
-       ``alloc_engine_lead_tb``; ``make unit-limits`` for the limit
+       ``alloc_engine_lead_tb``
    * - E1
      - A request raised too early after both resets is closed by an old
        refusal
@@ -986,10 +989,10 @@ the last column names the bench run or flow run that covers it.
      - The clock-tree stage sets the middle station's lead to 25 ps at FF
        (the east station's stays 60 ps), so that both of its hops keep their
        hold; the specification (Release 2.0, Through-bus stations) says so.
-     - Bus plan of r46 on the routed, extracted layout: hold at FF +21.9 ps
-       east to middle and +26.7 ps middle to west, with 312 and 162
-       repeaters and inverters on 144 bits; 966 hold cells after removal in
-       r46
+     - Bus plan of r48 on the routed, extracted layout: hold at FF +38.1 ps
+       east to middle and +25.6 ps middle to west, with 390 and 230
+       repeaters and inverters on 144 bits; 647 hold cells after removal in
+       r48
    * - Q6
      - The drop estimate scales with die power density, while the cells'
        current density rises 1.30 times

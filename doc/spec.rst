@@ -612,25 +612,37 @@ Lead times
   is 24 line words, 30 cycles, so a burst that follows the previous one on the
   line is evaluated at least 64 + 30 = 94 cycles before its start, less the
   engine's read time. That read time must stay within 14 cycles. The engine
-  reads a burst's first record alone (4 cycles) and evaluates it (2 cycles).
-- Record walk. After the evaluation the engine walks the burst's other records
-  at one a cycle, in the cycles that the stream to the assembler leaves free,
-  up to the next first record or the end of the table. A burst is handed over
-  whether or not its records are all counted. Until they are, its stream reads
-  only records that the walk has passed. Once the stream has caught up, the
-  walk hands each record to the stream as soon as the record after it shows
-  that it is not the last, so every record is read once. The next burst's
-  first record is read when the walk reaches it.
+  reads a burst's first record alone (4 cycles, ahead of the stream) and
+  evaluates it (2 cycles), 6 cycles in all.
+- First-record flags. Beside each table the engine keeps bit 48 of every
+  record written to it, cleared when a map starts in the table. The next
+  burst's first record and the record count of the burst being evaluated come
+  from these flags, so the engine never reads a burst's other records to find
+  the next one, and a handed-over burst's stream knows its last record from
+  the start.
 - Map closing. A map must close at least 128 cycles before its first start
   time. Between ``bwm_last`` and the evaluation of the first record the engine
-  chooses the table and reads it, which takes 7 cycles in the RTL when the
-  engine is free. The counter may advance by 2 a cycle then, so the 48 values
-  beyond 80 give the engine 24 cycles.
-- Burst length. The end of a burst (below) is needed only for the overlap check
-  of the burst after it, so its computation (about 50 cycles in the RTL) starts
-  when the walk has counted the burst and runs beside the walk of the next one.
-  It delays neither hand-over. A walk that ends while the computation before it
-  still runs waits for it.
+  chooses the table, finds the first record in the flags and reads it, which
+  takes 9 cycles in the RTL when the engine is free, and one more for each
+  record ahead of the map's first burst (each counted in ``drop_late``). The
+  counter may advance by 2 a cycle then, so the 48 values beyond 80 give the
+  engine 24 cycles.
+- Record walk. The burst length (below) needs the sum of a burst's grants.
+  The walk reads each evaluated burst's records from the last one down, one
+  burst at a time in start order, in the cycles that first-record reads and
+  the stream to the assembler leave free. Once the burst's own stream runs,
+  its reads below the walk's lowest record count as well, and the sum is
+  complete when the two meet, so every record is read at most twice and the
+  sum never waits for the assembler.
+- Burst length. The end of a burst is needed only for the overlap check of
+  the burst after it, so its computation (20 cycles in the RTL) starts when
+  the walk has summed the burst and runs beside the walk of the next one. A
+  burst that is handed over before its length is known keeps its walk and
+  length through an ``engine_en`` clear, and the next hand-over waits for
+  them. Bursts can follow at one every 47 cycles on average (two 30-cycle
+  bursts in every 94 cycles under the rule in Limits, Close bursts), and the
+  walk and the computation of a one-record burst take under 30 cycles when
+  the table port is free.
 
 Drops
 -----
@@ -761,17 +773,6 @@ These follow from the rules above and are not errors of the block.
 - A PLOAM flag counts 8 words in the engine's burst length even when no slot
   is ready, so the computed end can lie after the real end. Without holes it
   never lies before it.
-- Long bursts in a late map. A burst that is handed over before its records
-  are counted shares the table port with its own stream, and once the stream
-  has caught up the walk goes at the pace at which the assembler takes
-  allocations. If the assembler takes them at exactly the line rate from the
-  hand-over on, a burst that starts at the computed end of a first burst of 128
-  or more one-word allocations, in a map closed 128 cycles before that first
-  start, is evaluated late and dropped (``make unit-limits``). At the line rate
-  a one-word allocation lasts 9/7 cycles, so that walk ends only a few cycles
-  before the evaluation is due. The assembler of this block takes allocations
-  faster while the line FIFO fills, which shortens the walk, but this case was
-  not measured at the ports.
 
 Floorplan
 =========
@@ -2537,9 +2538,9 @@ less wire delay, and less delay takes hold slack away. With the middle
 station 40 ps ahead, the middle-to-west hop reads about -5 ps on the review's
 model (row Q5). The clock-tree stage therefore sets the middle station's lead
 to 25 ps at FF and the east station's to 60 ps (``station_leads``). On the
-routed, extracted layout of r46 the bus plan reads hold at FF of +43.4 ps at
-the input, +21.9 ps from east to middle, +26.7 ps from middle to west and
-+66.3 ps at the output, with setup of +225 ps or more on every hop
+routed, extracted layout of r48 the bus plan reads hold at FF of +32.3 ps at
+the input, +38.1 ps from east to middle, +25.6 ps from middle to west and
++67.9 ps at the output, with setup of +228 ps or more on every hop
 (Bus plan, Through-bus stations).
 
 Burst start
