@@ -54,15 +54,20 @@ What changes
   every register, every PHY register input and every register file output,
   and every spare flop is clocked from an ungated ``core_clk`` leaf (review
   rows P3, P5).
-- The allocation engine hands a burst over before its records are all
-  counted, walks the records at one a cycle and hands them to the stream once
-  the stream has caught up, and computes a burst's length beside the next
-  walk (specification, Lead times). A later burst of a map that keeps the
-  interface's lead times is no longer dropped late behind a long burst, and
-  the first burst's limit of 4n + 22 cycles (review row R15) is gone. One
-  case stays a limit: the follower of a first burst of 128 or more one-word
-  allocations, with the assembler taking allocations at exactly the line rate
-  from the hand-over on (specification, Limits).
+- The allocation engine keeps the first-record flag of every record beside
+  each table, so it finds the next burst and a burst's record count without
+  reading the burst's other records. A walk from each burst's last record
+  down, which counts the burst's own stream reads below it, sums the grants
+  for the length, and the length unit takes 20 cycles (specification, Lead
+  times). A later burst of a map that keeps the interface's lead times is not
+  dropped late, whatever the number of bursts and allocations in the map,
+  and the first burst's limit of 4n + 22 cycles (review row R15) is gone. A
+  burst handed over before an ``engine_en`` clear leaves whole.
+- Clock gates stop engine registers that loaded in every cycle but matter
+  only now and then: the offset computation's stages, the evaluation
+  registers, the first-record search, the walk's burst fields and sum, and
+  the length unit's datapath. The values that are used are unchanged, and
+  the workload power falls by 0.59 mW (run record r47).
 - An ``EQD`` write whose pulse ends at the edge at which the lock loads N now
   moves N to the new value's target, like a write while locked.
 - The crossing waiver of the core reset synchronizer's output names its one
@@ -81,14 +86,13 @@ What changes
 Sign-off
 --------
 
-The whole sign-off of the layout of r46 (commit 55e0ff9), run as the
-``--record`` run, ends SIGNOFF OPEN. Every check passes except ``goals`` on
-``power_mw``, 89.291 mW against 89.24, which stands in ``tb/pending`` with
-its cause. The project's checks pass on the same layout. ``make signoff``,
-run once as one target from a clean checkout of b951795 with an empty build
-folder, rebuilt the same layout bit for bit and ended SIGNOFF OPEN with 29
-passed and every project check passing. The release run ends SIGNOFF FAIL on
-the power goal alone, which a release may not leave open.
+The whole sign-off of the layout of r48 (commit 124bdd8, views at 4e5877f),
+run as the ``--record`` run, passed every check and met every goal, workload
+power at 88.863 mW against 89.24. It ended SIGNOFF FAIL only because the
+pending row of the power goal, which r46 needed, still stood with nothing
+failing under it; the row is gone. The project's checks pass on the same
+layout. The clean ``make signoff`` and the release run on the commit that
+holds the record are reported in the README.
 
 ``make signoff`` runs the compact configuration's whole sign-off beside the
 project's checks. For release 2.0 it is run once as one target from a clean
@@ -104,7 +108,7 @@ Figures
 
    * - Figure
      - Release 1.4 (r34)
-     - Release 2.0 (r46)
+     - Release 2.0 (r48)
    * - Die, core aspect
      - 44,423.5 um2, 2.000
      - 37,623.4 um2, 2.000
@@ -113,28 +117,28 @@ Figures
      - 64.3% (r35); 11,427 um2 of standard cells
    * - Synthesized cells; at sign-off
      - 53,443; 61,831 placed without taps and fill
-     - 53,899; 53,885
+     - 58,425 (53,899 before the engine's first-record flags)
    * - Setup at SS, hold at FF (sign-off)
      - +40.8 ps, +11.2 ps
-     - +31.1 ps, +8.1 ps
+     - +33.9 ps, +12.4 ps
    * - Workload power (``power_mw``)
      - 89.237 mW
-     - 89.291 mW, over the goal
+     - 88.863 mW
    * - Standard-cell leakage at TT; SLVT
      - 33.10 uW; 2.50%
-     - 27.64 uW; 1.66%
+     - 25.89 uW; 1.15%
    * - Hold repair cells
      - 823
-     - 966
+     - 647
    * - Static IR drop, VDD and VSS
      - within 2.5% (figure not kept)
      - 1.74%, 1.56%
    * - Wire length (``wire_length_um``)
      - 647,398 um
-     - 619,719 um
+     - 638,747 um
    * - Spares: modules, area, farthest register
      - 104 free of 113, 1.17%, 40.8 um
-     - 54 modules, 0.57%, 39.5 um
+     - 49 modules, 0.50%, 39.9 um
 
 The targets of release 2.0, with release 1.4's figures beside them, are the
 README's two tables: the requirements' targets and the job targets.
@@ -147,8 +151,7 @@ bench (``burst_assembler_tb``) with the simulator's seed 2 reports empty
 cycles inside one burst of random short allocations. The default seed passes.
 The cause is a short first allocation followed by one that starts with its
 report word (specification, The assembler's word rate), and the bench still
-fails there. Workload power is over its goal with the spare flops on ungated
-leaves (run records r39 and r43), so the release run fails on it.
+fails there.
 
 Release 1.4
 ===========

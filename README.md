@@ -18,24 +18,22 @@ stage in the RTL, with release 1.4's rule and cycle-exact edge (interface, Trans
 The base layers carry spare modules for a later metal-only change, as in release 1.3. The plan
 is the specification's section Release 2.0.
 
-Release 2.0 is not signed off. The whole sign-off of its layout, run r46 at commit 55e0ff9
-(the `--record` run), ends SIGNOFF OPEN: every check passes except the workload power goal,
-89.291 mW against 89.24 mW, which stands in `tb/pending`. Putting every spare flop on an
-ungated clock leaf (review row P5) costs about 9 uW a module (run record r39), and the sizing
-recovery and clock gates of run record r43 took back 0.09 mW of it. `make signoff`, run once as
-one target from a clean checkout of b951795 with an empty build folder (review row P1), rebuilt
-the same layout bit for bit and ended SIGNOFF OPEN with 29 passed (its `record` check among them)
-and every project check passing, in 72 minutes. The release run (`make release` on the same
-layout) ends SIGNOFF FAIL on the power goal alone, since a release allows nothing open.
+Release 2.0 is not signed off yet. The whole sign-off of its layout, run r48 at commit 4e5877f
+(the `--record` run), passed every check and met every goal, workload power included (88.863 mW
+against 89.24 mW). It ended SIGNOFF FAIL only because the pending row of the power goal, which
+r46 needed, still stood and nothing failed under it; that row is gone. The whole sign-off from a clean
+checkout (`make signoff`, review row P1) and the release run are run on the commit that holds
+r48's record; until the README gives their results, release 2.0 stays not signed off.
 
-The allocation engine of r43 onwards hands a burst over before its records are all counted,
-walks them at one a cycle and lets the stream share that walk, so a later burst of a map that
-keeps the interface's lead times is no longer dropped late behind a long burst, and the first
-burst's limit of 4n + 22 cycles is gone (specification, Lead times); one case of a follower stays
-a limit (see Open). An `EQD` write in the
-cycle of the lock now takes effect. Figures below are from r46 unless they name another run.
+The allocation engine keeps the first-record flag of every record beside each table, so it finds
+the next burst and every burst's record count without reading the records of the burst before,
+and it sums a burst's grants for its length from the last record down while the burst's own
+stream counts the records below (specification, Lead times). A later burst of a map that keeps
+the interface's lead times is not dropped late, whatever the number of bursts and allocations in
+the map, and a burst handed over before an `engine_en` clear leaves whole. An `EQD` write in the
+cycle of the lock takes effect. Figures below are from r48 unless they name another run.
 
-![Layout of run r46, routed: the queue band on the south edge, stores and tables on the north edge, the encoder and output stage in the east region](doc/images/routed_2.0_r46.png)
+![Layout of run r48, routed: the queue band on the south edge, stores and tables on the north edge, the encoder and output stage in the east region](doc/images/routed_2.0_r48.png)
 
 ## Releases
 
@@ -63,57 +61,58 @@ Release records stay in `runs/`, and the targets and open items of every release
 ## Targets
 
 The requirements' targets hold for release 2.0 with one change, the compact outline. Release
-2.0's figures name their runs: r46 is the layout at commit 55e0ff9 with its whole sign-off (the
-record run), the clean `make signoff`, the release run and the project's checks. Release 1.4's are from its sign-off runs (r34) and the
+2.0's figures name their runs: r48 is the layout at commit 124bdd8 (views at 4e5877f) with its
+whole sign-off (the record run) and the project's checks; r46 is the layout before the engine's
+mend. Release 1.4's are from its sign-off runs (r34) and the
 project checks on its layout (r33, r34); where the change left the base layers of release 1.3
 as they were, the figure is release 1.3's (r32).
 
 | Target | Requirement | Release 2.0 | Release 1.4 |
 |---|---|---|---|
-| Outline | 2:1 rectangle, long axis east-west, fixed at RTL freeze; release 2.0 at most 37,760 um2 of die | 272.16 x 138.24 um, 37,623.4 um2, core aspect 2.000 (sign-off r46) | 295.92 x 150.12 um, 44,423.5 um2, core aspect 2.000 (r34) |
+| Outline | 2:1 rectangle, long axis east-west, fixed at RTL freeze; release 2.0 at most 37,760 um2 of die | 272.16 x 138.24 um, 37,623.4 um2, core aspect 2.000 (sign-off r48) | 295.92 x 150.12 um, 44,423.5 um2, core aspect 2.000 (r34) |
 | Starting utilization | 53%; release 2.0 takes the compact outline instead | 64.3% at the first synthesis of the rolled-in RTL (r35); placed 70.5% (r36) | 53.0% at freeze (r24); 11,434 um2 of standard cells placed (r34) |
-| Size | about 50,000 cells and 14 SRAM macros | 53,899 synthesized cells, 14 macros (13,857 um2); 53,885 at sign-off (r46) | 53,443 synthesized cells, 14 macros (r34) |
+| Size | about 50,000 cells and 14 SRAM macros | 58,425 synthesized cells with the engine's first-record flags (53,899 before them), 14 macros (13,857 um2) (r48) | 53,443 synthesized cells, 14 macros (r34) |
 | Circulant rotators | 1 to 3, the encoder keeping pace with the line | 3 | 3 |
-| Setup at SS | 1.0 GHz at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV, both modes | +31.1 ps at sign-off (r46); +34.4 ps by the flow (r46) | +40.8 ps (functional), +734.6 ps (shift) (r34) |
-| Hold at SS and FF | 8 ps uncertainty, both modes | +8.1 ps at FF at sign-off (r46); +9.1 ps by the flow (r46) | +11.2 ps at FF, +28.2 ps at SS, the same in both modes (r34) |
-| Fabric clock and crossings | `hclk` at 400 MHz, asynchronous to `core_clk` | sign-off `crossings` passed, with the core reset waiver narrowed to its one destination (r46) | sign-off `crossings` passed (r34) |
-| Port budgets | the input and output delays of each edge | met in both modes at sign-off (r46) | met in both modes at sign-off (r34); farthest port register 12.5 ps from the mean at SS (r32) |
-| Routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M2 to M7, M8 and M9 power only; sign-off `routing` passed (r46) | signals on M2 to M7, M8 and M9 power only (r32; the change routed on M2 to M7, r33) |
-| Static IR drop | at most 2.5% per rail | VDD 1.74%, VSS 1.56% (r46) | within 2.5% (sign-off `ir` passed, r34); the figure per rail was not kept for releases 1.3 and 1.4, and the last one kept is 1.64% at worst (release 1.2, r24) |
-| Vt mix | SLVT at most 28% of cells | SLVT 1.66% (1,018 of 61,398 standard cells), LVT 5,225, RVT 55,155 (r46) | SLVT 2.50% (1,545 of 61,831 cells), LVT 6,116, RVT 54,170 (r34) |
-| Scan | full scan in 16 balanced chains, shift at 100 MHz | 16 chains of 1,114 to 1,115 flops, flushed without error (r46) | 16 chains of 1,110 to 1,111 flops, flushed without error (r34) |
-| Line rate | 49.7664 Gb/s over a full burst | 49,778 Mb/s, stress 49,778 Mb/s (sign-off bench, r46) | 49,777.8 Mb/s over a burst and in the slowest stress burst (r34) |
-| Burst start | at most 5 cycles, identical for every burst | 4 cycles, spread 0 (r46) | 4 cycles, spread 0 (r34) |
-| Through bus | exactly three cycles on every bit, registered at both ports; a check confirms three flops | 144 of 144 bits, 432 flops (r46) | 144 of 144 bits, 432 flops (r34) |
-| Pin order | each edge in its neighbor's bit order | release 1.4's order on every edge, 676 pins (r46, `make pin-order-check`) | the pin order file (r32, unchanged in r34) |
-| Bus plan | the four long buses on the routed database with extracted parasitics: stations, layer pair, repeaters, worst slack per segment | 10 segments, every slack met; hold at FF +21.9 ps east to middle and +26.7 ps middle to west with the middle station 25 ps ahead; the last through-bus segment at its 90% floor (r46) | 10 segments, every slack met (r34) |
-| Four-state control outputs | no control output unknown after reset | known through reset and two accesses (r46) | known through reset and two accesses (r34) |
-| Sign-off | SIGNOFF PASS: bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing, electrical, placement, routing, grid, DRC, LVS | SIGNOFF OPEN, 28 passed, goals open on power_mw (pending) (r46, the record run) | SIGNOFF PASS, 31 passed; antenna not applicable, the kit has no antenna rules (r34) |
-| Hand-off | routed block, abstract, pin order, timing models at both corners, bus plan | abstract, timing models at SS, FF and shift, GDS, netlist, SPEF and SDC of r46 (`make views`); the committed views pass sign-off's `rebuilt` | abstract the same file as release 1.3's; timing models rebuilt (r34) |
+| Setup at SS | 1.0 GHz at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV, both modes | +33.9 ps at sign-off (r48); +34.3 ps by the flow (r48) | +40.8 ps (functional), +734.6 ps (shift) (r34) |
+| Hold at SS and FF | 8 ps uncertainty, both modes | +12.4 ps at FF at sign-off (r48); +12.6 ps by the flow (r48) | +11.2 ps at FF, +28.2 ps at SS, the same in both modes (r34) |
+| Fabric clock and crossings | `hclk` at 400 MHz, asynchronous to `core_clk` | sign-off `crossings` passed, with the core reset waiver narrowed to its one destination (r48) | sign-off `crossings` passed (r34) |
+| Port budgets | the input and output delays of each edge | met in both modes at sign-off (r48) | met in both modes at sign-off (r34); farthest port register 12.5 ps from the mean at SS (r32) |
+| Routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M2 to M7, M8 and M9 power only; sign-off `routing` passed (r48) | signals on M2 to M7, M8 and M9 power only (r32; the change routed on M2 to M7, r33) |
+| Static IR drop | at most 2.5% per rail | VDD 1.74%, VSS 1.56% (r48) | within 2.5% (sign-off `ir` passed, r34); the figure per rail was not kept for releases 1.3 and 1.4, and the last one kept is 1.64% at worst (release 1.2, r24) |
+| Vt mix | SLVT at most 28% of cells | SLVT 1.15% (760 of 65,968 standard cells), LVT 5,590, RVT 59,618 (r48) | SLVT 2.50% (1,545 of 61,831 cells), LVT 6,116, RVT 54,170 (r34) |
+| Scan | full scan in 16 balanced chains, shift at 100 MHz | 16 chains of 1,152 to 1,153 flops, flushed without error (r48) | 16 chains of 1,110 to 1,111 flops, flushed without error (r34) |
+| Line rate | 49.7664 Gb/s over a full burst | 49,778 Mb/s, stress 49,778 Mb/s (sign-off bench, r48) | 49,777.8 Mb/s over a burst and in the slowest stress burst (r34) |
+| Burst start | at most 5 cycles, identical for every burst | 4 cycles, spread 0 (r48) | 4 cycles, spread 0 (r34) |
+| Through bus | exactly three cycles on every bit, registered at both ports; a check confirms three flops | 144 of 144 bits, 432 flops (r48) | 144 of 144 bits, 432 flops (r34) |
+| Pin order | each edge in its neighbor's bit order | release 1.4's order on every edge, 676 pins (r48, `make pin-order-check`) | the pin order file (r32, unchanged in r34) |
+| Bus plan | the four long buses on the routed database with extracted parasitics: stations, layer pair, repeaters, worst slack per segment | 10 segments, every slack met; hold at FF +38.1 ps east to middle and +25.6 ps middle to west with the middle station 25 ps ahead; the last through-bus segment at 91%, one point above its floor (r48) | 10 segments, every slack met (r34) |
+| Four-state control outputs | no control output unknown after reset | known through reset and two accesses (r48) | known through reset and two accesses (r34) |
+| Sign-off | SIGNOFF PASS: bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing, electrical, placement, routing, grid, DRC, LVS | every check passed and every goal met in the record run (r48); it ended SIGNOFF FAIL only on the stale pending row of the power goal, since removed | SIGNOFF PASS, 31 passed; antenna not applicable, the kit has no antenna rules (r34) |
+| Hand-off | routed block, abstract, pin order, timing models at both corners, bus plan | abstract, timing models at SS, FF and shift, GDS, netlist, SPEF and SDC of r48 (`make views`); the committed views pass sign-off's `rebuilt` | abstract the same file as release 1.3's; timing models rebuilt (r34) |
 
 The job targets of release 2.0 are stated and derived in the specification (Release 2.0,
 Targets of release 2.0).
 
 | Goal | Release 2.0 | Release 1.4 |
 |---|---|---|
-| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | SIGNOFF OPEN (r46, the `--record` run): 28 passed, `goals` open on power_mw; clean `make signoff` SIGNOFF OPEN, 29 passed; release run SIGNOFF FAIL on power_mw alone | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
-| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | run at b951795 from a clean checkout with an empty build folder: the layout rebuilt bit for bit, SIGNOFF OPEN with 29 passed (record passed), every project check passed, exit 0, 72 min (r46) | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
-| Die at most 37,760 um2, 2:1, long axis east-west | 37,623.4 um2, 2.000 (sign-off r46) | 44,423.5 um2, 2.000 (the release 1.x outline) |
-| Setup at SS at least +25 ps; hold at FF at least +5 ps in both modes | +31.1 ps, +8.1 ps at sign-off (r46) | +40.8 ps; +11.2 ps (r34) |
-| Workload power (`power_mw`) at most 89.24 mW | 89.291 mW at sign-off (r46), over the goal, listed as pending; 89.287 mW on r45 and 89.377 mW on r43 (run record r43) | 89.237 mW (r34) |
-| Standard-cell leakage at TT at most 33.47 uW; SLVT at most 28% | 27.64 uW; SLVT 1.66% (r46, `make cell-roles`, `make check-slvt`) | 33.10 uW; 2.50% (r34) |
-| Hold repair at most 1,000 cells | 966 (r46) | 823 (r34) |
-| Every macro clock lead in its range; register arrival spread at FF at most 30 ps | 14 of 14 in range; 18.4 ps (r46) | 14 of 14; 26.8 ps (r34) |
-| Every port register within 20 ps of its clock's mean at SS | 9.0 ps at sign-off goals (r46) | 12.5 ps (r32) |
+| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | record run (r48): 28 passed and every goal met, ended SIGNOFF FAIL on the stale pending row alone; clean `make signoff` and release run not yet reported | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
+| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | not yet reported for r48; last run at b951795 on r46 (72 min, the layout rebuilt bit for bit) | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
+| Die at most 37,760 um2, 2:1, long axis east-west | 37,623.4 um2, 2.000 (sign-off r48) | 44,423.5 um2, 2.000 (the release 1.x outline) |
+| Setup at SS at least +25 ps; hold at FF at least +5 ps in both modes | +33.9 ps, +12.4 ps at sign-off (r48) | +40.8 ps; +11.2 ps (r34) |
+| Workload power (`power_mw`) at most 89.24 mW | 88.863 mW at sign-off (r48); 89.451 mW on r47 before the engine's clock gates and 89.291 mW on r46 (run record r47) | 89.237 mW (r34) |
+| Standard-cell leakage at TT at most 33.47 uW; SLVT at most 28% | 25.89 uW; SLVT 1.15% (r48, `make cell-roles`, `make check-slvt`) | 33.10 uW; 2.50% (r34) |
+| Hold repair at most 1,000 cells | 647 (r48) | 823 (r34) |
+| Every macro clock lead in its range; register arrival spread at FF at most 30 ps | 14 of 14 in range; 18.3 ps (r48) | 14 of 14; 26.8 ps (r34) |
+| Every port register within 20 ps of its clock's mean at SS | 12.6 ps at sign-off (r48) | 12.5 ps (r32) |
 | Spares: every register, PHY register input and register file output within 50 um of a complete free module; at most 2% of the standard-cell area; every spare flop on an ungated `core_clk` leaf (review rows P3, P5) | 54 modules, 0.57% of the standard-cell area; farthest register 39.5 um, PHY register input 14.0 um, register-file output 21.6 um; every spare flop on an ungated leaf; `make cell-roles-gated-fault` caught (r39) | registers only, farthest 40.8 um, with 104 free modules (1.17%) after the change; PHY register inputs and register file outputs not measured; spare flops on gated leaves existed (r33, r34) |
 | 16 chains within one flop, flushed; lockup hop within 20 um | 16 chains of 1,114 to 1,115 flops, flushed without error; lockup hop 0.3 um | 1,110 to 1,111 flops, flushed; 0.5 um (r34) |
-| Through bus at three flops on every bit; bus plan of the four long buses on the routed database | 144 of 144 bits (r46); 10 segments, every slack met; hold at FF +21.9 ps east to middle and +26.7 ps middle to west with the middle station 25 ps ahead; the last through-bus segment at its 90% floor (r46) | 144 of 144; 10 segments, every slack met (r34) |
-| Hand-off views: GDS, abstract, timing models at SS and FF and for shift, netlist, SPEF, SDC; pin order equal in edge and order to release 1.4's | built and committed from r46; `rebuilt` passed at sign-off; pin order file generated from r46, release 1.4's edge and order on 676 pins | abstract the same file as release 1.3's, timing models rebuilt (r34) |
-| Timing models against flat timing (`make model-compare`) | models at most 0.20 ps optimistic against flat timing at SS and FF (r46) | not run for release 1.4; release 1.2's models at most 0.12 ps optimistic (r24) |
-| Coverage and mutants on the rolled-in RTL, with mutants drawn in the `tx_disable` logic | sign-off `coverage` passed; `mutants` passed, 28 of 30 and 19 of 20 in control, none of the draw in the tx_disable logic; survivors 13 and 29 in the engine and 108 in the encoder (see Open) | 99.6% lines, 98.9% branches; 30 of 30 and 19 of 20 in control, both mutants drawn in the new logic caught (r33, on the patched copy) |
-| Gate simulation on the final netlist | sign-off `gatesim` passed (r46) | sign-off `gatesim` passed (r34) |
-| Project's equivalence proof of the final netlist concludes (`make equivalence-final`, review row P4) | equivalent (r46, 4 threads) | no answer within its 1,800 s budget, dropped; sign-off `equiv` and `rtl` passed (r33) |
-| Unit benches (`make unit`, `make unit-fault`) | eight benches pass with the default seed; `burst_assembler_tb` fails with seed 2 and five lead-time cases fail in `make unit-limits` (see Open); `make unit-fault` caught all five damaged copies | the ECO had no unit benches of its own |
+| Through bus at three flops on every bit; bus plan of the four long buses on the routed database | 144 of 144 bits (r48); 10 segments, every slack met; hold at FF +38.1 ps east to middle and +25.6 ps middle to west with the middle station 25 ps ahead; the last through-bus segment at 91% (r48) | 144 of 144; 10 segments, every slack met (r34) |
+| Hand-off views: GDS, abstract, timing models at SS and FF and for shift, netlist, SPEF, SDC; pin order equal in edge and order to release 1.4's | built and committed from r48; `rebuilt` passed at sign-off; pin order file generated from r48, release 1.4's edge and order on 676 pins | abstract the same file as release 1.3's, timing models rebuilt (r34) |
+| Timing models against flat timing (`make model-compare`) | models at most 0.22 ps optimistic against flat timing at SS and FF (r48) | not run for release 1.4; release 1.2's models at most 0.12 ps optimistic (r24) |
+| Coverage and mutants on the rolled-in RTL, with mutants drawn in the `tx_disable` logic | sign-off `coverage` passed; `mutants` passed, 27 of 30 and 17 of 20 in control (r48); survivors 6, 13, 22, 93 and 106 in the engine and 110 in the encoder (see Open) | 99.6% lines, 98.9% branches; 30 of 30 and 19 of 20 in control, both mutants drawn in the new logic caught (r33, on the patched copy) |
+| Gate simulation on the final netlist | sign-off `gatesim` passed (r48) | sign-off `gatesim` passed (r34) |
+| Project's equivalence proof of the final netlist concludes (`make equivalence-final`, review row P4) | equivalent (r48, 4 threads) | no answer within its 1,800 s budget, dropped; sign-off `equiv` and `rtl` passed (r33) |
+| Unit benches (`make unit`, `make unit-fault`) | nine benches pass with the default seed (the engine's lead-time bench has 157 cases, of which 19 fail on the engine before its mend at 7dca418); `burst_assembler_tb` fails with seed 2 (see Open); `make unit-fault` caught all eight damaged copies | the ECO had no unit benches of its own |
 | CI in about 20 minutes | 14 min 17 s on a clean checkout of 0f09ea0 at 8 threads | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
 
 ## Open in release 2.0
@@ -132,28 +131,24 @@ Targets of release 2.0).
   bench is locked and stays as it is.
 - A driver written for release 1.3 that sets reserved bits silences every burst (review row L5).
   Firmware writes reserved bits as 0.
-- Workload power is over its goal of 89.24 mW on every layout with spare flops on ungated leaves
-  (r39 to r46; r46 at 89.291 mW at sign-off), listed in `tb/pending` with its cause.
-- The release run ends SIGNOFF FAIL on the power goal, which it may not leave open (r46).
-- The engine's walk keeps pace with the assembler once the stream of a burst that is still being
-  counted has caught up. With the assembler taking allocations at exactly the line rate from the
-  hand-over on, the burst at the end of a first burst of 128 or more one-word allocations, in a
-  map closed 128 cycles ahead, is dropped late (`make unit-limits`, five cases; specification,
-  Limits, Long bursts in a late map). Whether the block's own assembler, which fills the line FIFO
-  faster after a hand-over, avoids it was not measured.
-- Mutant survivors of r46's draw in the engine: survivor 13 (the wait distance in
+- `make signoff` from a clean checkout and `make release` on the commit that holds r48's record
+  have not yet been reported here.
+- Mutant survivors of the sign-off's draw (r48): survivor 13 (the wait distance in
   `engine_countdown` not stepping by 2) is argued to be unobservable (run record r43) but was not
-  proved equivalent. Survivor 29 drops the load of the record held for the stream when a burst's
-  first record is read; it matters only for a burst whose stream starts from the walk before the
-  walk has read past that record. No bench case builds that timing yet (the follower cases of
-  `alloc_engine_lead_tb` were tried and do not), so the survivor stands without a test.
-- Hold repair takes 966 cells against its bound of 1,000. From r45 on, 630 of them sit on
-  input-port paths, where r43 had 340; the cause of that shift was not found.
+  proved equivalent. Survivor 106 (the first-record probe's age falling back while the scanner
+  waits for a slot) delays a first-record read by up to two cycles, within the read time that the
+  lead times allow; it is argued not to change any map that keeps the rules, and no boundary case
+  that would show it was built (run record r47). Survivors 6 and 22 (a bit of 3K in the length
+  unit, a bit of the second table's address) are out of the top-level bench's reach and are
+  caught by unit benches (`make unit-fault`). Survivor 93 resets the probe's age also when a
+  closed table is stale and not taken; the age matters only while a table is scanned, and every
+  take resets it, so it is argued unobservable but was not proved. Survivor 110 is the encoder's
+  row-2 clock gate.
 - The bus plan's held share on the through bus's last segment (west station to `tbus_out`) is
-  90%, on its floor; the check passes on r46 and failed on r45 just under it (run record r43).
+  91%, one point above its 90% floor (r48); r45 failed just under it (run record r43).
 - `make mutant-proof` (the open proof that the encoder's row-2 clock gate survivor is equivalent)
-  ended at its 3,600 s time-out on r46's RTL, run beside layouts and sign-offs; it did not
-  conclude for release 2.0.
+  ended at its 3,600 s time-out on r46's RTL, run beside layouts and sign-offs; it was not run
+  again on r48's RTL and did not conclude for release 2.0.
 - The review of the floorplan plan (rows Q) ran while the first two trial layouts ran, not before
   the first layout.
 
@@ -184,10 +179,8 @@ Other targets:
 - `make release`: the whole sign-off with its release bars, then the project's checks. It compares
   its figures with `runs/signoff.csv`.
 - `make unit`: every unit bench in `tb/unit/` on the simulator. A bench fails when it does not end
-  with its pass line or prints an error. `make unit-fault` damages the transmitter disable logic and
-  the engine's lead-time logic in copies of the RTL and passes only when the named bench fails.
-  `make unit-limits` runs the engine's lead-time cases that are a known miss (see Open) and fails
-  while they do.
+  with its pass line or prints an error. `make unit-fault` damages the transmitter disable logic,
+  the engine and its length unit in copies of the RTL and passes only when the named bench fails.
 - `make pin-table`: release 1.4's pin table, read from its abstract at 7fa8825 into
   `flow/pins_release_1.4.tsv`, which the pin stage follows edge by edge and in order.
 - `make pin-order`: the pin order file `doc/pin_order.rst`, generated from the routed DEF.
