@@ -879,7 +879,9 @@ the last column names the bench run or flow run that covers it.
        clean checkout with an empty build folder, on the commit that holds
        the record, after a ``--record`` run and with a ``--release`` run on
        the same commit. The release is that commit.
-     - not yet run (README, Open in release 2.0)
+     - run at dd5184a: the layout rebuilt bit for bit, SIGNOFF PASS with
+       30 passed and every project check passing; the release run on the
+       same build SIGNOFF PASS (run record r47)
    * - P2
      - The README gave only the job targets of release 1.4
      - medium

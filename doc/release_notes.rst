@@ -5,7 +5,7 @@ Release notes
 Release 2.0
 ===========
 
-Release 2.0 is not signed off yet. It is a compact derivative of release
+Release 2.0 is commit dd5184a. It is a compact derivative of release
 1.4: the same function, the same 14 macros, clocks, modes, port budgets and
 neighbors, laid out again in a 2:1 die of 272.16 x 138.24 um, 84.7% of release
 1.4's (specification, Release 2.0). The ports and their order on each edge are
@@ -91,8 +91,12 @@ run as the ``--record`` run, passed every check and met every goal, workload
 power at 88.863 mW against 89.24. It ended SIGNOFF FAIL only because the
 pending row of the power goal, which r46 needed, still stood with nothing
 failing under it; the row is gone. The project's checks pass on the same
-layout. The clean ``make signoff`` and the release run on the commit that
-holds the record are reported in the README.
+layout. ``make signoff``, run once as one target from a clean checkout of
+dd5184a (the commit that holds the record) with an empty build folder,
+rebuilt the same layout bit for bit and ended SIGNOFF PASS with 30 checks
+passed, the record and every goal among them, and every project check
+passing, in 81 minutes. The release run on the same build
+ended SIGNOFF PASS with 30 checks passed.
 
 ``make signoff`` runs the compact configuration's whole sign-off beside the
 project's checks. For release 2.0 it is run once as one target from a clean

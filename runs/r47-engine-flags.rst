@@ -197,3 +197,27 @@ Not run on r47 or r48: ``make mutant-proof`` (the encoder's row-2 clock gate
 survivor), which did not conclude in 3,600 s on r46's RTL either. The
 hold-cell count fell with the new placement; the port class, 630 cells in
 r46, is 368 in r48, and we did not trace why.
+
+Clean sign-off
+==============
+
+``make signoff`` ran once as one target from a clean checkout of dd5184a,
+the commit that holds r48's record, with an empty build folder
+(``runs/excerpts/r48-clean-signoff.txt``). The final DEF, GDS and netlist
+equal r48's bit for bit. It ended in 81 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3993 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS penichel_utc_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every project check passed beside it. CI (``.ci/run``) passed on a clean
+checkout of the same commit in 20 min 38 s at 8 threads, run beside the
+sign-off. ``make mutant-proof`` ran beside both on one thread and ended at
+its 3,600 s time-out again, so the encoder's row-2 survivor stays unproved.
+
+``make release`` then ran on the same build (``runs/excerpts/r48-release.txt``)
+and ended SIGNOFF PASS with 30 checks passed, its figures equal to the
+record's, and every project check passing, in 68 minutes.

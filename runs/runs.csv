@@ -73,3 +73,5 @@ r47-layout,2026-12-24,df07d27,3,make gds; flow final setup +34.2 ps hold +11.4 p
 r47-record,2026-12-24,f051dba,3,signoff penichel_utc_compact --record; SIGNOFF OPEN 28 passed; goals open (power_mw 89.451); project checks pass,0.0352,0.0,0.0103,0,0,58517,267.84 x 133.92,,r47-engine-flags.rst
 r48-layout,2026-12-24,124bdd8,3,make gds with the engine's clock gates; flow final setup +34.3 ps hold +12.6 ps; 647 hold cells,0.0343,0.0,0.0126,0,0,58425,267.84 x 133.92,,r47-engine-flags.rst
 r48-record,2026-12-24,4e5877f,3,signoff penichel_utc_compact --record; every check passed and every goal met (power_mw 88.863); SIGNOFF FAIL on the stale pending row alone; project checks pass,0.0339,0.0,0.0124,0,0,58425,267.84 x 133.92,,r47-engine-flags.rst
+r48-clean-signoff,2026-12-24,dd5184a,3,make signoff from a clean checkout with an empty build; layout bit-identical to r48; SIGNOFF PASS 30 passed; project checks pass; 81 min,0.0339,0.0,0.0124,0,0,58425,267.84 x 133.92,,r47-engine-flags.rst
+r48-release,2026-12-24,dd5184a,3,make release on the clean build of dd5184a; SIGNOFF PASS 30 passed; project checks pass; 68 min,0.0339,0.0,0.0124,0,0,58425,267.84 x 133.92,,r47-engine-flags.rst

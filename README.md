@@ -18,12 +18,13 @@ stage in the RTL, with release 1.4's rule and cycle-exact edge (interface, Trans
 The base layers carry spare modules for a later metal-only change, as in release 1.3. The plan
 is the specification's section Release 2.0.
 
-Release 2.0 is not signed off yet. The whole sign-off of its layout, run r48 at commit 4e5877f
-(the `--record` run), passed every check and met every goal, workload power included (88.863 mW
-against 89.24 mW). It ended SIGNOFF FAIL only because the pending row of the power goal, which
-r46 needed, still stood and nothing failed under it; that row is gone. The whole sign-off from a clean
-checkout (`make signoff`, review row P1) and the release run are run on the commit that holds
-r48's record; until the README gives their results, release 2.0 stays not signed off.
+Release 2.0 is commit dd5184a, signed off by `make signoff`. Run once as one target from a clean checkout of
+dd5184a with an empty build folder (review row P1), it rebuilt the layout of r48 bit for bit
+(the same DEF, GDS and netlist as the record run's) and ended SIGNOFF PASS with 30 checks passed,
+its `record` check and every goal among them, and every project check passing, in 81 minutes.
+Workload power is 88.863 mW against the goal of 89.24 mW. The record run of r48 (commit 4e5877f)
+had passed every check and met every goal as well; it ended SIGNOFF FAIL only on the pending row
+of the power goal, which r46 needed and which was then removed. The release run (`make release` on the same build) ended SIGNOFF PASS with 30 checks passed, and its project checks passed.
 
 The allocation engine keeps the first-record flag of every record beside each table, so it finds
 the next burst and every burst's record count without reading the records of the burst before,
@@ -49,7 +50,7 @@ stage and sign-off configuration) is no longer on main and stays at 7fa8825.
 | 1.2 | ea16596 | the 1.1 function laid out again in the same outline and pins, with hold repaired at its causes and leakage recovered by threshold voltage | `make signoff` at ea16596 |
 | 1.3 | cd02971 | the same function with spare cells in the base layers and the clock structure closed at its causes | `make signoff` at cd02971 |
 | 1.4 | 7fa8825 | metal-only ECO on the 1.3 base layers: the transmitter disable bit `CTRL[2]` | `make signoff` at 7fa8825 (signs off 1.3 and 1.4) |
-| 2.0 | not released | compact derivative: the 1.4 function in a 2:1 die of 37,623.4 um2, 84.7% of release 1.4's | not signed off yet |
+| 2.0 | dd5184a | compact derivative: the 1.4 function in a 2:1 die of 37,623.4 um2, 84.7% of release 1.4's, with the mended allocation engine | `make signoff` at dd5184a |
 
 Release records stay in `runs/`, and the targets and open items of every release are in
 [doc/release_notes.rst](doc/release_notes.rst). The specification is
@@ -87,7 +88,7 @@ as they were, the figure is release 1.3's (r32).
 | Pin order | each edge in its neighbor's bit order | release 1.4's order on every edge, 676 pins (r48, `make pin-order-check`) | the pin order file (r32, unchanged in r34) |
 | Bus plan | the four long buses on the routed database with extracted parasitics: stations, layer pair, repeaters, worst slack per segment | 10 segments, every slack met; hold at FF +38.1 ps east to middle and +25.6 ps middle to west with the middle station 25 ps ahead; the last through-bus segment at 91%, one point above its floor (r48) | 10 segments, every slack met (r34) |
 | Four-state control outputs | no control output unknown after reset | known through reset and two accesses (r48) | known through reset and two accesses (r34) |
-| Sign-off | SIGNOFF PASS: bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing, electrical, placement, routing, grid, DRC, LVS | every check passed and every goal met in the record run (r48); it ended SIGNOFF FAIL only on the stale pending row of the power goal, since removed | SIGNOFF PASS, 31 passed; antenna not applicable, the kit has no antenna rules (r34) |
+| Sign-off | SIGNOFF PASS: bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing, electrical, placement, routing, grid, DRC, LVS | SIGNOFF PASS, 30 passed, from a clean checkout of dd5184a (r48) | SIGNOFF PASS, 31 passed; antenna not applicable, the kit has no antenna rules (r34) |
 | Hand-off | routed block, abstract, pin order, timing models at both corners, bus plan | abstract, timing models at SS, FF and shift, GDS, netlist, SPEF and SDC of r48 (`make views`); the committed views pass sign-off's `rebuilt` | abstract the same file as release 1.3's; timing models rebuilt (r34) |
 
 The job targets of release 2.0 are stated and derived in the specification (Release 2.0,
@@ -95,8 +96,8 @@ Targets of release 2.0).
 
 | Goal | Release 2.0 | Release 1.4 |
 |---|---|---|
-| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | record run (r48): 28 passed and every goal met, ended SIGNOFF FAIL on the stale pending row alone; clean `make signoff` and release run not yet reported | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
-| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | not yet reported for r48; last run at b951795 on r46 (72 min, the layout rebuilt bit for bit) | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
+| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | clean `make signoff` SIGNOFF PASS, 30 passed (r48); record run of r48: every check passed and every goal met, SIGNOFF FAIL on the stale pending row alone; release run SIGNOFF PASS, 30 passed, project checks passed (r48) | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
+| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | run at dd5184a from a clean checkout with an empty build folder: the layout of r48 rebuilt bit for bit, SIGNOFF PASS with 30 passed (record passed), every project check passed, exit 0, 81 min (r48) | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
 | Die at most 37,760 um2, 2:1, long axis east-west | 37,623.4 um2, 2.000 (sign-off r48) | 44,423.5 um2, 2.000 (the release 1.x outline) |
 | Setup at SS at least +25 ps; hold at FF at least +5 ps in both modes | +33.9 ps, +12.4 ps at sign-off (r48) | +40.8 ps; +11.2 ps (r34) |
 | Workload power (`power_mw`) at most 89.24 mW | 88.863 mW at sign-off (r48); 89.451 mW on r47 before the engine's clock gates and 89.291 mW on r46 (run record r47) | 89.237 mW (r34) |
@@ -113,7 +114,7 @@ Targets of release 2.0).
 | Gate simulation on the final netlist | sign-off `gatesim` passed (r48) | sign-off `gatesim` passed (r34) |
 | Project's equivalence proof of the final netlist concludes (`make equivalence-final`, review row P4) | equivalent (r48, 4 threads) | no answer within its 1,800 s budget, dropped; sign-off `equiv` and `rtl` passed (r33) |
 | Unit benches (`make unit`, `make unit-fault`) | nine benches pass with the default seed (the engine's lead-time bench has 157 cases, of which 19 fail on the engine before its mend at 7dca418); `burst_assembler_tb` fails with seed 2 (see Open); `make unit-fault` caught all eight damaged copies | the ECO had no unit benches of its own |
-| CI in about 20 minutes | 14 min 17 s on a clean checkout of 0f09ea0 at 8 threads | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
+| CI in about 20 minutes | 20 min 38 s on a clean checkout of dd5184a at 8 threads, beside a whole sign-off; 14 min 17 s alone at 0f09ea0 | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
 
 ## Open in release 2.0
 
@@ -131,8 +132,6 @@ Targets of release 2.0).
   bench is locked and stays as it is.
 - A driver written for release 1.3 that sets reserved bits silences every burst (review row L5).
   Firmware writes reserved bits as 0.
-- `make signoff` from a clean checkout and `make release` on the commit that holds r48's record
-  have not yet been reported here.
 - Mutant survivors of the sign-off's draw (r48): survivor 13 (the wait distance in
   `engine_countdown` not stepping by 2) is argued to be unobservable (run record r43) but was not
   proved equivalent. Survivor 106 (the first-record probe's age falling back while the scanner
@@ -147,8 +146,8 @@ Targets of release 2.0).
 - The bus plan's held share on the through bus's last segment (west station to `tbus_out`) is
   91%, one point above its 90% floor (r48); r45 failed just under it (run record r43).
 - `make mutant-proof` (the open proof that the encoder's row-2 clock gate survivor is equivalent)
-  ended at its 3,600 s time-out on r46's RTL, run beside layouts and sign-offs; it was not run
-  again on r48's RTL and did not conclude for release 2.0.
+  ended at its 3,600 s time-out on r46's RTL and again on r48's, both times run beside layouts and
+  sign-offs; it did not conclude for release 2.0.
 - The review of the floorplan plan (rows Q) ran while the first two trial layouts ran, not before
   the first layout.
 
@@ -164,8 +163,8 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks of the compact
 configuration (`signoff/penichel_utc_compact.toml`), the unit benches, synthesis and the layout
 flow through detailed placement, the floorplan and scan check, the early sign-off on the placed
-DEF, and the equivalence proof of the placed netlist against the RTL (14 min 17 s on a clean checkout
-of 0f09ea0 at 8 threads).
+DEF, and the equivalence proof of the placed netlist against the RTL (20 min 38 s on a clean checkout
+of dd5184a at 8 threads, beside a whole sign-off).
 
 Other targets:
 
