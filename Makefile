@@ -336,7 +336,9 @@ unit:
 UNIT_FAULT_DIR := $(UNIT_DIR)/fault
 UNIT_FAULT_HOLD := s/silence <= tx_disable_next \| \(silence & !start\);/silence <= tx_disable_next;/
 UNIT_FAULT_BUSY := s/line_busy <= active \| burst_fire/line_busy <= (active \&\& !silence) | burst_fire/
-UNIT_FAULT_HANDED := s/assign walk_abandon = walk_state != K_IDLE \&\& !walk_handed/assign walk_abandon = walk_state != K_IDLE/
+UNIT_FAULT_HANDED := s/assign walk_abandon = walk_state != K_IDLE \&\& !walk_kept/assign walk_abandon = walk_state != K_IDLE/
+UNIT_FAULT_ACCEPTED := s/assign walk_kept = walk_handed \|\| .*;/assign walk_kept = walk_handed;/; \
+    s/assign length_kept = length_handed \|\| .*;/assign length_kept = length_handed;/
 UNIT_FAULT_UNCOUNTED := s/assign stream_count = walk_coop \&\& /assign stream_count = walk_coop \&\& !walk_coop \&\& /
 UNIT_FAULT_TRIPLE := s/divisor_triple <= \{1.b0, divisor_next, 1.b0\} \+ \{2.b00, divisor_next\};/divisor_triple <= ({1\x27b0, divisor_next, 1\x27b0} + {2\x27b00, divisor_next}) \& ~10\x27d64;/
 UNIT_FAULT_TABLE := s/\.addr_in \(table_address\[1\]\)/.addr_in ({1\x27b0, table_address[1][6:0]})/
@@ -359,6 +361,7 @@ unit-fault:
 	$(call unit_fault,busy_silenced,output_stage.sv,$(UNIT_FAULT_BUSY),correction_pause_tb,line_busy dropped by the silence)
 	$(call unit_fault,bit_late,ahb_register_file.sv,$(UNIT_FAULT_LATE),ahb_regs_tb,CTRL[2] taken one edge after its write)
 	$(call unit_fault,handed_walk_dropped,alloc_engine.sv,$(UNIT_FAULT_HANDED),alloc_engine_lead_tb,a handed-over burst's walk dropped at an engine_en clear)
+	$(call unit_fault,accepted_burst_dropped,alloc_engine.sv,$(UNIT_FAULT_ACCEPTED),alloc_engine_lead_tb,a burst's walk and length dropped by an engine_en clear in the cycle of its hand-over)
 	$(call unit_fault,stream_reads_uncounted,alloc_engine.sv,$(UNIT_FAULT_UNCOUNTED),alloc_engine_lead_tb,stream reads left out of the walk's sum)
 	$(call unit_fault,eqd_lock_lost,alloc_engine.sv,$(UNIT_FAULT_EQD),alloc_engine_lead_tb,an EQD write in the lock cycle left out)
 	$(call unit_fault,triple_bit_lost,engine_length.sv,$(UNIT_FAULT_TRIPLE),engine_length_tb,bit 6 of 3K stuck at 0 in the length unit)

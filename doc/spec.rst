@@ -638,8 +638,8 @@ Lead times
   the burst after it, so its computation (20 cycles in the RTL) starts when
   the walk has summed the burst and runs beside the walk of the next one. A
   burst that is handed over before its length is known keeps its walk and
-  length through an ``engine_en`` clear, and the next hand-over waits for
-  them. Bursts can follow at one every 47 cycles on average (two 30-cycle
+  length through an ``engine_en`` clear, also one that reaches the engine in
+  the cycle of the hand-over, and the next hand-over waits for them. Bursts can follow at one every 47 cycles on average (two 30-cycle
   bursts in every 94 cycles under the rule in Limits, Close bursts), and the
   walk and the computation of a one-record burst take under 30 cycles when
   the table port is free.

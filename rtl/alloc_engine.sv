@@ -877,6 +877,7 @@ module alloc_engine
   logic        walk_pick;
   logic        walk_start;
   logic        walk_abandon;
+  logic        walk_kept;        // handed over, or accepted in this cycle
   logic        walk_coop;        // the stream reads the walk's burst
   logic        walk_covered;
   logic [8:0]  stream_next;
@@ -899,6 +900,7 @@ module alloc_engine
   logic        length_slot;
   logic        length_handed;
   logic        length_abandon;
+  logic        length_kept;      // handed over, or accepted in this cycle
   logic [19:0] length_cycles;
   logic [19:0] length_words;
   logic [20:0] length_fields;
@@ -908,8 +910,10 @@ module alloc_engine
   assign walk_start = walk_state == K_IDLE && slot_valid[walk_pick] && slot_checked[walk_pick]
                     && !slot_late[walk_pick] && !slot_summed[walk_pick]
                     && !(handover_pop && head == walk_pick) && enabled;
-  assign walk_abandon = walk_state != K_IDLE && !walk_handed
-                      && (!enabled || (handover_pop && head == walk_slot && !accept));
+  // A burst accepted in this cycle is handed over already, whatever engine_en does in it.
+  assign walk_kept = walk_handed || (accept && head == walk_slot);
+  assign walk_abandon = walk_state != K_IDLE && !walk_kept
+                      && (!enabled || (handover_pop && head == walk_slot));
 
   assign stream_next = {1'b0, job_first[job_head]} + job_sent;
   assign walk_coop = walk_handed && job_valid[walk_job] && job_head == walk_job;
@@ -957,7 +961,7 @@ module alloc_engine
           end
         end
       endcase
-      if (walk_state != K_IDLE && !walk_handed && accept && head == walk_slot) begin
+      if (walk_state != K_IDLE && walk_kept) begin
         walk_handed <= 1'b1;
       end
     end
@@ -1016,8 +1020,9 @@ module alloc_engine
   // LENGTH
   // Its inputs are held from the start to the result, while the walk goes on to the next burst.
   assign length_start = walk_state == K_READY && !walk_abandon && !length_busy;
-  assign length_abandon = length_owned && !length_handed
-                        && (!enabled || (handover_pop && head == length_slot && !accept));
+  assign length_kept = length_handed || (accept && head == length_slot);
+  assign length_abandon = length_owned && !length_kept
+                        && (!enabled || (handover_pop && head == length_slot));
 
   logic length_clk;
 
@@ -1041,7 +1046,7 @@ module alloc_engine
     end else begin
       if (length_start) begin
         length_owned <= 1'b1;
-        length_handed <= walk_handed || (accept && head == walk_slot);
+        length_handed <= walk_kept;
       end else if (length_done || length_abandon) begin
         length_owned <= 1'b0;
       end else if (length_owned && accept && head == length_slot) begin

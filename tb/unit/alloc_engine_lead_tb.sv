@@ -167,6 +167,8 @@ module alloc_engine_lead_tb;
   int          drop_edges [$];          // edges of drop_late and drop_overlap events
   int          line_lengths [$];
   int          line_busy_end;
+  int          either_edge;             // fire edge of a first burst that may be freed, or -1
+  int          either_length;           // its line cycles
 
   // Outputs seen at edge e were registered at edge e - 1.
   always @(posedge clk) begin
@@ -208,7 +210,11 @@ module alloc_engine_lead_tb;
     endcase
 
     // Line stand-in, as the output stage: busy from the edge after the fire for the burst's line cycles.
-    if (monitor_on && burst_fire) begin
+    if (monitor_on && burst_fire && seen == either_edge) begin
+      if (edge_count + 2 + either_length > line_busy_end) begin
+        line_busy_end = edge_count + 2 + either_length;
+      end
+    end else if (monitor_on && burst_fire) begin
       if (line_lengths.size() != 0 && edge_count + 2 + line_lengths[0] > line_busy_end) begin
         line_busy_end = edge_count + 2 + line_lengths.pop_front();
       end else if (line_lengths.size() != 0) begin
@@ -242,6 +248,7 @@ module alloc_engine_lead_tb;
     drop_edges.delete();
     line_lengths.delete();
     line_busy_end = -1;
+    either_edge = -1;
     loads = 0;
     count_late = 0;
     count_overlap = 0;
@@ -363,7 +370,12 @@ module alloc_engine_lead_tb;
   // N at the edge that captures each map's bwm_last, and a map's records are captured one an edge
   // up to that edge. A burst marked in report has a report word alone in every grant. off gives the
   // N at the edges at which engine_en falls and rises again (-1 for none), and a burst marked in
-  // freed was not handed over before the clear, so it must never fire nor be counted.
+  // freed was not handed over before the clear, so it must never fire nor be counted. With
+  // first_either set, the first burst may be either handed over (and sent whole) or freed; the run
+  // is judged against the outcome whose fire it shows, and first_sent tells which.
+  bit first_either = 1'b0;
+  bit first_sent;
+
   task automatic run_bursts(string name, int starts [$], int records [$], int map_of [$], int close [2],
                             int consumer, bit report [$], bit freed [$], int off [2]);
     int          s;
@@ -372,6 +384,8 @@ module alloc_engine_lead_tb;
     int          map_records [2];
     int          expect_fires [$];
     logic [32:0] expect_beats [$];
+    int          freed_fires [$];
+    logic [32:0] freed_beats [$];
     int          edge_at;
     int          last_edge;
     bit          words;
@@ -411,12 +425,20 @@ module alloc_engine_lead_tb;
         end
         if (sent) begin
           expect_beats.push_back({r == 0, r == records[b] - 1, 4'd0, 1'b0, words, 8'(record_index(number)), 17'd1});
+          if (b != 0) begin
+            freed_beats.push_back({r == 0, r == records[b] - 1, 4'd0, 1'b0, words, 8'(record_index(number)), 17'd1});
+          end
         end
         map_records[map_of[b]]++;
         number++;
       end
-      if (sent) begin
+      if (sent && first_either && b == 0) begin
         expect_fires.push_back(lock_edge + starts[b]);
+        either_edge = lock_edge + starts[b];
+        either_length = line_cycles(records[b]);
+      end else if (sent) begin
+        expect_fires.push_back(lock_edge + starts[b]);
+        freed_fires.push_back(lock_edge + starts[b]);
         line_lengths.push_back(line_cycles(records[b]));
       end
     end
@@ -430,7 +452,19 @@ module alloc_engine_lead_tb;
       last_edge += 2 * number;
     end
     drive_until(last_edge);
-    judge(name, expect_fires, expect_beats, lock_edge, "N", "", 1'b0);
+    if (first_either) begin
+      first_sent = 1'b0;
+      foreach (fire_edges[i]) begin
+        first_sent |= fire_edges[i] == either_edge;
+      end
+      if (first_sent) begin
+        judge({name, ", first burst handed over"}, expect_fires, expect_beats, lock_edge, "N", "", 1'b0);
+      end else begin
+        judge({name, ", first burst freed"}, freed_fires, freed_beats, lock_edge, "N", "", 1'b0);
+      end
+    end else begin
+      judge(name, expect_fires, expect_beats, lock_edge, "N", "", 1'b0);
+    end
   endtask
 
   // Bursts at given starts and of given sizes, in one map, with no report words and no clear
@@ -589,6 +623,79 @@ module alloc_engine_lead_tb;
                starts, records, map_of, close, consumer, no_flags, freed, '{off, on});
   endtask
 
+  // ENGINE_EN CLEARED AT THE EDGE OF A HAND-OVER
+  // A burst of count allocations in a map closed MAP_LEAD cycles ahead, so its records are still
+  // being summed at its hand-over, and a one-allocation burst 200 cycles after its end. engine_en is
+  // captured low from the edge with N = S - 64 + shift + 1 until after the second burst's start, so
+  // the second is freed uncounted, and the first is either handed over and sent whole or freed
+  // uncounted. A map of one burst of four allocations closes 100 cycles after engine_en is set
+  // again and must be sent.
+  int clear_shifts [$];
+  bit clear_outcomes [$];
+
+  task automatic run_clear_edge(int count, int shift, int consumer);
+    int starts [$];
+    int records [$];
+    int map_of [$];
+    bit freed [$];
+    int close [2];
+    int off;
+    int on;
+
+    starts.push_back(chain_first(MAP_LEAD));
+    starts.push_back(starts[0] + line_cycles(count) + 200);
+    starts.push_back(0);
+    records = '{count, 1, 4};
+    map_of = '{0, 0, 1};
+    freed = '{1'b0, 1'b1, 1'b0};
+    off = starts[0] - HANDOVER_LEAD + shift;
+    on = starts[1] + 100;
+    close[0] = starts[0] - MAP_LEAD;
+    close[1] = on + 100;
+    starts[2] = close[1] + MAP_LEAD;
+    first_either = 1'b1;
+    run_bursts($sformatf("engine_en captured low from N = S - %0d up to N = S + %0d, %0d + 1 allocations, map closed %0d ahead, then a map of one burst, alloc_ready %s",
+                         HANDOVER_LEAD - shift - 1, on - starts[0], count, MAP_LEAD, consumer_name(consumer)),
+               starts, records, map_of, close, consumer, no_flags, freed, '{off, on});
+    first_either = 1'b0;
+    clear_shifts.push_back(shift);
+    clear_outcomes.push_back(first_sent);
+  endtask
+
+  // The sweep's outcomes: the first burst freed for the clears up to some edge and sent for the
+  // later ones, with both seen, so that the sweep crosses the hand-over.
+  task automatic judge_clear_sweep(string name);
+    int  turns;
+    bit  seen_freed;
+    bit  seen_sent;
+    string text;
+
+    turns = 0;
+    seen_freed = 1'b0;
+    seen_sent = 1'b0;
+    text = "";
+    foreach (clear_outcomes[i]) begin
+      seen_freed |= !clear_outcomes[i];
+      seen_sent |= clear_outcomes[i];
+      if (i > 0 && clear_outcomes[i] != clear_outcomes[i - 1]) begin
+        turns++;
+      end
+      if (i > 0 && !clear_outcomes[i] && clear_outcomes[i - 1]) begin
+        turns += 2;
+      end
+      text = {text, $sformatf("%s%0d:%s", i == 0 ? "" : " ", clear_shifts[i], clear_outcomes[i] ? "sent" : "freed")};
+    end
+    cases++;
+    if (seen_freed && seen_sent && turns == 1) begin
+      $display("PASS %s: %s", name, text);
+    end else begin
+      failed++;
+      $display("ERROR %s: %s (expected freed up to one shift and sent after it)", name, text);
+    end
+    clear_shifts.delete();
+    clear_outcomes.delete();
+  endtask
+
   // EQD WRITE AT THE LOCK
   // The register file loads cfg_eqd and cfg_eqd_old and raises cfg_eqd_write at one edge, and the
   // pulse ends at the next. shift moves the write against the edge s + 3 at which the lock loads N.
@@ -712,6 +819,15 @@ module alloc_engine_lead_tb;
               READY_LINE);
     run_clear('{4, 1, 1}, EARLY_LEAD, 20, chain_first(EARLY_LEAD) + line_cycles(4) + 2 * line_cycles(1) + 100,
               READY_LINE);
+
+    // engine_en cleared at each edge around the hand-over of a burst whose length is still pending
+    foreach (consumers[k]) begin
+      for (int shift = -4; shift <= 4; shift++) begin
+        run_clear_edge(139, shift, consumers[k]);
+      end
+      judge_clear_sweep($sformatf("engine_en clears around the hand-over of 139 allocations, alloc_ready %s",
+                                  consumer_name(consumers[k])));
+    end
 
     // An EQD write one edge before, at and one edge after the lock
     for (int shift = -1; shift <= 1; shift++) begin
