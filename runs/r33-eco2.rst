@@ -157,7 +157,7 @@ What failed or went unchecked
   record run was killed by the kernel when four sign-offs ran at once; both
   were run again.
 - The project's own equivalence proof of the ECO's netlist against the patched
-  RTL (eqcheck, 4 threads) ended INCONCLUSIVE at its 1,800 s budget twice, with
+  RTL (the equivalence checker, 4 threads) ended INCONCLUSIVE at its 1,800 s budget twice, with
   either synthesis's hints; the spare flops have no partner among the hints'
   registers. The sign-off's ``equiv`` and ``rtl`` checks pass, and the target
   was dropped.
