@@ -331,8 +331,9 @@ unit:
 	    { $(call unit_run,$$bench,$(UNIT_DIR)/$$bench.log,$(RTL_FILES)); } || status=1; done; exit $$status
 
 # Each fault damages the transmitter disable logic, the allocation engine or its length unit in a copy
-# of the RTL, and passes only when the bench named with it fails there. The last two are survivors of
-# the sign-off's mutant draw that the top-level bench does not reach.
+# of the RTL, and passes only when the bench named with it fails there. handed_walk_dropped,
+# triple_bit_lost and table_address_bit_lost are survivors of the sign-off's mutant draw that the
+# top-level bench does not reach.
 UNIT_FAULT_DIR := $(UNIT_DIR)/fault
 UNIT_FAULT_HOLD := s/silence <= tx_disable_next \| \(silence & !start\);/silence <= tx_disable_next;/
 UNIT_FAULT_BUSY := s/line_busy <= active \| burst_fire/line_busy <= (active \&\& !silence) | burst_fire/

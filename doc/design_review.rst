@@ -9,7 +9,8 @@ findings. Rows R9 to R12 are four further cases found while the interfaces
 were settled, with the rules that close them. Rows marked F are findings of a
 later review of the landed design, closed by RTL changes after freeze (F1,
 F2), by rules at the ports (F3), by flow changes (F4, F5, F7) or by a test
-(F6). R15 was found by a probe while the stress run was written. Rows E1 to E11 are the findings
+(F6). R15 was found by a probe while the stress run was written, and R16 by a probe of
+``engine_en`` clears at the hand-over edge of release 2.0's engine. Rows E1 to E11 are the findings
 of the review of the release 1.1 change, made on its written rule and its RTL
 before the RTL landed, in two rounds. Rows G1 to G5 are findings of a review of
 release 1.0, closed in release 1.1. Rows H1 to H4 are findings of a review of
@@ -322,6 +323,22 @@ the last column names the bench run or flow run that covers it.
        and a burst handed over before an ``engine_en`` clear.
      - bench run ``maps`` of release 1.1 (G4); unit bench
        ``alloc_engine_lead_tb``
+   * - R16
+     - An ``engine_en`` clear at a hand-over stops every later hand-over
+     - high
+     - The engine accepts a hand-over one cycle after deciding it, and the
+       accept did not look at ``engine_en``. A clear that reached the engine
+       between the two let the burst be accepted while its walk and length
+       were abandoned, and the next hand-over waits for that length, so
+       nothing was handed over again until a core reset.
+     - Closed in release 2.1. A burst accepted in a cycle counts as handed
+       over in that cycle, so its walk and length run on through the clear
+       (specification, Lead times). A sweep of the clear over nine edges
+       around the hand-over of a burst whose length is pending, followed by
+       a map that must be sent, fails at one edge on release 2.0's engine
+       and passes now.
+     - unit bench ``alloc_engine_lead_tb`` (177 cases); ``make unit-fault``
+       (``accepted_burst_dropped``); run record r49
    * - E1
      - A request raised too early after both resets is closed by an old
        refusal
@@ -991,10 +1008,10 @@ the last column names the bench run or flow run that covers it.
      - The clock-tree stage sets the middle station's lead to 25 ps at FF
        (the east station's stays 60 ps), so that both of its hops keep their
        hold; the specification (Release 2.0, Through-bus stations) says so.
-     - Bus plan of r48 on the routed, extracted layout: hold at FF +38.1 ps
-       east to middle and +25.6 ps middle to west, with 390 and 230
-       repeaters and inverters on 144 bits; 647 hold cells after removal in
-       r48
+     - Bus plan of r49 on the routed, extracted layout: hold at FF +33.1 ps
+       east to middle and +24.0 ps middle to west, with 311 and 187
+       repeaters and inverters on 144 bits; 762 hold cells after removal in
+       r49
    * - Q6
      - The drop estimate scales with die power density, while the cells'
        current density rises 1.30 times

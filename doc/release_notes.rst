@@ -2,6 +2,49 @@
 Release notes
 =============
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with one repair in the allocation engine, laid
+out again as run r49 with release 2.0's floorplan, flow and settings. The
+ports, pins and abstract are release 2.0's; the timing models are rebuilt.
+
+What changes
+------------
+
+- A burst that the engine accepts at its hand-over keeps its walk and its
+  length when an ``engine_en`` clear reaches the engine in that same cycle
+  (specification, Lead times). In release 2.0 such a clear dropped the
+  accepted burst's walk and length, and since the next hand-over waits for
+  the last burst's length, nothing was handed over again until a core reset:
+  later maps' bursts were missing and, from the third later map on,
+  ``MAP_OVERRUN`` counted each map. A burst whose length was still being
+  computed at its hand-over could be caught this way, for example a long
+  burst in a map closed 128 cycles ahead. Now the burst is sent whole, or
+  freed uncounted if the clear comes before its hand-over, and the next maps
+  are sent once ``engine_en`` is set again.
+- ``alloc_engine_lead_tb`` sweeps the clear over nine edges around such a
+  hand-over, with a later map that must be sent (177 cases). ``make
+  unit-fault`` damages the engine once more, with release 2.0's abandon
+  conditions, and the bench catches it.
+
+Figures
+-------
+
+The record run of r49 ended SIGNOFF PASS with 29 checks passed and every
+goal met: setup +32.3 ps at SS, hold +12.3 ps at FF, workload power 89.132
+mW (goal 89.24 mW; release 2.0 88.863 mW), IR drop 1.74% and 1.56%, 762 hold
+cells, SLVT 1.18%, leakage 25.98 uW, 46 spare modules in 0.47% of the area.
+Every project check passed (run record r49, ``runs/excerpts/r49-record.txt``).
+
+What stays open
+---------------
+
+The items of release 2.0 (README, Open), with the mutant survivors of r49's
+draw: 6, 22 and 103 are caught by unit benches, 13 and 107 are argued
+unobservable and not proved, mutant 93 was set aside by the sign-off
+command's rule without proof, and 111 is the encoder's row-2 clock gate.
+
 Release 2.0
 ===========
 

@@ -2538,9 +2538,9 @@ less wire delay, and less delay takes hold slack away. With the middle
 station 40 ps ahead, the middle-to-west hop reads about -5 ps on the review's
 model (row Q5). The clock-tree stage therefore sets the middle station's lead
 to 25 ps at FF and the east station's to 60 ps (``station_leads``). On the
-routed, extracted layout of r48 the bus plan reads hold at FF of +32.3 ps at
-the input, +38.1 ps from east to middle, +25.6 ps from middle to west and
-+67.9 ps at the output, with setup of +228 ps or more on every hop
+routed, extracted layout of r49 the bus plan reads hold at FF of +30.5 ps at
+the input, +33.1 ps from east to middle, +24.0 ps from middle to west and
++64.3 ps at the output, with setup of +199 ps or more on every hop
 (Bus plan, Through-bus stations).
 
 Burst start

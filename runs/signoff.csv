@@ -21,20 +21,20 @@ penichel_utc_compact,bench_burst_mbps,49777.8
 penichel_utc_compact,bench_burst_start_cycles,4
 penichel_utc_compact,bench_stress_burst_mbps,49777.8
 penichel_utc_compact,burst_start_spread_cycles,0
-penichel_utc_compact,cell_area_um2,11928.1
+penichel_utc_compact,cell_area_um2,11966.2
 penichel_utc_compact,core_area_um2,35869.1
 penichel_utc_compact,core_aspect,2
 penichel_utc_compact,die_area_um2,37623.4
 penichel_utc_compact,excepted_endpoints,354
 penichel_utc_compact,exceptions,26
-penichel_utc_compact,hold_slack_ns,0.012396
+penichel_utc_compact,hold_slack_ns,0.012334
 penichel_utc_compact,max_delays_ns,13.5
 penichel_utc_compact,period_ns,1
-penichel_utc_compact,power_mw,88.8633
-penichel_utc_compact,setup_slack_ns,0.033857
-penichel_utc_compact,synth_cells,58425
+penichel_utc_compact,power_mw,89.1325
+penichel_utc_compact,setup_slack_ns,0.032336
+penichel_utc_compact,synth_cells,58321
 penichel_utc_compact,timed_endpoints,77831
-penichel_utc_compact,wire_length_um,638747
+penichel_utc_compact,wire_length_um,638635
 penichel_utc_eco1,bench_burst_mbps,49777.8
 penichel_utc_eco1,bench_burst_start_cycles,4
 penichel_utc_eco1,bench_stress_burst_mbps,49777.8
