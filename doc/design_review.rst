@@ -898,7 +898,9 @@ the last column names the bench run or flow run that covers it.
        the same commit. The release is that commit.
      - run at dd5184a: the layout rebuilt bit for bit, SIGNOFF PASS with
        30 passed and every project check passing; the release run on the
-       same build SIGNOFF PASS (run record r47)
+       same build SIGNOFF PASS (run record r47). Release 2.1: run at
+       05d4faf, the layout of r49 rebuilt bit for bit, SIGNOFF PASS with 30
+       passed and every project check passing (run record r49)
    * - P2
      - The README gave only the job targets of release 1.4
      - medium

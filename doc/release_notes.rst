@@ -5,8 +5,9 @@ Release notes
 Release 2.1
 ===========
 
-Release 2.1 is release 2.0 with one repair in the allocation engine, laid
-out again as run r49 with release 2.0's floorplan, flow and settings. The
+Release 2.1 is commit 05d4faf: release 2.0 with one repair in the
+allocation engine, laid out again as run r49 with release 2.0's floorplan,
+flow and settings. The
 ports, pins and abstract are release 2.0's; the timing models are rebuilt.
 
 What changes
@@ -36,6 +37,10 @@ goal met: setup +32.3 ps at SS, hold +12.3 ps at FF, workload power 89.132
 mW (goal 89.24 mW; release 2.0 88.863 mW), IR drop 1.74% and 1.56%, 762 hold
 cells, SLVT 1.18%, leakage 25.98 uW, 46 spare modules in 0.47% of the area.
 Every project check passed (run record r49, ``runs/excerpts/r49-record.txt``).
+``make signoff`` from a clean checkout of 05d4faf with an empty build
+folder rebuilt r49 bit for bit and ended SIGNOFF PASS with 30 checks passed,
+its ``record`` check among them, and every project check passing
+(``runs/excerpts/r49-clean-signoff.txt``).
 
 What stays open
 ---------------

@@ -103,3 +103,14 @@ stale table), was set aside by the command's own rule, without proof, and
 redrawn; it stays argued unobservable and unproved (run record r47). The
 draw caught 27 of 30 mutants, and 17 of 20 in control with one proved
 equivalent.
+
+Release run
+===========
+
+Commit 05d4faf holds this record. ``make signoff`` from a clean checkout of
+it with an empty build folder, at 8 threads beside CI and ``make release``
+on r49's build, rebuilt the layout of r49 bit for bit (the same DEF, GDS and
+netlist) and ended SIGNOFF PASS with 30 checks passed, its ``record`` check
+among them, and every project check passing, exit 0 after 92 minutes
+(``runs/excerpts/r49-clean-signoff.txt``). CI passed on a clean checkout of
+05d4faf in 20 min 23 s beside both runs.

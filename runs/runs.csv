@@ -76,3 +76,4 @@ r48-record,2026-12-24,4e5877f,3,signoff penichel_utc_compact --record; every che
 r48-clean-signoff,2026-12-24,dd5184a,3,make signoff from a clean checkout with an empty build; layout bit-identical to r48; SIGNOFF PASS 30 passed; project checks pass; 81 min,0.0339,0.0,0.0124,0,0,58425,267.84 x 133.92,,r47-engine-flags.rst
 r48-release,2026-12-24,dd5184a,3,make release on the clean build of dd5184a; SIGNOFF PASS 30 passed; project checks pass; 68 min,0.0339,0.0,0.0124,0,0,58425,267.84 x 133.92,,r47-engine-flags.rst
 r49,2026-12-24,b450049,3,record run of the engine's hand-over mend; SIGNOFF PASS 29 passed; every goal met; project checks pass,0.0323,0.0,0.0123,0,0,58321,267.84 x 133.92,,r49-handover-clear.rst
+r49-clean-signoff,2026-12-24,05d4faf,3,make signoff from a clean checkout with an empty build; layout bit-identical to r49; SIGNOFF PASS 30 passed; project checks pass; 92 min,0.0323,0.0,0.0123,0,0,58321,267.84 x 133.92,,r49-handover-clear.rst

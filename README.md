@@ -16,8 +16,11 @@ repair every later hand-over stopped there until a core reset). The layout was r
 with release 2.0's floorplan, flow and settings; the abstract is the same file and the timing
 models are rebuilt. The record run of r49 ended SIGNOFF PASS with 29 checks passed and every goal
 met, workload power 89.132 mW against the goal of 89.24 mW, and every project check passed
-(run record r49). The release run, `make signoff` from a clean checkout of the release commit
-with an empty build folder (review row P1), is the last step and is not yet run.
+(run record r49). Release 2.1 is commit 05d4faf, signed off by `make signoff`: run once as one
+target from a clean checkout of 05d4faf with an empty build folder (review row P1), it rebuilt
+the layout of r49 bit for bit (the same DEF, GDS and netlist) and ended SIGNOFF PASS with 30
+checks passed, its `record` check and every goal among them, and every project check passing,
+in 92 minutes, beside CI and a release run.
 
 Release 2.0 is a compact derivative of release 1.4. It has release 1.4's function, the same 14
 macros, clocks, modes, port budgets and neighbors, and the same ports in the same order on each
@@ -51,7 +54,7 @@ another run.
 ## Releases
 
 Each release is named by its commit; the repository carries no tags.
-Release 2.1 is main after its release run (see Release 2.1).
+Main holds release 2.1.
 Releases 1.0 to 2.0 are rebuilt and signed off again by checking out their own commit and
 running `make signoff` there. The metal-only machinery of release 1.4 (its patches, mapper,
 stage and sign-off configuration) is no longer on main and stays at 7fa8825.
@@ -64,6 +67,7 @@ stage and sign-off configuration) is no longer on main and stays at 7fa8825.
 | 1.3 | cd02971 | the same function with spare cells in the base layers and the clock structure closed at its causes | `make signoff` at cd02971 |
 | 1.4 | 7fa8825 | metal-only ECO on the 1.3 base layers: the transmitter disable bit `CTRL[2]` | `make signoff` at 7fa8825 (signs off 1.3 and 1.4) |
 | 2.0 | dd5184a | compact derivative: the 1.4 function in a 2:1 die of 37,623.4 um2, 84.7% of release 1.4's, with the mended allocation engine | `make signoff` at dd5184a |
+| 2.1 | 05d4faf | release 2.0 with the engine's hand-over kept through an `engine_en` clear in the same cycle, laid out again (r49) | `make signoff` at 05d4faf |
 
 Release records stay in `runs/`, and the targets and open items of every release are in
 [doc/release_notes.rst](doc/release_notes.rst). The specification is
@@ -101,7 +105,7 @@ as they were, the figure is release 1.3's (r32).
 | Pin order | each edge in its neighbor's bit order | release 1.4's order on every edge, 676 pins (r49, `make pin-order-check`) | the pin order file (r32, unchanged in r34) |
 | Bus plan | the four long buses on the routed database with extracted parasitics: stations, layer pair, repeaters, worst slack per segment | 10 segments, every slack met; hold at FF +33.1 ps east to middle and +24.0 ps middle to west with the middle station 25 ps ahead; the last through-bus segment at 91%, one point above its floor (r49) | 10 segments, every slack met (r34) |
 | Four-state control outputs | no control output unknown after reset | known through reset and two accesses (r49) | known through reset and two accesses (r34) |
-| Sign-off | SIGNOFF PASS: bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing, electrical, placement, routing, grid, DRC, LVS | SIGNOFF PASS, 29 passed, every goal met, in the record run (r49); release run not yet run | SIGNOFF PASS, 31 passed; antenna not applicable, the kit has no antenna rules (r34) |
+| Sign-off | SIGNOFF PASS: bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing, electrical, placement, routing, grid, DRC, LVS | SIGNOFF PASS, 30 passed, from a clean checkout of 05d4faf (r49) | SIGNOFF PASS, 31 passed; antenna not applicable, the kit has no antenna rules (r34) |
 | Hand-off | routed block, abstract, pin order, timing models at both corners, bus plan | abstract, timing models at SS, FF and shift, GDS, netlist, SPEF and SDC of r49 (`make views`); the committed views pass sign-off's `rebuilt` | abstract the same file as release 1.3's; timing models rebuilt (r34) |
 
 The job targets of release 2.0, which release 2.1 keeps, are stated and derived in the
@@ -109,8 +113,8 @@ specification (Release 2.0, Targets of release 2.0).
 
 | Goal | Release 2.1 | Release 1.4 |
 |---|---|---|
-| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | record run of r49: SIGNOFF PASS, 29 passed, every goal met; the release run is not yet run (release 2.0: clean `make signoff` and release run SIGNOFF PASS, 30 passed, r48) | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
-| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | not yet run for release 2.1; for release 2.0, run at dd5184a: the layout of r48 rebuilt bit for bit, SIGNOFF PASS with 30 passed, every project check passed, 81 min | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
+| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | clean `make signoff` SIGNOFF PASS, 30 passed (r49); record run of r49: SIGNOFF PASS, 29 passed, every goal met; `make release` on r49 not finished when this commit was written | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
+| `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | run at 05d4faf from a clean checkout with an empty build folder: the layout of r49 rebuilt bit for bit, SIGNOFF PASS with 30 passed (record passed), every project check passed, exit 0, 92 min beside CI and a release run (r49) | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
 | Die at most 37,760 um2, 2:1, long axis east-west | 37,623.4 um2, 2.000 (sign-off r49) | 44,423.5 um2, 2.000 (the release 1.x outline) |
 | Setup at SS at least +25 ps; hold at FF at least +5 ps in both modes | +32.3 ps, +12.3 ps at sign-off (r49) | +40.8 ps; +11.2 ps (r34) |
 | Workload power (`power_mw`) at most 89.24 mW | 89.132 mW at sign-off (r49); 88.863 mW on release 2.0's r48, whose balanced clock tree took 0.29 mW less (run record r49); 89.451 mW on r47 before the engine's clock gates (run record r47) | 89.237 mW (r34) |
@@ -127,7 +131,7 @@ specification (Release 2.0, Targets of release 2.0).
 | Gate simulation on the final netlist | sign-off `gatesim` passed (r49) | sign-off `gatesim` passed (r34) |
 | Project's equivalence proof of the final netlist concludes (`make equivalence-final`, review row P4) | equivalent (r49, 4 threads) | no answer within its 1,800 s budget, dropped; sign-off `equiv` and `rtl` passed (r33) |
 | Unit benches (`make unit`, `make unit-fault`) | nine benches pass with the default seed (the engine's lead-time bench has 177 cases: 19 fail on the engine before release 2.0's mend at 7dca418, and 2 on release 2.0's engine, at the `engine_en` clear captured at the hand-over edge); `burst_assembler_tb` fails with seed 2 (see Open); `make unit-fault` caught all nine damaged copies | the ECO had no unit benches of its own |
-| CI in about 20 minutes | 20 min 38 s on a clean checkout of dd5184a at 8 threads, beside a whole sign-off; 14 min 17 s alone at 0f09ea0 | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
+| CI in about 20 minutes | 20 min 23 s on a clean checkout of 05d4faf at 8 threads, beside a whole sign-off and a release run; 20 min 38 s at dd5184a; 14 min 17 s alone at 0f09ea0 | 27 min 17 s on a clean checkout of 7fa8825, beside three sign-offs (r34) |
 
 ## Open in release 2.1
 
@@ -178,8 +182,8 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks of the compact
 configuration (`signoff/penichel_utc_compact.toml`), the unit benches, synthesis and the layout
 flow through detailed placement, the floorplan and scan check, the early sign-off on the placed
-DEF, and the equivalence proof of the placed netlist against the RTL (20 min 38 s on a clean checkout
-of dd5184a at 8 threads, beside a whole sign-off).
+DEF, and the equivalence proof of the placed netlist against the RTL (20 min 23 s on a clean checkout
+of 05d4faf at 8 threads, beside a whole sign-off and a release run).
 
 Other targets:
 
