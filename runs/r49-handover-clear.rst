@@ -116,9 +116,6 @@ among them, and every project check passing, exit 0 after 92 minutes
 05d4faf in 20 min 23 s beside both runs.
 
 ``make release`` on r49's build at 05d4faf (6 threads) ended its sign-off
-SIGNOFF PASS with 30 checks passed, its ``record`` check among them. Its
-project checks run after the sign-off; when this record was written, scan
-shift, four-state, SLVT, through-bus flops and bus plan had passed, and cell
-roles, clock leads and pin order were still running
-(``runs/excerpts/r49-release.txt``). The same three passed on the same
-layout in the record run and the clean run.
+SIGNOFF PASS with 30 checks passed, its ``record`` check among them, and
+every project check after it passed, exit 0 after 113 minutes
+(``runs/excerpts/r49-release.txt``).

@@ -77,4 +77,4 @@ r48-clean-signoff,2026-12-24,dd5184a,3,make signoff from a clean checkout with a
 r48-release,2026-12-24,dd5184a,3,make release on the clean build of dd5184a; SIGNOFF PASS 30 passed; project checks pass; 68 min,0.0339,0.0,0.0124,0,0,58425,267.84 x 133.92,,r47-engine-flags.rst
 r49,2026-12-24,b450049,3,record run of the engine's hand-over mend; SIGNOFF PASS 29 passed; every goal met; project checks pass,0.0323,0.0,0.0123,0,0,58321,267.84 x 133.92,,r49-handover-clear.rst
 r49-clean-signoff,2026-12-24,05d4faf,3,make signoff from a clean checkout with an empty build; layout bit-identical to r49; SIGNOFF PASS 30 passed; project checks pass; 92 min,0.0323,0.0,0.0123,0,0,58321,267.84 x 133.92,,r49-handover-clear.rst
-r49-release,2026-12-24,05d4faf,3,make release on r49's build; SIGNOFF PASS 30 passed; project checks partly run at commit (5 of 8 passed),0.0323,0.0,0.0123,0,0,58321,267.84 x 133.92,,r49-handover-clear.rst
+r49-release,2026-12-24,05d4faf,3,make release on r49's build; SIGNOFF PASS 30 passed; project checks pass; 113 min,0.0323,0.0,0.0123,0,0,58321,267.84 x 133.92,,r49-handover-clear.rst

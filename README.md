@@ -113,7 +113,7 @@ specification (Release 2.0, Targets of release 2.0).
 
 | Goal | Release 2.1 | Release 1.4 |
 |---|---|---|
-| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | clean `make signoff` SIGNOFF PASS, 30 passed (r49); record run of r49: SIGNOFF PASS, 29 passed, every goal met; `make release` on r49's build: SIGNOFF PASS, 30 passed, its project checks still running when this commit was written, with scan shift, four-state, SLVT, through-bus flops and bus plan passed (`runs/excerpts/r49-release.txt`) | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
+| SIGNOFF PASS for `penichel_utc_compact`, with its `--record` and `--release` runs | clean `make signoff` SIGNOFF PASS, 30 passed (r49); record run of r49: SIGNOFF PASS, 29 passed, every goal met; `make release` on r49's build: SIGNOFF PASS, 30 passed, every project check passed, exit 0 (`runs/excerpts/r49-release.txt`) | SIGNOFF PASS, 31 passed; release and record runs pass (r34) |
 | `make signoff` run once as one target from a clean checkout with an empty build folder, on the release commit | run at 05d4faf from a clean checkout with an empty build folder: the layout of r49 rebuilt bit for bit, SIGNOFF PASS with 30 passed (record passed), every project check passed, exit 0, 92 min beside CI and a release run (r49) | not run as one target: its parts ran on two commits, with a build folder copied from the working tree (r34) |
 | Die at most 37,760 um2, 2:1, long axis east-west | 37,623.4 um2, 2.000 (sign-off r49) | 44,423.5 um2, 2.000 (the release 1.x outline) |
 | Setup at SS at least +25 ps; hold at FF at least +5 ps in both modes | +32.3 ps, +12.3 ps at sign-off (r49) | +40.8 ps; +11.2 ps (r34) |
